@@ -1,0 +1,315 @@
+Tucana-DESP specification
+=========================
+
+Tucana-DESP is the command and ranging despreader of a spacecraft transponder.
+It takes I/Q samples from two receive chains, searches the 1,023-chip short code over code phase and Doppler, hands the best cell to a tracking channel and closes the code, carrier and symbol loops in a small loop engine.
+It delivers soft command symbols and the long-code phase to the ranging modulator.
+It is one flat hard macro in IHP SG13G2 at 120 MHz, with about 32,000 standard cells and eight SRAMs.
+The ports and registers are specified in *Tucana-DESP interface*; this note gives the function, the arithmetic, the units, the clocking and the floorplan.
+
+Arithmetic conventions
+----------------------
+
+All values are two's complement unless called unsigned.
+NCO phases wrap.
+Integrators saturate at the limits of their width, written ``sat32`` and ``sat8``.
+A gain multiplication is rounded to nearest with ties away from zero:
+
+``rnd(x, s) = x`` for ``s = 0``, else ``sign(x) * floor((|x| + 2^(s-1)) / 2^s)``.
+
+Formats used across units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Code phase
+     - Q11.21 half-chips, unsigned, in [0, P) with P = 2,046 * 2^21
+   * - Code rate
+     - Q1.31 half-chips per sample, unsigned; nominal 2^31
+   * - Code-rate offset (delta)
+     - Q1.31, signed; code rate = 2^31 + delta
+   * - Carrier rate
+     - Q0.32 cycles per sample, signed
+   * - Acquisition carrier increment
+     - Q0.16 cycles per sample, signed; carrier rate = increment * 2^16
+
+Sample path (``u_sample``)
+--------------------------
+
+Each chain registers its pins in every cycle.
+A valid sample is requantised to 4 bits: ``q(x) = min(7, (x + 8) >>> 4)`` for an 8-bit ``x``, giving [-8, 7].
+The requantised I and Q go to tracking one cycle after the input register, with a valid strobe.
+In the cycle in which that strobe is high, ``sample_count`` shows the index of that sample and ``period_phase`` its index modulo 2,046; both step at the end of that cycle.
+
+The snapshot writer captures 2,046 consecutive samples of one chain into the 512x32 snapshot memory, packed as the interface note gives, and writes zero into bytes 2 and 3 of word 511.
+A capture request with ``cap_align`` low starts at the next sample of the chain.
+With ``cap_align`` high it starts at the next sample whose period phase equals ``cap_phase``.
+``cap_stamp`` and ``cap_first_phase`` give the count and period phase of the first captured sample, and ``cap_done`` pulses after the last word is written.
+
+Acquisition (``u_acq``)
+-----------------------
+
+A search covers ``bins`` Doppler rows in order.
+Row ``b`` uses the carrier increment ``inc_b = DOPP_START + b * DOPP_STEP`` (16 bits, wrapping) and the code-rate offset ``delta_b = CODE_START + b * CODE_STEP`` (32 bits, wrapping), both computed during the row.
+
+A row has ``dwells`` dwells.
+Each dwell captures a snapshot of the selected chain and then replays it once per pass.
+The first snapshot of a row starts at the next sample; every later snapshot of the row starts on the same period phase as the first, so a whole number of code periods later and all dwells see the code at the same phase.
+The row's stamp is the count of its first snapshot's first sample.
+
+With ``NUM_LANES`` = L lanes, a row has ``ceil(2046 / L)`` passes (86 at 24 lanes).
+Pass ``k`` tests the phases ``p = k * L + l`` for lane ``l``.
+Only lanes with ``p < 2046`` are live: they alone write a sum or reach the peak tracker, so the last pass has ``2046 - (passes - 1) * L`` live lanes (6 at 24 lanes).
+``ACQ_WINDOW`` limits a row to passes ``first`` to ``first + count - 1``, clipped at the last pass.
+
+Correlation of a pass, for snapshot sample ``n`` = 0 to 2,045 with 4-bit ``(I_n, Q_n)``:
+
+* Carrier phase ``theta_n = (n * inc_b) mod 2^16``, index ``i = theta_n[15:13]``, table ``(C, S)`` for i = 0 to 7: (4, 0), (3, 3), (0, 4), (-3, 3), (-4, 0), (-3, -3), (0, -4), (3, -3).
+* Wiped sample ``I'_n = I_n * C + Q_n * S`` and ``Q'_n = Q_n * C - I_n * S``.
+* Replica ``c_p(n) = code[((n + p) mod 2046) >> 1]``, with a code bit of 1 read as -1 and 0 as +1.
+* Lane sums ``CI_p = sum I'_n * c_p(n)`` and ``CQ_p = sum Q'_n * c_p(n)``, 18 bits.
+* Magnitude ``M_p = (|CI_p| + |CQ_p|) >> 2``, at most 49,104.
+
+A phase ``p`` therefore means that the snapshot's first sample sits at code half-chip ``p``.
+
+Noncoherent sums sit in four 512x16 banks, phase ``p`` in bank ``p mod 4`` at address ``p div 4``.
+The first dwell of a row writes ``S_p = M_p``; each later dwell writes ``S_p = min(65535, S_p + M_p)``.
+The last dwell's writes are the final results of the row.
+
+The peak tracker starts empty at each search and follows every final result.
+A result ``(S, p, b)`` replaces the peak when the peak is empty, when ``S`` is greater, or when ``S`` is equal and ``p`` is lower.
+On equal sums the lower phase, then the earlier bin, therefore wins.
+The peak is known in the cycle after the last final write of a row.
+If then the peak is valid and its sum exceeds ``ACQ_THRESHOLD``, the search ends with a detection, and with a handover if ``ACQ_CFG[16]`` is set.
+Otherwise the next row starts; after the last row the search ends without detection.
+
+Pass timing.
+At the end of a pass the lane sums move to a double-buffered dump register and the next pass starts at once.
+A pass takes 2,046 cycles plus the pipeline fill, at most 2,060 cycles.
+The dump of a pass is read, added and written back during the next pass: six read-modify-writes per bank at 24 lanes.
+
+Handover transfer.
+The handover carries the peak phase ``p``, the row's stamp and first period phase, ``inc_b`` and ``delta_b`` of the peak's bin, and the chain.
+``final_result`` pulses with the last final write of the row; the handover follows in the cycle after the peak is known.
+
+Tracking (``u_trk``)
+--------------------
+
+Each chain has a carrier NCO (phase ``theta``, 32 bits; rate ``omega``), a code NCO (phase ``phi``, Q11.31 half-chips in 42 bits; rate ``rho``), a long-code period index ``k`` (8 bits), a long-code generator and eight accumulators of 24 bits.
+A chain tracks from a handover load until its enable is cleared.
+
+For each valid sample ``(I, Q)`` of a tracking chain:
+
+1. Carrier wipe with ``i = theta[31:28]`` and the table ``(C, S)`` = (15, 0), (14, 6), (11, 11), (6, 14), (0, 15), (-6, 14), (-11, 11), (-14, 6), (-15, 0), (-14, -6), (-11, -11), (-6, -14), (0, -15), (6, -14), (11, -11), (14, -6): ``I' = I * C + Q * S``, ``Q' = Q * C - I * S``.
+2. Prompt half-chip ``h = phi[41:31]``; chips ``cP = code[h >> 1]``, ``cE = code[((h + 1) mod 2046) >> 1]``, ``cL = code[((h + 2045) mod 2046) >> 1]``.
+3. Long-code chip ``lc`` = bit 0 of the generator state after ``h >> 1`` steps from the period's start state, read as +1 for 0 and -1 for 1.
+4. Accumulate ``EI, EQ += I', Q' * cE``; ``PI, PQ`` with ``cP``; ``LI, LQ`` with ``cL``; ``LPI, LPQ`` with ``lc``.
+5. ``theta += omega``; ``phi += rho`` with its 31 fraction bits; if ``phi`` reaches 2,046 * 2^31 it wraps and the period ends.
+
+At a period end the accumulators move to the dump registers and clear, ``dump_valid`` pulses, and ``k`` steps by one, or by two if a slip was requested during the period.
+The generator then loads state ``k`` from the long-code memory.
+The generator steps as ``s = (s >> 1) ^ (s[0] ? 32'h8020_0003 : 0)`` once per chip, so state ``k + 1`` of the memory is state ``k`` stepped 1,023 times.
+Long-code accumulation is zero from a load until the next period start, since the generator state is unknown there.
+``rng_epoch`` pulses when ``k`` steps to 0.
+
+A handover load sets ``phi`` to the loaded Q11.21 phase (ten zero bits appended) plus ``m * rho``, ``theta`` to ``m * omega``, the rates to the loaded ones, and clears the accumulators.
+Here ``m`` is the number of valid samples of the chain from the cycle of the loop engine's count read (``ho_mark``) up to the cycle before the load takes effect, so the loaded phase is never a sample stale.
+``ho_loaded`` pulses in the first cycle the chain runs at the corrected phase.
+A loop update (``nco_valid``) replaces only the two rates.
+A slip request (``slip_valid``) is remembered until the next period end.
+
+Tracking fetches 64-bit code words and long-code states ahead of use through the memory arbiter, and tolerates waits of at least 64 cycles.
+
+Loop engine (``u_le``)
+----------------------
+
+The engine holds a 32 x 32 register file with four read ports (R0 to R3) and three write ports (W0 for the ALU, W1 for the MAC, W2 for the discriminator unit and bus writes), the ALU, the MAC, the discriminator unit and the microcode sequencer.
+
+Operands are register-file entries or special sources: zero, 2^31, the handover registers (phase ``p * 2^21``, stamp, first period phase ``* 2^21``, ``delta``, carrier rate ``inc * 2^16``), the count and period phase ``* 2^21`` latched at the count read, and the dump registers of both chains (sign extended).
+
+ALU, one cycle, result on W0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Result
+   * - 0
+     - NOP
+     - no write
+   * - 1
+     - ADD
+     - ``a + b`` (wrapping)
+   * - 2
+     - ADDS
+     - ``sat32(a + b)``
+   * - 3
+     - SUB
+     - ``a - b`` (wrapping)
+   * - 4
+     - SUBS
+     - ``sat32(a - b)``
+   * - 5
+     - MOV
+     - ``a``
+   * - 6
+     - ADDP
+     - ``a + b`` unsigned, minus P if at least P
+   * - 7
+     - ADDPS
+     - ``a`` unsigned plus ``b`` signed, plus P if negative, minus P if at least P
+   * - 8
+     - SUBP
+     - ``a - b`` unsigned, plus P if negative
+   * - 9
+     - SLT
+     - 1 if ``a < b`` signed, else 0
+   * - 10
+     - SAT8
+     - ``a`` clamped to [-128, 127]
+
+Other opcodes write nothing.
+MAC, three cycles, result on W1: ``MULS`` gives ``sat32(rnd(a[15:0] * b, s))`` with ``a[15:0]`` signed, ``MULU`` the same with ``a[15:0]`` unsigned; the shift ``s`` is a field of the microinstruction.
+Discriminator, three cycles, result on W2: ``ABSSUM`` gives ``sat32(|a| + |b|)``, ``COSTAS`` gives ``b`` if ``a >= 0`` else ``sat32(-b)``.
+
+Write timing.
+An ALU operation reads its operands and writes its result in the same cycle, so a dependent ALU operation can issue in the next cycle.
+The issue stage decodes register numbers a cycle ahead into registered one-hot read selects and write enables, replicated per bit slice, so no select fan-out sits in the loop.
+Saturation is one mux level on the write data.
+Each register-file entry has its own clock gate, enabled by its write enables.
+
+Register allocation.
+Chain c owns entries ``16c`` to ``16c + 15``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Name
+     - Use
+   * - +0
+     - ``KF1``
+     - carrier integral gain [15:0]
+   * - +1
+     - ``KF2``
+     - carrier proportional gain
+   * - +2
+     - ``KC1``
+     - code integral gain
+   * - +3
+     - ``KC2``
+     - code proportional gain
+   * - +4
+     - ``KA``
+     - carrier aiding gain
+   * - +5
+     - ``KS``
+     - symbol scale
+   * - +6
+     - ``LCT``
+     - long-code lock threshold
+   * - +7
+     - ``FINT``
+     - carrier frequency integrator
+   * - +8
+     - ``CINT``
+     - code-rate integrator
+   * - +9
+     - ``SYM``
+     - symbol integrator
+   * - +10
+     - ``OMEGA``
+     - last carrier rate
+   * - +11
+     - ``DELTA``
+     - last code-rate offset
+   * - +12 to +15
+     - scratch
+     - temporaries of the chain's programs
+
+Loop program, run once for each dump of a tracking chain, with the dump values ``EI`` to ``LPQ``:
+
+1. ``dc = COSTAS(PI, PQ)``; ``dk = sat32(ABSSUM(EI, EQ) - ABSSUM(LI, LQ))``; ``lp = ABSSUM(LPI, LPQ)``.
+2. ``FINT = sat32(FINT + rnd(KF1 * dc, 8))``; ``OMEGA = sat32(FINT + rnd(KF2 * dc, 4))``, with the new ``FINT``.
+3. ``CINT = sat32(CINT + rnd(KC1 * dk, 12))``; ``DELTA = sat32(sat32(CINT + rnd(KC2 * dk, 8)) + rnd(KA * FINT, 16))``, with the new values.
+4. ``SYM = sat32(SYM + PI)``. At the end of a symbol (every ``SYM_CFG`` dumps of the chain): push ``sat8(rnd(KS * SYM, 16))`` into the chain's FIFO and clear ``SYM``.
+5. Request a long-code slip if ``lp < LCT``; the chain has long-code lock while the last update requested none.
+6. Update the NCO rates: code rate ``2^31 + DELTA``, carrier rate ``OMEGA``.
+7. Log two records to the history ring: ``{dk, dc}`` then ``{OMEGA, DELTA}`` (the first named value in bits [63:32]).
+
+Handover program for chain c, on a handover from acquisition:
+
+1. Count read: latch ``NOW`` (sample count) and ``NOWP`` (period phase ``* 2^21``) of chain c, and signal tracking (``ho_mark``).
+2. ``e = SUBP(NOWP, first phase * 2^21)``; ``t = NOW - stamp``.
+3. ``phase = ADDP(p * 2^21, e)``; ``corr = MULU(t, delta)`` with shift 10, using ``t[15:0]``.
+4. ``phase = ADDPS(phase, corr)``.
+5. Set ``FINT = OMEGA = inc * 2^16``, ``CINT = DELTA = delta``, ``SYM = 0``, and load the NCOs with ``phase``, code rate ``2^31 + delta`` and carrier rate ``inc * 2^16``.
+
+The corrected phase is the code phase at the sample whose index was latched, since one sample advances the code by ``2^31 + delta`` in Q1.31.
+Rows of up to four dwells keep ``t`` below 2^16 at the nominal sample rate.
+
+Sequencer.
+The sequencer issues up to three operations a cycle, one to each unit, from a static microcode with no interlocks and no bypass.
+It has two contexts: background (the loop programs of both chains, chain 0 first when both wait) and handover.
+A handover request takes every issue slot from the next cycle and the background context stalls.
+Operations already in flight finish into their own registers, and the handover program writes its chain's registers only after three cycles.
+If the stalled background program belongs to the handed-over chain it is abandoned; otherwise it resumes where it stopped.
+The first dump of a chain after its handover load is discarded and its loop program restarts at the next one; the chain's symbol count restarts too.
+The microcode never reads a register while a write to it is pending, and an assertion in the register file checks that rule in every simulation.
+Writes to one entry from two ports in one cycle keep the lower port's data and set the sticky conflict bit; the microcode never schedules one.
+
+Budget.
+The handover takes one cycle for the peak, two of transport, at most ten of program and two of NCO load, 15 in all against the bound of 16.
+
+Control (``u_ctrl``)
+--------------------
+
+The control unit holds the AXI4-Lite slave in the ``axi_clk`` domain, the register bank, the cycle counter and stamps, the arbiters and wrappers of the short-code, long-code and history memories, and the symbol FIFOs.
+
+The two clocks are one synchronous family, so signals cross between them as timed paths, without synchronisers.
+The bus side toggles a flag on every ``axi_clk`` edge, and the core side compares two registered copies of it to know which core edge is also a bus edge.
+A request from the bus side is held until the core acknowledges it, and a result for the bus side is held for a whole bus cycle.
+
+SRAM access
+-----------
+
+Every memory is single ported.
+Each read returns its data from a register at the macro's output pins, two cycles after the request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Instance
+     - Users in priority order
+   * - 512x32 snapshot
+     - ``u_acq.u_snapshot``
+     - capture writes, replay reads, bus reads while idle
+   * - 4 x 512x16 sums
+     - ``u_acq.u_sums_0`` to ``_3``
+     - dump read-modify-writes, bus reads while idle
+   * - 64x64 short codes
+     - ``u_ctrl.u_code``
+     - acquisition code window, tracking chain 0, chain 1, bus
+   * - 256x32 long-code states
+     - ``u_ctrl.u_long_code``
+     - tracking chain 0, chain 1, bus
+   * - 512x64 history
+     - ``u_ctrl.u_history``
+     - loop-engine log writes, bus reads
+
+Clocks, resets and modes
+------------------------
+
+``core_clk`` (port ``clk``) is 8.333 ns.
+``axi_clk`` (port ``axi_clk``) is 16.667 ns; its rising edges coincide with every other rising edge of ``clk``.
+Each raw reset reaches only its own two-stage synchroniser (``u_rst_core``, ``u_rst_axi``), which asserts and releases the domain's reset on a clock edge.
+The domain's registers take that reset on their asynchronous reset pins, where it is timed as recovery and removal.
+
+Modes are ``func`` and ``shift``.
+In ``shift`` both clock pins run at 25 MHz, ``test_mode`` is high and ``scan_en`` is high.
+``test_mode`` routes the raw resets around the synchronisers and enables every clock gate through its test input.
+Eight scan chains are stitched by location after the first global placement; chain 7 holds the ``axi_clk`` domain, chains 0 to 6 share the core registers, and no chain ends on a synchroniser's first stage.
