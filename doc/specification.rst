@@ -313,3 +313,37 @@ Modes are ``func`` and ``shift``.
 In ``shift`` both clock pins run at 25 MHz, ``test_mode`` is high and ``scan_en`` is high.
 ``test_mode`` routes the raw resets around the synchronisers and enables every clock gate through its test input.
 Eight scan chains are stitched by location after the first global placement; chain 7 holds the ``axi_clk`` domain, chains 0 to 6 share the core registers, and no chain ends on a synchroniser's first stage.
+
+Unit interfaces
+---------------
+
+The top level, ``rtl/tucana_desp.sv``, names every signal between the units.
+All are in the ``core_clk`` domain unless noted, and a pulse is high for one cycle.
+
+Memory requests (short code, long code).
+A requester holds ``req`` and its address until ``grant``, which the arbiter raises in the cycle it drives the memory.
+The data follow two cycles later, in the cycle of ``rvalid``, on the shared read-data bus.
+
+Bus access to the acquisition memories.
+``u_ctrl`` holds ``acq_mem_req`` with ``acq_mem_sums`` and the address (snapshot word, or phase for the sums) until ``acq_mem_ack`` or ``acq_mem_error`` pulses.
+Acquisition answers with the error at once while it is busy, and otherwise reads the memory and answers with the data.
+
+Register-file access from the bus.
+``u_ctrl`` holds ``le_rf_req`` with the write flag, address and data until ``le_rf_ack``, which carries the read data; it asks only while the engine is inactive.
+
+Issue.
+``le_issue_valid`` pulses with the ``LE_ISSUE`` word, only while the engine is inactive and no issue is in progress.
+``issue_busy`` is high until the last repeat has written back; ``issue_first`` and ``issue_last`` pulse in the cycles of the first and last repeat.
+
+Handover.
+``ho_valid`` pulses with the handover fields.
+The engine pulses ``ho_mark`` with its chain at the count read, and ``ho_load`` with the chain, phase and rates at the NCO load.
+``ho_dropped`` pulses when a handover arrives while the engine is not running.
+
+Dumps and loop outputs.
+``dump_valid[c]`` pulses at a period end of chain c, and ``dump_data[c]`` holds EI, EQ, PI, PQ, LI, LQ, LPI and LPQ (index 0 to 7) until the next one.
+``nco_valid``, ``slip_valid``, ``sym_valid`` and ``log_valid`` pulse with their chain and data.
+The engine requests a slip before the rate update of the same program, and tracking holds long-code lock from an update that had no slip request before it.
+
+Status pulses to the stamps.
+``pass_end`` and ``final_result`` from acquisition, ``ho_loaded`` from tracking and ``issue_first`` and ``issue_last`` from the engine are stamped with the cycle counter in ``u_ctrl``.

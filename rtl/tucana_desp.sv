@@ -205,6 +205,8 @@ module tucana_desp #(
   logic                        le_write_conflict;
   logic                        le_dump_dropped;
   logic                        le_ho_busy;
+  logic                        le_ho_dropped;
+  logic                        le_active;
 
   // UNITS
   tucana_sample_path u_sample (
@@ -391,7 +393,9 @@ module tucana_desp #(
     .log_data         (le_log_data),
     .write_conflict   (le_write_conflict),
     .dump_dropped     (le_dump_dropped),
-    .ho_busy          (le_ho_busy)
+    .ho_busy          (le_ho_busy),
+    .ho_dropped       (le_ho_dropped),
+    .active           (le_active)
   );
 
   tucana_control u_ctrl (
@@ -492,6 +496,8 @@ module tucana_desp #(
     .le_write_conflict  (le_write_conflict),
     .le_dump_dropped    (le_dump_dropped),
     .le_ho_busy         (le_ho_busy),
+    .le_ho_dropped      (le_ho_dropped),
+    .le_active          (le_active),
     .le_ho_code_phase   (le_ho_code_phase),
     .le_ho_load         (le_ho_load),
     .cmd0_sym           (cmd0_sym),
