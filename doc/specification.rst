@@ -63,6 +63,7 @@ With ``NUM_LANES`` = L lanes, a row has ``ceil(2046 / L)`` passes (86 at 24 lane
 Pass ``k`` tests the phases ``p = k * L + l`` for lane ``l``.
 Only lanes with ``p < 2046`` are live: they alone write a sum or reach the peak tracker, so the last pass has ``2046 - (passes - 1) * L`` live lanes (6 at 24 lanes).
 ``ACQ_WINDOW`` limits a row to passes ``first`` to ``first + count - 1``, clipped at the last pass.
+A window that starts beyond the last pass leaves every row empty: no snapshot is captured and the search ends without detection.
 
 Correlation of a pass, for snapshot sample ``n`` = 0 to 2,045 with 4-bit ``(I_n, Q_n)``:
 
@@ -323,10 +324,12 @@ All are in the ``core_clk`` domain unless noted, and a pulse is high for one cyc
 Memory requests (short code, long code).
 A requester holds ``req`` and its address until ``grant``, which the arbiter raises in the cycle it drives the memory.
 The data follow two cycles later, in the cycle of ``rvalid``, on the shared read-data bus.
+Acquisition, the first in priority, must be granted within 90 cycles of its request; tracking tolerates waits of 64 cycles.
 
 Bus access to the acquisition memories.
 ``u_ctrl`` holds ``acq_mem_req`` with ``acq_mem_sums`` and the address (snapshot word, or phase for the sums) until ``acq_mem_ack`` or ``acq_mem_error`` pulses.
 Acquisition answers with the error at once while it is busy, and otherwise reads the memory and answers with the data.
+The request falls in the cycle after the answer.
 
 Register-file access from the bus.
 ``u_ctrl`` holds ``le_rf_req`` with the write flag, address and data until ``le_rf_ack``, which carries the read data; it asks only while the engine is inactive.

@@ -1,0 +1,62 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by reviewers who had no part in it.
+They worked concrete cases through it and reported only faults they could show.
+The plan was corrected for every finding, and no requirement was eased.
+Each finding below is covered by the testbench run or flow run named in its last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 28
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 1
+     - high
+     - At 24 lanes the last pass covers phases 2,040 to 2,063. Phases 2,048 and up wrap to sum addresses 0 to 3, so entries 0 to 15 collect a second magnitude each dwell and a noise-only row can cross the threshold. At 16 and 32 lanes phases 2,046 and 2,047 reach the peak tracker.
+     - Only lanes with a phase below 2,046 write a sum or reach the peak tracker.
+     - Bench run ``test=last_pass``: peaks at phases 0, 2, 17 and 2,045 and a noise-only row that must not hand over, every sum compared with the model.
+   * - 2
+     - high
+     - A row of 86 passes plus a capture moves the next snapshot 674 samples off in code phase, so dwells add peaks at different phases and the noncoherent gain is lost.
+     - Every snapshot of a row starts a whole number of code periods after the row's first one, and the handover uses the first stamp.
+     - Bench run ``test=dwells``: several dwells at a level that one dwell misses and the sum finds, sums compared with the model.
+   * - 3
+     - high
+     - The handover preempts a static schedule. A discriminator result and a handover load meet on W2, a stalled program reads a register after a pending write has landed, and per-context registers leave the chain's integrators at old values so the loop never locks.
+     - Registers are allocated per chain, handover results are operand registers, the background context stalls, in-flight operations finish and the handover writes only after three cycles. The first dump after the jump is discarded. An assertion checks that no register is read with a write pending.
+     - Bench runs ``test=handover_overlap`` (handover during the other chain's update, and two back to back) and ``test=max_doppler`` (handover at the largest bin, which must lock). The pending-write assertion is active in every run.
+   * - 4
+     - medium
+     - Samples arrive every 20 cycles and the NCO loads 10 to 12 cycles after the count read, so about half of all handovers load a phase one sample stale.
+     - Tracking adds the sample strobes that arrive between the count read and the load.
+     - Bench run ``test=handover_sweep``: the handover swept over the 20-cycle sample period, loaded phase compared with the model.
+   * - 5
+     - high
+     - The 64x64 code memory placed under the keep-out with its pins facing north puts 193 pins, clock and address among them, against the halo.
+     - The code memory faces south, its pinless edge under the halo, with tracking below it.
+     - Floorplan check in CI (macro orientation, no macro pin facing the keep-out) and global routing without overflow at the memory.
+   * - 6
+     - high
+     - The register file and execution units are about 14,000 cells, 0.24 mm² at the planned density, against a 450 um cluster of 0.20 mm². The scan flops alone take 0.37 mm², so the die was undercounted.
+     - The cluster is sized from its area and the die from the first synthesis.
+     - First synthesis area by unit and the placed cluster density, in the run records.
+   * - 7
+     - high
+     - With select fan-out in the loop (three buffer levels at a fanout limit of 8) and a slow saturation and write select, the integrator loop needs 7.5 to 8.3 ns of the 8.333 ns period.
+     - Register numbers are decoded a cycle ahead into registered one-hot selects replicated per bit slice, saturation is one mux level, the adder is parallel-prefix and the cluster is bit-sliced.
+     - Placed timing of the integrator path at the slow corner with scan and derate, and the bench figure ``update_interval_cycles``.
+   * - 8
+     - high
+     - An asynchronous reset of the bus domain clears flops that a core register is capturing. A core reset while a history read is outstanding leaves the bus waiting for its response.
+     - Each raw reset reaches only its synchroniser, which asserts and releases on a clock edge, with both clocks running. An accepted transfer is answered with SLVERR when the core domain enters reset.
+     - Bench runs ``test=core_reset`` and ``test=bus_reset``: each reset alone in mid-traffic, a read outstanding at a core reset, and an access in the first cycle after each reset ends.
+   * - 9
+     - medium
+     - The middle of the south edge lies inside the fourth sum bank for die widths from 1,661 to 2,134 um, so ``clk`` and ``rst_n`` placed there land on a macro.
+     - ``clk`` and ``rst_n`` go in the sample-pin gap, where the clock tree is rooted.
+     - Floorplan check in CI of pin sides and positions against the macros.

@@ -1,0 +1,50 @@
+// Running peak of the final noncoherent sums of a search.
+module tucana_peak_tracker
+  import tucana_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  clear,
+  input  logic                  result_valid,
+  input  logic [15:0]           result_value,
+  input  logic [PHASE_BITS-1:0] result_phase,
+  input  logic [BIN_BITS-1:0]   result_bin,
+  input  logic [COUNT_BITS-1:0] result_stamp,
+  output logic                  peak_valid,
+  output logic [15:0]           peak_value,
+  output logic [PHASE_BITS-1:0] peak_phase,
+  output logic [BIN_BITS-1:0]   peak_bin,
+  output logic [COUNT_BITS-1:0] peak_stamp
+);
+
+  // Results arrive in bin order, so an equal sum of a later bin never replaces
+  // the peak and the earlier bin wins.
+  logic replace;
+
+  assign replace = result_valid &
+                   (~peak_valid | (result_value > peak_value) |
+                    ((result_value == peak_value) & (result_phase < peak_phase)));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak_valid <= 1'b0;
+      peak_value <= '0;
+      peak_phase <= '0;
+      peak_bin   <= '0;
+      peak_stamp <= '0;
+    end else if (clear) begin
+      peak_valid <= 1'b0;
+      peak_value <= '0;
+      peak_phase <= '0;
+      peak_bin   <= '0;
+      peak_stamp <= '0;
+    end else if (replace) begin
+      peak_valid <= 1'b1;
+      peak_value <= result_value;
+      peak_phase <= result_phase;
+      peak_bin   <= result_bin;
+      peak_stamp <= result_stamp;
+    end
+  end
+
+endmodule
