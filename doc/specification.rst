@@ -118,8 +118,16 @@ Long-code accumulation is zero from a load until the next period start, since th
 A handover load sets ``phi`` to the loaded Q11.21 phase (ten zero bits appended) plus ``m * rho``, ``theta`` to ``m * omega``, the rates to the loaded ones, and clears the accumulators.
 Here ``m`` is the number of valid samples of the chain from the cycle of the loop engine's count read (``ho_mark``) up to the cycle before the load takes effect, so the loaded phase is never a sample stale.
 ``ho_loaded`` pulses in the first cycle the chain runs at the corrected phase.
+The load takes two cycles when ``m`` is at most two, which covers the nominal sample rate.
+At higher rates the extra rate steps are added two per cycle before the chain runs, and ``ho_loaded`` pulses once it has caught up.
+``HO_STROBES`` saturates at 7.
+Samples that arrive at the new phase before its code words have been fetched step the NCOs but add zero to the accumulators; they fall in the first dump after the load, which the loop engine discards.
+A dump of the old phase can still pulse in the ``ho_load`` cycle, and the engine treats it as belonging to the old track.
 A loop update (``nco_valid``) replaces only the two rates.
-A slip request (``slip_valid``) is remembered until the next period end.
+A slip request (``slip_valid``) is remembered until the next period end; one that arrives in the cycle of a period end counts at the following one.
+The accumulators wrap rather than saturate, since a period uses at most 2,046 * 176, far below the 24-bit range.
+``rngC_phase`` shows a sample two cycles after its strobe and ``dump_valid`` pulses one cycle later.
+``rngC_epoch`` is high in the first cycle in which the period index reads 0.
 
 Tracking fetches 64-bit code words and long-code states ahead of use through the memory arbiter, and tolerates waits of at least 64 cycles.
 
@@ -340,7 +348,7 @@ Issue.
 
 Handover.
 ``ho_valid`` pulses with the handover fields.
-The engine pulses ``ho_mark`` with its chain at the count read, and ``ho_load`` with the chain, phase and rates at the NCO load.
+The engine pulses ``ho_mark`` at the count read, with ``ho_load_chain`` already showing the chain, and ``ho_load`` with the chain, phase and rates at the NCO load.
 ``ho_dropped`` pulses when a handover arrives while the engine is not running.
 
 Dumps and loop outputs.
