@@ -270,8 +270,148 @@ The first dump of a chain after its handover load is discarded and its loop prog
 The microcode never reads a register while a write to it is pending, and an assertion in the register file checks that rule in every simulation.
 Writes to one entry from two ports in one cycle keep the lower port's data and set the sticky conflict bit; the microcode never schedules one.
 
+Microcode.
+Scratch entries 12 to 15 of a chain are S0 to S3.
+A MAC or discriminator result issued in cycle t is readable from cycle t + 3, and an ALU result from t + 1.
+The loop program starts two cycles after ``dump_valid``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - ALU (W0)
+     - MAC (W1)
+     - Discriminator (W2)
+     - Output
+   * - 0
+     - SYM = ADDS(SYM, PI)
+     -
+     - S0 = COSTAS(PI, PQ)
+     -
+   * - 1
+     -
+     - S3 = MULS(KS, SYM, 16)
+     - S1 = ABSSUM(EI, EQ)
+     -
+   * - 2
+     - SYM = MOV 0 at a symbol end
+     -
+     - S2 = ABSSUM(LI, LQ)
+     -
+   * - 3
+     -
+     - DELTA = MULS(KF1, S0, 8)
+     -
+     -
+   * - 4
+     - S3 = SAT8(S3)
+     - OMEGA = MULS(KF2, S0, 4)
+     -
+     -
+   * - 5
+     - S1 = SUBS(S1, S2) (dk)
+     -
+     - S2 = ABSSUM(LPI, LPQ) (lp)
+     - symbol S3 at a symbol end
+   * - 6
+     - FINT = ADDS(FINT, DELTA)
+     - S3 = MULS(KC1, S1, 12)
+     -
+     -
+   * - 7
+     - OMEGA = ADDS(FINT, OMEGA)
+     - DELTA = MULS(KC2, S1, 8)
+     -
+     -
+   * - 8
+     - S2 = SLT(S2, LCT)
+     -
+     -
+     - log {dk, dc}
+   * - 9
+     - CINT = ADDS(CINT, S3)
+     - S0 = MULS(KA, FINT, 16)
+     -
+     -
+   * - 10
+     - DELTA = ADDS(CINT, DELTA)
+     -
+     -
+     - slip if S2
+   * - 12
+     - DELTA = ADDS(DELTA, S0)
+     -
+     -
+     -
+   * - 13
+     - S1 = ADD(DELTA, 2^31)
+     -
+     -
+     - log {OMEGA, DELTA}
+   * - 14
+     -
+     -
+     -
+     - rate update (S1, OMEGA)
+
+The handover program, counted from ``ho_valid`` in cycle 0, writes the chain's registers through the discriminator's pass operation, so its writes obey the three-cycle rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - ALU (W0)
+     - MAC (W1)
+     - Discriminator (W2)
+     - Output
+   * - 1
+     -
+     -
+     - FINT = inc * 2^16
+     - count read, ``ho_mark``
+   * - 2
+     -
+     -
+     - OMEGA = inc * 2^16
+     -
+   * - 3
+     - S0 = SUB(NOW, stamp) (t)
+     -
+     - CINT = delta
+     -
+   * - 4
+     - S2 = SUBP(NOWP, first phase * 2^21) (e)
+     - S1 = MULU(S0, delta, 10)
+     - DELTA = delta
+     -
+   * - 5
+     - S3 = ADDP(p * 2^21, S2)
+     -
+     - SYM = 0
+     -
+   * - 6
+     - S0 = ADD(2^31, delta)
+     -
+     -
+     -
+   * - 7
+     - S3 = ADDPS(S3, S1)
+     -
+     -
+     -
+   * - 8
+     -
+     -
+     -
+     - NCO load (S3, S0, inc * 2^16)
+
+``ho_load`` is high in cycle 9.
+A symbol ends when the chain's dump count reaches ``SYM_CFG``.
+A dump of the handed-over chain between ``ho_valid`` and the load is ignored, and the first dump after the load is discarded.
+Clearing ``run`` also drops dumps whose program has not started.
+
 Budget.
-The handover takes one cycle for the peak, two of transport, at most ten of program and two of NCO load, 15 in all against the bound of 16.
+The handover takes one cycle for the peak, two of transport, nine of program and two of NCO load, 14 in all against the bound of 16.
 
 Control (``u_ctrl``)
 --------------------
