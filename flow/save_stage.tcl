@@ -1,0 +1,2 @@
+write_db $::env(OUTPUT_DB)
+write_def [file rootname $::env(OUTPUT_DB)].def

@@ -1,0 +1,66 @@
+# PLATFORM
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_DIR = $(KIT_DIR)/sg13g2_sram
+TECH_LEF = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef
+SC_LEF = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+MACRO_NAMES = RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
+  RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(SRAM_DIR)/lef/$(macro).lef)
+SLOW_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+PLACE_SITE = CoreSite
+DESIGN_NAME = tucana_desp
+SYNTH_NETLIST_FILES ?= build/synth/tucana_desp.v
+SDC_FILE ?= constraints/tucana_desp.func.sdc
+CONSTRAINT_CHECK ?= scripts/check_constraints.tcl
+
+# FLOORPLAN
+# The core is sized from the netlist at run time: cell area plus the exact
+# growth of the scan swap, times CELL_GROWTH for the clock tree and repairs,
+# plus the macros, at CORE_UTILIZATION of the core less the keep-out and halo.
+CORE_UTILIZATION = 52
+CORE_ASPECT_RATIO = 0.7692
+CELL_GROWTH = 1.18
+CORE_MARGIN = 10
+KEEPOUT_WIDTH = 0.25
+KEEPOUT_HEIGHT = 0.30
+KEEPOUT_HALO = 10
+
+# MACROS
+# The sum banks share out whatever the south edge leaves over beyond the
+# snapshot and the sample gap, so their channels grow with the core.
+MACRO_CHANNEL = 40
+MACRO_PLACE_HALO = 10
+SAMPLE_GAP = 150
+CLUSTER_PATTERN = ^u_le[./]u_(rf|alu)[./]
+CLUSTER_DENSITY = 0.65
+
+# PINS
+IO_PLACER_H = Metal3
+IO_PLACER_V = Metal4
+PIN_EDGE_CLEARANCE = 10
+
+# SCAN
+SCAN_CHAINS = 8
+SCAN_CLOCK_CHAIN = axi_clk
+SCAN_BUFFER = sg13g2_buf_4
+SCAN_FANOUT = 8
+
+# POWER GRID
+# Metal5 straps every 12 rows lie between the rails and cross the SRAM pins;
+# TopMetal1 straps are the block's supply pins.
+PDN_RAIL_WIDTH = 0.44
+PDN_M5_WIDTH = 2.0
+PDN_M5_PITCH = 45.36
+PDN_SRAM_M5_PITCH = 15.12
+PDN_TM1_WIDTH = 2.2
+PDN_TM1_PITCH = 50.4
+
+# PLACE
+MIN_ROUTING_LAYER = Metal2
+MAX_ROUTING_LAYER = Metal5
+PLACE_DENSITY = 0.60
+GPL_TIMING_DRIVEN = 1
+GPL_ROUTABILITY_DRIVEN = 0

@@ -1,0 +1,394 @@
+import math
+import os
+import re
+import sys
+import tempfile
+
+import odb
+
+SETTINGS = ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "CORE_UTILIZATION", "CELL_GROWTH",
+            "KEEPOUT_WIDTH", "KEEPOUT_HEIGHT", "KEEPOUT_HALO", "MACRO_CHANNEL", "SAMPLE_GAP",
+            "SCAN_CHAINS", "SCAN_CLOCK_CHAIN", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"]
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+GRID_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
+FIRST_STAGE = re.compile(r"^u_rst_(core|axi)[./]stage1")
+UTILISATION_TOLERANCE = 3.0
+
+# Each SRAM by master: its edge of the core and the way its pins face
+MACRO_PLAN = {
+    "RM_IHPSG13_1P_512x16": ("south", "north"),
+    "RM_IHPSG13_1P_512x32": ("south", "north"),
+    "RM_IHPSG13_1P_512x64": ("north", "south"),
+    "RM_IHPSG13_1P_256x32": ("north", "south"),
+    "RM_IHPSG13_1P_64x64": ("east", "south"),
+}
+
+failures = []
+
+
+def check(condition, message):
+    if not condition:
+        failures.append(message)
+    return condition
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def box_of(rect):
+    return (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
+
+
+def load(def_file, settings):
+    db = odb.dbDatabase.create()
+    for lef in [settings["TECH_LEF"], settings["SC_LEF"]] + settings["ADDITIONAL_LEFS"].split():
+        odb.read_lef(db, lef)
+    chip = odb.read_def(db.getTech(), def_file)
+    if chip is None:
+        raise RuntimeError(f"cannot read {def_file}")
+    return db, chip.getBlock()
+
+
+def keepout_boxes(block, settings):
+    """The keep-out and its halo as the flow derives them, snapped to sites and rows."""
+    core = box_of(block.getCoreArea())
+    die = box_of(block.getDieArea())
+    site = block.getDb().getTech().getDbUnitsPerMicron()
+    site_width = site_height = None
+    for row in block.getRows():
+        site_width, site_height = row.getSite().getWidth(), row.getSite().getHeight()
+        break
+    dbu = block.getDb().getTech().getDbUnitsPerMicron()
+    width, height = core[2] - core[0], core[3] - core[1]
+    keepout_x = core[2] - math.floor(float(settings["KEEPOUT_WIDTH"]) * width / site_width) * site_width
+    keepout_y = core[3] - math.floor(float(settings["KEEPOUT_HEIGHT"]) * height / site_height) * site_height
+    halo = round(float(settings["KEEPOUT_HALO"]) * dbu)
+    halo_x = keepout_x - math.ceil(halo / site_width) * site_width
+    halo_y = keepout_y - math.ceil(halo / site_height) * site_height
+    return (keepout_x, keepout_y, die[2], die[3]), (halo_x, halo_y, die[2], die[3])
+
+
+def check_utilisation(block, settings, halo_box):
+    core = box_of(block.getCoreArea())
+    clipped = (halo_box[0], halo_box[1], min(halo_box[2], core[2]), min(halo_box[3], core[3]))
+    usable = (core[2] - core[0]) * (core[3] - core[1]) - (clipped[2] - clipped[0]) * (clipped[3] - clipped[1])
+    cells = macros = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight()
+        if master.isBlock():
+            macros += area
+        else:
+            cells += area
+    placed = 100.0 * (cells + macros) / usable
+    projected = 100.0 * (cells * float(settings["CELL_GROWTH"]) + macros) / usable
+    target = float(settings["CORE_UTILIZATION"])
+    print(f"utilisation: placed {placed:.1f} %, with growth {projected:.1f} %, target {target:.0f} %")
+    check(abs(projected - target) <= UTILISATION_TOLERANCE,
+          f"utilisation with growth {projected:.1f} % is not within {UTILISATION_TOLERANCE} of {target} %")
+
+
+def check_keepout(block, halo_box):
+    blocked = [box_of(blockage.getBBox()) for blockage in block.getBlockages() if blockage.getInstance() is None]
+    check(any(b[0] <= halo_box[0] and b[1] <= halo_box[1] and b[2] >= halo_box[2] and b[3] >= halo_box[3]
+              for b in blocked), "no placement blockage covers the keep-out and its halo")
+    routing = [layer.getName() for layer in block.getDb().getTech().getLayers() if layer.getType() == "ROUTING"]
+    covered = set()
+    for obstruction in block.getObstructions():
+        b = box_of(obstruction.getBBox())
+        if b[0] <= halo_box[0] and b[1] <= halo_box[1] and b[2] >= halo_box[2] and b[3] >= halo_box[3]:
+            covered.add(obstruction.getBBox().getTechLayer().getName())
+    check(set(routing) <= covered, f"no routing blockage over the keep-out on {sorted(set(routing) - covered)}")
+    inside = [inst.getName() for inst in block.getInsts() if overlaps(box_of(inst.getBBox()), halo_box)]
+    check(not inside, f"{len(inside)} instances in the keep-out or its halo, such as {inside[:3]}")
+    rows = [row.getName() for row in block.getRows() if overlaps(box_of(row.getBBox()), halo_box)]
+    check(not rows, f"{len(rows)} rows reach into the keep-out or its halo")
+    grid = 0
+    for net in block.getNets():
+        if not net.isSpecial():
+            continue
+        for swire in net.getSWires():
+            for wire in swire.getWires():
+                if overlaps(box_of(wire), halo_box):
+                    grid += 1
+                if not wire.isVia():
+                    check(wire.getTechLayer().getName() in GRID_LAYERS,
+                          f"grid shape of {net.getName()} on {wire.getTechLayer().getName()}")
+    check(grid == 0, f"{grid} grid shapes in the keep-out or its halo")
+
+
+FLIPS = {
+    "R0": {}, "MX": {"south": "north", "north": "south"}, "MY": {"east": "west", "west": "east"},
+    "R180": {"south": "north", "north": "south", "east": "west", "west": "east"},
+}
+
+
+def pin_side(inst):
+    """The side of the placed macro that its signal pins lie on."""
+    master = inst.getMaster()
+    width, height = master.getWidth(), master.getHeight()
+    points = []
+    for mterm in master.getMTerms():
+        if mterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for mpin in mterm.getMPins():
+            for shape in mpin.getGeometry():
+                points.append(((shape.xMin() + shape.xMax()) / 2, (shape.yMin() + shape.yMax()) / 2))
+    if not points or inst.getOrient() not in FLIPS:
+        return None
+    distance = {
+        "south": sum(y for _, y in points),
+        "north": sum(height - y for _, y in points),
+        "west": sum(x for x, _ in points),
+        "east": sum(width - x for x, _ in points),
+    }
+    side = min(distance, key=distance.get)
+    return FLIPS[inst.getOrient()].get(side, side)
+
+
+def facing_region(box, side, depth):
+    """The channel in front of a macro's pin edge, which must stay routable."""
+    if side == "north":
+        return (box[0], box[3], box[2], box[3] + depth)
+    if side == "south":
+        return (box[0], box[1] - depth, box[2], box[1])
+    if side == "east":
+        return (box[2], box[1], box[2] + depth, box[3])
+    return (box[0] - depth, box[1], box[0], box[3])
+
+
+def check_macros(block, settings, halo_box):
+    core = box_of(block.getCoreArea())
+    die = box_of(block.getDieArea())
+    dbu = block.getDb().getTech().getDbUnitsPerMicron()
+    grid = block.getDb().getTech().getManufacturingGrid()
+    channel = float(settings["MACRO_CHANNEL"]) * dbu
+    macros = sorted((inst for inst in block.getInsts() if inst.getMaster().isBlock()), key=lambda i: i.getName())
+    check(len(macros) == 8, f"{len(macros)} macros, not 8")
+    placed = {}
+    for inst in macros:
+        name, box = inst.getName(), box_of(inst.getBBox())
+        plan = next((value for key, value in MACRO_PLAN.items() if inst.getMaster().getName().startswith(key)), None)
+        if not check(plan is not None, f"{name} has no place in the plan"):
+            continue
+        edge, facing = plan
+        placed.setdefault(inst.getMaster().getName(), []).append(box)
+        side = pin_side(inst)
+        print(f"macro {name:34} {inst.getOrient():3} at ({box[0] / dbu:.2f}, {box[1] / dbu:.2f}), pins face {side}")
+        check(side == facing, f"{name} pins face {side}, not {facing}")
+        check(side is not None and not overlaps(facing_region(box, side, channel), halo_box), f"{name} pins face the keep-out or its halo")
+        check(inst.getPlacementStatus() in ("LOCKED", "FIRM", "COVER"), f"{name} is not fixed")
+        check(box[0] % grid == 0 and box[1] % grid == 0, f"{name} is off the manufacturing grid")
+        check(core[0] <= box[0] and core[1] <= box[1] and box[2] <= core[2] and box[3] <= core[3],
+              f"{name} lies outside the core")
+        check(not overlaps(box, halo_box), f"{name} overlaps the keep-out or its halo")
+        flush = {"south": box[1] == core[1], "north": box[3] == core[3], "east": box[2] == core[2]}[edge]
+        check(flush, f"{name} is not flush with the {edge} edge of the core")
+        for other in macros:
+            if other.getName() > name:
+                grown = (box[0] - channel + 1, box[1] - channel + 1, box[2] + channel - 1, box[3] + channel - 1)
+                check(not overlaps(grown, box_of(other.getBBox())),
+                      f"{name} and {other.getName()} are closer than {settings['MACRO_CHANNEL']} um")
+
+    banks = sorted(placed.get("RM_IHPSG13_1P_512x16_c2_bm_bist", []))
+    snapshot = placed.get("RM_IHPSG13_1P_512x32_c2_bm_bist", [None])[0]
+    history = placed.get("RM_IHPSG13_1P_512x64_c2_bm_bist", [None])[0]
+    long_code = placed.get("RM_IHPSG13_1P_256x32_c2_bm_bist", [None])[0]
+    code = placed.get("RM_IHPSG13_1P_64x64_c2_bm_bist", [None])[0]
+    if check(len(banks) == 4 and None not in (snapshot, history, long_code, code), "SRAMs missing"):
+        check(banks[0][0] == core[0], "first sum bank is not in the southwest corner")
+        check(snapshot[2] == core[2], "snapshot is not in the southeast corner")
+        gap = (snapshot[0] - banks[-1][2]) / dbu
+        check(abs(gap - float(settings["SAMPLE_GAP"])) < 5, f"sample gap is {gap:.1f} um")
+        check(history[0] == core[0], "history is not in the northwest corner")
+        check(long_code[0] > history[2] and long_code[2] + channel <= halo_box[0],
+              "long-code memory is not between history and the keep-out halo")
+        check(code[3] <= halo_box[1] and halo_box[1] - code[3] < block.getRows()[0].getSite().getHeight(),
+              "code memory top is not just under the keep-out halo")
+    return banks, snapshot, code
+
+
+def check_pins(block, banks, snapshot, code):
+    if not banks or snapshot is None or code is None:
+        return
+    die = box_of(block.getDieArea())
+    groups = [
+        (re.compile(r"^(smp|clk$|rst_n$)"), "south", banks[-1][2], snapshot[0]),
+        (re.compile(r"^(cmd|rng)"), "east", snapshot[3], code[1]),
+        (re.compile(r"^(s_axi_|axi_clk$|axi_rst_n$|test_mode$|scan_en$|scan_in|scan_out)"), "west", None, None),
+    ]
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        group = next((g for g in groups if g[0].match(name)), None)
+        if not check(group is not None, f"port {name} belongs to no side"):
+            continue
+        _, side, low, high = group
+        for bpin in bterm.getBPins():
+            for shape in bpin.getBoxes():
+                box = box_of(shape)
+                layer = shape.getTechLayer().getName()
+                check(layer in SIGNAL_LAYERS, f"pin {name} on {layer}")
+                edge = {"south": box[1] == die[1], "north": box[3] == die[3],
+                        "west": box[0] == die[0], "east": box[2] == die[2]}[side]
+                check(edge, f"pin {name} is not on the {side} edge")
+                if low is not None:
+                    middle = (box[0] + box[2]) / 2 if side == "south" else (box[1] + box[3]) / 2
+                    check(low < middle < high, f"pin {name} lies outside its stretch of the {side} edge")
+
+
+def clock_root(net, cache):
+    seen = net
+    while net is not None:
+        if net.getName() in cache:
+            return cache[net.getName()]
+        if net.getBTerms():
+            root = net.getBTerms()[0].getName()
+            cache[seen.getName()] = root
+            return root
+        driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+        if driver is None:
+            return None
+        inputs = {i.getMTerm().getName(): i.getNet() for i in driver.getInst().getITerms()
+                  if i.isInputSignal() and i.getNet() is not None}
+        net = inputs.get("CLK") or (next(iter(inputs.values())) if len(inputs) == 1 else None)
+    return None
+
+
+def through_buffers(net):
+    """The nets that carry a net's value through the buffers and inverter
+    pairs that repair put in."""
+    reached, pending, seen = [], [(net, 0)], set()
+    while pending:
+        net, parity = pending.pop()
+        if (net.getName(), parity) in seen:
+            continue
+        seen.add((net.getName(), parity))
+        if parity == 0:
+            reached.append(net)
+        for iterm in net.getITerms():
+            master = iterm.getInst().getMaster().getName()
+            if iterm.isInputSignal() and re.match(r"sg13g2_(buf|inv)_", master):
+                output = next((i for i in iterm.getInst().getITerms() if i.isOutputSignal()), None)
+                if output is not None and output.getNet() is not None:
+                    pending.append((output.getNet(), parity ^ master.startswith("sg13g2_inv")))
+    return reached
+
+
+def check_scan(block, settings):
+    chains = int(settings["SCAN_CHAINS"])
+    flops = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf")}
+    plain = [inst.getName() for inst in block.getInsts() if re.match(r"sg13g2_df", inst.getMaster().getName())]
+    check(not plain, f"{len(plain)} flops were not swapped for scan flops")
+    cache = {}
+    reached = set()
+    sizes = []
+    for chain in range(chains):
+        port = block.findBTerm(f"scan_in[{chain}]")
+        if not check(port is not None and port.getNet() is not None, f"scan_in[{chain}] drives nothing"):
+            continue
+        net, members = port.getNet(), []
+        while True:
+            nxt = [i.getInst() for reached_net in through_buffers(net) for i in reached_net.getITerms()
+                   if i.getMTerm().getName() == "SCD"]
+            if len(nxt) != 1:
+                break
+            inst = nxt[0]
+            if not check(inst.getName() not in reached, f"chain {chain} loops at {inst.getName()}"):
+                break
+            members.append(inst)
+            reached.add(inst.getName())
+            net = inst.findITerm("Q").getNet()
+            if net is None:
+                break
+        sizes.append(len(members))
+        if not check(members, f"chain {chain} is empty"):
+            continue
+        out = block.findBTerm(f"scan_out[{chain}]")
+        ends = net is not None and out is not None and any(out in n.getBTerms() for n in through_buffers(net))
+        check(ends, f"chain {chain} does not end at scan_out[{chain}]")
+        check(not FIRST_STAGE.match(members[-1].getName()),
+              f"chain {chain} ends on a synchroniser's first stage {members[-1].getName()}")
+        roots = {clock_root(inst.findITerm("CLK").getNet(), cache) for inst in members}
+        wanted = settings["SCAN_CLOCK_CHAIN"] if chain == chains - 1 else "clk"
+        check(roots == {wanted}, f"chain {chain} is clocked by {sorted(map(str, roots))}, not {wanted}")
+        sce = {inst.findITerm("SCE").getNet() is not None for inst in members}
+        check(sce == {True}, f"chain {chain} has flops without scan enable")
+    print(f"scan chains: {sizes}")
+    check(len(reached) == len(flops), f"{len(flops) - len(reached)} scan flops are in no chain")
+    core = sizes[:chains - 1]
+    if core:
+        check(max(core) - min(core) <= max(2, 0.02 * max(core)), f"core chains are not balanced: {core}")
+
+
+def check_layers(settings):
+    low, high = settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"]
+    check(high == "Metal5", f"signals reach {high}, not Metal5")
+    check(low in SIGNAL_LAYERS, f"signals start on {low}")
+
+
+def run(def_file, settings):
+    db, block = load(def_file, settings)
+    _, halo_box = keepout_boxes(block, settings)
+    check_layers(settings)
+    check_utilisation(block, settings, halo_box)
+    check_keepout(block, halo_box)
+    banks, snapshot, code = check_macros(block, settings, halo_box)
+    check_pins(block, banks, snapshot, code)
+    check_scan(block, settings)
+
+
+BAD_DEF = """VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN tiny ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 1200000 900000 ) ;
+ROW ROW_0 CoreSite 10080 11340 N DO 2000 BY 1 STEP 480 0 ;
+ROW ROW_1 CoreSite 10080 876780 FS DO 2400 BY 1 STEP 480 0 ;
+COMPONENTS 2 ;
+    - u_code RM_IHPSG13_1P_64x64_c2_bm_bist + FIXED ( 400000 500000 ) FS ;
+    - u_flop sg13g2_dfrbp_1 + PLACED ( 1100000 850000 ) N ;
+END COMPONENTS
+PINS 1 ;
+    - clk + NET clk + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER TopMetal1 ( -500 0 ) ( 500 1000 ) + PLACED ( 1190000 450000 ) N ;
+END PINS
+NETS 1 ;
+    - clk ( PIN clk ) ( u_flop CLK ) ;
+END NETS
+END DESIGN
+"""
+
+
+def main():
+    missing = [name for name in SETTINGS if not os.environ.get(name)]
+    if missing:
+        print(f"FLOORPLAN CHECK CANNOT RUN: settings missing from the environment: {missing}")
+        return 2
+    settings = {name: os.environ[name] for name in SETTINGS}
+    arguments = [word for word in sys.argv[1:] if word != "-exit"]
+    if arguments == ["--bad"]:
+        folder = tempfile.mkdtemp()
+        def_file = os.path.join(folder, "bad.def")
+        with open(def_file, "w") as bad:
+            bad.write(BAD_DEF)
+    elif len(arguments) == 1:
+        def_file = arguments[0]
+    else:
+        print("usage: openroad -python -exit scripts/check_floorplan.py PLACED.def | --bad")
+        return 2
+    try:
+        run(def_file, settings)
+    except Exception as error:
+        failures.append(f"check stopped: {error!r}")
+    for failure in failures:
+        print(f"FAIL: {failure}")
+    print(f"FLOORPLAN CHECK {'FAIL' if failures else 'PASS'}: {def_file}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
