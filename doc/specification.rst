@@ -471,6 +471,7 @@ All are in the ``core_clk`` domain unless noted, and a pulse is high for one cyc
 
 Memory requests (short code, long code).
 A requester holds ``req`` and its address until ``grant``, which the arbiter raises in the cycle it drives the memory.
+The grant is registered, so it comes one cycle after the request at the earliest, and a requester that asks again at once is granted at most every other cycle.
 The data follow two cycles later, in the cycle of ``rvalid``, on the shared read-data bus.
 Acquisition, the first in priority, must be granted within 90 cycles of its request; tracking tolerates waits of 64 cycles.
 

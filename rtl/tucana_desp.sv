@@ -398,7 +398,9 @@ module tucana_desp #(
     .active           (le_active)
   );
 
-  tucana_control u_ctrl (
+  tucana_control #(
+    .NUM_LANES (NUM_LANES)
+  ) u_ctrl (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .axi_clk            (axi_clk),
