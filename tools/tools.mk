@@ -1,0 +1,24 @@
+# SYNTHESIS
+SYNTH_THREADS ?= 4
+SYNTH = gatesyn tools/synth.tcl
+
+# PLACE AND ROUTE
+# $(PNR) script.tcl runs an OpenROAD script to its end, without the init file
+PNR_THREADS ?= 4
+PNR = laypnr -threads $(PNR_THREADS) -no_init -no_splash -exit
+
+# SIMULATION
+SIM_SEED ?= 1
+SIM = poppy sim --seed $(SIM_SEED)
+
+# EQUIVALENCE
+# $(EQUIV) JOB NETLIST|ODB STAGES|- scan|plain THREADS WALL_S SOURCES..
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S ?= 3600
+EQUIV_SCRIPT = tools/eqcheck_job.sh
+EQUIV = $(EQUIV_SCRIPT)
+
+# The equivalence target also answers to the checker's name
+.PHONY: eqcheck
+eqcheck: equiv
+
