@@ -1,0 +1,92 @@
+.DEFAULT_GOAL := all
+include tools/tools.mk
+
+BUILD := build
+BUILD_DIR := $(shell realpath -m $(BUILD))
+STAMPS := $(BUILD)/stamps
+$(shell mkdir -p $(BUILD_DIR))
+
+# Sources in the order of design.json, each file once
+RTL_FILES := $(shell python3 -c 'import glob, json; files = []; [files.append(f) for p in json.load(open("design.json"))["files"] for f in sorted(glob.glob(p)) if f not in files]; print(" ".join(files))')
+
+.DELETE_ON_ERROR:
+.PHONY: all synth equiv early check-constraints ci FORCE
+
+all: synth
+
+# CONTENT STAMPS
+# A stamp holds the sums of its stage's inputs and the stage's command, and is
+# rewritten only when they change. Stages depend on their stamp, so an input
+# that is touched but equal redoes nothing.
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(STAMP_FILES_$*); echo '$(STAMP_TEXT_$*)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# SYNTHESIS
+SYNTH_OUT := $(BUILD)/synth
+FUNC_SDC := constraints/tucana_desp.func.sdc
+SHIFT_SDC := constraints/tucana_desp.shift.sdc
+
+STAMP_FILES_synth = $(RTL_FILES) design.json tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(SHIFT_SDC) scripts/check_constraints.tcl
+STAMP_TEXT_synth = $(SYNTH) $(SYNTH_THREADS) $(PNR)
+
+synth: $(SYNTH_OUT)/tucana_desp.v
+
+# The netlist stands only if both modes' constraints match it without a gap
+$(SYNTH_OUT)/tucana_desp.v: $(STAMPS)/synth.sum
+	@mkdir -p $(SYNTH_OUT)
+	$(SYNTH) $(SYNTH_OUT) $(SYNTH_THREADS) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_OUT)/synth.log 2>&1 || { tail -20 $(SYNTH_OUT)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_OUT)/synth.log
+	CHECK_NETLIST=$@ CHECK_SDC=$(FUNC_SDC) CHECK_REPORT=$(SYNTH_OUT)/timing_func.rpt \
+	  $(PNR) scripts/check_constraints.tcl > $(SYNTH_OUT)/check_func.log 2>&1 || { grep CONSTRAINTS $(SYNTH_OUT)/check_func.log; exit 1; }
+	CHECK_NETLIST=$@ CHECK_SDC=$(SHIFT_SDC) CHECK_REPORT=$(SYNTH_OUT)/timing_shift.rpt \
+	  $(PNR) scripts/check_constraints.tcl > $(SYNTH_OUT)/check_shift.log 2>&1 || { grep CONSTRAINTS $(SYNTH_OUT)/check_shift.log; exit 1; }
+	@cat $(SYNTH_OUT)/units.rpt
+
+# EQUIVALENCE
+# The synthesized netlist by default. A layout after scan is checked with
+# EQ_JOB=layout EQ_NETLIST=build/layout/9_global_place.odb EQ_KIND=scan
+EQ_JOB ?= synth
+EQ_NETLIST ?= $(SYNTH_OUT)/tucana_desp.v
+EQ_STAGES ?= $(SYNTH_OUT)/stages
+EQ_KIND ?= plain
+
+STAMP_FILES_eq_$(EQ_JOB) = $(EQ_NETLIST) $(RTL_FILES) $(EQUIV_SCRIPT) tools/tools.mk
+STAMP_TEXT_eq_$(EQ_JOB) = $(EQUIV) $(EQ_STAGES) $(EQ_KIND) $(EQUIV_THREADS) $(EQUIV_WALL_S)
+
+equiv: $(BUILD)/eq/$(EQ_JOB).pass
+
+$(STAMPS)/eq_$(EQ_JOB).sum: $(EQ_NETLIST)
+
+$(BUILD)/eq/$(EQ_JOB).pass: $(STAMPS)/eq_$(EQ_JOB).sum
+	@rm -f $@
+	$(EQUIV) $(EQ_JOB) $(EQ_NETLIST) $(EQ_STAGES) $(EQ_KIND) $(EQUIV_THREADS) $(EQUIV_WALL_S) $(RTL_FILES)
+	@cp $(BUILD)/eq/$(EQ_JOB)/summary.txt $@
+
+# CONSTRAINT CHECK
+# On any netlist or DEF that the layout writes, both modes
+CHECK_INPUT ?= $(SYNTH_OUT)/tucana_desp.v
+
+check-constraints: $(CHECK_INPUT)
+	CHECK_NETLIST=$(CHECK_INPUT) CHECK_SDC=$(FUNC_SDC) $(PNR) scripts/check_constraints.tcl
+	CHECK_NETLIST=$(CHECK_INPUT) CHECK_SDC=$(SHIFT_SDC) $(PNR) scripts/check_constraints.tcl
+
+# EARLY SIGN-OFF
+# Another input, such as a placed DEF, is given its own EARLY_OUT
+EARLY_INPUT ?= $(SYNTH_OUT)/tucana_desp.v
+EARLY_OUT ?= $(BUILD_DIR)/signoff_early
+
+early: $(EARLY_INPUT)
+	signoff run signoff/tucana_desp.toml --early $(EARLY_INPUT) --out $(EARLY_OUT)
+
+# CONTINUOUS INTEGRATION
+ci:
+	signoff validate signoff/tucana_desp.toml
+	signoff lock
+	$(MAKE) synth
+	$(MAKE) early EARLY_OUT=$(BUILD_DIR)/signoff_ci_early
+
+-include flow/layout.mk

@@ -1,0 +1,51 @@
+include = "signoff/tucana_desp.limits.toml"
+design = "design.json"
+
+# The bus clock shares the core clock's source and every other rising edge
+related_clocks = [["core_clk", "axi_clk"]]
+
+[files]
+synth = "build/synth/tucana_desp.v"
+def = "build/layout/tucana_desp.def"
+gds = "build/layout/tucana_desp.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tucana_desp.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tucana_desp.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "test_mode routes the raw resets around the synchronisers, and the tester drives them as timed inputs of the shift clocks"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "each raw reset reaches only the first stage of its own two-stage synchroniser, u_rst_core or u_rst_axi"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the eight chains are stitched by location after the first global placement"
