@@ -2,12 +2,14 @@
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_DIR = $(KIT_DIR)/sg13g2_sram
-TECH_LEF = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef
-SC_LEF = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# Sign-off reads the layout with the platform's LEFs, whose via rules differ
+# from the kit's, so the layout is made with the same ones.
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 MACRO_NAMES = RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
   RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
   RM_IHPSG13_1P_512x64_c2_bm_bist
-ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(SRAM_DIR)/lef/$(macro).lef)
+ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(firstword $(wildcard $(PLATFORM_DIR)/lef/$(macro).lef) $(SRAM_DIR)/lef/$(macro).lef))
 SLOW_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 PLACE_SITE = CoreSite

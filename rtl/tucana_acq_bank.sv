@@ -380,6 +380,7 @@ module tucana_acq_bank
 
   // LANES
   logic [NUM_LANES-1:0][35:0] dump;
+  logic [31:0][35:0]          dump_padded;
   logic [4:0]                 drain_lane;
 
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
@@ -405,6 +406,12 @@ module tucana_acq_bank
   logic [15:0]       result_value;
   logic [PHASE_BITS-1:0] result_phase;
 
+  // The drain index has five bits for every lane count, so the unused entries read zero
+  always_comb begin
+    dump_padded = '0;
+    dump_padded[NUM_LANES-1:0] = dump;
+  end
+
   tucana_acq_sums #(
     .NUM_LANES (NUM_LANES)
   ) u_sums (
@@ -417,7 +424,7 @@ module tucana_acq_bank
     .first_dwell     (dwell == '0),
     .last_dwell      (dwell == dwell_last),
     .lane            (drain_lane),
-    .dump_lane       (dump[drain_lane]),
+    .dump_lane       (dump_padded[drain_lane]),
     .bank_select     (rmw_select),
     .bank_write      (rmw_write),
     .bank_address    (rmw_address),

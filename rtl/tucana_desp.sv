@@ -1,6 +1,6 @@
 // Command and ranging despreader for two receive chains.
 module tucana_desp #(
-  parameter int NUM_LANES = 24
+  parameter int NUM_LANES = 16
 ) (
   // CORE CLOCK AND RESET
   input  logic        clk,
