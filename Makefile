@@ -83,10 +83,8 @@ early: $(EARLY_INPUT)
 	signoff run signoff/tucana_desp.toml --early $(EARLY_INPUT) --out $(EARLY_OUT)
 
 # CONTINUOUS INTEGRATION
+# Each step runs even after another has failed; the last line counts them
 ci:
-	signoff validate signoff/tucana_desp.toml
-	signoff lock
-	$(MAKE) synth
-	$(MAKE) early EARLY_OUT=$(BUILD_DIR)/signoff_ci_early
+	scripts/ci.sh
 
 -include flow/layout.mk

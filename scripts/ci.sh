@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Runs each CI step, keeps going after a failure, and prints a count at the end.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+log_dir=build/ci
+mkdir -p "$log_dir"
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  echo "=== $name"
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - started)) s)"
+    tail -25 "$log_dir/$name.log"
+  fi
+}
+
+# CONFIGURATION
+step validate signoff validate signoff/tucana_desp.toml
+step lock signoff lock
+
+# FUNCTION
+step function signoff run signoff/tucana_desp.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench} \
+  -j ${CI_JOBS:-8} --out build/signoff/ci_function
+
+# LAYOUT THROUGH GLOBAL PLACEMENT
+step layout make layout
+step equivalence make equiv EQ_JOB=placed EQ_NETLIST=build/layout/9_global_place.odb EQ_STAGES=- EQ_KIND=scan
+step early make early EARLY_INPUT=build/layout/9_global_place.def EARLY_OUT="$(realpath -m build/signoff/ci_early)"
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
