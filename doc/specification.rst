@@ -499,3 +499,88 @@ The engine requests a slip before the rate update of the same program, and track
 
 Status pulses to the stamps.
 ``pass_end`` and ``final_result`` from acquisition, ``ho_loaded`` from tracking and ``issue_first`` and ``issue_last`` from the engine are stamped with the cycle counter in ``u_ctrl``.
+
+Size
+----
+
+``NUM_LANES`` sets the size of the acquisition bank.
+The first synthesis, at 24 lanes, gave 40,688 cells against the planned 32,000, so the bank was set to 16 lanes, the smallest accepted count and the nearest to the plan.
+At 16 lanes a row has 128 passes, the last with 14 live lanes, and a row takes about 264,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimate
+     - 24 lanes
+     - 16 lanes
+   * - Sample path (``u_sample``)
+     - 3,000
+     - 957
+     - 948
+   * - Acquisition (``u_acq``)
+     - 7,500
+     - 11,215
+     - 8,672
+   * - Tracking (``u_trk``)
+     - 4,000
+     - 7,802
+     - 7,774
+   * - Register file (``u_le.u_rf``)
+     - 11,000
+     - 8,614
+     - 8,707
+   * - Execution units and sequencer (rest of ``u_le``)
+     - 3,000
+     - 8,107
+     - 8,116
+   * - Control (``u_ctrl``)
+     - 3,500
+     - 3,808
+     - 3,838
+   * - Total, with top-level buffers
+     - 32,000
+     - 40,688
+     - 38,223
+
+The overrun is mostly registers: 8,526 flip-flops against the 5,800 that the plan assumed.
+Tracking keeps eight accumulators and eight dump registers of 24 bits per chain, and the loop engine's sequencer, MAC and one-hot select copies add about 5,000 cells over the estimate.
+Run records in ``runs/`` give the figures and the runs behind them.
+
+Floorplan
+---------
+
+The macro is a rectangle 1.3 times as wide as it is high.
+Its core is sized from the synthesized netlist at 52% utilisation of the core less the keep-out and its halo:
+
+* standard-cell area after synthesis, plus the exact growth of the scan swap (the area of each flip-flop's scan twin);
+* times 1.18 for the clock trees, hold buffers and repair;
+* plus the eight macros, 511,037 um²;
+* divided by 0.52, plus the keep-out and halo.
+
+At 16 lanes this gives 1,446,649 um² needed and a core of 1,981 x 1,527 um (die 2,001 x 1,550 um).
+The northeast corner, 25% of the core width by 30% of its height (495 x 458 um), is kept out for the chip's frequency synthesizer, with a 10 um halo.
+It holds a placement blockage and a routing obstruction on every layer, and no grid.
+
+Macro placement follows the data flow:
+
+* South edge, pins facing north: the four sum banks from the southwest corner, a 150 um gap for the sample pins, ``clk``, ``rst_n`` and the sample path, then the snapshot memory in the southeast corner. The lanes sit in the band above them.
+* North edge, pins facing south: the history memory in the northwest corner, then the long-code memory, ending short of the keep-out halo. The loop-engine cluster sits under the history memory.
+* East side: the code memory flush with the east edge, its pinless top edge just under the halo and its pins facing south, with tracking below it beside the command and ranging pins.
+* Channels of at least 40 um between macros; every macro is flush with the core edge.
+
+The register file and ALU are placed in a region of their own under the history memory, sized at 65% density from their synthesized area: 8,707 cells and 189,539 um² give a region of 540 x 540 um.
+
+Pins: samples, ``clk`` and ``rst_n`` on the south edge in the sample gap; command and ranging on the east edge below the keep-out; the bus, its clock and reset, and the test ports on the west edge.
+Signals use Metal1 to Metal5.
+
+Power grid: Metal1 rails, Metal5 horizontal straps every 45.36 um and TopMetal1 vertical straps every 50.4 um, which are the macro's supply pins.
+Metal5 straps every 15.12 um over each SRAM cross its Metal4 supply pins.
+
+Margins
+-------
+
+* Integrator loop: clock-to-output 0.5 ns, read mux on registered one-hot selects 1.4 ns, 32-bit parallel-prefix add 2.0 ns, saturation 0.4 ns, write-data select 0.8 ns and scan-flop setup 0.3 ns make 5.4 ns, or 5.9 ns with the 5% derate and 0.25 ns of uncertainty, leaving 2.4 ns of the 8.333 ns period for wires across the cluster.
+* SRAM reads: 6.5 ns clock-to-output for the 512-word memories (5.2 ns for 64 and 256 words) plus derate, uncertainty and setup leave about 1 ns for the wire into the output register at the macro pins.
+* Ports: sample inputs have 8.333 - 3.3 - 0.25 = 4.8 ns to their first register, command and ranging outputs 3.9 ns from theirs, and the bus about 8.9 ns of its 16.666 ns period.
+* Bus clock: ``axi_clk`` is constrained at 16.666 ns, exactly twice the core period, so that the timer pairs each bus edge with the core edge it coincides with; at 16.667 ns it pairs a core edge with a bus edge 1 ps later.
