@@ -11,6 +11,12 @@ PNR = laypnr -threads $(PNR_THREADS) -no_init -no_splash -exit
 SIM_SEED ?= 1
 SIM = poppy sim --seed $(SIM_SEED)
 
+# $(SIM_RUN) TOP FILES.. +ARGS builds and runs one testbench top in four
+# states, and exits non-zero on $fatal or $error
+SIM_THREADS ?= 4
+SIM_RUN = $(SIM) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top
+SIM_NO_ASSERT = --no-assert
+
 # EQUIVALENCE
 # $(EQUIV) JOB NETLIST|ODB STAGES|- scan|plain THREADS WALL_S SOURCES..
 EQUIV_THREADS ?= 4
