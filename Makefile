@@ -88,3 +88,4 @@ ci:
 	scripts/ci.sh
 
 -include flow/layout.mk
+include scripts/checks.mk

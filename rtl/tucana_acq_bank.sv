@@ -312,7 +312,7 @@ module tucana_acq_bank
   assign cap_align = (dwell != '0);
 
   // A snapshot is replayed only after its capture has ended.
-  assert property (@(posedge clk) disable iff (!rst_n) (state == PASS) |-> ~cap_busy);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (state == PASS) |-> ~cap_busy);
 
   // REPLAY
   logic                    replay_read;

@@ -203,6 +203,6 @@ module tucana_code_window
   end
 
   // A shift must find the next word already fetched.
-  assert property (@(posedge clk) disable iff (!rst_n) word_shift |-> word_b_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) word_shift |-> word_b_valid);
 
 endmodule

@@ -431,7 +431,7 @@ module tucana_loop_engine
 
   // SIMULATION CHECKS
 `ifndef SYNTHESIS
-  bus_port_free : assert property (@(posedge clk) disable iff (!rst_n)
+  bus_port_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(bus_take && (seq_read_next_en[3] || disc_write_next_en)))
     else $error("loop engine: bus access met a program on R3 or W2");
 `endif

@@ -164,10 +164,10 @@ module tucana_regfile (
     end
   end
 
-  read_while_pending : assert property (@(posedge clk) disable iff (!rst_n) (read_any & pending) == '0)
+  read_while_pending : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (read_any & pending) == '0)
     else $error("register file: entry read while a write to it is pending (%b)", read_any & pending);
 
-  write_port_conflict : assert property (@(posedge clk) disable iff (!rst_n) !(|entry_conflict))
+  write_port_conflict : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(|entry_conflict))
     else $error("register file: two write ports address one entry (%b)", entry_conflict);
 `endif
 

@@ -437,21 +437,21 @@ module tucana_sequencer
 
   // SIMULATION CHECKS
 `ifndef SYNTHESIS
-  shared_read_port_a : assert property (@(posedge clk) disable iff (!rst_n)
+  shared_read_port_a : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       $onehot0({mac_reads_a, disc_reads_a, out_reads_a}))
     else $error("sequencer: two units read port R2 in word %0d", rom_address);
 
-  shared_read_port_b : assert property (@(posedge clk) disable iff (!rst_n)
+  shared_read_port_b : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       $onehot0({mac_reads_b, disc_reads_b, out_reads_b}))
     else $error("sequencer: two units read port R3 in word %0d", rom_address);
 
-  shared_special_a : assert property (@(posedge clk) disable iff (!rst_n)
+  shared_special_a : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(mac_special_a && disc_special_a && word.mac_a != word.disc_a)
       && !(mac_special_a && out_special_a && word.mac_a != word.out_a)
       && !(disc_special_a && out_special_a && word.disc_a != word.out_a))
     else $error("sequencer: two special A operands in word %0d", rom_address);
 
-  shared_special_b : assert property (@(posedge clk) disable iff (!rst_n)
+  shared_special_b : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(mac_special_b && disc_special_b && word.mac_b != word.disc_b)
       && !(mac_special_b && out_special_b && word.mac_b != word.out_b)
       && !(disc_special_b && out_special_b && word.disc_b != word.out_b))

@@ -36,6 +36,8 @@ step function signoff run signoff/tucana_desp.toml --only ${CI_FUNCTION_CHECKS:-
 # LAYOUT THROUGH GLOBAL PLACEMENT
 step layout make layout
 step equivalence make equiv EQ_JOB=placed EQ_NETLIST=build/layout/9_global_place.odb EQ_STAGES=- EQ_KIND=scan
+step checks make checks
+step checks_bad make checks-bad
 step early make early EARLY_INPUT=build/layout/9_global_place.def EARLY_OUT="$(realpath -m build/signoff/ci_early)"
 
 for name in "${failures[@]}"; do

@@ -1,0 +1,138 @@
+CHECKS_DIR = $(BUILD)/checks
+
+# The layout file of this kind that was written last
+newest_layout = $(firstword $(shell ls -t $(BUILD)/layout/*.$(1) 2>/dev/null))
+
+.PHONY: checks checks-bad scan-shift scan-shift-bad reset-x reset-x-bad layout-figures layout-figures-bad
+
+checks: scan-shift reset-x layout-figures
+checks-bad: scan-shift-bad reset-x-bad layout-figures-bad
+
+# CELL MODELS
+# Standard cells from the slow Liberty, whose flip-flops and latches become
+# plain always blocks. The Liberty leaves the clock gates out, so
+# scripts/clock_gate_model.v stands in for sg13g2_slgcp_1. The SRAMs are stubs
+# with their outputs at 0, which no shifted bit passes through.
+CHECK_MODELS = $(CHECKS_DIR)/models/cells.v
+
+$(CHECK_MODELS): $(SLOW_LIB_FILES) scripts/checks.mk
+	@mkdir -p $(@D)
+	@echo "cell models: $@"
+	@yosys -q -l $(@D)/models.log -p "read_liberty -ignore_miss_func $(firstword $(SLOW_LIB_FILES)); \
+	  read_liberty -lib $(wordlist 2,$(words $(SLOW_LIB_FILES)),$(SLOW_LIB_FILES)); \
+	  setattr -mod -unset blackbox =RM_*; setundef -undriven -zero RM_*; write_verilog -noattr $@.new"
+	@mv $@.new $@
+
+# SCAN SHIFT
+# Every chain is flushed at once on the layout's netlist. SCAN_LAYOUT may be
+# an .odb, a DEF or a netlist. SCAN_FAULT (open, skip, invert or swap) breaks
+# one chain in a copy of the netlist first.
+SCAN_LAYOUT ?= $(call newest_layout,odb)
+SCAN_FAULTS = open skip invert swap
+SCAN_RUN = $(CHECKS_DIR)/scan_shift/$(basename $(notdir $(SCAN_LAYOUT)))$(if $(SCAN_FAULT),_$(SCAN_FAULT))
+
+scan-shift: $(CHECK_MODELS)
+	@test -f "$(SCAN_LAYOUT)" || { echo "SCAN SHIFT FAIL: no layout '$(SCAN_LAYOUT)'"; exit 1; }
+	@mkdir -p $(SCAN_RUN)
+	@rm -f $(SCAN_RUN)/simulation.log
+	@start=$$(date +%s); \
+	case "$(SCAN_LAYOUT)" in \
+	  *.v) cp $(SCAN_LAYOUT) $(SCAN_RUN)/layout.v ;; \
+	  *) SCAN_LAYOUT=$(SCAN_LAYOUT) SCAN_NETLIST=$(SCAN_RUN)/layout.v \
+	       $(PNR) scripts/scan_shift.tcl > $(SCAN_RUN)/netlist.log 2>&1 \
+	       || { tail -n 20 $(SCAN_RUN)/netlist.log; echo "SCAN SHIFT FAIL: no netlist from $(SCAN_LAYOUT)"; exit 1; } ;; \
+	esac; \
+	python3 scripts/scan_shift.py $(SCAN_RUN)/layout.v --out $(SCAN_RUN)/netlist.v --args $(SCAN_RUN)/plusargs.f \
+	  $(if $(SCAN_FAULT),--fault $(SCAN_FAULT)) || exit 1; \
+	$(SIM_RUN) scan_shift_tb -f $(SCAN_RUN)/plusargs.f scripts/scan_shift.sv $(SCAN_RUN)/netlist.v \
+	  $(CHECK_MODELS) scripts/clock_gate_model.v > $(SCAN_RUN)/simulation.log 2>&1; \
+	status=$$?; \
+	grep -E '^(chain|chains|SCAN SHIFT)' $(SCAN_RUN)/simulation.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^SCAN SHIFT PASS' $(SCAN_RUN)/simulation.log; then \
+	  grep -q '^SCAN SHIFT FAIL' $(SCAN_RUN)/simulation.log \
+	    || { tail -n 20 $(SCAN_RUN)/simulation.log; echo "SCAN SHIFT FAIL: the simulator exited with $$status"; }; \
+	  exit 1; \
+	fi; \
+	echo "scan shift: $$(( $$(date +%s) - start )) s"
+
+# Each fault must fail in the simulation, not before it
+scan-shift-bad:
+	@for fault in $(SCAN_FAULTS); do \
+	  echo "fault $$fault:"; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift SCAN_LAYOUT=$(SCAN_LAYOUT) SCAN_FAULT=$$fault; then \
+	    echo "SCAN SHIFT BAD FAIL: the check passed with the fault $$fault"; exit 1; \
+	  fi; \
+	  grep -q '^SCAN SHIFT FAIL' $(SCAN_RUN)_$$fault/simulation.log \
+	    || { echo "SCAN SHIFT BAD FAIL: the fault $$fault stopped the check before its simulation"; exit 1; }; \
+	done; \
+	echo "SCAN SHIFT BAD PASS: the check failed on each of $(SCAN_FAULTS)"
+
+# RESET X
+# The RTL with the kit's SRAM models, from unknown registers. The RTL's
+# assertions are left out, since they fire at the first clock edge while the
+# synchronised resets are still unknown. RESET_FAULT (short or unknown)
+# spoils the reset.
+RESET_RUN = $(CHECKS_DIR)/reset_x/run$(if $(RESET_FAULT),_$(RESET_FAULT))
+RESET_FAULTS = short unknown
+RESET_SIM_OPTIONS ?=
+SRAM_MODELS = $(foreach macro,$(MACRO_NAMES),$(SRAM_DIR)/verilog/$(macro).v) \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+reset-x:
+	@mkdir -p $(RESET_RUN)
+	@rm -f $(RESET_RUN)/simulation.log
+	@start=$$(date +%s); \
+	$(SIM_RUN) reset_x_tb $(RESET_SIM_OPTIONS) -D FUNCTIONAL $(RTL_FILES) $(SRAM_MODELS) scripts/clock_gate_model.v \
+	  scripts/reset_x.sv $(if $(RESET_FAULT),+fault=$(RESET_FAULT)) > $(RESET_RUN)/simulation.log 2>&1; \
+	status=$$?; \
+	grep -E '^([a-z0-9_]+: unknown|RESET X)' $(RESET_RUN)/simulation.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^RESET X PASS' $(RESET_RUN)/simulation.log; then \
+	  grep -q '^RESET X FAIL' $(RESET_RUN)/simulation.log \
+	    || { tail -n 20 $(RESET_RUN)/simulation.log; echo "RESET X FAIL: the simulator exited with $$status"; }; \
+	  exit 1; \
+	fi; \
+	echo "reset x: $$(( $$(date +%s) - start )) s"
+
+reset-x-bad:
+	@for fault in $(RESET_FAULTS); do \
+	  echo "fault $$fault:"; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-x RESET_FAULT=$$fault; then \
+	    echo "RESET X BAD FAIL: the check passed with the fault $$fault"; exit 1; \
+	  fi; \
+	  grep -q '^RESET X FAIL' $(RESET_RUN)_$$fault/simulation.log \
+	    || { echo "RESET X BAD FAIL: the fault $$fault stopped the check before its simulation"; exit 1; }; \
+	done; \
+	echo "RESET X BAD PASS: the check failed on each of $(RESET_FAULTS)"
+
+# LAYOUT FIGURES
+# On a placed or routed DEF. The cell count is held against the plan of the
+# Tucana-DESP specification (section "Size") and never fails.
+FIGURES_LAYOUT ?= $(call newest_layout,def)
+FIGURES_PLANNED_CELLS = 32000
+FIGURES_DIR = $(CHECKS_DIR)/layout_figures
+FIGURES_FAULTS = cell wire via grid
+FIGURES_REPORT = $(FIGURES_DIR)/$(notdir $(basename $(FIGURES_LAYOUT))).txt
+
+layout-figures:
+	@mkdir -p $(FIGURES_DIR)
+	@openroad -python -exit scripts/layout_figures.py "$(FIGURES_LAYOUT)" $(FIGURES_PLANNED_CELLS) \
+	  > $(FIGURES_REPORT) 2>&1; \
+	status=$$?; \
+	grep -v -E '^\[|^(OpenROAD|Features|This program|Components|$$)' $(FIGURES_REPORT) | grep -v '^[0-9]*# '; \
+	grep -q '^LAYOUT FIGURES' $(FIGURES_REPORT) \
+	  || { echo "LAYOUT FIGURES FAIL: the check stopped without a verdict (exit $$status)"; exit 1; }; \
+	exit $$status
+
+layout-figures-bad:
+	@mkdir -p $(FIGURES_DIR)
+	@for fault in $(FIGURES_FAULTS); do \
+	  echo "fault $$fault:"; \
+	  openroad -python -exit scripts/layout_figures.py --inject $$fault "$(FIGURES_LAYOUT)" $(FIGURES_DIR)/bad_$$fault.def \
+	    > $(FIGURES_DIR)/inject_$$fault.log 2>&1 || { tail -n 20 $(FIGURES_DIR)/inject_$$fault.log; exit 1; }; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) layout-figures FIGURES_LAYOUT=$(FIGURES_DIR)/bad_$$fault.def; then \
+	    echo "LAYOUT FIGURES BAD FAIL: the check passed with the fault $$fault"; exit 1; \
+	  fi; \
+	  grep -q '^FAIL: .* in the keep-out or its halo' $(FIGURES_DIR)/bad_$$fault.txt \
+	    || { echo "LAYOUT FIGURES BAD FAIL: the fault $$fault was not found in the keep-out"; exit 1; }; \
+	done; \
+	echo "LAYOUT FIGURES BAD PASS: the check failed on each of $(FIGURES_FAULTS)"
