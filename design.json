@@ -77,8 +77,18 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
+      "+test=normal",
+      "+test=lanes",
+      "+test=dwells",
+      "+test=doppler",
+      "+test=overlap",
+      "+test=sweep",
+      "+test=fifo",
+      "+test=saturation",
+      "+test=resets",
+      "+test=axi",
       "+test=workload"
     ]
   },

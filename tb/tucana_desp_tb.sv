@@ -1,0 +1,1649 @@
+`timescale 1ns/1ps
+
+module tucana_desp_tb;
+
+  // REGISTER MAP
+  localparam logic [15:0] ID              = 16'h0000;
+  localparam logic [15:0] CYCLE           = 16'h0004;
+  localparam logic [15:0] STATUS          = 16'h0008;
+  localparam logic [15:0] ERRORS          = 16'h000C;
+  localparam logic [15:0] ACQ_CMD         = 16'h0010;
+  localparam logic [15:0] ACQ_CFG         = 16'h0014;
+  localparam logic [15:0] ACQ_WINDOW      = 16'h0018;
+  localparam logic [15:0] ACQ_DOPP_START  = 16'h001C;
+  localparam logic [15:0] ACQ_DOPP_STEP   = 16'h0020;
+  localparam logic [15:0] ACQ_CODE_START  = 16'h0024;
+  localparam logic [15:0] ACQ_CODE_STEP   = 16'h0028;
+  localparam logic [15:0] ACQ_THRESHOLD   = 16'h002C;
+  localparam logic [15:0] ACQ_PEAK        = 16'h0030;
+  localparam logic [15:0] ACQ_PEAK_BIN    = 16'h0034;
+  localparam logic [15:0] ACQ_PEAK_STAMP  = 16'h0038;
+  localparam logic [15:0] ACQ_PASS_STAMP  = 16'h003C;
+  localparam logic [15:0] ACQ_PASS_CYCLES = 16'h0040;
+  localparam logic [15:0] ACQ_FINAL_STAMP = 16'h0044;
+  localparam logic [15:0] ACQ_PROGRESS    = 16'h0048;
+  localparam logic [15:0] LE_CTRL         = 16'h0050;
+  localparam logic [15:0] LE_ISSUE        = 16'h0054;
+  localparam logic [15:0] LE_ISSUE_FIRST  = 16'h0058;
+  localparam logic [15:0] LE_ISSUE_LAST   = 16'h005C;
+  localparam logic [15:0] HO_LOAD_STAMP   = 16'h0060;
+  localparam logic [15:0] HO_CODE_PHASE   = 16'h0064;
+  localparam logic [15:0] HO_STROBES      = 16'h0068;
+  localparam logic [15:0] HIST_PTR        = 16'h006C;
+  localparam logic [15:0] SYM_CFG         = 16'h0070;
+  localparam logic [15:0] TRK_CTRL        = 16'h0080;
+  localparam logic [15:0] TRK_STATUS      = 16'h0084;
+  localparam logic [15:0] TRK0_CODE_PHASE = 16'h0088;
+  localparam logic [15:0] TRK0_CODE_RATE  = 16'h008C;
+  localparam logic [15:0] TRK0_CARR_RATE  = 16'h0090;
+  localparam logic [15:0] CMD_LEVEL       = 16'h00A0;
+  localparam logic [15:0] REGFILE         = 16'h0100;
+  localparam logic [15:0] SHORT_CODES     = 16'h1000;
+  localparam logic [15:0] LONG_CODES      = 16'h2000;
+  localparam logic [15:0] HISTORY         = 16'h4000;
+  localparam logic [15:0] SNAPSHOT        = 16'h8000;
+  localparam logic [15:0] SUMS            = 16'hA000;
+
+  localparam logic [1:0]  OKAY   = 2'b00;
+  localparam logic [1:0]  SLVERR = 2'b10;
+  localparam int          PERIOD = 2046;
+  localparam int          PAUSE_CYCLES = 160;
+  localparam int          BUS_TIMEOUT = 4000;
+  localparam logic [31:0] SENTINEL = 32'hBAD0_BAD0;
+  localparam real         DRIVE_DELAY = 1.0;
+
+  // CLOCKS
+  real         period_ns;
+  logic        clk;
+  logic        axi_clk;
+  logic        rst_n;
+  logic        axi_rst_n;
+  longint      cycle;
+  longint      watchdog_cycles;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 8.333;
+    end
+    clk = 1'b0;
+    axi_clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      axi_clk = ~axi_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    cycle = 0;
+    watchdog_cycles = 3000000;
+    forever begin
+      @(posedge clk);
+      cycle = cycle + 1;
+      if (cycle > watchdog_cycles) begin
+        fail($sformatf("watchdog after %0d cycles", cycle));
+      end
+    end
+  end
+
+  // DEVICE UNDER TEST
+  logic [7:0]  smp0_i;
+  logic [7:0]  smp0_q;
+  logic        smp0_valid;
+  logic [7:0]  smp1_i;
+  logic [7:0]  smp1_q;
+  logic        smp1_valid;
+  logic [7:0]  cmd0_sym;
+  logic        cmd0_valid;
+  logic        cmd0_ready;
+  logic [7:0]  cmd1_sym;
+  logic        cmd1_valid;
+  logic        cmd1_ready;
+  logic [25:0] rng0_phase;
+  logic        rng0_epoch;
+  logic [25:0] rng1_phase;
+  logic        rng1_epoch;
+  logic [15:0] s_axi_awaddr;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [15:0] s_axi_araddr;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic [7:0]  scan_out;
+
+  tucana_desp dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .smp0_i        (smp0_i),
+    .smp0_q        (smp0_q),
+    .smp0_valid    (smp0_valid),
+    .smp1_i        (smp1_i),
+    .smp1_q        (smp1_q),
+    .smp1_valid    (smp1_valid),
+    .cmd0_sym      (cmd0_sym),
+    .cmd0_valid    (cmd0_valid),
+    .cmd0_ready    (cmd0_ready),
+    .cmd1_sym      (cmd1_sym),
+    .cmd1_valid    (cmd1_valid),
+    .cmd1_ready    (cmd1_ready),
+    .rng0_phase    (rng0_phase),
+    .rng0_epoch    (rng0_epoch),
+    .rng1_phase    (rng1_phase),
+    .rng1_epoch    (rng1_epoch),
+    .axi_clk       (axi_clk),
+    .axi_rst_n     (axi_rst_n),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (8'h00),
+    .scan_out      (scan_out)
+  );
+
+  // RESULT
+  task automatic fail(input string reason);
+    $display("BENCH FAIL %s (cycle %0d)", reason, cycle);
+    $finish;
+    wait (1'b0);
+  endtask
+
+  task automatic expect_equal(input string what, input logic [31:0] got, input logic [31:0] expected);
+    if (got !== expected) begin
+      fail($sformatf("%s: expected %08h, got %08h", what, expected, got));
+    end
+  endtask
+
+  task automatic wait_cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  // DATA FILES
+  logic [63:0] code_words [0:63];
+  logic [31:0] long_states [0:255];
+  logic [31:0] stream_words [0:1][0:8191];
+  logic [31:0] track_words [0:1][0:4095];
+  logic [31:0] search_words [0:1023];
+  logic [31:0] sum_words [0:4095];
+  logic [31:0] table_words [0:511];
+  logic [31:0] file_words [0:8191];
+  logic [63:0] file_words64 [0:63];
+
+  task automatic load_file(input string name, input int last_index);
+    for (int n = 0; n < 8192; n++) begin
+      file_words[n] = SENTINEL;
+    end
+    $readmemh(name, file_words);
+    if (file_words[0] === SENTINEL || file_words[last_index] === SENTINEL) begin
+      fail($sformatf("data file %s missing or short", name));
+    end
+  endtask
+
+  task automatic load_common();
+    for (int n = 0; n < 64; n++) begin
+      file_words64[n] = {SENTINEL, SENTINEL};
+    end
+    $readmemh("tests/cases/codes.hex", file_words64);
+    if (file_words64[63] === {SENTINEL, SENTINEL}) begin
+      fail("data file tests/cases/codes.hex missing or short");
+    end
+    code_words = file_words64;
+    load_file("tests/cases/long_states.hex", 255);
+    for (int n = 0; n < 256; n++) begin
+      long_states[n] = file_words[n];
+    end
+  endtask
+
+  task automatic load_stream(input int c, input string name, input int samples);
+    load_file(name, (samples - 1) / 2);
+    for (int n = 0; n < 8192; n++) begin
+      stream_words[c][n] = file_words[n];
+    end
+  endtask
+
+  task automatic load_track(input int c, input string name);
+    int last;
+    load_file(name, 15);
+    last = 15 + file_words[0] + 8 * file_words[1] + 4 * file_words[2] + file_words[3];
+    if (file_words[last] === SENTINEL) begin
+      fail($sformatf("data file %s short", name));
+    end
+    for (int n = 0; n < 4096; n++) begin
+      track_words[c][n] = file_words[n];
+    end
+  endtask
+
+  task automatic load_searches(input string name, input int count);
+    load_file($sformatf("tests/cases/%s_search_%0d.hex", name, lanes), 32 * count - 1);
+    for (int n = 0; n < 1024; n++) begin
+      search_words[n] = file_words[n];
+    end
+    load_file($sformatf("tests/cases/%s_sums_%0d.hex", name, lanes), 0);
+    for (int n = 0; n < 4096; n++) begin
+      sum_words[n] = file_words[n];
+    end
+  endtask
+
+  task automatic clear_track(input int c);
+    for (int n = 0; n < 16; n++) track_words[c][n] = 32'h0;
+  endtask
+
+  function automatic logic [31:0] sw(input int s, input int n);
+    return search_words[32 * s + n];
+  endfunction
+
+  // track file layout: header, period ends, checkpoints, history, symbols
+  function automatic int track_count(input int c, input int n);
+    return int'(track_words[c][n]);
+  endfunction
+
+  function automatic int period_end(input int c, input int n);
+    return int'(track_words[c][16 + n]);
+  endfunction
+
+  function automatic logic [31:0] check_word(input int c, input int n, input int field);
+    return track_words[c][16 + track_count(c, 0) + 8 * n + field];
+  endfunction
+
+  function automatic logic [31:0] history_word(input int c, input int n, input int field);
+    return track_words[c][16 + track_count(c, 0) + 8 * track_count(c, 1) + 4 * n + field];
+  endfunction
+
+  function automatic logic [7:0] symbol_word(input int c, input int n);
+    return track_words[c][16 + track_count(c, 0) + 8 * track_count(c, 1) + 4 * track_count(c, 2) + n][7:0];
+  endfunction
+
+  // AXI MASTER
+  bit bus_busy;
+
+  task automatic bus_acquire();
+    @(posedge axi_clk);
+    while (bus_busy) begin
+      @(posedge axi_clk);
+    end
+    bus_busy = 1'b1;
+  endtask
+
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                           output logic [1:0] response);
+    int n;
+    bus_acquire();
+    s_axi_awaddr  <= address;
+    s_axi_wdata   <= data;
+    s_axi_wstrb   <= strobes;
+    s_axi_awvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_wvalid  <= 1'b1;
+    s_axi_bready  <= 1'b1;
+    n = 0;
+    do begin
+      @(posedge axi_clk);
+      n++;
+      if (n > BUS_TIMEOUT) fail($sformatf("write %04h not accepted", address));
+    end while (!(s_axi_awready && s_axi_wready));
+    s_axi_awvalid <= #(DRIVE_DELAY) 1'b0;
+    s_axi_wvalid  <= 1'b0;
+    do begin
+      @(posedge axi_clk);
+      n++;
+      if (n > BUS_TIMEOUT) fail($sformatf("write %04h without response", address));
+    end while (!s_axi_bvalid);
+    response = s_axi_bresp;
+    s_axi_bready <= #(DRIVE_DELAY) 1'b0;
+    bus_busy = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+    int n;
+    bus_acquire();
+    s_axi_araddr  <= address;
+    s_axi_arvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_rready  <= 1'b1;
+    n = 0;
+    do begin
+      @(posedge axi_clk);
+      n++;
+      if (n > BUS_TIMEOUT) fail($sformatf("read %04h not accepted", address));
+    end while (!s_axi_arready);
+    s_axi_arvalid <= #(DRIVE_DELAY) 1'b0;
+    do begin
+      @(posedge axi_clk);
+      n++;
+      if (n > BUS_TIMEOUT) fail($sformatf("read %04h without response", address));
+    end while (!s_axi_rvalid);
+    data = s_axi_rdata;
+    response = s_axi_rresp;
+    s_axi_rready <= #(DRIVE_DELAY) 1'b0;
+    bus_busy = 1'b0;
+  endtask
+
+  int bus_wait;
+
+  task automatic bus_tick(input string what);
+    @(posedge axi_clk);
+    bus_wait++;
+    if (bus_wait > BUS_TIMEOUT) fail({"bus wait for ", what, " timed out"});
+  endtask
+
+  task automatic wr(input logic [15:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    axi_write(address, data, 4'hF, response);
+    if (response !== OKAY) fail($sformatf("write %04h answered %0b", address, response));
+  endtask
+
+  task automatic rd(input logic [15:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== OKAY) fail($sformatf("read %04h answered %0b", address, response));
+  endtask
+
+  task automatic rd_expect(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                           input string what);
+    logic [31:0] data;
+    rd(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s (%04h): expected %08h, got %08h", what, address, expected & mask, data & mask));
+    end
+  endtask
+
+  task automatic wr_error(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobes);
+    logic [1:0] response;
+    axi_write(address, data, strobes, response);
+    if (response !== SLVERR) fail($sformatf("write %04h strobes %h answered %0b, not SLVERR", address, strobes, response));
+  endtask
+
+  task automatic rd_error(input logic [15:0] address);
+    logic [31:0] data;
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== SLVERR) fail($sformatf("read %04h answered %0b, not SLVERR", address, response));
+  endtask
+
+  task automatic poll(input logic [15:0] address, input logic [31:0] mask, input logic [31:0] value,
+                      input int limit, input string what);
+    logic [31:0] data;
+    longint start;
+    start = cycle;
+    forever begin
+      rd(address, data);
+      if ((data & mask) == value) break;
+      if (cycle - start > limit) fail($sformatf("%s: %04h stays %08h", what, address, data));
+      wait_cycles(32);
+    end
+  endtask
+
+  // AXI PROTOCOL MONITOR
+  logic       monitor_on;
+  logic       hold_b;
+  logic       hold_r;
+  logic [1:0] held_bresp;
+  logic [1:0] held_rresp;
+  logic [31:0] held_rdata;
+
+  always @(posedge axi_clk) begin
+    if (monitor_on && axi_rst_n && rst_n) begin
+      if (s_axi_awready !== s_axi_wready) fail("awready and wready differ");
+      if (hold_b && (!s_axi_bvalid || s_axi_bresp !== held_bresp)) fail("bvalid or bresp changed before bready");
+      if (hold_r && (!s_axi_rvalid || s_axi_rresp !== held_rresp || s_axi_rdata !== held_rdata)) begin
+        fail("rvalid or read data changed before rready");
+      end
+      if (s_axi_bvalid === 1'bx || s_axi_rvalid === 1'bx || s_axi_awready === 1'bx || s_axi_arready === 1'bx) begin
+        fail("unknown bus handshake");
+      end
+    end
+    hold_b     <= monitor_on && axi_rst_n && s_axi_bvalid && !s_axi_bready;
+    hold_r     <= monitor_on && axi_rst_n && s_axi_rvalid && !s_axi_rready;
+    held_bresp <= s_axi_bresp;
+    held_rresp <= s_axi_rresp;
+    held_rdata <= s_axi_rdata;
+  end
+
+  // SAMPLE DRIVERS
+  int   sample_count [0:1];
+  int   stream_samples [0:1];
+  int   stream_base [0:1];
+  bit   stream_periodic [0:1];
+  bit   pauses_on [0:1];
+  int   pause_next [0:1];
+  int   check_next [0:1];
+  bit   trace_on;
+  int   trace_base;
+  logic [25:0] rng_trace [0:1023];
+  longint last_strobe [0:1];
+
+  function automatic logic [15:0] stream_sample(input int c, input int count);
+    int index;
+    index = count - stream_base[c];
+    if (stream_periodic[c]) begin
+      index = index % stream_samples[c];
+      if (index < 0) index += stream_samples[c];
+    end
+    if (index < 0 || index >= stream_samples[c]) begin
+      $display("BENCH FAIL chain %0d sample %0d outside its stream", c, count);
+      $finish;
+    end
+    return index[0] ? stream_words[c][index >> 1][31:16] : stream_words[c][index >> 1][15:0];
+  endfunction
+
+  task automatic use_stream(input int c, input int samples, input int base, input bit periodic);
+    stream_samples[c]  = samples;
+    stream_base[c]     = base;
+    stream_periodic[c] = periodic;
+  endtask
+
+  task automatic deliver(input int c, input int count, input int gap);
+    logic [15:0] value;
+    int index;
+    for (int n = 0; n < count; n++) begin
+      index = sample_count[c];
+      value = stream_sample(c, index);
+      if (c == 0) begin
+        smp0_i <= #(DRIVE_DELAY) value[15:8];
+        smp0_q <= #(DRIVE_DELAY) value[7:0];
+        smp0_valid <= #(DRIVE_DELAY) 1'b1;
+      end else begin
+        smp1_i <= #(DRIVE_DELAY) value[15:8];
+        smp1_q <= #(DRIVE_DELAY) value[7:0];
+        smp1_valid <= #(DRIVE_DELAY) 1'b1;
+      end
+      @(posedge clk);
+      if (c == 0) smp0_valid <= #(DRIVE_DELAY) 1'b0;
+      else smp1_valid <= #(DRIVE_DELAY) 1'b0;
+      last_strobe[c] = cycle;
+      sample_count[c] = index + 1;
+      if (pauses_on[c]) after_sample(c, index);
+      if (gap > 1) begin
+        repeat (gap - 2) @(posedge clk);
+        if (trace_on && c == 0 && index - trace_base >= 0 && index - trace_base < 1024) begin
+          rng_trace[index - trace_base] = rng0_phase;
+        end
+        @(posedge clk);
+      end
+    end
+  endtask
+
+  // pause after each modelled period end so that the loop update lands before the next sample
+  task automatic after_sample(input int c, input int index);
+    bit pause;
+    pause = 1'b0;
+    if (pause_next[c] < track_count(c, 0) && index == period_end(c, pause_next[c])) begin
+      pause_next[c]++;
+      pause = 1'b1;
+    end
+    if (check_next[c] < track_count(c, 1) && index == int'(check_word(c, check_next[c], 0))) begin
+      checkpoint(c, check_next[c]);
+      check_next[c]++;
+      pause = 1'b1;
+    end
+    if (pause) wait_cycles(PAUSE_CYCLES);
+  endtask
+
+  task automatic checkpoint(input int c, input int n);
+    logic [31:0] data;
+    logic [25:0] ranging;
+    logic [15:0] base;
+    wait_cycles(24);
+    ranging = c ? rng1_phase : rng0_phase;
+    base = c ? 16'h000C : 16'h0000;
+    expect_equal($sformatf("chain %0d sample %0d rng_phase", c, check_word(c, n, 0)), 32'(ranging), check_word(c, n, 1));
+    rd_expect(TRK0_CODE_RATE + base, check_word(c, n, 2), 32'hFFFF_FFFF, $sformatf("chain %0d code rate", c));
+    rd_expect(TRK0_CARR_RATE + base, check_word(c, n, 3), 32'hFFFF_FFFF, $sformatf("chain %0d carrier rate", c));
+    rd(TRK_STATUS, data);
+    expect_equal($sformatf("chain %0d TRK_STATUS tracking", c), 32'(data[c]), 32'(check_word(c, n, 4) & 1));
+    expect_equal($sformatf("chain %0d TRK_STATUS lock", c), 32'(data[2 + c]), 32'((check_word(c, n, 4) >> 1) & 1));
+    expect_equal($sformatf("chain %0d TRK_STATUS period index", c), 32'(c ? data[23:16] : data[15:8]),
+                 32'((check_word(c, n, 4) >> 8) & 8'hFF));
+    rd(TRK0_CODE_PHASE + base, data);
+    if (data !== check_word(c, n, 5) && data !== check_word(c, n, 6)) begin
+      fail($sformatf("chain %0d code phase %08h, model %08h before or %08h after the sample", c, data,
+                     check_word(c, n, 5), check_word(c, n, 6)));
+    end
+  endtask
+
+  task automatic start_track_checks(input int c);
+    pauses_on[c] = 1'b1;
+    pause_next[c] = 0;
+    check_next[c] = 0;
+  endtask
+
+  // SYMBOL MONITOR
+  logic [7:0] symbols_seen [0:1][0:63];
+  int         symbol_count [0:1];
+  logic       epoch_expected;
+
+  always @(posedge clk) begin
+    if (monitor_on && rst_n) begin
+      if (cmd0_valid && cmd0_ready) begin
+        if (symbol_count[0] < 64) symbols_seen[0][symbol_count[0]] = cmd0_sym;
+        symbol_count[0]++;
+      end
+      if (cmd1_valid && cmd1_ready) begin
+        if (symbol_count[1] < 64) symbols_seen[1][symbol_count[1]] = cmd1_sym;
+        symbol_count[1]++;
+      end
+      if ((rng0_epoch || rng1_epoch) && !epoch_expected) fail("rng_epoch without a period index wrap");
+    end
+  end
+
+  task automatic check_symbols(input int c);
+    if (symbol_count[c] != track_count(c, 3)) begin
+      fail($sformatf("chain %0d gave %0d symbols, model %0d", c, symbol_count[c], track_count(c, 3)));
+    end
+    for (int n = 0; n < symbol_count[c]; n++) begin
+      expect_equal($sformatf("chain %0d symbol %0d", c, n), 32'(symbols_seen[c][n]), 32'(symbol_word(c, n)));
+    end
+  endtask
+
+  // HISTORY
+  task automatic check_history(input int skip0, input int skip1);
+    logic [31:0] pointer;
+    logic [31:0] record [0:3];
+    int next [0:1];
+    bit matched;
+    next[0] = skip0;
+    next[1] = skip1;
+    rd(HIST_PTR, pointer);
+    if (pointer[16]) fail("history ring wrapped");
+    if (pointer[8:0] != 2 * (track_count(0, 2) - skip0 + track_count(1, 2) - skip1)) begin
+      fail($sformatf("history holds %0d records, model %0d", pointer[8:0],
+                     2 * (track_count(0, 2) - skip0 + track_count(1, 2) - skip1)));
+    end
+    for (int e = 0; e < pointer[8:0]; e += 2) begin
+      rd(HISTORY + 16'(8 * e), record[1]);
+      rd(HISTORY + 16'(8 * e + 4), record[0]);
+      rd(HISTORY + 16'(8 * e + 8), record[3]);
+      rd(HISTORY + 16'(8 * e + 12), record[2]);
+      matched = 1'b0;
+      for (int c = 0; c < 2 && !matched; c++) begin
+        if (next[c] < track_count(c, 2) && record[0] == history_word(c, next[c], 0)
+            && record[1] == history_word(c, next[c], 1) && record[2] == history_word(c, next[c], 2)
+            && record[3] == history_word(c, next[c], 3)) begin
+          next[c]++;
+          matched = 1'b1;
+        end
+      end
+      if (!matched) begin
+        fail($sformatf("history records %0d and %0d {dk %08h dc %08h} {omega %08h delta %08h}; model chain 0 %08h %08h %08h %08h, chain 1 %08h %08h %08h %08h",
+                       e, e + 1, record[0], record[1], record[2], record[3],
+                       history_word(0, next[0], 0), history_word(0, next[0], 1), history_word(0, next[0], 2),
+                       history_word(0, next[0], 3), history_word(1, next[1], 0), history_word(1, next[1], 1),
+                       history_word(1, next[1], 2), history_word(1, next[1], 3)));
+      end
+    end
+  endtask
+
+  // SETUP
+  logic [31:0] id_value;
+  int          lanes;
+  int          passes;
+
+  task automatic reset_all();
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    monitor_on = 1'b0;
+    epoch_expected = 1'b0;
+    bus_busy = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    s_axi_awaddr = '0;
+    s_axi_araddr = '0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    smp0_valid = 1'b0;
+    smp1_valid = 1'b0;
+    smp0_i = '0;
+    smp0_q = '0;
+    smp1_i = '0;
+    smp1_q = '0;
+    cmd0_ready = 1'b1;
+    cmd1_ready = 1'b1;
+    trace_on = 1'b0;
+    for (int c = 0; c < 2; c++) begin
+      sample_count[c] = 0;
+      symbol_count[c] = 0;
+      pauses_on[c] = 1'b0;
+      stream_samples[c] = 1;
+    end
+    wait_cycles(8);
+    @(posedge axi_clk);
+    rst_n <= #(DRIVE_DELAY) 1'b1;
+    axi_rst_n <= #(DRIVE_DELAY) 1'b1;
+    wait_cycles(8);
+    monitor_on = 1'b1;
+    rd_expect(ID, 32'h5444_0100, 32'hFFFF_FF00, "ID");
+    rd(ID, id_value);
+    lanes = int'(id_value[7:0]);
+    if (lanes != 16 && lanes != 24 && lanes != 32) fail($sformatf("%0d lanes, data files exist for 16, 24 and 32", lanes));
+    passes = (PERIOD + lanes - 1) / lanes;
+  endtask
+
+  task automatic core_reset_pulse();
+    @(posedge axi_clk);
+    rst_n <= #(DRIVE_DELAY) 1'b0;
+    wait_cycles(8);
+    @(posedge axi_clk);
+    rst_n <= #(DRIVE_DELAY) 1'b1;
+    for (int c = 0; c < 2; c++) begin
+      sample_count[c] = 0;
+      pauses_on[c] = 1'b0;
+    end
+    wait_cycles(4);
+  endtask
+
+  task automatic write_codes();
+    for (int w = 0; w < 64; w++) begin
+      wr(SHORT_CODES + 16'(8 * w), code_words[w][31:0]);
+      wr(SHORT_CODES + 16'(8 * w + 4), code_words[w][63:32]);
+    end
+    for (int k = 0; k < 256; k++) begin
+      wr(LONG_CODES + 16'(4 * k), long_states[k]);
+    end
+  endtask
+
+  task automatic write_gains(input int c);
+    for (int n = 0; n < 7; n++) begin
+      wr(REGFILE + 16'(4 * (16 * c + n)), track_words[c][8 + n]);
+    end
+  endtask
+
+  task automatic write_symbol_lengths();
+    wr(SYM_CFG, {16'h0, track_words[1][15][7:0], track_words[0][15][7:0]});
+  endtask
+
+  // ACQUISITION
+  task automatic start_search(input int s);
+    wr(ACQ_CFG, sw(s, 0));
+    wr(ACQ_WINDOW, sw(s, 1));
+    wr(ACQ_DOPP_START, sw(s, 2));
+    wr(ACQ_DOPP_STEP, sw(s, 3));
+    wr(ACQ_CODE_START, sw(s, 4));
+    wr(ACQ_CODE_STEP, sw(s, 5));
+    wr(ACQ_THRESHOLD, sw(s, 6));
+    wr(ACQ_CMD, 32'h1);
+    wait_cycles(16);
+  endtask
+
+  function automatic int window_passes(input int s);
+    int first;
+    int count;
+    first = int'(sw(s, 1) & 32'h7F);
+    count = int'((sw(s, 1) >> 8) & 32'h7F);
+    if (count == 0 || first + count > passes) count = passes - first;
+    return count;
+  endfunction
+
+  // wait until the dwell's passes are over and the next capture has been requested
+  task automatic wait_dwell(input int s);
+    logic [31:0] progress;
+    logic [31:0] now;
+    logic [31:0] status;
+    longint start;
+    rd(ACQ_PROGRESS, progress);
+    start = cycle;
+    forever begin
+      wait_cycles(64);
+      rd(STATUS, status);
+      rd(ACQ_PROGRESS, now);
+      if (!status[0] || now[17:8] != progress[17:8]) break;
+      if (cycle - start > 2100 * (window_passes(s) + 2)) break;
+    end
+    wait_cycles(40);
+  endtask
+
+  task automatic wait_search_end();
+    poll(STATUS, 32'h0000_0401, 32'h0, 2100 * (passes + 4), "search end");
+  endtask
+
+  task automatic check_search(input int s, input bit check_sums, input bit check_handover = 1'b1);
+    logic [31:0] data;
+    int chain;
+    rd(STATUS, data);
+    if (!data[1] || data[0]) fail($sformatf("search %0d: STATUS %08h not done", s, data));
+    expect_equal($sformatf("search %0d detection", s), 32'(data[2]), sw(s, 10));
+    expect_equal($sformatf("search %0d peak valid", s), 32'(data[3]), sw(s, 7) >> 31);
+    rd_expect(ACQ_PEAK, sw(s, 7), 32'hFFFF_FFFF, $sformatf("search %0d ACQ_PEAK", s));
+    rd_expect(ACQ_PEAK_BIN, sw(s, 8), 32'h3F, $sformatf("search %0d ACQ_PEAK_BIN", s));
+    rd_expect(ACQ_PEAK_STAMP, sw(s, 9), 32'hFFFF_FFFF, $sformatf("search %0d ACQ_PEAK_STAMP", s));
+    if (check_handover && sw(s, 10) != 0 && sw(s, 0)[16]) begin
+      chain = int'(sw(s, 0) & 1);
+      rd_expect(HO_CODE_PHASE, sw(s, 11), 32'hFFFF_FFFF, $sformatf("search %0d HO_CODE_PHASE", s));
+      rd_expect(HO_STROBES, 32'h0, 32'h7, $sformatf("search %0d HO_STROBES", s));
+      rd_expect(TRK0_CODE_RATE + 16'(12 * chain), sw(s, 12), 32'hFFFF_FFFF, $sformatf("search %0d code rate", s));
+      rd_expect(TRK0_CARR_RATE + 16'(12 * chain), sw(s, 13), 32'hFFFF_FFFF, $sformatf("search %0d carrier rate", s));
+      rd_expect(TRK_STATUS, 32'(1 << chain), 32'(1 << chain), $sformatf("search %0d tracking", s));
+    end
+    if (check_sums) begin
+      for (int n = 0; n < int'(sw(s, 14)); n++) begin
+        data = sum_words[int'(sw(s, 15)) + n];
+        rd_expect(SUMS + 16'(4 * data[31:16]), {16'h0, data[15:0]}, 32'hFFFF,
+                  $sformatf("search %0d sum of phase %0d", s, data[31:16]));
+      end
+    end
+  endtask
+
+  // capture every dwell of every row from the chain's stream, pausing between dwells
+  task automatic capture_rows(input int s, input int c, input int gap, input bit restart_rows, input bit last_paused);
+    int rows;
+    int dwells;
+    rows = int'(sw(s, 16));
+    dwells = int'(((sw(s, 0) >> 4) & 3) + 1);
+    for (int b = 0; b < rows; b++) begin
+      if (restart_rows) stream_base[c] = sample_count[c];
+      for (int d = 0; d < dwells; d++) begin
+        deliver(c, PERIOD, gap);
+        if (b < rows - 1 || d < dwells - 1) wait_dwell(s);
+      end
+    end
+    if (last_paused) wait_search_end();
+  endtask
+
+  function automatic logic [3:0] requantise(input logic [7:0] x);
+    int v;
+    v = ($signed(x) + 8) >>> 4;
+    if (v > 7) v = 7;
+    return 4'(v);
+  endfunction
+
+  task automatic check_snapshot(input int c, input int first_count);
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [15:0] value;
+    for (int w = 0; w < 512; w++) begin
+      expected = 32'h0;
+      for (int b = 0; b < 4; b++) begin
+        if (4 * w + b < PERIOD) begin
+          value = stream_sample(c, first_count + 4 * w + b);
+          expected[8 * b +: 8] = {requantise(value[15:8]), requantise(value[7:0])};
+        end
+      end
+      rd_expect(SNAPSHOT + 16'(4 * w), expected, 32'hFFFF_FFFF, $sformatf("snapshot word %0d", w));
+    end
+  endtask
+
+  // TESTS
+  string test_name;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "normal";
+    reset_all();
+    load_common();
+    case (test_name)
+      "normal": test_normal(4, 0);
+      "workload": test_workload();
+      "lanes": test_lanes();
+      "dwells": test_dwells();
+      "doppler": test_doppler();
+      "overlap": test_overlap();
+      "sweep": test_sweep();
+      "fifo": test_fifo();
+      "saturation": test_saturation();
+      "resets": test_resets();
+      "axi": test_axi();
+      default: fail({"unknown test ", test_name});
+    endcase
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  // NORMAL OPERATION
+  task automatic test_normal(input int track_gap, input bit workload);
+    logic [31:0] final_stamp;
+    logic [31:0] load_stamp;
+    logic [31:0] data;
+    bit background_done;
+    write_codes();
+    load_stream(0, "tests/cases/normal_stream0.hex", 8 * PERIOD);
+    load_stream(1, "tests/cases/normal_stream1.hex", 6 * PERIOD);
+    load_track(0, "tests/cases/normal_track0.hex");
+    load_track(1, "tests/cases/normal_track1.hex");
+    load_searches("normal", 2);
+    use_stream(0, 8 * PERIOD, 0, 1'b0);
+    use_stream(1, 6 * PERIOD, 0, 1'b0);
+    write_gains(0);
+    write_gains(1);
+    write_symbol_lengths();
+    wr(LE_CTRL, 32'h1);
+    wr(TRK_CTRL, 32'h3 | (1 << 4) | (2 << 6));
+
+    start_search(0);
+    capture_rows(0, 0, 4, 1'b0, 1'b1);
+    check_search(0, 1'b1);
+    rd(ACQ_FINAL_STAMP, final_stamp);
+    rd(HO_LOAD_STAMP, load_stamp);
+    $display("FIGURE handover_cycles %0d", load_stamp - final_stamp);
+    if (load_stamp - final_stamp > 16) fail($sformatf("handover took %0d cycles", load_stamp - final_stamp));
+
+    start_track_checks(0);
+    background_done = 1'b0;
+    fork
+      deliver(0, track_count(0, 4) - sample_count[0], track_gap);
+      begin
+        start_search(1);
+        capture_rows(1, 1, 4, 1'b0, 1'b1);
+        check_search(1, 1'b1);
+        start_track_checks(1);
+        if (workload) begin
+          fork
+            deliver(1, track_count(1, 4) - sample_count[1], track_gap);
+            workload_search();
+          join
+        end else begin
+          deliver(1, track_count(1, 4) - sample_count[1], track_gap);
+        end
+      end
+    join
+    wait_cycles(200);
+    check_history(0, 0);
+    check_symbols(0);
+    check_symbols(1);
+    rd_expect(ERRORS, 32'h0, 32'h1F, "ERRORS");
+  endtask
+
+  task automatic workload_search();
+    logic [31:0] data;
+    logic [31:0] status;
+    wr(ACQ_CFG, 32'h0000_0002);
+    wr(ACQ_WINDOW, 32'h0);
+    wr(ACQ_THRESHOLD, 32'hFFFF);
+    wr(ACQ_CMD, 32'h1);
+    forever begin
+      rd(STATUS, status);
+      rd(CMD_LEVEL, data);
+      rd(HIST_PTR, data);
+      rd(SHORT_CODES + 16'(8 * 48), data);
+      expect_equal("code word during workload", data, code_words[48][31:0]);
+      if (!status[0]) break;
+      wait_cycles(200);
+    end
+    rd(ACQ_PASS_CYCLES, data);
+    $display("FIGURE pass_cycles %0d", data);
+    if (data > 2060 || data < 2046) fail($sformatf("ACQ_PASS_CYCLES %0d", data));
+  endtask
+
+  task automatic issue_measure();
+    logic [31:0] first;
+    logic [31:0] last;
+    logic [31:0] data;
+    load_file("tests/cases/workload_issue.hex", 4);
+    wr(REGFILE + 16'(4 * 20), file_words[1]);
+    wr(REGFILE + 16'(4 * 21), file_words[2]);
+    wr(LE_ISSUE, {file_words[3][11:0], 5'd21, 5'd20, 5'd20, file_words[0][4:0]});
+    poll(STATUS, 32'h300, 32'h0, 10000, "issue end");
+    rd(LE_ISSUE_FIRST, first);
+    rd(LE_ISSUE_LAST, last);
+    rd_expect(REGFILE + 16'(4 * 20), file_words[4], 32'hFFFF_FFFF, "ADDS result after the repeats");
+    $display("FIGURE update_interval_cycles %0.3f", real'(last - first) / real'(file_words[3] - 1));
+    if (last - first != file_words[3] - 1) begin
+      fail($sformatf("%0d dependent updates took %0d cycles", file_words[3], last - first + 1));
+    end
+  endtask
+
+  task automatic test_workload();
+    watchdog_cycles = 900000;
+    issue_measure();
+    test_normal(16, 1);
+  endtask
+
+  // LAST-PASS LANES
+  task automatic test_lanes();
+    int offsets [0:4];
+    logic [31:0] data;
+    offsets = '{0, 2, 17, 2045, 2};
+    write_codes();
+    load_stream(0, "tests/cases/lanes_stream.hex", PERIOD);
+    load_searches("lanes", 6);
+    wr(LE_CTRL, 32'h1);
+    wr(TRK_CTRL, 32'h1);
+    for (int s = 0; s < 5; s++) begin
+      use_stream(0, PERIOD, sample_count[0] - offsets[s], 1'b1);
+      start_search(s);
+      capture_rows(s, 0, 4, 1'b0, 1'b1);
+      check_search(s, 1'b1);
+      if (s >= 3) begin
+        for (int n = 0; n < int'(sw(2, 14)); n++) begin
+          data = sum_words[int'(sw(2, 15)) + n];
+          rd_expect(SUMS + 16'(4 * data[31:16]), {16'h0, data[15:0]}, 32'hFFFF,
+                    $sformatf("sum of phase %0d kept from the earlier search", data[31:16]));
+        end
+      end
+    end
+    rd_expect(STATUS, 32'h0, 32'h30, "no handover from the last pass");
+    rd_expect(ERRORS, 32'h0, 32'h1F, "ERRORS");
+
+    load_stream(0, "tests/cases/lanes_noise.hex", PERIOD);
+    use_stream(0, PERIOD, sample_count[0], 1'b1);
+    start_search(5);
+    capture_rows(5, 0, 4, 1'b0, 1'b1);
+    check_search(5, 1'b1);
+    rd_expect(STATUS, 32'h0, 32'h34, "noise row neither detects nor hands over");
+  endtask
+
+  // ALIGNED DWELLS
+  task automatic test_dwells();
+    write_codes();
+    load_stream(0, "tests/cases/dwells_stream.hex", 4 * PERIOD);
+    load_searches("dwells", 2);
+    use_stream(0, 4 * PERIOD, 0, 1'b0);
+    start_search(0);
+    capture_rows(0, 0, 4, 1'b0, 1'b1);
+    check_search(0, 1'b1);
+    use_stream(0, 4 * PERIOD, PERIOD, 1'b0);
+    start_search(1);
+    capture_rows(1, 0, 4, 1'b0, 1'b1);
+    check_search(1, 1'b1);
+    check_snapshot(0, 4 * PERIOD);
+  endtask
+
+  // LARGEST DOPPLER BIN
+  task automatic test_doppler();
+    watchdog_cycles = 1500000;
+    write_codes();
+    load_stream(1, "tests/cases/doppler_stream.hex", 6 * PERIOD);
+    clear_track(0);
+    load_track(1, "tests/cases/doppler_track1.hex");
+    load_searches("doppler", 1);
+    use_stream(1, 6 * PERIOD, 0, 1'b0);
+    write_gains(1);
+    wr(SYM_CFG, {16'h0, track_words[1][15][7:0], 8'h0});
+    wr(LE_CTRL, 32'h1);
+    wr(TRK_CTRL, 32'h2 | (2 << 6));
+    start_search(0);
+    for (int b = 0; b < int'(sw(0, 16)); b++) begin
+      stream_base[1] = sample_count[1];
+      deliver(1, PERIOD, b < int'(sw(0, 16)) - 1 ? 1 : 4);
+      if (b < int'(sw(0, 16)) - 1) wait_dwell(0);
+    end
+    wait_search_end();
+    check_search(0, 1'b1);
+    start_track_checks(1);
+    deliver(1, track_count(1, 4) - sample_count[1], 4);
+    wait_cycles(200);
+    check_history(0, 0);
+    check_symbols(1);
+  endtask
+
+  // HANDOVERS BACK TO BACK AND DURING THE OTHER CHAIN'S UPDATE
+  task automatic test_overlap();
+    logic [31:0] data;
+    logic [31:0] value;
+    longint offset_low;
+    longint offset_high;
+    longint cycle_offset;
+    longint capture_end;
+    longint target;
+    longint load_delay;
+    int attempts;
+    int first_attempt_end;
+    write_codes();
+    load_stream(0, "tests/cases/overlap_stream0.hex", PERIOD);
+    load_stream(1, "tests/cases/overlap_stream1.hex", PERIOD);
+    load_track(0, "tests/cases/overlap_track0.hex");
+    load_track(1, "tests/cases/overlap_track1.hex");
+    load_searches("overlap", 3);
+    use_stream(0, PERIOD, 0, 1'b1);
+    use_stream(1, PERIOD, 0, 1'b1);
+    write_gains(0);
+    write_gains(1);
+    write_symbol_lengths();
+    wr(LE_CTRL, 32'h1);
+    wr(TRK_CTRL, 32'h3 | (1 << 4) | (2 << 6));
+
+    start_search(0);
+    capture_rows(0, 0, 4, 1'b0, 1'b1);
+    check_search(0, 1'b0);
+    start_track_checks(0);
+    start_track_checks(1);
+    first_attempt_end = period_end(0, 5);
+    fork
+      deliver(0, first_attempt_end - sample_count[0], 4);
+      begin
+        start_search(1);
+        capture_rows(1, 1, 1, 1'b0, 1'b1);
+        check_search(1, 1'b0);
+        deliver(1, track_count(1, 4) - sample_count[1], 4);
+      end
+    join
+    wr(TRK_CTRL, 32'h1 | (1 << 4) | (2 << 6));
+
+    // cycle counter of the core against the bench's own
+    axi_read_timed(CYCLE, value, offset_low, offset_high);
+    cycle_offset = (offset_low + offset_high) / 2;
+    attempts = track_count(0, 0) - 5;
+    load_delay = 0;
+    for (int a = 0; a < attempts; a++) begin
+      wr(TRK_CTRL, 32'h3 | (1 << 4) | (2 << 6));
+      start_search(2);
+      deliver(1, PERIOD, 1);
+      capture_end = last_strobe[1];
+      target = (a == 0) ? capture_end + 200 : capture_end + load_delay - 40 + 3 * (a - 1);
+      while (cycle < target) @(posedge clk);
+      deliver(0, 1, 1);
+      wait_search_end();
+      poll(STATUS, 32'h0000_0420, 32'h20, 2000, "chain 1 handover");
+      rd_expect(HO_CODE_PHASE, sw(2, 11), 32'hFFFF_FFFF, $sformatf("attempt %0d HO_CODE_PHASE", a));
+      rd_expect(HO_STROBES, 32'h0, 32'h7, $sformatf("attempt %0d HO_STROBES", a));
+      rd_expect(TRK0_CODE_RATE + 16'd12, sw(2, 12), 32'hFFFF_FFFF, $sformatf("attempt %0d code rate", a));
+      rd_expect(TRK0_CARR_RATE + 16'd12, sw(2, 13), 32'hFFFF_FFFF, $sformatf("attempt %0d carrier rate", a));
+      rd(HO_LOAD_STAMP, data);
+      if (a == 0) begin
+        load_delay = longint'(data) - cycle_offset - capture_end;
+        $display("overlap: handover load %0d cycles after the last captured sample", load_delay);
+      end else begin
+        $display("overlap: attempt %0d, chain 0 period end %0d cycles before the load", a,
+                 longint'(data) - cycle_offset - (target + 1));
+      end
+      wr(TRK_CTRL, 32'h1 | (1 << 4) | (2 << 6));
+      if (a < attempts - 1) deliver(0, period_end(0, 6 + a) - sample_count[0], 1);
+    end
+    wait_cycles(200);
+    check_history(0, 0);
+    check_symbols(0);
+    check_symbols(1);
+  endtask
+
+  task automatic axi_read_timed(input logic [15:0] address, output logic [31:0] data, output longint low,
+                                output longint high);
+    longint accepted;
+    bus_acquire();
+    s_axi_araddr  <= address;
+    s_axi_arvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_rready  <= 1'b1;
+    bus_wait = 0;
+    do bus_tick("arready"); while (!s_axi_arready);
+    accepted = cycle;
+    s_axi_arvalid <= #(DRIVE_DELAY) 1'b0;
+    bus_wait = 0;
+    do bus_tick("rvalid"); while (!s_axi_rvalid);
+    data = s_axi_rdata;
+    s_axi_rready <= #(DRIVE_DELAY) 1'b0;
+    low = longint'(data) - cycle;
+    high = longint'(data) - accepted;
+    bus_busy = 1'b0;
+  endtask
+
+  // HANDOVER PHASE OVER THE SAMPLE PERIOD
+  task automatic test_sweep();
+    logic [31:0] data;
+    logic [31:0] strobes;
+    logic [63:0] phi;
+    logic [25:0] expected;
+    int now;
+    int first;
+    int after;
+    bit seen [0:3];
+    write_codes();
+    load_stream(0, "tests/cases/normal_stream0.hex", 8 * PERIOD);
+    load_searches("sweep", 1);
+    load_file("tests/cases/sweep_phase.hex", 255);
+    for (int n = 0; n < 256; n++) table_words[n] = file_words[n];
+    for (int n = 0; n < 4; n++) seen[n] = 1'b0;
+    for (int k = 0; k < 20; k++) begin
+      core_reset_pulse();
+      use_stream(0, 8 * PERIOD, 0, 1'b0);
+      wr(LE_CTRL, 32'h1);
+      wr(TRK_CTRL, 32'h1 | (1 << 4));
+      start_search(0);
+      deliver(0, PERIOD, 2);
+      wait_cycles(k);
+      trace_base = sample_count[0];
+      trace_on = 1'b1;
+      after = 105 * window_passes(0) + 40;
+      deliver(0, after, 20);
+      trace_on = 1'b0;
+      wait_search_end();
+      check_search(0, 1'b0, 1'b0);
+      rd(HO_CODE_PHASE, data);
+      rd(HO_STROBES, strobes);
+      now = -1;
+      for (int n = 0; n < 256; n++) begin
+        if (table_words[n] == data) now = PERIOD + n;
+      end
+      if (now < 0) fail($sformatf("offset %0d: HO_CODE_PHASE %08h matches the model at no latched count", k, data));
+      first = -1;
+      for (int j = trace_base; j < trace_base + after; j++) begin
+        if (first < 0 && rng_trace[j - trace_base] != 0) first = j;
+      end
+      if (first < 0) fail($sformatf("offset %0d: chain 0 never reported a code phase", k));
+      expect_equal($sformatf("offset %0d: HO_STROBES against the first tracked sample %0d and latched count %0d",
+                             k, first, now), strobes & 7, 32'(first - now));
+      seen[strobes & 3] = 1'b1;
+      for (int j = first; j < trace_base + after; j++) begin
+        phi = ((64'(table_words[now - PERIOD]) << 10) + 64'(j - now) * 64'(sw(0, 12))) % (64'(PERIOD) << 31);
+        expected = {8'h0, phi[41:32], phi[31:24]};
+        expect_equal($sformatf("offset %0d: rng_phase of sample %0d", k, j), 32'(rng_trace[j - trace_base]),
+                     32'(expected));
+      end
+      $display("sweep: offset %0d latched count %0d strobes %0d", k, now, strobes & 7);
+    end
+    if (!seen[0] || !seen[1]) fail("the sweep never loaded both with and without a strobe after the count read");
+  endtask
+
+  // SYMBOL FIFO BACK-PRESSURE
+  task automatic test_fifo();
+    logic [31:0] data;
+    int fill_end;
+    write_codes();
+    load_stream(0, "tests/cases/overlap_stream0.hex", PERIOD);
+    load_track(0, "tests/cases/fifo_track0.hex");
+    clear_track(1);
+    load_searches("fifo", 1);
+    use_stream(0, PERIOD, 0, 1'b1);
+    write_gains(0);
+    wr(SYM_CFG, 32'h1);
+    wr(LE_CTRL, 32'h1);
+    wr(TRK_CTRL, 32'h1 | (1 << 4));
+    cmd0_ready = 1'b0;
+    start_search(0);
+    capture_rows(0, 0, 4, 1'b0, 1'b1);
+    check_search(0, 1'b0);
+    start_track_checks(0);
+    fill_end = period_end(0, 10) + 1;
+    deliver(0, fill_end - sample_count[0], 1);
+    wait_cycles(100);
+    rd_expect(CMD_LEVEL, 32'h8, 32'hF0F, "FIFO full");
+    rd_expect(ERRORS, 32'h2, 32'h1F, "chain 0 symbol overflow");
+    if (!cmd0_valid || cmd0_sym !== symbol_word(0, 0)) fail("cmd0 does not show the oldest symbol");
+    wr(ERRORS, 32'h2);
+    rd_expect(ERRORS, 32'h0, 32'h1F, "overflow cleared");
+    for (int n = 0; n < 60; n++) begin
+      @(posedge clk);
+      cmd0_ready <= #(DRIVE_DELAY) (n % 3 == 1) || (n > 40);
+    end
+    @(posedge clk);
+    cmd0_ready <= #(DRIVE_DELAY) 1'b1;
+    rd_expect(CMD_LEVEL, 32'h0, 32'hF0F, "FIFO drained");
+    if (cmd0_valid) fail("cmd0_valid high with an empty FIFO");
+    if (symbol_count[0] != 8) fail($sformatf("%0d symbols drained, 8 expected", symbol_count[0]));
+    deliver(0, track_count(0, 4) - sample_count[0], 1);
+    wait_cycles(200);
+    if (symbol_count[0] != 9) fail($sformatf("%0d symbols after the drain, 9 expected", symbol_count[0]));
+    for (int n = 0; n < 8; n++) begin
+      expect_equal($sformatf("drained symbol %0d", n), 32'(symbols_seen[0][n]), 32'(symbol_word(0, n)));
+    end
+    expect_equal("symbol after the overflow", 32'(symbols_seen[0][8]), 32'(symbol_word(0, 10)));
+    check_history(0, 0);
+  endtask
+
+  // SATURATION AND WRAP
+  task automatic test_saturation();
+    logic [31:0] data;
+    logic [31:0] first;
+    logic [31:0] last;
+    int cases;
+    write_codes();
+    load_file("tests/cases/saturation_alu.hex", 3);
+    cases = int'(file_words[0]);
+    for (int n = 0; n < cases; n++) begin
+      wr(REGFILE + 16'd4, file_words[4 + 8 * n + 1]);
+      wr(REGFILE + 16'd8, file_words[4 + 8 * n + 2]);
+      wr(LE_ISSUE, {file_words[4 + 8 * n + 3][11:0], 5'd2, 5'd1, 5'd1, file_words[4 + 8 * n][4:0]});
+      poll(STATUS, 32'h300, 32'h0, 10000, "issue end");
+      rd_expect(REGFILE + 16'd4, file_words[4 + 8 * n + 4], 32'hFFFF_FFFF,
+                $sformatf("opcode %0d on %08h and %08h, %0d repeats", file_words[4 + 8 * n],
+                          file_words[4 + 8 * n + 1], file_words[4 + 8 * n + 2], file_words[4 + 8 * n + 3]));
+      if (file_words[4 + 8 * n + 3] > 1 && file_words[4 + 8 * n] != 0 && file_words[4 + 8 * n] < 11) begin
+        rd(LE_ISSUE_FIRST, first);
+        rd(LE_ISSUE_LAST, last);
+        expect_equal("issue repeats in consecutive cycles", last - first, file_words[4 + 8 * n + 3] - 1);
+      end
+    end
+    load_stream(0, "tests/cases/saturation_stream.hex", PERIOD);
+    load_searches("saturation", 1);
+    use_stream(0, PERIOD, 0, 1'b1);
+    start_search(0);
+    capture_rows(0, 0, 2, 1'b0, 1'b1);
+    check_search(0, 1'b1);
+  endtask
+
+  // RESETS
+  logic [31:0] data_scratch;
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [31:0] rate_before;
+    logic [1:0] response;
+    longint cycle_before;
+    longint cycle_after;
+    longint cycle_low;
+    longint cycle_high;
+    bit stop;
+    write_codes();
+    load_stream(0, "tests/cases/normal_stream0.hex", 8 * PERIOD);
+    load_searches("sweep", 1);
+    use_stream(0, 8 * PERIOD, 0, 1'b0);
+    wr(LE_CTRL, 32'h1);
+    wr(TRK_CTRL, 32'h1 | (1 << 4));
+    start_search(0);
+    deliver(0, PERIOD, 2);
+    wait_search_end();
+    check_search(0, 1'b0);
+
+    // core reset with a history read accepted
+    stop = 1'b0;
+    fork
+      deliver(0, 600, 4);
+      begin
+        wr(ACQ_CMD, 32'h1);
+        wait_cycles(100);
+        read_across_core_reset(HISTORY, 1'b1);
+        check_core_reset_state();
+        stop = 1'b1;
+      end
+    join
+    rd_expect(SHORT_CODES + 16'(8 * 48), code_words[48][31:0], 32'hFFFF_FFFF, "code memory kept over the core reset");
+
+    // a register read at the core reset, then the sample counter from zero
+    read_across_core_reset(CYCLE, 1'b0);
+    check_core_reset_state();
+    wr(LE_CTRL, 32'h1);
+    wr(TRK_CTRL, 32'h1 | (1 << 4));
+    deliver(0, 100, 2);
+    use_stream(0, 8 * PERIOD, 100, 1'b0);
+    start_search(0);
+    deliver(0, PERIOD, 2);
+    fork
+      deliver(0, 200, 4);
+      wait_search_end();
+    join
+    rd_expect(ACQ_PEAK_STAMP, 32'd100, 32'hFFFF_FFFF, "first capture after the core reset");
+    rd_expect(STATUS, 32'h10, 32'h10, "chain 0 tracks after the core reset");
+
+    // bus reset with a write accepted, while the core keeps tracking
+    rd(TRK0_CODE_RATE, rate_before);
+    axi_read_timed(CYCLE, data, cycle_before, cycle_after);
+    fork
+      deliver(0, 400, 4);
+      begin
+        rd(CYCLE, data);
+        write_across_bus_reset(ACQ_THRESHOLD, 32'h1234);
+        rd(ACQ_THRESHOLD, data);
+        if (data != 32'h1234 && data != sw(0, 6)) fail($sformatf("ACQ_THRESHOLD %08h after the bus reset", data));
+        read_across_bus_reset(STATUS);
+      end
+    join
+    rd_expect(STATUS, 32'h10, 32'h10, "chain 0 still tracks after the bus resets");
+    rd_expect(TRK0_CODE_RATE, rate_before, 32'hFFFF_FFFF, "code rate kept over the bus resets");
+    axi_read_timed(CYCLE, data, cycle_low, cycle_high);
+    if (cycle_low > cycle_after + 2 || cycle_high < cycle_before - 2) begin
+      fail($sformatf("CYCLE lost its offset to the bench clock over the bus resets (%0d..%0d, then %0d..%0d)",
+                     cycle_before, cycle_after, cycle_low, cycle_high));
+    end
+  endtask
+
+  task automatic check_core_reset_state();
+    rd(CYCLE, data_scratch);
+    if (data_scratch > 2000) fail($sformatf("CYCLE %0d after the core reset", data_scratch));
+    rd_expect(STATUS, 32'h0, 32'h7FF, "STATUS after the core reset");
+    rd_expect(TRK_STATUS, 32'h0, 32'hFF_FF0F, "TRK_STATUS after the core reset");
+    rd_expect(ERRORS, 32'h0, 32'h1F, "ERRORS after the core reset");
+    rd_expect(CMD_LEVEL, 32'h0, 32'hF0F, "CMD_LEVEL after the core reset");
+    rd_expect(ACQ_CFG, 32'h0, 32'hFFFF_FFFF, "ACQ_CFG after the core reset");
+    rd_expect(LE_CTRL, 32'h0, 32'hFFFF_FFFF, "LE_CTRL after the core reset");
+    rd_expect(TRK_CTRL, 32'h0, 32'hFFFF_FFFF, "TRK_CTRL after the core reset");
+    rd_expect(HIST_PTR, 32'h0, 32'hFFFF_FFFF, "HIST_PTR after the core reset");
+    if (rng0_phase !== 26'h0 || cmd0_valid !== 1'b0 || rng1_phase !== 26'h0 || cmd1_valid !== 1'b0) begin
+      fail("ranging or command outputs active after the core reset");
+    end
+    for (int c = 0; c < 2; c++) begin
+      sample_count[c] = 0;
+      pauses_on[c] = 1'b0;
+    end
+  endtask
+
+  // the read is accepted in the cycle in which rst_n falls, so it is open when the core enters reset
+  task automatic read_across_core_reset(input logic [15:0] address, input bit slverr_required);
+    int n;
+    bus_acquire();
+    s_axi_araddr <= #(DRIVE_DELAY) address;
+    s_axi_arvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_rready <= #(DRIVE_DELAY) 1'b1;
+    n = 0;
+    do begin
+      @(posedge axi_clk);
+      n++;
+      if (n > BUS_TIMEOUT) fail("read before the core reset not accepted");
+    end while (!s_axi_arready);
+    rst_n <= #(DRIVE_DELAY) 1'b0;
+    s_axi_arvalid <= #(DRIVE_DELAY) 1'b0;
+    n = 0;
+    do begin
+      @(posedge axi_clk);
+      n++;
+      if (n > BUS_TIMEOUT) fail("read open at the core reset never answered");
+    end while (!s_axi_rvalid);
+    if (slverr_required && s_axi_rresp !== SLVERR) fail($sformatf("read open at the core reset answered %0b", s_axi_rresp));
+    if (!slverr_required && s_axi_rresp !== SLVERR && s_axi_rresp !== OKAY) fail("bad response at the core reset");
+    s_axi_rready <= #(DRIVE_DELAY) 1'b0;
+    repeat (4) begin
+      @(posedge axi_clk);
+      if (s_axi_awready || s_axi_wready || s_axi_arready) fail("bus ready during the core reset");
+    end
+    // an access in the first bus cycle after the reset ends
+    s_axi_araddr <= #(DRIVE_DELAY) ID;
+    s_axi_arvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_rready <= #(DRIVE_DELAY) 1'b1;
+    rst_n <= #(DRIVE_DELAY) 1'b1;
+    n = 0;
+    do begin
+      @(posedge axi_clk);
+      n++;
+      if (n > BUS_TIMEOUT) fail("read after the core reset not accepted");
+    end while (!s_axi_arready);
+    s_axi_arvalid <= #(DRIVE_DELAY) 1'b0;
+    bus_wait = 0;
+    do bus_tick("rvalid"); while (!s_axi_rvalid);
+    if (s_axi_rresp !== OKAY || s_axi_rdata !== id_value) fail("read in the first cycle after the core reset");
+    s_axi_rready <= #(DRIVE_DELAY) 1'b0;
+    bus_busy = 1'b0;
+    wr(ACQ_THRESHOLD, 32'h4321);
+    rd_expect(ACQ_THRESHOLD, 32'h4321, 32'hFFFF, "write after the core reset");
+  endtask
+
+  task automatic write_across_bus_reset(input logic [15:0] address, input logic [31:0] value);
+    int n;
+    bus_acquire();
+    s_axi_awaddr <= #(DRIVE_DELAY) address;
+    s_axi_wdata <= #(DRIVE_DELAY) value;
+    s_axi_wstrb <= #(DRIVE_DELAY) 4'hF;
+    s_axi_awvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_wvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_bready <= #(DRIVE_DELAY) 1'b0;
+    n = 0;
+    do begin
+      @(posedge axi_clk);
+      n++;
+      if (n > BUS_TIMEOUT) fail("write before the bus reset not accepted");
+    end while (!(s_axi_awready && s_axi_wready));
+    s_axi_awvalid <= #(DRIVE_DELAY) 1'b0;
+    s_axi_wvalid <= #(DRIVE_DELAY) 1'b0;
+    @(posedge axi_clk);
+    axi_rst_n <= #(DRIVE_DELAY) 1'b0;
+    repeat (4) @(posedge axi_clk);
+    if (s_axi_bvalid || s_axi_rvalid || s_axi_awready || s_axi_arready) fail("bus slave active during the bus reset");
+    s_axi_araddr <= #(DRIVE_DELAY) ID;
+    s_axi_arvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_rready <= #(DRIVE_DELAY) 1'b1;
+    axi_rst_n <= #(DRIVE_DELAY) 1'b1;
+    n = 0;
+    do begin
+      @(posedge axi_clk);
+      n++;
+      if (s_axi_bvalid) fail("dropped write response after the bus reset");
+      if (n > BUS_TIMEOUT) fail("read after the bus reset not accepted");
+    end while (!s_axi_arready);
+    s_axi_arvalid <= #(DRIVE_DELAY) 1'b0;
+    bus_wait = 0;
+    do bus_tick("rvalid"); while (!s_axi_rvalid);
+    if (s_axi_rresp !== OKAY || s_axi_rdata !== id_value) fail("read in the first cycle after the bus reset");
+    s_axi_rready <= #(DRIVE_DELAY) 1'b0;
+    bus_busy = 1'b0;
+  endtask
+
+  task automatic read_across_bus_reset(input logic [15:0] address);
+    int n;
+    bus_acquire();
+    s_axi_araddr <= #(DRIVE_DELAY) address;
+    s_axi_arvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_rready <= #(DRIVE_DELAY) 1'b0;
+    bus_wait = 0;
+    do bus_tick("arready"); while (!s_axi_arready);
+    s_axi_arvalid <= #(DRIVE_DELAY) 1'b0;
+    axi_rst_n <= #(DRIVE_DELAY) 1'b0;
+    repeat (4) @(posedge axi_clk);
+    if (s_axi_rvalid) fail("rvalid held through the bus reset");
+    s_axi_awaddr <= #(DRIVE_DELAY) ACQ_THRESHOLD;
+    s_axi_wdata <= #(DRIVE_DELAY) 32'h0777;
+    s_axi_wstrb <= #(DRIVE_DELAY) 4'hF;
+    s_axi_awvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_wvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_bready <= #(DRIVE_DELAY) 1'b1;
+    axi_rst_n <= #(DRIVE_DELAY) 1'b1;
+    n = 0;
+    do begin
+      @(posedge axi_clk);
+      n++;
+      if (n > BUS_TIMEOUT) fail("write after the bus reset not accepted");
+    end while (!(s_axi_awready && s_axi_wready));
+    s_axi_awvalid <= #(DRIVE_DELAY) 1'b0;
+    s_axi_wvalid <= #(DRIVE_DELAY) 1'b0;
+    bus_wait = 0;
+    do bus_tick("bvalid"); while (!s_axi_bvalid);
+    if (s_axi_bresp !== OKAY) fail("write in the first cycle after the bus reset");
+    s_axi_bready <= #(DRIVE_DELAY) 1'b0;
+    bus_busy = 1'b0;
+    rd_expect(ACQ_THRESHOLD, 32'h0777, 32'hFFFF, "write after the bus reset");
+  endtask
+
+  // BUS RESPONSES AND BACK-PRESSURE
+  task automatic test_axi();
+    logic [31:0] data;
+    logic [31:0] held;
+    logic [1:0] response;
+    logic [15:0] unmapped [0:9];
+    logic [15:0] read_only [0:16];
+    write_codes();
+    unmapped = '{16'h004C, 16'h0074, 16'h00A4, 16'h00FC, 16'h0180, 16'h1200, 16'h3000, 16'h5000, 16'h8800, 16'hC000};
+    read_only = '{ID, CYCLE, STATUS, ACQ_PEAK, ACQ_PEAK_BIN, ACQ_PEAK_STAMP, ACQ_PASS_STAMP, ACQ_PASS_CYCLES,
+                  ACQ_FINAL_STAMP, ACQ_PROGRESS, LE_ISSUE_FIRST, HO_CODE_PHASE, HIST_PTR, TRK_STATUS,
+                  CMD_LEVEL, HISTORY, SNAPSHOT};
+
+    // unmapped, read-only and strobes
+    foreach (unmapped[n]) begin
+      wr_error(unmapped[n], 32'h5A5A_5A5A, 4'hF);
+      rd_error(unmapped[n]);
+    end
+    foreach (read_only[n]) wr_error(read_only[n], 32'hFFFF_FFFF, 4'hF);
+    wr_error(SUMS, 32'h1, 4'hF);
+    rd_expect(ID, id_value, 32'hFFFF_FFFF, "ID after a refused write");
+    wr(ACQ_THRESHOLD, 32'h0000_1357);
+    for (int s = 0; s < 15; s++) wr_error(ACQ_THRESHOLD, 32'h0000_2468, 4'(s));
+    rd_expect(ACQ_THRESHOLD, 32'h1357, 32'hFFFF_FFFF, "threshold after partial-strobe writes");
+    wr_error(SHORT_CODES, 32'h0, 4'h3);
+    rd_expect(SHORT_CODES, code_words[0][31:0], 32'hFFFF_FFFF, "code word after a partial-strobe write");
+    rd_expect(ACQ_CMD, 32'h0, 32'hFFFF_FFFF, "ACQ_CMD reads zero");
+    rd_expect(LE_ISSUE, 32'h0, 32'hFFFF_FFFF, "LE_ISSUE reads zero");
+
+    // read-write registers
+    wr(ACQ_CFG, 32'h0001_3F37);
+    rd_expect(ACQ_CFG, 32'h0001_3F37, 32'hFFFF_FFFF, "ACQ_CFG");
+    wr(ACQ_WINDOW, 32'h0000_7F7F);
+    rd_expect(ACQ_WINDOW, 32'h0000_7F7F, 32'hFFFF_FFFF, "ACQ_WINDOW");
+    wr(ACQ_DOPP_START, 32'h0000_8001);
+    rd_expect(ACQ_DOPP_START, 32'h0000_8001, 32'hFFFF, "ACQ_DOPP_START");
+    wr(ACQ_CODE_START, 32'h8765_4321);
+    rd_expect(ACQ_CODE_START, 32'h8765_4321, 32'hFFFF_FFFF, "ACQ_CODE_START");
+    wr(ACQ_CODE_STEP, 32'hFEDC_BA98);
+    rd_expect(ACQ_CODE_STEP, 32'hFEDC_BA98, 32'hFFFF_FFFF, "ACQ_CODE_STEP");
+    wr(SYM_CFG, 32'h0000_0305);
+    rd_expect(SYM_CFG, 32'h0000_0305, 32'hFFFF_FFFF, "SYM_CFG");
+    wr(LONG_CODES + 16'h3FC, 32'hCAFE_F00D);
+    rd_expect(LONG_CODES + 16'h3FC, 32'hCAFE_F00D, 32'hFFFF_FFFF, "long-code state 255");
+    wr(LONG_CODES + 16'h3FC, long_states[255]);
+
+    // register file and issue against the engine state
+    wr(REGFILE + 16'd12, 32'h1111_2222);
+    wr(LE_CTRL, 32'h1);
+    rd_expect(STATUS, 32'h100, 32'h100, "engine active");
+    wr_error(REGFILE + 16'd12, 32'h0, 4'hF);
+    rd_error(REGFILE + 16'd12);
+    wr_error(LE_ISSUE, 32'h0010_0022, 4'hF);
+    wr(LE_CTRL, 32'h0);
+    poll(STATUS, 32'h100, 32'h0, 2000, "engine halt");
+    rd_expect(REGFILE + 16'd12, 32'h1111_2222, 32'hFFFF_FFFF, "register file kept while the engine ran");
+    wr(REGFILE + 16'd16, 32'h1);
+    wr(REGFILE + 16'd20, 32'h1);
+    wr(LE_ISSUE, {12'h000, 5'd5, 5'd4, 5'd4, 5'd2});
+    wr_error(LE_ISSUE, {12'h001, 5'd4, 5'd4, 5'd4, 5'd2}, 4'hF);
+    rd_error(REGFILE + 16'd16);
+    wr_error(REGFILE + 16'd16, 32'h0, 4'hF);
+    poll(STATUS, 32'h300, 32'h0, 10000, "issue end");
+    rd_expect(REGFILE + 16'd16, 32'h1001, 32'hFFFF_FFFF, "4,096 repeats of ADDS");
+
+    // acquisition memories while busy, abort
+    wr(ACQ_CFG, 32'h0);
+    wr(ACQ_WINDOW, 32'h0000_0100);
+    wr(ACQ_CMD, 32'h1);
+    rd_expect(STATUS, 32'h1, 32'h1, "search busy");
+    rd_error(SNAPSHOT);
+    rd_error(SUMS + 16'd8);
+    wr(ACQ_CMD, 32'h2);
+    wait_cycles(20);
+    rd_expect(STATUS, 32'h0, 32'h1, "search aborted");
+    rd(SNAPSHOT, data);
+    rd(SUMS + 16'd8, data);
+    wr(ACQ_CMD, 32'h3);
+    wait_cycles(20);
+    rd_expect(STATUS, 32'h0, 32'h1, "start with abort");
+
+    // write response held against bready low
+    bus_acquire();
+    s_axi_awaddr <= #(DRIVE_DELAY) ACQ_THRESHOLD;
+    s_axi_awvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_wvalid <= #(DRIVE_DELAY) 1'b0;
+    s_axi_bready <= #(DRIVE_DELAY) 1'b0;
+    repeat (3) begin
+      @(posedge axi_clk);
+      if (s_axi_awready) fail("awready before wvalid");
+    end
+    s_axi_wdata <= #(DRIVE_DELAY) 32'h0000_0ACE;
+    s_axi_wstrb <= #(DRIVE_DELAY) 4'hF;
+    s_axi_wvalid <= #(DRIVE_DELAY) 1'b1;
+    bus_wait = 0;
+    do bus_tick("awready and wready"); while (!(s_axi_awready && s_axi_wready));
+    s_axi_awvalid <= #(DRIVE_DELAY) 1'b0;
+    s_axi_wvalid <= #(DRIVE_DELAY) 1'b0;
+    bus_wait = 0;
+    do bus_tick("bvalid"); while (!s_axi_bvalid);
+    repeat (5) @(posedge axi_clk);
+    if (!s_axi_bvalid || s_axi_bresp !== OKAY) fail("write response not held");
+    s_axi_bready <= #(DRIVE_DELAY) 1'b1;
+    @(posedge axi_clk);
+    s_axi_bready <= #(DRIVE_DELAY) 1'b0;
+    @(posedge axi_clk);
+    if (s_axi_bvalid) fail("bvalid after the handshake");
+
+    // wvalid ahead of awvalid
+    s_axi_wdata <= #(DRIVE_DELAY) 32'h0000_0BEE;
+    s_axi_wvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_bready <= #(DRIVE_DELAY) 1'b1;
+    repeat (3) begin
+      @(posedge axi_clk);
+      if (s_axi_wready) fail("wready before awvalid");
+    end
+    s_axi_awaddr <= #(DRIVE_DELAY) ACQ_DOPP_STEP;
+    s_axi_awvalid <= #(DRIVE_DELAY) 1'b1;
+    bus_wait = 0;
+    do bus_tick("awready and wready"); while (!(s_axi_awready && s_axi_wready));
+    s_axi_awvalid <= #(DRIVE_DELAY) 1'b0;
+    s_axi_wvalid <= #(DRIVE_DELAY) 1'b0;
+    bus_wait = 0;
+    do bus_tick("bvalid"); while (!s_axi_bvalid);
+    s_axi_bready <= #(DRIVE_DELAY) 1'b0;
+
+    // read data held against rready low
+    s_axi_araddr <= #(DRIVE_DELAY) ACQ_THRESHOLD;
+    s_axi_arvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_rready <= #(DRIVE_DELAY) 1'b0;
+    bus_wait = 0;
+    do bus_tick("arready"); while (!s_axi_arready);
+    s_axi_arvalid <= #(DRIVE_DELAY) 1'b0;
+    bus_wait = 0;
+    do bus_tick("rvalid"); while (!s_axi_rvalid);
+    held = s_axi_rdata;
+    repeat (6) @(posedge axi_clk);
+    if (!s_axi_rvalid || s_axi_rdata !== held) fail("read data not held");
+    s_axi_rready <= #(DRIVE_DELAY) 1'b1;
+    @(posedge axi_clk);
+    s_axi_rready <= #(DRIVE_DELAY) 1'b0;
+    bus_busy = 1'b0;
+    expect_equal("threshold written under back-pressure", held, 32'h0ACE);
+    rd_expect(ACQ_DOPP_STEP, 32'h0BEE, 32'hFFFF, "step written with wvalid first");
+
+    // write and read of one address in the same cycle
+    bus_acquire();
+    s_axi_awaddr <= #(DRIVE_DELAY) ACQ_THRESHOLD;
+    s_axi_wdata <= #(DRIVE_DELAY) 32'h0000_0D1E;
+    s_axi_wstrb <= #(DRIVE_DELAY) 4'hF;
+    s_axi_awvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_wvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_bready <= #(DRIVE_DELAY) 1'b1;
+    s_axi_araddr <= #(DRIVE_DELAY) ACQ_THRESHOLD;
+    s_axi_arvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_rready <= #(DRIVE_DELAY) 1'b1;
+    fork
+      begin
+        bus_wait = 0;
+        do bus_tick("awready and wready"); while (!(s_axi_awready && s_axi_wready));
+        s_axi_awvalid <= #(DRIVE_DELAY) 1'b0;
+        s_axi_wvalid <= #(DRIVE_DELAY) 1'b0;
+        bus_wait = 0;
+        do bus_tick("bvalid"); while (!s_axi_bvalid);
+        s_axi_bready <= #(DRIVE_DELAY) 1'b0;
+      end
+      begin
+        bus_wait = 0;
+        do bus_tick("arready"); while (!s_axi_arready);
+        s_axi_arvalid <= #(DRIVE_DELAY) 1'b0;
+        bus_wait = 0;
+        do bus_tick("rvalid"); while (!s_axi_rvalid);
+        held = s_axi_rdata;
+        s_axi_rready <= #(DRIVE_DELAY) 1'b0;
+      end
+    join
+    bus_busy = 1'b0;
+    expect_equal("read issued with a write to the same address", held, 32'h0D1E);
+
+    // handover and dump dropped while the engine is halted
+    load_stream(0, "tests/cases/normal_stream0.hex", 8 * PERIOD);
+    load_searches("sweep", 1);
+    use_stream(0, 8 * PERIOD, 0, 1'b0);
+    wr(TRK_CTRL, 32'h1 | (1 << 4));
+    start_search(0);
+    deliver(0, PERIOD, 2);
+    wait_search_end();
+    rd_expect(ERRORS, 32'h10, 32'h1F, "handover dropped");
+    rd_expect(STATUS, 32'h0, 32'h10, "no tracking after a dropped handover");
+    wr(ERRORS, 32'h10);
+    rd_expect(ERRORS, 32'h0, 32'h1F, "ERRORS cleared");
+    wr(LE_CTRL, 32'h1);
+    start_search(0);
+    deliver(0, PERIOD, 2);
+    wait_search_end();
+    rd_expect(STATUS, 32'h10, 32'h10, "tracking after the handover");
+    wr(LE_CTRL, 32'h0);
+    deliver(0, 2 * PERIOD + 200, 1);
+    rd_expect(ERRORS, 32'h08, 32'h1F, "dump dropped");
+    wr(ERRORS, 32'h1F);
+    rd_expect(ERRORS, 32'h0, 32'h1F, "ERRORS cleared");
+  endtask
+
+endmodule
