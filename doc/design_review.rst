@@ -19,22 +19,22 @@ Each finding below is covered by the testbench run or flow run named in its last
      - high
      - At 24 lanes the last pass covers phases 2,040 to 2,063. Phases 2,048 and up wrap to sum addresses 0 to 3, so entries 0 to 15 collect a second magnitude each dwell and a noise-only row can cross the threshold. At 16 and 32 lanes phases 2,046 and 2,047 reach the peak tracker.
      - Only lanes with a phase below 2,046 write a sum or reach the peak tracker.
-     - Bench run ``test=last_pass``: peaks at phases 0, 2, 17 and 2,045 and a noise-only row that must not hand over, every sum compared with the model.
+     - Bench run ``test=lanes``: peaks at phases 0, 2, 17 and 2,045 and a noise-only row that must not hand over, every sum compared with the model.
    * - 2
      - high
      - A row of 86 passes plus a capture moves the next snapshot 674 samples off in code phase, so dwells add peaks at different phases and the noncoherent gain is lost.
      - Every snapshot of a row starts a whole number of code periods after the row's first one, and the handover uses the first stamp.
-     - Bench run ``test=dwells``: several dwells at a level that one dwell misses and the sum finds, sums compared with the model.
+     - Bench run ``test=dwells``: one dwell puts the peak at a wrong phase and four aligned dwells find the true one, sums compared with the model.
    * - 3
      - high
      - The handover preempts a static schedule. A discriminator result and a handover load meet on W2, a stalled program reads a register after a pending write has landed, and per-context registers leave the chain's integrators at old values so the loop never locks.
      - Registers are allocated per chain, handover results are operand registers, the background context stalls, in-flight operations finish and the handover writes only after three cycles. The first dump after the jump is discarded. An assertion checks that no register is read with a write pending.
-     - Bench runs ``test=handover_overlap`` (handover during the other chain's update, and two back to back) and ``test=max_doppler`` (handover at the largest bin, which must lock). The pending-write assertion is active in every run.
+     - Bench runs ``test=overlap`` (two handovers back to back, then handovers on chain 1 placed 39 down to 9 cycles after a chain 0 period end) and ``test=doppler`` (handover in the last of 64 rows at the largest increment, which must lock). The pending-write assertion is active in every run.
    * - 4
      - medium
      - Samples arrive every 20 cycles and the NCO loads 10 to 12 cycles after the count read, so about half of all handovers load a phase one sample stale.
      - Tracking adds the sample strobes that arrive between the count read and the load.
-     - Bench run ``test=handover_sweep``: the handover swept over the 20-cycle sample period, loaded phase compared with the model.
+     - Bench run ``test=sweep``: the handover swept over the 20-cycle sample period, loaded phase compared with the model.
    * - 5
      - high
      - The 64x64 code memory placed under the keep-out with its pins facing north puts 193 pins, clock and address among them, against the halo.
@@ -54,7 +54,7 @@ Each finding below is covered by the testbench run or flow run named in its last
      - high
      - An asynchronous reset of the bus domain clears flops that a core register is capturing. A core reset while a history read is outstanding leaves the bus waiting for its response.
      - Each raw reset reaches only its synchroniser, which asserts and releases on a clock edge, with both clocks running. An accepted transfer is answered with SLVERR when the core domain enters reset.
-     - Bench runs ``test=core_reset`` and ``test=bus_reset``: each reset alone in mid-traffic, a read outstanding at a core reset, and an access in the first cycle after each reset ends.
+     - Bench run ``test=resets``: each reset alone in mid-traffic, a read outstanding at a core reset, and an access in the first cycle after each reset ends.
    * - 9
      - medium
      - The middle of the south edge lies inside the fourth sum bank for die widths from 1,661 to 2,134 um, so ``clk`` and ``rst_n`` placed there land on a macro.

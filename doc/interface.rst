@@ -354,8 +354,8 @@ Commands and shared resources
 * ``ACQ_CMD`` start while a search is busy is ignored. Abort stops the search within a few cycles; no handover follows and the sums are partial. A start and an abort in one write abort.
 * ``ACQ_CFG``, ``ACQ_WINDOW`` and the Doppler and threshold registers are read at the start of a search; writes during a search take effect at the next start.
 * Clearing ``LE_CTRL.run`` stops the engine after the program in progress. The engine is active while ``run`` is set or a program or issue is still executing.
-* A handover that arrives while the engine is not running is dropped and sets ``ERRORS[4]``. A dump that arrives while the engine is not running, or while the chain's previous dump is still waiting, is dropped and sets ``ERRORS[3]``.
-* Clearing ``TRK_CTRL`` enable C stops chain C at once: its NCOs, accumulators and ranging outputs clear. A handover for a chain that is not enabled loads nothing.
+* A handover that arrives while the engine is not running is dropped and sets ``ERRORS[4]``. A dump that arrives while the engine is not running, or while the chain's previous dump is still waiting, is dropped and sets ``ERRORS[3]``. The first dump after a handover load is discarded by design and sets nothing.
+* Clearing ``TRK_CTRL`` enable C stops chain C at once: its NCOs, accumulators, period index and ranging outputs clear. A handover for a chain that is not enabled loads nothing. A handover load leaves the period index as it was, so the first load after enabling starts at period 0.
 * The short-code memory serves, in priority order, the acquisition code window, tracking chain 0, tracking chain 1 and the bus. The long-code memory serves tracking chain 0, chain 1 and the bus. The history memory serves loop-engine log writes, then bus reads.
 * Bus writes to the short-code or long-code memory while a chain tracks change the code it uses from its next fetch.
 * Two write ports of the register file writing one entry in a cycle keep the lower port's data and set ``ERRORS[0]``.
