@@ -7,6 +7,10 @@ SYNTH = gatesyn tools/synth.tcl
 PNR_THREADS ?= 4
 PNR = laypnr -threads $(PNR_THREADS) -no_init -no_splash -exit
 
+# CLOCK TREE
+# The tree builder spends skew on timing unless the skew is bounded
+TREE_TOOL_OPTIONS = -max_skew 0.15
+
 # SIMULATION
 SIM_SEED ?= 1
 SIM = poppy sim --seed $(SIM_SEED)
