@@ -14,9 +14,21 @@ SCAN_SETTINGS = SCAN_CHAINS SCAN_CLOCK_CHAIN SCAN_BUFFER SCAN_FANOUT
 PDN_SETTINGS = MACRO_PLACE_HALO PDN_RAIL_WIDTH PDN_M5_WIDTH PDN_M5_PITCH PDN_SRAM_M5_PITCH PDN_TM1_WIDTH PDN_TM1_PITCH
 PLACE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY GPL_TIMING_DRIVEN \
   GPL_ROUTABILITY_DRIVEN
+REPAIR_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_HOOK DONT_USE_CELLS MACRO_PLACE_HALO \
+  FANOUT_TREE_SIZE FANOUT_TREE_BUFFERS SRAM_OUTPUT_REACH SRAM_OUTPUT_BUFFER PORT_BUFFER
+CTS_SETTINGS = SHIFT_SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_HOOK DONT_USE_CELLS MACRO_PLACE_HALO FAST_LIB_FILES \
+  CTS_CLUSTER_SIZE CTS_BUFFERS CTS_ROOT_BUFFER CTS_NDR TREE_TOOL_OPTIONS CLOCK_BALANCE_BUFFER CLOCK_BALANCE_STEP \
+  SRAM_CLOCK SRAM_CLOCK_PIN SRAM_CLOCK_BUFFER SRAM_CLOCK_ADVANCE SRAM_CLOCK_TRIES SETUP_MARGIN HOLD_MARGIN
+GRT_SETTINGS = SHIFT_SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_HOOK DONT_USE_CELLS FAST_LIB_FILES MIN_CLOCK_LAYER \
+  LAYER_ADJUSTMENTS SETUP_MARGIN HOLD_MARGIN ROUTE_SLACK_LIMIT ROUTE_ITERATIONS
+DRT_SETTINGS = SHIFT_SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_HOOK DONT_USE_CELLS FAST_LIB_FILES MIN_CLOCK_LAYER \
+  FILL_CELLS ANTENNA_DIODE ANTENNA_MARGIN
+GDS_SETTINGS = GDS_FILES GDS_ALLOW_EMPTY
+CLOCK_REPORT_SETTINGS = FAST_LIB_FILES CLUSTER_PATTERN CLOCK_GATE_CELLS
 
 export $(PLATFORM_SETTINGS) $(FLOORPLAN_SETTINGS) $(KEEPOUT_SETTINGS) $(MACRO_SETTINGS) \
-  $(PIN_SETTINGS) $(SCAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS)
+  $(PIN_SETTINGS) $(SCAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) $(REPAIR_SETTINGS) \
+  $(CTS_SETTINGS) $(GRT_SETTINGS) $(DRT_SETTINGS) $(GDS_SETTINGS) $(CLOCK_REPORT_SETTINGS)
 
 STAGE_COMMON = $(FLOW_DIR)/layout.mk $(FLOW_DIR)/open_stage.tcl $(FLOW_DIR)/save_stage.tcl \
   $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(SDC_FILE) $(CONSTRAINT_CHECK)
@@ -51,6 +63,50 @@ $(eval $(call layout_stage,6_pdn,$(FLOW_DIR)/pdn.tcl,$(LAYOUT_DIR)/5_scan_swap.o
 $(eval $(call layout_stage,7_place_initial,$(FLOW_DIR)/place_initial.tcl,$(LAYOUT_DIR)/6_pdn.odb,,$(PLACE_SETTINGS)))
 $(eval $(call layout_stage,8_scan_stitch,$(FLOW_DIR)/scan_stitch.tcl,$(LAYOUT_DIR)/7_place_initial.odb,,$(SCAN_SETTINGS)))
 $(eval $(call layout_stage,9_global_place,$(FLOW_DIR)/global_place.tcl,$(LAYOUT_DIR)/8_scan_stitch.odb,,$(PLACE_SETTINGS)))
+$(eval $(call layout_stage,10_repair_place,$(FLOW_DIR)/repair_place.tcl,$(LAYOUT_DIR)/9_global_place.odb,$(FLOW_DIR)/repair_setup.tcl $(LAYOUT_HOOK),$(REPAIR_SETTINGS)))
+$(eval $(call layout_stage,11_clock_tree,$(FLOW_DIR)/clock_tree.tcl,$(LAYOUT_DIR)/10_repair_place.odb,$(FLOW_DIR)/repair_setup.tcl $(FLOW_DIR)/open_scenes.tcl $(SHIFT_SDC_FILE) $(LAYOUT_HOOK),$(CTS_SETTINGS)))
+$(eval $(call layout_stage,12_global_route,$(FLOW_DIR)/global_route.tcl,$(LAYOUT_DIR)/11_clock_tree.odb,$(FLOW_DIR)/repair_setup.tcl $(FLOW_DIR)/open_scenes.tcl $(SHIFT_SDC_FILE) $(LAYOUT_HOOK),$(GRT_SETTINGS)))
+$(eval $(call layout_stage,13_detail_route,$(FLOW_DIR)/detail_route.tcl,$(LAYOUT_DIR)/12_global_route.odb,$(FLOW_DIR)/repair_setup.tcl $(FLOW_DIR)/open_scenes.tcl $(SHIFT_SDC_FILE) $(LAYOUT_HOOK),$(DRT_SETTINGS)))
+
+# Detailed routing alone takes more threads
+$(LAYOUT_DIR)/13_detail_route.inputs $(LAYOUT_DIR)/13_detail_route.odb: PNR_THREADS = $(DETAIL_ROUTE_THREADS)
+
+# FINAL LAYOUT
+# The names that sign-off reads, copied from the last stage
+FINAL = $(LAYOUT_DIR)/$(DESIGN_NAME)
+
+$(FINAL).def: $(LAYOUT_DIR)/13_detail_route.odb
+	cp $(LAYOUT_DIR)/13_detail_route.def $(FINAL).def
+	cp $(LAYOUT_DIR)/13_detail_route.odb $(FINAL).odb
+	cp $(LAYOUT_DIR)/13_detail_route.v $(FINAL).v
+
+$(FINAL).gds: $(FINAL).def $(FLOW_DIR)/gds.py
+	@mkdir -p $(LAYOUT_DIR)/logs
+	GDS_FILES="$(GDS_FILES)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" klayout -zz -rd layout_def=$(FINAL).def -rd gds_out=$(FINAL).new.gds \
+	  -r $(FLOW_DIR)/gds.py > $(LAYOUT_DIR)/logs/gds.log 2>&1 || { grep "^GDS" $(LAYOUT_DIR)/logs/gds.log; rm -f $(FINAL).new.gds; exit 1; }
+	@mv $(FINAL).new.gds $@
+	@grep "^GDS" $(LAYOUT_DIR)/logs/gds.log
+
+# The merge must also fail on a DEF streamed without the technology LEF's vias
+gds-check-bad: $(FINAL).def
+	! TECH_LEF=$(SC_LEF) GDS_FILES="$(GDS_FILES)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" klayout -zz \
+	  -rd layout_def=$(FINAL).def -rd gds_out=$(LAYOUT_DIR)/logs/bad.gds -r $(FLOW_DIR)/gds.py
+
+# CLOCK REPORT
+# Latency and skew by clock and cluster at each corner, of the final layout
+# unless CLOCK_REPORT_DB names a stage
+CLOCK_REPORT_DB ?= $(FINAL).odb
+
+$(LAYOUT_DIR)/reports/clock_%.rpt: $(CLOCK_REPORT_DB) scripts/clock_report.tcl
+	@mkdir -p $(LAYOUT_DIR)/reports
+	CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_CORNER=$* CLOCK_REPORT_OUT=$@ \
+	  $(PNR) scripts/clock_report.tcl > $(LAYOUT_DIR)/logs/clock_report_$*.log 2>&1 \
+	  || { grep "CLOCK REPORT" $(LAYOUT_DIR)/logs/clock_report_$*.log; exit 1; }
+
+# The report must also fail on a layout whose registers have no tree
+clock-report-bad: $(LAYOUT_DIR)/10_repair_place.odb
+	! CLOCK_REPORT_DB=$< CLOCK_REPORT_CORNER=slow CLOCK_REPORT_OUT=$(LAYOUT_DIR)/logs/clock_bad.rpt \
+	  $(PNR) scripts/clock_report.tcl
 
 # REPORTS, CHECK AND PICTURE
 $(LAYOUT_DIR)/reports/timing.rpt: $(LAYOUT_DIR)/9_global_place.odb $(FLOW_DIR)/report_timing.tcl $(STAGE_COMMON)
@@ -73,9 +129,16 @@ $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/9_global_place.odb $(FLOW_DIR)/picture.p
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd layout_def=$(LAYOUT_DIR)/9_global_place.def -rd picture=$@ \
 	  -r $(FLOW_DIR)/picture.py > $(LAYOUT_DIR)/logs/picture.log 2>&1 || { tail $(LAYOUT_DIR)/logs/picture.log; exit 1; }
 
-.PHONY: floorplan place layout-reports layout-check layout-check-bad layout-picture layout FORCE
+.PHONY: floorplan place repair-place clock-tree global-route detail-route gds gds-check-bad \
+  clock-report clock-report-bad layout-reports layout-check layout-check-bad layout-picture layout FORCE
 floorplan: $(LAYOUT_DIR)/6_pdn.odb
 place: $(LAYOUT_DIR)/9_global_place.odb
+repair-place: $(LAYOUT_DIR)/10_repair_place.odb
+clock-tree: $(LAYOUT_DIR)/11_clock_tree.odb
+global-route: $(LAYOUT_DIR)/12_global_route.odb
+detail-route: $(LAYOUT_DIR)/13_detail_route.odb
+gds: $(FINAL).gds
+clock-report: $(LAYOUT_DIR)/reports/clock_slow.rpt $(LAYOUT_DIR)/reports/clock_fast.rpt
 layout-reports: $(LAYOUT_DIR)/reports/timing.rpt
 layout-check: $(LAYOUT_DIR)/reports/floorplan_check.txt
 layout-picture: $(LAYOUT_DIR)/placed.png

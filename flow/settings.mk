@@ -66,3 +66,56 @@ MAX_ROUTING_LAYER = Metal5
 PLACE_DENSITY = 0.60
 GPL_TIMING_DRIVEN = 1
 GPL_ROUTABILITY_DRIVEN = 0
+
+# REPAIR AFTER PLACEMENT
+# Router settings that OpenROAD's commands do not reach stand in the hook
+LAYOUT_HOOK ?= $(wildcard tools/layout_hook.tcl)
+DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 \
+  sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 \
+  sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+FANOUT_TREE_SIZE = 8
+FANOUT_TREE_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+SRAM_OUTPUT_REACH = 200
+SRAM_OUTPUT_BUFFER = sg13g2_buf_4
+PORT_BUFFER = sg13g2_buf_4
+
+# CLOCK TREE
+# Stages from the tree on time both modes at both corners
+SHIFT_SDC_FILE = constraints/tucana_desp.shift.sdc
+FAST_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+# The router's own options for the tree builder come from tools/
+TREE_TOOL_OPTIONS ?=
+CTS_CLUSTER_SIZE = 8
+CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_ROOT_BUFFER = sg13g2_buf_16
+CTS_NDR = none
+CLOCK_BALANCE_BUFFER = sg13g2_buf_8
+CLOCK_BALANCE_STEP = 0.1
+SRAM_CLOCK = core_clk
+SRAM_CLOCK_PIN = A_CLK
+SRAM_CLOCK_BUFFER = sg13g2_buf_8
+SRAM_CLOCK_ADVANCE = 0.4
+SRAM_CLOCK_TRIES = 24
+SETUP_MARGIN = 0.05
+HOLD_MARGIN = 0.1
+CLOCK_GATE_CELLS = sg13g2_*lgcp*
+
+# GLOBAL ROUTE
+# Capacity cuts on Metal2 and Metal3 leave room for pin access and the rails
+MIN_CLOCK_LAYER = Metal3
+LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+ROUTE_SLACK_LIMIT = 0.1
+ROUTE_ITERATIONS = 50
+
+# DETAILED ROUTE
+DETAIL_ROUTE_THREADS = 8
+FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+ANTENNA_DIODE = sg13g2_antennanp
+ANTENNA_MARGIN = 10
+
+# GDS
+# The SRAM layouts hold empty placeholder cells of their bit cell kit
+GDS_FILES = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach macro,$(MACRO_NAMES),$(SRAM_DIR)/gds/$(macro).gds)
+GDS_ALLOW_EMPTY = RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
