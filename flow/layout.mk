@@ -144,3 +144,10 @@ layout-check: $(LAYOUT_DIR)/reports/floorplan_check.txt
 layout-picture: $(LAYOUT_DIR)/placed.png
 layout: layout-reports layout-check layout-check-bad layout-picture
 FORCE:
+
+# IR-DROP FEED POINTS
+# Regenerated from the final DEF; the committed copy must match it
+power-sources: $(LAYOUT_DIR)/tucana_desp.def
+	python3 scripts/power_sources.py $< signoff/power_sources.toml
+
+.PHONY: power-sources

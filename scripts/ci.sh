@@ -30,7 +30,7 @@ step validate signoff validate signoff/tucana_desp.toml
 step lock signoff lock
 
 # FUNCTION
-step function signoff run signoff/tucana_desp.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench} \
+step function signoff run signoff/tucana_desp.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} \
   -j ${CI_JOBS:-8} --out build/signoff/ci_function
 
 # LAYOUT THROUGH GLOBAL PLACEMENT

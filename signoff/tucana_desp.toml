@@ -1,4 +1,4 @@
-include = "signoff/tucana_desp.limits.toml"
+include = ["signoff/tucana_desp.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # The bus clock shares the core clock's source and every other rising edge
