@@ -50,3 +50,47 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - -
      - 826,906
      - :doc:`p1_placement`
+   * - b1
+     - scripts before ``3ec1c86``
+     - repair after placement, first try
+     - 
+     - -0.22
+     - -3.5
+     - -
+     - -
+     - -
+     - -
+     - :doc:`b_back_end`
+   * - b2
+     - scripts before ``3ec1c86``
+     - clock tree, unbounded skew
+     - 
+     - -
+     - -
+     - -0.93
+     - -
+     - -
+     - -
+     - :doc:`b_back_end`
+   * - b3
+     - scripts before ``3ec1c86``
+     - global route with the cluster region kept
+     - 
+     - -
+     - -
+     - -
+     - 14,000
+     - -
+     - -
+     - :doc:`b_back_end`
+   * - r1
+     - ``3ec1c86``
+     - detailed route, GDS
+     - 46,482
+     - +0.523
+     - 0.00
+     - +0.100
+     - 392 (in reserve)
+     - 0
+     - 889,778
+     - :doc:`b_back_end`
