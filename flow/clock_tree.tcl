@@ -51,7 +51,7 @@ foreach clock [all_clocks] {
     }
     if {$direct} {
       insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [get_nets [$net getName]] \
-        -buffer_name [get_name $clock]_root -net_name [get_name $clock]_root
+        -buffer_name [get_name $clock]_root -net_name [get_name $clock]_root_net
       puts "[get_name $clock]: $direct sinks had no tree"
     }
   }
@@ -76,7 +76,7 @@ foreach clock [all_clocks] {
   set added 0
   while {[dict get $latencies $name] < $latest - $::env(CLOCK_BALANCE_STEP) / 2 && $added < 20} {
     insert_buffer -buffer_cell $::env(CLOCK_BALANCE_BUFFER) -net $port_net \
-      -buffer_name ${name}_balance -net_name ${name}_balance
+      -buffer_name ${name}_balance -net_name ${name}_balance_net
     incr added
     estimate_parasitics -placement
     dict set latencies $name [mean_latency [register_clock_pins $name]]
@@ -129,7 +129,7 @@ foreach iterm $sram_clock_pins {
   set y [expr {[$pin_box yMin] <= [$macro_box yMin] + $halo ? [$macro_box yMin] - $halo : [$macro_box yMax] + $halo}]
   set name [regsub -all {[^A-Za-z0-9_]} "[$inst getName]_clock" _]
   set buffer [odb::dbInst_create $block $buffer_master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED

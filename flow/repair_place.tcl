@@ -91,7 +91,7 @@ proc build_tree {root_net size masters} {
       set name "${root_name}_tree_${level}_$group_index"
       regsub -all {[^A-Za-z0-9_]} $name _ name
       set buffer [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       set x 0
       set y 0
       foreach load $group {
@@ -132,7 +132,7 @@ proc build_tree {root_net size masters} {
   }
   set name [regsub -all {[^A-Za-z0-9_]} "${root_name}_tree_root" _]
   set buffer [odb::dbInst_create $block [lindex $masters end] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   foreach load $loads {
     [lindex $load 2] disconnect
     [lindex $load 2] connect $net
@@ -233,7 +233,7 @@ foreach inst [$block getInsts] {
     set name [regsub -all {[^A-Za-z0-9_]} "[$inst getName]_[[$iterm getMTerm] getName]" _]
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     insert_buffer -buffer_cell $::env(SRAM_OUTPUT_BUFFER) -net [get_nets -of_objects $pin] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
     incr sram_buffers
   }
 }
@@ -272,7 +272,7 @@ foreach bterm [$block getBTerms] {
   if {$bare} {
     set name [regsub -all {[^A-Za-z0-9_]} "port_[$bterm getName]" _]
     set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] \
-      -buffer_name $name -net_name $name]
+      -buffer_name $name -net_name ${name}_net]
     lappend port_buffers [$block findInst [get_full_name $buffer]]
   }
 }
@@ -287,11 +287,12 @@ estimate_parasitics -placement
 # The trees keep their cells and wires through the repair, which would else
 # trade their sharp edges for area. Their root nets are repaired. scan_en is
 # held low in this mode, so its nets are repaired only with the case ports.
+set tree_nets [lmap name $tree_buffers {string cat $name _net}]
 set_dont_touch [get_cells $tree_buffers]
-set_dont_touch [get_nets $tree_buffers]
+set_dont_touch [get_nets $tree_nets]
 repair_design -case_ports
 unset_dont_touch [get_cells $tree_buffers]
-unset_dont_touch [get_nets $tree_buffers]
+unset_dont_touch [get_nets $tree_nets]
 detailed_placement
 check_placement
 estimate_parasitics -placement
