@@ -77,7 +77,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 20,
+    "seconds": 30,
     "plusargs": [
       "+test=normal",
       "+test=lanes",

@@ -551,6 +551,36 @@ module tucana_desp_tb;
     end
   end
 
+  // EPOCH MONITOR
+  // rng1_epoch comes with the ranging value of the last sample before the
+  // period index steps to 0, and the next ranging value lies in period 0.
+  bit          epoch_watch;
+  int          epoch_count;
+  bit          epoch_last;
+  bit          period_zero_due;
+  logic [25:0] ranging_last;
+
+  always @(posedge clk) begin
+    if (epoch_watch) begin
+      if (rng1_epoch) begin
+        if (epoch_last) fail("rng1_epoch high for more than one cycle");
+        if (rng1_phase[25:8] < 18'd1023) fail($sformatf("rng1_epoch with rng1_phase %07h in period 0", rng1_phase));
+        epoch_count++;
+        period_zero_due = 1'b1;
+      end else if (rng1_phase !== ranging_last) begin
+        if (period_zero_due && rng1_phase[25:8] >= 18'd1023) begin
+          fail($sformatf("rng1_phase %07h after rng1_epoch not in period 0", rng1_phase));
+        end
+        if (!period_zero_due && rng1_phase[25:8] < 18'd1023 && ranging_last[25:8] >= 18'd1023) begin
+          fail($sformatf("rng1_phase stepped from %07h to %07h without rng1_epoch", ranging_last, rng1_phase));
+        end
+        period_zero_due = 1'b0;
+      end
+    end
+    epoch_last = rng1_epoch;
+    ranging_last = rng1_phase;
+  end
+
   task automatic check_symbols(input int c);
     if (symbol_count[c] != track_count(c, 3)) begin
       fail($sformatf("chain %0d gave %0d symbols, model %0d", c, symbol_count[c], track_count(c, 3)));
@@ -701,20 +731,46 @@ module tucana_desp_tb;
     return count;
   endfunction
 
-  // wait until the dwell's passes are over and the next capture has been requested
-  task automatic wait_dwell(input int s);
+  // follow ACQ_PROGRESS until the dwell's passes are over and the next capture has been requested
+  task automatic wait_dwell(input int s, input int b, input int d);
     logic [31:0] progress;
-    logic [31:0] now;
     logic [31:0] status;
+    int first;
+    int last;
+    int pass;
+    int next_bin;
+    int next_dwell;
     longint start;
+    first = int'(sw(s, 1) & 32'h7F);
+    last = first + window_passes(s) - 1;
+    next_bin = (d == int'((sw(s, 0) >> 4) & 3)) ? b + 1 : b;
+    next_dwell = (d == int'((sw(s, 0) >> 4) & 3)) ? 0 : d + 1;
     rd(ACQ_PROGRESS, progress);
+    expect_equal($sformatf("search %0d ACQ_PROGRESS bin and dwell in bin %0d dwell %0d", s, b, d),
+                 progress & 32'hFFFF_FF80, {14'h0, 2'(d), 2'b0, 6'(b), 8'h0});
+    if (progress[6:0] < first || progress[6:0] > last) begin
+      fail($sformatf("search %0d ACQ_PROGRESS pass %0d outside the window %0d to %0d", s, progress[6:0], first, last));
+    end
+    pass = int'(progress[6:0]);
     start = cycle;
     forever begin
       wait_cycles(64);
       rd(STATUS, status);
-      rd(ACQ_PROGRESS, now);
-      if (!status[0] || now[17:8] != progress[17:8]) break;
-      if (cycle - start > 2100 * (window_passes(s) + 2)) break;
+      rd(ACQ_PROGRESS, progress);
+      if (!status[0]) break;
+      if (progress[17:8] != {2'(d), 2'b0, 6'(b)}) begin
+        expect_equal($sformatf("search %0d ACQ_PROGRESS after bin %0d dwell %0d", s, b, d), progress,
+                     {14'h0, 2'(next_dwell), 2'b0, 6'(next_bin), 1'b0, 7'(first)});
+        break;
+      end
+      if (progress[6:0] < pass || progress[6:0] > last) begin
+        fail($sformatf("search %0d ACQ_PROGRESS pass %0d after pass %0d, window %0d to %0d", s, progress[6:0],
+                       pass, first, last));
+      end
+      pass = int'(progress[6:0]);
+      if (cycle - start > 2100 * (window_passes(s) + 2)) begin
+        fail($sformatf("search %0d ACQ_PROGRESS stays at bin %0d dwell %0d", s, b, d));
+      end
     end
     wait_cycles(40);
   endtask
@@ -760,7 +816,7 @@ module tucana_desp_tb;
       if (restart_rows) stream_base[c] = sample_count[c];
       for (int d = 0; d < dwells; d++) begin
         deliver(c, PERIOD, gap);
-        if (b < rows - 1 || d < dwells - 1) wait_dwell(s);
+        if (b < rows - 1 || d < dwells - 1) wait_dwell(s, b, d);
       end
     end
     if (last_paused) wait_search_end();
@@ -939,10 +995,60 @@ module tucana_desp_tb;
     rd_expect(STATUS, 32'h0, 32'h30, "no handover from the last pass");
     rd_expect(ERRORS, 32'h0, 32'h1F, "ERRORS");
 
+    // Chain 1 runs at the largest code rate on a strobe held high, with fixed
+    // loops and a slip at every update, so its period index wraps to 0 during
+    // the noise row.
+    load_stream(1, "tests/cases/lanes_noise.hex", PERIOD);
+    use_stream(1, PERIOD, 0, 1'b1);
+    wr(LE_CTRL, 32'h0);
+    poll(STATUS, 32'h100, 32'h0, 2000, "engine halt");
+    for (int n = 16; n < 22; n++) wr(REGFILE + 16'(4 * n), 32'h0);
+    wr(REGFILE + 16'(4 * 22), 32'h7FFF_FFFF);
+    wr(LE_CTRL, 32'h1);
+    wr(TRK_CTRL, 32'h3);
+    wr(ACQ_CFG, 32'h0001_0001);
+    wr(ACQ_WINDOW, 32'h0000_0100);
+    wr(ACQ_DOPP_START, 32'h0);
+    wr(ACQ_DOPP_STEP, 32'h0);
+    wr(ACQ_CODE_START, 32'h7FFF_FFFF);
+    wr(ACQ_CODE_STEP, 32'h0);
+    wr(ACQ_THRESHOLD, 32'h0);
+    wr(ACQ_CMD, 32'h1);
+    deliver(1, PERIOD, 1);
+    wait_search_end();
+    rd_expect(STATUS, 32'h26, 32'h26, "chain 1 handed over at the largest code rate");
+    rd_expect(TRK0_CODE_RATE + 16'd12, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "chain 1 code rate");
+
     load_stream(0, "tests/cases/lanes_noise.hex", PERIOD);
     use_stream(0, PERIOD, sample_count[0], 1'b1);
-    start_search(5);
-    capture_rows(5, 0, 4, 1'b0, 1'b1);
+    epoch_count = 0;
+    epoch_expected = 1'b1;
+    epoch_watch = 1'b1;
+    fork
+      begin
+        start_search(5);
+        capture_rows(5, 0, 4, 1'b0, 1'b1);
+      end
+      begin
+        smp1_valid <= #(DRIVE_DELAY) 1'b1;
+        wait_cycles(134 * 1023);
+        smp1_valid <= #(DRIVE_DELAY) 1'b0;
+        epoch_watch = 1'b0;
+      end
+      begin
+        while (epoch_count == 0 && epoch_watch) @(posedge clk);
+        if (epoch_count != 0) begin
+          rd(TRK_STATUS, data);
+          expect_equal("chain 1 period index after rng1_epoch", 32'(data[23:16]), 32'h0);
+        end
+      end
+    join
+    epoch_expected = 1'b0;
+    expect_equal("rng1_epoch pulses over one wrap of the period index", epoch_count, 1);
+    wr(TRK_CTRL, 32'h1);
+    wait_cycles(4);
+    if (rng1_phase !== 26'h0 || rng1_epoch !== 1'b0) fail("chain 1 ranging outputs not cleared with its enable");
+    rd_expect(TRK_STATUS, 32'h0, 32'hFF_000A, "chain 1 status cleared with its enable");
     check_search(5, 1'b1);
     rd_expect(STATUS, 32'h0, 32'h34, "noise row neither detects nor hands over");
   endtask
@@ -980,7 +1086,7 @@ module tucana_desp_tb;
     for (int b = 0; b < int'(sw(0, 16)); b++) begin
       stream_base[1] = sample_count[1];
       deliver(1, PERIOD, b < int'(sw(0, 16)) - 1 ? 1 : 4);
-      if (b < int'(sw(0, 16)) - 1) wait_dwell(0);
+      if (b < int'(sw(0, 16)) - 1) wait_dwell(0, b, 0);
     end
     wait_search_end();
     check_search(0, 1'b1);
@@ -1155,7 +1261,7 @@ module tucana_desp_tb;
     load_stream(0, "tests/cases/overlap_stream0.hex", PERIOD);
     load_track(0, "tests/cases/fifo_track0.hex");
     clear_track(1);
-    load_searches("fifo", 1);
+    load_searches("fifo", 2);
     use_stream(0, PERIOD, 0, 1'b1);
     write_gains(0);
     wr(SYM_CFG, 32'h1);
@@ -1191,6 +1297,60 @@ module tucana_desp_tb;
     end
     expect_equal("symbol after the overflow", 32'(symbols_seen[0][8]), 32'(symbol_word(0, 10)));
     check_history(0, 0);
+
+    // chain 1 into its own stalled FIFO, with chain 0 idle
+    load_stream(1, "tests/cases/fifo_stream1.hex", 8 * PERIOD);
+    load_track(1, "tests/cases/fifo_track1.hex");
+    use_stream(1, 8 * PERIOD, 0, 1'b1);
+    wr(LE_CTRL, 32'h0);
+    poll(STATUS, 32'h100, 32'h0, 2000, "engine halt");
+    write_gains(1);
+    wr(LE_CTRL, 32'h1);
+    wr(SYM_CFG, 32'h0101);
+    wr(TRK_CTRL, 32'h3 | (1 << 4) | (2 << 6));
+    cmd1_ready = 1'b0;
+    start_search(1);
+    capture_rows(1, 1, 4, 1'b0, 1'b1);
+    check_search(1, 1'b0);
+    start_track_checks(1);
+    fill_end = period_end(1, 10) + 1;
+    deliver(1, period_end(1, 3) + 1 - sample_count[1], 1);
+    wait_cycles(100);
+    rd_expect(CMD_LEVEL, 32'h300, 32'hF0F, "chain 1 FIFO after three symbols");
+    deliver(1, fill_end - sample_count[1], 1);
+    wait_cycles(100);
+    rd_expect(CMD_LEVEL, 32'h800, 32'hF0F, "chain 1 FIFO full");
+    rd_expect(ERRORS, 32'h4, 32'h1F, "chain 1 symbol overflow");
+    if (!cmd1_valid || cmd1_sym !== symbol_word(1, 0)) fail("cmd1 does not show the oldest symbol");
+    wr(ERRORS, 32'h4);
+    rd_expect(ERRORS, 32'h0, 32'h1F, "chain 1 overflow cleared");
+
+    // three pops in a row, then the rest with gaps
+    @(posedge clk);
+    cmd1_ready <= #(DRIVE_DELAY) 1'b1;
+    repeat (3) @(posedge clk);
+    cmd1_ready <= #(DRIVE_DELAY) 1'b0;
+    wait_cycles(4);
+    if (symbol_count[1] != 3) fail($sformatf("%0d chain 1 symbols popped in three cycles", symbol_count[1]));
+    if (!cmd1_valid || cmd1_sym !== symbol_word(1, 3)) fail("cmd1 does not show symbol 3 after three pops");
+    rd_expect(CMD_LEVEL, 32'h500, 32'hF0F, "chain 1 FIFO after three pops");
+    for (int n = 0; n < 40; n++) begin
+      @(posedge clk);
+      cmd1_ready <= #(DRIVE_DELAY) (n % 4 == 0) || (n > 30);
+    end
+    @(posedge clk);
+    cmd1_ready <= #(DRIVE_DELAY) 1'b1;
+    rd_expect(CMD_LEVEL, 32'h0, 32'hF0F, "chain 1 FIFO drained");
+    if (cmd1_valid) fail("cmd1_valid high with an empty FIFO");
+    if (symbol_count[1] != 8) fail($sformatf("%0d chain 1 symbols drained, 8 expected", symbol_count[1]));
+    for (int n = 0; n < 8; n++) begin
+      expect_equal($sformatf("drained chain 1 symbol %0d", n), 32'(symbols_seen[1][n]), 32'(symbol_word(1, n)));
+    end
+    deliver(1, track_count(1, 4) - sample_count[1], 1);
+    wait_cycles(200);
+    if (symbol_count[1] != 9) fail($sformatf("%0d chain 1 symbols after the drain, 9 expected", symbol_count[1]));
+    expect_equal("chain 1 symbol after the overflow", 32'(symbols_seen[1][8]), 32'(symbol_word(1, 10)));
+    check_history(0, 0);
   endtask
 
   // SATURATION AND WRAP
@@ -1217,11 +1377,27 @@ module tucana_desp_tb;
       end
     end
     load_stream(0, "tests/cases/saturation_stream.hex", PERIOD);
-    load_searches("saturation", 1);
+    load_searches("saturation", 2);
     use_stream(0, PERIOD, 0, 1'b1);
     start_search(0);
     capture_rows(0, 0, 2, 1'b0, 1'b1);
     check_search(0, 1'b1);
+
+    // equal saturated sums, the second row's at a lower phase
+    use_stream(0, PERIOD, sample_count[0], 1'b1);
+    start_search(1);
+    for (int b = 0; b < 2; b++) begin
+      if (b == 1) begin
+        load_stream(0, "tests/cases/saturation_tie.hex", PERIOD);
+        use_stream(0, PERIOD, sample_count[0], 1'b1);
+      end
+      for (int d = 0; d < 3; d++) begin
+        deliver(0, PERIOD, 1);
+        if (b == 0 || d < 2) wait_dwell(1, b, d);
+      end
+    end
+    wait_search_end();
+    check_search(1, 1'b1);
   endtask
 
   // RESETS
@@ -1621,6 +1797,74 @@ module tucana_desp_tb;
     join
     bus_busy = 1'b0;
     expect_equal("read issued with a write to the same address", held, 32'h0D1E);
+
+    // responses held while the next write and read wait with other addresses
+    begin
+      bit write_taken;
+      bit read_taken;
+      bit write_seen;
+      bit read_seen;
+      bit responses_seen;
+      bus_acquire();
+      s_axi_awaddr <= #(DRIVE_DELAY) ACQ_THRESHOLD;
+      s_axi_wdata <= #(DRIVE_DELAY) 32'h0000_0C0D;
+      s_axi_wstrb <= #(DRIVE_DELAY) 4'hF;
+      s_axi_awvalid <= #(DRIVE_DELAY) 1'b1;
+      s_axi_wvalid <= #(DRIVE_DELAY) 1'b1;
+      s_axi_bready <= #(DRIVE_DELAY) 1'b0;
+      s_axi_araddr <= #(DRIVE_DELAY) ACQ_THRESHOLD;
+      s_axi_arvalid <= #(DRIVE_DELAY) 1'b1;
+      s_axi_rready <= #(DRIVE_DELAY) 1'b0;
+      write_taken = 1'b0;
+      read_taken = 1'b0;
+      bus_wait = 0;
+      do begin
+        bus_tick("the first write and read");
+        write_seen = s_axi_awready && s_axi_wready;
+        read_seen = s_axi_arready;
+        responses_seen = s_axi_bvalid && s_axi_rvalid;
+        if (!write_taken && write_seen) begin
+          write_taken = 1'b1;
+          s_axi_awaddr <= #(DRIVE_DELAY) ACQ_DOPP_STEP;
+          s_axi_wdata <= #(DRIVE_DELAY) 32'h0000_0FAB;
+        end
+        if (!read_taken && read_seen) begin
+          read_taken = 1'b1;
+          s_axi_araddr <= #(DRIVE_DELAY) ID;
+        end
+      end while (!(write_taken && read_taken && responses_seen));
+      repeat (8) begin
+        @(posedge axi_clk);
+        if (s_axi_awready || s_axi_wready || s_axi_arready) fail("second access accepted before the response");
+      end
+      expect_equal("read held behind a waiting read of ID", s_axi_rdata, 32'h0C0D);
+      expect_equal("read response held", 32'(s_axi_rresp), 32'(OKAY));
+      expect_equal("write response held", 32'(s_axi_bresp), 32'(OKAY));
+
+      s_axi_rready <= #(DRIVE_DELAY) 1'b1;
+      @(posedge axi_clk);
+      bus_wait = 0;
+      do bus_tick("arready of the waiting read"); while (!s_axi_arready);
+      s_axi_arvalid <= #(DRIVE_DELAY) 1'b0;
+      bus_wait = 0;
+      do bus_tick("rvalid of the waiting read"); while (!s_axi_rvalid);
+      expect_equal("waiting read of ID", s_axi_rdata, id_value);
+      s_axi_rready <= #(DRIVE_DELAY) 1'b0;
+
+      s_axi_bready <= #(DRIVE_DELAY) 1'b1;
+      @(posedge axi_clk);
+      bus_wait = 0;
+      do bus_tick("awready of the waiting write"); while (!(s_axi_awready && s_axi_wready));
+      s_axi_awvalid <= #(DRIVE_DELAY) 1'b0;
+      s_axi_wvalid <= #(DRIVE_DELAY) 1'b0;
+      bus_wait = 0;
+      do bus_tick("bvalid of the waiting write"); while (!s_axi_bvalid);
+      if (s_axi_bresp !== OKAY) fail("waiting write answered with an error");
+      s_axi_bready <= #(DRIVE_DELAY) 1'b0;
+      bus_busy = 1'b0;
+      rd_expect(ACQ_THRESHOLD, 32'h0C0D, 32'hFFFF_FFFF, "threshold from the first write");
+      rd_expect(ACQ_DOPP_STEP, 32'h0FAB, 32'hFFFF, "step from the waiting write");
+    end
 
     // handover and dump dropped while the engine is halted
     load_stream(0, "tests/cases/normal_stream0.hex", 8 * PERIOD);

@@ -523,8 +523,31 @@ def scenario_fifo():
     summary("fifo", track)
     assert len(track.model.symbols) >= 10
     assert any(abs(s) >= 127 for s in track.model.symbols)
-    write_searches("fifo", [search], [[]])
+
+    # chain 1 on a data pattern that repeats every eight periods, so that
+    # neighbouring symbols differ in the FIFO
+    length = 8 * 2046
+    data = [1, 1, -1, 1, -1, -1, 1, -1]
+    stream1 = synthesize(length, 2, 1200 * 2 ** 31, 0, -2 / 2046, 0.2, 44, 0, 20, data, 1, 0, seed=503)
+    write_stream("fifo_stream1.hex", stream1)
+    q1 = quantised(stream1)
+    search1 = Search(1, 2, handover=True, **window(1195, 1210), dopp_start=-64, code_start=0)
+    search1.run([[q1[0:2046]]], 0)
+    top = sorted(int(search1.sums[p]) for p in search1.phases())
+    search1.cfg["threshold"] = (top[-1] + top[-3]) // 2
+    search1.run([[q1[0:2046]]], 0)
+    report("fifo chain 1", search1)
+    assert search1.detect
+    search1.handover(2046)
+    track1 = Track(1, 2, symbol_length=1)
+    track1.load(search1)
+    track_with_checks(track1, lambda j: stream1[j % length], 2046, 2046 + 12 * 2046)
+    summary("fifo chain 1", track1)
+    symbols = track1.model.symbols
+    assert len(symbols) >= 10 and all(a != b for a, b in zip(symbols, symbols[1:8]))
+    write_searches("fifo", [search, search1], [[], []])
     track.write("fifo_track0.hex")
+    track1.write("fifo_track1.hex")
 
 
 def scenario_saturation():
@@ -542,7 +565,19 @@ def scenario_saturation():
     report("saturation", search)
     assert search.peak.value == 65535 and search.peak.phase == 10 and search.peak.bin == 0
     assert not search.detect and search.rows == 2
-    write_searches("saturation", [search], [search.phases()])
+
+    # equal saturated sums in both rows, the second row's at a lower phase
+    tie = [samples[(n - 6) % 2046] for n in range(2046)]
+    write_stream("saturation_tie.hex", tie)
+    qt = quantised(tie)
+    ties = Search(0, code, bins=2, dwells=3, **window(0, 15), dopp_start=0, dopp_step=0,
+                  code_start=1000, code_step=5000, threshold=65535)
+    # the second row starts after the six dwells above and three of its own
+    ties.run([[q, q, q], [qt, qt, qt]], 9 * 2046)
+    report("saturation tie", ties)
+    assert ties.peak.value == 65535 and ties.peak.phase == 4 and ties.peak.bin == 1
+    assert not ties.detect and ties.rows == 2
+    write_searches("saturation", [search, ties], [search.phases(), ties.phases()])
 
     # operations issued from LE_ISSUE: opcode, a, b, repeats
     cases = [
