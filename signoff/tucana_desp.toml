@@ -58,3 +58,12 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 4.2]
 output_ns = [0.0, 4.2]
+
+# Word addresses ignore the two low bits, and requantisation to four bits
+# rounds on bit 3, so bits 2 to 0 of each sample never reach a register.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]",
+         "smp0_i[0]", "smp0_i[1]", "smp0_i[2]", "smp0_q[0]", "smp0_q[1]", "smp0_q[2]",
+         "smp1_i[0]", "smp1_i[1]", "smp1_i[2]", "smp1_q[0]", "smp1_q[1]", "smp1_q[2]"]
+reason = "the interface ignores the two low address bits, and requantisation (x + 8) >>> 4 depends only on bits 7 to 3 of a sample"
