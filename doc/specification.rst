@@ -584,3 +584,19 @@ Margins
 * SRAM reads: 6.5 ns clock-to-output for the 512-word memories (5.2 ns for 64 and 256 words) plus derate, uncertainty and setup leave about 1 ns for the wire into the output register at the macro pins.
 * Ports: sample inputs have 8.333 - 3.3 - 0.25 = 4.8 ns to their first register, command and ranging outputs 3.9 ns from theirs, and the bus about 8.9 ns of its 16.666 ns period.
 * Bus clock: ``axi_clk`` is constrained at 16.666 ns, exactly twice the core period, so that the timer pairs each bus edge with the core edge it coincides with; at 16.667 ns it pairs a core edge with a bus edge 1 ps later.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``5679824``.
+The first complete pass (run r1) took it from synthesis to a routed GDS and a whole sign-off run in both modes and at the slow, typical and fast corners.
+Later RTL changes need a reason from a report, a review or a failing test.
+
+The final outline is derived from the routed cell area of that pass:
+
+* routed standard cells 889,778 um² and macros 511,037 um², 1,400,815 um² in all;
+* at 52% utilisation the core less the keep-out and halo must be 2,693,875 um²;
+* with the keep-out at 25% by 30% of the core plus its 10 um halo, and the die 1.3 times as wide as it is high with the present core margins (10.08 um at the sides, 11.34 um at top and bottom), that gives a die of 1,974.2 x 1,518.7 um and a core of 1,954.1 x 1,496.0 um.
+
+The outline of run r1, 2,001.1 x 1,549.8 um, was sized from the synthesized area with a growth factor of 1.18, and the routed growth came to 1.31 over synthesis, since the scan swap is counted apart.
+The derived outline is 1.4% narrower and 2.0% lower, and becomes the outline goal once it joins the locked limits.
