@@ -94,3 +94,14 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - 0
      - 889,778
      - :doc:`b_back_end`
+   * - so1
+     - ``fcb0912``
+     - whole sign-off on r1
+     - 46,482
+     - +0.559
+     - 0.00
+     - +0.046
+     - -
+     - 0
+     - 889,778
+     - :doc:`so1_signoff`
