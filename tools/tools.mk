@@ -20,6 +20,9 @@ SIM = poppy sim --seed $(SIM_SEED)
 SIM_THREADS ?= 4
 SIM_RUN = $(SIM) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top
 SIM_NO_ASSERT = --no-assert
+# The SRAM models' timing checks mean nothing on delay-free RTL and would
+# print after the bench's last line
+SIM_BENCH_OPTIONS = +notimingchecks
 
 # EQUIVALENCE
 # $(EQUIV) JOB NETLIST|ODB STAGES|- scan|plain THREADS WALL_S SOURCES..
