@@ -136,3 +136,18 @@ layout-figures-bad:
 	    || { echo "LAYOUT FIGURES BAD FAIL: the fault $$fault was not found in the keep-out"; exit 1; }; \
 	done; \
 	echo "LAYOUT FIGURES BAD PASS: the check failed on each of $(FIGURES_FAULTS)"
+
+# BENCH IN THE SIMULATOR
+# One run of the testbench in four states: make bench-sim BENCH_TEST=axi
+BENCH_TEST ?= normal
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+bench-sim:
+	@mkdir -p $(CHECKS_DIR)/bench
+	$(SIM_RUN) tucana_desp_tb $(SIM_BENCH_OPTIONS) $(RTL_FILES) $(SRAM_MODELS) scripts/clock_gate_model.v \
+	  $(BENCH_FILES) +test=$(BENCH_TEST) > $(CHECKS_DIR)/bench/$(BENCH_TEST).log 2>&1 \
+	  || { tail -n 20 $(CHECKS_DIR)/bench/$(BENCH_TEST).log; exit 1; }
+	@tail -n 1 $(CHECKS_DIR)/bench/$(BENCH_TEST).log | grep -x 'BENCH PASS' \
+	  || { tail -n 5 $(CHECKS_DIR)/bench/$(BENCH_TEST).log; echo "the last line is not BENCH PASS"; exit 1; }
+
+.PHONY: bench-sim
