@@ -88,4 +88,5 @@ ci:
 	scripts/ci.sh
 
 -include flow/layout.mk
+include flow/views.mk
 include scripts/checks.mk

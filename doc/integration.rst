@@ -70,4 +70,32 @@ Power
 Views
 -----
 
-The macro is delivered as GDS, LEF, the signed-off netlist, Liberty timing models at the slow and fast corners, SPEF and the SDC of both modes, all built by ``make`` from this repository.
+The views are built from the routed layout by ``make views`` (after ``make gds``) and checked against the layout by ``make views-check``.
+They are written to ``build/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tucana_desp.lef``
+     - Abstract with the pins and obstructions
+   * - ``tucana_desp.v``
+     - Final netlist, without fill cells
+   * - ``tucana_desp_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing models at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
+   * - ``tucana_desp_<corner>.spef``
+     - Parasitics, one file per corner
+   * - ``tucana_desp.func.sdc``, ``tucana_desp.shift.sdc``
+     - Constraints of both modes
+
+The abstract has the VDD and VSS straps as TopMetal1 pins and the signal pins on the edges named under "Placement and pins".
+Shapes are kept as drawn within 5 um of the edge and the rest of each layer up to TopMetal1 is covered.
+TopMetal2 is free except over the keep-out, which is obstructed on every routing layer, so the chip's TopMetal2 straps must stay out of that corner.
+Whether the chip's router reaches the pins through the obstructions near the edge has not been tried yet.
+
+The timing models describe the functional mode.
+Each is written in a session of its own, because with several corners loaded the fast model takes the slow clock-to-output, and none includes a port driver, so the chip's drivers are counted once.
+Shift mode is timed from the netlist, the SPEF and the shift SDC.
+The platform's extraction rules hold one model, so the three SPEF files carry the same values.
+The SDC files state the port budgets against a register clock pin inside the macro, so they serve with the netlist and not with the timing models.
