@@ -105,3 +105,14 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - 0
      - 889,778
      - :doc:`so1_signoff`
+   * - so2
+     - ``8dc983e``
+     - whole sign-off on r1, recorded
+     - 46,482
+     - +0.559
+     - 0.00
+     - +0.046
+     - -
+     - 0
+     - 889,778
+     - :doc:`so2_signoff`
