@@ -1,5 +1,3 @@
-"""Reference model of the Tucana-DESP datapath arithmetic."""
-
 import numpy as np
 
 HALF_CHIPS = 2046

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Runs each CI step, keeps going after a failure, and prints a count at the end.
 set -u
 cd "$(dirname "$0")/.."
 

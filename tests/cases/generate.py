@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the testbench data files of tests/cases from the reference model."""
-
 import sys
 from pathlib import Path
 
