@@ -9,13 +9,14 @@ Clocks
 
 * ``clk`` is 120 MHz (8.333 ns).
 * ``axi_clk`` is 60 MHz and must come from the same source as ``clk``, with its rising edges on every other rising edge of ``clk``. The macro times the two as one synchronous family and has no synchroniser between them, so the chip must keep the two pins aligned. The arrival difference at the pins adds directly to the skew between the domains' registers.
+* The skew between the two pins must stay within 300 ps either way, at the slow and the fast corner, with on-chip variation. This is a chip-level limit: the chip's timing must report the latest and earliest arrival of each pin and check both differences against it. The macro's own timing carries the 300 ps as extra setup and hold uncertainty on every path between the two domains, so a crossing path that closes inside the macro still closes at any skew within the limit.
 * In scan shift both pins run at 25 MHz.
 
 Resets
 ------
 
 * ``rst_n`` and ``axi_rst_n`` are asynchronous and active low. Each reaches only its own two-stage synchroniser, so it can be driven from any source.
-* Both clocks must run while either reset is asserted, and each reset must stay low for at least three cycles of its own clock.
+* Both clocks must run while either reset is asserted. A reset takes effect when it is low at one rising edge of its own clock, so one cycle is enough; the interface note gives what a reset of one cycle does.
 * The domains can be reset alone; *Tucana-DESP interface*, section "Resets", gives the effect.
 
 Test

@@ -51,6 +51,10 @@ All signals are active high unless the name ends in ``_n``.
      - out
      - 1
      - Chain C long-code epoch strobe, one cycle
+   * - ``rngC_valid``
+     - out
+     - 1
+     - Chain C has long-code lock: ``rngC_phase`` and ``rngC_epoch`` are valid
    * - ``axi_clk``
      - in
      - 1
@@ -105,7 +109,9 @@ Ranging
 
 ``rngC_phase`` is the prompt code phase of the last sample of chain C: the long-code period index times 1,023 plus the chip index, then eight bits of chip fraction (the half-chip bit, then seven bits of the code NCO fraction).
 ``rngC_epoch`` is high for one cycle when the period index steps to 0.
-Both are zero while the chain is not tracking.
+``rngC_valid`` is high while the chain has long-code lock, which it gains by the long-code epoch search of the specification (section "Tracking") and loses at a failed verdict, a handover load or its disable.
+``rngC_epoch`` pulses only while ``rngC_valid`` is high, and ``rngC_phase`` counts from the true epoch only then, so the modulator must ignore both while ``rngC_valid`` is low.
+``rngC_phase`` and ``rngC_valid`` are zero while the chain is not tracking.
 
 Configuration bus
 -----------------
@@ -144,11 +150,12 @@ Both clocks must run while either reset is asserted.
    * - Reset
      - Effect
    * - Core alone
-     - Every core register returns to its reset value: acquisition stops, both chains stop tracking, the loop engine halts, the FIFOs empty and the cycle counter and sample counters restart from zero. ``awready``, ``wready`` and ``arready`` stay low until the core reset ends. An access that the bus side had accepted is answered with SLVERR. Memory contents are kept but are not guaranteed if an access was in progress.
+     - Every core register returns to its reset value: acquisition stops, both chains stop tracking, the loop engine halts, the FIFOs empty and the cycle counter and sample counters restart from zero. ``awready``, ``wready`` and ``arready`` stay low until the core reset ends and the core has seen a bus edge, at least two core cycles later. An access that the bus side had accepted is answered with SLVERR, also after a core reset of one cycle. Memory contents are kept but are not guaranteed if an access was in progress.
    * - Bus alone
-     - The bus slave returns to idle: ``bvalid`` and ``rvalid`` fall and a response in progress is dropped. A core access that was already issued completes in the core and its result is discarded. Core registers and the datapath are not affected. The ready signals stay low until the bus reset ends.
+     - The bus slave returns to idle: ``bvalid`` and ``rvalid`` fall and a response in progress is dropped. A core access that was already issued completes in the core and its result is discarded. Core registers and the datapath are not affected. The ready signals stay low until the bus reset ends and the core has finished the discarded access, so a later access never receives an older access's data.
 
-An access may be presented in the first bus cycle after either reset ends and is served normally.
+A reset takes effect if it is low at one rising edge of its own clock; a reset of one cycle has the full effect above.
+An access may be presented in the first bus cycle after either reset ends and is served normally, once the ready signals rise.
 
 Address map
 -----------

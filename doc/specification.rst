@@ -56,8 +56,18 @@ Row ``b`` uses the carrier increment ``inc_b = DOPP_START + b * DOPP_STEP`` (16 
 
 A row has ``dwells`` dwells.
 Each dwell captures a snapshot of the selected chain and then replays it once per pass.
-The first snapshot of a row starts at the next sample; every later snapshot of the row starts on the same period phase as the first, so a whole number of code periods later and all dwells see the code at the same phase.
+The first snapshot of a row starts at the next sample; every later snapshot of the row starts on the same period phase as the first, so a whole number of code periods later.
 The row's stamp is the count of its first snapshot's first sample.
+
+Between snapshots the code also moves by its Doppler.
+Dwell ``d`` starts ``n_d`` samples after the row's stamp (``n_0 = 0``), and over that time the code of bin ``b`` advances ``n_d * delta_b / 2^31`` half-chips beyond the whole periods.
+Dwell ``d`` is therefore replayed against the code shifted by its drift
+
+``r_d = floor(n_d * delta_b / 2^31 + 1/2) mod 2046``,
+
+so every dwell adds the same code phase into the same sum, and a phase always refers to the row's first snapshot.
+``n_d`` is taken modulo 2^21, which a row never reaches: at 16 lanes and even at one sample per cycle, three dwells after the first take less than 2^20 samples.
+The drift is computed bit-serially after the capture ends, in at most 32 cycles, before the dwell's first pass.
 
 With ``NUM_LANES`` = L lanes, a row has ``ceil(2046 / L)`` passes (86 at 24 lanes).
 Pass ``k`` tests the phases ``p = k * L + l`` for lane ``l``.
@@ -69,22 +79,24 @@ Correlation of a pass, for snapshot sample ``n`` = 0 to 2,045 with 4-bit ``(I_n,
 
 * Carrier phase ``theta_n = (n * inc_b) mod 2^16``, index ``i = theta_n[15:13]``, table ``(C, S)`` for i = 0 to 7: (4, 0), (3, 3), (0, 4), (-3, 3), (-4, 0), (-3, -3), (0, -4), (3, -3).
 * Wiped sample ``I'_n = I_n * C + Q_n * S`` and ``Q'_n = Q_n * C - I_n * S``.
-* Replica ``c_p(n) = code[((n + p) mod 2046) >> 1]``, with a code bit of 1 read as -1 and 0 as +1.
+* Replica ``c_p(n) = code[((n + p + r_d) mod 2046) >> 1]``, with a code bit of 1 read as -1 and 0 as +1.
 * Lane sums ``CI_p = sum I'_n * c_p(n)`` and ``CQ_p = sum Q'_n * c_p(n)``, 18 bits.
 * Magnitude ``M_p = (|CI_p| + |CQ_p|) >> 2``, at most 49,104.
 
-A phase ``p`` therefore means that the snapshot's first sample sits at code half-chip ``p``.
+A phase ``p`` therefore means that the row's first snapshot starts at code half-chip ``p``.
 
 Noncoherent sums sit in four 512x16 banks, phase ``p`` in bank ``p mod 4`` at address ``p div 4``.
 The first dwell of a row writes ``S_p = M_p``; each later dwell writes ``S_p = min(65535, S_p + M_p)``.
 The last dwell's writes are the final results of the row.
 
-The peak tracker starts empty at each search and follows every final result.
+The peak tracker is cleared when a search starts and follows every final result of every row.
 A result ``(S, p, b)`` replaces the peak when the peak is empty, when ``S`` is greater, or when ``S`` is equal and ``p`` is lower.
 On equal sums the lower phase, then the earlier bin, therefore wins.
-The peak is known in the cycle after the last final write of a row.
-If then the peak is valid and its sum exceeds ``ACQ_THRESHOLD``, the search ends with a detection, and with a handover if ``ACQ_CFG[16]`` is set.
-Otherwise the next row starts; after the last row the search ends without detection.
+With the peak the tracker keeps its row's stamp and first period phase and its bin's ``inc_b`` and ``delta_b``.
+
+Every configured row is searched, whatever the peak of an earlier row, so the search hands over the best cell of the whole grid and never a neighbouring bin that happened to be searched first.
+The peak is known in the cycle after the last final write of the last row.
+If then the peak is valid and its sum exceeds ``ACQ_THRESHOLD``, the search ends with a detection, and with a handover if ``ACQ_CFG[16]`` is set; otherwise it ends without detection.
 
 Pass timing.
 At the end of a pass the lane sums move to a double-buffered dump register and the next pass starts at once.
@@ -92,8 +104,8 @@ A pass takes 2,046 cycles plus the pipeline fill, at most 2,060 cycles.
 The dump of a pass is read, added and written back during the next pass: six read-modify-writes per bank at 24 lanes.
 
 Handover transfer.
-The handover carries the peak phase ``p``, the row's stamp and first period phase, ``inc_b`` and ``delta_b`` of the peak's bin, and the chain.
-``final_result`` pulses with the last final write of the row; the handover follows in the cycle after the peak is known.
+The handover carries the peak phase ``p``, the stamp and first period phase of the peak's row, ``inc_b`` and ``delta_b`` of the peak's bin, and the chain.
+``final_result`` pulses with the last final write of each row; the handover follows in the cycle after the peak is known at the end of the last row.
 
 Tracking (``u_trk``)
 --------------------
@@ -127,7 +139,19 @@ A loop update (``nco_valid``) replaces only the two rates.
 A slip request (``slip_valid``) is remembered until the next period end; one that arrives in the cycle of a period end counts at the following one.
 The accumulators wrap rather than saturate, since a period uses at most 2,046 * 176, far below the 24-bit range.
 ``rngC_phase`` shows a sample two cycles after its strobe and ``dump_valid`` pulses one cycle later.
-``rngC_epoch`` is high in the first cycle in which the period index reads 0.
+``rngC_epoch`` is high in the first cycle in which the period index reads 0, while the chain has long-code lock.
+
+Long-code epoch search.
+Acquisition finds the code phase within one short-code period, but not which of the 256 periods of the long code is being received.
+Each tracking chain resolves the epoch by testing one candidate, its period index ``k``, per code period, with the verdicts of its loop program:
+
+* A verdict is the loop update of one dump. ``lp >= LCT`` accepts the period's candidate and ``lp < LCT`` requests a slip.
+* A slip takes effect at the next period end, where ``k`` steps by two, so the candidate moves on by one period.
+* The verdict on a period at whose end a slip took effect is stale, because its candidate has already been replaced. It is ignored: it neither slips nor changes the lock. Each candidate is therefore held for two periods and judged on the second, and all 256 are tried within 512 periods (175 ms at the nominal rate).
+* The chain has long-code lock from a verdict that accepts until a verdict that requests a slip, a handover load or its disable. A handover load leaves ``k`` as it was and clears the lock, and its first dump is discarded, so the first verdict after it is on a whole period.
+* ``rngC_valid`` is high while the chain has lock. ``rngC_epoch`` pulses only then, and ``rngC_phase`` counts from the accepted epoch only then.
+
+Without the stale rule a slip requested on one period would also be applied after the next, so an accepted candidate would be passed over at once and the search would never settle.
 
 Tracking fetches 64-bit code words and long-code states ahead of use through the memory arbiter, and tolerates waits of at least 64 cycles.
 
@@ -136,7 +160,8 @@ Loop engine (``u_le``)
 
 The engine holds a 32 x 32 register file with four read ports (R0 to R3) and three write ports (W0 for the ALU, W1 for the MAC, W2 for the discriminator unit and bus writes), the ALU, the MAC, the discriminator unit and the microcode sequencer.
 
-Operands are register-file entries or special sources: zero, 2^31, the handover registers (phase ``p * 2^21``, stamp, first period phase ``* 2^21``, ``delta``, carrier rate ``inc * 2^16``), the count and period phase ``* 2^21`` latched at the count read, and the dump registers of both chains (sign extended).
+Operands are register-file entries or special sources: zero, 2^31, the handover registers (phase ``p * 2^21``, stamp ``>> 7``, first period phase ``* 2^21``, ``delta``, carrier rate ``inc * 2^16``), the count ``>> 7`` and period phase ``* 2^21`` latched at the count read, and the dump registers of both chains (sign extended).
+The two counts are given in units of 128 samples, zero extended, so that the time since the stamp fits the MAC's 16-bit operand.
 
 ALU, one cycle, result on W0:
 
@@ -245,27 +270,31 @@ Loop program, run once for each dump of a tracking chain, with the dump values `
 2. ``FINT = sat32(FINT + rnd(KF1 * dc, 8))``; ``OMEGA = sat32(FINT + rnd(KF2 * dc, 4))``, with the new ``FINT``.
 3. ``CINT = sat32(CINT + rnd(KC1 * dk, 12))``; ``DELTA = sat32(sat32(CINT + rnd(KC2 * dk, 8)) + rnd(KA * FINT, 16))``, with the new values.
 4. ``SYM = sat32(SYM + PI)``. At the end of a symbol (every ``SYM_CFG`` dumps of the chain): push ``sat8(rnd(KS * SYM, 16))`` into the chain's FIFO and clear ``SYM``.
-5. Request a long-code slip if ``lp < LCT``; the chain has long-code lock while the last update requested none.
+5. Request a long-code slip if ``lp < LCT``; tracking applies the verdict as section "Tracking" gives under the long-code epoch search.
 6. Update the NCO rates: code rate ``2^31 + DELTA``, carrier rate ``OMEGA``.
 7. Log two records to the history ring: ``{dk, dc}`` then ``{OMEGA, DELTA}`` (the first named value in bits [63:32]).
 
 Handover program for chain c, on a handover from acquisition:
 
 1. Count read: latch ``NOW`` (sample count) and ``NOWP`` (period phase ``* 2^21``) of chain c, and signal tracking (``ho_mark``).
-2. ``e = SUBP(NOWP, first phase * 2^21)``; ``t = NOW - stamp``.
-3. ``phase = ADDP(p * 2^21, e)``; ``corr = MULU(t, delta)`` with shift 10, using ``t[15:0]``.
+2. ``e = SUBP(NOWP, first phase * 2^21)``; ``t = (NOW >> 7) - (stamp >> 7)``, the samples since the stamp in units of 128.
+3. ``phase = ADDP(p * 2^21, e)``; ``corr = MULU(t, delta)`` with shift 3, using ``t[15:0]``.
 4. ``phase = ADDPS(phase, corr)``.
 5. Set ``FINT = OMEGA = inc * 2^16``, ``CINT = DELTA = delta``, ``SYM = 0``, and load the NCOs with ``phase``, code rate ``2^31 + delta`` and carrier rate ``inc * 2^16``.
 
 The corrected phase is the code phase at the sample whose index was latched, since one sample advances the code by ``2^31 + delta`` in Q1.31.
-Rows of up to four dwells keep ``t`` below 2^16 at the nominal sample rate.
+The coarse count changes the correction by less than 128 samples of code Doppler, under 0.004 half-chip for ``|delta|`` below 2^16 (30 ppm).
+``t`` stays below 2^16 while the count read comes less than 2^23 - 128 samples after the stamp, about 1.4 s at the nominal rate.
+A search of 64 rows of four dwells stays well inside that at the nominal rate of a sample every 20 cycles: a dwell waits at most 2,045 samples for its period phase, captures 2,046 and replays 128 passes of at most 2,060 cycles (13,184 samples), so 256 dwells take less than 4.5 million samples.
+Because the search runs to its last row, the phase is carried from the peak's row to the count read with the bin's code Doppler ``delta_b``, and any difference between the true code Doppler and ``delta_b`` builds up over that time; it is at most half of ``ACQ_CODE_STEP`` per sample.
 
 Sequencer.
 The sequencer issues up to three operations a cycle, one to each unit, from a static microcode with no interlocks and no bypass.
 It has two contexts: background (the loop programs of both chains, chain 0 first when both wait) and handover.
 A handover request takes every issue slot from the next cycle and the background context stalls.
 Operations already in flight finish into their own registers, and the handover program writes its chain's registers only after three cycles.
-If the stalled background program belongs to the handed-over chain it is abandoned; otherwise it resumes where it stopped.
+If the stalled background program belongs to the handed-over chain it is abandoned: its operations already issued finish, and none of its later words issues, so no rate update, slip, symbol or log record of that run follows the handover.
+Otherwise it resumes where it stopped.
 The first dump of a chain after its handover load is discarded and its loop program restarts at the next one; the chain's symbol count restarts too.
 The microcode never reads a register while a write to it is pending, and an assertion in the register file checks that rule in every simulation.
 Writes to one entry from two ports in one cycle keep the lower port's data and set the sticky conflict bit; the microcode never schedules one.
@@ -375,13 +404,13 @@ The handover program, counted from ``ho_valid`` in cycle 0, writes the chain's r
      - OMEGA = inc * 2^16
      -
    * - 3
-     - S0 = SUB(NOW, stamp) (t)
+     - S0 = SUB(NOW >> 7, stamp >> 7) (t)
      -
      - CINT = delta
      -
    * - 4
      - S2 = SUBP(NOWP, first phase * 2^21) (e)
-     - S1 = MULU(S0, delta, 10)
+     - S1 = MULU(S0, delta, 3)
      - DELTA = delta
      -
    * - 5
@@ -455,8 +484,14 @@ Clocks, resets and modes
 
 ``core_clk`` (port ``clk``) is 8.333 ns.
 ``axi_clk`` (port ``axi_clk``) is 16.667 ns; its rising edges coincide with every other rising edge of ``clk``.
+The chip may deliver the two pins up to 300 ps apart, either way (see *Integration notes*, section "Clocks").
+Paths between the two clocks therefore carry 300 ps more setup and hold uncertainty than paths within a clock, so a crossing that closes here also closes with that skew on the chip.
 Each raw reset reaches only its own two-stage synchroniser (``u_rst_core``, ``u_rst_axi``), which asserts and releases the domain's reset on a clock edge.
 The domain's registers take that reset on their asynchronous reset pins, where it is timed as recovery and removal.
+A raw reset that is low at one rising edge of its clock resets its domain for one cycle, and the block handles such a short reset like a long one:
+
+* The core side of the bus crossing restarts its handshake only at a bus edge found after the reset, at least two core cycles after the core reset ends, so the bus side always sees the core in reset at one of its edges and answers an accepted access with SLVERR.
+* After a bus reset the core finishes any access it had already taken and holds its result for one bus cycle, and the bus side raises no ready signal while the core is busy with it, so a new access never receives the result of an older one.
 
 Modes are ``func`` and ``shift``.
 In ``shift`` both clock pins run at 25 MHz, ``test_mode`` is high and ``scan_en`` is high.
