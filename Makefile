@@ -10,7 +10,7 @@ $(shell mkdir -p $(BUILD_DIR))
 RTL_FILES := $(shell python3 -c 'import glob, json; files = []; [files.append(f) for p in json.load(open("design.json"))["files"] for f in sorted(glob.glob(p)) if f not in files]; print(" ".join(files))')
 
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv early check-constraints ci FORCE
+.PHONY: all synth equiv early check-constraints check-constraints-bad ci FORCE
 
 all: synth
 
@@ -73,6 +73,17 @@ CHECK_INPUT ?= $(SYNTH_OUT)/tucana_desp.v
 check-constraints: $(CHECK_INPUT)
 	CHECK_NETLIST=$(CHECK_INPUT) CHECK_SDC=$(FUNC_SDC) $(PNR) scripts/check_constraints.tcl
 	CHECK_NETLIST=$(CHECK_INPUT) CHECK_SDC=$(SHIFT_SDC) $(PNR) scripts/check_constraints.tcl
+
+# The same check must fail on a functional SDC without the clock pin skew
+check-constraints-bad: $(CHECK_INPUT)
+	@mkdir -p $(BUILD_DIR)/checks
+	sed '/clock_pin_skew/d' $(FUNC_SDC) > $(BUILD_DIR)/checks/func_without_skew.sdc
+	if CHECK_NETLIST=$(CHECK_INPUT) CHECK_SDC=$(BUILD_DIR)/checks/func_without_skew.sdc $(PNR) scripts/check_constraints.tcl \
+	  > $(BUILD_DIR)/checks/constraints_bad.log 2>&1; then \
+	  echo "CONSTRAINTS BAD FAIL: the check passed without the clock pin skew"; exit 1; fi
+	grep -q 'inter-clock uncertainty' $(BUILD_DIR)/checks/constraints_bad.log \
+	  || { echo "CONSTRAINTS BAD FAIL: the check failed for another reason"; tail -5 $(BUILD_DIR)/checks/constraints_bad.log; exit 1; }
+	@echo "CONSTRAINTS BAD PASS: the check failed without the clock pin skew"
 
 # EARLY SIGN-OFF
 # Another input, such as a placed DEF, is given its own EARLY_OUT

@@ -10,6 +10,15 @@ set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
 set_clock_uncertainty -setup 0.5 [get_clocks axi_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk axi_clk}]
 
+# The chip may deliver the two clock pins up to 300 ps apart either way
+# (integration notes), so every path between the domains carries that skew on
+# top of the larger of the two clocks' own uncertainties
+set clock_pin_skew 0.3
+foreach {launch capture} {core_clk axi_clk axi_clk core_clk} {
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -setup [expr {0.5 + $clock_pin_skew}]
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold [expr {0.05 + $clock_pin_skew}]
+}
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

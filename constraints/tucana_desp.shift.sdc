@@ -6,6 +6,13 @@ create_clock -name axi_clk -period 40.0 -waveform {0 20.0} [get_ports axi_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks {core_clk axi_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk axi_clk}]
 
+# The two pins may arrive up to 300 ps apart, as in functional operation
+set clock_pin_skew 0.3
+foreach {launch capture} {core_clk axi_clk axi_clk core_clk} {
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -setup [expr {0.25 + $clock_pin_skew}]
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold [expr {0.05 + $clock_pin_skew}]
+}
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

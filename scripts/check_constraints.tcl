@@ -90,6 +90,22 @@ foreach line [split $gaps "\n"] {
   }
 }
 
+# CLOCK PIN SKEW
+# Paths between the two clocks carry the 300 ps pin skew of the integration
+# notes on top of the clocks' own uncertainty, in both directions and modes
+foreach {launch capture} {core_clk axi_clk axi_clk core_clk} {
+  foreach {kind least} {min 0.35 max 0.55} {
+    with_output_to_variable text {
+      report_checks -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $kind
+    }
+    if {![regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+inter-clock uncertainty} $text -> value]} {
+      lappend failures "no inter-clock uncertainty on the $kind path from $launch to $capture"
+    } elseif {abs($value) < $least - 1e-6} {
+      lappend failures "inter-clock uncertainty [expr {abs($value)}] ns on the $kind path from $launch to $capture, below $least ns"
+    }
+  }
+}
+
 if {[llength $failures]} {
   foreach failure $failures { puts "CONSTRAINTS: $failure" }
   puts "CONSTRAINTS FAIL: [llength $failures] problems in $check_sdc_files"

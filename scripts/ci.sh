@@ -37,6 +37,7 @@ step layout make layout
 step equivalence make equiv EQ_JOB=placed EQ_NETLIST=build/layout/9_global_place.odb EQ_STAGES=- EQ_KIND=scan
 step checks make checks
 step checks_bad make checks-bad
+step constraints_bad make check-constraints-bad
 step early make early EARLY_INPUT=build/layout/9_global_place.def EARLY_OUT="$(realpath -m build/signoff/ci_early)"
 
 for name in "${failures[@]}"; do
