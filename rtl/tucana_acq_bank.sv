@@ -284,7 +284,7 @@ module tucana_acq_bank
           end
 
           default: begin
-            if (detection | (bin == bin_last)) begin
+            if (bin == bin_last) begin
               state    <= IDLE;
               busy     <= 1'b0;
               done     <= 1'b1;
@@ -437,31 +437,34 @@ module tucana_acq_bank
   );
 
   // PEAK
+  // The peak keeps its row's stamp, first phase and rates, since the row
+  // registers hold the last row when the search ends.
   tucana_peak_tracker u_peak (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .clear        (accept),
-    .result_valid (result_valid),
-    .result_value (result_value),
-    .result_phase (result_phase),
-    .result_bin   (bin),
-    .result_stamp (row_stamp),
-    .peak_valid   (peak_valid),
-    .peak_value   (peak_value),
-    .peak_phase   (peak_phase),
-    .peak_bin     (peak_bin),
-    .peak_stamp   (peak_stamp)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .clear              (accept),
+    .result_valid       (result_valid),
+    .result_value       (result_value),
+    .result_phase       (result_phase),
+    .result_bin         (bin),
+    .result_stamp       (row_stamp),
+    .result_first_phase (cap_phase),
+    .result_carrier     (increment),
+    .result_delta       (delta),
+    .peak_valid         (peak_valid),
+    .peak_value         (peak_value),
+    .peak_phase         (peak_phase),
+    .peak_bin           (peak_bin),
+    .peak_stamp         (peak_stamp),
+    .peak_first_phase   (ho_first_phase),
+    .peak_carrier       (ho_carrier),
+    .peak_delta         (ho_delta)
   );
 
   // HANDOVER
-  // A detection ends the search at the row that raised the peak, so the row
-  // registers still hold the peak's bin.
-  assign ho_chain       = cap_chain;
-  assign ho_phase       = peak_phase;
-  assign ho_stamp       = peak_stamp;
-  assign ho_first_phase = cap_phase;
-  assign ho_carrier     = increment;
-  assign ho_delta       = delta;
+  assign ho_chain = cap_chain;
+  assign ho_phase = peak_phase;
+  assign ho_stamp = peak_stamp;
 
   // BUS READS
   typedef enum logic [1:0] {

@@ -10,11 +10,17 @@ module tucana_peak_tracker
   input  logic [PHASE_BITS-1:0] result_phase,
   input  logic [BIN_BITS-1:0]   result_bin,
   input  logic [COUNT_BITS-1:0] result_stamp,
+  input  logic [PHASE_BITS-1:0] result_first_phase,
+  input  logic [15:0]           result_carrier,
+  input  logic [31:0]           result_delta,
   output logic                  peak_valid,
   output logic [15:0]           peak_value,
   output logic [PHASE_BITS-1:0] peak_phase,
   output logic [BIN_BITS-1:0]   peak_bin,
-  output logic [COUNT_BITS-1:0] peak_stamp
+  output logic [COUNT_BITS-1:0] peak_stamp,
+  output logic [PHASE_BITS-1:0] peak_first_phase,
+  output logic [15:0]           peak_carrier,
+  output logic [31:0]           peak_delta
 );
 
   // Results arrive in bin order, so an equal sum of a later bin never replaces
@@ -27,23 +33,32 @@ module tucana_peak_tracker
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      peak_valid <= 1'b0;
-      peak_value <= '0;
-      peak_phase <= '0;
-      peak_bin   <= '0;
-      peak_stamp <= '0;
+      peak_valid       <= 1'b0;
+      peak_value       <= '0;
+      peak_phase       <= '0;
+      peak_bin         <= '0;
+      peak_stamp       <= '0;
+      peak_first_phase <= '0;
+      peak_carrier     <= '0;
+      peak_delta       <= '0;
     end else if (clear) begin
-      peak_valid <= 1'b0;
-      peak_value <= '0;
-      peak_phase <= '0;
-      peak_bin   <= '0;
-      peak_stamp <= '0;
+      peak_valid       <= 1'b0;
+      peak_value       <= '0;
+      peak_phase       <= '0;
+      peak_bin         <= '0;
+      peak_stamp       <= '0;
+      peak_first_phase <= '0;
+      peak_carrier     <= '0;
+      peak_delta       <= '0;
     end else if (replace) begin
-      peak_valid <= 1'b1;
-      peak_value <= result_value;
-      peak_phase <= result_phase;
-      peak_bin   <= result_bin;
-      peak_stamp <= result_stamp;
+      peak_valid       <= 1'b1;
+      peak_value       <= result_value;
+      peak_phase       <= result_phase;
+      peak_bin         <= result_bin;
+      peak_stamp       <= result_stamp;
+      peak_first_phase <= result_first_phase;
+      peak_carrier     <= result_carrier;
+      peak_delta       <= result_delta;
     end
   end
 
