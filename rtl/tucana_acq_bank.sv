@@ -80,6 +80,7 @@ module tucana_acq_bank
   typedef enum logic [2:0] {
     IDLE,
     CAPTURE,
+    DRIFT,
     WINDOW,
     PASS,
     FINAL,
@@ -189,6 +190,7 @@ module tucana_acq_bank
   logic                  replay_start;
   logic                  dump_final;
   logic                  detection;
+  logic                  drift_last;
 
   assign detection = peak_valid & (peak_value > threshold);
 
@@ -250,9 +252,18 @@ module tucana_acq_bank
           CAPTURE: begin
             if (cap_done & ~cap_start) begin
               if (dwell == '0) begin
-                row_stamp <= cap_stamp;
-                cap_phase <= cap_first_phase;
+                row_stamp   <= cap_stamp;
+                cap_phase   <= cap_first_phase;
+                state       <= WINDOW;
+                window_init <= 1'b1;
+              end else begin
+                state <= DRIFT;
               end
+            end
+          end
+
+          DRIFT: begin
+            if (drift_last) begin
               state       <= WINDOW;
               window_init <= 1'b1;
             end
@@ -314,6 +325,90 @@ module tucana_acq_bank
   // A snapshot is replayed only after its capture has ended.
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (state == PASS) |-> ~cap_busy);
 
+  // CODE DRIFT
+  // Horner's rule over the 21 bits of n_d, most significant first, keeps the
+  // whole half-chips modulo 2046 and the 31 fraction bits exact. The integer
+  // part of delta is 0 or -1. A later dwell waits 22 cycles for the result, and
+  // the first dwell of a row takes the window's first phase at once.
+  localparam int DRIFT_BITS = 21;
+
+  logic                    capture_end;
+  logic                    drift_clk;
+  logic [DRIFT_BITS-1:0]   drift_samples;
+  logic [4:0]              drift_count;
+  logic [10:0]             drift_whole;
+  logic [30:0]             drift_fraction;
+  logic [30:0]             drift_addend;
+  logic [32:0]             fraction_sum;
+  logic [12:0]             whole_sum;
+  logic [10:0]             whole_next;
+  logic [11:0]             base_sum;
+  logic [PHASE_BITS-1:0]   window_base;
+
+  assign capture_end = (state == CAPTURE) & cap_done & ~cap_start;
+  assign drift_last  = (state == DRIFT) & (drift_count == 5'(DRIFT_BITS));
+
+  tucana_clock_gate u_gate_drift (
+    .clk         (clk),
+    .enable      (capture_end | (state == DRIFT)),
+    .test_enable (test_mode),
+    .gated_clk   (drift_clk)
+  );
+
+  // Double, and add delta on a set bit
+  assign drift_addend = drift_samples[DRIFT_BITS-1] ? delta[30:0] : '0;
+  assign fraction_sum = {1'b0, drift_fraction, 1'b0} + {2'b00, drift_addend};
+  assign whole_sum    = {1'b0, drift_whole, 1'b0} + {11'd0, fraction_sum[32:31]} -
+                        {12'd0, drift_samples[DRIFT_BITS-1] & delta[31]};
+
+  always_comb begin
+    if (whole_sum[12]) begin
+      whole_next = 11'(whole_sum + 13'(HALF_CHIPS));
+    end else if (whole_sum >= 13'(2 * HALF_CHIPS)) begin
+      whole_next = 11'(whole_sum - 13'(2 * HALF_CHIPS));
+    end else if (whole_sum >= 13'(HALF_CHIPS)) begin
+      whole_next = 11'(whole_sum - 13'(HALF_CHIPS));
+    end else begin
+      whole_next = whole_sum[10:0];
+    end
+  end
+
+  // Round half up and add the window's first phase
+  assign base_sum = {1'b0, first_base} + {1'b0, drift_whole} + {11'd0, drift_fraction[30]};
+
+  always_ff @(posedge drift_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drift_samples  <= '0;
+      drift_count    <= '0;
+      drift_whole    <= '0;
+      drift_fraction <= '0;
+      window_base    <= '0;
+    end else if (capture_end) begin
+      drift_samples  <= DRIFT_BITS'(cap_stamp - row_stamp);
+      drift_count    <= '0;
+      drift_whole    <= '0;
+      drift_fraction <= '0;
+      if (dwell == '0) begin
+        window_base <= first_base;
+      end
+    end else if (drift_last) begin
+      if (base_sum >= 12'(HALF_CHIPS)) begin
+        window_base <= PHASE_BITS'(base_sum - 12'(HALF_CHIPS));
+      end else begin
+        window_base <= base_sum[10:0];
+      end
+    end else begin
+      drift_samples  <= drift_samples << 1;
+      drift_count    <= drift_count + 1'b1;
+      drift_whole    <= whole_next;
+      drift_fraction <= fraction_sum[30:0];
+    end
+  end
+
+  // A later dwell's window starts only after every bit of n_d has been taken.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   window_init & (dwell != '0) |-> (drift_count == 5'(DRIFT_BITS)) & (drift_samples == '0));
+
   // REPLAY
   logic                    replay_read;
   logic [8:0]              replay_address;
@@ -364,7 +459,7 @@ module tucana_acq_bank
     .test_mode    (test_mode),
     .run          (busy),
     .init         (window_init),
-    .base         (first_base),
+    .base         (window_base),
     .code         (code_select),
     .ready        (window_ready),
     .lane_valid   (lane_valid),
