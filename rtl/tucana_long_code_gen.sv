@@ -13,6 +13,7 @@ module tucana_long_code_gen (
   output logic        chip_known,
   output logic [7:0]  period_index,
   output logic        epoch,         // this period end steps the index to 0
+  output logic        double_step,   // this period end steps the index by two
   output logic        busy,
   output logic        mem_req,
   output logic [7:0]  mem_address,
@@ -34,9 +35,10 @@ module tucana_long_code_gen (
   logic [7:0] next_index;
   logic       next_ok;
 
-  assign next_index = period_index + (slip_pending ? 8'd2 : 8'd1);
-  assign next_ok    = next_full & (next_tag == next_index);
-  assign epoch      = period_end & (next_index == 8'd0);
+  assign next_index  = period_index + (slip_pending ? 8'd2 : 8'd1);
+  assign next_ok     = next_full & (next_tag == next_index);
+  assign epoch       = period_end & (next_index == 8'd0);
+  assign double_step = period_end & slip_pending;
 
   // GENERATOR
   logic state_clk;

@@ -3,7 +3,10 @@ module tucana_track_chain
   import tucana_pkg::*;
 (
   input  logic                          clk,
+  // The simulation checks disable themselves on the asynchronous reset
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                          rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic                          test_mode,
   input  logic                          enable,
   input  logic [1:0]                    code_select,
@@ -63,12 +66,17 @@ module tucana_track_chain
   logic lc_busy;
   logic rate_update;
   logic slip_request;
+  logic stale;
+  logic verdict_slip;
+  logic verdict_update;
 
-  assign clear        = ~enable;
-  assign load_start   = ho_load & enable;
-  assign commit       = load_commit & enable;
-  assign rate_update  = nco_write & active;
-  assign slip_request = slip & active;
+  assign clear          = ~enable;
+  assign load_start     = ho_load & enable;
+  assign commit         = load_commit & enable;
+  assign rate_update    = nco_write & active;
+  assign slip_request   = slip & active;
+  assign verdict_slip   = slip_request & ~stale;
+  assign verdict_update = rate_update & ~stale;
 
   // CHAIN CLOCK
   // The clock runs while the chain tracks and from a mark until its load, so
@@ -242,6 +250,7 @@ module tucana_track_chain
   logic chip_long;
   logic long_ready;
   logic epoch;
+  logic double_step;
 
   tucana_long_code_gen u_long_code_gen (
     .clk          (chain_clk),
@@ -252,11 +261,12 @@ module tucana_track_chain
     .load         (commit),
     .advance      (advance),
     .period_end   (period_end),
-    .slip         (slip_request),
+    .slip         (verdict_slip),
     .chip         (chip_long),
     .chip_known   (long_ready),
     .period_index (period_index),
     .epoch        (epoch),
+    .double_step  (double_step),
     .busy         (lc_busy),
     .mem_req      (lc_req),
     .mem_address  (lc_address),
@@ -288,29 +298,47 @@ module tucana_track_chain
     .dump_data     (dump_data)
   );
 
+  // LONG-CODE EPOCH SEARCH
+  // The verdict on a period at whose end a slip took effect judges a
+  // candidate that is already gone, so its slip and rate update leave the
+  // search alone. The rates themselves are still written.
+  always_ff @(posedge chain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale <= 1'b0;
+    end else if (clear) begin
+      stale <= 1'b0;
+    end else if (period_end) begin
+      stale <= double_step;
+    end
+  end
+
   // LONG-CODE LOCK
-  // A slip in the cycle of a rate update counts as requested before it.
+  // A slip in the cycle of a rate update counts as requested before it. The
+  // load forgets a slip whose run the handover abandoned before its update.
   logic slip_seen;
+  logic lock_next;
+
+  always_comb begin
+    if (clear | commit | verdict_slip) begin
+      lock_next = 1'b0;
+    end else if (verdict_update) begin
+      lock_next = ~slip_seen;
+    end else begin
+      lock_next = lc_lock;
+    end
+  end
 
   always_ff @(posedge chain_clk or negedge rst_n) begin
     if (!rst_n) begin
       slip_seen <= 1'b0;
       lc_lock   <= 1'b0;
-    end else if (clear) begin
-      slip_seen <= 1'b0;
-      lc_lock   <= 1'b0;
     end else begin
-      if (rate_update) begin
+      if (clear | commit | verdict_update) begin
         slip_seen <= 1'b0;
-      end else if (slip_request) begin
+      end else if (verdict_slip) begin
         slip_seen <= 1'b1;
       end
-
-      if (commit | slip_request) begin
-        lc_lock <= 1'b0;
-      end else if (rate_update) begin
-        lc_lock <= ~slip_seen;
-      end
+      lc_lock <= lock_next;
     end
   end
 
@@ -342,8 +370,19 @@ module tucana_track_chain
     if (!rst_n) begin
       rng_epoch <= 1'b0;
     end else begin
-      rng_epoch <= epoch & ~clear;
+      rng_epoch <= epoch & lock_next;
     end
   end
+
+  // SIMULATION CHECKS
+`ifndef SYNTHESIS
+  epoch_with_lock : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      rng_epoch |-> lc_lock)
+    else $error("track_chain: rng_epoch without long-code lock");
+
+  lock_while_tracking : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      lc_lock |-> active)
+    else $error("track_chain: long-code lock while not tracking");
+`endif
 
 endmodule
