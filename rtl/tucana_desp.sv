@@ -25,8 +25,10 @@ module tucana_desp #(
   // RANGING
   output logic [25:0] rng0_phase,
   output logic        rng0_epoch,
+  output logic        rng0_valid,
   output logic [25:0] rng1_phase,
   output logic        rng1_epoch,
+  output logic        rng1_valid,
 
   // CONFIGURATION
   input  logic        axi_clk,
@@ -341,8 +343,10 @@ module tucana_desp #(
     .ho_strobes       (trk_ho_strobes),
     .rng0_phase       (rng0_phase),
     .rng0_epoch       (rng0_epoch),
+    .rng0_valid       (rng0_valid),
     .rng1_phase       (rng1_phase),
-    .rng1_epoch       (rng1_epoch)
+    .rng1_epoch       (rng1_epoch),
+    .rng1_valid       (rng1_valid)
   );
 
   tucana_loop_engine u_le (

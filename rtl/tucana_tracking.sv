@@ -58,8 +58,10 @@ module tucana_tracking
   // RANGING
   output logic [25:0]                      rng0_phase,
   output logic                             rng0_epoch,
+  output logic                             rng0_valid,
   output logic [25:0]                      rng1_phase,
-  output logic                             rng1_epoch
+  output logic                             rng1_epoch,
+  output logic                             rng1_valid
 );
 
   // HANDOVER LOAD
@@ -181,5 +183,9 @@ module tucana_tracking
     .rng_phase       (rng1_phase),
     .rng_epoch       (rng1_epoch)
   );
+
+  // RANGING VALID
+  assign rng0_valid = lc_lock[0];
+  assign rng1_valid = lc_lock[1];
 
 endmodule
