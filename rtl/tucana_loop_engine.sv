@@ -73,7 +73,7 @@ module tucana_loop_engine
   // HANDOVER REGISTERS
   logic                  ho_latch;
   logic [PHASE_BITS-1:0] ho_phase_q;
-  logic [COUNT_BITS-1:0] ho_stamp_q;
+  logic [COUNT_BITS-8:0] ho_stamp_q;        // stamp >> 7
   logic [PHASE_BITS-1:0] ho_first_phase_q;
   logic [15:0]           ho_carrier_q;
   logic [31:0]           ho_delta_q;
@@ -89,7 +89,7 @@ module tucana_loop_engine
       ho_delta_q <= '0;
     end else if (ho_latch) begin
       ho_phase_q <= ho_phase;
-      ho_stamp_q <= ho_stamp;
+      ho_stamp_q <= ho_stamp[COUNT_BITS-1:7];
       ho_first_phase_q <= ho_first_phase;
       ho_carrier_q <= ho_carrier;
       ho_delta_q <= ho_delta;
@@ -99,7 +99,7 @@ module tucana_loop_engine
   // COUNT READ
   logic [2:0]            out_op;
   logic                  exec_chain;
-  logic [COUNT_BITS-1:0] now_q;
+  logic [COUNT_BITS-8:0] now_q;             // count >> 7
   logic [PHASE_BITS-1:0] now_phase_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -107,7 +107,7 @@ module tucana_loop_engine
       now_q <= '0;
       now_phase_q <= '0;
     end else if (out_op == OUT_MARK) begin
-      now_q <= sample_count[exec_chain];
+      now_q <= sample_count[exec_chain][COUNT_BITS-1:7];
       now_phase_q <= period_phase[exec_chain];
     end
   end
@@ -121,11 +121,11 @@ module tucana_loop_engine
   assign consts[0] = 32'd0;
   assign consts[1] = CODE_RATE_NOMINAL;
   assign consts[2] = {ho_phase_q, 21'd0};
-  assign consts[3] = ho_stamp_q;
+  assign consts[3] = {7'd0, ho_stamp_q};
   assign consts[4] = {ho_first_phase_q, 21'd0};
   assign consts[5] = ho_delta_q;
   assign consts[6] = {ho_carrier_q, 16'd0};
-  assign consts[7] = now_q;
+  assign consts[7] = {7'd0, now_q};
   assign consts[8] = {now_phase_q, 21'd0};
 
   always_comb begin

@@ -121,7 +121,7 @@ module tucana_microcode
       5'd18: word = alu(ALU_SUB, REG_S0, SRC_NOW, SRC_HO_STAMP)
                   | disc(DISC_PASS, REG_CINT, SRC_ZERO, SRC_HO_DELTA);
       5'd19: word = alu(ALU_SUBP, REG_S2, SRC_NOWP, SRC_HO_FIRST)
-                  | mac(1'b1, 5'd10, REG_S1, r(REG_S0), SRC_HO_DELTA)
+                  | mac(1'b1, 5'd3, REG_S1, r(REG_S0), SRC_HO_DELTA)
                   | disc(DISC_PASS, REG_DELTA, SRC_ZERO, SRC_HO_DELTA);
       5'd20: word = alu(ALU_ADDP, REG_S3, SRC_HO_PHASE, r(REG_S2))
                   | disc(DISC_PASS, REG_SYM, SRC_ZERO, SRC_ZERO);
