@@ -147,8 +147,8 @@ Each tracking chain resolves the epoch by testing one candidate, its period inde
 
 * A verdict is the loop update of one dump. ``lp >= LCT`` accepts the period's candidate and ``lp < LCT`` requests a slip.
 * A slip takes effect at the next period end, where ``k`` steps by two, so the candidate moves on by one period.
-* The verdict on a period at whose end a slip took effect is stale, because its candidate has already been replaced. It is ignored: it neither slips nor changes the lock. Each candidate is therefore held for two periods and judged on the second, and all 256 are tried within 512 periods (175 ms at the nominal rate).
-* The chain has long-code lock from a verdict that accepts until a verdict that requests a slip, a handover load or its disable. A handover load leaves ``k`` as it was and clears the lock, and its first dump is discarded, so the first verdict after it is on a whole period.
+* The verdict on a period at whose end a slip took effect is stale, because its candidate has already been replaced. It is ignored: it neither slips nor changes the lock. Each candidate is therefore held for two periods and judged on its first, whose verdict arrives during the second, and all 256 are tried within 512 periods (175 ms at the nominal rate). The rule relies on a verdict arriving within one period of its dump, which the loop program's 16 cycles keep by far.
+* The chain has long-code lock from a verdict that accepts until a verdict that requests a slip, a handover load or its disable. A handover load leaves ``k`` as it was and clears the lock; a slip still pending at the load takes effect at the next period end. The first dump after the load is discarded, so the first verdict after it is on a whole period.
 * ``rngC_valid`` is high while the chain has lock. ``rngC_epoch`` pulses only then, and ``rngC_phase`` counts from the accepted epoch only then.
 
 Without the stale rule a slip requested on one period would also be applied after the next, so an accepted candidate would be passed over at once and the search would never settle.

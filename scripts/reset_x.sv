@@ -32,8 +32,10 @@ module reset_x_tb;
   logic        cmd1_valid;
   logic [25:0] rng0_phase;
   logic        rng0_epoch;
+  logic        rng0_valid;
   logic [25:0] rng1_phase;
   logic        rng1_epoch;
+  logic        rng1_valid;
   logic        s_axi_awready;
   logic        s_axi_wready;
   logic [1:0]  s_axi_bresp;
@@ -61,8 +63,10 @@ module reset_x_tb;
     .cmd1_ready    (1'b1),
     .rng0_phase    (rng0_phase),
     .rng0_epoch    (rng0_epoch),
+    .rng0_valid    (rng0_valid),
     .rng1_phase    (rng1_phase),
     .rng1_epoch    (rng1_epoch),
+    .rng1_valid    (rng1_valid),
     .axi_clk       (axi_clk),
     .axi_rst_n     (axi_rst_n),
     .s_axi_awaddr  ('0),
@@ -89,30 +93,31 @@ module reset_x_tb;
   );
 
   // OUTPUTS BY NAME
-  string names [17] = '{
-    "cmd0_valid", "cmd1_valid", "rng0_epoch", "rng1_epoch", "s_axi_awready", "s_axi_wready",
-    "s_axi_bvalid", "s_axi_arready", "s_axi_rvalid",
+  string names [19] = '{
+    "cmd0_valid", "cmd1_valid", "rng0_epoch", "rng1_epoch", "rng0_valid", "rng1_valid",
+    "s_axi_awready", "s_axi_wready", "s_axi_bvalid", "s_axi_arready", "s_axi_rvalid",
     "cmd0_sym", "cmd1_sym", "rng0_phase", "rng1_phase", "s_axi_bresp", "s_axi_rdata",
     "s_axi_rresp", "scan_out"
   };
-  localparam int CONTROLS = 9;
+  localparam int CONTROLS = 11;
 
-  function automatic bit [16:0] unknown_outputs();
+  function automatic bit [18:0] unknown_outputs();
     return {$isunknown(scan_out), $isunknown(s_axi_rresp), $isunknown(s_axi_rdata),
             $isunknown(s_axi_bresp), $isunknown(rng1_phase), $isunknown(rng0_phase),
             $isunknown(cmd1_sym), $isunknown(cmd0_sym),
             $isunknown(s_axi_rvalid), $isunknown(s_axi_arready), $isunknown(s_axi_bvalid),
-            $isunknown(s_axi_wready), $isunknown(s_axi_awready), $isunknown(rng1_epoch),
-            $isunknown(rng0_epoch), $isunknown(cmd1_valid), $isunknown(cmd0_valid)};
+            $isunknown(s_axi_wready), $isunknown(s_axi_awready), $isunknown(rng1_valid),
+            $isunknown(rng0_valid), $isunknown(rng1_epoch), $isunknown(rng0_epoch),
+            $isunknown(cmd1_valid), $isunknown(cmd0_valid)};
   endfunction
 
   // CHECK
   // Outputs are sampled while the core clock is low, away from its edges.
   bit      checking = 1'b0;
-  int      unknown [17] = '{default: 0};
-  realtime first [17];
+  int      unknown [19] = '{default: 0};
+  realtime first [19];
   int      samples = 0;
-  bit [16:0] seen;
+  bit [18:0] seen;
 
   always @(negedge clk) begin
     if (checking) begin
@@ -173,11 +178,11 @@ module reset_x_tb;
       end
     end
     if (failures == 0) begin
-      $display("RESET X PASS: 17 outputs known in %0d samples from %0.1f to %0.1f ns, resets released at %0.1f ns",
+      $display("RESET X PASS: 19 outputs known in %0d samples from %0.1f to %0.1f ns, resets released at %0.1f ns",
                samples, check_from, $realtime, reset_time);
       $finish;
     end
-    $display("RESET X FAIL: %0d of 17 outputs unknown, %0d samples from %0.1f to %0.1f ns, resets released at %0.1f ns",
+    $display("RESET X FAIL: %0d of 19 outputs unknown, %0d samples from %0.1f to %0.1f ns, resets released at %0.1f ns",
              failures, samples, check_from, $realtime, reset_time);
     $fatal(1);
   end
