@@ -192,32 +192,41 @@ class PeakTracker:
         self.value = 0
         self.phase = 0
         self.bin = 0
+        self.stamp = 0
+        self.first_phase = 0
+        self.increment = 0
+        self.delta = 0
 
-    def follow(self, value, phase, row_bin):
+    def follow(self, value, phase, row_bin, stamp=0, increment=0, delta=0):
         if (not self.valid or value > self.value
                 or (value == self.value and phase < self.phase)):
             self.valid = True
             self.value = int(value)
             self.phase = int(phase)
             self.bin = int(row_bin)
+            self.stamp = int(stamp)
+            self.first_phase = int(stamp) % HALF_CHIPS
+            self.increment = s16(increment)
+            self.delta = s32(delta)
 
 
-def search(rows, replica, cfg):
-    """rows[b] is the list of dwell snapshots of row b, in search order.
+def search(rows, replica, cfg, stamps=None):
+    """rows[b] is the list of dwell snapshots of row b, in search order,
+    and stamps[b] the row's stamp.
 
-    Returns the peak tracker, the rows searched, the detection flag and the
-    sums of the last row."""
+    Every row is searched. Returns the peak tracker, the rows searched, the
+    detection flag and the sums of the last row."""
     phases = live_phases(cfg["lanes"], cfg["first"], cfg["count"])
     peak = PeakTracker()
     sums = None
     for b in range(cfg["bins"]):
-        increment = (cfg["dopp_start"] + b * cfg["dopp_step"]) & 0xFFFF
+        increment = bin_increment(cfg, b) & 0xFFFF
+        delta = bin_delta(cfg, b)
         sums = row_sums(rows[b], replica, increment)
         for p in phases:
-            peak.follow(sums[p], p, b)
-        if peak.valid and peak.value > cfg["threshold"]:
-            return peak, b + 1, True, sums
-    return peak, cfg["bins"], False, sums
+            peak.follow(sums[p], p, b, stamps[b] if stamps else 0, increment, delta)
+    detect = peak.valid and peak.value > cfg["threshold"]
+    return peak, cfg["bins"], detect, sums
 
 
 def bin_increment(cfg, b):

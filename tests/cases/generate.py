@@ -126,23 +126,26 @@ class Search:
         self.phase = 0
 
     def run(self, rows, stamp):
-        """rows[b] holds the dwell snapshots (4-bit) of row b; stamp of the last row."""
-        self.peak, self.rows, self.detect, self.sums = tm.search(rows, replica(self.cfg["code"]), self.cfg)
-        self.stamp = stamp
+        """rows[b] holds the dwell snapshots (4-bit) of row b. The first row starts at stamp and
+        every dwell starts a period after the one before it, across rows too."""
+        dwells = self.cfg["dwells"]
+        stamps = [stamp + b * dwells * tm.HALF_CHIPS for b in range(len(rows))]
+        self.peak, self.rows, self.detect, self.sums = tm.search(rows, replica(self.cfg["code"]), self.cfg,
+                                                                 stamps)
+        self.stamp = self.peak.stamp
         return self
 
     def handover(self, now):
-        b = self.peak.bin
+        peak = self.peak
         self.now = now
-        self.phase = tm.corrected_phase(self.peak.phase, self.stamp, self.stamp % tm.HALF_CHIPS,
-                                        tm.bin_delta(self.cfg, b), now)
+        self.phase = tm.corrected_phase(peak.phase, peak.stamp, peak.first_phase, peak.delta, now)
         return self.phase
 
     def increment(self):
-        return tm.bin_increment(self.cfg, self.peak.bin)
+        return self.peak.increment
 
     def delta(self):
-        return tm.bin_delta(self.cfg, self.peak.bin)
+        return self.peak.delta
 
     def phases(self):
         return tm.live_phases(LANES, self.cfg["first"], self.cfg["count"])
@@ -265,9 +268,9 @@ def scenario_normal():
     """Chain 0 then chain 1, each from acquisition to tracking."""
     rate0 = tm.RATE_NOMINAL + 40000
     phase0 = 1000 * 2 ** 31 - 2046 * rate0 + 5 * tm.PERIOD_Q31
-    end0 = 2 * 2046 + 6 * 2046
+    end0 = 3 * 2046 + 5 * 2046
     data0 = [1, 1, 1, 1, -1, 1, -1, -1, 1, -1, 1, 1]
-    now0 = 2 * 2046
+    now0 = 3 * 2046
     base0 = (-((phase0 + now0 * rate0) // tm.PERIOD_Q31)) % 256
     origin0 = (phase0 + now0 * rate0) // tm.PERIOD_Q31 + 1
     stream0 = synthesize(end0, 1, phase0, 40000, 300 / 65536, 0.05, 48, 24, 20, data0, 2, base0, seed=101,
@@ -282,9 +285,9 @@ def scenario_normal():
     row1 = tm.row_sums(rows[1], replica(1), 300)
     noise_top = max(int(row0[p]) for p in search0.phases())
     search0.cfg["threshold"] = (noise_top + max(int(row1[p]) for p in search0.phases())) // 2
-    search0.run(rows, 2046)
+    search0.run(rows, 0)
     report("normal chain 0", search0)
-    assert search0.detect and search0.rows == 2
+    assert search0.detect and search0.rows == 3 and search0.peak.bin == 1
     search0.handover(now0)
 
     track0 = Track(0, 1, symbol_length=2)
@@ -442,7 +445,7 @@ def scenario_doppler(bins):
         sums = tm.row_sums(rows[b], replica(2), (start + b * step) & 0xFFFF)
         earlier = max(earlier, max(int(sums[p]) for p in phases))
     search.cfg["threshold"] = (max(int(last[p]) for p in phases) + earlier) // 2
-    search.run(rows, 2046 * (bins - 1))
+    search.run(rows, 0)
     report("doppler", search)
     assert search.detect and search.rows == bins
     base_count = 2046 * (bins - 1)
@@ -570,8 +573,8 @@ def scenario_saturation():
     qt = quantised(tie)
     ties = Search(0, code, bins=2, dwells=3, **window(0, 15), dopp_start=0, dopp_step=0,
                   code_start=1000, code_step=5000, threshold=65535)
-    # the second row starts after the six dwells above and three of its own
-    ties.run([[q, q, q], [qt, qt, qt]], 9 * 2046)
+    # the first row starts after the six dwells above
+    ties.run([[q, q, q], [qt, qt, qt]], 6 * 2046)
     report("saturation tie", ties)
     assert ties.peak.value == 65535 and ties.peak.phase == 4 and ties.peak.bin == 1
     assert not ties.detect and ties.rows == 2
