@@ -1076,7 +1076,7 @@ module tucana_desp_tb;
     load_stream(1, "tests/cases/doppler_stream.hex", 6 * PERIOD);
     clear_track(0);
     load_track(1, "tests/cases/doppler_track1.hex");
-    load_searches("doppler", 1);
+    load_searches("doppler", 2);
     use_stream(1, 6 * PERIOD, 0, 1'b0);
     write_gains(1);
     wr(SYM_CFG, {16'h0, track_words[1][15][7:0], 8'h0});
@@ -1095,6 +1095,28 @@ module tucana_desp_tb;
     wait_cycles(200);
     check_history(0, 0);
     check_symbols(1);
+    neighbour_bins(1);
+  endtask
+
+  // a bin 1.5 cycles a period below the signal passes the threshold before the signal's own bin is searched
+  task automatic neighbour_bins(input int s);
+    logic [31:0] status;
+    int rows;
+    rows = int'(sw(s, 16));
+    load_stream(0, "tests/cases/doppler_neighbour_stream.hex", rows * PERIOD);
+    use_stream(0, rows * PERIOD, 0, 1'b0);
+    wr(TRK_CTRL, 32'h3 | (1 << 4) | (2 << 6));
+    start_search(s);
+    for (int b = 0; b < rows; b++) begin
+      deliver(0, PERIOD, 4);
+      if (b < rows - 1) begin
+        wait_dwell(s, b, 0);
+        rd(STATUS, status);
+        if (!status[0]) fail($sformatf("search %0d ended after bin %0d of %0d", s, b, rows));
+      end
+    end
+    wait_search_end();
+    check_search(s, 1'b1);
   endtask
 
   // HANDOVERS BACK TO BACK AND DURING THE OTHER CHAIN'S UPDATE

@@ -455,8 +455,42 @@ def scenario_doppler(bins):
     track.load(search)
     track_with_checks(track, lambda j: stream[j - base_count], now, base_count + length, extra=(now,))
     summary("doppler", track)
-    write_searches("doppler", [search], [search.phases()])
+    neighbour = neighbour_bins()
+    write_searches("doppler", [search, neighbour], [search.phases(), neighbour.phases()])
     track.write("doppler_track1.hex")
+
+
+def neighbour_bins():
+    """Chain 0 signal 20 dB over the threshold in bin 2 of four, with bin 1 already over it."""
+    step = 48
+    increment = 700
+    code_step = 1500
+    delta = 20000
+    phase = 1234
+    bins = 4
+    # bin 1 lies 48 / 65536 * 2046 = 1.5 cycles a code period below the signal
+    start = increment - 2 * step
+    stream = synthesize(bins * tm.HALF_CHIPS, 1, phase * 2 ** 31, delta, increment / 65536, 0.1,
+                        amplitude=24, noise=20, seed=411)
+    write_stream("doppler_neighbour_stream.hex", stream)
+    q = quantised(stream)
+    rows = [[q[b * tm.HALF_CHIPS:(b + 1) * tm.HALF_CHIPS]] for b in range(bins)]
+    search = Search(0, 1, bins=bins, handover=True, **window(1220, 1250), dopp_start=start, dopp_step=step,
+                    code_start=delta - 2 * code_step, code_step=code_step)
+    search.run(rows, 0)
+    search.cfg["threshold"] = search.peak.value // 10
+    search.run(rows, 0)
+    report("doppler neighbour", search)
+    tops = []
+    for b in range(bins):
+        sums = tm.row_sums(rows[b], replica(1), (start + b * step) & 0xFFFF)
+        tops.append(max(int(sums[p]) for p in search.phases()))
+    print(f"doppler neighbour: row tops {tops}")
+    assert search.detect and search.peak.bin == 2 and search.peak.phase == phase
+    assert tops[0] <= search.cfg["threshold"] < tops[1] < search.peak.value
+    assert search.peak.stamp == 2 * tm.HALF_CHIPS
+    search.handover(bins * tm.HALF_CHIPS)
+    return search
 
 
 def periodic_stream(code, p, cycles, data, seed, amplitude=44):
