@@ -178,10 +178,24 @@ def live_phases(num_lanes, first, count):
     return phases
 
 
-def row_sums(dwell_snapshots, replica, increment):
+def drift(start, delta):
+    """r_d in half-chips for a dwell that starts this many samples after the row's stamp."""
+    start &= (1 << 21) - 1
+    return ((start * s32(delta) + (1 << 30)) >> 31) % HALF_CHIPS
+
+
+def dwell_starts(dwells):
+    """n_d of dwells captured back to back."""
+    return [d * HALF_CHIPS for d in range(dwells)]
+
+
+def row_sums(dwell_snapshots, replica, increment, starts=None, delta=0):
+    if starts is None:
+        starts = dwell_starts(len(dwell_snapshots))
     sums = None
-    for snapshot in dwell_snapshots:
-        m = magnitudes(snapshot, replica, increment)
+    for snapshot, start in zip(dwell_snapshots, starts):
+        r = drift(start, delta)
+        m = magnitudes(snapshot, np.roll(replica, -r, axis=1) if r else replica, increment)
         sums = m if sums is None else np.minimum(65535, sums + m)
     return sums
 
@@ -210,9 +224,9 @@ class PeakTracker:
             self.delta = s32(delta)
 
 
-def search(rows, replica, cfg, stamps=None):
+def search(rows, replica, cfg, stamps=None, starts=None):
     """rows[b] is the list of dwell snapshots of row b, in search order,
-    and stamps[b] the row's stamp.
+    stamps[b] the row's stamp and starts[b] the n_d of its dwells.
 
     Every row is searched. Returns the peak tracker, the rows searched, the
     detection flag and the sums of the last row."""
@@ -222,7 +236,8 @@ def search(rows, replica, cfg, stamps=None):
     for b in range(cfg["bins"]):
         increment = bin_increment(cfg, b) & 0xFFFF
         delta = bin_delta(cfg, b)
-        sums = row_sums(rows[b], replica, increment)
+        row_starts = starts[b] if starts else None
+        sums = row_sums(rows[b], replica, increment, row_starts, delta)
         for p in phases:
             peak.follow(sums[p], p, b, stamps[b] if stamps else 0, increment, delta)
     detect = peak.valid and peak.value > cfg["threshold"]

@@ -1057,7 +1057,7 @@ module tucana_desp_tb;
   task automatic test_dwells();
     write_codes();
     load_stream(0, "tests/cases/dwells_stream.hex", 4 * PERIOD);
-    load_searches("dwells", 2);
+    load_searches("dwells", 3);
     use_stream(0, 4 * PERIOD, 0, 1'b0);
     start_search(0);
     capture_rows(0, 0, 4, 1'b0, 1'b1);
@@ -1067,6 +1067,31 @@ module tucana_desp_tb;
     capture_rows(1, 0, 4, 1'b0, 1'b1);
     check_search(1, 1'b1);
     check_snapshot(0, 4 * PERIOD);
+    drifting_dwells(2);
+  endtask
+
+  // samples keep coming while the dwells replay, so the code drifts between the dwells' starts
+  task automatic drifting_dwells(input int s);
+    int gap;
+    int samples;
+    int spacing;
+    int dwells;
+    gap = int'(sw(s, 18));
+    samples = int'(sw(s, 19));
+    spacing = int'(sw(s, 20));
+    dwells = int'(((sw(s, 0) >> 4) & 3) + 1);
+    load_stream(1, "tests/cases/dwells_drift_stream.hex", samples);
+    use_stream(1, samples, 0, 1'b0);
+    start_search(s);
+    fork
+      deliver(1, samples, gap);
+      for (int d = 0; d < dwells - 1; d++) begin
+        while (sample_count[1] < d * spacing + PERIOD) @(posedge clk);
+        wait_dwell(s, 0, d);
+      end
+    join
+    wait_search_end();
+    check_search(s, 1'b1);
   endtask
 
   // LARGEST DOPPLER BIN

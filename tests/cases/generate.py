@@ -125,13 +125,14 @@ class Search:
         self.now = 0
         self.phase = 0
 
-    def run(self, rows, stamp):
+    def run(self, rows, stamp, spacing=tm.HALF_CHIPS):
         """rows[b] holds the dwell snapshots (4-bit) of row b. The first row starts at stamp and
-        every dwell starts a period after the one before it, across rows too."""
+        every dwell starts spacing samples after the one before it, across rows too."""
         dwells = self.cfg["dwells"]
-        stamps = [stamp + b * dwells * tm.HALF_CHIPS for b in range(len(rows))]
+        stamps = [stamp + b * dwells * spacing for b in range(len(rows))]
+        starts = [[d * spacing for d in range(dwells)] for _ in rows]
         self.peak, self.rows, self.detect, self.sums = tm.search(rows, replica(self.cfg["code"]), self.cfg,
-                                                                 stamps)
+                                                                 stamps, starts)
         self.stamp = self.peak.stamp
         return self
 
@@ -162,6 +163,25 @@ class Search:
                  tm.u32(tm.RATE_NOMINAL + self.delta()), tm.u32(self.increment() << 16),
                  sum_count, sum_offset, self.rows, self.now]
         return words + [0] * (32 - len(words))
+
+
+class PacedSearch(Search):
+    """A search fed without pauses, a sample every gap cycles, so that its dwells start whole
+    periods apart as the replay's length decides."""
+
+    def __init__(self, *args, gap=4, samples=0, spacing=tm.HALF_CHIPS, **kwargs):
+        super().__init__(*args, **kwargs)
+        self.gap = gap
+        self.samples = samples
+        self.spacing = spacing
+
+    def run(self, rows, stamp):
+        return super().run(rows, stamp, self.spacing)
+
+    def block(self, sum_offset, sum_count):
+        words = super().block(sum_offset, sum_count)
+        words[18:21] = [self.gap, self.samples, self.spacing]
+        return words
 
 
 def window(low, high):
@@ -415,7 +435,51 @@ def scenario_dwells():
     report("dwells summed", summed)
     assert summed.detect and summed.peak.phase == 700 and single.peak.phase != 700
     write_stream("dwells_stream.hex", stream)
-    write_searches("dwells", [single, summed], [single.phases(), summed.phases()])
+    drifting = drifting_dwells()
+    write_searches("dwells", [single, summed, drifting],
+                   [single.phases(), summed.phases(), drifting.phases()])
+
+
+def drifting_dwells():
+    """Four dwells on chain 1 of a code whose Doppler moves it 1.7 half-chips between dwells."""
+    gap = 4
+    passes = 2
+    # the replay ends within the second period after a dwell's start, so dwells are two periods apart
+    spacing = 2 * tm.HALF_CHIPS
+    earliest = tm.HALF_CHIPS + passes * 2046 // gap
+    latest = tm.HALF_CHIPS + (passes * 2060 + 200) // gap
+    assert tm.HALF_CHIPS + 512 < earliest and latest < spacing - 512
+    delta = -900000
+    increment = -300
+    phase = 1100
+    samples = 3 * spacing + tm.HALF_CHIPS
+    # the first sample sits 0.75 half-chip into phase 1100, so that the code's slide within
+    # each dwell and the rounding of the drift keep the peak there
+    stream = synthesize(samples, 2, phase * 2 ** 31 + 3 * 2 ** 29, delta, increment / 65536, 0.3,
+                        amplitude=8, noise=40, seed=601)
+    write_stream("dwells_drift_stream.hex", stream)
+    q = quantised(stream)
+    dwells = [q[d * spacing:d * spacing + tm.HALF_CHIPS] for d in range(4)]
+    starts = [d * spacing for d in range(4)]
+    search = PacedSearch(1, 2, dwells=4, first=(phase - 8) // LANES, count=passes, dopp_start=increment,
+                         code_start=delta, gap=gap, samples=samples, spacing=spacing)
+    search.run([dwells], 0)
+    # dwell 1 tells rounding from truncation, dwell 2 rounding from flooring
+    drifts = [tm.drift(n, delta) for n in starts]
+    assert drifts == [0, 2044, 2043, 2041]
+
+    # the same dwells summed without their drift
+    unaligned = tm.row_sums(dwells, replica(2), increment & 0xFFFF, starts, 0)
+    unaligned_top = max(int(unaligned[p]) for p in search.phases())
+    others = max(int(search.sums[p]) for p in search.phases() if abs(p - phase) > 1)
+    assert search.peak.phase == phase and search.peak.value > 1.5 * max(unaligned_top, others)
+    assert any(int(search.sums[p]) != int(unaligned[p]) for p in search.phases())
+    search.cfg["threshold"] = (search.peak.value + max(unaligned_top, others)) // 2
+    search.run([dwells], 0)
+    report("dwells drift", search)
+    print(f"dwells drift: drifts {drifts}, unaligned top {unaligned_top}, aligned off-peak top {others}")
+    assert search.detect
+    return search
 
 
 def scenario_doppler(bins):
