@@ -258,9 +258,9 @@ def corrected_phase(peak_phase, stamp, first_phase, delta, now):
     """Code phase in Q11.21 at the sample whose count was latched."""
     nowp = (now % HALF_CHIPS) << 21
     e = alu(8, nowp, first_phase << 21)
-    t = u32(now - stamp)
+    t = u32((now >> 7) - (stamp >> 7))
     phase = alu(6, peak_phase << 21, e)
-    corr = mulu(t, delta, 10)
+    corr = mulu(t, delta, 3)
     return alu(7, phase, corr)
 
 
