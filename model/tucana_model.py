@@ -178,10 +178,24 @@ def live_phases(num_lanes, first, count):
     return phases
 
 
-def row_sums(dwell_snapshots, replica, increment):
+def drift(start, delta):
+    """r_d in half-chips for a dwell that starts this many samples after the row's stamp."""
+    start &= (1 << 21) - 1
+    return ((start * s32(delta) + (1 << 30)) >> 31) % HALF_CHIPS
+
+
+def dwell_starts(dwells):
+    """n_d of dwells captured back to back."""
+    return [d * HALF_CHIPS for d in range(dwells)]
+
+
+def row_sums(dwell_snapshots, replica, increment, starts=None, delta=0):
+    if starts is None:
+        starts = dwell_starts(len(dwell_snapshots))
     sums = None
-    for snapshot in dwell_snapshots:
-        m = magnitudes(snapshot, replica, increment)
+    for snapshot, start in zip(dwell_snapshots, starts):
+        r = drift(start, delta)
+        m = magnitudes(snapshot, np.roll(replica, -r, axis=1) if r else replica, increment)
         sums = m if sums is None else np.minimum(65535, sums + m)
     return sums
 
@@ -192,32 +206,42 @@ class PeakTracker:
         self.value = 0
         self.phase = 0
         self.bin = 0
+        self.stamp = 0
+        self.first_phase = 0
+        self.increment = 0
+        self.delta = 0
 
-    def follow(self, value, phase, row_bin):
+    def follow(self, value, phase, row_bin, stamp=0, increment=0, delta=0):
         if (not self.valid or value > self.value
                 or (value == self.value and phase < self.phase)):
             self.valid = True
             self.value = int(value)
             self.phase = int(phase)
             self.bin = int(row_bin)
+            self.stamp = int(stamp)
+            self.first_phase = int(stamp) % HALF_CHIPS
+            self.increment = s16(increment)
+            self.delta = s32(delta)
 
 
-def search(rows, replica, cfg):
-    """rows[b] is the list of dwell snapshots of row b, in search order.
+def search(rows, replica, cfg, stamps=None, starts=None):
+    """rows[b] is the list of dwell snapshots of row b, in search order,
+    stamps[b] the row's stamp and starts[b] the n_d of its dwells.
 
-    Returns the peak tracker, the rows searched, the detection flag and the
-    sums of the last row."""
+    Every row is searched. Returns the peak tracker, the rows searched, the
+    detection flag and the sums of the last row."""
     phases = live_phases(cfg["lanes"], cfg["first"], cfg["count"])
     peak = PeakTracker()
     sums = None
     for b in range(cfg["bins"]):
-        increment = (cfg["dopp_start"] + b * cfg["dopp_step"]) & 0xFFFF
-        sums = row_sums(rows[b], replica, increment)
+        increment = bin_increment(cfg, b) & 0xFFFF
+        delta = bin_delta(cfg, b)
+        row_starts = starts[b] if starts else None
+        sums = row_sums(rows[b], replica, increment, row_starts, delta)
         for p in phases:
-            peak.follow(sums[p], p, b)
-        if peak.valid and peak.value > cfg["threshold"]:
-            return peak, b + 1, True, sums
-    return peak, cfg["bins"], False, sums
+            peak.follow(sums[p], p, b, stamps[b] if stamps else 0, increment, delta)
+    detect = peak.valid and peak.value > cfg["threshold"]
+    return peak, cfg["bins"], detect, sums
 
 
 def bin_increment(cfg, b):
@@ -234,9 +258,9 @@ def corrected_phase(peak_phase, stamp, first_phase, delta, now):
     """Code phase in Q11.21 at the sample whose count was latched."""
     nowp = (now % HALF_CHIPS) << 21
     e = alu(8, nowp, first_phase << 21)
-    t = u32(now - stamp)
+    t = u32((now >> 7) - (stamp >> 7))
     phase = alu(6, peak_phase << 21, e)
-    corr = mulu(t, delta, 10)
+    corr = mulu(t, delta, 3)
     return alu(7, phase, corr)
 
 

@@ -125,24 +125,28 @@ class Search:
         self.now = 0
         self.phase = 0
 
-    def run(self, rows, stamp):
-        """rows[b] holds the dwell snapshots (4-bit) of row b; stamp of the last row."""
-        self.peak, self.rows, self.detect, self.sums = tm.search(rows, replica(self.cfg["code"]), self.cfg)
-        self.stamp = stamp
+    def run(self, rows, stamp, spacing=tm.HALF_CHIPS):
+        """rows[b] holds the dwell snapshots (4-bit) of row b. The first row starts at stamp and
+        every dwell starts spacing samples after the one before it, across rows too."""
+        dwells = self.cfg["dwells"]
+        stamps = [stamp + b * dwells * spacing for b in range(len(rows))]
+        starts = [[d * spacing for d in range(dwells)] for _ in rows]
+        self.peak, self.rows, self.detect, self.sums = tm.search(rows, replica(self.cfg["code"]), self.cfg,
+                                                                 stamps, starts)
+        self.stamp = self.peak.stamp
         return self
 
     def handover(self, now):
-        b = self.peak.bin
+        peak = self.peak
         self.now = now
-        self.phase = tm.corrected_phase(self.peak.phase, self.stamp, self.stamp % tm.HALF_CHIPS,
-                                        tm.bin_delta(self.cfg, b), now)
+        self.phase = tm.corrected_phase(peak.phase, peak.stamp, peak.first_phase, peak.delta, now)
         return self.phase
 
     def increment(self):
-        return tm.bin_increment(self.cfg, self.peak.bin)
+        return self.peak.increment
 
     def delta(self):
-        return tm.bin_delta(self.cfg, self.peak.bin)
+        return self.peak.delta
 
     def phases(self):
         return tm.live_phases(LANES, self.cfg["first"], self.cfg["count"])
@@ -159,6 +163,25 @@ class Search:
                  tm.u32(tm.RATE_NOMINAL + self.delta()), tm.u32(self.increment() << 16),
                  sum_count, sum_offset, self.rows, self.now]
         return words + [0] * (32 - len(words))
+
+
+class PacedSearch(Search):
+    """A search fed without pauses, a sample every gap cycles, so that its dwells start whole
+    periods apart as the replay's length decides."""
+
+    def __init__(self, *args, gap=4, samples=0, spacing=tm.HALF_CHIPS, **kwargs):
+        super().__init__(*args, **kwargs)
+        self.gap = gap
+        self.samples = samples
+        self.spacing = spacing
+
+    def run(self, rows, stamp):
+        return super().run(rows, stamp, self.spacing)
+
+    def block(self, sum_offset, sum_count):
+        words = super().block(sum_offset, sum_count)
+        words[18:21] = [self.gap, self.samples, self.spacing]
+        return words
 
 
 def window(low, high):
@@ -265,9 +288,9 @@ def scenario_normal():
     """Chain 0 then chain 1, each from acquisition to tracking."""
     rate0 = tm.RATE_NOMINAL + 40000
     phase0 = 1000 * 2 ** 31 - 2046 * rate0 + 5 * tm.PERIOD_Q31
-    end0 = 2 * 2046 + 6 * 2046
+    end0 = 3 * 2046 + 5 * 2046
     data0 = [1, 1, 1, 1, -1, 1, -1, -1, 1, -1, 1, 1]
-    now0 = 2 * 2046
+    now0 = 3 * 2046
     base0 = (-((phase0 + now0 * rate0) // tm.PERIOD_Q31)) % 256
     origin0 = (phase0 + now0 * rate0) // tm.PERIOD_Q31 + 1
     stream0 = synthesize(end0, 1, phase0, 40000, 300 / 65536, 0.05, 48, 24, 20, data0, 2, base0, seed=101,
@@ -282,9 +305,9 @@ def scenario_normal():
     row1 = tm.row_sums(rows[1], replica(1), 300)
     noise_top = max(int(row0[p]) for p in search0.phases())
     search0.cfg["threshold"] = (noise_top + max(int(row1[p]) for p in search0.phases())) // 2
-    search0.run(rows, 2046)
+    search0.run(rows, 0)
     report("normal chain 0", search0)
-    assert search0.detect and search0.rows == 2
+    assert search0.detect and search0.rows == 3 and search0.peak.bin == 1
     search0.handover(now0)
 
     track0 = Track(0, 1, symbol_length=2)
@@ -412,7 +435,51 @@ def scenario_dwells():
     report("dwells summed", summed)
     assert summed.detect and summed.peak.phase == 700 and single.peak.phase != 700
     write_stream("dwells_stream.hex", stream)
-    write_searches("dwells", [single, summed], [single.phases(), summed.phases()])
+    drifting = drifting_dwells()
+    write_searches("dwells", [single, summed, drifting],
+                   [single.phases(), summed.phases(), drifting.phases()])
+
+
+def drifting_dwells():
+    """Four dwells on chain 1 of a code whose Doppler moves it 1.7 half-chips between dwells."""
+    gap = 4
+    passes = 2
+    # the replay ends within the second period after a dwell's start, so dwells are two periods apart
+    spacing = 2 * tm.HALF_CHIPS
+    earliest = tm.HALF_CHIPS + passes * 2046 // gap
+    latest = tm.HALF_CHIPS + (passes * 2060 + 200) // gap
+    assert tm.HALF_CHIPS + 512 < earliest and latest < spacing - 512
+    delta = -900000
+    increment = -300
+    phase = 1100
+    samples = 3 * spacing + tm.HALF_CHIPS
+    # the first sample sits 0.75 half-chip into phase 1100, so that the code's slide within
+    # each dwell and the rounding of the drift keep the peak there
+    stream = synthesize(samples, 2, phase * 2 ** 31 + 3 * 2 ** 29, delta, increment / 65536, 0.3,
+                        amplitude=8, noise=40, seed=601)
+    write_stream("dwells_drift_stream.hex", stream)
+    q = quantised(stream)
+    dwells = [q[d * spacing:d * spacing + tm.HALF_CHIPS] for d in range(4)]
+    starts = [d * spacing for d in range(4)]
+    search = PacedSearch(1, 2, dwells=4, first=(phase - 8) // LANES, count=passes, dopp_start=increment,
+                         code_start=delta, gap=gap, samples=samples, spacing=spacing)
+    search.run([dwells], 0)
+    # dwell 1 tells rounding from truncation, dwell 2 rounding from flooring
+    drifts = [tm.drift(n, delta) for n in starts]
+    assert drifts == [0, 2044, 2043, 2041]
+
+    # the same dwells summed without their drift
+    unaligned = tm.row_sums(dwells, replica(2), increment & 0xFFFF, starts, 0)
+    unaligned_top = max(int(unaligned[p]) for p in search.phases())
+    others = max(int(search.sums[p]) for p in search.phases() if abs(p - phase) > 1)
+    assert search.peak.phase == phase and search.peak.value > 1.5 * max(unaligned_top, others)
+    assert any(int(search.sums[p]) != int(unaligned[p]) for p in search.phases())
+    search.cfg["threshold"] = (search.peak.value + max(unaligned_top, others)) // 2
+    search.run([dwells], 0)
+    report("dwells drift", search)
+    print(f"dwells drift: drifts {drifts}, unaligned top {unaligned_top}, aligned off-peak top {others}")
+    assert search.detect
+    return search
 
 
 def scenario_doppler(bins):
@@ -442,7 +509,7 @@ def scenario_doppler(bins):
         sums = tm.row_sums(rows[b], replica(2), (start + b * step) & 0xFFFF)
         earlier = max(earlier, max(int(sums[p]) for p in phases))
     search.cfg["threshold"] = (max(int(last[p]) for p in phases) + earlier) // 2
-    search.run(rows, 2046 * (bins - 1))
+    search.run(rows, 0)
     report("doppler", search)
     assert search.detect and search.rows == bins
     base_count = 2046 * (bins - 1)
@@ -452,8 +519,42 @@ def scenario_doppler(bins):
     track.load(search)
     track_with_checks(track, lambda j: stream[j - base_count], now, base_count + length, extra=(now,))
     summary("doppler", track)
-    write_searches("doppler", [search], [search.phases()])
+    neighbour = neighbour_bins()
+    write_searches("doppler", [search, neighbour], [search.phases(), neighbour.phases()])
     track.write("doppler_track1.hex")
+
+
+def neighbour_bins():
+    """Chain 0 signal 20 dB over the threshold in bin 2 of four, with bin 1 already over it."""
+    step = 48
+    increment = 700
+    code_step = 1500
+    delta = 20000
+    phase = 1234
+    bins = 4
+    # bin 1 lies 48 / 65536 * 2046 = 1.5 cycles a code period below the signal
+    start = increment - 2 * step
+    stream = synthesize(bins * tm.HALF_CHIPS, 1, phase * 2 ** 31, delta, increment / 65536, 0.1,
+                        amplitude=24, noise=20, seed=411)
+    write_stream("doppler_neighbour_stream.hex", stream)
+    q = quantised(stream)
+    rows = [[q[b * tm.HALF_CHIPS:(b + 1) * tm.HALF_CHIPS]] for b in range(bins)]
+    search = Search(0, 1, bins=bins, handover=True, **window(1220, 1250), dopp_start=start, dopp_step=step,
+                    code_start=delta - 2 * code_step, code_step=code_step)
+    search.run(rows, 0)
+    search.cfg["threshold"] = search.peak.value // 10
+    search.run(rows, 0)
+    report("doppler neighbour", search)
+    tops = []
+    for b in range(bins):
+        sums = tm.row_sums(rows[b], replica(1), (start + b * step) & 0xFFFF)
+        tops.append(max(int(sums[p]) for p in search.phases()))
+    print(f"doppler neighbour: row tops {tops}")
+    assert search.detect and search.peak.bin == 2 and search.peak.phase == phase
+    assert tops[0] <= search.cfg["threshold"] < tops[1] < search.peak.value
+    assert search.peak.stamp == 2 * tm.HALF_CHIPS
+    search.handover(bins * tm.HALF_CHIPS)
+    return search
 
 
 def periodic_stream(code, p, cycles, data, seed, amplitude=44):
@@ -570,8 +671,8 @@ def scenario_saturation():
     qt = quantised(tie)
     ties = Search(0, code, bins=2, dwells=3, **window(0, 15), dopp_start=0, dopp_step=0,
                   code_start=1000, code_step=5000, threshold=65535)
-    # the second row starts after the six dwells above and three of its own
-    ties.run([[q, q, q], [qt, qt, qt]], 9 * 2046)
+    # the first row starts after the six dwells above
+    ties.run([[q, q, q], [qt, qt, qt]], 6 * 2046)
     report("saturation tie", ties)
     assert ties.peak.value == 65535 and ties.peak.phase == 4 and ties.peak.bin == 1
     assert not ties.detect and ties.rows == 2
