@@ -242,6 +242,10 @@ def corrected_phase(peak_phase, stamp, first_phase, delta, now):
 
 # TRACKING AND LOOPS
 
+# Program cycle of each loop-program output, counted from the program's start
+LOOP_OUTPUT_CYCLES = dict(symbol=5, errors=8, slip=10, rates_log=13, rates=14)
+
+
 class Loop:
     """Register-file state of one chain's loop program."""
 
@@ -297,6 +301,9 @@ class Chain:
         self.symbols = []
         self.period_ends = []
         self.dumps = 0
+        self.records = []
+        self.epochs = []
+        self.cut = None
 
     def load(self, phase_q21, increment, delta, m=0):
         self.rho = u32(RATE_NOMINAL + delta)
@@ -307,6 +314,7 @@ class Chain:
         self.long_valid = False
         self.tracking = True
         self.dumps = 0
+        self.lock = 0
         self.loop.handover(increment, delta)
 
     def ranging(self):
@@ -344,19 +352,43 @@ class Chain:
     def period_end(self, index):
         dump = list(self.acc)
         self.acc = [0] * 8
-        self.k = (self.k + 1 + self.slip_pending) & 0xFF
+        slipped = self.slip_pending
+        self.k = (self.k + 1 + slipped) & 0xFF
         self.slip_pending = 0
+        if self.k == 0 and self.lock:
+            self.epochs.append(index)
         self.period_bits = long_code_period(self.states[self.k])
         self.long_valid = True
         self.dumps += 1
         self.period_ends.append(index)
         if self.dumps == 1:
+            self.cut = None
             return
+        self.loop_program(dump, stale=bool(slipped))
+
+    def loop_program(self, dump, stale):
+        """Outputs of one loop program, up to the cycle given by cut if a handover abandons it.
+
+        A verdict on a period at whose end a slip took effect is stale and
+        neither slips nor changes the lock."""
+        cut = self.cut
+        self.cut = None
         dk, dc, symbol, slip = self.loop.update(dump, self.symbol_length)
-        if symbol is not None:
+
+        def issued(output):
+            return cut is None or LOOP_OUTPUT_CYCLES[output] <= cut
+
+        if symbol is not None and issued("symbol"):
             self.symbols.append(symbol)
-        self.slip_pending = slip
-        self.lock = 1 - slip
-        self.rho = u32(RATE_NOMINAL + self.loop.delta)
-        self.omega = u32(self.loop.omega)
-        self.history.append((u32(dk), u32(dc), u32(self.loop.omega), u32(self.loop.delta)))
+        if issued("errors"):
+            self.records.append((u32(dk), u32(dc)))
+        if issued("slip") and not stale:
+            self.slip_pending = slip
+        if issued("rates_log"):
+            self.records.append((u32(self.loop.omega), u32(self.loop.delta)))
+            self.history.append((u32(dk), u32(dc), u32(self.loop.omega), u32(self.loop.delta)))
+        if issued("rates"):
+            if not stale:
+                self.lock = 1 - slip
+            self.rho = u32(RATE_NOMINAL + self.loop.delta)
+            self.omega = u32(self.loop.omega)
