@@ -1174,6 +1174,7 @@ module tucana_desp_tb;
     check_history(0, 0);
     check_symbols(0);
     check_symbols(1);
+    own_handovers();
   endtask
 
   task automatic axi_read_timed(input logic [15:0] address, output logic [31:0] data, output longint low,
@@ -1194,6 +1195,199 @@ module tucana_desp_tb;
     low = longint'(data) - cycle;
     high = longint'(data) - accepted;
     bus_busy = 1'b0;
+  endtask
+
+  // CHAIN 0 HANDED OVER DURING ITS OWN LOOP PROGRAM
+  // The strobe of a sample reaches tracking a fixed time after its pin edge,
+  // dump_valid follows the strobe by three cycles, the program starts two
+  // cycles later and the count read comes one cycle after ho_valid. Two
+  // probe samples on consecutive edges, the second due in the count-read
+  // cycle, give HO_STROBES 1 only if ho_valid fell on the intended program
+  // cycle, so a drift of the schedule fails the run.
+  localparam int LOOP_PROGRAM_CYCLES = 15;
+  localparam int COUNT_READ_LAG = 13;     // HO_LOAD_STAMP after the pin edge of the count-read sample
+
+  logic [31:0] own_words [0:1023];
+
+  function automatic logic [31:0] own_attempt(input int a, input int field);
+    return own_words[16 + 16 * a + field];
+  endfunction
+
+  task automatic deliver_on_edge(input int c, input longint due, input string what);
+    @(negedge clk);
+    if (cycle >= due) fail($sformatf("%s due at edge %0d, already at %0d", what, due, cycle));
+    while (cycle < due - 1) @(negedge clk);
+    deliver(c, 1, 1);
+  endtask
+
+  task automatic capture_own(output longint last_edge);
+    start_search(0);
+    deliver(0, PERIOD, 1);
+    @(negedge clk);
+    last_edge = cycle;
+  endtask
+
+  task automatic expect_own_rates(input string when);
+    rd_expect(TRK0_CODE_RATE, own_words[11], 32'hFFFF_FFFF, {"chain 0 code rate ", when});
+    rd_expect(TRK0_CARR_RATE, own_words[10], 32'hFFFF_FFFF, {"chain 0 carrier rate ", when});
+  endtask
+
+  task automatic own_handovers();
+    logic [31:0] data;
+    logic [31:0] stamp;
+    logic [31:0] record [0:1];
+    logic [31:0] pointer;
+    logic [31:0] pointer_base;
+    logic [31:0] pointer_last;
+    longint offset_low;
+    longint offset_high;
+    longint capture_edge;
+    longint load_lag;
+    int lead;
+    int strobes;
+    int offset;
+    int burst;
+    int symbols_base;
+    int symbols_before;
+    int records;
+    int entry;
+    load_file("tests/cases/overlap_own_plan.hex", 15);
+    for (int n = 0; n < 1024; n++) own_words[n] = file_words[n];
+    load_searches("overlap_own", 1);
+    expect_equal("handovers planned over the loop program", own_words[5], LOOP_PROGRAM_CYCLES + 2);
+    for (int a = 0; a < int'(own_words[5]); a++) begin
+      expect_equal($sformatf("program cycle of planned handover %0d", a), own_attempt(a, 0), 32'(a - 1));
+    end
+    expect_equal("chain 0 sample count at the first own handover", 32'(sample_count[0]), own_words[0]);
+    pauses_on[0] = 1'b0;
+    wr(TRK_CTRL, 32'h0);
+    wr(TRK_CTRL, 32'h1 | (1 << 4));
+    wr(SYM_CFG, 32'h1);
+    wr(ERRORS, 32'h1F);
+    rd(HIST_PTR, pointer_base);
+    symbols_base = symbol_count[0];
+
+    // first handover, from idle, and a rough lead from the cycle counter
+    deliver(0, int'(own_words[1]) - sample_count[0], 1);
+    capture_own(capture_edge);
+    wait_search_end();
+    rd_expect(TRK_STATUS, 32'h1, 32'h1, "chain 0 tracks after the first own handover");
+    rd(HO_LOAD_STAMP, stamp);
+    axi_read_timed(CYCLE, data, offset_low, offset_high);
+    lead = int'(longint'(stamp) - (offset_low + offset_high) / 2 - capture_edge) - COUNT_READ_LAG;
+
+    // a burst of samples across the count read fixes the lead to the edge
+    burst = int'(own_words[4]);
+    expect_equal("chain 0 sample count at the second own capture", 32'(sample_count[0]), own_words[2]);
+    capture_own(capture_edge);
+    deliver(0, int'(own_words[15]) + 1 - sample_count[0], 1);
+    wait_cycles(PAUSE_CYCLES);
+    deliver(0, int'(own_words[2]) + PERIOD + int'(own_words[3]) - sample_count[0], 1);
+    for (int n = 0; n < burst; n++) deliver_on_edge(0, capture_edge + lead - burst / 2 + n, "calibration burst");
+    wait_search_end();
+    rd(HO_STROBES, data);
+    strobes = int'(data[2:0]);
+    if (strobes == 0 || strobes >= burst) begin
+      fail($sformatf("the burst of %0d samples missed the count read, HO_STROBES %0d", burst, strobes));
+    end
+    lead = lead - burst / 2 + burst - strobes;
+    $display("overlap: count read %0d edges after the last captured sample, %0d of %0d burst samples counted", lead,
+             strobes, burst);
+    rd(HIST_PTR, pointer_last);
+
+    for (int a = 0; a < int'(own_words[5]); a++) begin
+      offset = int'(own_attempt(a, 0));
+      deliver(0, int'(own_attempt(a, 1)) - sample_count[0], 1);
+      capture_own(capture_edge);
+      deliver(0, int'(own_attempt(a, 2)) - sample_count[0], 1);
+
+      // the last load still holds, and nothing of the last abandoned program came late
+      expect_own_rates($sformatf("before the program of handover %0d", a));
+      rd_expect(TRK_STATUS, 32'h1 | (own_attempt(a, 5) << 8), 32'hFF05,
+                $sformatf("chain 0 period index before handover %0d", a));
+      rd_expect(HIST_PTR, pointer_last, 32'h1FF, $sformatf("history pointer before handover %0d", a));
+      symbols_before = symbol_count[0];
+
+      // the period end, then ho_valid on program cycle offset
+      deliver_on_edge(0, capture_edge + lead - offset - 6, "interrupted period end");
+      deliver_on_edge(0, capture_edge + lead - 1, "probe before the count read");
+      deliver_on_edge(0, capture_edge + lead, "probe at the count read");
+      wait_search_end();
+      rd_expect(HO_STROBES, 32'h1, 32'h7, $sformatf("probe count of the handover at program cycle %0d", offset));
+      rd(HO_LOAD_STAMP, stamp);
+      if (a == 0) load_lag = longint'(stamp) - (capture_edge + lead);
+      if (longint'(stamp) - (capture_edge + lead) != load_lag) begin
+        fail($sformatf("handover at program cycle %0d: load %0d cycles after the probe, %0d at the first",
+                       offset, longint'(stamp) - (capture_edge + lead), load_lag));
+      end
+      rd_expect(ACQ_PEAK_STAMP, own_attempt(a, 1), 32'hFFFF_FFFF, $sformatf("capture of handover %0d", a));
+      rd_expect(HO_CODE_PHASE, own_attempt(a, 4), 32'hFFFF_FFFF, $sformatf("HO_CODE_PHASE at program cycle %0d", offset));
+      expect_own_rates($sformatf("after the handover at program cycle %0d", offset));
+      rd_expect(TRK_STATUS, 32'h1 | (own_attempt(a, 6) << 8), 32'hFF05,
+                $sformatf("chain 0 tracking, lock and period index after the handover at program cycle %0d", offset));
+
+      // loop registers with the engine halted
+      wr(LE_CTRL, 32'h0);
+      poll(STATUS, 32'h100, 32'h0, 2000, "engine halt");
+      rd_expect(REGFILE + 16'(4 * 7), own_words[10], 32'hFFFF_FFFF, $sformatf("FINT after program cycle %0d", offset));
+      rd_expect(REGFILE + 16'(4 * 10), own_words[10], 32'hFFFF_FFFF, $sformatf("OMEGA after program cycle %0d", offset));
+      rd_expect(REGFILE + 16'(4 * 8), own_words[12], 32'hFFFF_FFFF, $sformatf("CINT after program cycle %0d", offset));
+      rd_expect(REGFILE + 16'(4 * 11), own_words[12], 32'hFFFF_FFFF, $sformatf("DELTA after program cycle %0d", offset));
+      rd_expect(REGFILE + 16'(4 * 9), 32'h0, 32'hFFFF_FFFF, $sformatf("SYM after program cycle %0d", offset));
+      wr(LE_CTRL, 32'h1);
+
+      // outputs of the abandoned program, only those issued before ho_valid
+      rd(HIST_PTR, pointer);
+      records = int'((pointer[8:0] - pointer_last[8:0]) & 9'h1FF);
+      expect_equal($sformatf("history records of the program abandoned at cycle %0d", offset), 32'(records),
+                   own_attempt(a, 7));
+      for (int r = 0; r < records; r++) begin
+        entry = (int'(pointer_last[8:0]) + r) % 512;
+        rd(HISTORY + 16'(8 * entry), record[1]);
+        rd(HISTORY + 16'(8 * entry + 4), record[0]);
+        expect_equal($sformatf("record %0d [63:32] of the program abandoned at cycle %0d", r, offset), record[0],
+                     own_attempt(a, 8 + 2 * r));
+        expect_equal($sformatf("record %0d [31:0] of the program abandoned at cycle %0d", r, offset), record[1],
+                     own_attempt(a, 9 + 2 * r));
+      end
+      pointer_last = pointer;
+      expect_equal($sformatf("symbols of the program abandoned at cycle %0d", offset),
+                   32'(symbol_count[0] - symbols_before), own_attempt(a, 12));
+      if (own_attempt(a, 12) != 0) begin
+        expect_equal($sformatf("symbol of the program abandoned at cycle %0d", offset),
+                     32'(symbols_seen[0][symbols_before]), own_attempt(a, 13));
+      end
+      $display("overlap: chain 0 handed over at program cycle %0d, %0d records, %0d symbols", offset, records,
+               symbol_count[0] - symbols_before);
+    end
+
+    // the first full program after the last handover replaces the rates
+    deliver(0, int'(own_words[7]) - sample_count[0], 1);
+    expect_own_rates("before the first full program");
+    deliver(0, 1, 1);
+    wait_cycles(PAUSE_CYCLES);
+    rd_expect(TRK0_CODE_RATE, own_words[13], 32'hFFFF_FFFF, "chain 0 code rate of the first full program");
+    rd_expect(TRK0_CARR_RATE, own_words[14], 32'hFFFF_FFFF, "chain 0 carrier rate of the first full program");
+
+    // every record and symbol since the first own handover
+    records = int'(own_words[8]);
+    rd(HIST_PTR, pointer);
+    expect_equal("history records since the first own handover", 32'((pointer[8:0] - pointer_base[8:0]) & 9'h1FF),
+                 32'(records));
+    for (int r = 0; r < records; r++) begin
+      entry = (int'(pointer_base[8:0]) + r) % 512;
+      rd(HISTORY + 16'(8 * entry), record[1]);
+      rd(HISTORY + 16'(8 * entry + 4), record[0]);
+      expect_equal($sformatf("own record %0d [63:32]", r), record[0], own_words[16 + 16 * own_words[5] + 2 * r]);
+      expect_equal($sformatf("own record %0d [31:0]", r), record[1], own_words[17 + 16 * own_words[5] + 2 * r]);
+    end
+    expect_equal("symbols since the first own handover", 32'(symbol_count[0] - symbols_base), own_words[9]);
+    if (symbol_count[0] > 64) fail("more chain 0 symbols than the monitor keeps");
+    for (int n = 0; n < int'(own_words[9]); n++) begin
+      expect_equal($sformatf("own symbol %0d", n), 32'(symbols_seen[0][symbols_base + n]),
+                   own_words[16 + 16 * own_words[5] + 2 * records + n] & 32'hFF);
+    end
+    rd_expect(ERRORS, 32'h0, 32'h1F, "ERRORS after the own handovers");
   endtask
 
   // HANDOVER PHASE OVER THE SAMPLE PERIOD

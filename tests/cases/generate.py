@@ -502,6 +502,110 @@ def scenario_overlap(attempts):
     write_searches("overlap", [search0, search1, repeat], [search0.phases(), search1.phases(), []])
     track0.write("overlap_track0.hex")
     track1.write("overlap_track1.hex")
+    scenario_own_handovers(stream0, end0)
+
+
+def next_period_ends(chain, source, start, count):
+    probe = _clone_chain(chain)
+    probe.period_ends = []
+    j = start
+    while len(probe.period_ends) < count:
+        probe.sample(j, *source(j))
+        j += 1
+    return probe.period_ends
+
+
+def scenario_own_handovers(stream0, start, offsets=tuple(range(-1, 16))):
+    """Chain 0 handed over again with ho_valid on each cycle of its own loop program.
+
+    Every capture starts on the same period phase, so all searches find the
+    same peak in one pass. The first handover starts the chain, the second
+    places a burst of samples across the count read, and every later one
+    hands over on the second period end after the previous load, whose dump
+    is the first that is not discarded."""
+    capture_phase = 146
+    during_pass = 1400
+    calibration_pass = 1700
+    burst = 6
+    source = lambda j: stream0[j % 2046]
+    q0 = quantised(stream0)
+    snapshot = [q0[(capture_phase + n) % 2046] for n in range(2046)]
+    peak_phase = (500 + capture_phase) % 2046
+    search = Search(0, 1, handover=True, **window(peak_phase, peak_phase), dopp_start=32, code_start=0)
+    search.run([[snapshot]], 0)
+    others = sorted(int(search.sums[p]) for p in search.phases() if p != search.peak.phase)
+    search.cfg["threshold"] = (search.peak.value + others[-1]) // 2
+    search.run([[snapshot]], 0)
+    assert search.detect and search.peak.phase == peak_phase
+
+    chain = tm.Chain(CHIPS[1], STATES, GAINS, 1)
+    position = [0]
+
+    def run_to(end):
+        for j in range(position[0], end):
+            chain.sample(j, *source(j))
+        position[0] = max(position[0], end)
+
+    # first handover from idle, then a burst across the count read
+    first = start + (capture_phase - start) % 2046
+    search.run([[snapshot]], first)
+    chain.load(search.handover(first + 2046), search.increment(), search.delta())
+    position[0] = first + 2046
+    second = first + 2046
+    burst_start = second + 2046 + calibration_pass
+    ends = next_period_ends(chain, source, position[0], 2)
+    assert second + 2046 < ends[1] < burst_start and burst_start + burst < ends[1] + 646
+    full_program = ends[1]
+    # Only the bench learns where the burst meets the count read. Nothing
+    # checked depends on it: the next dump is discarded and the one after is
+    # abandoned before its first output.
+    run_to(burst_start + burst // 2)
+    search.run([[snapshot]], second)
+    chain.load(search.handover(burst_start + burst // 2), search.increment(), search.delta(), burst - burst // 2)
+    position[0] = burst_start + burst
+
+    attempts = []
+    for offset in offsets:
+        previous = position[0]
+        end = next_period_ends(chain, source, previous, 2)[1]
+        capture = end - 2046 - during_pass
+        capture += (capture_phase - capture + 1023) % 2046 - 1023     # nearest start on the capture phase
+        assert capture > previous and abs(end - 2046 - during_pass - capture) < 8
+        run_to(end)
+        k_before = chain.k
+        records = len(chain.records)
+        symbols = len(chain.symbols)
+        chain.cut = offset
+        run_to(end + 2)
+        chain.cut = None
+        search.run([[snapshot]], capture)
+        phase = search.handover(end + 2)
+        chain.load(phase, search.increment(), search.delta(), 1)
+        position[0] = end + 3
+        new_records = chain.records[records:]
+        new_symbols = chain.symbols[symbols:]
+        words = [offset & tm.MASK32, capture, end, end + 2, phase, k_before, chain.k, len(new_records)]
+        for record in new_records + [(0, 0)] * (2 - len(new_records)):
+            words += list(record)
+        words += [len(new_symbols), (new_symbols + [0])[0] & 0xFF, 0, 0]
+        attempts.append(words)
+
+    # the first full program after the last handover replaces the rates
+    final = next_period_ends(chain, source, position[0], 2)[1]
+    run_to(final + 1)
+    header = [start, first, second, calibration_pass, burst, len(attempts), during_pass, final,
+              len(chain.records), len(chain.symbols), tm.u32(search.increment() << 16),
+              tm.u32(tm.RATE_NOMINAL + search.delta()), tm.u32(search.delta()), chain.rho, chain.omega, full_program]
+    words = header
+    for attempt in attempts:
+        words += attempt
+    for record in chain.records:
+        words += list(record)
+    words += [s & 0xFF for s in chain.symbols]
+    write_words("overlap_own_plan.hex", words)
+    write_searches("overlap_own", [search], [[]])
+    print(f"overlap own handovers: start {start}, captures from {first}, offsets {offsets[0]} to {offsets[-1]}, "
+          f"{len(chain.records)} records, {len(chain.symbols)} symbols, final period end {final}, k {chain.k}")
 
 
 def scenario_fifo():
