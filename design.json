@@ -88,6 +88,7 @@
       "+test=fifo",
       "+test=saturation",
       "+test=resets",
+      "+test=epoch",
       "+test=axi",
       "+test=workload"
     ]

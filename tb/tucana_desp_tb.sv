@@ -103,8 +103,10 @@ module tucana_desp_tb;
   logic        cmd1_ready;
   logic [25:0] rng0_phase;
   logic        rng0_epoch;
+  logic        rng0_valid;
   logic [25:0] rng1_phase;
   logic        rng1_epoch;
+  logic        rng1_valid;
   logic [15:0] s_axi_awaddr;
   logic        s_axi_awvalid;
   logic        s_axi_awready;
@@ -141,8 +143,10 @@ module tucana_desp_tb;
     .cmd1_ready    (cmd1_ready),
     .rng0_phase    (rng0_phase),
     .rng0_epoch    (rng0_epoch),
+    .rng0_valid    (rng0_valid),
     .rng1_phase    (rng1_phase),
     .rng1_epoch    (rng1_epoch),
+    .rng1_valid    (rng1_valid),
     .axi_clk       (axi_clk),
     .axi_rst_n     (axi_rst_n),
     .s_axi_awaddr  (s_axi_awaddr),
@@ -863,6 +867,7 @@ module tucana_desp_tb;
       "fifo": test_fifo();
       "saturation": test_saturation();
       "resets": test_resets();
+      "epoch": test_epoch();
       "axi": test_axi();
       default: fail({"unknown test ", test_name});
     endcase
@@ -1388,6 +1393,152 @@ module tucana_desp_tb;
                    own_words[16 + 16 * own_words[5] + 2 * records + n] & 32'hFF);
     end
     rd_expect(ERRORS, 32'h0, 32'h1F, "ERRORS after the own handovers");
+  endtask
+
+  // LONG-CODE EPOCH SEARCH
+  // Chain 0 runs at the largest code rate, 1,023 samples a period. Zero
+  // samples with an always-slip threshold step its period index close to
+  // 256, then the stream follows the chain's code phase with a long code a
+  // few candidates ahead.
+  logic [31:0] epoch_plan [0:1023];
+  logic [31:0] epoch_words [0:16383];
+  bit          epoch_watch0;
+  int          epoch0_pulses;
+  int          epoch0_pulse_sample;
+  int          valid0_changes;
+  int          valid0_change_sample [0:3];
+  logic        valid0_last;
+
+  always @(posedge clk) begin
+    if (epoch_watch0) begin
+      if (rng0_epoch) begin
+        if (!rng0_valid) fail("rng0_epoch while rng0_valid is low");
+        epoch0_pulse_sample = sample_count[0];
+        epoch0_pulses++;
+      end
+      if (rng0_valid !== valid0_last) begin
+        if (valid0_changes < 4) valid0_change_sample[valid0_changes] = sample_count[0];
+        valid0_changes++;
+      end
+    end
+    valid0_last = rng0_valid;
+  end
+
+  function automatic logic [31:0] epoch_period(input int n, input int field);
+    return epoch_plan[16 + 4 * n + field];
+  endfunction
+
+  function automatic logic [15:0] epoch_sample(input int count);
+    int index;
+    index = count - int'(epoch_plan[1]) + PERIOD;
+    if (index < PERIOD || index >= 2 * 16384) begin
+      $display("BENCH FAIL chain 0 sample %0d outside the epoch stream", count);
+      $finish;
+    end
+    return index[0] ? epoch_words[index >> 1][31:16] : epoch_words[index >> 1][15:0];
+  endfunction
+
+  task automatic hold_strobe0(input int count);
+    smp0_i <= #(DRIVE_DELAY) 8'h0;
+    smp0_q <= #(DRIVE_DELAY) 8'h0;
+    smp0_valid <= #(DRIVE_DELAY) 1'b1;
+    repeat (count) @(posedge clk);
+    smp0_valid <= #(DRIVE_DELAY) 1'b0;
+    sample_count[0] += count;
+  endtask
+
+  task automatic deliver_epoch(input int count);
+    logic [15:0] value;
+    logic [31:0] status;
+    int index;
+    int period;
+    period = 0;
+    for (int n = 0; n < count; n++) begin
+      index = sample_count[0];
+      value = epoch_sample(index);
+      smp0_i <= #(DRIVE_DELAY) value[15:8];
+      smp0_q <= #(DRIVE_DELAY) value[7:0];
+      smp0_valid <= #(DRIVE_DELAY) 1'b1;
+      @(posedge clk);
+      smp0_valid <= #(DRIVE_DELAY) 1'b0;
+      sample_count[0] = index + 1;
+      after_sample(0, index);
+      if (period < int'(epoch_plan[5]) && index == int'(epoch_period(period, 0))) begin
+        // the verdict on this period has landed during the pause
+        rd(TRK_STATUS, status);
+        expect_equal($sformatf("period index after period end %0d", period), 32'(status[15:8]), epoch_period(period, 1));
+        expect_equal($sformatf("TRK_STATUS lock after period end %0d", period), 32'(status[2]), epoch_period(period, 2));
+        expect_equal($sformatf("rng0_valid after period end %0d", period), 32'(rng0_valid), epoch_period(period, 2));
+        expect_equal($sformatf("rng0_epoch pulses up to period end %0d", period), 32'(epoch0_pulses), epoch_period(period, 3));
+        period++;
+      end
+    end
+  endtask
+
+  task automatic test_epoch();
+    logic [31:0] data;
+    int accepted;
+    int lost;
+    watchdog_cycles = 400000;
+    load_file("tests/cases/epoch_plan.hex", 15);
+    for (int n = 0; n < 1024; n++) epoch_plan[n] = file_words[n];
+    for (int n = 0; n < 16384; n++) epoch_words[n] = SENTINEL;
+    $readmemh("tests/cases/epoch_stream.hex", epoch_words);
+    if (epoch_words[(PERIOD + int'(epoch_plan[2]) - int'(epoch_plan[1]) - 1) / 2] === SENTINEL) begin
+      fail("data file tests/cases/epoch_stream.hex short");
+    end
+    load_stream(0, "tests/cases/epoch_stream.hex", PERIOD);
+    load_track(0, "tests/cases/epoch_track0.hex");
+    clear_track(1);
+    load_searches("epoch", 1);
+    use_stream(0, PERIOD, 0, 1'b0);
+    write_codes();
+    write_gains(0);
+    wr(REGFILE + 16'(4 * 6), epoch_plan[3]);
+    wr(SYM_CFG, 32'h0);
+    wr(LE_CTRL, 32'h1);
+    wr(TRK_CTRL, 32'h1 | (1 << 4));
+    epoch_expected = 1'b1;
+    epoch0_pulses = 0;
+    valid0_changes = 0;
+    epoch_watch0 = 1'b1;
+
+    // handover at the largest code rate, then always-slip verdicts on zero samples
+    start_search(0);
+    deliver(0, PERIOD, 1);
+    wait_search_end();
+    check_search(0, 1'b0);
+    hold_strobe0(int'(epoch_plan[0]));
+    wait_cycles(PAUSE_CYCLES);
+    expect_equal("chain 0 sample count after the prelude", 32'(sample_count[0]), epoch_plan[1]);
+    rd_expect(TRK_STATUS, 32'h1 | (epoch_plan[11] << 8), 32'hFF05, "chain 0 candidate after the prelude");
+    if (rng0_valid !== 1'b0) fail("rng0_valid high after the prelude");
+
+    // the threshold that only the true candidate passes
+    wr(LE_CTRL, 32'h0);
+    poll(STATUS, 32'h100, 32'h0, 2000, "engine halt");
+    wr(REGFILE + 16'(4 * 6), epoch_plan[4]);
+    wr(LE_CTRL, 32'h1);
+
+    start_track_checks(0);
+    deliver_epoch(int'(epoch_plan[2]) - sample_count[0]);
+    wait_cycles(200);
+
+    // exactly one lock, from the verdict on the accepting period to the first verdict after the loss
+    accepted = int'(epoch_plan[6]);
+    lost = int'(epoch_plan[7]);
+    expect_equal("rng0_valid changes", 32'(valid0_changes), 32'd2);
+    expect_equal("rng0_valid rises after the verdict on the accepting period", 32'(valid0_change_sample[0]),
+                 epoch_period(accepted, 0) + 1);
+    expect_equal("rng0_valid falls after the verdict on the first period of the loss", 32'(valid0_change_sample[1]),
+                 epoch_period(lost, 0) + 1);
+    expect_equal("rng0_epoch pulses", 32'(epoch0_pulses), 32'd1);
+    expect_equal("rng0_epoch at the true epoch", 32'(epoch0_pulse_sample), epoch_plan[8] + 1);
+    $display("epoch: candidate %0d, true %0d candidates ahead, accepted at period end %0d with period index %0d, epoch at sample %0d, lost at period end %0d",
+             epoch_plan[11], epoch_plan[13], accepted, epoch_period(accepted, 1), epoch_plan[8], lost);
+    epoch_watch0 = 1'b0;
+    epoch_expected = 1'b0;
+    rd_expect(ERRORS, 32'h0, 32'h1F, "ERRORS");
   endtask
 
   // HANDOVER PHASE OVER THE SAMPLE PERIOD

@@ -652,6 +652,133 @@ def scenario_fifo():
     track1.write("fifo_track1.hex")
 
 
+def epoch_signal(chain, start, code, offset, amplitude, after_epoch, after_loss):
+    """Samples that follow the chain's code phase with the long code of the
+    period offset candidates ahead, removed after_epoch period ends after
+    the first epoch; ends after_loss period ends into the loss."""
+    source = _clone_chain(chain)
+    source.period_ends = []
+    true_index = (source.k + offset) % 256
+    stream = []
+    loss = None
+    count = 0
+    j = start
+    while True:
+        h = source.phi >> 31
+        if loss is None:
+            chip = 1 - 2 * int(CHIPS[code][h >> 1])
+            lc = 1 - 2 * int(long_bits(true_index)[h >> 1])
+            sample = (amplitude * chip, amplitude * lc)
+        else:
+            sample = (0, 0)
+        stream.append(sample)
+        j += 1
+        if not source.sample(j - 1, *sample):
+            continue
+        true_index = (true_index + 1) % 256
+        if source.epochs or loss is not None:
+            count += 1
+        if loss is None and count == after_epoch + 1:
+            loss = j
+            count = 0
+        elif loss is not None and count == after_loss:
+            return stream, loss, source
+        if len(source.period_ends) > 4 * offset + 40:
+            return stream, None, source
+
+
+def scenario_epoch(offset=6, hold=2, after_epoch=2, after_loss=2):
+    """Long-code epoch search on chain 0 at the largest code rate.
+
+    The chain is handed over at a code rate of 2^32 - 1, so a code period
+    takes 1,023 samples, and always-slip verdicts on zero samples step its
+    period index close to 256. The received signal then follows the chain's
+    own code phase with the long code of the period offset candidates ahead.
+    The true candidate is accepted, the true epoch follows hold period ends
+    later, and the signal is removed after_epoch period ends after that."""
+    code = 1
+    threshold = 20000
+    amplitude = 48
+    acquisition = synthesize(2046, code, 300 * 2 ** 31, amplitude=amplitude)
+    q = quantised(acquisition)
+    search = Search(0, code, handover=True, **window(300, 300), dopp_start=0, code_start=0x7FFFFFFF)
+    search.run([[q]], 0)
+    others = sorted(int(search.sums[p]) for p in search.phases() if p != search.peak.phase)
+    search.cfg["threshold"] = (search.peak.value + others[-1]) // 2
+    search.run([[q]], 0)
+    assert search.detect and search.peak.phase == 300
+    now = 2046
+    search.handover(now)
+
+    gains = (0, 0, 0, 0, 0, 0, 0x7FFFFFFF)
+    chain = tm.Chain(CHIPS[code], STATES, gains, 0)
+    chain.load(search.phase, search.increment(), search.delta())
+
+    # zero samples up to the period end from which the true epoch comes hold periods after the lock
+    j = now
+    while True:
+        period_end = chain.sample(j, 0, 0)
+        j += 1
+        if not period_end or chain.k < 256 - 3 * offset - 2 * hold - 12:
+            continue
+        assert chain.k < 256 - offset
+        trial = _clone_chain(chain)
+        trial.loop.lct = threshold
+        stream, loss, source = epoch_signal(trial, j, code, offset, amplitude, after_epoch, after_loss)
+        if loss is None:
+            continue
+        first_lock = chain_lock_start(trial, stream, j)
+        if first_lock is not None and source.period_ends.index(source.epochs[0]) - first_lock == hold:
+            break
+    prelude = j - now
+    start = j
+    pending = chain.slip_pending
+    candidate = chain.k
+    chain.loop.lct = threshold
+    chain.period_ends = []
+    chain.history = []
+    chain.records = []
+    chain.symbols = []
+    end = start + len(stream)
+    write_stream("epoch_stream.hex", acquisition + stream)
+
+    # period ends with the period index, the lock after the verdict and the epochs so far
+    periods = []
+    probe = _clone_chain(chain)
+    for j in range(start, end):
+        if probe.sample(j, *stream[j - start]):
+            periods.append([j, probe.k, probe.lock, len(probe.epochs)])
+    track = Track(0, code, gains=gains[:6] + (threshold,), symbol_length=0)
+    track.model = chain
+    track_with_checks(track, lambda j: stream[j - start], start, end)
+    accepted = next(n for n, p in enumerate(periods) if p[2])
+    lost = next(n for n, p in enumerate(periods) if n > accepted and not p[2])
+    assert all(p[2] for p in periods[accepted:lost]) and not any(p[2] for p in periods[lost:])
+    assert len(chain.epochs) == 1 and periods[accepted][0] < chain.epochs[0] < periods[lost][0]
+
+    # each candidate is held for two periods and judged on the second, the
+    # first judged period being the first or the second of the search
+    assert accepted == 2 * offset - pending, (accepted, pending)
+    header = [prelude, start, end, 0x7FFFFFFF, threshold, len(periods), accepted, lost, chain.epochs[0], loss,
+              tm.u32(tm.RATE_NOMINAL + search.delta()), candidate, pending, offset, 0, 0]
+    words = header + [w for p in periods for w in p]
+    write_words("epoch_plan.hex", words)
+    write_searches("epoch", [search], [[]])
+    track.write("epoch_track0.hex")
+    print(f"epoch: prelude {prelude} samples, search phase {start} to {end}, candidate {candidate}, "
+          f"offset {offset}, accepted at period end {accepted} (k {periods[accepted][1]}), "
+          f"epoch at sample {chain.epochs[0]}, lost at period end {lost}")
+
+
+def chain_lock_start(chain, stream, start):
+    probe = _clone_chain(chain)
+    probe.period_ends = []
+    for j, sample in enumerate(stream):
+        if probe.sample(start + j, *sample) and probe.lock:
+            return len(probe.period_ends) - 1
+    return None
+
+
 def scenario_saturation():
     """Sums that saturate on a code with repeated 33-chip blocks, and ALU limits."""
     code = 3
@@ -738,6 +865,7 @@ def main():
         scenario_doppler(64)
         scenario_overlap(12)
         scenario_saturation()
+        scenario_epoch()
 
 
 if __name__ == "__main__":
