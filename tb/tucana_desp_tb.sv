@@ -558,6 +558,7 @@ module tucana_desp_tb;
   // EPOCH MONITOR
   // rng1_epoch comes with the ranging value of the last sample before the
   // period index steps to 0, and the next ranging value lies in period 0.
+  // Without long-code lock the index wraps with no rng1_epoch.
   bit          epoch_watch;
   int          epoch_count;
   bit          epoch_last;
@@ -575,7 +576,7 @@ module tucana_desp_tb;
         if (period_zero_due && rng1_phase[25:8] >= 18'd1023) begin
           fail($sformatf("rng1_phase %07h after rng1_epoch not in period 0", rng1_phase));
         end
-        if (!period_zero_due && rng1_phase[25:8] < 18'd1023 && ranging_last[25:8] >= 18'd1023) begin
+        if (!period_zero_due && rng1_valid && rng1_phase[25:8] < 18'd1023 && ranging_last[25:8] >= 18'd1023) begin
           fail($sformatf("rng1_phase stepped from %07h to %07h without rng1_epoch", ranging_last, rng1_phase));
         end
         period_zero_due = 1'b0;
@@ -978,6 +979,8 @@ module tucana_desp_tb;
   task automatic test_lanes();
     int offsets [0:4];
     logic [31:0] data;
+    int index_last;
+    bit wrapped;
     offsets = '{0, 2, 17, 2045, 2};
     write_codes();
     load_stream(0, "tests/cases/lanes_stream.hex", PERIOD);
@@ -1001,8 +1004,8 @@ module tucana_desp_tb;
     rd_expect(ERRORS, 32'h0, 32'h1F, "ERRORS");
 
     // Chain 1 runs at the largest code rate on a strobe held high, with fixed
-    // loops and a slip at every update, so its period index wraps to 0 during
-    // the noise row.
+    // loops and a slip at every verdict, so its period index wraps to 0 during
+    // the noise row without long-code lock, and rng1_epoch stays low.
     load_stream(1, "tests/cases/lanes_noise.hex", PERIOD);
     use_stream(1, PERIOD, 0, 1'b1);
     wr(LE_CTRL, 32'h0);
@@ -1036,20 +1039,25 @@ module tucana_desp_tb;
       end
       begin
         smp1_valid <= #(DRIVE_DELAY) 1'b1;
-        wait_cycles(134 * 1023);
+        wait_cycles(180 * 1023);
         smp1_valid <= #(DRIVE_DELAY) 1'b0;
         epoch_watch = 1'b0;
       end
       begin
-        while (epoch_count == 0 && epoch_watch) @(posedge clk);
-        if (epoch_count != 0) begin
+        index_last = 0;
+        wrapped = 1'b0;
+        while (epoch_watch && !wrapped) begin
+          wait_cycles(4096);
           rd(TRK_STATUS, data);
-          expect_equal("chain 1 period index after rng1_epoch", 32'(data[23:16]), 32'h0);
+          if (data[3] || rng1_valid) fail("chain 1 has long-code lock on noise");
+          wrapped = data[23:16] < index_last;
+          index_last = int'(data[23:16]);
         end
       end
     join
     epoch_expected = 1'b0;
-    expect_equal("rng1_epoch pulses over one wrap of the period index", epoch_count, 1);
+    if (!wrapped) fail("chain 1 period index did not wrap");
+    expect_equal("rng1_epoch pulses over a wrap of the period index without lock", epoch_count, 0);
     wr(TRK_CTRL, 32'h1);
     wait_cycles(4);
     if (rng1_phase !== 26'h0 || rng1_epoch !== 1'b0) fail("chain 1 ranging outputs not cleared with its enable");
