@@ -1826,6 +1826,7 @@ module tucana_desp_tb;
       fail($sformatf("CYCLE lost its offset to the bench clock over the bus resets (%0d..%0d, then %0d..%0d)",
                      cycle_before, cycle_after, cycle_low, cycle_high));
     end
+    short_resets();
   endtask
 
   task automatic check_core_reset_state();
@@ -1970,6 +1971,183 @@ module tucana_desp_tb;
     s_axi_bready <= #(DRIVE_DELAY) 1'b0;
     bus_busy = 1'b0;
     rd_expect(ACQ_THRESHOLD, 32'h0777, 32'hFFFF, "write after the bus reset");
+  endtask
+
+  // RESETS OF ONE CYCLE
+  localparam int SHORT_BUS_DELAYS = 4;    // bus cycles from the accepted access to the bus reset
+
+  task automatic short_resets();
+    int word_a;
+    int word_b;
+    word_a = 48;
+    word_b = 49;
+    if (code_words[word_a][31:0] == code_words[word_b][31:0]) fail("code words 48 and 49 are equal");
+
+    // bus resets while chain 0 tracks, from the accepting edge to a few bus cycles later
+    fork
+      deliver(0, 1200, 1);
+      for (int d = 0; d < SHORT_BUS_DELAYS; d++) begin
+        read_across_short_bus_reset(SHORT_CODES + 16'(8 * word_a), SHORT_CODES + 16'(8 * word_b),
+                                    code_words[word_b][31:0], d);
+        write_across_short_bus_reset(LONG_CODES + 16'(4 * 20), 32'h5EED_0000 + 32'(d), LONG_CODES + 16'(4 * 21),
+                                     32'hB0B0_0000 + 32'(d), long_states[20], d);
+      end
+    join
+
+    // core resets at a bus edge and between two
+    for (int k = 0; k < 2; k++) begin
+      read_across_short_core_reset(SHORT_CODES + 16'(8 * word_a), k == 1);
+      write_across_short_core_reset(LONG_CODES + 16'(4 * 22), 32'hC0DE_0000 + 32'(k), k == 1);
+    end
+    for (int k = 20; k < 23; k++) wr(LONG_CODES + 16'(4 * k), long_states[k]);
+    rd_expect(SHORT_CODES + 16'(8 * word_a), code_words[word_a][31:0], 32'hFFFF_FFFF, "code word after the short resets");
+  endtask
+
+  // rst_n low at exactly one clk edge, the next bus edge or the core edge after it
+  task automatic core_reset_one_edge(input bit on_bus_edge, input string what);
+    if (on_bus_edge) @(posedge clk);
+    rst_n <= #(DRIVE_DELAY) 1'b0;
+    @(posedge clk);
+    rst_n <= #(DRIVE_DELAY) 1'b1;
+    #(DRIVE_DELAY / 2);
+    if (axi_clk !== on_bus_edge) fail({what, ": core reset on the wrong kind of edge"});
+    if (s_axi_rvalid || s_axi_bvalid) fail({what, ": answered before the core reset"});
+  endtask
+
+  task automatic served_after_short_core_reset(input string what);
+    check_core_reset_state();
+    rd_expect(ID, id_value, 32'hFFFF_FFFF, {"ID read after ", what});
+    wr(ACQ_THRESHOLD, 32'h0000_2B2B);
+    rd_expect(ACQ_THRESHOLD, 32'h2B2B, 32'hFFFF_FFFF, {"threshold written after ", what});
+  endtask
+
+  task automatic read_across_short_core_reset(input logic [15:0] address, input bit on_bus_edge);
+    string what;
+    what = $sformatf("read open at a core reset of one %0s edge", on_bus_edge ? "bus" : "core");
+    bus_acquire();
+    s_axi_araddr <= #(DRIVE_DELAY) address;
+    s_axi_arvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_rready <= #(DRIVE_DELAY) 1'b1;
+    bus_wait = 0;
+    do bus_tick({what, ", arready"}); while (!s_axi_arready);
+    s_axi_arvalid <= #(DRIVE_DELAY) 1'b0;
+    core_reset_one_edge(on_bus_edge, what);
+    bus_wait = 0;
+    while (!s_axi_rvalid) bus_tick({what, ", rvalid"});
+    if (s_axi_rresp !== SLVERR) fail($sformatf("%s answered %0b, not SLVERR", what, s_axi_rresp));
+    s_axi_rready <= #(DRIVE_DELAY) 1'b0;
+    @(posedge axi_clk);
+    bus_busy = 1'b0;
+    served_after_short_core_reset(what);
+  endtask
+
+  task automatic write_across_short_core_reset(input logic [15:0] address, input logic [31:0] value,
+                                               input bit on_bus_edge);
+    string what;
+    what = $sformatf("write open at a core reset of one %0s edge", on_bus_edge ? "bus" : "core");
+    bus_acquire();
+    s_axi_awaddr <= #(DRIVE_DELAY) address;
+    s_axi_wdata <= #(DRIVE_DELAY) value;
+    s_axi_wstrb <= #(DRIVE_DELAY) 4'hF;
+    s_axi_awvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_wvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_bready <= #(DRIVE_DELAY) 1'b1;
+    bus_wait = 0;
+    do bus_tick({what, ", awready and wready"}); while (!(s_axi_awready && s_axi_wready));
+    s_axi_awvalid <= #(DRIVE_DELAY) 1'b0;
+    s_axi_wvalid <= #(DRIVE_DELAY) 1'b0;
+    core_reset_one_edge(on_bus_edge, what);
+    bus_wait = 0;
+    while (!s_axi_bvalid) bus_tick({what, ", bvalid"});
+    if (s_axi_bresp !== SLVERR) fail($sformatf("%s answered %0b, not SLVERR", what, s_axi_bresp));
+    s_axi_bready <= #(DRIVE_DELAY) 1'b0;
+    @(posedge axi_clk);
+    bus_busy = 1'b0;
+    served_after_short_core_reset(what);
+  endtask
+
+  // axi_rst_n low at exactly one axi_clk edge, delay bus cycles after the accepting edge.
+  // The domain reset follows the raw one through the synchroniser and drops a
+  // held response, so the protocol monitor rests until it has passed.
+  task automatic bus_reset_one_edge(input int delay);
+    repeat (delay) @(posedge axi_clk);
+    monitor_on = 1'b0;
+    axi_rst_n <= #(DRIVE_DELAY) 1'b0;
+    @(posedge axi_clk);
+    axi_rst_n <= #(DRIVE_DELAY) 1'b1;
+    fork
+      begin
+        repeat (4) @(posedge axi_clk);
+        monitor_on = 1'b1;
+      end
+    join_none
+  endtask
+
+  // Both reads wait with rready low until the second is taken, so the first
+  // read's data can reach the bus only as the answer to the second.
+  task automatic read_across_short_bus_reset(input logic [15:0] address, input logic [15:0] next_address,
+                                             input logic [31:0] next_value, input int delay);
+    string what;
+    what = $sformatf("read after a bus reset of one edge %0d bus cycles after a read was taken", delay);
+    bus_acquire();
+    s_axi_araddr <= #(DRIVE_DELAY) address;
+    s_axi_arvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_rready <= #(DRIVE_DELAY) 1'b0;
+    bus_wait = 0;
+    do bus_tick({what, ", first arready"}); while (!s_axi_arready);
+    s_axi_arvalid <= #(DRIVE_DELAY) 1'b0;
+    bus_reset_one_edge(delay);
+    s_axi_araddr <= #(DRIVE_DELAY) next_address;
+    s_axi_arvalid <= #(DRIVE_DELAY) 1'b1;
+    bus_wait = 0;
+    do bus_tick({what, ", arready"}); while (!s_axi_arready);
+    s_axi_arvalid <= #(DRIVE_DELAY) 1'b0;
+    s_axi_rready <= #(DRIVE_DELAY) 1'b1;
+    bus_wait = 0;
+    do bus_tick({what, ", rvalid"}); while (!s_axi_rvalid);
+    if (s_axi_rresp !== OKAY) fail($sformatf("%s answered %0b", what, s_axi_rresp));
+    expect_equal(what, s_axi_rdata, next_value);
+    s_axi_rready <= #(DRIVE_DELAY) 1'b0;
+    @(posedge axi_clk);
+    bus_busy = 1'b0;
+  endtask
+
+  task automatic write_across_short_bus_reset(input logic [15:0] address, input logic [31:0] value,
+                                              input logic [15:0] next_address, input logic [31:0] next_value,
+                                              input logic [31:0] old_value, input int delay);
+    string what;
+    logic [31:0] data;
+    what = $sformatf("write after a bus reset of one edge %0d bus cycles after a write was taken", delay);
+    bus_acquire();
+    s_axi_awaddr <= #(DRIVE_DELAY) address;
+    s_axi_wdata <= #(DRIVE_DELAY) value;
+    s_axi_wstrb <= #(DRIVE_DELAY) 4'hF;
+    s_axi_awvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_wvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_bready <= #(DRIVE_DELAY) 1'b0;
+    bus_wait = 0;
+    do bus_tick({what, ", first awready"}); while (!(s_axi_awready && s_axi_wready));
+    s_axi_awvalid <= #(DRIVE_DELAY) 1'b0;
+    s_axi_wvalid <= #(DRIVE_DELAY) 1'b0;
+    bus_reset_one_edge(delay);
+    s_axi_awaddr <= #(DRIVE_DELAY) next_address;
+    s_axi_wdata <= #(DRIVE_DELAY) next_value;
+    s_axi_awvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_wvalid <= #(DRIVE_DELAY) 1'b1;
+    bus_wait = 0;
+    do bus_tick({what, ", awready"}); while (!(s_axi_awready && s_axi_wready));
+    s_axi_awvalid <= #(DRIVE_DELAY) 1'b0;
+    s_axi_wvalid <= #(DRIVE_DELAY) 1'b0;
+    s_axi_bready <= #(DRIVE_DELAY) 1'b1;
+    bus_wait = 0;
+    do bus_tick({what, ", bvalid"}); while (!s_axi_bvalid);
+    if (s_axi_bresp !== OKAY) fail($sformatf("%s answered %0b", what, s_axi_bresp));
+    s_axi_bready <= #(DRIVE_DELAY) 1'b0;
+    @(posedge axi_clk);
+    bus_busy = 1'b0;
+    rd_expect(next_address, next_value, 32'hFFFF_FFFF, {what, ", read back"});
+    rd(address, data);
+    if (data !== value && data !== old_value) fail($sformatf("%s: the first write's address holds %08h", what, data));
   endtask
 
   // BUS RESPONSES AND BACK-PRESSURE
