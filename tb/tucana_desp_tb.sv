@@ -103,8 +103,10 @@ module tucana_desp_tb;
   logic        cmd1_ready;
   logic [25:0] rng0_phase;
   logic        rng0_epoch;
+  logic        rng0_valid;
   logic [25:0] rng1_phase;
   logic        rng1_epoch;
+  logic        rng1_valid;
   logic [15:0] s_axi_awaddr;
   logic        s_axi_awvalid;
   logic        s_axi_awready;
@@ -141,8 +143,10 @@ module tucana_desp_tb;
     .cmd1_ready    (cmd1_ready),
     .rng0_phase    (rng0_phase),
     .rng0_epoch    (rng0_epoch),
+    .rng0_valid    (rng0_valid),
     .rng1_phase    (rng1_phase),
     .rng1_epoch    (rng1_epoch),
+    .rng1_valid    (rng1_valid),
     .axi_clk       (axi_clk),
     .axi_rst_n     (axi_rst_n),
     .s_axi_awaddr  (s_axi_awaddr),
@@ -554,6 +558,7 @@ module tucana_desp_tb;
   // EPOCH MONITOR
   // rng1_epoch comes with the ranging value of the last sample before the
   // period index steps to 0, and the next ranging value lies in period 0.
+  // Without long-code lock the index wraps with no rng1_epoch.
   bit          epoch_watch;
   int          epoch_count;
   bit          epoch_last;
@@ -571,7 +576,7 @@ module tucana_desp_tb;
         if (period_zero_due && rng1_phase[25:8] >= 18'd1023) begin
           fail($sformatf("rng1_phase %07h after rng1_epoch not in period 0", rng1_phase));
         end
-        if (!period_zero_due && rng1_phase[25:8] < 18'd1023 && ranging_last[25:8] >= 18'd1023) begin
+        if (!period_zero_due && rng1_valid && rng1_phase[25:8] < 18'd1023 && ranging_last[25:8] >= 18'd1023) begin
           fail($sformatf("rng1_phase stepped from %07h to %07h without rng1_epoch", ranging_last, rng1_phase));
         end
         period_zero_due = 1'b0;
@@ -863,6 +868,7 @@ module tucana_desp_tb;
       "fifo": test_fifo();
       "saturation": test_saturation();
       "resets": test_resets();
+      "epoch": test_epoch();
       "axi": test_axi();
       default: fail({"unknown test ", test_name});
     endcase
@@ -973,6 +979,8 @@ module tucana_desp_tb;
   task automatic test_lanes();
     int offsets [0:4];
     logic [31:0] data;
+    int index_last;
+    bit wrapped;
     offsets = '{0, 2, 17, 2045, 2};
     write_codes();
     load_stream(0, "tests/cases/lanes_stream.hex", PERIOD);
@@ -996,8 +1004,8 @@ module tucana_desp_tb;
     rd_expect(ERRORS, 32'h0, 32'h1F, "ERRORS");
 
     // Chain 1 runs at the largest code rate on a strobe held high, with fixed
-    // loops and a slip at every update, so its period index wraps to 0 during
-    // the noise row.
+    // loops and a slip at every verdict, so its period index wraps to 0 during
+    // the noise row without long-code lock, and rng1_epoch stays low.
     load_stream(1, "tests/cases/lanes_noise.hex", PERIOD);
     use_stream(1, PERIOD, 0, 1'b1);
     wr(LE_CTRL, 32'h0);
@@ -1031,20 +1039,25 @@ module tucana_desp_tb;
       end
       begin
         smp1_valid <= #(DRIVE_DELAY) 1'b1;
-        wait_cycles(134 * 1023);
+        wait_cycles(180 * 1023);
         smp1_valid <= #(DRIVE_DELAY) 1'b0;
         epoch_watch = 1'b0;
       end
       begin
-        while (epoch_count == 0 && epoch_watch) @(posedge clk);
-        if (epoch_count != 0) begin
+        index_last = 0;
+        wrapped = 1'b0;
+        while (epoch_watch && !wrapped) begin
+          wait_cycles(4096);
           rd(TRK_STATUS, data);
-          expect_equal("chain 1 period index after rng1_epoch", 32'(data[23:16]), 32'h0);
+          if (data[3] || rng1_valid) fail("chain 1 has long-code lock on noise");
+          wrapped = data[23:16] < index_last;
+          index_last = int'(data[23:16]);
         end
       end
     join
     epoch_expected = 1'b0;
-    expect_equal("rng1_epoch pulses over one wrap of the period index", epoch_count, 1);
+    if (!wrapped) fail("chain 1 period index did not wrap");
+    expect_equal("rng1_epoch pulses over a wrap of the period index without lock", epoch_count, 0);
     wr(TRK_CTRL, 32'h1);
     wait_cycles(4);
     if (rng1_phase !== 26'h0 || rng1_epoch !== 1'b0) fail("chain 1 ranging outputs not cleared with its enable");
@@ -1221,6 +1234,7 @@ module tucana_desp_tb;
     check_history(0, 0);
     check_symbols(0);
     check_symbols(1);
+    own_handovers();
   endtask
 
   task automatic axi_read_timed(input logic [15:0] address, output logic [31:0] data, output longint low,
@@ -1241,6 +1255,345 @@ module tucana_desp_tb;
     low = longint'(data) - cycle;
     high = longint'(data) - accepted;
     bus_busy = 1'b0;
+  endtask
+
+  // CHAIN 0 HANDED OVER DURING ITS OWN LOOP PROGRAM
+  // The strobe of a sample reaches tracking a fixed time after its pin edge,
+  // dump_valid follows the strobe by three cycles, the program starts two
+  // cycles later and the count read comes one cycle after ho_valid. Two
+  // probe samples on consecutive edges, the second due in the count-read
+  // cycle, give HO_STROBES 1 only if ho_valid fell on the intended program
+  // cycle, so a drift of the schedule fails the run.
+  localparam int LOOP_PROGRAM_CYCLES = 15;
+  localparam int COUNT_READ_LAG = 13;     // HO_LOAD_STAMP after the pin edge of the count-read sample
+
+  logic [31:0] own_words [0:1023];
+
+  function automatic logic [31:0] own_attempt(input int a, input int field);
+    return own_words[16 + 16 * a + field];
+  endfunction
+
+  task automatic deliver_on_edge(input int c, input longint due, input string what);
+    @(negedge clk);
+    if (cycle >= due) fail($sformatf("%s due at edge %0d, already at %0d", what, due, cycle));
+    while (cycle < due - 1) @(negedge clk);
+    deliver(c, 1, 1);
+  endtask
+
+  task automatic capture_own(output longint last_edge);
+    start_search(0);
+    deliver(0, PERIOD, 1);
+    @(negedge clk);
+    last_edge = cycle;
+  endtask
+
+  task automatic expect_own_rates(input string when);
+    rd_expect(TRK0_CODE_RATE, own_words[11], 32'hFFFF_FFFF, {"chain 0 code rate ", when});
+    rd_expect(TRK0_CARR_RATE, own_words[10], 32'hFFFF_FFFF, {"chain 0 carrier rate ", when});
+  endtask
+
+  task automatic own_handovers();
+    logic [31:0] data;
+    logic [31:0] stamp;
+    logic [31:0] record [0:1];
+    logic [31:0] pointer;
+    logic [31:0] pointer_base;
+    logic [31:0] pointer_last;
+    longint offset_low;
+    longint offset_high;
+    longint capture_edge;
+    longint load_lag;
+    int lead;
+    int strobes;
+    int offset;
+    int burst;
+    int symbols_base;
+    int symbols_before;
+    int records;
+    int entry;
+    load_file("tests/cases/overlap_own_plan.hex", 15);
+    for (int n = 0; n < 1024; n++) own_words[n] = file_words[n];
+    load_searches("overlap_own", 1);
+    expect_equal("handovers planned over the loop program", own_words[5], LOOP_PROGRAM_CYCLES + 2);
+    for (int a = 0; a < int'(own_words[5]); a++) begin
+      expect_equal($sformatf("program cycle of planned handover %0d", a), own_attempt(a, 0), 32'(a - 1));
+    end
+    expect_equal("chain 0 sample count at the first own handover", 32'(sample_count[0]), own_words[0]);
+    pauses_on[0] = 1'b0;
+    wr(TRK_CTRL, 32'h0);
+    wr(TRK_CTRL, 32'h1 | (1 << 4));
+    wr(SYM_CFG, 32'h1);
+    wr(ERRORS, 32'h1F);
+    rd(HIST_PTR, pointer_base);
+    symbols_base = symbol_count[0];
+
+    // first handover, from idle, and a rough lead from the cycle counter
+    deliver(0, int'(own_words[1]) - sample_count[0], 1);
+    capture_own(capture_edge);
+    wait_search_end();
+    rd_expect(TRK_STATUS, 32'h1, 32'h1, "chain 0 tracks after the first own handover");
+    rd(HO_LOAD_STAMP, stamp);
+    axi_read_timed(CYCLE, data, offset_low, offset_high);
+    lead = int'(longint'(stamp) - (offset_low + offset_high) / 2 - capture_edge) - COUNT_READ_LAG;
+
+    // a burst of samples across the count read fixes the lead to the edge
+    burst = int'(own_words[4]);
+    expect_equal("chain 0 sample count at the second own capture", 32'(sample_count[0]), own_words[2]);
+    capture_own(capture_edge);
+    deliver(0, int'(own_words[15]) + 1 - sample_count[0], 1);
+    wait_cycles(PAUSE_CYCLES);
+    deliver(0, int'(own_words[2]) + PERIOD + int'(own_words[3]) - sample_count[0], 1);
+    for (int n = 0; n < burst; n++) deliver_on_edge(0, capture_edge + lead - burst / 2 + n, "calibration burst");
+    wait_search_end();
+    rd(HO_STROBES, data);
+    strobes = int'(data[2:0]);
+    if (strobes == 0 || strobes >= burst) begin
+      fail($sformatf("the burst of %0d samples missed the count read, HO_STROBES %0d", burst, strobes));
+    end
+    lead = lead - burst / 2 + burst - strobes;
+    $display("overlap: count read %0d edges after the last captured sample, %0d of %0d burst samples counted", lead,
+             strobes, burst);
+    rd(HIST_PTR, pointer_last);
+
+    for (int a = 0; a < int'(own_words[5]); a++) begin
+      offset = int'(own_attempt(a, 0));
+      deliver(0, int'(own_attempt(a, 1)) - sample_count[0], 1);
+      capture_own(capture_edge);
+      deliver(0, int'(own_attempt(a, 2)) - sample_count[0], 1);
+
+      // the last load still holds, and nothing of the last abandoned program came late
+      expect_own_rates($sformatf("before the program of handover %0d", a));
+      rd_expect(TRK_STATUS, 32'h1 | (own_attempt(a, 5) << 8), 32'hFF05,
+                $sformatf("chain 0 period index before handover %0d", a));
+      rd_expect(HIST_PTR, pointer_last, 32'h1FF, $sformatf("history pointer before handover %0d", a));
+      symbols_before = symbol_count[0];
+
+      // the period end, then ho_valid on program cycle offset
+      deliver_on_edge(0, capture_edge + lead - offset - 6, "interrupted period end");
+      deliver_on_edge(0, capture_edge + lead - 1, "probe before the count read");
+      deliver_on_edge(0, capture_edge + lead, "probe at the count read");
+      wait_search_end();
+      rd_expect(HO_STROBES, 32'h1, 32'h7, $sformatf("probe count of the handover at program cycle %0d", offset));
+      rd(HO_LOAD_STAMP, stamp);
+      if (a == 0) load_lag = longint'(stamp) - (capture_edge + lead);
+      if (longint'(stamp) - (capture_edge + lead) != load_lag) begin
+        fail($sformatf("handover at program cycle %0d: load %0d cycles after the probe, %0d at the first",
+                       offset, longint'(stamp) - (capture_edge + lead), load_lag));
+      end
+      rd_expect(ACQ_PEAK_STAMP, own_attempt(a, 1), 32'hFFFF_FFFF, $sformatf("capture of handover %0d", a));
+      rd_expect(HO_CODE_PHASE, own_attempt(a, 4), 32'hFFFF_FFFF, $sformatf("HO_CODE_PHASE at program cycle %0d", offset));
+      expect_own_rates($sformatf("after the handover at program cycle %0d", offset));
+      rd_expect(TRK_STATUS, 32'h1 | (own_attempt(a, 6) << 8), 32'hFF05,
+                $sformatf("chain 0 tracking, lock and period index after the handover at program cycle %0d", offset));
+
+      // loop registers with the engine halted
+      wr(LE_CTRL, 32'h0);
+      poll(STATUS, 32'h100, 32'h0, 2000, "engine halt");
+      rd_expect(REGFILE + 16'(4 * 7), own_words[10], 32'hFFFF_FFFF, $sformatf("FINT after program cycle %0d", offset));
+      rd_expect(REGFILE + 16'(4 * 10), own_words[10], 32'hFFFF_FFFF, $sformatf("OMEGA after program cycle %0d", offset));
+      rd_expect(REGFILE + 16'(4 * 8), own_words[12], 32'hFFFF_FFFF, $sformatf("CINT after program cycle %0d", offset));
+      rd_expect(REGFILE + 16'(4 * 11), own_words[12], 32'hFFFF_FFFF, $sformatf("DELTA after program cycle %0d", offset));
+      rd_expect(REGFILE + 16'(4 * 9), 32'h0, 32'hFFFF_FFFF, $sformatf("SYM after program cycle %0d", offset));
+      wr(LE_CTRL, 32'h1);
+
+      // outputs of the abandoned program, only those issued before ho_valid
+      rd(HIST_PTR, pointer);
+      records = int'((pointer[8:0] - pointer_last[8:0]) & 9'h1FF);
+      expect_equal($sformatf("history records of the program abandoned at cycle %0d", offset), 32'(records),
+                   own_attempt(a, 7));
+      for (int r = 0; r < records; r++) begin
+        entry = (int'(pointer_last[8:0]) + r) % 512;
+        rd(HISTORY + 16'(8 * entry), record[1]);
+        rd(HISTORY + 16'(8 * entry + 4), record[0]);
+        expect_equal($sformatf("record %0d [63:32] of the program abandoned at cycle %0d", r, offset), record[0],
+                     own_attempt(a, 8 + 2 * r));
+        expect_equal($sformatf("record %0d [31:0] of the program abandoned at cycle %0d", r, offset), record[1],
+                     own_attempt(a, 9 + 2 * r));
+      end
+      pointer_last = pointer;
+      expect_equal($sformatf("symbols of the program abandoned at cycle %0d", offset),
+                   32'(symbol_count[0] - symbols_before), own_attempt(a, 12));
+      if (own_attempt(a, 12) != 0) begin
+        expect_equal($sformatf("symbol of the program abandoned at cycle %0d", offset),
+                     32'(symbols_seen[0][symbols_before]), own_attempt(a, 13));
+      end
+      $display("overlap: chain 0 handed over at program cycle %0d, %0d records, %0d symbols", offset, records,
+               symbol_count[0] - symbols_before);
+    end
+
+    // the first full program after the last handover replaces the rates
+    deliver(0, int'(own_words[7]) - sample_count[0], 1);
+    expect_own_rates("before the first full program");
+    deliver(0, 1, 1);
+    wait_cycles(PAUSE_CYCLES);
+    rd_expect(TRK0_CODE_RATE, own_words[13], 32'hFFFF_FFFF, "chain 0 code rate of the first full program");
+    rd_expect(TRK0_CARR_RATE, own_words[14], 32'hFFFF_FFFF, "chain 0 carrier rate of the first full program");
+
+    // every record and symbol since the first own handover
+    records = int'(own_words[8]);
+    rd(HIST_PTR, pointer);
+    expect_equal("history records since the first own handover", 32'((pointer[8:0] - pointer_base[8:0]) & 9'h1FF),
+                 32'(records));
+    for (int r = 0; r < records; r++) begin
+      entry = (int'(pointer_base[8:0]) + r) % 512;
+      rd(HISTORY + 16'(8 * entry), record[1]);
+      rd(HISTORY + 16'(8 * entry + 4), record[0]);
+      expect_equal($sformatf("own record %0d [63:32]", r), record[0], own_words[16 + 16 * own_words[5] + 2 * r]);
+      expect_equal($sformatf("own record %0d [31:0]", r), record[1], own_words[17 + 16 * own_words[5] + 2 * r]);
+    end
+    expect_equal("symbols since the first own handover", 32'(symbol_count[0] - symbols_base), own_words[9]);
+    if (symbol_count[0] > 64) fail("more chain 0 symbols than the monitor keeps");
+    for (int n = 0; n < int'(own_words[9]); n++) begin
+      expect_equal($sformatf("own symbol %0d", n), 32'(symbols_seen[0][symbols_base + n]),
+                   own_words[16 + 16 * own_words[5] + 2 * records + n] & 32'hFF);
+    end
+    rd_expect(ERRORS, 32'h0, 32'h1F, "ERRORS after the own handovers");
+  endtask
+
+  // LONG-CODE EPOCH SEARCH
+  // Chain 0 runs at the largest code rate, 1,023 samples a period. Zero
+  // samples with an always-slip threshold step its period index close to
+  // 256, then the stream follows the chain's code phase with a long code a
+  // few candidates ahead.
+  logic [31:0] epoch_plan [0:1023];
+  logic [31:0] epoch_words [0:16383];
+  bit          epoch_watch0;
+  int          epoch0_pulses;
+  int          epoch0_pulse_sample;
+  int          valid0_changes;
+  int          valid0_change_sample [0:3];
+  logic        valid0_last;
+
+  always @(posedge clk) begin
+    if (epoch_watch0) begin
+      if (rng0_epoch) begin
+        if (!rng0_valid) fail("rng0_epoch while rng0_valid is low");
+        epoch0_pulse_sample = sample_count[0];
+        epoch0_pulses++;
+      end
+      if (rng0_valid !== valid0_last) begin
+        if (valid0_changes < 4) valid0_change_sample[valid0_changes] = sample_count[0];
+        valid0_changes++;
+      end
+    end
+    valid0_last = rng0_valid;
+  end
+
+  function automatic logic [31:0] epoch_period(input int n, input int field);
+    return epoch_plan[16 + 4 * n + field];
+  endfunction
+
+  function automatic logic [15:0] epoch_sample(input int count);
+    int index;
+    index = count - int'(epoch_plan[1]) + PERIOD;
+    if (index < PERIOD || index >= 2 * 16384) begin
+      $display("BENCH FAIL chain 0 sample %0d outside the epoch stream", count);
+      $finish;
+    end
+    return index[0] ? epoch_words[index >> 1][31:16] : epoch_words[index >> 1][15:0];
+  endfunction
+
+  task automatic hold_strobe0(input int count);
+    smp0_i <= #(DRIVE_DELAY) 8'h0;
+    smp0_q <= #(DRIVE_DELAY) 8'h0;
+    smp0_valid <= #(DRIVE_DELAY) 1'b1;
+    repeat (count) @(posedge clk);
+    smp0_valid <= #(DRIVE_DELAY) 1'b0;
+    sample_count[0] += count;
+  endtask
+
+  task automatic deliver_epoch(input int count);
+    logic [15:0] value;
+    logic [31:0] status;
+    int index;
+    int period;
+    period = 0;
+    for (int n = 0; n < count; n++) begin
+      index = sample_count[0];
+      value = epoch_sample(index);
+      smp0_i <= #(DRIVE_DELAY) value[15:8];
+      smp0_q <= #(DRIVE_DELAY) value[7:0];
+      smp0_valid <= #(DRIVE_DELAY) 1'b1;
+      @(posedge clk);
+      smp0_valid <= #(DRIVE_DELAY) 1'b0;
+      sample_count[0] = index + 1;
+      after_sample(0, index);
+      if (period < int'(epoch_plan[5]) && index == int'(epoch_period(period, 0))) begin
+        // the verdict on this period has landed during the pause
+        rd(TRK_STATUS, status);
+        expect_equal($sformatf("period index after period end %0d", period), 32'(status[15:8]), epoch_period(period, 1));
+        expect_equal($sformatf("TRK_STATUS lock after period end %0d", period), 32'(status[2]), epoch_period(period, 2));
+        expect_equal($sformatf("rng0_valid after period end %0d", period), 32'(rng0_valid), epoch_period(period, 2));
+        expect_equal($sformatf("rng0_epoch pulses up to period end %0d", period), 32'(epoch0_pulses), epoch_period(period, 3));
+        period++;
+      end
+    end
+  endtask
+
+  task automatic test_epoch();
+    logic [31:0] data;
+    int accepted;
+    int lost;
+    watchdog_cycles = 400000;
+    load_file("tests/cases/epoch_plan.hex", 15);
+    for (int n = 0; n < 1024; n++) epoch_plan[n] = file_words[n];
+    for (int n = 0; n < 16384; n++) epoch_words[n] = SENTINEL;
+    $readmemh("tests/cases/epoch_stream.hex", epoch_words);
+    if (epoch_words[(PERIOD + int'(epoch_plan[2]) - int'(epoch_plan[1]) - 1) / 2] === SENTINEL) begin
+      fail("data file tests/cases/epoch_stream.hex short");
+    end
+    load_stream(0, "tests/cases/epoch_stream.hex", PERIOD);
+    load_track(0, "tests/cases/epoch_track0.hex");
+    clear_track(1);
+    load_searches("epoch", 1);
+    use_stream(0, PERIOD, 0, 1'b0);
+    write_codes();
+    write_gains(0);
+    wr(REGFILE + 16'(4 * 6), epoch_plan[3]);
+    wr(SYM_CFG, 32'h0);
+    wr(LE_CTRL, 32'h1);
+    wr(TRK_CTRL, 32'h1 | (1 << 4));
+    epoch_expected = 1'b1;
+    epoch0_pulses = 0;
+    valid0_changes = 0;
+    epoch_watch0 = 1'b1;
+
+    // handover at the largest code rate, then always-slip verdicts on zero samples
+    start_search(0);
+    deliver(0, PERIOD, 1);
+    wait_search_end();
+    check_search(0, 1'b0);
+    hold_strobe0(int'(epoch_plan[0]));
+    wait_cycles(PAUSE_CYCLES);
+    expect_equal("chain 0 sample count after the prelude", 32'(sample_count[0]), epoch_plan[1]);
+    rd_expect(TRK_STATUS, 32'h1 | (epoch_plan[11] << 8), 32'hFF05, "chain 0 candidate after the prelude");
+    if (rng0_valid !== 1'b0) fail("rng0_valid high after the prelude");
+
+    // the threshold that only the true candidate passes
+    wr(LE_CTRL, 32'h0);
+    poll(STATUS, 32'h100, 32'h0, 2000, "engine halt");
+    wr(REGFILE + 16'(4 * 6), epoch_plan[4]);
+    wr(LE_CTRL, 32'h1);
+
+    start_track_checks(0);
+    deliver_epoch(int'(epoch_plan[2]) - sample_count[0]);
+    wait_cycles(200);
+
+    // exactly one lock, from the verdict on the accepting period to the first verdict after the loss
+    accepted = int'(epoch_plan[6]);
+    lost = int'(epoch_plan[7]);
+    expect_equal("rng0_valid changes", 32'(valid0_changes), 32'd2);
+    expect_equal("rng0_valid rises after the verdict on the accepting period", 32'(valid0_change_sample[0]),
+                 epoch_period(accepted, 0) + 1);
+    expect_equal("rng0_valid falls after the verdict on the first period of the loss", 32'(valid0_change_sample[1]),
+                 epoch_period(lost, 0) + 1);
+    expect_equal("rng0_epoch pulses", 32'(epoch0_pulses), 32'd1);
+    expect_equal("rng0_epoch at the true epoch", 32'(epoch0_pulse_sample), epoch_plan[8] + 1);
+    $display("epoch: candidate %0d, true %0d candidates ahead, accepted at period end %0d with period index %0d, epoch at sample %0d, lost at period end %0d",
+             epoch_plan[11], epoch_plan[13], accepted, epoch_period(accepted, 1), epoch_plan[8], lost);
+    epoch_watch0 = 1'b0;
+    epoch_expected = 1'b0;
+    rd_expect(ERRORS, 32'h0, 32'h1F, "ERRORS");
   endtask
 
   // HANDOVER PHASE OVER THE SAMPLE PERIOD
@@ -1520,6 +1873,7 @@ module tucana_desp_tb;
       fail($sformatf("CYCLE lost its offset to the bench clock over the bus resets (%0d..%0d, then %0d..%0d)",
                      cycle_before, cycle_after, cycle_low, cycle_high));
     end
+    short_resets();
   endtask
 
   task automatic check_core_reset_state();
@@ -1664,6 +2018,183 @@ module tucana_desp_tb;
     s_axi_bready <= #(DRIVE_DELAY) 1'b0;
     bus_busy = 1'b0;
     rd_expect(ACQ_THRESHOLD, 32'h0777, 32'hFFFF, "write after the bus reset");
+  endtask
+
+  // RESETS OF ONE CYCLE
+  localparam int SHORT_BUS_DELAYS = 4;    // bus cycles from the accepted access to the bus reset
+
+  task automatic short_resets();
+    int word_a;
+    int word_b;
+    word_a = 48;
+    word_b = 49;
+    if (code_words[word_a][31:0] == code_words[word_b][31:0]) fail("code words 48 and 49 are equal");
+
+    // bus resets while chain 0 tracks, from the accepting edge to a few bus cycles later
+    fork
+      deliver(0, 1200, 1);
+      for (int d = 0; d < SHORT_BUS_DELAYS; d++) begin
+        read_across_short_bus_reset(SHORT_CODES + 16'(8 * word_a), SHORT_CODES + 16'(8 * word_b),
+                                    code_words[word_b][31:0], d);
+        write_across_short_bus_reset(LONG_CODES + 16'(4 * 20), 32'h5EED_0000 + 32'(d), LONG_CODES + 16'(4 * 21),
+                                     32'hB0B0_0000 + 32'(d), long_states[20], d);
+      end
+    join
+
+    // core resets at a bus edge and between two
+    for (int k = 0; k < 2; k++) begin
+      read_across_short_core_reset(SHORT_CODES + 16'(8 * word_a), k == 1);
+      write_across_short_core_reset(LONG_CODES + 16'(4 * 22), 32'hC0DE_0000 + 32'(k), k == 1);
+    end
+    for (int k = 20; k < 23; k++) wr(LONG_CODES + 16'(4 * k), long_states[k]);
+    rd_expect(SHORT_CODES + 16'(8 * word_a), code_words[word_a][31:0], 32'hFFFF_FFFF, "code word after the short resets");
+  endtask
+
+  // rst_n low at exactly one clk edge, the next bus edge or the core edge after it
+  task automatic core_reset_one_edge(input bit on_bus_edge, input string what);
+    if (on_bus_edge) @(posedge clk);
+    rst_n <= #(DRIVE_DELAY) 1'b0;
+    @(posedge clk);
+    rst_n <= #(DRIVE_DELAY) 1'b1;
+    #(DRIVE_DELAY / 2);
+    if (axi_clk !== on_bus_edge) fail({what, ": core reset on the wrong kind of edge"});
+    if (s_axi_rvalid || s_axi_bvalid) fail({what, ": answered before the core reset"});
+  endtask
+
+  task automatic served_after_short_core_reset(input string what);
+    check_core_reset_state();
+    rd_expect(ID, id_value, 32'hFFFF_FFFF, {"ID read after ", what});
+    wr(ACQ_THRESHOLD, 32'h0000_2B2B);
+    rd_expect(ACQ_THRESHOLD, 32'h2B2B, 32'hFFFF_FFFF, {"threshold written after ", what});
+  endtask
+
+  task automatic read_across_short_core_reset(input logic [15:0] address, input bit on_bus_edge);
+    string what;
+    what = $sformatf("read open at a core reset of one %0s edge", on_bus_edge ? "bus" : "core");
+    bus_acquire();
+    s_axi_araddr <= #(DRIVE_DELAY) address;
+    s_axi_arvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_rready <= #(DRIVE_DELAY) 1'b1;
+    bus_wait = 0;
+    do bus_tick({what, ", arready"}); while (!s_axi_arready);
+    s_axi_arvalid <= #(DRIVE_DELAY) 1'b0;
+    core_reset_one_edge(on_bus_edge, what);
+    bus_wait = 0;
+    while (!s_axi_rvalid) bus_tick({what, ", rvalid"});
+    if (s_axi_rresp !== SLVERR) fail($sformatf("%s answered %0b, not SLVERR", what, s_axi_rresp));
+    s_axi_rready <= #(DRIVE_DELAY) 1'b0;
+    @(posedge axi_clk);
+    bus_busy = 1'b0;
+    served_after_short_core_reset(what);
+  endtask
+
+  task automatic write_across_short_core_reset(input logic [15:0] address, input logic [31:0] value,
+                                               input bit on_bus_edge);
+    string what;
+    what = $sformatf("write open at a core reset of one %0s edge", on_bus_edge ? "bus" : "core");
+    bus_acquire();
+    s_axi_awaddr <= #(DRIVE_DELAY) address;
+    s_axi_wdata <= #(DRIVE_DELAY) value;
+    s_axi_wstrb <= #(DRIVE_DELAY) 4'hF;
+    s_axi_awvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_wvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_bready <= #(DRIVE_DELAY) 1'b1;
+    bus_wait = 0;
+    do bus_tick({what, ", awready and wready"}); while (!(s_axi_awready && s_axi_wready));
+    s_axi_awvalid <= #(DRIVE_DELAY) 1'b0;
+    s_axi_wvalid <= #(DRIVE_DELAY) 1'b0;
+    core_reset_one_edge(on_bus_edge, what);
+    bus_wait = 0;
+    while (!s_axi_bvalid) bus_tick({what, ", bvalid"});
+    if (s_axi_bresp !== SLVERR) fail($sformatf("%s answered %0b, not SLVERR", what, s_axi_bresp));
+    s_axi_bready <= #(DRIVE_DELAY) 1'b0;
+    @(posedge axi_clk);
+    bus_busy = 1'b0;
+    served_after_short_core_reset(what);
+  endtask
+
+  // axi_rst_n low at exactly one axi_clk edge, delay bus cycles after the accepting edge.
+  // The domain reset follows the raw one through the synchroniser and drops a
+  // held response, so the protocol monitor rests until it has passed.
+  task automatic bus_reset_one_edge(input int delay);
+    repeat (delay) @(posedge axi_clk);
+    monitor_on = 1'b0;
+    axi_rst_n <= #(DRIVE_DELAY) 1'b0;
+    @(posedge axi_clk);
+    axi_rst_n <= #(DRIVE_DELAY) 1'b1;
+    fork
+      begin
+        repeat (4) @(posedge axi_clk);
+        monitor_on = 1'b1;
+      end
+    join_none
+  endtask
+
+  // Both reads wait with rready low until the second is taken, so the first
+  // read's data can reach the bus only as the answer to the second.
+  task automatic read_across_short_bus_reset(input logic [15:0] address, input logic [15:0] next_address,
+                                             input logic [31:0] next_value, input int delay);
+    string what;
+    what = $sformatf("read after a bus reset of one edge %0d bus cycles after a read was taken", delay);
+    bus_acquire();
+    s_axi_araddr <= #(DRIVE_DELAY) address;
+    s_axi_arvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_rready <= #(DRIVE_DELAY) 1'b0;
+    bus_wait = 0;
+    do bus_tick({what, ", first arready"}); while (!s_axi_arready);
+    s_axi_arvalid <= #(DRIVE_DELAY) 1'b0;
+    bus_reset_one_edge(delay);
+    s_axi_araddr <= #(DRIVE_DELAY) next_address;
+    s_axi_arvalid <= #(DRIVE_DELAY) 1'b1;
+    bus_wait = 0;
+    do bus_tick({what, ", arready"}); while (!s_axi_arready);
+    s_axi_arvalid <= #(DRIVE_DELAY) 1'b0;
+    s_axi_rready <= #(DRIVE_DELAY) 1'b1;
+    bus_wait = 0;
+    do bus_tick({what, ", rvalid"}); while (!s_axi_rvalid);
+    if (s_axi_rresp !== OKAY) fail($sformatf("%s answered %0b", what, s_axi_rresp));
+    expect_equal(what, s_axi_rdata, next_value);
+    s_axi_rready <= #(DRIVE_DELAY) 1'b0;
+    @(posedge axi_clk);
+    bus_busy = 1'b0;
+  endtask
+
+  task automatic write_across_short_bus_reset(input logic [15:0] address, input logic [31:0] value,
+                                              input logic [15:0] next_address, input logic [31:0] next_value,
+                                              input logic [31:0] old_value, input int delay);
+    string what;
+    logic [31:0] data;
+    what = $sformatf("write after a bus reset of one edge %0d bus cycles after a write was taken", delay);
+    bus_acquire();
+    s_axi_awaddr <= #(DRIVE_DELAY) address;
+    s_axi_wdata <= #(DRIVE_DELAY) value;
+    s_axi_wstrb <= #(DRIVE_DELAY) 4'hF;
+    s_axi_awvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_wvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_bready <= #(DRIVE_DELAY) 1'b0;
+    bus_wait = 0;
+    do bus_tick({what, ", first awready"}); while (!(s_axi_awready && s_axi_wready));
+    s_axi_awvalid <= #(DRIVE_DELAY) 1'b0;
+    s_axi_wvalid <= #(DRIVE_DELAY) 1'b0;
+    bus_reset_one_edge(delay);
+    s_axi_awaddr <= #(DRIVE_DELAY) next_address;
+    s_axi_wdata <= #(DRIVE_DELAY) next_value;
+    s_axi_awvalid <= #(DRIVE_DELAY) 1'b1;
+    s_axi_wvalid <= #(DRIVE_DELAY) 1'b1;
+    bus_wait = 0;
+    do bus_tick({what, ", awready"}); while (!(s_axi_awready && s_axi_wready));
+    s_axi_awvalid <= #(DRIVE_DELAY) 1'b0;
+    s_axi_wvalid <= #(DRIVE_DELAY) 1'b0;
+    s_axi_bready <= #(DRIVE_DELAY) 1'b1;
+    bus_wait = 0;
+    do bus_tick({what, ", bvalid"}); while (!s_axi_bvalid);
+    if (s_axi_bresp !== OKAY) fail($sformatf("%s answered %0b", what, s_axi_bresp));
+    s_axi_bready <= #(DRIVE_DELAY) 1'b0;
+    @(posedge axi_clk);
+    bus_busy = 1'b0;
+    rd_expect(next_address, next_value, 32'hFFFF_FFFF, {what, ", read back"});
+    rd(address, data);
+    if (data !== value && data !== old_value) fail($sformatf("%s: the first write's address holds %08h", what, data));
   endtask
 
   // BUS RESPONSES AND BACK-PRESSURE

@@ -603,6 +603,110 @@ def scenario_overlap(attempts):
     write_searches("overlap", [search0, search1, repeat], [search0.phases(), search1.phases(), []])
     track0.write("overlap_track0.hex")
     track1.write("overlap_track1.hex")
+    scenario_own_handovers(stream0, end0)
+
+
+def next_period_ends(chain, source, start, count):
+    probe = _clone_chain(chain)
+    probe.period_ends = []
+    j = start
+    while len(probe.period_ends) < count:
+        probe.sample(j, *source(j))
+        j += 1
+    return probe.period_ends
+
+
+def scenario_own_handovers(stream0, start, offsets=tuple(range(-1, 16))):
+    """Chain 0 handed over again with ho_valid on each cycle of its own loop program.
+
+    Every capture starts on the same period phase, so all searches find the
+    same peak in one pass. The first handover starts the chain, the second
+    places a burst of samples across the count read, and every later one
+    hands over on the second period end after the previous load, whose dump
+    is the first that is not discarded."""
+    capture_phase = 146
+    during_pass = 1400
+    calibration_pass = 1700
+    burst = 6
+    source = lambda j: stream0[j % 2046]
+    q0 = quantised(stream0)
+    snapshot = [q0[(capture_phase + n) % 2046] for n in range(2046)]
+    peak_phase = (500 + capture_phase) % 2046
+    search = Search(0, 1, handover=True, **window(peak_phase, peak_phase), dopp_start=32, code_start=0)
+    search.run([[snapshot]], 0)
+    others = sorted(int(search.sums[p]) for p in search.phases() if p != search.peak.phase)
+    search.cfg["threshold"] = (search.peak.value + others[-1]) // 2
+    search.run([[snapshot]], 0)
+    assert search.detect and search.peak.phase == peak_phase
+
+    chain = tm.Chain(CHIPS[1], STATES, GAINS, 1)
+    position = [0]
+
+    def run_to(end):
+        for j in range(position[0], end):
+            chain.sample(j, *source(j))
+        position[0] = max(position[0], end)
+
+    # first handover from idle, then a burst across the count read
+    first = start + (capture_phase - start) % 2046
+    search.run([[snapshot]], first)
+    chain.load(search.handover(first + 2046), search.increment(), search.delta())
+    position[0] = first + 2046
+    second = first + 2046
+    burst_start = second + 2046 + calibration_pass
+    ends = next_period_ends(chain, source, position[0], 2)
+    assert second + 2046 < ends[1] < burst_start and burst_start + burst < ends[1] + 646
+    full_program = ends[1]
+    # Only the bench learns where the burst meets the count read. Nothing
+    # checked depends on it: the next dump is discarded and the one after is
+    # abandoned before its first output.
+    run_to(burst_start + burst // 2)
+    search.run([[snapshot]], second)
+    chain.load(search.handover(burst_start + burst // 2), search.increment(), search.delta(), burst - burst // 2)
+    position[0] = burst_start + burst
+
+    attempts = []
+    for offset in offsets:
+        previous = position[0]
+        end = next_period_ends(chain, source, previous, 2)[1]
+        capture = end - 2046 - during_pass
+        capture += (capture_phase - capture + 1023) % 2046 - 1023     # nearest start on the capture phase
+        assert capture > previous and abs(end - 2046 - during_pass - capture) < 8
+        run_to(end)
+        k_before = chain.k
+        records = len(chain.records)
+        symbols = len(chain.symbols)
+        chain.cut = offset
+        run_to(end + 2)
+        chain.cut = None
+        search.run([[snapshot]], capture)
+        phase = search.handover(end + 2)
+        chain.load(phase, search.increment(), search.delta(), 1)
+        position[0] = end + 3
+        new_records = chain.records[records:]
+        new_symbols = chain.symbols[symbols:]
+        words = [offset & tm.MASK32, capture, end, end + 2, phase, k_before, chain.k, len(new_records)]
+        for record in new_records + [(0, 0)] * (2 - len(new_records)):
+            words += list(record)
+        words += [len(new_symbols), (new_symbols + [0])[0] & 0xFF, 0, 0]
+        attempts.append(words)
+
+    # the first full program after the last handover replaces the rates
+    final = next_period_ends(chain, source, position[0], 2)[1]
+    run_to(final + 1)
+    header = [start, first, second, calibration_pass, burst, len(attempts), during_pass, final,
+              len(chain.records), len(chain.symbols), tm.u32(search.increment() << 16),
+              tm.u32(tm.RATE_NOMINAL + search.delta()), tm.u32(search.delta()), chain.rho, chain.omega, full_program]
+    words = header
+    for attempt in attempts:
+        words += attempt
+    for record in chain.records:
+        words += list(record)
+    words += [s & 0xFF for s in chain.symbols]
+    write_words("overlap_own_plan.hex", words)
+    write_searches("overlap_own", [search], [[]])
+    print(f"overlap own handovers: start {start}, captures from {first}, offsets {offsets[0]} to {offsets[-1]}, "
+          f"{len(chain.records)} records, {len(chain.symbols)} symbols, final period end {final}, k {chain.k}")
 
 
 def scenario_fifo():
@@ -647,6 +751,133 @@ def scenario_fifo():
     write_searches("fifo", [search, search1], [[], []])
     track.write("fifo_track0.hex")
     track1.write("fifo_track1.hex")
+
+
+def epoch_signal(chain, start, code, offset, amplitude, after_epoch, after_loss):
+    """Samples that follow the chain's code phase with the long code of the
+    period offset candidates ahead, removed after_epoch period ends after
+    the first epoch; ends after_loss period ends into the loss."""
+    source = _clone_chain(chain)
+    source.period_ends = []
+    true_index = (source.k + offset) % 256
+    stream = []
+    loss = None
+    count = 0
+    j = start
+    while True:
+        h = source.phi >> 31
+        if loss is None:
+            chip = 1 - 2 * int(CHIPS[code][h >> 1])
+            lc = 1 - 2 * int(long_bits(true_index)[h >> 1])
+            sample = (amplitude * chip, amplitude * lc)
+        else:
+            sample = (0, 0)
+        stream.append(sample)
+        j += 1
+        if not source.sample(j - 1, *sample):
+            continue
+        true_index = (true_index + 1) % 256
+        if source.epochs or loss is not None:
+            count += 1
+        if loss is None and count == after_epoch + 1:
+            loss = j
+            count = 0
+        elif loss is not None and count == after_loss:
+            return stream, loss, source
+        if len(source.period_ends) > 4 * offset + 40:
+            return stream, None, source
+
+
+def scenario_epoch(offset=6, hold=2, after_epoch=2, after_loss=2):
+    """Long-code epoch search on chain 0 at the largest code rate.
+
+    The chain is handed over at a code rate of 2^32 - 1, so a code period
+    takes 1,023 samples, and always-slip verdicts on zero samples step its
+    period index close to 256. The received signal then follows the chain's
+    own code phase with the long code of the period offset candidates ahead.
+    The true candidate is accepted, the true epoch follows hold period ends
+    later, and the signal is removed after_epoch period ends after that."""
+    code = 1
+    threshold = 20000
+    amplitude = 48
+    acquisition = synthesize(2046, code, 300 * 2 ** 31, amplitude=amplitude)
+    q = quantised(acquisition)
+    search = Search(0, code, handover=True, **window(300, 300), dopp_start=0, code_start=0x7FFFFFFF)
+    search.run([[q]], 0)
+    others = sorted(int(search.sums[p]) for p in search.phases() if p != search.peak.phase)
+    search.cfg["threshold"] = (search.peak.value + others[-1]) // 2
+    search.run([[q]], 0)
+    assert search.detect and search.peak.phase == 300
+    now = 2046
+    search.handover(now)
+
+    gains = (0, 0, 0, 0, 0, 0, 0x7FFFFFFF)
+    chain = tm.Chain(CHIPS[code], STATES, gains, 0)
+    chain.load(search.phase, search.increment(), search.delta())
+
+    # zero samples up to the period end from which the true epoch comes hold periods after the lock
+    j = now
+    while True:
+        period_end = chain.sample(j, 0, 0)
+        j += 1
+        if not period_end or chain.k < 256 - 3 * offset - 2 * hold - 12:
+            continue
+        assert chain.k < 256 - offset
+        trial = _clone_chain(chain)
+        trial.loop.lct = threshold
+        stream, loss, source = epoch_signal(trial, j, code, offset, amplitude, after_epoch, after_loss)
+        if loss is None:
+            continue
+        first_lock = chain_lock_start(trial, stream, j)
+        if first_lock is not None and source.period_ends.index(source.epochs[0]) - first_lock == hold:
+            break
+    prelude = j - now
+    start = j
+    pending = chain.slip_pending
+    candidate = chain.k
+    chain.loop.lct = threshold
+    chain.period_ends = []
+    chain.history = []
+    chain.records = []
+    chain.symbols = []
+    end = start + len(stream)
+    write_stream("epoch_stream.hex", acquisition + stream)
+
+    # period ends with the period index, the lock after the verdict and the epochs so far
+    periods = []
+    probe = _clone_chain(chain)
+    for j in range(start, end):
+        if probe.sample(j, *stream[j - start]):
+            periods.append([j, probe.k, probe.lock, len(probe.epochs)])
+    track = Track(0, code, gains=gains[:6] + (threshold,), symbol_length=0)
+    track.model = chain
+    track_with_checks(track, lambda j: stream[j - start], start, end)
+    accepted = next(n for n, p in enumerate(periods) if p[2])
+    lost = next(n for n, p in enumerate(periods) if n > accepted and not p[2])
+    assert all(p[2] for p in periods[accepted:lost]) and not any(p[2] for p in periods[lost:])
+    assert len(chain.epochs) == 1 and periods[accepted][0] < chain.epochs[0] < periods[lost][0]
+
+    # each candidate is held for two periods and judged on the second, the
+    # first judged period being the first or the second of the search
+    assert accepted == 2 * offset - pending, (accepted, pending)
+    header = [prelude, start, end, 0x7FFFFFFF, threshold, len(periods), accepted, lost, chain.epochs[0], loss,
+              tm.u32(tm.RATE_NOMINAL + search.delta()), candidate, pending, offset, 0, 0]
+    words = header + [w for p in periods for w in p]
+    write_words("epoch_plan.hex", words)
+    write_searches("epoch", [search], [[]])
+    track.write("epoch_track0.hex")
+    print(f"epoch: prelude {prelude} samples, search phase {start} to {end}, candidate {candidate}, "
+          f"offset {offset}, accepted at period end {accepted} (k {periods[accepted][1]}), "
+          f"epoch at sample {chain.epochs[0]}, lost at period end {lost}")
+
+
+def chain_lock_start(chain, stream, start):
+    probe = _clone_chain(chain)
+    probe.period_ends = []
+    for j, sample in enumerate(stream):
+        if probe.sample(start + j, *sample) and probe.lock:
+            return len(probe.period_ends) - 1
+    return None
 
 
 def scenario_saturation():
@@ -735,6 +966,7 @@ def main():
         scenario_doppler(64)
         scenario_overlap(12)
         scenario_saturation()
+        scenario_epoch()
 
 
 if __name__ == "__main__":
