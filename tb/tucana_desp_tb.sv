@@ -1542,7 +1542,9 @@ module tucana_desp_tb;
     if (epoch_words[(PERIOD + int'(epoch_plan[2]) - int'(epoch_plan[1]) - 1) / 2] === SENTINEL) begin
       fail("data file tests/cases/epoch_stream.hex short");
     end
-    load_stream(0, "tests/cases/epoch_stream.hex", PERIOD);
+    // The stream is longer than a stream memory: its first words serve as
+    // stream 0, the whole of it is replayed from epoch_words
+    for (int n = 0; n < 8192; n++) stream_words[0][n] = epoch_words[n];
     load_track(0, "tests/cases/epoch_track0.hex");
     clear_track(1);
     load_searches("epoch", 1);
