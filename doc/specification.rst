@@ -66,6 +66,8 @@ Dwell ``d`` is therefore replayed against the code shifted by its drift
 ``r_d = floor(n_d * delta_b / 2^31 + 1/2) mod 2046``,
 
 so every dwell adds the same code phase into the same sum, and a phase always refers to the row's first snapshot.
+The remainder is taken in 0 to 2,045, so a bin of negative code Doppler drifts down from 2,045 (2,044, 2,043, ... for a drift of -2, -3, ...).
+Within one snapshot the code moves by ``2046 * delta_b / 2^31`` half-chips, 0.05 at 25 ppm, which the replica ignores.
 ``n_d`` is taken modulo 2^21, which a row never reaches: at 16 lanes and even at one sample per cycle, three dwells after the first take less than 2^20 samples.
 The drift is computed bit-serially after the capture ends, in at most 32 cycles, before the dwell's first pass.
 
@@ -287,6 +289,8 @@ The coarse count changes the correction by less than 128 samples of code Doppler
 ``t`` stays below 2^16 while the count read comes less than 2^23 - 128 samples after the stamp, about 1.4 s at the nominal rate.
 A search of 64 rows of four dwells stays well inside that at the nominal rate of a sample every 20 cycles: a dwell waits at most 2,045 samples for its period phase, captures 2,046 and replays 128 passes of at most 2,060 cycles (13,184 samples), so 256 dwells take less than 4.5 million samples.
 Because the search runs to its last row, the phase is carried from the peak's row to the count read with the bin's code Doppler ``delta_b``, and any difference between the true code Doppler and ``delta_b`` builds up over that time; it is at most half of ``ACQ_CODE_STEP`` per sample.
+Over ``N`` samples from the peak's stamp to the count read, the handed-over phase is therefore off by at most ``N * ACQ_CODE_STEP / 2^32`` half-chips.
+To keep that within one half-chip, a search should use ``ACQ_CODE_STEP`` of at most ``2^32 / N``: about 950 for the full 64-row, four-dwell search above (4.5 million samples), and proportionally more for shorter searches.
 
 Sequencer.
 The sequencer issues up to three operations a cycle, one to each unit, from a static microcode with no interlocks and no bypass.
@@ -623,9 +627,17 @@ Margins
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``5679824``.
-The first complete pass (run r1) took it from synthesis to a routed GDS and a whole sign-off run in both modes and at the slow, typical and fast corners.
+The RTL is frozen at commit ``b14f887``.
 Later RTL changes need a reason from a report, a review or a failing test.
+
+It was first frozen at commit ``5679824``, which the first complete pass (run r1) took from synthesis to a routed GDS and a whole sign-off run in both modes and at the slow, typical and fast corners.
+The cases of the second review (Design review, section Second review) then changed four units, each with a bench run that failed before the change:
+
+* acquisition searches every row and hands over the best cell of the grid (case 11), and replays later dwells against the drifted code (case 13);
+* the loop engine counts the handover time in units of 128 samples, so that the time from an early row's stamp stays within the multiplier's operand;
+* tracking runs the long-code epoch search to a settled verdict and drives the ranging valid outputs (case 14).
+
+Run r2 took the RTL of ``b14f887`` through the same flow and a whole sign-off run (so3).
 
 The final outline is derived from the routed cell area of that pass:
 
