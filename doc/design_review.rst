@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by reviewers who had no part in it.
-They worked concrete cases through it and reported only faults they could show.
+The plan was reviewed against the requirements before design work began.
+The review worked concrete cases through it and reports only faults that a case shows.
 The plan was corrected for every finding, and no requirement was eased.
 Each finding below is covered by the testbench run or flow run named in its last column.
 
@@ -60,3 +60,49 @@ Each finding below is covered by the testbench run or flow run named in its last
      - The middle of the south edge lies inside the fourth sum bank for die widths from 1,661 to 2,134 um, so ``clk`` and ``rst_n`` placed there land on a macro.
      - ``clk`` and ``rst_n`` go in the sample-pin gap, where the clock tree is rooted.
      - Floorplan check in CI of pin sides and positions against the macros.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found six more cases.
+Each was first run as a test or timing check on the design as it then stood; the fix column says what that showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 28
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 10
+     - high
+     - The two clock pins were timed as simultaneous with 50 ps of hold uncertainty, but on the chip ``axi_clk`` and ``clk`` come through separate dividers and routes and can arrive 100 ps or more apart. A crossing path with zero hold slack then captures a value one edge early, and the macro's timing model hides that path from the chip. The routed layout timed with 300 ps of pin skew failed hold by 0.23 ns at the fast corner on the bus read data.
+     - A pin skew budget of 300 ps either way is added to the setup and hold uncertainty of every path between the two clocks, in both modes, and hold is repaired with it. The integration notes make the budget a chip-level limit.
+     - Constraint check (fails on a functional SDC without the skew) and the sign-off timing of both modes at the fast and slow corners.
+   * - 11
+     - high
+     - The search stopped at the first row whose peak crossed the threshold. With a strong signal and bins approaching the true one from below, a row 1.5/T away still correlates at about -13.5 dB, crosses the threshold and is handed over, so the carrier loop starts 4.4 kHz off.
+     - Every configured row is searched and the best cell of the whole grid, with its row's stamp and first phase and its bin's rates, is handed over after the last row. The handover counts elapsed samples in units of 128, so the time from an early row to the handover stays in range.
+     - Bench run ``test=doppler``.
+   * - 12
+     - high
+     - A handover of a chain whose own loop program is stalled could let that program resume after the jump, adding an old correction to the new integrator or loading rates computed before it.
+     - Already handled: the specification abandons the stalled program of the handed-over chain, so only operations already issued finish, and only the other chain's program resumes.
+     - Bench run ``test=overlap``: a handover of chain 0 at every cycle of chain 0's own loop program. With the abandon taken out of the sequencer, the run fails at the handover on program cycle 0 with a wrong code rate.
+   * - 13
+     - high
+     - Snapshots of a row start whole periods apart, but the code also moves by its Doppler: at 25 ppm it moves about a third of a half-chip per dwell at the nominal rate, and more at faster sample rates, so the peak spreads over several cells.
+     - Each later dwell is replayed against the code shifted by the bin's drift since the row's first snapshot, rounded to a sample, so every dwell adds into the same cell and the first stamp stays valid.
+     - Bench run ``test=dwells``.
+   * - 14
+     - high
+     - Nothing resolved which of the 256 long-code periods was received, and a slip requested on one period was applied after the next as well, so the search never settled. The ranging port had no valid signal, so the modulator would use a wrong epoch.
+     - Tracking runs the long-code epoch search with a stated dwell, acceptance and retry rule, ignores the stale verdict after each slip, and drives ``rngC_valid``; ``rngC_epoch`` pulses only with lock.
+     - Bench run ``test=epoch``.
+   * - 15
+     - medium
+     - A one-cycle reset of one domain could leave the other domain unaware of it, so an access hangs or returns the data of an older one.
+     - Already handled: the core's bus handshake restarts only at a bus edge at least two core cycles after a core reset, and after a bus reset no ready rises while the core finishes an access it had taken. The minimum reset width was dropped from the integration notes.
+     - Bench run ``test=resets``: one-cycle resets of each domain with an access waiting. With the read-busy gate taken off the bus read handshake, the run fails: a read after a one-edge bus reset returns the older read's data.
