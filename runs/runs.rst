@@ -116,3 +116,36 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - 0
      - 889,778
      - :doc:`so2_signoff`
+   * - k1
+     - ``fcb0912``
+     - r1's routed layout timed with 300 ps of clock pin skew
+     - 46,482
+     - +0.559
+     - 0.00
+     - -0.23
+     - -
+     - -
+     - 889,778
+     - :doc:`k1_clock_pin_skew`
+   * - r2
+     - ``1a39631`` (RTL ``b14f887``)
+     - detailed route, GDS, with the second review's RTL and the pin skew
+     - 47,981
+     - +0.785
+     - 0.00
+     - +0.078
+     - 664 (in reserve)
+     - 0
+     - 916,169
+     - :doc:`r2_review`
+   * - so3
+     - ``1a39631`` (RTL ``b14f887``)
+     - whole sign-off on r2, recorded
+     - 47,981
+     - +0.586
+     - 0.00
+     - +0.060
+     - -
+     - 0
+     - 916,161
+     - :doc:`so3_signoff`
