@@ -85,7 +85,7 @@ Each was first run as a test or timing check on the design as it then stood; the
      - high
      - The search stopped at the first row whose peak crossed the threshold. With a strong signal and bins approaching the true one from below, a row 1.5/T away still correlates at about -13.5 dB, crosses the threshold and is handed over, so the carrier loop starts 4.4 kHz off.
      - Every configured row is searched and the best cell of the whole grid, with its row's stamp and first phase and its bin's rates, is handed over after the last row. The handover counts elapsed samples in units of 128, so the time from an early row to the handover stays in range.
-     - Bench run ``test=doppler``.
+     - Bench run ``test=doppler``. With the search ended at the first row over the threshold, the run fails: the search ends after the second of four rows.
    * - 12
      - high
      - A handover of a chain whose own loop program is stalled could let that program resume after the jump, adding an old correction to the new integrator or loading rates computed before it.
@@ -95,12 +95,12 @@ Each was first run as a test or timing check on the design as it then stood; the
      - high
      - Snapshots of a row start whole periods apart, but the code also moves by its Doppler: at 25 ppm it moves about a third of a half-chip per dwell at the nominal rate, and more at faster sample rates, so the peak spreads over several cells.
      - Each later dwell is replayed against the code shifted by the bin's drift since the row's first snapshot, rounded to a sample, so every dwell adds into the same cell and the first stamp stays valid.
-     - Bench run ``test=dwells``.
+     - Bench run ``test=dwells``. With the drift left out of the later dwells' code phase, the run fails: the drifting signal is not detected.
    * - 14
      - high
      - Nothing resolved which of the 256 long-code periods was received, and a slip requested on one period was applied after the next as well, so the search never settled. The ranging port had no valid signal, so the modulator would use a wrong epoch.
      - Tracking runs the long-code epoch search with a stated dwell, acceptance and retry rule, ignores the stale verdict after each slip, and drives ``rngC_valid``; ``rngC_epoch`` pulses only with lock.
-     - Bench run ``test=epoch``.
+     - Bench run ``test=epoch``. With the stale verdict counted, the run fails: the search settles on a wrong candidate.
    * - 15
      - medium
      - A one-cycle reset of one domain could leave the other domain unaware of it, so an access hangs or returns the data of an older one.
