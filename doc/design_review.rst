@@ -85,7 +85,7 @@ Each was first run as a test or timing check on the design as it then stood; the
      - high
      - The search stopped at the first row whose peak crossed the threshold. With a strong signal and bins approaching the true one from below, a row 1.5/T away still correlates at about -13.5 dB, crosses the threshold and is handed over, so the carrier loop starts 4.4 kHz off.
      - Every configured row is searched and the best cell of the whole grid, with its row's stamp and first phase and its bin's rates, is handed over after the last row. The handover counts elapsed samples in units of 128, so the time from an early row to the handover stays in range.
-     - Bench run ``test=doppler``. With the search ended at the first row over the threshold, the run fails: the search ends after the second of four rows.
+     - Bench run ``test=doppler``. With the search ended at the first row over the threshold, the run fails with "search 1 ended after bin 1 of 4".
    * - 12
      - high
      - A handover of a chain whose own loop program is stalled could let that program resume after the jump, adding an old correction to the new integrator or loading rates computed before it.
