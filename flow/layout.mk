@@ -20,7 +20,7 @@ CTS_SETTINGS = SHIFT_SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_HOOK DO
   CTS_CLUSTER_SIZE CTS_BUFFERS CTS_ROOT_BUFFER CTS_NDR TREE_TOOL_OPTIONS CLOCK_BALANCE_BUFFER CLOCK_BALANCE_STEP \
   SRAM_CLOCK SRAM_CLOCK_PIN SRAM_CLOCK_BUFFER SRAM_CLOCK_ADVANCE SRAM_CLOCK_TRIES SETUP_MARGIN HOLD_MARGIN
 GRT_SETTINGS = SHIFT_SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_HOOK DONT_USE_CELLS FAST_LIB_FILES MIN_CLOCK_LAYER \
-  LAYER_ADJUSTMENTS SETUP_MARGIN HOLD_MARGIN ROUTE_SLACK_LIMIT ROUTE_ITERATIONS
+  LAYER_ADJUSTMENTS SETUP_MARGIN HOLD_MARGIN ROUTE_SLACK_LIMIT ROUTE_ITERATIONS REROUTE_ROUNDS
 DRT_SETTINGS = SHIFT_SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_HOOK DONT_USE_CELLS FAST_LIB_FILES MIN_CLOCK_LAYER \
   FILL_CELLS ANTENNA_DIODE ANTENNA_MARGIN
 GDS_SETTINGS = GDS_FILES GDS_ALLOW_EMPTY
@@ -92,6 +92,19 @@ gds-check-bad: $(FINAL).def
 	! TECH_LEF=$(SC_LEF) GDS_FILES="$(GDS_FILES)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" klayout -zz \
 	  -rd layout_def=$(FINAL).def -rd gds_out=$(LAYOUT_DIR)/logs/bad.gds -r $(FLOW_DIR)/gds.py
 
+# The routing gate must also stop a route that still has overflow: the same
+# stage without the further routes after repair, into a folder of its own
+ROUTE_GATE_BAD_DIR = $(LAYOUT_DIR)/route_gate_bad
+
+route-gate-bad: $(LAYOUT_DIR)/11_clock_tree.odb
+	@mkdir -p $(ROUTE_GATE_BAD_DIR)/reports
+	if INPUT_DB=$< OUTPUT_DB=$(ROUTE_GATE_BAD_DIR)/12_global_route.odb REROUTE_ROUNDS=0 \
+	  $(PNR) $(FLOW_DIR)/global_route.tcl > $(ROUTE_GATE_BAD_DIR)/global_route.log 2>&1; then \
+	  echo "ROUTE GATE BAD FAIL: the gate passed a route with overflow"; exit 1; fi
+	grep "^global route:" $(ROUTE_GATE_BAD_DIR)/global_route.log | grep -v "overflow of 0 tracks" \
+	  || { echo "ROUTE GATE BAD FAIL: the stage failed for another reason"; tail -5 $(ROUTE_GATE_BAD_DIR)/global_route.log; exit 1; }
+	@echo "ROUTE GATE BAD PASS: the gate stopped a route with overflow"
+
 # CLOCK REPORT
 # Latency and skew by clock and cluster at each corner, of the final layout
 # unless CLOCK_REPORT_DB names a stage
@@ -129,7 +142,7 @@ $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/9_global_place.odb $(FLOW_DIR)/picture.p
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd layout_def=$(LAYOUT_DIR)/9_global_place.def -rd picture=$@ \
 	  -r $(FLOW_DIR)/picture.py > $(LAYOUT_DIR)/logs/picture.log 2>&1 || { tail $(LAYOUT_DIR)/logs/picture.log; exit 1; }
 
-.PHONY: floorplan place repair-place clock-tree global-route detail-route gds gds-check-bad \
+.PHONY: floorplan place repair-place clock-tree global-route detail-route gds gds-check-bad route-gate-bad \
   clock-report clock-report-bad layout-reports layout-check layout-check-bad layout-picture layout FORCE
 floorplan: $(LAYOUT_DIR)/6_pdn.odb
 place: $(LAYOUT_DIR)/9_global_place.odb

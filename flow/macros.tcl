@@ -114,9 +114,9 @@ foreach inst $macros {
 # MACRO HALOS
 cut_rows -halo_width_x $::env(MACRO_PLACE_HALO) -halo_width_y $::env(MACRO_PLACE_HALO)
 
-# REGISTER FILE CLUSTER
-# The file and the ALU share one region under the history memory, sized for
-# their area after the scan swap at CLUSTER_DENSITY.
+# LOOP-ENGINE CLUSTER
+# The cells that CLUSTER_PATTERN names share one region under the history
+# memory, sized for their area after the scan swap at CLUSTER_DENSITY.
 set members {}
 set cluster_area 0.0
 foreach inst [$block getInsts] {
@@ -139,14 +139,14 @@ set cluster_top [expr {[$core yMin] + ($cluster_top - [$core yMin]) / $row_heigh
 set cluster_bottom [expr {$cluster_top - int(ceil($side / $row_height)) * $row_height}]
 set cluster_right [expr {[$core xMin] + int(ceil($side / $site_width)) * $site_width}]
 
-set region [odb::dbRegion_create $block register_file]
+set region [odb::dbRegion_create $block loop_engine]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [$core xMin] $cluster_bottom $cluster_right $cluster_top
-set group [odb::dbGroup_create $region register_file]
+set group [odb::dbGroup_create $region loop_engine]
 foreach inst $members {
   $group addInst $inst
 }
-puts [format "register file cluster: %d cells, %.0f um2, region %.1f x %.1f um from (%.1f, %.1f)" \
+puts [format "loop-engine cluster: %d cells, %.0f um2, region %.1f x %.1f um from (%.1f, %.1f)" \
   [llength $members] [expr {$cluster_area / $dbu / $dbu}] \
   [expr {double($cluster_right - [$core xMin]) / $dbu}] [expr {double($cluster_top - $cluster_bottom) / $dbu}] \
   [expr {double([$core xMin]) / $dbu}] [expr {double($cluster_bottom) / $dbu}]]

@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/repair_setup.tcl
 estimate_parasitics -placement
 
 # REGIONS
-# The register file region has kept the cluster together through global
+# The loop-engine region has kept the cluster together through global
 # placement. Left in place, it would keep every buffer that the trees and
 # repairs add for its cells outside its edge, and their wires crowd that edge,
 # so it is dissolved and the cells stay where they are.

@@ -36,8 +36,12 @@ KEEPOUT_HALO = 10
 MACRO_CHANNEL = 40
 MACRO_PLACE_HALO = 10
 SAMPLE_GAP = 150
-CLUSTER_PATTERN = ^u_le[./]u_(rf|alu)[./]
-CLUSTER_DENSITY = 0.65
+# The whole loop engine shares one region under the history memory. Its
+# register file and datapath gave every overflowing edge of global routing
+# while the region held the file and ALU alone at 0.65 (runs r1, r2); with the
+# whole engine at 0.42 it spreads their wiring (record g_congestion).
+CLUSTER_PATTERN = ^u_le[./]
+CLUSTER_DENSITY = 0.42
 
 # PINS
 IO_PLACER_H = Metal3
@@ -107,6 +111,9 @@ MIN_CLOCK_LAYER = Metal3
 LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 ROUTE_SLACK_LIMIT = 0.1
 ROUTE_ITERATIONS = 50
+# Routes of the repaired netlist after the incremental update, while each
+# lowers the overflow
+REROUTE_ROUNDS = 3
 
 # DETAILED ROUTE
 DETAIL_ROUTE_THREADS = 8

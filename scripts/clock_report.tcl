@@ -32,7 +32,7 @@ if {$routed} {
 }
 
 # SINKS BY CLUSTER
-# Flip-flops of the register file and ALU, each SRAM, and the other flip-flops.
+# Flip-flops of the loop-engine cluster (CLUSTER_PATTERN), each SRAM, and the other flip-flops.
 # Clock gates are left out: they sit ahead of their own registers on purpose.
 set failures {}
 set rows {}
@@ -49,7 +49,7 @@ foreach clock [all_clocks] {
     if {[$master isBlock]} {
       set group $inst_name
     } elseif {[regexp $::env(CLUSTER_PATTERN) $inst_name]} {
-      set group "register file"
+      set group "loop-engine cluster"
     } else {
       set group "other registers"
     }
