@@ -1,6 +1,12 @@
 include = ["signoff/tucana_desp.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# Tool time-outs at twice their default. The mutant proof of the register
+# file's write port into entry 30, which the microcode never writes from the
+# MAC, took 19 s of its 25 s CPU limit in run so4 and did not finish in so3,
+# so its verdict turned on the machine's load. No bar or limit changes.
+patience = 2
+
 # The bus clock shares the core clock's source and every other rising edge
 related_clocks = [["core_clk", "axi_clk"]]
 
