@@ -608,7 +608,9 @@ Macro placement follows the data flow:
 * East side: the code memory flush with the east edge, its pinless top edge just under the halo and its pins facing south, with tracking below it beside the command and ranging pins.
 * Channels of at least 40 um between macros; every macro is flush with the core edge.
 
-The register file and ALU are placed in a region of their own under the history memory, sized at 65% density from their synthesized area: 8,707 cells and 189,539 um² give a region of 540 x 540 um.
+The whole loop engine is placed in a region of its own under the history memory, sized at 42% density from its synthesized area after the scan swap: 16,757 cells and 310,925 um² give a region of 861 x 862 um (run r3).
+The region is dissolved after placement, so that buffers added later may sit in it.
+Until run r2 the region held only the register file and ALU at 65%, and global routing overflowed around it; the runs that led to the present region are recorded with run r3.
 
 Pins: samples, ``clk`` and ``rst_n`` on the south edge in the sample gap; command and ranging on the east edge below the keep-out; the bus, its clock and reset, and the test ports on the west edge.
 Signals use Metal1 to Metal5.
