@@ -42,7 +42,7 @@ Synthesis gave 39,140 cells by the unit table and sign-off's count (8,038 regist
 
 The r1 setup and hold figures were timed without the clock pin skew, which r2's constraints carry.
 Global routing again ends with overflow only inside the capacity that the layer adjustments reserve on Metal2 and Metal3 (0 gcell edges short of their physical tracks); the routing gate passes on that reserve and detailed routing finishes clean, as in r1.
-This still departs from the rule of starting detailed routing only with no overflow, and stays open.
+This still departs from the rule of starting detailed routing only with no overflow; run r3 removed the overflow (record :doc:`g_congestion`).
 
 Congestion.
 The congestion report (``build/layout/reports/congestion.rpt``) puts every overflowing edge in the register-file cluster and the loop-engine datapath south of it (x 0 to 500 um, y 825 to 1,300 um), on nets of ``u_le.u_rf`` and ``u_le``; the worst band is vertical, at the cluster's bottom edge (x 0 to 400 um, y 825 to 900 um).

@@ -149,3 +149,36 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - 0
      - 916,161
      - :doc:`so3_signoff`
+   * - g1 to g18
+     - ``307d86a`` with settings changed
+     - global route, placement regions and further routes
+     - -
+     - +0.51 to +0.84
+     - -
+     - -
+     - 1 to 658
+     - -
+     - -
+     - :doc:`g_congestion`
+   * - r3
+     - ``876bc09`` (RTL ``b14f887``)
+     - detailed route, GDS, the whole loop engine in one region
+     - 47,758
+     - +0.797
+     - 0.00
+     - +0.058
+     - 0
+     - 0
+     - 910,744
+     - :doc:`g_congestion`
+   * - so4
+     - ``876bc09`` (RTL ``b14f887``)
+     - whole sign-off on r3, recorded
+     - 47,758
+     - +0.789
+     - 0.00
+     - +0.045
+     - -
+     - 0
+     - 910,744
+     - :doc:`so4_signoff`
