@@ -3,10 +3,21 @@ CHECKS_DIR = $(BUILD)/checks
 # The layout file of this kind that was written last
 newest_layout = $(firstword $(shell ls -t $(BUILD)/layout/*.$(1) 2>/dev/null))
 
-.PHONY: checks checks-bad scan-shift scan-shift-bad reset-x reset-x-bad layout-figures layout-figures-bad
+.PHONY: checks checks-bad scan-shift scan-shift-bad reset-x reset-x-bad layout-figures layout-figures-bad \
+  mac-writes mac-writes-bad
 
-checks: scan-shift reset-x layout-figures
-checks-bad: scan-shift-bad reset-x-bad layout-figures-bad
+checks: scan-shift reset-x layout-figures mac-writes
+checks-bad: scan-shift-bad reset-x-bad layout-figures-bad mac-writes-bad
+
+# MAC WRITE TARGETS
+# The microcode's MAC operations never write REG_S2 of either chain. This
+# stands in for the sign-off's mutant proof of the register file's MAC write
+# data into entry 30, which does not always finish within its time limit.
+mac-writes:
+	@python3 scripts/check_mac_writes.py
+
+mac-writes-bad:
+	@python3 scripts/check_mac_writes.py --bad
 
 # CELL MODELS
 # Standard cells from the slow Liberty, whose flip-flops and latches become
