@@ -4,7 +4,9 @@ design = "design.json"
 # Tool time-outs at twice their default. The mutant proof of the register
 # file's write port into entry 30, which the microcode never writes from the
 # MAC, took 19 s of its 25 s CPU limit in run so4 and did not finish in so3,
-# so its verdict turned on the machine's load. No bar or limit changes.
+# so its verdict turns on the machine's load. In so5 that proof still ran
+# under a 25 s limit (see signoff/pending); the setting stays so that a retry
+# shows whether it reaches the proofs. No bar or limit changes.
 patience = 2
 
 # The bus clock shares the core clock's source and every other rising edge
