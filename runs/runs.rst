@@ -182,3 +182,14 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - 0
      - 910,744
      - :doc:`so4_signoff`
+   * - so5
+     - ``b17087a`` (RTL ``b14f887``)
+     - whole sign-off on r3, recorded, mutant row off the pending list
+     - 47,758
+     - +0.789
+     - 0.00
+     - +0.045
+     - -
+     - 0
+     - 910,744
+     - :doc:`so5_signoff`
