@@ -65,7 +65,7 @@ Second review
 -------------
 
 A second reading of the plan against the requirements found six more cases.
-Each was first run as a test or timing check on the design as it then stood; the fix column says what that showed.
+Each has a bench run or timing check in the last column. Where a case needed a fix, that run was seen to fail on the design without the fix (or, for the bench runs, with the fixed behaviour taken out again); where the design already handled the case, it was seen to fail with the handling taken out.
 
 .. list-table::
    :header-rows: 1
