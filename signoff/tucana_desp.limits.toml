@@ -66,3 +66,11 @@ max = 16
 [[goal]]
 figure = "bench_pass_cycles"
 max = 2060
+
+# Outline at RTL freeze: 52% utilisation of the core less the keep-out and its
+# halo, from the routed cell area of the frozen RTL in run r3 (910,744 um2) and the eight
+# SRAMs (511,037 um2), 1.3:1, die about 1,988.5 x 1,529.6 um. Rows and sites
+# round down, never up.
+[[goal]]
+figure = "die_area_um2"
+max = 3041700
