@@ -14,6 +14,19 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
 } else {
   lappend options -skip_routability
 }
+
+# REGISTER FILE PADDING
+# The register file's read and write muxes put the most pins per area in the
+# design, and global routing ran over at their centre at the frozen outline
+# (run f1). Each of its cells keeps PADDING_SITES free on either side.
+set padded {}
+foreach inst [$block getInsts] {
+  if {[regexp $::env(PADDING_PATTERN) [$inst getName]]} {
+    lappend padded [$inst getName]
+  }
+}
+set_placement_padding -instances [get_cells $padded] -left $::env(PADDING_SITES) -right $::env(PADDING_SITES)
+puts "padding: [llength $padded] cells"
 global_placement {*}$options
 
 # LEGALISATION

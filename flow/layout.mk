@@ -5,15 +5,15 @@ FLOW_DIR = flow
 
 PLATFORM_SETTINGS = PLATFORM_DIR KIT_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES \
   PLACE_SITE DESIGN_NAME SDC_FILE CONSTRAINT_CHECK FLOW_DIR
-FLOORPLAN_SETTINGS = SYNTH_NETLIST_FILES CORE_UTILIZATION CORE_ASPECT_RATIO \
-  CELL_GROWTH CORE_MARGIN
+FLOORPLAN_SETTINGS = SYNTH_NETLIST_FILES DIE_AREA CORE_AREA
+FLOORPLAN_CHECK_SETTINGS = CORE_UTILIZATION ROUTED_CELL_AREA
 KEEPOUT_SETTINGS = KEEPOUT_WIDTH KEEPOUT_HEIGHT KEEPOUT_HALO
-MACRO_SETTINGS = MACRO_CHANNEL MACRO_PLACE_HALO SAMPLE_GAP CLUSTER_PATTERN CLUSTER_DENSITY
+MACRO_SETTINGS = MACRO_CHANNEL MACRO_PLACE_HALO SAMPLE_GAP CLUSTER_PATTERN CLUSTER_DENSITY CODE_CORNER_REACH CODE_CORNER_DENSITY
 PIN_SETTINGS = IO_PLACER_H IO_PLACER_V PIN_EDGE_CLEARANCE
 SCAN_SETTINGS = SCAN_CHAINS SCAN_CLOCK_CHAIN SCAN_BUFFER SCAN_FANOUT
 PDN_SETTINGS = MACRO_PLACE_HALO PDN_RAIL_WIDTH PDN_M5_WIDTH PDN_M5_PITCH PDN_SRAM_M5_PITCH PDN_TM1_WIDTH PDN_TM1_PITCH
 PLACE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY GPL_TIMING_DRIVEN \
-  GPL_ROUTABILITY_DRIVEN
+  GPL_ROUTABILITY_DRIVEN PADDING_PATTERN PADDING_SITES
 REPAIR_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_HOOK DONT_USE_CELLS MACRO_PLACE_HALO \
   FANOUT_TREE_SIZE FANOUT_TREE_BUFFERS SRAM_OUTPUT_REACH SRAM_OUTPUT_BUFFER PORT_BUFFER
 CTS_SETTINGS = SHIFT_SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_HOOK DONT_USE_CELLS MACRO_PLACE_HALO FAST_LIB_FILES \
@@ -23,12 +23,14 @@ GRT_SETTINGS = SHIFT_SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_HOOK DO
   LAYER_ADJUSTMENTS SETUP_MARGIN HOLD_MARGIN ROUTE_SLACK_LIMIT ROUTE_ITERATIONS REROUTE_ROUNDS
 DRT_SETTINGS = SHIFT_SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_HOOK DONT_USE_CELLS FAST_LIB_FILES MIN_CLOCK_LAYER \
   FILL_CELLS ANTENNA_DIODE ANTENNA_MARGIN
+ECO_SETTINGS = SHIFT_SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_HOOK DONT_USE_CELLS FAST_LIB_FILES MIN_CLOCK_LAYER \
+  FILL_CELLS ANTENNA_DIODE ANTENNA_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 GDS_SETTINGS = GDS_FILES GDS_ALLOW_EMPTY
 CLOCK_REPORT_SETTINGS = FAST_LIB_FILES CLUSTER_PATTERN CLOCK_GATE_CELLS
 
-export $(PLATFORM_SETTINGS) $(FLOORPLAN_SETTINGS) $(KEEPOUT_SETTINGS) $(MACRO_SETTINGS) \
+export $(PLATFORM_SETTINGS) $(FLOORPLAN_SETTINGS) $(FLOORPLAN_CHECK_SETTINGS) $(KEEPOUT_SETTINGS) $(MACRO_SETTINGS) \
   $(PIN_SETTINGS) $(SCAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) $(REPAIR_SETTINGS) \
-  $(CTS_SETTINGS) $(GRT_SETTINGS) $(DRT_SETTINGS) $(GDS_SETTINGS) $(CLOCK_REPORT_SETTINGS)
+  $(CTS_SETTINGS) $(GRT_SETTINGS) $(DRT_SETTINGS) $(ECO_SETTINGS) $(GDS_SETTINGS) $(CLOCK_REPORT_SETTINGS)
 
 STAGE_COMMON = $(FLOW_DIR)/layout.mk $(FLOW_DIR)/open_stage.tcl $(FLOW_DIR)/save_stage.tcl \
   $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(SDC_FILE) $(CONSTRAINT_CHECK)
@@ -67,18 +69,20 @@ $(eval $(call layout_stage,10_repair_place,$(FLOW_DIR)/repair_place.tcl,$(LAYOUT
 $(eval $(call layout_stage,11_clock_tree,$(FLOW_DIR)/clock_tree.tcl,$(LAYOUT_DIR)/10_repair_place.odb,$(FLOW_DIR)/repair_setup.tcl $(FLOW_DIR)/open_scenes.tcl $(SHIFT_SDC_FILE) $(LAYOUT_HOOK),$(CTS_SETTINGS)))
 $(eval $(call layout_stage,12_global_route,$(FLOW_DIR)/global_route.tcl,$(LAYOUT_DIR)/11_clock_tree.odb,$(FLOW_DIR)/repair_setup.tcl $(FLOW_DIR)/open_scenes.tcl $(SHIFT_SDC_FILE) $(LAYOUT_HOOK),$(GRT_SETTINGS)))
 $(eval $(call layout_stage,13_detail_route,$(FLOW_DIR)/detail_route.tcl,$(LAYOUT_DIR)/12_global_route.odb,$(FLOW_DIR)/repair_setup.tcl $(FLOW_DIR)/open_scenes.tcl $(SHIFT_SDC_FILE) $(LAYOUT_HOOK),$(DRT_SETTINGS)))
+$(eval $(call layout_stage,14_eco,$(FLOW_DIR)/eco.tcl,$(LAYOUT_DIR)/13_detail_route.odb,$(FLOW_DIR)/repair_setup.tcl $(FLOW_DIR)/open_scenes.tcl $(SHIFT_SDC_FILE) $(LAYOUT_HOOK),$(ECO_SETTINGS)))
 
-# Detailed routing alone takes more threads
+# Detailed routing and the ECO take more threads
 $(LAYOUT_DIR)/13_detail_route.inputs $(LAYOUT_DIR)/13_detail_route.odb: PNR_THREADS = $(DETAIL_ROUTE_THREADS)
+$(LAYOUT_DIR)/14_eco.inputs $(LAYOUT_DIR)/14_eco.odb: PNR_THREADS = $(DETAIL_ROUTE_THREADS)
 
 # FINAL LAYOUT
 # The names that sign-off reads, copied from the last stage
 FINAL = $(LAYOUT_DIR)/$(DESIGN_NAME)
 
-$(FINAL).def: $(LAYOUT_DIR)/13_detail_route.odb
-	cp $(LAYOUT_DIR)/13_detail_route.def $(FINAL).def
-	cp $(LAYOUT_DIR)/13_detail_route.odb $(FINAL).odb
-	cp $(LAYOUT_DIR)/13_detail_route.v $(FINAL).v
+$(FINAL).def: $(LAYOUT_DIR)/14_eco.odb
+	cp $(LAYOUT_DIR)/14_eco.def $(FINAL).def
+	cp $(LAYOUT_DIR)/14_eco.odb $(FINAL).odb
+	cp $(LAYOUT_DIR)/14_eco.v $(FINAL).v
 
 $(FINAL).gds: $(FINAL).def $(FLOW_DIR)/gds.py
 	@mkdir -p $(LAYOUT_DIR)/logs
@@ -134,26 +138,46 @@ $(LAYOUT_DIR)/reports/floorplan_check.txt: $(LAYOUT_DIR)/9_global_place.odb scri
 	  || { cat $@.new; exit 1; }
 	@mv $@.new $@
 
-# The check must also fail on its own tiny faulty floorplan
-layout-check-bad:
+# The routed design is held to the same plan, and to the utilisation target
+# with its own cells
+$(LAYOUT_DIR)/reports/floorplan_check_routed.txt: $(FINAL).def scripts/check_floorplan.py
+	@mkdir -p $(LAYOUT_DIR)/reports
+	openroad -python -exit scripts/check_floorplan.py $(FINAL).def > $@.new 2>&1 \
+	  || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@grep -h "^outline\|^utilisation\|CHECK" $@
+
+# The check must also fail on its own tiny faulty floorplan, and on the placed
+# design held to another outline (that of run r3)
+BAD_DIE_AREA = 0 0 2014.08 1557.36
+BAD_CORE_AREA = 10.08 11.34 2004.0 1546.02
+
+layout-check-bad: $(LAYOUT_DIR)/9_global_place.odb
 	! openroad -python -exit scripts/check_floorplan.py --bad
+	DIE_AREA="$(BAD_DIE_AREA)" CORE_AREA="$(BAD_CORE_AREA)" openroad -python -exit scripts/check_floorplan.py \
+	  $(LAYOUT_DIR)/9_global_place.def > $(LAYOUT_DIR)/logs/floorplan_check_bad.log 2>&1; \
+	  status=$$?; grep "^FAIL: die_area" $(LAYOUT_DIR)/logs/floorplan_check_bad.log; \
+	  test $$status -ne 0 && grep -q "^FAIL: die_area" $(LAYOUT_DIR)/logs/floorplan_check_bad.log \
+	  || { echo "FLOORPLAN CHECK BAD FAIL: the check passed another outline"; exit 1; }
 
 $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/9_global_place.odb $(FLOW_DIR)/picture.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd layout_def=$(LAYOUT_DIR)/9_global_place.def -rd picture=$@ \
 	  -r $(FLOW_DIR)/picture.py > $(LAYOUT_DIR)/logs/picture.log 2>&1 || { tail $(LAYOUT_DIR)/logs/picture.log; exit 1; }
 
-.PHONY: floorplan place repair-place clock-tree global-route detail-route gds gds-check-bad route-gate-bad \
-  clock-report clock-report-bad layout-reports layout-check layout-check-bad layout-picture layout FORCE
+.PHONY: floorplan place repair-place clock-tree global-route detail-route eco gds gds-check-bad route-gate-bad \
+  clock-report clock-report-bad layout-reports layout-check layout-check-routed layout-check-bad layout-picture layout FORCE
 floorplan: $(LAYOUT_DIR)/6_pdn.odb
 place: $(LAYOUT_DIR)/9_global_place.odb
 repair-place: $(LAYOUT_DIR)/10_repair_place.odb
 clock-tree: $(LAYOUT_DIR)/11_clock_tree.odb
 global-route: $(LAYOUT_DIR)/12_global_route.odb
 detail-route: $(LAYOUT_DIR)/13_detail_route.odb
+eco: $(LAYOUT_DIR)/14_eco.odb
 gds: $(FINAL).gds
 clock-report: $(LAYOUT_DIR)/reports/clock_slow.rpt $(LAYOUT_DIR)/reports/clock_fast.rpt
 layout-reports: $(LAYOUT_DIR)/reports/timing.rpt
 layout-check: $(LAYOUT_DIR)/reports/floorplan_check.txt
+layout-check-routed: $(LAYOUT_DIR)/reports/floorplan_check_routed.txt
 layout-picture: $(LAYOUT_DIR)/placed.png
 layout: layout-reports layout-check layout-check-bad layout-picture
 FORCE:

@@ -151,4 +151,16 @@ puts [format "loop-engine cluster: %d cells, %.0f um2, region %.1f x %.1f um fro
   [expr {double($cluster_right - [$core xMin]) / $dbu}] [expr {double($cluster_top - $cluster_bottom) / $dbu}] \
   [expr {double([$core xMin]) / $dbu}] [expr {double($cluster_bottom) / $dbu}]]
 
+# CODE MEMORY CORNER
+# The code memory's pins run along its south edge, and most of the logic that
+# they serve lies west of it, so their wires turn round its southwest corner.
+# Global routing overflowed there at the frozen outline (run f1). A partial
+# blockage over the corner thins the cells around it during global placement.
+set corner_reach [microns $::env(CODE_CORNER_REACH)]
+set code_box [$code getBBox]
+set corner [odb::dbBlockage_create $block [expr {[$code_box xMin] - $corner_reach}] \
+  [expr {[$code_box yMin] - $corner_reach}] [expr {[$code_box xMin] + $corner_reach}] \
+  [expr {[$code_box yMin] + $corner_reach}]]
+$corner setMaxDensity $::env(CODE_CORNER_DENSITY)
+
 source $::env(FLOW_DIR)/save_stage.tcl

@@ -7,7 +7,8 @@ estimate_parasitics -placement
 # The loop-engine region has kept the cluster together through global
 # placement. Left in place, it would keep every buffer that the trees and
 # repairs add for its cells outside its edge, and their wires crowd that edge,
-# so it is dissolved and the cells stay where they are.
+# so it is dissolved and the cells stay where they are. Partial blockages go
+# as well, since they only guide global placement.
 foreach group [$block getGroups] {
   set region [$group getRegion]
   foreach inst [$group getInsts] {
@@ -16,6 +17,11 @@ foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
   if {$region ne "NULL"} {
     odb::dbRegion_destroy $region
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
   }
 }
 

@@ -26,7 +26,7 @@ report_tns > $report_dir/tns.rpt
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 foreach blockage [$block getBlockages] {
-  if {[$blockage getInstance] eq "NULL"} {
+  if {[$blockage getInstance] eq "NULL" && [$blockage getMaxDensity] == 0} {
     set box [$blockage getBBox]
     set x_max [expr {min([$box xMax], [$core xMax])}]
     set y_max [expr {min([$box yMax], [$core yMax])}]
@@ -45,7 +45,6 @@ foreach inst [$block getInsts] {
   }
 }
 set placed [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set projected [expr {100.0 * ($cell_area * $::env(CELL_GROWTH) + $macro_area) / $core_area}]
 
 set summary [open $report_dir/summary.txt w]
 foreach {name slack} $worst {
@@ -53,6 +52,6 @@ foreach {name slack} $worst {
 }
 puts $summary [format "cells %.0f um2, macros %.0f um2, usable core %.0f um2" \
   [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] [expr {$core_area / $dbu / $dbu}]]
-puts $summary [format "placed utilisation %.1f %%, with growth %.2f %.1f %%" $placed $::env(CELL_GROWTH) $projected]
+puts $summary [format "placed utilisation %.1f %%" $placed]
 close $summary
 puts [read [open $report_dir/summary.txt]]

@@ -19,13 +19,12 @@ SDC_FILE ?= constraints/tucana_desp.func.sdc
 CONSTRAINT_CHECK ?= scripts/check_constraints.tcl
 
 # FLOORPLAN
-# The core is sized from the netlist at run time: cell area plus the exact
-# growth of the scan swap, times CELL_GROWTH for the clock tree and repairs,
-# plus the macros, at CORE_UTILIZATION of the core less the keep-out and halo.
+# The outline frozen at RTL freeze, in microns: 4,100 sites by 398 rows, both
+# rounded down. Its derivation is in the specification, section RTL freeze.
+DIE_AREA = 0 0 1988.16 1527.12
+CORE_AREA = 10.08 11.34 1978.08 1515.78
 CORE_UTILIZATION = 52
-CORE_ASPECT_RATIO = 0.7692
-CELL_GROWTH = 1.18
-CORE_MARGIN = 10
+ROUTED_CELL_AREA = 910744
 KEEPOUT_WIDTH = 0.25
 KEEPOUT_HEIGHT = 0.30
 KEEPOUT_HALO = 10
@@ -42,6 +41,8 @@ SAMPLE_GAP = 150
 # whole engine at 0.42 it spreads their wiring (record g_congestion).
 CLUSTER_PATTERN = ^u_le[./]
 CLUSTER_DENSITY = 0.42
+CODE_CORNER_REACH = 80
+CODE_CORNER_DENSITY = 40
 
 # PINS
 IO_PLACER_H = Metal3
@@ -70,6 +71,8 @@ MAX_ROUTING_LAYER = Metal5
 PLACE_DENSITY = 0.60
 GPL_TIMING_DRIVEN = 1
 GPL_ROUTABILITY_DRIVEN = 0
+PADDING_PATTERN = ^u_le[./]u_rf[./]
+PADDING_SITES = 1
 
 # REPAIR AFTER PLACEMENT
 # Router settings that OpenROAD's commands do not reach stand in the hook
@@ -106,9 +109,12 @@ HOLD_MARGIN = 0.1
 CLOCK_GATE_CELLS = sg13g2_*lgcp*
 
 # GLOBAL ROUTE
-# Capacity cuts on Metal2 and Metal3 leave room for pin access and the rails
+# Capacity cuts on Metal2 and Metal3 leave room for pin access and the rails.
+# Metal2 keeps 40% of its tracks: at 35% the register file stayed 2 to 9
+# tracks over at the frozen outline, and detailed routing, which the cut
+# serves, took seconds and ended clean (record f_closure).
 MIN_CLOCK_LAYER = Metal3
-LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+LAYER_ADJUSTMENTS = Metal2 0.6 Metal3 0.5 Metal4 0.15 Metal5 0.15
 ROUTE_SLACK_LIMIT = 0.1
 ROUTE_ITERATIONS = 50
 # Routes of the repaired netlist after the incremental update, while each
@@ -120,6 +126,13 @@ DETAIL_ROUTE_THREADS = 8
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 ANTENNA_DIODE = sg13g2_antennanp
 ANTENNA_MARGIN = 10
+
+# ECO
+# The last misses are repaired on the routed database. Its margins cover the
+# router's extraction against the sign-off's: 8 ps of setup and 13 ps of hold
+# between them in run r3.
+ECO_SETUP_MARGIN = 0.03
+ECO_HOLD_MARGIN = 0.03
 
 # GDS
 # The SRAM layouts hold empty placeholder cells of their bit cell kit

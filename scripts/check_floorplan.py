@@ -6,13 +6,18 @@ import tempfile
 
 import odb
 
-SETTINGS = ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "CORE_UTILIZATION", "CELL_GROWTH",
+SETTINGS = ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "DIE_AREA", "CORE_AREA", "CORE_UTILIZATION",
+            "ROUTED_CELL_AREA",
             "KEEPOUT_WIDTH", "KEEPOUT_HEIGHT", "KEEPOUT_HALO", "MACRO_CHANNEL", "SAMPLE_GAP",
             "SCAN_CHAINS", "SCAN_CLOCK_CHAIN", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"]
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 GRID_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
 FIRST_STAGE = re.compile(r"^u_rst_(core|axi)[./]stage1")
 UTILISATION_TOLERANCE = 3.0
+OUTLINE_TOLERANCE = 0.5
+ASPECT_RATIO = 1.3
+ASPECT_TOLERANCE = 0.01
+FILL_MASTERS = re.compile(r"^sg13g2_(fill|decap)_")
 
 # Each SRAM by master: its edge of the core and the way its pins face
 MACRO_PLAN = {
@@ -69,24 +74,49 @@ def keepout_boxes(block, settings):
     return (keepout_x, keepout_y, die[2], die[3]), (halo_x, halo_y, die[2], die[3])
 
 
-def check_utilisation(block, settings, halo_box):
+def check_outline(block, settings):
+    dbu = block.getDb().getTech().getDbUnitsPerMicron()
+    for name, rect in (("DIE_AREA", block.getDieArea()), ("CORE_AREA", block.getCoreArea())):
+        wanted = tuple(round(float(value) * dbu) for value in settings[name].split())
+        check(box_of(rect) == wanted, f"{name.lower()} is {[v / dbu for v in box_of(rect)]}, not {settings[name]}")
+    die = box_of(block.getDieArea())
+    ratio = (die[2] - die[0]) / (die[3] - die[1])
+    print(f"outline: die {(die[2] - die[0]) / dbu:.2f} x {(die[3] - die[1]) / dbu:.2f} um, {ratio:.4f}:1")
+    check(abs(ratio - ASPECT_RATIO) <= ASPECT_TOLERANCE * ASPECT_RATIO, f"die is {ratio:.4f}:1, not {ASPECT_RATIO}:1")
+    core = box_of(block.getCoreArea())
+    rows = list(block.getRows())
+    if check(rows, "no rows"):
+        site = rows[0].getSite()
+        check((core[2] - core[0]) % site.getWidth() == 0 and (core[3] - core[1]) % site.getHeight() == 0,
+              "core is not a whole number of sites and rows")
+
+
+def check_utilisation(block, settings, halo_box, routed):
+    """The core less the keep-out and halo at the target, from the routed cell
+    area that the outline was derived from and, once routed, from the design's
+    own cells."""
+    dbu = block.getDb().getTech().getDbUnitsPerMicron()
     core = box_of(block.getCoreArea())
     clipped = (halo_box[0], halo_box[1], min(halo_box[2], core[2]), min(halo_box[3], core[3]))
-    usable = (core[2] - core[0]) * (core[3] - core[1]) - (clipped[2] - clipped[0]) * (clipped[3] - clipped[1])
+    usable = ((core[2] - core[0]) * (core[3] - core[1]) - (clipped[2] - clipped[0]) * (clipped[3] - clipped[1])) / dbu / dbu
     cells = macros = 0
     for inst in block.getInsts():
         master = inst.getMaster()
-        area = master.getWidth() * master.getHeight()
+        area = master.getWidth() * master.getHeight() / dbu / dbu
         if master.isBlock():
             macros += area
-        else:
+        elif not FILL_MASTERS.match(master.getName()):
             cells += area
-    placed = 100.0 * (cells + macros) / usable
-    projected = 100.0 * (cells * float(settings["CELL_GROWTH"]) + macros) / usable
     target = float(settings["CORE_UTILIZATION"])
-    print(f"utilisation: placed {placed:.1f} %, with growth {projected:.1f} %, target {target:.0f} %")
-    check(abs(projected - target) <= UTILISATION_TOLERANCE,
-          f"utilisation with growth {projected:.1f} % is not within {UTILISATION_TOLERANCE} of {target} %")
+    derived = 100.0 * (float(settings["ROUTED_CELL_AREA"]) + macros) / usable
+    actual = 100.0 * (cells + macros) / usable
+    print(f"utilisation of {usable:.0f} um2: {actual:.1f} % with {cells:.0f} um2 of cells, "
+          f"{derived:.1f} % from the routed area of {float(settings['ROUTED_CELL_AREA']):.0f} um2, target {target:.0f} %")
+    check(abs(derived - target) <= OUTLINE_TOLERANCE,
+          f"the outline gives {derived:.1f} % from the routed area, not within {OUTLINE_TOLERANCE} of {target} %")
+    if routed:
+        check(abs(actual - target) <= UTILISATION_TOLERANCE,
+              f"routed utilisation {actual:.1f} % is not within {UTILISATION_TOLERANCE} of {target} %")
 
 
 def check_keepout(block, halo_box):
@@ -270,7 +300,7 @@ def through_buffers(net):
             reached.append(net)
         for iterm in net.getITerms():
             master = iterm.getInst().getMaster().getName()
-            if iterm.isInputSignal() and re.match(r"sg13g2_(buf|inv)_", master):
+            if iterm.isInputSignal() and re.match(r"sg13g2_(buf|inv|dlygate\w*)_", master):
                 output = next((i for i in iterm.getInst().getITerms() if i.isOutputSignal()), None)
                 if output is not None and output.getNet() is not None:
                     pending.append((output.getNet(), parity ^ master.startswith("sg13g2_inv")))
@@ -329,11 +359,16 @@ def check_layers(settings):
     check(low in SIGNAL_LAYERS, f"signals start on {low}")
 
 
+def is_routed(block):
+    return any(net.getWire() is not None for net in block.getNets() if not net.isSpecial())
+
+
 def run(def_file, settings):
     db, block = load(def_file, settings)
     _, halo_box = keepout_boxes(block, settings)
     check_layers(settings)
-    check_utilisation(block, settings, halo_box)
+    check_outline(block, settings)
+    check_utilisation(block, settings, halo_box, is_routed(block))
     check_keepout(block, halo_box)
     banks, snapshot, code = check_macros(block, settings, halo_box)
     check_pins(block, banks, snapshot, code)
@@ -378,7 +413,7 @@ def main():
     elif len(arguments) == 1:
         def_file = arguments[0]
     else:
-        print("usage: openroad -python -exit scripts/check_floorplan.py PLACED.def | --bad")
+        print("usage: openroad -python -exit scripts/check_floorplan.py LAYOUT.def | --bad")
         return 2
     try:
         run(def_file, settings)
