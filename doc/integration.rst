@@ -32,7 +32,7 @@ Placement and pins
 * Samples, ``clk`` and ``rst_n`` are on the south edge, in the gap between the fourth sum memory and the snapshot memory.
 * Command and ranging ports are on the east edge, below the keep-out.
 * The bus, ``axi_clk``, ``axi_rst_n`` and the test ports are on the west edge.
-* The northeast corner, 25% of the core width by 30% of its height plus a 10 um halo, is left free for the chip's frequency synthesizer. The macro has no cells, signal wires or supply straps there, and its LEF carries an obstruction on every routing layer over it.
+* The northeast corner, 25% of the core width by 30% of its height up to the die edge, is left free for the chip's frequency synthesizer. The macro has no cells, signal wires or supply straps there or in the 10 um halo along its west and south sides. The abstract leaves the corner out of the macro's outline.
 * Signals use Metal1 to Metal5. TopMetal2 belongs to the chip.
 
 Port timing
@@ -91,9 +91,9 @@ They are written to ``build/views/``.
      - Constraints of both modes
 
 The abstract has the VDD and VSS straps as TopMetal1 pins and the signal pins on the edges named under "Placement and pins".
-Shapes are kept as drawn within 5 um of the edge and the rest of each layer up to TopMetal1 is covered.
-TopMetal2 is free except over the keep-out, which is obstructed on every routing layer, so the chip's TopMetal2 straps must stay out of that corner.
-Whether the chip's router reaches the pins through the obstructions near the edge has not been tried yet.
+Shapes are kept as drawn within 5 um of the edge and the rest of each layer up to TopMetal1 is covered, the halo included.
+The macro's outline is L-shaped: an OVERLAP obstruction traces the die less the keep-out corner, while ``SIZE`` stays the bounding box.
+No layer has a shape inside the keep-out, and TopMetal2 has none at all, so the chip may place the synthesizer against the outline, route through the corner and strap TopMetal2 anywhere over the macro.
 
 The timing models describe the functional mode.
 Each is written in a session of its own, because with several corners loaded the fast model takes the slow clock-to-output, and none includes a port driver, so the chip's drivers are counted once.

@@ -9,14 +9,13 @@ VIEW_CORNERS = slow typ fast
 VIEW_KIT_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 TYP_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach macro,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
-ABSTRACT_EDGE_DETAIL = 5
-VIEW_SETTINGS = TYP_LIB_FILES ABSTRACT_EDGE_DETAIL
+VIEW_SETTINGS = TYP_LIB_FILES ABSTRACT_TOOL_OPTIONS
 export $(VIEW_SETTINGS)
 
 VIEW_LAYOUT_FILES = $(addprefix $(VIEW_DIR)/$(DESIGN_NAME),.lef .v .func.sdc .shift.sdc \
   $(foreach corner,$(VIEW_KIT_CORNERS),_$(corner).spef))
 VIEW_LIB_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_NAME)_$(corner).lib)
-VIEW_INPUTS = $(VIEW_DB) $(FLOW_DIR)/views.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
+VIEW_INPUTS = $(VIEW_DB) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/abstract_outline.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
 
 $(VIEW_LAYOUT_FILES) $(VIEW_LIB_FILES): PNR_THREADS = 4
 
@@ -45,26 +44,47 @@ views-check: $(VIEW_LAYOUT_FILES) $(VIEW_LIB_FILES) scripts/check_views.tcl
 	  > $(VIEW_DIR)/logs/check.log 2>&1 || { grep "^VIEWS" $(VIEW_DIR)/logs/check.log; exit 1; }
 	@grep "^VIEWS" $(VIEW_DIR)/logs/check.log
 
-# The check must also fail on a copy of the views with an abstract that
-# leaves TopMetal2 open over the keep-out, a fast model that lost a pin and
-# a cut-off slow SPEF
+# The check must also fail on copies of the views with one fault each: an
+# obstruction in the keep-out corner, one on TopMetal2, an OVERLAP outline
+# that is a plain rectangle, and a fast model that lost a pin together with a
+# cut-off slow SPEF. Each copy links the good views but for its faulty files.
 VIEW_BAD_DIR = $(VIEW_DIR)/bad
+VIEW_FAULTS = corner topmetal2 rectangle files
+VIEW_FAULT_SEEN_corner = inside the keep-out on Metal3
+VIEW_FAULT_SEEN_topmetal2 = shapes on TopMetal2
+VIEW_FAULT_SEEN_rectangle = OVERLAP outline that is not the die less the keep-out
+VIEW_FAULT_SEEN_files = _fast.lib pins differ|_slow_1p08V_125C.spef does not read
 
 views-check-bad: PNR_THREADS = 4
 views-check-bad: $(VIEW_LAYOUT_FILES) $(VIEW_LIB_FILES) scripts/check_views.tcl
-	@rm -rf $(VIEW_BAD_DIR) && mkdir -p $(VIEW_BAD_DIR)/logs
-	@for file in $(notdir $(VIEW_LAYOUT_FILES) $(VIEW_LIB_FILES)); do ln -s $(abspath $(VIEW_DIR))/$$file $(VIEW_BAD_DIR)/$$file; done
-	@rm $(VIEW_BAD_DIR)/$(DESIGN_NAME).lef $(VIEW_BAD_DIR)/$(DESIGN_NAME)_fast.lib $(VIEW_BAD_DIR)/$(DESIGN_NAME)_slow_1p08V_125C.spef
-	@sed '/^  OBS/,/^  END/{/LAYER TopMetal2/,/RECT/d}' $(VIEW_DIR)/$(DESIGN_NAME).lef > $(VIEW_BAD_DIR)/$(DESIGN_NAME).lef
-	@sed 's/pin("cmd0_valid")/pin("cmd0_valid_lost")/' $(VIEW_DIR)/$(DESIGN_NAME)_fast.lib > $(VIEW_BAD_DIR)/$(DESIGN_NAME)_fast.lib
-	@head -c 40000000 $(VIEW_DIR)/$(DESIGN_NAME)_slow_1p08V_125C.spef > $(VIEW_BAD_DIR)/$(DESIGN_NAME)_slow_1p08V_125C.spef
-	@if VIEW_DIR=$(VIEW_BAD_DIR) VIEW_DEF=$(VIEW_DEF) $(PNR) scripts/check_views.tcl > $(VIEW_BAD_DIR)/logs/check.log 2>&1; then \
-	  grep "^VIEWS" $(VIEW_BAD_DIR)/logs/check.log; echo "VIEWS BAD FAIL: the check passed the faulty views"; exit 1; fi
-	@grep "^VIEWS" $(VIEW_BAD_DIR)/logs/check.log
-	@grep -q "open on TopMetal2" $(VIEW_BAD_DIR)/logs/check.log && grep -q "_fast.lib pins differ" $(VIEW_BAD_DIR)/logs/check.log \
-	  && grep -q "_slow_1p08V_125C.spef does not read" $(VIEW_BAD_DIR)/logs/check.log \
-	  || { echo "VIEWS BAD FAIL: a fault went unseen"; exit 1; }
-	@echo "VIEWS BAD PASS: the check failed on each fault"
+	@rm -rf $(VIEW_BAD_DIR)
+	@for fault in $(VIEW_FAULTS); do \
+	  mkdir -p $(VIEW_BAD_DIR)/$$fault/logs; \
+	  for file in $(notdir $(VIEW_LAYOUT_FILES) $(VIEW_LIB_FILES)); do \
+	    ln -s $(abspath $(VIEW_DIR))/$$file $(VIEW_BAD_DIR)/$$fault/$$file; \
+	  done; \
+	done
+	@cd $(VIEW_BAD_DIR) && rm corner/$(DESIGN_NAME).lef topmetal2/$(DESIGN_NAME).lef rectangle/$(DESIGN_NAME).lef \
+	  files/$(DESIGN_NAME)_fast.lib files/$(DESIGN_NAME)_slow_1p08V_125C.spef
+	@awk '/^  SIZE/ {width = $$2; height = $$4} \
+	  /^    LAYER OVERLAP/ {print "    LAYER Metal3 ;"; print "     RECT  " width - 100 " " height - 100 " " width " " height " ;"} \
+	  {print}' $(VIEW_DIR)/$(DESIGN_NAME).lef > $(VIEW_BAD_DIR)/corner/$(DESIGN_NAME).lef
+	@sed '/^    LAYER OVERLAP/i\    LAYER TopMetal2 ;\n     RECT  5 5 100 100 ;' \
+	  $(VIEW_DIR)/$(DESIGN_NAME).lef > $(VIEW_BAD_DIR)/topmetal2/$(DESIGN_NAME).lef
+	@awk '/^  SIZE/ {width = $$2; height = $$4} /^ +POLYGON/ {$$0 = "     RECT  0 0 " width " " height " ;"} {print}' \
+	  $(VIEW_DIR)/$(DESIGN_NAME).lef > $(VIEW_BAD_DIR)/rectangle/$(DESIGN_NAME).lef
+	@sed 's/pin("cmd0_valid")/pin("cmd0_valid_lost")/' $(VIEW_DIR)/$(DESIGN_NAME)_fast.lib > $(VIEW_BAD_DIR)/files/$(DESIGN_NAME)_fast.lib
+	@head -c 40000000 $(VIEW_DIR)/$(DESIGN_NAME)_slow_1p08V_125C.spef > $(VIEW_BAD_DIR)/files/$(DESIGN_NAME)_slow_1p08V_125C.spef
+	@$(foreach fault,$(VIEW_FAULTS),echo "fault $(fault):"; \
+	  if VIEW_DIR=$(VIEW_BAD_DIR)/$(fault) VIEW_DEF=$(VIEW_DEF) $(PNR) scripts/check_views.tcl \
+	    > $(VIEW_BAD_DIR)/$(fault)/logs/check.log 2>&1; then \
+	    grep "^VIEWS" $(VIEW_BAD_DIR)/$(fault)/logs/check.log; echo "VIEWS BAD FAIL: the check passed the fault $(fault)"; exit 1; fi; \
+	  grep "^VIEWS" $(VIEW_BAD_DIR)/$(fault)/logs/check.log; \
+	  for seen in "$(subst |," ",$(VIEW_FAULT_SEEN_$(fault)))"; do \
+	    grep -q "$$seen" $(VIEW_BAD_DIR)/$(fault)/logs/check.log \
+	      || { echo "VIEWS BAD FAIL: the check missed '$$seen'"; exit 1; }; \
+	  done;)
+	@echo "VIEWS BAD PASS: the check failed on each of $(VIEW_FAULTS)"
 
 .PHONY: views views-check views-check-bad
 views: $(VIEW_LAYOUT_FILES) $(VIEW_LIB_FILES)

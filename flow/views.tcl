@@ -21,9 +21,14 @@ if {$part eq "layout"} {
 
   # ABSTRACT
   # Inside a band along the edge the shapes are kept as drawn, so that the
-  # pins stay reachable. Beyond it every layer in use is closed, and the
-  # keep-out obstruction carries over on every routing layer.
-  write_abstract_lef -edge_detail $::env(ABSTRACT_EDGE_DETAIL) $view_dir/$design.lef
+  # pins stay reachable, and beyond it every layer in use is closed. The
+  # router's abstract would also close the keep-out corner and TopMetal2, so
+  # it is cut back to the macro's L-shaped outline, which an OVERLAP shape
+  # traces.
+  set abstract_raw $view_dir/logs/${design}_raw.lef
+  set abstract_out $view_dir/$design.lef
+  write_abstract_lef {*}$::env(ABSTRACT_TOOL_OPTIONS) $abstract_raw
+  source $::env(FLOW_DIR)/abstract_outline.tcl
 
   # NETLIST
   write_verilog -remove_cells $::env(FILL_CELLS) $view_dir/$design.v

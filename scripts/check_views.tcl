@@ -36,14 +36,20 @@ foreach name $files {
 finish
 
 # DEF PINS AND KEEP-OUT
-# Read as text from the final DEF, which the abstract must agree with
+# Read as text from the final DEF, which the abstract must agree with. The
+# blockages cover the keep-out and its halo, which is snapped outwards to the
+# site and row grid.
 set def [open $::env(VIEW_DEF)]
 set section ""
 set def_pins {}
-set keepout {}
+set blockages {}
+set row_ys {}
 while {[gets $def line] >= 0} {
-  if {[regexp {^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $line -> x0 y0 x1 y1]} {
+  if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units]} {
+  } elseif {[regexp {^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $line -> x0 y0 x1 y1]} {
     set die [list $x0 $y0 $x1 $y1]
+  } elseif {[regexp {^ROW \S+ \S+ \d+ (\d+) \S+ DO \d+ BY 1 STEP (\d+) 0} $line -> y site_width]} {
+    lappend row_ys $y
   } elseif {[regexp {^(PINS|BLOCKAGES) } $line -> section]} {
   } elseif {[regexp {^END (PINS|BLOCKAGES)} $line]} {
     if {$section eq "BLOCKAGES"} break
@@ -51,20 +57,31 @@ while {[gets $def line] >= 0} {
   } elseif {$section eq "PINS" && [regexp {^\s+- (\S+) \+ NET} $line -> pin]} {
     lappend def_pins $pin
   } elseif {$section eq "BLOCKAGES" && [regexp {^\s+- LAYER (\S+) RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $line -> layer x0 y0 x1 y1]} {
-    dict set keepout $layer [list $x0 $y0 $x1 $y1]
+    dict set blockages $layer [list $x0 $y0 $x1 $y1]
   }
 }
 close $def
 set def_pins [lsort $def_pins]
 set def_signal_pins [lsort [lsearch -all -inline -not -regexp $def_pins {^(VDD|VSS)$}]]
-if {![dict size $keepout]} {
-  fail "the DEF has no routing blockage"
+if {![info exists def_units] || ![info exists die] || ![dict size $blockages] || [llength $row_ys] < 2} {
+  fail "the DEF lacks its units, die, routing blockages or rows"
+  finish
 }
+set row_ys [lsort -integer -unique $row_ys]
+set row_height [expr {[lindex $row_ys 1] - [lindex $row_ys 0]}]
+lassign [lindex [dict values $blockages] 0] halo_x halo_y
+set halo [expr {round($::env(KEEPOUT_HALO) * $def_units)}]
+set keepout [list [expr {$halo_x + int(ceil(double($halo) / $site_width)) * $site_width}] \
+  [expr {$halo_y + int(ceil(double($halo) / $row_height)) * $row_height}] [lindex $die 2] [lindex $die 3]]
+lassign $keepout keepout_x keepout_y
 
 # ABSTRACT
 read_lef $::env(TECH_LEF)
 read_lef $view_dir/$design.lef
 set tech [ord::get_db_tech]
+if {[$tech getDbUnitsPerMicron] != $def_units} {
+  fail "the technology has [$tech getDbUnitsPerMicron] database units per micron, the DEF $def_units"
+}
 set master [[ord::get_db] findMaster $design]
 if {$master eq "NULL"} {
   fail "$design.lef has no macro $design"
@@ -74,6 +91,19 @@ if {[$master getWidth] != [lindex $die 2] || [$master getHeight] != [lindex $die
   fail "$design.lef is [$master getWidth] by [$master getHeight], the DEF's die [lrange $die 2 3]"
 }
 
+proc box_list {box} {
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# True if two boxes share area, not only an edge
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
+# Every shape of the abstract by layer, pins and obstructions alike
+set shapes {}
 set lef_pins {}
 foreach mterm [$master getMTerms] {
   set name [$mterm getName]
@@ -81,6 +111,9 @@ foreach mterm [$master getMTerms] {
   set boxes {}
   foreach mpin [$mterm getMPins] {
     lappend boxes {*}[$mpin getGeometry]
+  }
+  foreach box $boxes {
+    dict lappend shapes [[$box getTechLayer] getName] [box_list $box]
   }
   if {$name in {VDD VSS}} {
     set expected [dict get {VDD POWER VSS GROUND} $name]
@@ -114,42 +147,66 @@ set lef_pins [lsort $lef_pins]
 if {$lef_pins ne $def_pins} {
   fail "$design.lef pins differ from the DEF's: [differ $lef_pins $def_pins]"
 }
-
-# KEEP-OUT OBSTRUCTIONS
-# Points on a grid across the keep-out must each lie in an obstruction of
-# every routing layer
-set obstructions {}
 foreach box [$master getObstructions] {
-  dict lappend obstructions [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  dict lappend shapes [[$box getTechLayer] getName] [box_list $box]
 }
-foreach layer [$tech getLayers] {
-  if {[$layer getType] ne "ROUTING"} continue
-  set name [$layer getName]
-  if {![dict exists $keepout $name]} {
-    fail "the DEF has no blockage on $name"
-    continue
-  }
-  lassign [dict get $keepout $name] x0 y0 x1 y1
-  set open 0
-  for {set i 0} {$i <= 20} {incr i} {
-    for {set j 0} {$j <= 20} {incr j} {
-      set x [expr {$x0 + 1 + ($x1 - $x0 - 2) * $i / 20}]
-      set y [expr {$y0 + 1 + ($y1 - $y0 - 2) * $j / 20}]
-      set covered 0
-      foreach rect [expr {[dict exists $obstructions $name] ? [dict get $obstructions $name] : {}}] {
-        lassign $rect a b c d
-        if {$x >= $a && $x <= $c && $y >= $b && $y <= $d} {
-          set covered 1
-          break
-        }
-      }
-      if {!$covered} {
-        incr open
+
+# OUTLINE
+# The OVERLAP shapes must cover exactly the die less the keep-out. Each cell of
+# the grid that their edges and the outline's corners span is judged at its
+# centre, so the comparison is exact.
+set outline {}
+if {[dict exists $shapes OVERLAP]} {
+  set outline [dict get $shapes OVERLAP]
+}
+set xs [list 0 $keepout_x [lindex $die 2]]
+set ys [list 0 $keepout_y [lindex $die 3]]
+foreach box $outline {
+  lappend xs [lindex $box 0] [lindex $box 2]
+  lappend ys [lindex $box 1] [lindex $box 3]
+}
+set xs [lsort -integer -unique $xs]
+set ys [lsort -integer -unique $ys]
+set wrong_cells 0
+for {set i 1} {$i < [llength $xs]} {incr i} {
+  for {set j 1} {$j < [llength $ys]} {incr j} {
+    set cell [list [lindex $xs $i-1] [lindex $ys $j-1] [lindex $xs $i] [lindex $ys $j]]
+    set in_macro [expr {[overlaps $cell $die] && ![overlaps $cell $keepout]}]
+    set covered 0
+    foreach box $outline {
+      if {[overlaps $cell $box]} {
+        set covered 1
+        break
       }
     }
+    if {$covered != $in_macro} {
+      incr wrong_cells
+    }
   }
-  if {$open} {
-    fail "$design.lef leaves $open of 441 keep-out points open on $name"
+}
+if {![llength $outline]} {
+  fail "$design.lef has no OVERLAP outline"
+} elseif {$wrong_cells} {
+  fail "$design.lef has an OVERLAP outline that is not the die less the keep-out ($wrong_cells grid cells differ)"
+}
+
+# KEEP-OUT AND TOPMETAL2
+# No layer may hold a shape inside the keep-out, and TopMetal2 none at all
+dict for {layer boxes} $shapes {
+  if {$layer eq "OVERLAP"} continue
+  set inside [llength [lmap box $boxes {expr {[overlaps $box $keepout] ? 1 : [continue]}}]]
+  if {$inside} {
+    fail "$design.lef has $inside shapes inside the keep-out on $layer"
+  }
+}
+if {[dict exists $shapes TopMetal2]} {
+  fail "$design.lef has [llength [dict get $shapes TopMetal2]] shapes on TopMetal2"
+}
+
+# The layout itself must still block every routing layer over the keep-out
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && ![dict exists $blockages [$layer getName]]} {
+    fail "the DEF has no blockage on [$layer getName]"
   }
 }
 
@@ -206,4 +263,4 @@ foreach {corner kit_name} $corners {
 }
 
 finish
-puts "VIEWS PASS: [llength $files] files, [llength $def_pins] pins, keep-out closed on every routing layer"
+puts "VIEWS PASS: [llength $files] files, [llength $def_pins] pins, L-shaped outline, keep-out and TopMetal2 open"
