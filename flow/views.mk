@@ -39,7 +39,7 @@ $(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(VIEW_LAYOUT_FILES) $(VIEW_INPUTS)
 VIEW_DEF ?= $(FINAL).def
 
 views-check: PNR_THREADS = 4
-views-check: $(VIEW_LAYOUT_FILES) $(VIEW_LIB_FILES) scripts/check_views.tcl
+views-check: $(VIEW_LAYOUT_FILES) $(VIEW_LIB_FILES) scripts/check_views.tcl views-timing
 	VIEW_DIR=$(VIEW_DIR) VIEW_DEF=$(VIEW_DEF) $(PNR) scripts/check_views.tcl \
 	  > $(VIEW_DIR)/logs/check.log 2>&1 || { grep "^VIEWS" $(VIEW_DIR)/logs/check.log; exit 1; }
 	@grep "^VIEWS" $(VIEW_DIR)/logs/check.log
@@ -56,7 +56,7 @@ VIEW_FAULT_SEEN_rectangle = OVERLAP outline that is not the die less the keep-ou
 VIEW_FAULT_SEEN_files = _fast.lib pins differ|_slow_1p08V_125C.spef does not read
 
 views-check-bad: PNR_THREADS = 4
-views-check-bad: $(VIEW_LAYOUT_FILES) $(VIEW_LIB_FILES) scripts/check_views.tcl
+views-check-bad: $(VIEW_LAYOUT_FILES) $(VIEW_LIB_FILES) scripts/check_views.tcl views-timing-bad
 	@rm -rf $(VIEW_BAD_DIR)
 	@for fault in $(VIEW_FAULTS); do \
 	  mkdir -p $(VIEW_BAD_DIR)/$$fault/logs; \
@@ -86,5 +86,43 @@ views-check-bad: $(VIEW_LAYOUT_FILES) $(VIEW_LIB_FILES) scripts/check_views.tcl
 	  done;)
 	@echo "VIEWS BAD PASS: the check failed on each of $(VIEW_FAULTS)"
 
-.PHONY: views views-check views-check-bad
+# PORT TIMING
+# Each model's port slacks and clock latencies against flat timing of the
+# netlist and its SPEF at the same corner, under the functional constraints.
+# The integration notes give the tolerance and its reason.
+PORT_TIMING_DIR = $(VIEW_DIR)/port_timing
+PORT_CORNERS = slow fast
+PORT_TOLERANCE = 0.02
+
+# $(call port_timing,CORNER,SIDE,VIEW_DIR,LOG)
+port_timing = VIEW_DIR=$(3) PORT_CORNER=$(1) PORT_SIDE=$(2) PORT_TOLERANCE=$(PORT_TOLERANCE) \
+  PORT_TABLE=$(PORT_TIMING_DIR)/flat_$(1).txt $(PNR) scripts/check_port_timing.tcl > $(4) 2>&1
+
+views-timing: PNR_THREADS = 4
+views-timing: $(VIEW_LAYOUT_FILES) $(VIEW_LIB_FILES) scripts/check_port_timing.tcl
+	@mkdir -p $(PORT_TIMING_DIR)
+	@$(foreach corner,$(PORT_CORNERS), \
+	  $(call port_timing,$(corner),flat,$(VIEW_DIR),$(PORT_TIMING_DIR)/flat_$(corner).log) \
+	    || { grep "PORT TIMING" $(PORT_TIMING_DIR)/flat_$(corner).log; tail -n 5 $(PORT_TIMING_DIR)/flat_$(corner).log; exit 1; }; \
+	  $(call port_timing,$(corner),model,$(VIEW_DIR),$(PORT_TIMING_DIR)/model_$(corner).log); \
+	  status=$$?; grep "PORT TIMING" $(PORT_TIMING_DIR)/model_$(corner).log; \
+	  grep -q "^PORT TIMING PASS" $(PORT_TIMING_DIR)/model_$(corner).log && [ $$status -eq 0 ] || exit 1;)
+
+# The comparison must also fail on a fast model written with the slow corner
+# loaded, which a copy of the slow model under the fast library's name stands
+# for
+PORT_BAD_DIR = $(PORT_TIMING_DIR)/bad
+
+views-timing-bad: PNR_THREADS = 4
+views-timing-bad: views-timing
+	@rm -rf $(PORT_BAD_DIR) && mkdir -p $(PORT_BAD_DIR)
+	@sed 's/$(DESIGN_NAME)_slow_1p08V_125C/$(DESIGN_NAME)_fast_1p32V_m40C/' $(VIEW_DIR)/$(DESIGN_NAME)_slow.lib \
+	  > $(PORT_BAD_DIR)/$(DESIGN_NAME)_fast.lib
+	@if $(call port_timing,fast,model,$(PORT_BAD_DIR),$(PORT_BAD_DIR)/model_fast.log); then \
+	  grep "PORT TIMING" $(PORT_BAD_DIR)/model_fast.log; echo "PORT TIMING BAD FAIL: the comparison passed a slow model as the fast one"; exit 1; fi
+	@grep "^PORT TIMING FAIL" $(PORT_BAD_DIR)/model_fast.log \
+	  || { tail -n 5 $(PORT_BAD_DIR)/model_fast.log; echo "PORT TIMING BAD FAIL: the comparison stopped for another reason"; exit 1; }
+	@echo "PORT TIMING BAD PASS: the comparison failed on a slow model as the fast one"
+
+.PHONY: views views-check views-check-bad views-timing views-timing-bad
 views: $(VIEW_LAYOUT_FILES) $(VIEW_LIB_FILES)
