@@ -16,6 +16,10 @@ TREE_TOOL_OPTIONS = -max_skew 0.15
 # pins and their neighbours. Each layer in use is closed beyond that band.
 ABSTRACT_TOOL_OPTIONS = -edge_detail 5
 
+# ROUTED WIRING CHECK
+# Sourced by the integration trial, which calls wiring_faults after routing
+WIRING_CHECK = tools/wiring_check.tcl
+
 # SIMULATION
 SIM_SEED ?= 1
 SIM = poppy sim --seed $(SIM_SEED)
