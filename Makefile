@@ -103,3 +103,4 @@ ci:
 -include flow/layout.mk
 include flow/views.mk
 include scripts/checks.mk
+include trial/trial.mk
