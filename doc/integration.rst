@@ -1,8 +1,11 @@
 Integration notes
 =================
 
-These notes say what the chip must provide around the ``tucana_desp`` macro and what the macro assumes of it.
+Tucana-DESP is delivered as one flat hard macro, ``tucana_desp``, in IHP SG13G2.
+These notes say what the chip must provide around it, what it assumes of the chip and what we tried on a stand-in chip top.
 Ports and registers are specified in *Tucana-DESP interface*.
+Figures marked r3 come from the routed layout of run r3 (flow at ``876bc09``, RTL ``b14f887``), whose views and trial were made at commit ``c8fef58``.
+The final layout will come from a closure run at a smaller outline and will give new figures.
 
 Clocks
 ------
@@ -12,28 +15,63 @@ Clocks
 * The skew between the two pins must stay within 300 ps either way, at the slow and the fast corner, with on-chip variation. This is a chip-level limit: the chip's timing must report the latest and earliest arrival of each pin and check both differences against it. The macro's own timing carries the 300 ps as extra setup and hold uncertainty on every path between the two domains, so a crossing path that closes inside the macro still closes at any skew within the limit.
 * In scan shift both pins run at 25 MHz.
 
+The macro's clock trees start at its pins.
+The timing models give their insertion delay as the clock tree path of ``clk`` and ``axi_clk`` (r3, with an ``sg13g2_buf_4`` at the pin, without derate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner
+     - Fast corner
+   * - ``clk``, SRAM clock pins to the latest register
+     - 1.19 to 1.86 ns
+     - 0.53 to 0.82 ns
+   * - ``axi_clk``
+     - 1.80 to 1.89 ns
+     - 0.78 to 0.82 ns
+
+The SRAM clock pins are early on purpose, to give the reads time.
+The chip's registers that exchange data with the macro must be clocked about as late as the macro's own registers.
+With ideal clocks the timer takes the clock tree path off the models' arcs, so a chip register at the ideal edge stands level with the macro's registers.
+A chip whose tree ignores the insertion delay misses hold at the macro's inputs by up to 1.24 ns at the slow corner, as the trial below showed.
+
 Resets
 ------
 
 * ``rst_n`` and ``axi_rst_n`` are asynchronous and active low. Each reaches only its own two-stage synchroniser, so it can be driven from any source.
 * Both clocks must run while either reset is asserted. A reset takes effect when it is low at one rising edge of its own clock, so one cycle is enough; the interface note gives what a reset of one cycle does.
 * The domains can be reset alone; *Tucana-DESP interface*, section "Resets", gives the effect.
+* The timing models have no arc on either reset pin, since the 2 ns bound from each pin to its synchroniser lies inside the macro. The chip's timing does not see the resets at the macro.
 
-Test
-----
+Pins and outline
+----------------
 
-* ``test_mode`` high routes the raw resets around the synchronisers and enables every clock gate; ``scan_en`` high selects shift.
-* Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain 7 holds the ``axi_clk`` registers and chains 0 to 6 the core registers.
-* Both must be held low in functional operation.
+.. list-table::
+   :header-rows: 1
 
-Placement and pins
-------------------
+   * - Edge
+     - Pins
+   * - South, in the gap between the fourth sum memory and the snapshot memory
+     - samples, ``clk``, ``rst_n``
+   * - East, below the keep-out
+     - command and ranging
+   * - West
+     - the bus, ``axi_clk``, ``axi_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 
-* Samples, ``clk`` and ``rst_n`` are on the south edge, in the gap between the fourth sum memory and the snapshot memory.
-* Command and ranging ports are on the east edge, below the keep-out.
-* The bus, ``axi_clk``, ``axi_rst_n`` and the test ports are on the west edge.
-* The northeast corner, 25% of the core width by 30% of its height up to the die edge, is left free for the chip's frequency synthesizer. The macro has no cells, signal wires or supply straps there or in the 10 um halo along its west and south sides. The abstract leaves the corner out of the macro's outline.
-* Signals use Metal1 to Metal5. TopMetal2 belongs to the chip.
+Signal pins are on Metal3 (east and west) and Metal4 (south), and the macro's signals use Metal1 to Metal5.
+The supply pins are TopMetal1 straps.
+TopMetal2 belongs to the chip over the whole macro.
+
+The northeast corner, 25% of the core width by 30% of its height up to the die edge, is kept out for the chip's frequency synthesizer.
+The macro has no cells, signal wires or supply straps in it, nor in the 10 um halo along its west and south sides.
+The macro's outline is therefore L-shaped: the die less the keep-out, with the halo inside the macro.
+In r3 the die is 2,014.08 x 1,557.36 um and the keep-out runs from (1,505.76, 1,088.64) um to the die's northeast corner.
+
+The abstract shows the outline as an OVERLAP obstruction that traces it, while ``SIZE`` stays the bounding box.
+No layer has a shape inside the keep-out, and TopMetal2 has none at all.
+The chip can thus place the synthesizer against the outline, route through the corner and strap TopMetal2 anywhere over the macro.
+A chip placer that reads only ``SIZE`` sees the synthesizer overlap the macro, and must be told that the overlap is intended.
 
 Port timing
 -----------
@@ -55,11 +93,21 @@ Budgets are for the outside of the macro, counted from the mean clock arrival at
    * - ``s_axi_*``
      - ``axi_clk``
      - 7.5 ns both ways
+   * - ``scan_in[0:6]``, ``scan_out[0:6]`` in functional mode
+     - ``clk``
+     - 4.2 ns both ways
+   * - ``scan_in[7]``, ``scan_out[7]`` in functional mode
+     - ``axi_clk``
+     - 7.5 ns both ways
    * - every port, shift mode
      - both, 40 ns
      - 10 ns both ways
 
 Each input is assumed to be driven by an ``sg13g2_buf_4`` and each output to see 10 fF.
+Every budget's early side is 0 ns: an input must not change before the mean register clock, and the chip must accept an output that changes right after it.
+
+The timing models hold the macro's 5% derate in their setup and hold arcs but not in their clock-to-output arcs.
+The chip must apply its own 5% cell derate to the models as to its cells, and then times the outputs as the macro's sign-off does.
 
 Power
 -----
@@ -67,12 +115,55 @@ Power
 * The macro's supply pins are its TopMetal1 straps, VDD and VSS, running north to south every 50.4 um.
 * The chip is assumed to strap TopMetal2 east to west over the macro, each supply every 100 um, VDD from 25 um above the macro's bottom edge and VSS 50 um above each VDD strap. The static IR-drop analysis feeds each supply at those crossings (``signoff/power_sources.toml``, written by ``scripts/power_sources.py``).
 * The macro's share of the 3% static IR-drop limit per rail is the whole limit at these feed points. The chip's own drop down to the TopMetal2 straps adds to it and must be budgeted at the chip level.
+* The committed feed points lack the VSS strap at x = 2,000.88 um that r3's DEF has, so they hold 536 VSS points where the straps cross 557 (r3). The sign-off's IR-drop figure was taken with the committed list, which errs on the safe side.
 
-Views
------
+Test
+----
 
-The views are built from the routed layout by ``make views`` (after ``make gds``) and checked against the layout by ``make views-check``.
-They are written to ``build/views/``.
+* ``test_mode`` high routes the raw resets around the synchronisers and enables every clock gate; ``scan_en`` high selects shift.
+* Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain 7 holds the ``axi_clk`` registers and chains 0 to 6 the core registers.
+* Both must be held low in functional operation.
+
+SRAM test (open)
+~~~~~~~~~~~~~~~~
+
+How the eight SRAMs are to be tested is not decided.
+This paragraph records only what the RTL provides.
+Each SRAM is the kit's ``_bm_bist`` memory with its BIST inputs tied inactive inside the macro, so no memory test port reaches the macro's pins.
+The configuration bus reaches every word of every SRAM for reading, and two of the memories for writing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Bus read
+     - Bus write
+     - Other writer
+   * - 64x64 short codes
+     - every word, at any time
+     - every word, in 32-bit halves, at any time
+     - none
+   * - 256x32 long-code states
+     - every word, at any time
+     - every word, at any time
+     - none
+   * - 512x64 history
+     - every record
+     - no
+     - loop-engine log records, in ring order
+   * - 512x32 snapshot
+     - every word, while acquisition is idle
+     - no
+     - capture
+   * - 4 x 512x16 sums
+     - every word of each bank, while acquisition is idle
+     - no
+     - the dumps' read-modify-writes
+
+Views and corners
+-----------------
+
+``make views`` writes the views from the routed layout into ``build/views/``, and ``make views-check`` reads them back and holds them against the layout.
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +171,7 @@ They are written to ``build/views/``.
    * - File
      - Contents
    * - ``tucana_desp.lef``
-     - Abstract with the pins and obstructions
+     - Abstract with the pins, obstructions and the L-shaped outline
    * - ``tucana_desp.v``
      - Final netlist, without fill cells
    * - ``tucana_desp_slow.lib``, ``_typ.lib``, ``_fast.lib``
@@ -90,13 +181,159 @@ They are written to ``build/views/``.
    * - ``tucana_desp.func.sdc``, ``tucana_desp.shift.sdc``
      - Constraints of both modes
 
-The abstract has the VDD and VSS straps as TopMetal1 pins and the signal pins on the edges named under "Placement and pins".
+The abstract has the VDD and VSS straps as TopMetal1 pins and the signal pins on the edges named under "Pins and outline".
 Shapes are kept as drawn within 5 um of the edge and the rest of each layer up to TopMetal1 is covered, the halo included.
-The macro's outline is L-shaped: an OVERLAP obstruction traces the die less the keep-out corner, while ``SIZE`` stays the bounding box.
-No layer has a shape inside the keep-out, and TopMetal2 has none at all, so the chip may place the synthesizer against the outline, route through the corner and strap TopMetal2 anywhere over the macro.
+The router's abstract also covers the keep-out and TopMetal2, so the flow cuts it back to the outline (``flow/abstract_outline.tcl``).
 
 The timing models describe the functional mode.
 Each is written in a session of its own, because with several corners loaded the fast model takes the slow clock-to-output, and none includes a port driver, so the chip's drivers are counted once.
 Shift mode is timed from the netlist, the SPEF and the shift SDC.
 The platform's extraction rules hold one model, so the three SPEF files carry the same values.
 The SDC files state the port budgets against a register clock pin inside the macro, so they serve with the netlist and not with the timing models.
+
+The view check fails unless the abstract's OVERLAP shapes cover exactly the die less the keep-out, no shape of any layer lies inside the keep-out and none lies on TopMetal2.
+It also compares each file's pins with the layout's and reads every file back.
+
+The slow and fast models are also compared with flat timing of the netlist and its SPEF at the same corner, under the functional constraints with the port budgets counted from the clock pins.
+For a few ports of each interface the check compares the setup and hold slack, and for each clock the earliest and latest register clock arrival.
+The tolerance is 20 ps.
+The models carry each pin's load as one capacitance (81 fF at ``clk``), while flat timing sees part of it behind the clock net's resistance.
+Behind the assumed ``sg13g2_buf_4`` the models therefore put ``clk`` about 8 ps later than flat timing, and every core port moves with it; without a driving cell the two agree within 2 ps.
+20 ps is twice that effect and under a tenth of the core clock's 0.25 ns setup uncertainty.
+The models err on the optimistic side only at input setup and output hold, by at most 8 ps.
+
+.. list-table:: Largest difference between model and flat timing, r3
+   :header-rows: 1
+
+   * - Interface
+     - Slow
+     - Fast
+   * - samples (``smp0_i[7]``, ``smp0_q[3]``, ``smp1_valid``)
+     - 9 ps
+     - 8 ps
+   * - command and ranging (``cmd0_ready``, ``cmd1_ready``, ``cmd0_valid``, ``cmd1_sym[5]``, ``rng0_phase[25]``, ``rng1_epoch``, ``rng1_valid``)
+     - 11 ps
+     - 10 ps
+   * - bus (seven ``s_axi_*`` ports, both directions)
+     - 1 ps
+     - 1 ps
+   * - clocks, earliest and latest arrival
+     - 9 ps
+     - 8 ps
+
+``make views-check-bad`` shows the check failing on an abstract with an obstruction in the keep-out, one with a shape on TopMetal2, one whose OVERLAP is a plain rectangle, and on a fast model that lost a pin with a cut-off SPEF.
+The comparison fails on a copy of the slow model passed off as the fast one, on every figure.
+
+Integration trial
+-----------------
+
+``make integration-trial`` builds a stand-in chip top from the abstract, the slow and fast models and the kit's standard cells, and nothing else of the macro.
+It runs outside CI.
+
+* The die leaves 120 um around the macro. A placement and routing blockage from Metal1 to TopMetal1 stands for the synthesizer in the keep-out, against the L-shaped outline.
+* TopMetal2 straps 5 um wide run east to west over the whole die at the pitch above, VDD 25 um above the macro's bottom edge. Metal1 rails and TopMetal1 straps feed the chip's cells.
+* ``trial/chip_top.py`` writes the netlist from the abstract's pins and the model's clocks: a toggling flop drives each of the macro's 121 inputs, a flop loads each of its 123 outputs, and a buffer drives each clock pin.
+* The chip's cells are placed, then routed on Metal2 to Metal5 by global and detailed routing.
+* Each corner is timed in a session of its own with its models, ideal clocks, the macro's periods, uncertainties and derates, and ``test_mode`` and ``scan_en`` held low.
+
+The trial fails on a router error, on any routing violation, on a pin that is reached only through the macro's obstructions or not at all, on a negative slack and on an outside delay beyond its budget.
+``make integration-trial-bad`` shows it failing on a copy of the abstract with the east pins moved 10 um inside (76 pins reached only through the obstructions) and on flops clocked straight from the macro's clock net (hold missed by up to 1.24 ns at the slow corner).
+
+On r3's views the trial passed, in about 2 s.
+Every one of the 246 signal pins was connected, with 0 routing violations, 0 pins reached through obstructions and 0 wiring faults.
+The TopMetal2 straps landed on the macro's TopMetal1 pins at 574 VDD and 557 VSS points, the same points that ``scripts/power_sources.py`` finds in r3's DEF.
+
+.. list-table:: Trial timing on r3's views, worst of each interface (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Interface
+     - Pins
+     - Setup slack
+     - Hold slack
+     - Late outside
+     - Budget
+   * - slow
+     - samples
+     - 22
+     - 7.042
+     - 1.197
+     - 0.316
+     - 3.3
+   * - slow
+     - command and ranging
+     - 76
+     - 5.746
+     - 0.988
+     - 0.290
+     - 4.2
+   * - slow
+     - bus
+     - 110
+     - 13.546
+     - 0.414
+     - 0.366
+     - 7.5
+   * - slow
+     - scan, chains 0 to 6
+     - 14
+     - 5.994
+     - 0.841
+     - 0.302
+     - 4.2
+   * - slow
+     - scan, chain 7
+     - 2
+     - 15.023
+     - 0.669
+     - 0.298
+     - 7.5
+   * - fast
+     - samples
+     - 22
+     - 7.639
+     - 0.473
+     - 0.137
+     - 3.3
+   * - fast
+     - command and ranging
+     - 76
+     - 7.115
+     - 0.373
+     - 0.126
+     - 4.2
+   * - fast
+     - bus
+     - 110
+     - 15.094
+     - 0.140
+     - 0.157
+     - 7.5
+   * - fast
+     - scan, chains 0 to 6
+     - 14
+     - 7.240
+     - 0.329
+     - 0.131
+     - 4.2
+   * - fast
+     - scan, chain 7
+     - 2
+     - 15.702
+     - 0.244
+     - 0.129
+     - 7.5
+
+Late outside is the arrival at an input pin, or the time the chip takes after an output pin up to its flop's setup, counted from the ideal edge.
+On the early side every input arrived at least 0.108 ns after the edge and no output's flop needed it later than the edge.
+The ideal edge stands at the macro's latest register, which lies somewhat after the mean that the budgets count from; no port came near its budget.
+Untimed were the two resets, which the models do not time, the 16 input bits that the macro never reads, and ``test_mode`` and ``scan_en``.
+
+Not tried
+---------
+
+* a clock tree at the chip balanced to the macro's insertion delay, and the 300 ps pin skew between ``clk`` and ``axi_clk``;
+* shift mode at the chip, and the typical model;
+* chip wiring across the keep-out, which the synthesizer's blockage closed in the trial;
+* the GDS, which the trial did not need: no DRC, LVS or antenna check of a chip top with the macro's layout in it;
+* the chip's IR drop, and the macro's with the feed points of r3's DEF.
