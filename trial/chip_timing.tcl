@@ -49,7 +49,7 @@ set_timing_derate -late 1.05 -net_delay
 
 # BUDGETS
 # The outside budgets of the integration notes, by pin, the first pattern
-# that matches. Resets have none and are only timed through the model.
+# that matches. Resets have none.
 set budgets {
   smp* {samples 3.3}
   cmd* {command 4.2}
@@ -62,11 +62,11 @@ set budgets {
 }
 
 # PORTS
-# A pin's outside delay counts from the clock edge at 0. An input's is the arrival at the pin. An output's is
-# what the chip takes after the pin up to its flop's setup (late) or leaves
-# the macro for the flop's hold (early): the required time at the pin from the
-# capturing edge, without the uncertainty that the macro's budget already
-# holds.
+# A pin's outside delay counts from the ideal edge. An input's is the arrival
+# at the pin. An output's is what the chip takes after the pin up to its
+# flop's setup (late), or asks of the macro for its flop's hold (early): the
+# required time at the pin from the capturing edge, less the uncertainty that
+# the macro's budget already holds.
 set results {}
 set untimed {}
 foreach iterm [[$block findInst u_macro] getITerms] {
@@ -93,9 +93,9 @@ foreach iterm [[$block findInst u_macro] getITerms] {
   }
   set clock ""
   foreach other [[$iterm getNet] getITerms] {
-    set flop_clock [$other getInst]
-    if {[$flop_clock getName] ne "u_macro" && [$flop_clock findITerm CLK] ne "NULL"} {
-      set clock [dict get $clock_of_net [[[$flop_clock findITerm CLK] getNet] getName]]
+    set flop [$other getInst]
+    if {$flop ne [$iterm getInst] && [$flop findITerm CLK] ne "NULL"} {
+      set clock [dict get $clock_of_net [[[$flop findITerm CLK] getNet] getName]]
     }
   }
   if {$clock eq ""} {
