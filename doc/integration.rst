@@ -4,7 +4,7 @@ Integration notes
 Tucana-DESP is delivered as one flat hard macro, ``tucana_desp``, in IHP SG13G2.
 These notes say what the chip must provide around it, what it assumes of the chip and what we tried on a stand-in chip top.
 Ports and registers are specified in *Tucana-DESP interface*.
-Figures marked r3 come from the routed layout of run r3 (flow at ``876bc09``, RTL ``b14f887``), whose views and trial were made at commit ``c8fef58``.
+Figures marked r3 come from the routed layout of run r3 (flow at ``876bc09``, RTL ``b14f887``), whose views and trial were made at commit ``3a87308``.
 The final layout will come from a closure run at a smaller outline and will give new figures.
 
 Clocks
