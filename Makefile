@@ -95,6 +95,14 @@ EARLY_OUT ?= $(BUILD_DIR)/signoff_early
 early: $(EARLY_INPUT)
 	signoff run signoff/tucana_desp.toml --early $(EARLY_INPUT) --out $(EARLY_OUT)
 
+# WHOLE SIGN-OFF
+# From a clean checkout: the design to GDS and its views, the whole sign-off
+# run and the project's own checks, ending with one line that counts them.
+# It runs outside CI.
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
+
 # CONTINUOUS INTEGRATION
 # Each step runs even after another has failed; the last line counts them
 ci:

@@ -590,15 +590,15 @@ Floorplan
 ---------
 
 The macro is a rectangle 1.3 times as wide as it is high.
-Its core is sized from the synthesized netlist at 52% utilisation of the core less the keep-out and its halo:
+Until RTL freeze its core was sized from the synthesized netlist at 52% utilisation of the core less the keep-out and its halo:
 
 * standard-cell area after synthesis, plus the exact growth of the scan swap (the area of each flip-flop's scan twin);
 * times 1.18 for the clock trees, hold buffers and repair;
 * plus the eight macros, 511,037 um²;
 * divided by 0.52, plus the keep-out and halo.
 
-At 16 lanes this gives 1,446,649 um² needed and a core of 1,981 x 1,527 um (die 2,001 x 1,550 um).
-The northeast corner, 25% of the core width by 30% of its height (495 x 458 um), is kept out for the chip's frequency synthesizer, with a 10 um halo.
+Since the freeze the outline is fixed at a die of 1,988.16 x 1,527.12 um and a core of 1,968.00 x 1,504.44 um, derived from the routed area in section RTL freeze.
+The northeast corner, 25% of the core width by 30% of its height (492 x 451 um), is kept out for the chip's frequency synthesizer, with a 10 um halo.
 It holds a placement blockage and a routing obstruction on every layer, and no grid.
 
 Macro placement follows the data flow:
@@ -610,6 +610,8 @@ Macro placement follows the data flow:
 
 The whole loop engine is placed in a region of its own under the history memory, sized at 42% density from its synthesized area after the scan swap: 16,757 cells and 310,925 um² give a region of 861 x 862 um (run r3).
 The region is dissolved after placement, so that buffers added later may sit in it.
+During global placement each register-file cell keeps one free site on either side, and a partial blockage at 40% density covers 80 um around the code memory's southwest corner, where the wires from its south-facing pins turn west.
+Both were added at the frozen outline, where global routing first ran over at those two places (record f_closure).
 Until run r2 the region held only the register file and ALU at 65%, and global routing overflowed around it; the runs that led to the present region are recorded with run r3.
 
 Pins: samples, ``clk`` and ``rst_n`` on the south edge in the sample gap; command and ranging on the east edge below the keep-out; the bus, its clock and reset, and the test ports on the west edge.
@@ -639,13 +641,15 @@ The cases of the second review (Design review, section Second review) then chang
 * the loop engine counts the handover time in units of 128 samples, so that the time from an early row's stamp stays within the multiplier's operand;
 * tracking runs the long-code epoch search to a settled verdict and drives the ranging valid outputs (case 14).
 
-Run r2 took the RTL of ``b14f887`` through the same flow and a whole sign-off run (so3).
+Runs r2 and r3 took the RTL of ``b14f887`` through the same flow and whole sign-off runs (so3 to so5).
 
-The final outline is derived from the routed cell area of that pass:
+The final outline is derived from the routed cell area of the frozen RTL in run r3:
 
-* routed standard cells 889,778 um² and macros 511,037 um², 1,400,815 um² in all;
-* at 52% utilisation the core less the keep-out and halo must be 2,693,875 um²;
-* with the keep-out at 25% by 30% of the core plus its 10 um halo, and the die 1.3 times as wide as it is high with the present core margins (10.08 um at the sides, 11.34 um at top and bottom), that gives a die of 1,974.2 x 1,518.7 um and a core of 1,954.1 x 1,496.0 um.
+* routed standard cells 910,744 um² and macros 511,037 um², 1,421,781 um² in all;
+* at 52% utilisation the core less the keep-out and halo must be 2,734,194 um²;
+* with the keep-out at 25% by 30% of the core plus its 10 um halo, the die 1.3 times as wide as it is high and core margins of 10.08 um at the sides and 11.34 um at top and bottom, that gives a die of about 1,988.5 x 1,529.6 um;
+* rounded down to whole sites (0.48 um) and rows (3.78 um), the core is 4,100 sites by 398 rows, 1,968.00 x 1,504.44 um, and the die 1,988.16 x 1,527.12 um (3,036,159 um², 1.302:1).
 
-The outline of run r1, 2,001.1 x 1,549.8 um, was sized from the synthesized area with a growth factor of 1.18, and the routed growth came to 1.31 over synthesis, since the scan swap is counted apart.
-The derived outline is 1.4% narrower and 2.0% lower, and becomes the outline goal once it joins the locked limits.
+At that outline r3's routed area fills 52.1% of the core less the keep-out and halo.
+The flow takes the outline in microns (``DIE_AREA`` and ``CORE_AREA``), and the floorplan check holds the placed and routed layouts to it.
+An earlier derivation used run r1's routed area (889,778 um², from the RTL of the first freeze), which would have put the frozen RTL at 52.8%.

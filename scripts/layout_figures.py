@@ -1,5 +1,6 @@
 import math
 import os
+import re
 import sys
 
 import odb
@@ -87,6 +88,19 @@ def standard_cells(block):
         yield inst
 
 
+# Units by instance name, first match. Cells that the layout adds (clock
+# trees, repair and hold buffers, ties, diodes) carry no unit's name.
+UNITS = [("u_sample", r"^u_sample[./]"), ("u_acq", r"^u_acq[./]"), ("u_trk", r"^u_trk[./]"),
+         ("u_le.u_rf", r"^u_le[./]u_rf[./]"), ("u_le", r"^u_le[./]"), ("u_ctrl", r"^u_ctrl[./]")]
+
+
+def unit_of(name):
+    for unit, pattern in UNITS:
+        if re.match(pattern, name):
+            return unit
+    return "layout"
+
+
 def shapes_in(block, halo_box):
     """Counts of shapes that were read, and of those that reach the halo box."""
     read = {"wire": 0, "via": 0, "special wire": 0, "special via": 0, "pin": 0}
@@ -149,6 +163,15 @@ def figures(def_file, settings, planned_cells):
 
     # CELL COUNT
     print(f"standard cells: {len(cells):,}, {len(cells) / planned_cells:.2f} times the planned {planned_cells:,}")
+    counts = {}
+    for inst in cells:
+        unit = unit_of(inst.getName())
+        count, unit_area = counts.get(unit, (0, 0))
+        counts[unit] = (count + 1, unit_area + inst.getMaster().getWidth() * inst.getMaster().getHeight())
+    for unit, _ in UNITS + [("layout", None)]:
+        count, unit_area = counts.get(unit, (0, 0))
+        print(f"unit {unit:10} {count:7,} cells {unit_area / dbu ** 2:10,.0f} um2")
+    check(sum(count for count, _ in counts.values()) == len(cells), "cells of no unit")
 
     # KEEP-OUT AND HALO
     placed = [inst.getName() for inst in block.getInsts() if overlaps(box_of(inst.getBBox()), halo_box)]

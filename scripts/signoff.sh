@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+out=${SIGNOFF_OUT:-build/signoff/make_signoff}
+jobs=${SIGNOFF_JOBS:-8}
+log_dir=build/make_signoff
+mkdir -p "$log_dir"
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  echo "=== $name"
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - started)) s)"
+    tail -25 "$log_dir/$name.log"
+  fi
+}
+
+# Sign-off passes only on its PASS verdict: OPEN still has items pending
+signoff_verdict() {
+  signoff run signoff/tucana_desp.toml -j "$jobs" --out "$out" ${SIGNOFF_ARGS:-}
+  local status=$?
+  [ "$status" -eq 0 ] && tail -n 1 "$log_dir/signoff.log" | grep -q "^ *SIGNOFF PASS"
+}
+
+# BUILD
+# Synthesis to GDS with the ECO stage, then the hand-off views
+step build make gds
+step views make views
+
+# SIGN-OFF
+step signoff signoff_verdict
+
+# OWN CHECKS
+final=build/layout/tucana_desp
+step scan_shift make scan-shift SCAN_LAYOUT=$final.odb
+step reset_x make reset-x
+step floorplan make layout-check layout-check-routed
+step sram_registers make sram-registers
+step mac_writes make mac-writes
+step views_check make views-check
+step paths make paths SIGNOFF_OUT="$out"
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "MAKE SIGNOFF: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
