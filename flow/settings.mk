@@ -126,3 +126,15 @@ ANTENNA_MARGIN = 10
 GDS_FILES = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(foreach macro,$(MACRO_NAMES),$(SRAM_DIR)/gds/$(macro).gds)
 GDS_ALLOW_EMPTY = RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# LAYOUT REPORTS
+# Sign-off's extraction of the routed layout, one SPEF a corner
+PARASITICS_DIR = $(BUILD)/signoff_par/parasitics
+SLOW_SPEF = slow_1p08V_125C.spef
+FAST_SPEF = fast_1p32V_m40C.spef
+WORST_PATHS_COUNT = 5
+# The integrator loop runs from the register file's registers through the
+# loop engine's adder back into them
+LOOP_REGISTERS = ^u_le[./]u_rf[./]
+LOOP_ENGINE = ^u_le[./]
+SRAM_OUTPUT_PIN = A_DOUT

@@ -162,3 +162,78 @@ bench-sim:
 	  || { tail -n 5 $(CHECKS_DIR)/bench/$(BENCH_TEST).log; echo "the last line is not BENCH PASS"; exit 1; }
 
 .PHONY: bench-sim
+
+# ROUTED LAYOUT REPORTS
+# On the layout that stands in build/layout, which these targets read as it is
+# and never rebuild. The extraction comes from sign-off, one SPEF a corner.
+ROUTED_DB ?= $(LAYOUT_DIR)/$(DESIGN_NAME).odb
+ROUTED_DEF ?= $(LAYOUT_DIR)/$(DESIGN_NAME).def
+REPORTS_DIR = $(LAYOUT_DIR)/reports
+
+.PHONY: signoff-parasitics worst-paths worst-paths-bad
+
+signoff-parasitics:
+	signoff run signoff/tucana_desp.toml --only parasitics -j 4 --out $(BUILD_DIR)/signoff_par
+
+# WORST PATHS
+# One session of the router for each mode and corner, setup at the slow corner
+# and hold at the fast one. The report is written only when every session found
+# every path it looks for.
+WORST_PATHS_DB ?= $(ROUTED_DB)
+WORST_PATHS_SPEF_DIR ?= $(PARASITICS_DIR)
+WORST_PATHS_REPORT ?= $(REPORTS_DIR)/worst_paths.txt
+WORST_PATHS_RUNS = func_slow func_fast shift_slow shift_fast
+
+worst-paths:
+	@test -f "$(WORST_PATHS_DB)" || { echo "WORST PATHS FAIL: no database $(WORST_PATHS_DB)"; exit 1; }
+	@mkdir -p $(dir $(WORST_PATHS_REPORT)) $(LAYOUT_DIR)/logs
+	@rm -f $(WORST_PATHS_REPORT) $(addprefix $(WORST_PATHS_REPORT).,$(WORST_PATHS_RUNS))
+	@for run in $(WORST_PATHS_RUNS); do \
+	  mode=$${run%_*}; corner=$${run#*_}; \
+	  case $$corner in slow) spef=$(SLOW_SPEF) ;; fast) spef=$(FAST_SPEF) ;; esac; \
+	  log=$(LAYOUT_DIR)/logs/worst_paths_$$run.log; \
+	  WORST_PATHS_DB=$(WORST_PATHS_DB) WORST_PATHS_MODE=$$mode WORST_PATHS_CORNER=$$corner \
+	    WORST_PATHS_SPEF=$(WORST_PATHS_SPEF_DIR)/$$spef WORST_PATHS_COUNT=$(WORST_PATHS_COUNT) \
+	    WORST_PATHS_OUT=$(WORST_PATHS_REPORT).$$run LOOP_REGISTERS='$(LOOP_REGISTERS)' \
+	    LOOP_ENGINE='$(LOOP_ENGINE)' SRAM_OUTPUT_PIN=$(SRAM_OUTPUT_PIN) \
+	    $(PNR) scripts/worst_paths.tcl > $$log 2>&1 \
+	    || { grep "^WORST PATHS FAIL" $$log || tail -n 20 $$log; \
+	         rm -f $(addprefix $(WORST_PATHS_REPORT).,$(WORST_PATHS_RUNS)); exit 1; }; \
+	done
+	@{ echo "Worst paths of $(WORST_PATHS_DB)"; \
+	  for run in $(WORST_PATHS_RUNS); do echo; cat $(WORST_PATHS_REPORT).$$run || exit 1; done; } > $(WORST_PATHS_REPORT).new
+	@rm -f $(addprefix $(WORST_PATHS_REPORT).,$(WORST_PATHS_RUNS))
+	@mv $(WORST_PATHS_REPORT).new $(WORST_PATHS_REPORT)
+	@cat $(WORST_PATHS_REPORT)
+	@echo "WORST PATHS PASS: $(WORST_PATHS_REPORT)"
+
+# The report must fail, and leave no report, without SPEF and on a copy of the
+# database whose history memory drives nothing from its read data pins
+WORST_PATHS_BAD_DIR = $(CHECKS_DIR)/worst_paths_bad
+WORST_PATHS_CUT_MACRO = u_ctrl.u_history.u_macro
+
+worst-paths-bad:
+	@mkdir -p $(WORST_PATHS_BAD_DIR)/no_spef
+	@echo "case without SPEF:"
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) worst-paths \
+	    WORST_PATHS_SPEF_DIR=$(WORST_PATHS_BAD_DIR)/no_spef WORST_PATHS_REPORT=$(WORST_PATHS_BAD_DIR)/no_spef.txt \
+	    > $(WORST_PATHS_BAD_DIR)/no_spef.log 2>&1; then \
+	  echo "WORST PATHS BAD FAIL: the report passed without SPEF"; exit 1; \
+	fi
+	@grep "^WORST PATHS FAIL: no SPEF" $(WORST_PATHS_BAD_DIR)/no_spef.log \
+	  || { echo "WORST PATHS BAD FAIL: the report failed for another reason"; tail -n 5 $(WORST_PATHS_BAD_DIR)/no_spef.log; exit 1; }
+	@test ! -e $(WORST_PATHS_BAD_DIR)/no_spef.txt || { echo "WORST PATHS BAD FAIL: a report was left"; exit 1; }
+	@echo "case without the read paths of $(WORST_PATHS_CUT_MACRO):"
+	@CUT_INPUT_DB=$(WORST_PATHS_DB) CUT_OUTPUT_DB=$(WORST_PATHS_BAD_DIR)/cut.odb CUT_MACRO=$(WORST_PATHS_CUT_MACRO) \
+	  SRAM_OUTPUT_PIN=$(SRAM_OUTPUT_PIN) $(PNR) scripts/cut_read_data.tcl > $(WORST_PATHS_BAD_DIR)/cut.log 2>&1 \
+	  || { tail -n 20 $(WORST_PATHS_BAD_DIR)/cut.log; exit 1; }
+	@grep "^cut " $(WORST_PATHS_BAD_DIR)/cut.log
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) worst-paths \
+	    WORST_PATHS_DB=$(WORST_PATHS_BAD_DIR)/cut.odb WORST_PATHS_REPORT=$(WORST_PATHS_BAD_DIR)/cut.txt \
+	    > $(WORST_PATHS_BAD_DIR)/cut_report.log 2>&1; then \
+	  echo "WORST PATHS BAD FAIL: the report passed without the read paths"; exit 1; \
+	fi
+	@grep "^WORST PATHS FAIL: no .* path from $(WORST_PATHS_CUT_MACRO) " $(WORST_PATHS_BAD_DIR)/cut_report.log \
+	  || { echo "WORST PATHS BAD FAIL: the report failed for another reason"; tail -n 5 $(WORST_PATHS_BAD_DIR)/cut_report.log; exit 1; }
+	@test ! -e $(WORST_PATHS_BAD_DIR)/cut.txt || { echo "WORST PATHS BAD FAIL: a report was left"; exit 1; }
+	@echo "WORST PATHS BAD PASS: the report failed without SPEF and without the read paths of $(WORST_PATHS_CUT_MACRO)"
