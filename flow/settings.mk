@@ -138,3 +138,11 @@ WORST_PATHS_COUNT = 5
 LOOP_REGISTERS = ^u_le[./]u_rf[./]
 LOOP_ENGINE = ^u_le[./]
 SRAM_OUTPUT_PIN = A_DOUT
+# The specification leaves about 1 ns of the read path for the wire into the
+# read register at the macro pins (section Margins), with no buffer planned on
+# the read data. Unbuffered, A_DOUT drives at most 64 fF (the SRAM Liberty),
+# which is about 350 um of the platform's signal wire at 0.173 fF/um besides
+# the register's 3 fF. At that load the pin and the wire take about 0.15 ns of
+# the margin, so the pin's limit binds before the time does. Routes run longer
+# than the Manhattan span between the pins, so the bound on that span is 300 um.
+SRAM_OUTPUT_BOUND = 300

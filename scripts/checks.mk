@@ -168,9 +168,10 @@ bench-sim:
 # and never rebuild. The extraction comes from sign-off, one SPEF a corner.
 ROUTED_DB ?= $(LAYOUT_DIR)/$(DESIGN_NAME).odb
 ROUTED_DEF ?= $(LAYOUT_DIR)/$(DESIGN_NAME).def
+REPAIRED_DEF ?= $(LAYOUT_DIR)/10_repair_place.def
 REPORTS_DIR = $(LAYOUT_DIR)/reports
 
-.PHONY: signoff-parasitics worst-paths worst-paths-bad
+.PHONY: signoff-parasitics worst-paths worst-paths-bad sram-outputs sram-outputs-bad
 
 signoff-parasitics:
 	signoff run signoff/tucana_desp.toml --only parasitics -j 4 --out $(BUILD_DIR)/signoff_par
@@ -237,3 +238,39 @@ worst-paths-bad:
 	  || { echo "WORST PATHS BAD FAIL: the report failed for another reason"; tail -n 5 $(WORST_PATHS_BAD_DIR)/cut_report.log; exit 1; }
 	@test ! -e $(WORST_PATHS_BAD_DIR)/cut.txt || { echo "WORST PATHS BAD FAIL: a report was left"; exit 1; }
 	@echo "WORST PATHS BAD PASS: the report failed without SPEF and without the read paths of $(WORST_PATHS_CUT_MACRO)"
+
+# SRAM READ REGISTERS
+# Distance from each read data pin to its first register, and the way there
+# through the cells before it, held to SRAM_OUTPUT_BOUND in the placed layout
+# after repair and in the routed one
+SRAM_OUTPUTS_LAYOUTS ?= placed:$(REPAIRED_DEF) routed:$(ROUTED_DEF)
+SRAM_OUTPUTS_REPORT ?= $(REPORTS_DIR)/sram_outputs.txt
+
+sram-outputs:
+	@mkdir -p $(dir $(SRAM_OUTPUTS_REPORT))
+	@SRAM_OUTPUT_PIN=$(SRAM_OUTPUT_PIN) SRAM_OUTPUT_BOUND=$(SRAM_OUTPUT_BOUND) \
+	  openroad -python -exit scripts/check_sram_outputs.py $(SRAM_OUTPUTS_LAYOUTS) > $(SRAM_OUTPUTS_REPORT) 2>&1; \
+	status=$$?; \
+	grep -v -E '^\[|^(OpenROAD|Features|This program|Components|$$)' $(SRAM_OUTPUTS_REPORT); \
+	grep -q '^SRAM OUTPUTS' $(SRAM_OUTPUTS_REPORT) \
+	  || { echo "SRAM OUTPUTS FAIL: the check stopped without a verdict (exit $$status)"; exit 1; }; \
+	exit $$status
+
+# The check must also fail on a copy of the repaired layout with one read
+# register of the first macro by name moved twice the bound from its pin
+SRAM_OUTPUTS_BAD_DIR = $(CHECKS_DIR)/sram_outputs_bad
+
+sram-outputs-bad:
+	@mkdir -p $(SRAM_OUTPUTS_BAD_DIR)
+	@SRAM_OUTPUT_PIN=$(SRAM_OUTPUT_PIN) SRAM_OUTPUT_BOUND=$(SRAM_OUTPUT_BOUND) \
+	  openroad -python -exit scripts/check_sram_outputs.py --inject $(REPAIRED_DEF) $(SRAM_OUTPUTS_BAD_DIR)/moved.def \
+	  > $(SRAM_OUTPUTS_BAD_DIR)/inject.log 2>&1 || { tail -n 20 $(SRAM_OUTPUTS_BAD_DIR)/inject.log; exit 1; }
+	@grep "^moved " $(SRAM_OUTPUTS_BAD_DIR)/inject.log
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-outputs \
+	    SRAM_OUTPUTS_LAYOUTS=moved:$(SRAM_OUTPUTS_BAD_DIR)/moved.def SRAM_OUTPUTS_REPORT=$(SRAM_OUTPUTS_BAD_DIR)/moved.txt; then \
+	  echo "SRAM OUTPUTS BAD FAIL: the check passed with a register moved"; exit 1; \
+	fi
+	@macro=$$(sed -n 's/^moved .* of \([^ ]*\) by .*/\1/p' $(SRAM_OUTPUTS_BAD_DIR)/inject.log); \
+	grep -q "^FAIL: moved: $$macro has 1 of " $(SRAM_OUTPUTS_BAD_DIR)/moved.txt \
+	  || { echo "SRAM OUTPUTS BAD FAIL: the moved register of $$macro was not found"; exit 1; }; \
+	echo "SRAM OUTPUTS BAD PASS: the check failed on the moved register of $$macro"
