@@ -174,3 +174,26 @@ $(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/tucana_desp.gds $(FLOW_DIR)/picture_rout
 routed-picture: $(LAYOUT_DIR)/routed.png
 
 .PHONY: routed-picture
+
+# UNIT PICTURES
+# Standard cells coloured by unit in the placed and the routed DEF that stand
+# in the layout folder, which is not rebuilt for them. LAYOUT_RUN names the run
+# in the pictures.
+LAYOUT_RUN ?=
+
+unit-pictures:
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@for layout in "placed:global placement:$(LAYOUT_DIR)/9_global_place.def" "routed:routed:$(FINAL).def"; do \
+	  name=$${layout%%:*}; stage=$${layout#*:}; stage=$${stage%%:*}; def=$${layout##*:}; \
+	  test -f $$def || { echo "UNIT PICTURE FAIL: no layout $$def"; exit 1; }; \
+	  picture=$(LAYOUT_DIR)/$${name}_units.png; \
+	  UNIT_PATTERNS='$(UNIT_PATTERNS)' QT_QPA_PLATFORM=offscreen klayout -zz -rd layout_def=$$def -rd picture=$$picture \
+	    -rd label="$(if $(LAYOUT_RUN),$(LAYOUT_RUN) )$$stage" -r $(FLOW_DIR)/picture_units.py \
+	    > $(LAYOUT_DIR)/logs/picture_$${name}_units.log 2>&1 \
+	    || { tail $(LAYOUT_DIR)/logs/picture_$${name}_units.log; exit 1; }; \
+	  size=$$(stat -c %s $$picture); \
+	  test $$size -le $(UNIT_PICTURE_LIMIT) || { echo "UNIT PICTURE FAIL: $$picture has $$size bytes"; exit 1; }; \
+	  echo "$$picture: $$(grep '^PICTURE' $(LAYOUT_DIR)/logs/picture_$${name}_units.log | cut -d' ' -f2-)"; \
+	done
+
+.PHONY: unit-pictures

@@ -146,3 +146,8 @@ SRAM_OUTPUT_PIN = A_DOUT
 # the margin, so the pin's limit binds before the time does. Routes run longer
 # than the Manhattan span between the pins, so the bound on that span is 300 um.
 SRAM_OUTPUT_BOUND = 300
+# Units of the placement pictures. A cell takes the first pattern that its
+# name matches.
+UNIT_PICTURE_LIMIT = 409600
+UNIT_PATTERNS = u_sample=^u_sample[./] u_acq=^u_acq[./] u_trk=^u_trk[./] \
+  u_le.u_rf=^u_le[./]u_rf[./] u_le=^u_le[./] u_ctrl=^u_ctrl[./]

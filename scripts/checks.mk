@@ -171,7 +171,9 @@ ROUTED_DEF ?= $(LAYOUT_DIR)/$(DESIGN_NAME).def
 REPAIRED_DEF ?= $(LAYOUT_DIR)/10_repair_place.def
 REPORTS_DIR = $(LAYOUT_DIR)/reports
 
-.PHONY: signoff-parasitics worst-paths worst-paths-bad sram-outputs sram-outputs-bad
+.PHONY: signoff-parasitics worst-paths worst-paths-bad sram-outputs sram-outputs-bad routed-reports
+
+routed-reports: worst-paths sram-outputs unit-pictures
 
 signoff-parasitics:
 	signoff run signoff/tucana_desp.toml --only parasitics -j 4 --out $(BUILD_DIR)/signoff_par
