@@ -193,3 +193,36 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - 0
      - 910,744
      - :doc:`so5_signoff`
+   * - e1
+     - ``876bc09`` with the history memory's wrapper in the loop-engine region
+     - global route, stopped by the routing gate
+     - -
+     - +0.658
+     - -
+     - +0.068
+     - 33
+     - -
+     - -
+     - :doc:`e_read_registers`
+   * - e2
+     - ``876bc09`` with every SRAM's read registers moved to their pins in repair
+     - global route, stopped by the routing gate
+     - -
+     - +0.863
+     - -
+     - +0.045
+     - 2
+     - -
+     - -
+     - :doc:`e_read_registers`
+   * - e3
+     - ``876bc09`` with the history memory's read registers moved to their pins in repair
+     - detailed route
+     - 47,973
+     - +0.875
+     - 0.00
+     - +0.008
+     - 0
+     - 0
+     - 913,276
+     - :doc:`e_read_registers`

@@ -173,7 +173,7 @@ REPORTS_DIR = $(LAYOUT_DIR)/reports
 
 .PHONY: signoff-parasitics worst-paths worst-paths-bad sram-outputs sram-outputs-bad routed-reports
 
-routed-reports: worst-paths sram-outputs unit-pictures
+routed-reports: worst-paths unit-pictures sram-outputs
 
 signoff-parasitics:
 	signoff run signoff/tucana_desp.toml --only parasitics -j 4 --out $(BUILD_DIR)/signoff_par
