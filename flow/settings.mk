@@ -139,3 +139,28 @@ ECO_HOLD_MARGIN = 0.03
 GDS_FILES = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(foreach macro,$(MACRO_NAMES),$(SRAM_DIR)/gds/$(macro).gds)
 GDS_ALLOW_EMPTY = RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# LAYOUT REPORTS
+# Sign-off's extraction of the routed layout, one SPEF a corner
+PARASITICS_DIR = $(BUILD)/signoff_par/parasitics
+SLOW_SPEF = slow_1p08V_125C.spef
+FAST_SPEF = fast_1p32V_m40C.spef
+WORST_PATHS_COUNT = 5
+# The integrator loop runs from the register file's registers through the
+# loop engine's adder back into them
+LOOP_REGISTERS = ^u_le[./]u_rf[./]
+LOOP_ENGINE = ^u_le[./]
+SRAM_OUTPUT_PIN = A_DOUT
+# The specification leaves about 1 ns of the read path for the wire into the
+# read register at the macro pins (section Margins), with no buffer planned on
+# the read data. Unbuffered, A_DOUT drives at most 64 fF (the SRAM Liberty),
+# which is about 350 um of the platform's signal wire at 0.173 fF/um besides
+# the register's 3 fF. At that load the pin and the wire take about 0.15 ns of
+# the margin, so the pin's limit binds before the time does. Routes run longer
+# than the Manhattan span between the pins, so the bound on that span is 300 um.
+SRAM_OUTPUT_BOUND = 300
+# Units of the placement pictures. A cell takes the first pattern that its
+# name matches.
+UNIT_PICTURE_LIMIT = 409600
+UNIT_PATTERNS = u_sample=^u_sample[./] u_acq=^u_acq[./] u_trk=^u_trk[./] \
+  u_le.u_rf=^u_le[./]u_rf[./] u_le=^u_le[./] u_ctrl=^u_ctrl[./]
