@@ -215,6 +215,68 @@ proc outside_pin {iterm halo} {
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set halo [expr {round($::env(MACRO_PLACE_HALO) * $dbu) + $row_height}]
 set reach [expr {round($::env(SRAM_OUTPUT_REACH) * $dbu)}]
+
+# SRAM READ REGISTERS
+# The history memory's pins face the loop-engine region, which kept its read
+# registers out during global placement, and the code memory's registers
+# gather west of it, next to their readers. Every read register of the
+# memories that SRAM_READ_MACROS names, and each one farther than
+# SRAM_OUTPUT_REACH from its pin of the others, is moved in front of the pin
+# with the gates and buffers between them, now that the region is gone.
+# Moving all of the other memories' registers crowded the code memory's west
+# end in global routing (record e_read_registers).
+proc read_cells {iterm depth} {
+  set cells {}
+  foreach load [[$iterm getNet] getITerms] {
+    set inst [$load getInst]
+    if {![$load isInputSignal] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lappend cells $inst
+    if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]] || $depth >= 4} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend cells {*}[read_cells $output [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $cells
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set all_cells [regexp $::env(SRAM_READ_MACROS) [$inst getName]]
+  foreach iterm [$inst getITerms] {
+    if {![string match $::env(SRAM_OUTPUT_PIN)* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set cells [read_cells $iterm 0]
+    set pin_box [$iterm getBBox]
+    set distance 0
+    foreach cell $cells {
+      if {[regexp {^sg13g2_s?df} [[$cell getMaster] getName]]} {
+        lassign [$cell getLocation] x y
+        set distance [expr {max($distance, abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin]))}]
+      }
+    }
+    if {!$all_cells && $distance <= $reach} {
+      continue
+    }
+    lassign [outside_pin $iterm $halo] x y
+    foreach cell $cells {
+      $cell setLocation $x $y
+      incr moved
+    }
+  }
+}
+puts "SRAM read cells moved: $moved"
+detailed_placement
+
 set sram_buffers 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -232,7 +294,7 @@ foreach inst [$block getInsts] {
         set distance [expr {max($distance, abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin]))}]
       }
     }
-    if {$distance <= $reach} {
+    if {!$all_cells && $distance <= $reach} {
       continue
     }
     lassign [outside_pin $iterm $halo] x y

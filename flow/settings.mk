@@ -82,6 +82,7 @@ DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13
   sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 FANOUT_TREE_SIZE = 8
 FANOUT_TREE_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+SRAM_READ_MACROS = ^u_ctrl[./]u_(history|code)[./]
 SRAM_OUTPUT_REACH = 200
 SRAM_OUTPUT_BUFFER = sg13g2_buf_4
 PORT_BUFFER = sg13g2_buf_4

@@ -47,10 +47,10 @@ final=build/layout/tucana_desp
 step scan_shift make scan-shift SCAN_LAYOUT=$final.odb
 step reset_x make reset-x
 step floorplan make layout-check layout-check-routed
-step sram_registers make sram-registers
+step sram_outputs make sram-outputs
 step mac_writes make mac-writes
 step views_check make views-check
-step paths make paths SIGNOFF_OUT="$out"
+step worst_paths make worst-paths PARASITICS_DIR="$out/parasitics"
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
