@@ -114,8 +114,8 @@ Power
 
 * The macro's supply pins are its TopMetal1 straps, VDD and VSS, running north to south every 50.4 um.
 * The chip is assumed to strap TopMetal2 east to west over the macro, each supply every 100 um, VDD from 25 um above the macro's bottom edge and VSS 50 um above each VDD strap. The static IR-drop analysis feeds each supply at those crossings (``signoff/power_sources.toml``, written by ``scripts/power_sources.py``).
-* The macro's share of the 3% static IR-drop limit per rail is the whole limit at these feed points. The chip's own drop down to the TopMetal2 straps adds to it and must be budgeted at the chip level.
-* The committed feed points lack the VSS strap at x = 2,000.88 um that r3's DEF has, so they hold 536 VSS points where the straps cross 557 (r3). The sign-off's IR-drop figure was taken with the committed list, which errs on the safe side.
+* The specification allows 3% of static IR drop per rail from the chip's supply to the cells, and the drops of the chip's grid and the macro's add. We take 0.5% per rail for the macro, at the feed points above, and leave 2.5% to the chip from its supply down to the TopMetal2 straps over the macro. The share is a chip-level limit, like the clock pin skew.
+* The macro's share is ten times the drop that sign-off measured in the closure run (see the README for the run and figure). The margin covers straps that land differently from the assumed ones and activity beyond the workload that the figure was taken with; neither was analysed.
 
 Test
 ----
@@ -124,12 +124,11 @@ Test
 * Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain 7 holds the ``axi_clk`` registers and chains 0 to 6 the core registers.
 * Both must be held low in functional operation.
 
-SRAM test (open)
-~~~~~~~~~~~~~~~~
+SRAM test
+~~~~~~~~~
 
-How the eight SRAMs are to be tested is not decided.
-This paragraph records only what the RTL provides.
-Each SRAM is the kit's ``_bm_bist`` memory with its BIST inputs tied inactive inside the macro, so no memory test port reaches the macro's pins.
+Scan does not reach the eight SRAMs.
+Each is the kit's ``_bm_bist`` memory with its BIST inputs tied inactive inside the macro, so no memory test port reaches the macro's pins, and every memory test runs through the macro's functional ports.
 The configuration bus reaches every word of every SRAM for reading, and two of the memories for writing:
 
 .. list-table::
@@ -159,6 +158,15 @@ The configuration bus reaches every word of every SRAM for reading, and two of t
      - every word of each bank, while acquisition is idle
      - no
      - the dumps' read-modify-writes
+
+On the tester each memory is tested as follows:
+
+* Short codes and long-code states: a March C- test over the bus, with 32-bit halves for the short codes. It covers stuck-at, transition, address-decoder and the usual coupling faults.
+* Snapshot: the tester drives sample streams into a capture and reads every word back over the bus while acquisition is idle: solid patterns and their inverses, then a stream that carries each word's own address. Capture writes every word in address order, so this covers stuck-at faults and the address decoder, but not the transition and coupling faults that a march finds by reading each word before its next write.
+* History and the four sum banks: no direct test. Their data come only from the loop engine's log records and the acquisition dumps. A functional test runs acquisition and tracking on stored sample streams (as the testbench's cases do) and compares every word read back over the bus with the reference model. It reaches each word, but the data patterns are those of the case, so coupling faults and bits that the case never toggles are left uncovered.
+
+Retention, read disturb and any fault of the unused BIST logic are not covered for any memory.
+The test programs are not written, and none of these tests was run; the coverage above is what the access allows.
 
 Views and corners
 -----------------

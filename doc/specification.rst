@@ -551,39 +551,68 @@ At 16 lanes a row has 128 passes, the last with 14 live lanes, and a row takes a
 
    * - Unit
      - Estimate
-     - 24 lanes
-     - 16 lanes
+     - Synthesized, 24 lanes (s1)
+     - Synthesized, 16 lanes, frozen RTL
+     - Placed (f3)
+     - Routed (f3)
    * - Sample path (``u_sample``)
      - 3,000
      - 957
-     - 948
+     - 959
+     - 916
+     - 913
    * - Acquisition (``u_acq``)
      - 7,500
      - 11,215
-     - 8,672
+     - 9,626
+     - 9,109
+     - 9,393
    * - Tracking (``u_trk``)
      - 4,000
      - 7,802
-     - 7,774
+     - 7,798
+     - 7,505
+     - 7,406
    * - Register file (``u_le.u_rf``)
      - 11,000
      - 8,614
-     - 8,707
+     - 8,773
+     - 8,358
+     - 8,033
    * - Execution units and sequencer (rest of ``u_le``)
      - 3,000
      - 8,107
-     - 8,116
+     - 7,984
+     - 7,518
+     - 7,447
    * - Control (``u_ctrl``)
      - 3,500
      - 3,808
      - 3,838
-   * - Total, with top-level buffers
+     - 3,458
+     - 3,864
+   * - Top level, and cells that the layout adds
+     - -
+     - 185
+     - 162
+     - 7,455
+     - 10,977
+   * - Total
      - 32,000
      - 40,688
-     - 38,223
+     - 39,140
+     - 44,319
+     - 48,033
 
-The overrun is mostly registers: 8,526 flip-flops against the 5,800 that the plan assumed.
-Tracking keeps eight accumulators and eight dump registers of 24 bits per chain, and the loop engine's sequencer, MAC and one-hot select copies add about 5,000 cells over the estimate.
+The planned size is corrected to the frozen RTL at 16 lanes: 39,140 cells after synthesis, 44,300 placed and 48,000 routed, against the customer's estimate of 32,000.
+The units' own counts fall a little from synthesis to routing, because the layout takes out synthesis buffers and adds its own, which carry no unit's name.
+The overrun has two causes:
+
+* registers: 8,038 flip-flops after synthesis against the 5,800 that the estimate assumed. Tracking keeps eight accumulators and eight dump registers of 24 bits per chain, and the loop engine's sequencer, MAC and one-hot select copies add about 5,000 cells over the estimate of the execution units;
+* the layout: clock trees (1,417 cells in f3), hold and repair buffers, port and SRAM read buffers, ties and antenna diodes add about 11,000 cells to routing.
+
+Nothing was padded to reach a size, and no function was cut to meet one.
+The synthesized counts of the frozen RTL come from ``build/synth/units.rpt``, the placed and routed ones from ``make layout-figures`` on run f3's placed and routed DEF.
 Run records in ``runs/`` give the figures and the runs behind them.
 
 Floorplan

@@ -19,7 +19,8 @@ text = open(layout_def).read()
 units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 die_numbers = [float(n) / units for n in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
 placed = re.findall(r"^\s*- \S+ (\S+).*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \) (\S+)", text, re.M)
-blockages = re.findall(r"- PLACEMENT.*?RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text, re.S)
+# Hard placement blockages only, the keep-out and its halo
+blockages = re.findall(r"- PLACEMENT RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text)
 
 # CELL DENSITY
 # Standard cells are drawn as their area share in 20 um bins, so the picture

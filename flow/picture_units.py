@@ -39,7 +39,9 @@ units_per_um = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 die = [float(n) / units_per_um for n in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
 components = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
 placed = re.findall(r"^\s*- (\S+) (\S+).*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \) (\S+)", components, re.M)
-blockages = re.findall(r"- PLACEMENT.*?RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text)
+# Hard placement blockages only: the keep-out and its halo. Partial ones only
+# guide global placement.
+blockages = re.findall(r"- PLACEMENT RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text)
 
 # CLOCK TREE CELLS
 # Buffers and inverters that drive a clock net
