@@ -115,7 +115,7 @@ Power
 * The macro's supply pins are its TopMetal1 straps, VDD and VSS, running north to south every 50.4 um.
 * The chip is assumed to strap TopMetal2 east to west over the macro, each supply every 100 um, VDD from 25 um above the macro's bottom edge and VSS 50 um above each VDD strap. The static IR-drop analysis feeds each supply at those crossings (``signoff/power_sources.toml``, written by ``scripts/power_sources.py``).
 * The specification allows 3% of static IR drop per rail from the chip's supply to the cells, and the drops of the chip's grid and the macro's add. We take 0.5% per rail for the macro, at the feed points above, and leave 2.5% to the chip from its supply down to the TopMetal2 straps over the macro. The share is a chip-level limit, like the clock pin skew.
-* The macro's share is ten times the drop that sign-off measured in the closure run (see the README for the run and figure). The margin covers straps that land differently from the assumed ones and activity beyond the workload that the figure was taken with; neither was analysed.
+* The share is over ten times the drop that sign-off measured on the closure layout (0.042% on VDD and 0.036% on VSS, run f3 at the workload's activity; the README names the whole run that confirms it). The margin covers straps that land differently from the assumed ones and activity beyond the workload; neither was analysed.
 
 Test
 ----

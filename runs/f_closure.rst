@@ -122,3 +122,78 @@ The ECO stage found fast-corner hold at +0.022 ns, under its 0.03 ns margin, and
    * - Standard cells routed
      - 47,758
      - 48,089
+
+f3: read registers at their pins
+--------------------------------
+
+The read-register check (``make sram-outputs``, bound 300 um) failed on f2 as on r3: the history memory's registers sat up to 870 um and the code memory's up to 652 um from their pins (record :doc:`e_read_registers`).
+Run f3 moves them in repair after placement: every read register of the history and code memories, with the gates and buffers before it, goes in front of its pin, and so does any other memory's register beyond ``SRAM_OUTPUT_REACH`` (200 um).
+Variants judged at global route and through GDS, each in a build folder of its own on the flow of f2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Registers moved
+     - Overflow (tracks)
+     - Read-register check
+   * - h
+     - history
+     - 0
+     - fails: code memory up to 648 um, snapshot 3 registers up to 357 um
+   * - hc
+     - history and code
+     - 0
+     - fails: snapshot 3 registers up to 357 um
+   * - hcs
+     - history, code and snapshot
+     - 4, at the code memory's west end
+     - -
+   * - all
+     - every memory
+     - 4, at the code memory's west end
+     - -
+   * - r1, r2
+     - every memory, only beyond 200 um; r1 with the corner blockage at 120 um
+     - 5 and 6, at the code memory's west end and in tracking
+     - fails: code memory reached through buffers up to 625 um
+   * - hf (f3)
+     - history and code, and the others beyond 200 um
+     - 0
+     - passes: every memory within 189 um, the way through the cells within 192 um
+
+The overflow in hcs, all, r1 and r2 sat on the gcell column along the code memory's west edge, which the macro partly covers, and moved between its corners from try to try; it is the place to watch in later changes.
+f3 rebuilt in ``build/layout`` gave the same DEF as hf.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - f2
+     - f3
+   * - Global-route overflow (tracks)
+     - 0
+     - 0
+   * - Setup at global route (ns)
+     - +0.765
+     - +0.848
+   * - Routed setup, slow, router's extraction (ns)
+     - +0.686
+     - +0.835
+   * - Routed hold, fast, router's extraction (ns)
+     - +0.022, +0.083 after the ECO
+     - +0.062, nothing for the ECO
+   * - History read registers, median / max (um)
+     - 487 / 870 (r3)
+     - 22 / 46
+   * - Code memory read registers, median / max (um)
+     - 247 / 652 (r3)
+     - 23 / 69
+   * - Standard cells routed
+     - 48,089
+     - 48,033
+
+The placed picture by unit (``doc/placed_units.png``) shows tracking in two places, one block above the sum banks in the southwest and one between the long-code and code memories, and the control logic between them.
+The plan put tracking below the code memory beside the command and ranging pins.
+The placer put about 3,000 of tracking's 7,400 cells, from both chains (1,320 of chain 0 and 1,707 of chain 1 below y = 400 um), in a band above the sum banks, near the sample path that feeds the correlators.
+Timing meets with it, so it was left as placed; we did not trace which nets pull them there.

@@ -226,3 +226,36 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - 0
      - 913,276
      - :doc:`e_read_registers`
+   * - f1
+     - ``c69ba71`` without the corner blockage, padding and Metal2 change
+     - global route, stopped by the routing gate
+     - -
+     - +0.365
+     - -
+     - +0.076
+     - 22
+     - -
+     - -
+     - :doc:`f_closure`
+   * - f2
+     - ``c69ba71``
+     - ECO stage and GDS; layout checks of sign-off passed
+     - 48,089
+     - +0.717
+     - 0.00
+     - +0.093
+     - 0
+     - 0
+     - 912,972
+     - :doc:`f_closure`
+   * - f3
+     - ``c8ce0ea``
+     - ECO stage and GDS; layout checks of sign-off passed
+     - 48,033
+     - +0.853
+     - 0.00
+     - +0.064
+     - 0
+     - 0
+     - 915,330
+     - :doc:`f_closure`
