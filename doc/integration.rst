@@ -4,8 +4,8 @@ Integration notes
 Tucana-DESP is delivered as one flat hard macro, ``tucana_desp``, in IHP SG13G2.
 These notes say what the chip must provide around it, what it assumes of the chip and what we tried on a stand-in chip top.
 Ports and registers are specified in *Tucana-DESP interface*.
-Figures marked r3 come from the routed layout of run r3 (flow at ``876bc09``, RTL ``b14f887``), whose views and trial were made at commit ``3a87308``.
-The final layout will come from a closure run at a smaller outline and will give new figures.
+Figures marked f3 come from run f3, the routed layout at the frozen outline (flow at ``c8ce0ea``, RTL ``b14f887``).
+Its views and the integration trial were made from the same database at commit ``8ef22b0``.
 
 Clocks
 ------
@@ -16,7 +16,8 @@ Clocks
 * In scan shift both pins run at 25 MHz.
 
 The macro's clock trees start at its pins.
-The timing models give their insertion delay as the clock tree path of ``clk`` and ``axi_clk`` (r3, with an ``sg13g2_buf_4`` at the pin, without derate):
+The timing models give their insertion delay as the clock tree path of ``clk`` and ``axi_clk``.
+The figures below are f3's models as the view check times them, with an ``sg13g2_buf_4`` at the pin and without derate:
 
 .. list-table::
    :header-rows: 1
@@ -25,16 +26,16 @@ The timing models give their insertion delay as the clock tree path of ``clk`` a
      - Slow corner
      - Fast corner
    * - ``clk``, SRAM clock pins to the latest register
-     - 1.19 to 1.86 ns
-     - 0.53 to 0.82 ns
+     - 1.146 to 1.780 ns
+     - 0.521 to 0.775 ns
    * - ``axi_clk``
-     - 1.80 to 1.89 ns
-     - 0.78 to 0.82 ns
+     - 1.745 to 1.798 ns
+     - 0.752 to 0.782 ns
 
 The SRAM clock pins are early on purpose, to give the reads time.
 The chip's registers that exchange data with the macro must be clocked about as late as the macro's own registers.
 With ideal clocks the timer takes the clock tree path off the models' arcs, so a chip register at the ideal edge stands level with the macro's registers.
-A chip whose tree ignores the insertion delay misses hold at the macro's inputs by up to 1.24 ns at the slow corner, as the trial below showed.
+A chip whose tree ignores the insertion delay misses hold at the macro's inputs by up to 1.12 ns at the slow corner in f3, as the trial below showed.
 
 Resets
 ------
@@ -66,7 +67,8 @@ TopMetal2 belongs to the chip over the whole macro.
 The northeast corner, 25% of the core width by 30% of its height up to the die edge, is kept out for the chip's frequency synthesizer.
 The macro has no cells, signal wires or supply straps in it, nor in the 10 um halo along its west and south sides.
 The macro's outline is therefore L-shaped: the die less the keep-out, with the halo inside the macro.
-In r3 the die is 2,014.08 x 1,557.36 um and the keep-out runs from (1,505.76, 1,088.64) um to the die's northeast corner.
+In f3 the die is 1,988.16 x 1,527.12 um and the keep-out runs from (1,486.08, 1,065.96) um to the die's northeast corner.
+The halo, snapped to the rows and sites, starts at (1,476.00, 1,054.62) um.
 
 The abstract shows the outline as an OVERLAP obstruction that traces it, while ``SIZE`` stays the bounding box.
 No layer has a shape inside the keep-out, and TopMetal2 has none at all.
@@ -205,29 +207,30 @@ It also compares each file's pins with the layout's and reads every file back.
 The slow and fast models are also compared with flat timing of the netlist and its SPEF at the same corner, under the functional constraints with the port budgets counted from the clock pins.
 For a few ports of each interface the check compares the setup and hold slack, and for each clock the earliest and latest register clock arrival.
 The tolerance is 20 ps.
-The models carry each pin's load as one capacitance (81 fF at ``clk``), while flat timing sees part of it behind the clock net's resistance.
-Behind the assumed ``sg13g2_buf_4`` the models therefore put ``clk`` about 8 ps later than flat timing, and every core port moves with it; without a driving cell the two agree within 2 ps.
-20 ps is twice that effect and under a tenth of the core clock's 0.25 ns setup uncertainty.
-The models err on the optimistic side only at input setup and output hold, by at most 8 ps.
+The models carry each pin's load as one capacitance (82 fF at ``clk`` in f3's slow model), while flat timing sees part of it behind the clock net's resistance.
+Behind the assumed ``sg13g2_buf_4`` the models therefore put ``clk`` about 9 ps later than flat timing in f3, and every core port moves with it.
+How closely the two agree without a driving cell was not measured on f3.
+20 ps is about twice the effect and under a tenth of the core clock's 0.25 ns setup uncertainty.
+The models err on the optimistic side only at input setup and output hold, by at most 9 ps in f3.
 
-.. list-table:: Largest difference between model and flat timing, r3
+.. list-table:: Largest difference between model and flat timing, f3
    :header-rows: 1
 
    * - Interface
      - Slow
      - Fast
    * - samples (``smp0_i[7]``, ``smp0_q[3]``, ``smp1_valid``)
+     - 10 ps
      - 9 ps
-     - 8 ps
    * - command and ranging (``cmd0_ready``, ``cmd1_ready``, ``cmd0_valid``, ``cmd1_sym[5]``, ``rng0_phase[25]``, ``rng1_epoch``, ``rng1_valid``)
-     - 11 ps
+     - 12 ps
      - 10 ps
    * - bus (seven ``s_axi_*`` ports, both directions)
      - 1 ps
      - 1 ps
    * - clocks, earliest and latest arrival
+     - 10 ps
      - 9 ps
-     - 8 ps
 
 ``make views-check-bad`` shows the check failing on an abstract with an obstruction in the keep-out, one with a shape on TopMetal2, one whose OVERLAP is a plain rectangle, and on a fast model that lost a pin with a cut-off SPEF.
 The comparison fails on a copy of the slow model passed off as the fast one, on every figure.
@@ -245,13 +248,15 @@ It runs outside CI.
 * Each corner is timed in a session of its own with its models, ideal clocks, the macro's periods, uncertainties and derates, and ``test_mode`` and ``scan_en`` held low.
 
 The trial fails on a router error, on any routing violation, on a pin that is reached only through the macro's obstructions or not at all, on a negative slack and on an outside delay beyond its budget.
-``make integration-trial-bad`` shows it failing on a copy of the abstract with the east pins moved 10 um inside (76 pins reached only through the obstructions) and on flops clocked straight from the macro's clock net (hold missed by up to 1.24 ns at the slow corner).
+``make integration-trial-bad`` shows it failing on a copy of the abstract with the east pins moved 10 um inside and on flops clocked straight from the macro's clock net.
+On f3's views the first had 76 pins reached only through the obstructions, and in the second 101 inputs missed hold, by up to 1.12 ns at the slow corner.
 
-On r3's views the trial passed, in about 2 s.
+On f3's views the trial passed in under 2 s.
 Every one of the 246 signal pins was connected, with 0 routing violations, 0 pins reached through obstructions and 0 wiring faults.
-The TopMetal2 straps landed on the macro's TopMetal1 pins at 574 VDD and 557 VSS points, the same points that ``scripts/power_sources.py`` finds in r3's DEF.
+The TopMetal2 straps landed on the macro's TopMetal1 pins at 545 VDD and 536 VSS points.
+These are the points that ``scripts/power_sources.py`` finds in f3's DEF, where sign-off's IR-drop analysis of f3 fed the supplies.
 
-.. list-table:: Trial timing on r3's views, worst of each interface (ns)
+.. list-table:: Trial timing on f3's views, worst of each interface (ns)
    :header-rows: 1
 
    * - Corner
@@ -264,76 +269,76 @@ The TopMetal2 straps landed on the macro's TopMetal1 pins at 574 VDD and 557 VSS
    * - slow
      - samples
      - 22
-     - 7.042
-     - 1.197
+     - 7.010
+     - 0.931
      - 0.316
      - 3.3
    * - slow
      - command and ranging
      - 76
-     - 5.746
-     - 0.988
-     - 0.290
+     - 5.731
+     - 0.992
+     - 0.289
      - 4.2
    * - slow
      - bus
      - 110
-     - 13.546
-     - 0.414
-     - 0.366
+     - 13.902
+     - 0.391
+     - 0.369
      - 7.5
    * - slow
      - scan, chains 0 to 6
      - 14
-     - 5.994
-     - 0.841
-     - 0.302
+     - 6.171
+     - 0.778
+     - 0.305
      - 4.2
    * - slow
      - scan, chain 7
      - 2
-     - 15.023
-     - 0.669
-     - 0.298
+     - 14.968
+     - 0.585
+     - 0.295
      - 7.5
    * - fast
      - samples
      - 22
-     - 7.639
-     - 0.473
+     - 7.616
+     - 0.363
      - 0.137
      - 3.3
    * - fast
      - command and ranging
      - 76
-     - 7.115
-     - 0.373
-     - 0.126
+     - 7.089
+     - 0.378
+     - 0.125
      - 4.2
    * - fast
      - bus
      - 110
-     - 15.094
-     - 0.140
-     - 0.157
+     - 15.223
+     - 0.132
+     - 0.158
      - 7.5
    * - fast
      - scan, chains 0 to 6
      - 14
-     - 7.240
-     - 0.329
-     - 0.131
+     - 7.283
+     - 0.292
+     - 0.132
      - 4.2
    * - fast
      - scan, chain 7
      - 2
-     - 15.702
-     - 0.244
-     - 0.129
+     - 15.667
+     - 0.209
+     - 0.128
      - 7.5
 
 Late outside is the arrival at an input pin, or the time the chip takes after an output pin up to its flop's setup, counted from the ideal edge.
-On the early side every input arrived at least 0.108 ns after the edge and no output's flop needed it later than the edge.
+On the early side every input arrived at least 0.108 ns after the edge, and no output's flop needed its data held past 0.024 ns before the edge.
 The ideal edge stands at the macro's latest register, which lies somewhat after the mean that the budgets count from; no port came near its budget.
 Untimed were the two resets, which the models do not time, the 16 input bits that the macro never reads, and ``test_mode`` and ``scan_en``.
 
@@ -344,4 +349,4 @@ Not tried
 * shift mode at the chip, and the typical model;
 * chip wiring across the keep-out, which the synthesizer's blockage closed in the trial;
 * the GDS, which the trial did not need: no DRC, LVS or antenna check of a chip top with the macro's layout in it;
-* the chip's IR drop, and the macro's with the feed points of r3's DEF.
+* the chip's IR drop. The macro's own drop at the trial's feed points is sign-off's figure under "Power", not a result of the trial.
