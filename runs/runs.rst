@@ -259,3 +259,14 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - 0
      - 915,330
      - :doc:`f_closure`
+   * - t1
+     - ``8ef22b0`` on f3's views
+     - integration trial: chip top routed and timed at the slow and fast corners
+     - 611 (chip top)
+     - +5.731
+     - 0.00
+     - +0.132
+     - -
+     - 0
+     - 14,473 (chip top)
+     - :doc:`t_integration_trial`
