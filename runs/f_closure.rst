@@ -197,3 +197,100 @@ The placed picture by unit (``doc/placed_units.png``) shows tracking in two plac
 The plan put tracking below the code memory beside the command and ranging pins.
 The placer put about 3,000 of tracking's 7,400 cells, from both chains (1,320 of chain 0 and 1,707 of chain 1 below y = 400 um), in a band above the sum banks, near the sample path that feeds the correlators.
 Timing meets with it, so it was left as placed; we did not trace which nets pull them there.
+
+Worst paths of f3
+-----------------
+
+``make worst-paths PARASITICS_DIR=build/signoff/f3_layout/parasitics`` times f3's routed database with sign-off's extraction of it, one session of the router for each mode and corner.
+It reads the kit's Liberty, where sign-off reads the platform's copies, and came out 20 to 30 ps below sign-off on r3's worst paths; sign-off's own worst setup slack of f3 is +0.853 ns at the slow corner and its worst hold slack +0.064 ns at the fast corner (``--only`` run f3_layout).
+The report, less the integrator loop's cell-by-cell path:
+
+.. code-block:: text
+
+   func mode, slow corner, setup, parasitics from slow_1p08V_125C.spef
+
+   core_clk, the 5 worst setup paths (slack in ns, start point -> end point)
+     0.842  u_ctrl.u_history.u_macro/A_DOUT[63] -> u_ctrl.u_history.read_data[63]$_DFFE_PP0P_/D
+     0.855  u_ctrl.u_history.u_macro/A_DOUT[61] -> u_ctrl.u_history.read_data[61]$_DFFE_PP0P_/D
+     0.859  u_le.u_disc.b_q[3]$_DFF_PP0_/Q -> u_le.u_disc.combined_q[32]$_DFF_PP0_/D
+     0.884  u_ctrl.u_history.u_macro/A_DOUT[56] -> u_ctrl.u_history.read_data[56]$_DFFE_PP0P_/D
+     0.894  u_le.u_disc.b_q[3]$_DFF_PP0_/Q -> u_le.u_disc.combined_q[31]$_DFF_PP0_/D
+
+   axi_clk, the 5 worst setup paths (slack in ns, start point -> end point)
+     4.249  u_ctrl.u_bridge.core_up$_DFFE_PP0P_/Q -> u_ctrl.u_axi.write_ready$_DFFE_PP0P_/D
+     4.406  u_ctrl.u_bridge.core_up$_DFFE_PP0P_/Q -> u_ctrl.u_axi.read_ready$_DFFE_PP0P_/D
+     4.658  u_ctrl.u_bridge.core_up$_DFFE_PP0P_/Q -> u_ctrl.u_axi.u_rdata_gate.u_cell/GATE
+     4.678  u_ctrl.u_bridge.core_up$_DFFE_PP0P_/Q -> u_ctrl.u_axi.s_axi_rresp[1]$_DFFE_PP0P_/D
+     4.679  u_ctrl.u_bridge.read_data[1]$_DFF_PP0_/Q -> u_ctrl.u_axi.s_axi_rdata[1]$_DFF_PP0_/D
+
+   integrator loop, worst setup path of 1953 register-file registers
+     1.009  u_le.u_rf.gen_slice[0].read_select_q[43]$_DFF_PP0_/Q -> u_le.u_rf.gen_slice[3].gen_entry[19].data_q[2]$_DFF_PP0_/D
+   SRAM reads, worst setup path of each macro (ns)
+   macro                        pin          clk-out  to reg   slack  register
+   u_acq.u_snapshot.u_macro     A_DOUT[26]     6.770   0.257   1.092  u_acq.u_snapshot.read_data[26]$_DFFE_PP0P_/D
+   u_acq.u_sums_0.u_macro       A_DOUT[2]      6.603   0.217   1.068  u_acq.u_sums_0.read_data[2]$_DFFE_PP0P_/D
+   u_acq.u_sums_1.u_macro       A_DOUT[2]      6.657   0.251   0.999  u_acq.u_sums_1.read_data[2]$_DFFE_PP0P_/D
+   u_acq.u_sums_2.u_macro       A_DOUT[1]      6.637   0.221   1.247  u_acq.u_sums_2.read_data[1]$_DFFE_PP0P_/D
+   u_acq.u_sums_3.u_macro       A_DOUT[9]      6.636   0.227   1.227  u_acq.u_sums_3.read_data[9]$_DFFE_PP0P_/D
+   u_ctrl.u_code.u_macro        A_DOUT[31]     5.446   0.433   2.199  u_ctrl.u_code.read_data[31]$_DFFE_PP0P_/D
+   u_ctrl.u_history.u_macro     A_DOUT[63]     6.766   0.210   0.842  u_ctrl.u_history.read_data[63]$_DFFE_PP0P_/D
+   u_ctrl.u_long_code.u_macro   A_DOUT[25]     5.459   0.233   2.336  u_ctrl.u_long_code.read_data[25]$_DFFE_PP0P_/D
+
+   func mode, fast corner, hold, parasitics from fast_1p32V_m40C.spef
+
+   core_clk, the 5 worst hold paths (slack in ns, start point -> end point)
+     0.045  scan_in[1] -> u_le.u_rf.gen_slice[0].read_select_q[70]$_DFF_PP0_/SCD
+     0.052  u_acq.u_sums.bank_write_data[6]$_DFF_PP0_/Q -> u_acq.u_sums_3.u_macro/A_DIN[6]
+     0.056  u_ctrl.u_code_arbiter.mem_address[0]$_DFF_PP0_/Q -> u_ctrl.u_code.u_macro/A_ADDR[0]
+     0.058  u_acq.u_sums.bank_write_data[15]$_DFF_PP0_/Q -> u_acq.u_sums_2.u_macro/A_DIN[15]
+     0.062  u_acq.u_sums.bank_write_data[11]$_DFF_PP0_/Q -> u_acq.u_sums_3.u_macro/A_DIN[11]
+
+   axi_clk, the 5 worst hold paths (slack in ns, start point -> end point)
+     0.081  u_ctrl.u_bridge.read_data[29]$_DFF_PP0_/Q -> u_ctrl.u_axi.s_axi_rdata[29]$_DFF_PP0_/D
+     0.091  u_ctrl.u_bridge.read_data[0]$_DFF_PP0_/Q -> u_ctrl.u_axi.s_axi_rdata[0]$_DFF_PP0_/D
+     0.097  u_ctrl.u_bridge.read_data[20]$_DFF_PP0_/Q -> u_ctrl.u_axi.s_axi_rdata[20]$_DFF_PP0_/D
+     0.104  u_ctrl.u_axi.s_axi_bresp[0]$_DFFE_PP0P_/Q -> s_axi_bresp[0]
+     0.105  u_ctrl.u_bridge.read_data[31]$_DFF_PP0_/Q -> u_ctrl.u_axi.s_axi_rdata[31]$_DFF_PP0_/D
+
+   SRAM reads, worst hold path of each macro (ns)
+   macro                        pin          clk-out  to reg   slack  register
+   u_acq.u_snapshot.u_macro     A_DOUT[11]     2.200   0.056   2.121  u_acq.u_snapshot.read_data[11]$_DFFE_PP0P_/D
+   u_acq.u_sums_0.u_macro       A_DOUT[7]      2.156   0.063   2.082  u_acq.u_sums_0.read_data[7]$_DFFE_PP0P_/D
+   u_acq.u_sums_1.u_macro       A_DOUT[10]     2.156   0.064   2.074  u_acq.u_sums_1.read_data[10]$_DFFE_PP0P_/D
+   u_acq.u_sums_2.u_macro       A_DOUT[15]     2.156   0.062   2.076  u_acq.u_sums_2.read_data[15]$_DFFE_PP0P_/D
+   u_acq.u_sums_3.u_macro       A_DOUT[3]      2.156   0.063   2.091  u_acq.u_sums_3.read_data[3]$_DFFE_PP0P_/D
+   u_ctrl.u_code.u_macro        A_DOUT[1]      1.766   0.066   1.653  u_ctrl.u_code.read_data[1]$_DFFE_PP0P_/D
+   u_ctrl.u_history.u_macro     A_DOUT[58]     2.211   0.046   2.143  u_ctrl.u_history.read_data[58]$_DFFE_PP0P_/D
+   u_ctrl.u_long_code.u_macro   A_DOUT[12]     1.763   0.065   1.676  u_ctrl.u_long_code.read_data[12]$_DFFE_PP0P_/D
+
+   shift mode, slow corner, setup, parasitics from slow_1p08V_125C.spef
+
+   core_clk, the 5 worst setup paths (slack in ns, start point -> end point)
+    27.060  cmd0_ready -> u_ctrl.u_symbol_0.level[3]$_DFF_PP0_/D
+    27.165  cmd1_ready -> u_ctrl.u_symbol_1.level[3]$_DFF_PP0_/D
+    27.227  cmd0_ready -> u_ctrl.u_symbol_0.level[2]$_DFF_PP0_/D
+    27.302  cmd1_ready -> u_ctrl.u_symbol_1.level[2]$_DFF_PP0_/D
+    27.427  cmd0_ready -> u_ctrl.u_symbol_0.read_pointer[2]$_DFFE_PP0P_/D
+
+   axi_clk, the 5 worst setup paths (slack in ns, start point -> end point)
+    27.685  s_axi_awvalid -> u_ctrl.u_axi.write_ready$_DFFE_PP0P_/D
+    27.734  s_axi_wstrb[1] -> u_ctrl.u_axi.s_axi_bresp[1]$_DFFE_PP0P_/D
+    27.845  s_axi_arvalid -> u_ctrl.u_axi.read_ready$_DFFE_PP0P_/D
+    27.868  s_axi_wstrb[1] -> u_ctrl.u_axi.s_axi_bvalid$_DFFE_PP0P_/D
+    27.953  s_axi_wstrb[1] -> u_ctrl.u_axi.s_axi_bresp[0]$_DFFE_PP0P_/D
+
+   shift mode, fast corner, hold, parasitics from fast_1p32V_m40C.spef
+
+   core_clk, the 5 worst hold paths (slack in ns, start point -> end point)
+     0.045  scan_in[1] -> u_le.u_rf.gen_slice[0].read_select_q[70]$_DFF_PP0_/SCD
+     0.052  u_acq.u_sums.bank_write_data[6]$_DFF_PP0_/Q -> u_acq.u_sums_3.u_macro/A_DIN[6]
+     0.056  u_ctrl.u_code_arbiter.mem_address[0]$_DFF_PP0_/Q -> u_ctrl.u_code.u_macro/A_ADDR[0]
+     0.058  u_acq.u_sums.bank_write_data[15]$_DFF_PP0_/Q -> u_acq.u_sums_2.u_macro/A_DIN[15]
+     0.062  u_acq.u_sums.bank_write_data[11]$_DFF_PP0_/Q -> u_acq.u_sums_3.u_macro/A_DIN[11]
+
+   axi_clk, the 5 worst hold paths (slack in ns, start point -> end point)
+     0.081  u_ctrl.u_bridge.read_data[29]$_DFF_PP0_/Q -> u_ctrl.u_axi.s_axi_rdata[29]$_DFF_PP0_/D
+     0.091  u_ctrl.u_bridge.read_data[0]$_DFF_PP0_/Q -> u_ctrl.u_axi.s_axi_rdata[0]$_DFF_PP0_/D
+     0.097  u_ctrl.u_bridge.read_data[20]$_DFF_PP0_/Q -> u_ctrl.u_axi.s_axi_rdata[20]$_DFF_PP0_/D
+     0.104  u_ctrl.u_axi.s_axi_bresp[0]$_DFFE_PP0P_/Q -> s_axi_bresp[0]
+     0.105  u_ctrl.u_bridge.read_data[31]$_DFF_PP0_/Q -> u_ctrl.u_axi.s_axi_rdata[31]$_DFF_PP0_/D
