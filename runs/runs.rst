@@ -270,3 +270,14 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - 0
      - 14,473 (chip top)
      - :doc:`t_integration_trial`
+   * - so6
+     - ``1bdd5fd`` (RTL ``b14f887``)
+     - ``make signoff`` from a fresh clone: layout f3 rebuilt, whole sign-off PASS, own checks 10 of 10, recorded
+     - 48,033
+     - +0.853
+     - 0.00
+     - +0.064
+     - 0
+     - 0
+     - 915,332
+     - :doc:`so6_signoff`

@@ -29,10 +29,10 @@ step validate signoff validate signoff/tucana_desp.toml
 step lock signoff lock
 
 # FUNCTION
-# The mutant check is left to the whole sign-off runs: one equivalent
-# mutant's proof ends within the sign-off's fixed CPU limit in some runs only,
-# so its pending row is needed in some runs and must be removed in others
-# (signoff/pending). CI_FUNCTION_CHECKS=...,mutants runs it here as well.
+# The mutant check is left to the whole sign-off runs: the score meets its
+# bar only where one equivalent mutant's proof ends within the sign-off's
+# fixed CPU limit, which it does in some runs only (README, Status).
+# CI_FUNCTION_CHECKS=...,mutants runs it here as well.
 step function signoff run signoff/tucana_desp.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage} \
   -j ${CI_JOBS:-8} --out build/signoff/ci_function
 
