@@ -858,7 +858,7 @@ module tucana_desp_tb;
     reset_all();
     load_common();
     case (test_name)
-      "normal": test_normal(4, 0);
+      "normal": test_normal(1, 4, 0);
       "workload": test_workload();
       "lanes": test_lanes();
       "dwells": test_dwells();
@@ -877,7 +877,7 @@ module tucana_desp_tb;
   end
 
   // NORMAL OPERATION
-  task automatic test_normal(input int track_gap, input bit workload);
+  task automatic test_normal(input int capture_gap, input int track_gap, input bit workload);
     logic [31:0] final_stamp;
     logic [31:0] load_stamp;
     logic [31:0] data;
@@ -897,7 +897,7 @@ module tucana_desp_tb;
     wr(TRK_CTRL, 32'h3 | (1 << 4) | (2 << 6));
 
     start_search(0);
-    capture_rows(0, 0, 4, 1'b0, 1'b1);
+    capture_rows(0, 0, capture_gap, 1'b0, 1'b1);
     check_search(0, 1'b1);
     rd(ACQ_FINAL_STAMP, final_stamp);
     rd(HO_LOAD_STAMP, load_stamp);
@@ -910,7 +910,7 @@ module tucana_desp_tb;
       deliver(0, track_count(0, 4) - sample_count[0], track_gap);
       begin
         start_search(1);
-        capture_rows(1, 1, 4, 1'b0, 1'b1);
+        capture_rows(1, 1, capture_gap, 1'b0, 1'b1);
         check_search(1, 1'b1);
         start_track_checks(1);
         if (workload) begin
@@ -972,7 +972,8 @@ module tucana_desp_tb;
   task automatic test_workload();
     watchdog_cycles = 900000;
     issue_measure();
-    test_normal(16, 1);
+    // The workload keeps its slower sample rates, since its activity gives the power figure
+    test_normal(4, 16, 1);
   endtask
 
   // LAST-PASS LANES
@@ -990,7 +991,7 @@ module tucana_desp_tb;
     for (int s = 0; s < 5; s++) begin
       use_stream(0, PERIOD, sample_count[0] - offsets[s], 1'b1);
       start_search(s);
-      capture_rows(s, 0, 4, 1'b0, 1'b1);
+      capture_rows(s, 0, 1, 1'b0, 1'b1);
       check_search(s, 1'b1);
       if (s >= 3) begin
         for (int n = 0; n < int'(sw(2, 14)); n++) begin
@@ -1035,7 +1036,7 @@ module tucana_desp_tb;
     fork
       begin
         start_search(5);
-        capture_rows(5, 0, 4, 1'b0, 1'b1);
+        capture_rows(5, 0, 1, 1'b0, 1'b1);
       end
       begin
         smp1_valid <= #(DRIVE_DELAY) 1'b1;
@@ -1073,11 +1074,11 @@ module tucana_desp_tb;
     load_searches("dwells", 3);
     use_stream(0, 4 * PERIOD, 0, 1'b0);
     start_search(0);
-    capture_rows(0, 0, 4, 1'b0, 1'b1);
+    capture_rows(0, 0, 1, 1'b0, 1'b1);
     check_search(0, 1'b1);
     use_stream(0, 4 * PERIOD, PERIOD, 1'b0);
     start_search(1);
-    capture_rows(1, 0, 4, 1'b0, 1'b1);
+    capture_rows(1, 0, 1, 1'b0, 1'b1);
     check_search(1, 1'b1);
     check_snapshot(0, 4 * PERIOD);
     drifting_dwells(2);
@@ -1123,13 +1124,13 @@ module tucana_desp_tb;
     start_search(0);
     for (int b = 0; b < int'(sw(0, 16)); b++) begin
       stream_base[1] = sample_count[1];
-      deliver(1, PERIOD, b < int'(sw(0, 16)) - 1 ? 1 : 4);
+      deliver(1, PERIOD, 1);
       if (b < int'(sw(0, 16)) - 1) wait_dwell(0, b, 0);
     end
     wait_search_end();
     check_search(0, 1'b1);
     start_track_checks(1);
-    deliver(1, track_count(1, 4) - sample_count[1], 4);
+    deliver(1, track_count(1, 4) - sample_count[1], 1);
     wait_cycles(200);
     check_history(0, 0);
     check_symbols(1);
@@ -1146,7 +1147,7 @@ module tucana_desp_tb;
     wr(TRK_CTRL, 32'h3 | (1 << 4) | (2 << 6));
     start_search(s);
     for (int b = 0; b < rows; b++) begin
-      deliver(0, PERIOD, 4);
+      deliver(0, PERIOD, 1);
       if (b < rows - 1) begin
         wait_dwell(s, b, 0);
         rd(STATUS, status);
@@ -1184,7 +1185,7 @@ module tucana_desp_tb;
     wr(TRK_CTRL, 32'h3 | (1 << 4) | (2 << 6));
 
     start_search(0);
-    capture_rows(0, 0, 4, 1'b0, 1'b1);
+    capture_rows(0, 0, 1, 1'b0, 1'b1);
     check_search(0, 1'b0);
     start_track_checks(0);
     start_track_checks(1);
@@ -1620,7 +1621,7 @@ module tucana_desp_tb;
       wr(LE_CTRL, 32'h1);
       wr(TRK_CTRL, 32'h1 | (1 << 4));
       start_search(0);
-      deliver(0, PERIOD, 2);
+      deliver(0, PERIOD, 1);
       wait_cycles(k);
       trace_base = sample_count[0];
       trace_on = 1'b1;
@@ -1671,7 +1672,7 @@ module tucana_desp_tb;
     wr(TRK_CTRL, 32'h1 | (1 << 4));
     cmd0_ready = 1'b0;
     start_search(0);
-    capture_rows(0, 0, 4, 1'b0, 1'b1);
+    capture_rows(0, 0, 1, 1'b0, 1'b1);
     check_search(0, 1'b0);
     start_track_checks(0);
     fill_end = period_end(0, 10) + 1;
@@ -1712,7 +1713,7 @@ module tucana_desp_tb;
     wr(TRK_CTRL, 32'h3 | (1 << 4) | (2 << 6));
     cmd1_ready = 1'b0;
     start_search(1);
-    capture_rows(1, 1, 4, 1'b0, 1'b1);
+    capture_rows(1, 1, 1, 1'b0, 1'b1);
     check_search(1, 1'b0);
     start_track_checks(1);
     fill_end = period_end(1, 10) + 1;
@@ -1782,7 +1783,7 @@ module tucana_desp_tb;
     load_searches("saturation", 2);
     use_stream(0, PERIOD, 0, 1'b1);
     start_search(0);
-    capture_rows(0, 0, 2, 1'b0, 1'b1);
+    capture_rows(0, 0, 1, 1'b0, 1'b1);
     check_search(0, 1'b1);
 
     // equal saturated sums, the second row's at a lower phase
@@ -1821,7 +1822,7 @@ module tucana_desp_tb;
     wr(LE_CTRL, 32'h1);
     wr(TRK_CTRL, 32'h1 | (1 << 4));
     start_search(0);
-    deliver(0, PERIOD, 2);
+    deliver(0, PERIOD, 1);
     wait_search_end();
     check_search(0, 1'b0);
 
@@ -1847,7 +1848,7 @@ module tucana_desp_tb;
     deliver(0, 100, 2);
     use_stream(0, 8 * PERIOD, 100, 1'b0);
     start_search(0);
-    deliver(0, PERIOD, 2);
+    deliver(0, PERIOD, 1);
     fork
       deliver(0, 200, 4);
       wait_search_end();
@@ -2452,7 +2453,7 @@ module tucana_desp_tb;
     use_stream(0, 8 * PERIOD, 0, 1'b0);
     wr(TRK_CTRL, 32'h1 | (1 << 4));
     start_search(0);
-    deliver(0, PERIOD, 2);
+    deliver(0, PERIOD, 1);
     wait_search_end();
     rd_expect(ERRORS, 32'h10, 32'h1F, "handover dropped");
     rd_expect(STATUS, 32'h0, 32'h10, "no tracking after a dropped handover");
@@ -2460,7 +2461,7 @@ module tucana_desp_tb;
     rd_expect(ERRORS, 32'h0, 32'h1F, "ERRORS cleared");
     wr(LE_CTRL, 32'h1);
     start_search(0);
-    deliver(0, PERIOD, 2);
+    deliver(0, PERIOD, 1);
     wait_search_end();
     rd_expect(STATUS, 32'h10, 32'h10, "tracking after the handover");
     wr(LE_CTRL, 32'h0);
