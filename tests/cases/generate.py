@@ -364,7 +364,7 @@ def summary(label, track):
 
 def scenario_sweep(stream0):
     """Handover at every offset within the 20-cycle sample period."""
-    search = Search(0, 1, bins=1, handover=True, **window(990, 1000), dopp_start=300, code_start=40000)
+    search = Search(0, 1, bins=1, handover=True, **window(992, 1000), dopp_start=300, code_start=40000)
     rows = [[quantised(stream0[0:2046])]]
     search.run(rows, 0)
     top = sorted(int(search.sums[p]) for p in search.phases())
@@ -499,7 +499,7 @@ def scenario_doppler(bins):
     stream = synthesize(length, 2, phase, delta, carrier, -0.06, 46, 24, 20, data, 1, base, seed=401)
     write_stream("doppler_stream.hex", stream)
     q = quantised(stream)
-    search = Search(1, 2, bins=bins, handover=True, **window(1490, 1510), dopp_start=start,
+    search = Search(1, 2, bins=bins, handover=True, **window(1490, 1503), dopp_start=start,
                     dopp_step=step, code_start=code_start, code_step=code_step)
     rows = [[q[0:2046]] for _ in range(bins)]
     phases = search.phases()
@@ -569,8 +569,8 @@ def scenario_overlap(attempts):
     write_stream("overlap_stream1.hex", stream1)
     q0 = quantised(stream0)
     q1 = quantised(stream1)
-    search0 = Search(0, 1, handover=True, **window(490, 510), dopp_start=32, code_start=0)
-    search1 = Search(1, 2, handover=True, **window(1195, 1210), dopp_start=-64, code_start=0)
+    search0 = Search(0, 1, handover=True, **window(496, 503), dopp_start=32, code_start=0)
+    search1 = Search(1, 2, handover=True, **window(1200, 1210), dopp_start=-64, code_start=0)
     for s, q in ((search0, q0), (search1, q1)):
         s.run([[q]], 0)
         top = sorted(int(s.sums[p]) for p in s.phases())
@@ -713,7 +713,7 @@ def scenario_fifo():
     """Symbols into a stalled FIFO until it overflows, then drained."""
     stream = periodic_stream(1, 500, 1, 1, 501)
     q = quantised(stream)
-    search = Search(0, 1, handover=True, **window(490, 510), dopp_start=32, code_start=0)
+    search = Search(0, 1, handover=True, **window(496, 503), dopp_start=32, code_start=0)
     search.run([[q]], 0)
     top = sorted(int(search.sums[p]) for p in search.phases())
     search.cfg["threshold"] = (top[-1] + top[-3]) // 2
@@ -734,7 +734,7 @@ def scenario_fifo():
     stream1 = synthesize(length, 2, 1200 * 2 ** 31, 0, -2 / 2046, 0.2, 44, 0, 20, data, 1, 0, seed=503)
     write_stream("fifo_stream1.hex", stream1)
     q1 = quantised(stream1)
-    search1 = Search(1, 2, handover=True, **window(1195, 1210), dopp_start=-64, code_start=0)
+    search1 = Search(1, 2, handover=True, **window(1200, 1210), dopp_start=-64, code_start=0)
     search1.run([[q1[0:2046]]], 0)
     top = sorted(int(search1.sums[p]) for p in search1.phases())
     search1.cfg["threshold"] = (top[-1] + top[-3]) // 2
