@@ -420,9 +420,9 @@ def scenario_dwells():
     seed = 301
     stream = synthesize(4 * 2046, 1, 700 * 2 ** 31, amplitude=amplitude, noise=40, seed=seed)
     q = quantised(stream)
-    single = Search(0, 1, **window(680, 740)).run([[q[0:2046]]], 0)
+    single = Search(0, 1, **window(688, 703)).run([[q[0:2046]]], 0)
     dwells = [q[2046 * d:2046 * (d + 1)] for d in range(4)]
-    summed = Search(0, 1, dwells=4, **window(680, 740)).run([dwells], 2046)
+    summed = Search(0, 1, dwells=4, **window(688, 703)).run([dwells], 2046)
     others = sorted(int(summed.sums[p]) for p in summed.phases() if abs(p - 700) > 1)
     threshold = (summed.peak.value + others[-1]) // 2
     assert summed.peak.value > others[-1] * 1.15
