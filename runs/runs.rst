@@ -281,3 +281,14 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - 0
      - 915,332
      - :doc:`so6_signoff`
+   * - t1
+     - ``31d6910`` to ``09e5ce1`` (RTL ``b14f887``)
+     - design, bench, coverage and mutant checks only, bench time and mutant survivors
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`t1_bench`
