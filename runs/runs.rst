@@ -292,3 +292,47 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - -
      - -
      - :doc:`t1_bench`
+   * - so7
+     - ``ac50bc4``
+     - ``make signoff`` from a fresh clone: whole sign-off PASS, own checks 10 of 10
+     - 48,033
+     - +0.853
+     - 0.00
+     - +0.064
+     - 0
+     - 0
+     - 915,332
+     - :doc:`release_1_0`
+   * - rel1
+     - ``ac50bc4``
+     - ``--release``: SIGNOFF PASS
+     - 48,033
+     - +0.853
+     - 0.00
+     - +0.064
+     - 0
+     - 0
+     - 915,332
+     - :doc:`release_1_0`
+   * - so8
+     - ``389f173`` (release 1.0)
+     - ``make signoff`` from a fresh clone: whole sign-off PASS, own checks 10 of 10, recorded
+     - 48,033
+     - +0.853
+     - 0.00
+     - +0.064
+     - 0
+     - 0
+     - 915,332
+     - :doc:`release_1_0`
+   * - rel2
+     - ``389f173`` (release 1.0)
+     - ``--release``: SIGNOFF PASS
+     - 48,033
+     - +0.853
+     - 0.00
+     - +0.064
+     - 0
+     - 0
+     - 915,332
+     - :doc:`release_1_0`
