@@ -276,3 +276,37 @@ sram-outputs-bad:
 	grep -q "^FAIL: moved: $$macro has 1 of " $(SRAM_OUTPUTS_BAD_DIR)/moved.txt \
 	  || { echo "SRAM OUTPUTS BAD FAIL: the moved register of $$macro was not found"; exit 1; }; \
 	echo "SRAM OUTPUTS BAD PASS: the check failed on the moved register of $$macro"
+
+# POWER REPORT
+# Power of a sign-off run by unit, group, clock gate and clock-tree level, from
+# its instance table, its workload activity and its final netlist.
+POWER_RUN ?= $(BUILD_DIR)/signoff/make_signoff
+POWER_REPORT ?= $(POWER_RUN)/power_report.txt
+POWER_BAD_DIR = $(CHECKS_DIR)/power_bad
+
+.PHONY: power-report power-report-bad
+
+power-report:
+	@python3 scripts/power_report.py $(POWER_RUN) $(SYNTH_OUT)/$(DESIGN_NAME).v > $(POWER_REPORT) 2>&1; \
+	status=$$?; head -n 8 $(POWER_REPORT); tail -n 1 $(POWER_REPORT); \
+	[ $$status -eq 0 ] && tail -n 1 $(POWER_REPORT) | grep -qx 'POWER REPORT DONE'
+
+# A run whose instance table lost a line's field, and one without activity
+power-report-bad:
+	@rm -rf $(POWER_BAD_DIR) && mkdir -p $(POWER_BAD_DIR)/cut/power $(POWER_BAD_DIR)/quiet/power
+	@for case in cut quiet; do \
+	  ln -s $(abspath $(POWER_RUN))/layout $(POWER_BAD_DIR)/$$case/layout; \
+	done
+	@ln -s $(abspath $(POWER_RUN))/activity $(POWER_BAD_DIR)/cut/activity
+	@sed '100s/\t[^\t]*$$//' $(POWER_RUN)/power/instances.tsv > $(POWER_BAD_DIR)/cut/power/instances.tsv
+	@mkdir -p $(POWER_BAD_DIR)/quiet/activity && : > $(POWER_BAD_DIR)/quiet/activity/activity.tcl
+	@cp $(POWER_RUN)/power/instances.tsv $(POWER_BAD_DIR)/quiet/power/instances.tsv
+	@for case in cut quiet; do \
+	  if $(MAKE) --no-print-directory power-report POWER_RUN=$(POWER_BAD_DIR)/$$case > $(POWER_BAD_DIR)/$$case.log 2>&1; then \
+	    echo "POWER REPORT BAD FAIL: the report passed on the $$case run"; exit 1; \
+	  fi; \
+	  case $$case in cut) expected='unparsed line' ;; quiet) expected='no activity' ;; esac; \
+	  grep -m1 "$$expected" $(POWER_BAD_DIR)/$$case/power_report.txt \
+	    || { echo "POWER REPORT BAD FAIL: the $$case run failed for another reason"; exit 1; }; \
+	done; \
+	echo "POWER REPORT BAD PASS: the report failed on a cut instance table and on an empty activity file"

@@ -1,12 +1,8 @@
 include = ["signoff/tucana_desp.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
-# Tool time-outs at twice their default. The mutant proof of the register
-# file's write port into entry 30, which the microcode never writes from the
-# MAC, took 19 s of its 25 s CPU limit in run so4 and did not finish in so3,
-# so its verdict turns on the machine's load. In so5 that proof still ran
-# under a 25 s limit (see signoff/pending); the setting stays so that a retry
-# shows whether it reaches the proofs. No bar or limit changes.
+# Tool time-outs at twice their default. The limit of the mutant proofs is
+# fixed and does not follow this setting.
 patience = 2
 
 # The bus clock shares the core clock's source and every other rising edge
@@ -80,3 +76,8 @@ reason = "the interface ignores the two low address bits, and requantisation (x 
 # over 10,000 cells leaves them out as well. They passed on run r1's GDS.
 [decks]
 extra_rules = false
+
+# Power at the typical corner on the workload run, release 1.1
+[[goal]]
+figure = "power_mw"
+max = 20.0
