@@ -53,8 +53,33 @@ module tucana_regfile (
     end
   end
 
-  // CONFLICT FLAG
+  // SELECT CLOCK GATE
+  // The selects, the entry gate enables and the conflict flag load while any
+  // port is enabled and in the cycle after, which clears them. With every port
+  // idle they already hold zero, so the engine's idle cycles do not clock them.
+  logic select_next;
+  logic select_busy_q;
+  logic select_clk;
+
+  assign select_next = (|read_next_en) || (|write_next_en);
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_busy_q <= 1'b0;
+    end else begin
+      select_busy_q <= select_next;
+    end
+  end
+
+  tucana_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (select_next || select_busy_q),
+    .test_enable (test_mode),
+    .gated_clk   (select_clk)
+  );
+
+  // CONFLICT FLAG
+  always_ff @(posedge select_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_conflict <= 1'b0;
     end else begin
@@ -74,7 +99,7 @@ module tucana_regfile (
     (* keep *) logic [PORTS_R-1:0][ENTRIES-1:0] read_select_q;
     (* keep *) logic [ENTRIES-1:0][PORTS_W-1:0] write_select_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge select_clk or negedge rst_n) begin
       if (!rst_n) begin
         read_select_q <= '0;
         write_select_q <= '0;
@@ -125,7 +150,7 @@ module tucana_regfile (
   end
 
   // ENTRY CLOCK GATES
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge select_clk or negedge rst_n) begin
     if (!rst_n) begin
       gate_enable_q <= '0;
     end else begin
