@@ -357,6 +357,7 @@ module tucana_control
   tucana_sram_64x64 u_code (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .select     (code_select),
     .write_half ({code_write & access_address[0], code_write & ~access_address[0]}),
     .address    (code_address),
@@ -384,6 +385,7 @@ module tucana_control
   tucana_sram_256x32 u_long_code (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .select     (lc_select),
     .write      (lc_write),
     .address    (lc_address),
@@ -410,6 +412,7 @@ module tucana_control
   tucana_sram_512x64 u_history (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .select     (history_select),
     .write      (history_write),
     .address    (history_address),

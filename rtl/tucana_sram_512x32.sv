@@ -2,6 +2,7 @@
 module tucana_sram_512x32 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          test_mode,
   input  logic          select,
   input  logic          write,
   input  logic [8:0]  address,
@@ -36,13 +37,18 @@ module tucana_sram_512x32 (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
-      read_data    <= '0;
     end else begin
       read_pending <= select & ~write;
-      if (read_pending) begin
-        read_data <= macro_dout;
-      end
     end
   end
+
+  tucana_gated_register #(.WIDTH(32)) u_read_register (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .enable    (read_pending),
+    .data      (macro_dout),
+    .value     (read_data)
+  );
 
 endmodule
