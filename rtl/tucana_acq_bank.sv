@@ -537,6 +537,7 @@ module tucana_acq_bank
   tucana_peak_tracker u_peak (
     .clk                (clk),
     .rst_n              (rst_n),
+    .test_mode          (test_mode),
     .clear              (accept),
     .result_valid       (result_valid),
     .result_value       (result_value),
@@ -593,7 +594,6 @@ module tucana_acq_bank
       bus_address <= '0;
       mem_ack     <= 1'b0;
       mem_error   <= 1'b0;
-      mem_rdata   <= '0;
     end else begin
       mem_ack   <= 1'b0;
       mem_error <= 1'b0;
@@ -620,11 +620,19 @@ module tucana_acq_bank
         default: begin
           bus_state <= BUS_IDLE;
           mem_ack   <= 1'b1;
-          mem_rdata <= bus_sums ? {16'h0000, sums_read_data[bus_address[1:0]]} : snapshot_read_data;
         end
       endcase
     end
   end
+
+  tucana_gated_register #(.WIDTH(32)) u_mem_rdata (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .enable    (!(bus_state inside {BUS_IDLE, BUS_WAIT, BUS_ISSUED})),
+    .data      (bus_sums ? {16'h0000, sums_read_data[bus_address[1:0]]} : snapshot_read_data),
+    .value     (mem_rdata)
+  );
 
   // SNAPSHOT MEMORY
   // Capture writes come first, then replay reads, then the bus.
@@ -638,6 +646,7 @@ module tucana_acq_bank
   tucana_sram_512x32 u_snapshot (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .select     (snapshot_select),
     .write      (snap_write),
     .address    (snapshot_address),
@@ -659,6 +668,7 @@ module tucana_acq_bank
   tucana_sram_512x16 u_sums_0 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .select     (sums_select[0]),
     .write      (rmw_write[0]),
     .address    (sums_address[0]),
@@ -669,6 +679,7 @@ module tucana_acq_bank
   tucana_sram_512x16 u_sums_1 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .select     (sums_select[1]),
     .write      (rmw_write[1]),
     .address    (sums_address[1]),
@@ -679,6 +690,7 @@ module tucana_acq_bank
   tucana_sram_512x16 u_sums_2 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .select     (sums_select[2]),
     .write      (rmw_write[2]),
     .address    (sums_address[2]),
@@ -689,6 +701,7 @@ module tucana_acq_bank
   tucana_sram_512x16 u_sums_3 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .select     (sums_select[3]),
     .write      (rmw_write[3]),
     .address    (sums_address[3]),

@@ -78,16 +78,25 @@ module tucana_loop_engine
   logic [15:0]           ho_carrier_q;
   logic [31:0]           ho_delta_q;
 
+  logic                  ho_clk;
+
   assign ho_latch = ho_valid && run;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  tucana_clock_gate u_ho_gate (
+    .clk         (clk),
+    .enable      (ho_latch),
+    .test_enable (test_mode),
+    .gated_clk   (ho_clk)
+  );
+
+  always_ff @(posedge ho_clk or negedge rst_n) begin
     if (!rst_n) begin
       ho_phase_q <= '0;
       ho_stamp_q <= '0;
       ho_first_phase_q <= '0;
       ho_carrier_q <= '0;
       ho_delta_q <= '0;
-    end else if (ho_latch) begin
+    end else begin
       ho_phase_q <= ho_phase;
       ho_stamp_q <= ho_stamp[COUNT_BITS-1:7];
       ho_first_phase_q <= ho_first_phase;
@@ -101,12 +110,20 @@ module tucana_loop_engine
   logic                  exec_chain;
   logic [COUNT_BITS-8:0] now_q;             // count >> 7
   logic [PHASE_BITS-1:0] now_phase_q;
+  logic                  now_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  tucana_clock_gate u_now_gate (
+    .clk         (clk),
+    .enable      (out_op == OUT_MARK),
+    .test_enable (test_mode),
+    .gated_clk   (now_clk)
+  );
+
+  always_ff @(posedge now_clk or negedge rst_n) begin
     if (!rst_n) begin
       now_q <= '0;
       now_phase_q <= '0;
-    end else if (out_op == OUT_MARK) begin
+    end else begin
       now_q <= sample_count[exec_chain][COUNT_BITS-1:7];
       now_phase_q <= period_phase[exec_chain];
     end
@@ -281,13 +298,14 @@ module tucana_loop_engine
     .write_conflict   (write_conflict)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rf_rdata <= '0;
-    end else if (bus_access_q && !bus_write_q) begin
-      rf_rdata <= read_data[3];
-    end
-  end
+  tucana_gated_register #(.WIDTH(32)) u_rf_rdata (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .enable    (bus_access_q && !bus_write_q),
+    .data      (read_data[3]),
+    .value     (rf_rdata)
+  );
 
   // ALU
   // The special operands arrive registered, and an unselected read port

@@ -4,6 +4,7 @@ module tucana_peak_tracker
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_mode,
   input  logic                  clear,
   input  logic                  result_valid,
   input  logic [15:0]           result_value,
@@ -31,7 +32,17 @@ module tucana_peak_tracker
                    (~peak_valid | (result_value > peak_value) |
                     ((result_value == peak_value) & (result_phase < peak_phase)));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clocked only when a search starts or a result arrives
+  logic peak_clk;
+
+  tucana_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (clear | result_valid),
+    .test_enable (test_mode),
+    .gated_clk   (peak_clk)
+  );
+
+  always_ff @(posedge peak_clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_valid       <= 1'b0;
       peak_value       <= '0;

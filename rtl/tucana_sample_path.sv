@@ -77,29 +77,40 @@ module tucana_sample_path
   // SAMPLE AND PERIOD COUNTERS
   // The upper half of the count steps on a registered flag that the lower half
   // is all ones, so no carry ripples through 32 bits in one cycle.
-  logic [1:0] low_full;
+  for (genvar c = 0; c < 2; c++) begin : gen_count
+    logic                  count_clk;
+    logic                  low_full;
+    logic [COUNT_BITS-1:0] count_q;
+    logic [PHASE_BITS-1:0] phase_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sample_count <= '0;
-      period_phase <= '0;
-      low_full     <= '0;
-    end else begin
-      for (int c = 0; c < 2; c++) begin
-        if (trk_sample_valid[c]) begin
-          sample_count[c][15:0] <= sample_count[c][15:0] + 1'b1;
-          low_full[c]           <= (sample_count[c][15:0] == 16'hFFFE);
-          if (low_full[c]) begin
-            sample_count[c][31:16] <= sample_count[c][31:16] + 1'b1;
-          end
-          if (period_phase[c] == PHASE_BITS'(HALF_CHIPS - 1)) begin
-            period_phase[c] <= '0;
-          end else begin
-            period_phase[c] <= period_phase[c] + 1'b1;
-          end
+    tucana_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (trk_sample_valid[c]),
+      .test_enable (test_mode),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count_q  <= '0;
+        phase_q  <= '0;
+        low_full <= 1'b0;
+      end else begin
+        count_q[15:0] <= count_q[15:0] + 1'b1;
+        low_full      <= (count_q[15:0] == 16'hFFFE);
+        if (low_full) begin
+          count_q[31:16] <= count_q[31:16] + 1'b1;
+        end
+        if (phase_q == PHASE_BITS'(HALF_CHIPS - 1)) begin
+          phase_q <= '0;
+        end else begin
+          phase_q <= phase_q + 1'b1;
         end
       end
     end
+
+    assign sample_count[c] = count_q;
+    assign period_phase[c] = phase_q;
   end
 
   // SNAPSHOT CAPTURE
