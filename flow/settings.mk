@@ -40,7 +40,7 @@ SAMPLE_GAP = 150
 # while the region held the file and ALU alone at 0.65 (runs r1, r2); with the
 # whole engine at 0.42 it spreads their wiring (record g_congestion).
 CLUSTER_PATTERN = ^u_le[./]
-CLUSTER_DENSITY = 0.42
+CLUSTER_DENSITY = 0.40
 CODE_CORNER_REACH = 80
 CODE_CORNER_DENSITY = 40
 
@@ -71,8 +71,11 @@ MAX_ROUTING_LAYER = Metal5
 PLACE_DENSITY = 0.60
 GPL_TIMING_DRIVEN = 1
 GPL_ROUTABILITY_DRIVEN = 0
+# Two free sites beside each register-file cell, with CLUSTER_DENSITY at
+# 0.40, clear the one to three tracks of overflow that its gcell edges
+# kept with the gated selects at one site and 0.42 (record w1_clock_gates).
 PADDING_PATTERN = ^u_le[./]u_rf[./]
-PADDING_SITES = 1
+PADDING_SITES = 2
 
 # REPAIR AFTER PLACEMENT
 # Router settings that OpenROAD's commands do not reach stand in the hook

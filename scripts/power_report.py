@@ -16,17 +16,18 @@ MACRO_PREFIX = "RM_IHPSG13"
 PASS_PINS = {"A": "X", "A_N": "Y"}
 UNIT_DEPTH = {"u_trk": 2, "u_acq": 2, "u_le": 2}
 ADDED_KINDS = [
-    ("clock tree buffer", r"^clkbuf_"),
-    ("clock tree load", r"^clkload"),
-    ("fill or tap", r"^(FILLER|TAP|PHY|fill|tap)"),
+    ("clock tree buffer", r"^(clkbuf_|clkload|\w+_balance\d|\w+_macro_clock$)"),
+    ("fill, decap or tap", r"^(FILLER|TAP|PHY|fill|tap|decap)"),
     ("antenna diode", r"^(ANTENNA|antenna)"),
-    ("hold buffer", r"^hold"),
-    ("repair buffer", r"^(rebuffer|split|wire|max_length|max_cap|max_slew|place|buffer)"),
+    ("hold buffer", r"^hold\d"),
+    ("timing repair buffer or inverter", r"^(rebuffer|split|wire|max_length|max_cap|max_slew|load_slew)\d"),
+    ("logic restructured by timing repair", r"^(remap|clone|gate_clone|sizeup)\d"),
     ("port buffer", r"^(input|output)\d"),
-    ("resized or cloned", r"^(clone|gate_clone|sizeup)"),
-    ("fanout buffer", r"^(net\d|_\d+__tree)"),
-    ("tie cell", r"^(tie|TIE)"),
+    ("fanout tree of a synthesized net", r"^fanout\d"),
+    ("reset, scan enable and test mode trees", r"(_tree_\d|_tree_root)"),
+    ("scan chain output buffer", r"^scan_out_buffer"),
 ]
+TIE_PREFIX = "sg13g2_tie"
 
 failures = []
 
@@ -243,7 +244,9 @@ def main():
             if name in synth_names or cell.startswith(MACRO_PREFIX):
                 continue
             base = name.split(".")[-1]
-            kind = next((label for label, pattern in ADDED_KINDS if re.match(pattern, base)), None)
+            kind = next((label for label, pattern in ADDED_KINDS if re.search(pattern, base)), None)
+            if kind is None and cell.startswith(TIE_PREFIX):
+                kind = "tie cell of an SRAM pin"
             if kind is None:
                 kind = "other (" + re.sub(r"\d+", "N", base)[:24] + ")"
             kinds[kind][0] += 1

@@ -8,10 +8,14 @@ patience = 2
 # The bus clock shares the core clock's source and every other rising edge
 related_clocks = [["core_clk", "axi_clk"]]
 
+# A trial layout is judged with -D layout=build/exp/NAME
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/tucana_desp.v"
-def = "build/layout/tucana_desp.def"
-gds = "build/layout/tucana_desp.gds"
+def = "$layout/tucana_desp.def"
+gds = "$layout/tucana_desp.gds"
 
 [[mode]]
 name = "func"
