@@ -111,4 +111,5 @@ ci:
 -include flow/layout.mk
 include flow/views.mk
 include scripts/checks.mk
+include scripts/em.mk
 include trial/trial.mk
