@@ -51,6 +51,7 @@ step sram_outputs make sram-outputs
 step mac_writes make mac-writes
 step views_check make views-check
 step worst_paths make worst-paths PARASITICS_DIR="$out/parasitics"
+step em_check make em-check EM_RUN="$out"
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
