@@ -1,4 +1,5 @@
 import argparse
+import bisect
 import csv
 import math
 import os
@@ -90,7 +91,8 @@ def net_geometry(block, net):
                 if layer.getRoutingLevel() == 0:
                     cuts += 1
                 else:
-                    shapes.add(layer.getName(), (part.xMin() + x, part.yMin() + y, part.xMax() + x, part.yMax() + y), None)
+                    metal = (part.xMin() + x, part.yMin() + y, part.xMax() + x, part.yMax() + y)
+                    shapes.add(layer.getName(), metal, None)
             key = (via.getBottomLayer().getName(), via.getTopLayer().getName())
             vias.add(key, rect(box), cuts)
     for iterm in net.getITerms():
@@ -255,10 +257,98 @@ def check_net(block, tech, name, path, wires, vias, problems, overs):
     return rows
 
 
+def supply_volts(path, problems):
+    if not os.path.isfile(path):
+        problems.append(f"no voltage file {path}")
+        return None
+    highest = 0.0
+    with open(path, newline="") as handle:
+        for number, row in enumerate(csv.DictReader(handle), 2):
+            try:
+                highest = max(highest, float(row["Voltage"]))
+            except (KeyError, TypeError, ValueError):
+                problems.append(f"{path}:{number}: unparsed line")
+                return None
+    if highest <= 0.0:
+        problems.append(f"{path}: no voltages")
+        return None
+    return highest
+
+
+def read_power(path, problems):
+    if not os.path.isfile(path):
+        problems.append(f"no power file {path}")
+        return None
+    watts = {}
+    with open(path, newline="") as handle:
+        for number, row in enumerate(csv.DictReader(handle, delimiter="\t"), 2):
+            try:
+                watts[row["instance"]] = float(row["total_w"])
+            except (KeyError, TypeError, ValueError):
+                problems.append(f"{path}:{number}: unparsed line")
+                return None
+    if not watts:
+        problems.append(f"{path}: no instances")
+        return None
+    return watts
+
+
+def rail_loads(block, net, watts, volts, problems):
+    """The current that the cells between two neighbouring via stacks of a
+    Metal1 rail draw, in mA, with the rail's width.
+
+    The solver joins the pieces of a cell's supply pin through the pin's node
+    without resistance, so a rail segment in the currents can carry less than
+    its metal does. With neighbouring stacks at about one voltage, no point of
+    a rail carries more than this sum. A cell that reaches past a stack
+    counts on both sides."""
+    stacks, rails = {}, {}
+    for wire in net.getSWires():
+        for box in wire.getWires():
+            if box.isVia():
+                via = box.getTechVia() or box.getBlockVia()
+                if via.getBottomLayer().getName() == "Metal1":
+                    x, y = box.getViaXY()
+                    stacks.setdefault(y, []).append(x)
+            elif box.getTechLayer().getName() == "Metal1" and box.getDX() > box.getDY():
+                y = (box.yMin() + box.yMax()) // 2
+                rails[y] = min(rails.get(y, box.getDY()), box.getDY())
+    for xs in stacks.values():
+        xs.sort()
+    levels = sorted(rails)
+
+    loads = {}
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if inst.getMaster().isBlock():
+            continue
+        touched = set()
+        for layer, r in iterm.getGeometries():
+            if layer.getName() == "Metal1":
+                touched.update(levels[bisect.bisect_left(levels, r.yMin()):bisect.bisect_right(levels, r.yMax())])
+        name = inst.getName().replace("\\", "")
+        if not touched:
+            problems.append(f"{net.getName()}: {name} touches no Metal1 rail")
+            continue
+        if name not in watts:
+            problems.append(f"{net.getName()}: no power for {name}")
+            continue
+        box = inst.getBBox()
+        for y in touched:
+            xs = stacks.get(y)
+            if not xs:
+                problems.append(f"{net.getName()}: the rail at y = {y} has no via stack")
+                continue
+            for span in range(bisect.bisect_right(xs, box.xMin()), bisect.bisect_left(xs, box.xMax()) + 1):
+                loads[(y, span)] = loads.get((y, span), 0.0) + watts[name] / volts * 1000.0
+    return [(y, stacks[y], span, rails[y], current) for (y, span), current in loads.items()]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Current density of the supply grid against the kit's limits")
     parser.add_argument("layout", help="the .odb that the sign-off run analysed")
-    parser.add_argument("currents", help="the folder with NET.current.csv of each supply net")
+    parser.add_argument("currents", help="the folder with NET.current.csv and NET.voltage.csv of each supply net")
+    parser.add_argument("power", help="the power of each instance, a table with instance and total_w")
     args = parser.parse_args()
 
     problems = []
@@ -284,6 +374,32 @@ def main():
         rows = check_net(block, tech, name, path, wires, vias, problems, overs)
         print(f"{name}: {rows} segments and vias")
 
+    volts = supply_volts(os.path.join(args.currents, "VDD.voltage.csv"), problems)
+    watts = read_power(args.power, problems)
+    spans = {}
+    if volts and watts:
+        dbu = block.getDbUnitsPerMicron()
+        density, narrow = WIRE_LIMITS["Metal1"]
+        for name in NETS:
+            net = block.findNet(name)
+            if net is None:
+                continue
+            worst = Worst()
+            for y, xs, span, across, current in rail_loads(block, net, watts, volts, problems):
+                limit = density * max(across / dbu, narrow)
+                ratio = current / limit
+                left = f"{xs[span - 1] / dbu:.3f}" if span > 0 else "rail end"
+                right = f"{xs[span] / dbu:.3f}" if span < len(xs) else "rail end"
+                where = f"y = {y / dbu:.3f}, x from {left} to {right}"
+                detail = (name, current, f"{across / dbu:.3f} um", limit, where)
+                worst.add(ratio, detail)
+                if ratio > 1.0:
+                    overs.append(("Metal1 rail",) + detail + (ratio,))
+            if worst.detail is None:
+                problems.append(f"{name}: no cells on the Metal1 rails")
+            else:
+                spans[name] = worst
+
     print()
     print(f"{'layer':10} {'rows':>7} {'over':>5} {'ratio':>7}  {'net':4} {'mA':>9} {'width or cuts':>13} {'limit mA':>9}  at (um)")
     for table in (wires, vias):
@@ -291,6 +407,13 @@ def main():
             worst = table[layer]
             net, current, size, limit, where = worst.detail
             print(f"{layer:10} {worst.rows:7} {worst.over:5} {worst.ratio:7.4f}  {net:4} {current:9.5f} {size:>13} {limit:9.3f}  {where}")
+    print()
+    if volts:
+        print(f"Cells' current between neighbouring via stacks of a Metal1 rail, at {volts:.3f} V")
+    print(f"{'net':4} {'spans':>6} {'over':>5} {'ratio':>7} {'mA':>9} {'width':>9} {'limit mA':>9}  at (um)")
+    for name, worst in spans.items():
+        _, current, size, limit, where = worst.detail
+        print(f"{name:4} {worst.rows:6} {worst.over:5} {worst.ratio:7.4f} {current:9.5f} {size:>9} {limit:9.3f}  {where}")
     print()
 
     for layer, net, current, size, limit, where, ratio in sorted(overs, key=lambda over: -over[-1])[:20]:
