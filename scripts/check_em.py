@@ -301,7 +301,8 @@ def rail_loads(block, net, watts, volts, problems):
     without resistance, so a rail segment in the currents can carry less than
     its metal does. With neighbouring stacks at about one voltage, no point of
     a rail carries more than this sum. A cell that reaches past a stack
-    counts on both sides."""
+    counts on both sides, and the pieces of a row's rail between the SRAMs
+    are taken as one rail, which only adds load to the spans at the gaps."""
     stacks, rails = {}, {}
     for wire in net.getSWires():
         for box in wire.getWires():
