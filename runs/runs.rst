@@ -336,3 +336,14 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - 0
      - 915,332
      - :doc:`release_1_0`
+   * - em1
+     - ``0fd469c`` on f3 (sign-off run f3_layout)
+     - EM check of the supply grid: worst rail span at 0.223 of its limit, every via below 0.014, EM PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`em1_grid_current`
