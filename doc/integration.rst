@@ -119,6 +119,48 @@ Power
 * The specification allows 3% of static IR drop per rail from the chip's supply to the cells, and the drops of the chip's grid and the macro's add. We take 0.5% per rail for the macro, at the feed points above, and leave 2.5% to the chip from its supply down to the TopMetal2 straps over the macro. The share is a chip-level limit, like the clock pin skew.
 * The share is over ten times the drop that sign-off measured on the closure layout (0.042% on VDD and 0.036% on VSS, run f3 at the workload's activity; the README names the whole run that confirms it). The margin covers straps that land differently from the assumed ones and activity beyond the workload; neither was analysed.
 
+Electromigration
+~~~~~~~~~~~~~~~~
+
+The macro's supply grid is checked against the DC current limits of the *SG13G2 Process Specification*, Rev. 1.2, section 2.15 "Maximum Current Densities".
+These limits hold for less than 0.01% failures in 11 years at 105 °C.
+The currents are those of sign-off's static IR analysis, at the workload's activity, the typical corner and the feed points above.
+The check takes each segment and via of VDD and VSS, and also the current of the cells between each two neighbouring via stacks of a Metal1 rail, because the analysis lets part of a rail's current bypass its segments.
+A via array's current is shared evenly over its cuts.
+
+.. list-table:: Run em1 on f3
+   :header-rows: 1
+
+   * - Layer
+     - Limit
+     - Worst
+     - Ratio
+   * - Metal1 rails, 0.44 um
+     - 0.44 mA
+     - 98 uA between two stacks (VDD)
+     - 0.223
+   * - TopMetal1 straps, 2.2 um
+     - 33 mA
+     - 74 uA (VSS)
+     - 0.0023
+   * - Metal5 straps, 2 um
+     - 4 mA
+     - 2.1 uA (VDD)
+     - 0.0005
+   * - Via1 to Via4, 5 cuts
+     - 0.4 mA per cut
+     - 27 uA (VDD)
+     - 0.014
+   * - TopVia1, 2 cuts
+     - 1.4 mA per cut
+     - 27 uA (VDD)
+     - 0.010
+
+The SRAMs' Metal4 supply pins carry at most 3.5 uA (0.0006 of the limit).
+``make signoff`` runs the check on its own sign-off run, and ``make em-check EM_RUN=DIR`` runs it on any sign-off run that holds the IR analysis and the power of each instance.
+The fast corner, temperatures above 105 °C (the slow corner is 125 °C), RMS and peak currents, and the signal nets were not checked.
+The chip's TopMetal2 straps and their vias onto the macro are the chip's to check.
+
 Test
 ----
 
