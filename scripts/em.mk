@@ -5,7 +5,7 @@ EM_RUN ?= $(BUILD_DIR)/signoff/make_signoff
 EM_LAYOUT ?= $(EM_RUN)/layout/final.odb
 EM_CURRENTS ?= $(EM_RUN)/ir
 EM_POWER ?= $(EM_RUN)/power/instances.tsv
-EM_DIR = $(BUILD_DIR)/checks/em
+EM_DIR = $(BUILD)/checks/em
 EM_REPORT ?= $(EM_DIR)/$(notdir $(EM_RUN)).txt
 
 .PHONY: em-check em-check-bad
