@@ -95,7 +95,7 @@ Results
 The VDD rail at y = 892.08 um carries the most, and its worst via stack, with 27 uA, is the same one at every level.
 Metal4 is the SRAMs' own supply pins. Metal2 and Metal3 have no segments, because the grid uses them only inside its via stacks.
 
-``make em-check-bad`` then failed the check on four copies of the run's files, as it should:
+``make em-check-bad`` at ``8c4d9b0``, which differs only in writing its reports under ``build/`` by the relative name, then failed the check on four copies of the run's files, as it should:
 
 .. code-block:: text
 
@@ -104,9 +104,9 @@ Metal4 is the SRAMs' own supply pins. Metal2 and Metal3 have no segments, becaus
    fault load:
    OVER: Metal1 rail of VDD at y = 15.120, x from 362.880 to 665.280: 0.8333 mA over 0.440 um, limit 0.440 mA, ratio 1.894
    fault unparsed:
-   FAIL: /var/cache/wt_em_build/checks/em/bad/unparsed/VDD.current.csv:3: unparsed line 'Metal1,10.3150,226.8000,Metal1'
+   FAIL: build/checks/em/bad/unparsed/VDD.current.csv:3: unparsed line 'Metal1,10.3150,226.8000,Metal1'
    fault missing:
-   FAIL: VSS: no current file /var/cache/wt_em_build/checks/em/bad/missing/VSS.current.csv
+   FAIL: VSS: no current file build/checks/em/bad/missing/VSS.current.csv
    EM BAD PASS: the check failed on each of over load unparsed missing
 
 The check took 32 s on one thread, and the four faulty copies took 2 minutes in all.
