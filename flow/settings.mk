@@ -165,3 +165,10 @@ SRAM_OUTPUT_BOUND = 300
 UNIT_PICTURE_LIMIT = 409600
 UNIT_PATTERNS = u_sample=^u_sample[./] u_acq=^u_acq[./] u_trk=^u_trk[./] \
   u_le.u_rf=^u_le[./]u_rf[./] u_le=^u_le[./] u_ctrl=^u_ctrl[./]
+# Tracking's trace counts its cells in a band of TRACE_BAND above the sum
+# banks and in the area below the code memory
+TRACE_UNIT = ^u_trk[./]
+TRACE_BANKS = ^u_acq[./]u_sums_[0-9]+[./]
+TRACE_BAND = 300
+TRACE_CODE_MEMORY = ^u_ctrl[./]u_code[./]
+TRACE_SNAPSHOT = ^u_acq[./]u_snapshot[./]

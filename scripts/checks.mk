@@ -276,3 +276,40 @@ sram-outputs-bad:
 	grep -q "^FAIL: moved: $$macro has 1 of " $(SRAM_OUTPUTS_BAD_DIR)/moved.txt \
 	  || { echo "SRAM OUTPUTS BAD FAIL: the moved register of $$macro was not found"; exit 1; }; \
 	echo "SRAM OUTPUTS BAD PASS: the check failed on the moved register of $$macro"
+
+# TRACKING TRACE
+# Where tracking's cells lie in a placed or routed DEF, and the nets that tie
+# those above the sum banks to the rest, with their half-perimeter, or their
+# global routes where TRACE_GUIDES names the route's guides
+TRACE_LAYOUT ?= $(LAYOUT_DIR)/9_global_place.def
+TRACE_GUIDES ?=
+TRACE_REPORT ?= $(REPORTS_DIR)/tracking_trace_$(notdir $(basename $(TRACE_LAYOUT))).txt
+
+tracking-trace:
+	@mkdir -p $(dir $(TRACE_REPORT))
+	@TRACE_UNIT='$(TRACE_UNIT)' TRACE_BANKS='$(TRACE_BANKS)' TRACE_BAND=$(TRACE_BAND) \
+	  TRACE_CODE_MEMORY='$(TRACE_CODE_MEMORY)' TRACE_SNAPSHOT='$(TRACE_SNAPSHOT)' \
+	  openroad -python -exit scripts/trace_tracking.py $(TRACE_LAYOUT) $(TRACE_GUIDES) > $(TRACE_REPORT) 2>&1; \
+	status=$$?; \
+	grep -v -E '^\[|^(OpenROAD|Features|This program|Components|$$)' $(TRACE_REPORT); \
+	grep -q '^TRACKING TRACE' $(TRACE_REPORT) \
+	  || { echo "TRACKING TRACE FAIL: the trace stopped without its last line (exit $$status)"; exit 1; }; \
+	exit $$status
+
+# The trace must also fail, rather than count short, on guides that lack
+# nets: the first thousand lines of the global route's
+TRACE_BAD_DIR = $(CHECKS_DIR)/tracking_trace_bad
+
+tracking-trace-bad: $(LAYOUT_DIR)/12_global_route.guide
+	@mkdir -p $(TRACE_BAD_DIR)
+	@head -n 1000 $< > $(TRACE_BAD_DIR)/short.guide
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) tracking-trace \
+	    TRACE_LAYOUT=$(LAYOUT_DIR)/12_global_route.def TRACE_GUIDES=$(TRACE_BAD_DIR)/short.guide \
+	    TRACE_REPORT=$(TRACE_BAD_DIR)/short.txt > $(TRACE_BAD_DIR)/short.log 2>&1; then \
+	  echo "TRACKING TRACE BAD FAIL: the trace passed on guides that lack nets"; exit 1; \
+	fi
+	@grep "^TRACKING TRACE FAIL: .* have no guide" $(TRACE_BAD_DIR)/short.log \
+	  || { echo "TRACKING TRACE BAD FAIL: the trace failed for another reason"; tail -n 5 $(TRACE_BAD_DIR)/short.log; exit 1; }
+	@echo "TRACKING TRACE BAD PASS: the trace failed on guides that lack nets"
+
+.PHONY: tracking-trace tracking-trace-bad
