@@ -632,10 +632,20 @@ It holds a placement blockage and a routing obstruction on every layer, and no g
 
 Macro placement follows the data flow:
 
-* South edge, pins facing north: the four sum banks from the southwest corner, a 150 um gap for the sample pins, ``clk``, ``rst_n`` and the sample path, then the snapshot memory in the southeast corner. The lanes sit in the band above them.
+* South edge, pins facing north: the four sum banks from the southwest corner, a 150 um gap for the sample pins, ``clk``, ``rst_n`` and the sample path, then the snapshot memory in the southeast corner.
 * North edge, pins facing south: the history memory in the northwest corner, then the long-code memory, ending short of the keep-out halo. The loop-engine cluster sits under the history memory.
-* East side: the code memory flush with the east edge, its pinless top edge just under the halo and its pins facing south, with tracking below it beside the command and ranging pins.
+* East side: the code memory flush with the east edge, its pinless top edge just under the halo and its pins facing south.
 * Channels of at least 40 um between macros; every macro is flush with the core edge.
+
+The standard cells are placed by the data flow as well, with no region but the loop engine's:
+
+* Tracking's two correlators sit above the western sum banks, against the south edge of the loop-engine cluster. Each takes 23 input wires from its chain and drives its eight 24-bit dump values into the engine's operand select, so the 384 dump wires of the two chains pull them to the cluster.
+* The rest of tracking, its NCOs, code fetch, long-code generators and handover load, sits between the cluster and the code memory, under the long-code memory and west of the code memory, whose read data it takes. The ranging outputs run from there to the east edge.
+* The acquisition lanes sit above the sample gap and the snapshot memory and reach up to the code memory. The read-modify-write logic of the sums spreads west of them over the last sum bank.
+* The register bank and the bus bridge sit in the centre, and the command symbol FIFOs below the code memory beside the command pins.
+
+Tracking was first planned below the code memory.
+A region holding it there lengthened the global-route wiring by 13% and tracking's own by 57%, and left global routing over capacity (record p2_tracking_placement), so the plan follows the placement.
 
 The whole loop engine is placed in a region of its own under the history memory, sized at 42% density from its synthesized area after the scan swap: 16,757 cells and 310,925 um² give a region of 861 x 862 um (run r3).
 The region is dissolved after placement, so that buffers added later may sit in it.
