@@ -14,9 +14,12 @@ CHAIN = re.compile(r"^u_trk[./](u_chain_[0-9]+)[./]")
 FEEDTHROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate[0-9a-z]*)_")
 INDEX = re.compile(r"(\\?\[[0-9]+\\?\])+$")
 
-# Clock, clock gate, reset and scan enable pins sit on trees that the flow
-# builds by location, and scan data pins on chains stitched by location
-TREE_PINS = {"CLK", "GATE", "RESET_B", "SCE"}
+# Reset and scan enable pins sit on trees that the flow builds by location,
+# and scan data pins on chains stitched by location. Clock nets are left out
+# whole, by their type or their pins, since they are typed only once the
+# clock tree is built.
+CLOCK_PINS = {"CLK", "A_CLK"}
+TREE_PINS = {"RESET_B", "SCE"}
 SCAN_PIN = "SCD"
 
 PLACES = [("band", "above sums"), ("east", "below code"), ("elsewhere", "elsewhere")]
@@ -124,8 +127,9 @@ class Layout:
 
 
 def logical_nets(block):
-    """Nets joined through the buffers, inverters and delay cells that the
-    layout added, which carry no unit's name, each as the list of its nets."""
+    """Nets but clocks joined through the buffers, inverters and delay cells
+    that the layout added, which carry no unit's name, each as the list of
+    its nets."""
     parent = {}
 
     def root(net_id):
@@ -143,11 +147,14 @@ def logical_nets(block):
         for net_id in ids[1:]:
             parent[root(net_id)] = root(ids[0])
     groups = defaultdict(list)
+    clocks = set()
     for net in block.getNets():
-        if net.isSpecial() or net.getSigType() in ("POWER", "GROUND", "CLOCK"):
+        if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
             continue
         groups[root(net.getId())].append(net)
-    return list(groups.values())
+        if net.getSigType() == "CLOCK" or any(iterm.getMTerm().getName() in CLOCK_PINS for iterm in net.getITerms()):
+            clocks.add(root(net.getId()))
+    return [nets for key, nets in groups.items() if key not in clocks]
 
 
 def read_guides(guide_file):
