@@ -336,3 +336,47 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - 0
      - 915,332
      - :doc:`release_1_0`
+   * - p2
+     - ``c79367a``, traced at ``53ba093``
+     - global route, f3 rebuilt; tracking's placement traced
+     - -
+     - +0.848
+     - -
+     - +0.100
+     - 0
+     - -
+     - -
+     - :doc:`p2_tracking_placement`
+   * - trk42
+     - ``c79367a`` with a region holding tracking below the code memory at 0.42
+     - global route, stopped by the routing gate
+     - -
+     - +0.829
+     - -
+     - +0.048
+     - 151
+     - -
+     - -
+     - :doc:`p2_tracking_placement`
+   * - cor42
+     - ``c79367a`` with a region holding tracking's correlators below the code memory at 0.42
+     - global route, stopped by the routing gate
+     - -
+     - +0.795
+     - -
+     - +0.081
+     - 385
+     - -
+     - -
+     - :doc:`p2_tracking_placement`
+   * - trk30
+     - ``c79367a`` with a region holding tracking below the code memory at 0.30
+     - global route, stopped by the routing gate
+     - -
+     - +0.021
+     - -
+     - +0.031
+     - 73
+     - -
+     - -
+     - :doc:`p2_tracking_placement`
