@@ -539,6 +539,22 @@ The engine requests a slip before the rate update of the same program, and track
 Status pulses to the stamps.
 ``pass_end`` and ``final_result`` from acquisition, ``ho_loaded`` from tracking and ``issue_first`` and ``issue_last`` from the engine are stamped with the cycle counter in ``u_ctrl``.
 
+Power
+-----
+
+The macro must take at most 20.0 mW at the typical corner (1.20 V, 25 C) and 120 MHz on the bench's workload run, as the sign-off measures it on the routed layout with extracted parasitics.
+The workload searches and hands over each chain, then tracks both at a sample every 16 cycles while a full-row search runs on the bus's command, 395,000 cycles in all.
+
+Almost all of the power is in the clock, so every register that can hold its value for more than a cycle is loaded through a clock gate (``tucana_clock_gate``, a latch-based gate with a test input), and its gate opens only in cycles in which the register may take a new value:
+
+* each unit's idle gate (acquisition bank and lanes, tracking chains, snapshot writer), and each register-file entry on its write;
+* the register file's read and write selects, which open while any port is enabled and in the cycle after, so that they clear;
+* every SRAM wrapper's read data register, on the registered read strobe;
+* registers whose RTL loads on a condition: NCO rates and phases, correlator dumps, code fetch, the peak tracker, the sample and period counters of each chain, the handover and count registers of the loop engine, the bus registers and the register bank's fields.
+
+Every gate's test input is ``test_mode``, so that scan shift and capture clock every flip-flop.
+About 600 registers stay on the free clock: the sequencer's execute stage, the state machines, handshakes and timers of the control unit and of acquisition, and the synchronisers.
+
 Size
 ----
 
@@ -611,6 +627,8 @@ The overrun has two causes:
 * registers: 8,038 flip-flops after synthesis against the 5,800 that the estimate assumed. Tracking keeps eight accumulators and eight dump registers of 24 bits per chain, and the loop engine's sequencer, MAC and one-hot select copies add about 5,000 cells over the estimate of the execution units;
 * the layout: clock trees (1,417 cells in f3), hold and repair buffers, port and SRAM read buffers, ties and antenna diodes add about 11,000 cells to routing.
 
+Release 1.1 put 664 registers that had an enable mux behind clock gates, which drops the muxes: it synthesizes to 38,243 cells and routes to 47,379 (layout c2e, the layout of release 1.1).
+
 Nothing was padded to reach a size, and no function was cut to meet one.
 The synthesized counts of the frozen RTL come from ``build/synth/units.rpt``, the placed and routed ones from ``make layout-figures`` on run f3's placed and routed DEF.
 Run records in ``runs/`` give the figures and the runs behind them.
@@ -639,18 +657,18 @@ Macro placement follows the data flow:
 
 The standard cells are placed by the data flow as well, with no region but the loop engine's:
 
-* Tracking's two correlators sit above the western sum banks, against the south edge of the loop-engine cluster. Each takes 23 input wires from its chain and drives its eight 24-bit dump values into the engine's operand select, so the 384 dump wires of the two chains pull them to the cluster.
-* The rest of tracking, its NCOs, code fetch, long-code generators and handover load, sits between the cluster and the code memory, under the long-code memory and west of the code memory, whose read data it takes. The ranging outputs run from there to the east edge.
-* The acquisition lanes sit above the sample gap and the snapshot memory and reach up to the code memory. The read-modify-write logic of the sums spreads west of them over the last sum bank.
-* The register bank and the bus bridge sit in the centre, and the command symbol FIFOs below the code memory beside the command pins.
+* Tracking sits against the east edge of the loop-engine cluster, under the long-code memory and west of the code memory. Its two correlators lie nearest the cluster, since each drives its eight 24-bit dump values into the engine's operand select and the 384 dump wires of the two chains pull them there. The NCOs, code fetch and long-code generators lie between them and the code memory, whose read data they take, and the ranging outputs run from there to the east edge.
+* The acquisition lanes fill the band above the sum banks and the snapshot memory, and reach up to the code memory.
+* The register bank and the bus bridge sit in the centre, between tracking and the lanes, and the command symbol FIFOs below the code memory beside the command pins.
 
+In release 1.0 (run f3), whose cluster was smaller, the correlators sat against its south edge instead, above the western sum banks.
 Tracking was first planned below the code memory.
 A region holding it there lengthened the global-route wiring by 13% and tracking's own by 57%, and left global routing over capacity (record p2_tracking_placement), so the plan follows the placement.
 
-The whole loop engine is placed in a region of its own under the history memory, sized at 42% density from its synthesized area after the scan swap: 16,757 cells and 310,925 um² give a region of 861 x 862 um (run r3).
+The whole loop engine is placed in a region of its own under the history memory, sized at 40% density from its synthesized area after the scan swap: 16,479 cells and 308,651 um² give a region of 879 x 881 um (release 1.1).
 The region is dissolved after placement, so that buffers added later may sit in it.
-During global placement each register-file cell keeps one free site on either side, and a partial blockage at 40% density covers 80 um around the code memory's southwest corner, where the wires from its south-facing pins turn west.
-Both were added at the frozen outline, where global routing first ran over at those two places (record f_closure).
+During global placement each register-file cell keeps two free sites on either side, and a partial blockage at 40% density covers 80 um around the code memory's southwest corner, where the wires from its south-facing pins turn west.
+Both were added at the frozen outline, where global routing first ran over at those two places (record f_closure), with one site and a region at 42% until the clock-gated register file of release 1.1 needed more room (record w1_clock_gates).
 Until run r2 the region held only the register file and ALU at 65%, and global routing overflowed around it; the runs that led to the present region are recorded with run r3.
 
 Pins: samples, ``clk`` and ``rst_n`` on the south edge in the sample gap; command and ranging on the east edge below the keep-out; the bus, its clock and reset, and the test ports on the west edge.
@@ -670,8 +688,11 @@ Margins
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``b14f887``.
+The RTL is frozen at commit ``b14f887`` for release 1.0, and at ``9fc4844`` for release 1.1.
 Later RTL changes need a reason from a report, a review or a failing test.
+
+Release 1.1 changed only the clocking of registers, for power, each change with its reason from the power report of release 1.0 (record w0_power_baseline): the register file's selects behind one gate (``ccafef8``), the SRAM wrappers' read registers behind gates (``43750d7``), and gates on the enables of the peak tracker, the acquisition bus read data, the sample counters and the loop engine's handover and count registers (``9fc4844``).
+Function, ports and registers are unchanged, and the bench, which is locked at release 1.0, passes on the new RTL unchanged.
 
 It was first frozen at commit ``5679824``, which the first complete pass (run r1) took from synthesis to a routed GDS and a whole sign-off run in both modes and at the slow, typical and fast corners.
 The cases of the second review (Design review, section Second review) then changed four units, each with a bench run that failed before the change:

@@ -4,7 +4,7 @@ w0: power baseline of release 1.0
 Release 1.0 takes 26.56 mW at the typical corner (1.20 V, 25 C) on the workload run.
 We read where it goes from the sign-off's power run of the 1.0 layout, run f3 (``build/signoff/f3_layout``, the layout checks of record :doc:`f_closure`), whose layout is the one that so8 rebuilt from a fresh clone with the same power figure.
 ``make power-report POWER_RUN=<run>`` writes the tables below from that run's ``power/instances.tsv`` (each instance's power), ``activity/activity.tcl`` (each pin's toggle rate and high time in the workload) and ``layout/final.v``; cells that the layout adds are those that are not in the synthesized netlist of the same RTL (synthesis of ``389f173``).
-The workload runs 395,000 cycles of ``clk``, 97% of them in an acquisition search, while both chains track (their chain gates pass 84% and 75% of the cycles).
+The workload runs 395,000 cycles of ``clk``: it searches and hands over each chain, then tracks both at a sample every 16 cycles while a full-row search runs, so that an acquisition search is busy in 97% of the cycles.
 ``make power-report-bad`` shows the report failing on an instance table with a cut line and on an empty activity file.
 
 Groups

@@ -346,3 +346,18 @@ tracking-trace-bad: $(LAYOUT_DIR)/12_global_route.guide
 	@echo "TRACKING TRACE BAD PASS: the trace failed on guides that lack nets"
 
 .PHONY: tracking-trace tracking-trace-bad
+
+# KIT'S EXTRA DRC RULES
+# Sign-off's DRC with the kit's extra rules turned on, for one run on a release
+# GDS. At this size they take about an hour, so the whole sign-off leaves them
+# out.
+DRC_EXTRA_CONFIG = $(BUILD_DIR)/signoff/extra_rules.toml
+DRC_EXTRA_OUT ?= $(BUILD_DIR)/signoff/drc_extra
+
+.PHONY: drc-extra
+
+drc-extra:
+	@mkdir -p $(dir $(DRC_EXTRA_CONFIG))
+	@sed 's/^extra_rules = false$$/extra_rules = true/' signoff/tucana_desp.toml > $(DRC_EXTRA_CONFIG)
+	@grep -qx 'extra_rules = true' $(DRC_EXTRA_CONFIG) || { echo "DRC EXTRA FAIL: no extra_rules setting to turn on"; exit 1; }
+	signoff run $(DRC_EXTRA_CONFIG) --only drc -j 4 --out $(DRC_EXTRA_OUT)

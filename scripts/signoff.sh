@@ -52,6 +52,7 @@ step mac_writes make mac-writes
 step views_check make views-check
 step worst_paths make worst-paths PARASITICS_DIR="$out/parasitics"
 step em_check make em-check EM_RUN="$out"
+step power_report make power-report POWER_RUN="$out"
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
