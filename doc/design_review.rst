@@ -38,7 +38,7 @@ Each finding below is covered by the testbench run or flow run named in its last
    * - 5
      - high
      - The 64x64 code memory placed under the keep-out with its pins facing north puts 193 pins, clock and address among them, against the halo.
-     - The code memory faces south, its pinless edge under the halo, with tracking below it.
+     - The code memory faces south, with its pinless edge under the halo. The acquisition lanes and tracking's code fetch, which take its read data, lie below and west of it.
      - Floorplan check in CI (macro orientation, no macro pin facing the keep-out) and global routing without overflow at the memory.
    * - 6
      - high
