@@ -172,10 +172,17 @@ Chosen
 ------
 
 The data-flow placement gives 11 to 14% less global-route wire than any region tried, 35 to 38% less on tracking's own nets, no overflow and the best setup slack.
-The specification's floorplan now plans the correlators above the western sum banks against the loop-engine cluster, the rest of tracking between the cluster and the code memory, and the lanes below the code memory.
-The flow is unchanged, so layout f3 and its sign-off stand.
-The pictures in ``doc/`` are f3's and already show this placement.
+The specification's floorplan now plans the correlators against the loop-engine cluster and the rest of tracking between the cluster and the code memory, with no region for tracking.
+The flow is unchanged for it.
 The trace finds tracking, the banks and the memories by name patterns in ``flow/settings.mk``, so it runs unchanged on a netlist with other cells.
+
+Release 1.1
+-----------
+
+The layout of release 1.1 (c2e, record w1_clock_gates) sizes the loop-engine region at 40% instead of 42%, so the region reaches down to y = 431 um and the lanes take the band above the sum banks.
+``make tracking-trace`` on its placement finds 9 of tracking's 7,539 cells above the sum banks and 1,985 below the code memory.
+The correlators now lie against the cluster's east edge instead, centred at (1,097, 1,071) and (1,123, 1,158) um, and tracking's nets total 502,203 um of half-perimeter against 3,230,605 um for all nets but clocks.
+The specification describes this placement, and the pictures in ``doc/`` show it.
 
 Not tried
 ---------
