@@ -391,3 +391,91 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - -
      - -
      - :doc:`p2_tracking_placement`
+   * - c1
+     - ``ccafef8``, register file gated
+     - global route, stopped by the routing gate
+     - -
+     - +0.649
+     - -
+     - +0.067
+     - 5
+     - -
+     - -
+     - :doc:`w1_clock_gates`
+   * - c2
+     - ``9fc4844``, all three RTL changes
+     - global route, stopped by the routing gate
+     - -
+     - +0.776
+     - -
+     - +0.085
+     - 6
+     - -
+     - -
+     - :doc:`w1_clock_gates`
+   * - c2b
+     - c2 with the engine region at 0.40
+     - global route, stopped by the routing gate
+     - -
+     - +0.969
+     - -
+     - +0.061
+     - 13
+     - -
+     - -
+     - :doc:`w1_clock_gates`
+   * - c2c
+     - c2 with two sites beside register-file cells
+     - global route, stopped by the routing gate
+     - -
+     - +0.869
+     - -
+     - +0.071
+     - 1
+     - -
+     - -
+     - :doc:`w1_clock_gates`
+   * - c2d
+     - c2 with 100 congestion iterations
+     - global route, stopped by the routing gate
+     - -
+     - +0.776
+     - -
+     - +0.085
+     - 6
+     - -
+     - -
+     - :doc:`w1_clock_gates`
+   * - c2e
+     - c2 with two sites and the region at 0.40 (``f2eb7b6``); power 16.14 mW
+     - GDS
+     - 47,379
+     - +0.781
+     - 0.00
+     - +0.090
+     - 0
+     - 0
+     - 907,574
+     - :doc:`w1_clock_gates`
+   * - c2f
+     - c2 with one site beside every loop-engine cell
+     - global route, stopped by the routing gate
+     - -
+     - +1.043
+     - -
+     - +0.081
+     - 8
+     - -
+     - -
+     - :doc:`w1_clock_gates`
+   * - so9
+     - ``008c129``, layout c2e
+     - whole sign-off: SIGNOFF FAIL on the mutant score (25 of 30, pending) and the record; power 16.14 mW
+     - 47,379
+     - +0.876
+     - 0.00
+     - +0.094
+     - 0
+     - 0
+     - 907,574
+     - :doc:`w1_clock_gates`
