@@ -469,7 +469,7 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - -
      - :doc:`w1_clock_gates`
    * - so9
-     - ``008c129``, layout c2e
+     - ``f2eb7b6``, layout c2e
      - whole sign-off: SIGNOFF FAIL on the mutant score (25 of 30, pending) and the record; power 16.14 mW
      - 47,379
      - +0.876
