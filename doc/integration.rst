@@ -117,7 +117,7 @@ Power
 * The macro's supply pins are its TopMetal1 straps, VDD and VSS, running north to south every 50.4 um.
 * The chip is assumed to strap TopMetal2 east to west over the macro, each supply every 100 um, VDD from 25 um above the macro's bottom edge and VSS 50 um above each VDD strap. The static IR-drop analysis feeds each supply at those crossings (``signoff/power_sources.toml``, written by ``scripts/power_sources.py``).
 * The specification allows 3% of static IR drop per rail from the chip's supply to the cells, and the drops of the chip's grid and the macro's add. We take 0.5% per rail for the macro, at the feed points above, and leave 2.5% to the chip from its supply down to the TopMetal2 straps over the macro. The share is a chip-level limit, like the clock pin skew.
-* The share is over ten times the drop that sign-off measured on the closure layout (0.042% on VDD and 0.036% on VSS, run f3 at the workload's activity; the README names the whole run that confirms it). The margin covers straps that land differently from the assumed ones and activity beyond the workload; neither was analysed.
+* The share is over ten times the drop that sign-off measured on the layout of release 1.1 (0.040% on VDD and 0.038% on VSS in run so9 at the workload's activity, 16.1 mW; release 1.0 dropped 0.042% and 0.036% at 26.6 mW). The margin covers straps that land differently from the assumed ones and activity beyond the workload; neither was analysed.
 
 Electromigration
 ~~~~~~~~~~~~~~~~
@@ -128,7 +128,7 @@ The currents are those of sign-off's static IR analysis, at the workload's activ
 The check takes each segment and via of VDD and VSS, and also the current of the cells between each two neighbouring via stacks of a Metal1 rail, because the analysis lets part of a rail's current bypass its segments.
 A via array's current is shared evenly over its cuts.
 
-.. list-table:: Run em1 on f3
+.. list-table:: make em-check on run so9, release 1.1
    :header-rows: 1
 
    * - Layer
@@ -137,26 +137,27 @@ A via array's current is shared evenly over its cuts.
      - Ratio
    * - Metal1 rails, 0.44 um
      - 0.44 mA
-     - 98 uA between two stacks (VDD)
-     - 0.223
+     - 70 uA between two stacks (VSS)
+     - 0.158
    * - TopMetal1 straps, 2.2 um
      - 33 mA
-     - 74 uA (VSS)
-     - 0.0023
+     - 79 uA (VDD)
+     - 0.0024
    * - Metal5 straps, 2 um
      - 4 mA
-     - 2.1 uA (VDD)
+     - 2.0 uA (VDD)
      - 0.0005
    * - Via1 to Via4, 5 cuts
      - 0.4 mA per cut
-     - 27 uA (VDD)
-     - 0.014
-   * - TopVia1, 2 cuts
+     - 24 uA (VDD)
+     - 0.012
+   * - TopVia1
      - 1.4 mA per cut
-     - 27 uA (VDD)
+     - 14 uA (VDD)
      - 0.010
 
 The SRAMs' Metal4 supply pins carry at most 3.5 uA (0.0006 of the limit).
+Release 1.0 (run em1 on f3, 26.6 mW) read 0.223 at worst, on a Metal1 rail span.
 ``make signoff`` runs the check on its own sign-off run, and ``make em-check EM_RUN=DIR`` runs it on any sign-off run that holds the IR analysis and the power of each instance.
 The fast corner, temperatures above 105 °C (the slow corner is 125 °C), RMS and peak currents, and the signal nets were not checked.
 The chip's TopMetal2 straps and their vias onto the macro are the chip's to check.
