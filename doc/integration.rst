@@ -23,14 +23,23 @@ The figures below are f3's models as the view check times them, with an ``sg13g2
    :header-rows: 1
 
    * - Clock
-     - Slow corner
-     - Fast corner
+     - Slow corner, f3
+     - Fast corner, f3
+     - Slow corner, release 1.1
+     - Fast corner, release 1.1
    * - ``clk``, SRAM clock pins to the latest register
      - 1.146 to 1.780 ns
      - 0.521 to 0.775 ns
+     - 1.421 to 2.066 ns
+     - 0.616 to 0.885 ns
    * - ``axi_clk``
      - 1.745 to 1.798 ns
      - 0.752 to 0.782 ns
+     - 1.929 to 1.998 ns
+     - 0.830 to 0.870 ns
+
+Release 1.1's tree (layout c2e) has one level more than f3's, because about 1,600 more registers sit behind clock gates, so its registers are clocked up to 0.29 ns later at the slow corner and 0.11 ns later at the fast one.
+A chip tree balanced to release 1.0's models must be balanced again to release 1.1's.
 
 The SRAM clock pins are early on purpose, to give the reads time.
 The chip's registers that exchange data with the macro must be clocked about as late as the macro's own registers.
@@ -293,6 +302,9 @@ It runs outside CI.
 The trial fails on a router error, on any routing violation, on a pin that is reached only through the macro's obstructions or not at all, on a negative slack and on an outside delay beyond its budget.
 ``make integration-trial-bad`` shows it failing on a copy of the abstract with the east pins moved 10 um inside and on flops clocked straight from the macro's clock net.
 On f3's views the first had 76 pins reached only through the obstructions, and in the second 101 inputs missed hold, by up to 1.12 ns at the slow corner.
+
+On release 1.1's views the trial passed as well, with all 246 pins connected, no routing violation or wiring fault, and the same feed points.
+Its worst slacks were 5.699 ns of setup (command and ranging) and 0.410 ns of hold (bus) at the slow corner, and 0.139 ns of hold (bus) at the fast corner.
 
 On f3's views the trial passed in under 2 s.
 Every one of the 246 signal pins was connected, with 0 routing violations, 0 pins reached through obstructions and 0 wiring faults.
