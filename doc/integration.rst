@@ -38,7 +38,7 @@ The figures below are f3's models as the view check times them, with an ``sg13g2
      - 1.929 to 1.998 ns
      - 0.830 to 0.870 ns
 
-Release 1.1's tree (layout c2e) has one level more than f3's, because about 1,600 more registers sit behind clock gates, so its registers are clocked up to 0.29 ns later at the slow corner and 0.11 ns later at the fast one.
+Release 1.1's tree (layout c2e) has one level more than f3's (11 against 10 at the tree builder's count), and its registers are clocked up to 0.29 ns later at the slow corner and 0.11 ns later at the fast one. We did not trace why the builder added the level.
 A chip tree balanced to release 1.0's models must be balanced again to release 1.1's.
 
 The SRAM clock pins are early on purpose, to give the reads time.
