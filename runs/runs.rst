@@ -479,3 +479,47 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - 0
      - 907,574
      - :doc:`w1_clock_gates`
+   * - m12
+     - ``f2eb7b6``
+     - sign-off, mutants only, ``-j 4``: 25 of 30, survivor 12's proof files kept for a run by hand
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`release_1_1`
+   * - drc_extra
+     - ``f2eb7b6``, layout c2e
+     - DRC with the kit's extra rules: 862 rules, no marker
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`release_1_1`
+   * - so10
+     - ``3f4915a``, fresh clone
+     - make signoff: SIGNOFF OPEN (mutants), MAKE SIGNOFF 11 passed, 1 failed; recorded; power 16.14 mW
+     - 47,379
+     - +0.876
+     - 0.00
+     - +0.094
+     - 0
+     - 0
+     - 907,574
+     - :doc:`release_1_1`
+   * - rel3
+     - ``3f4915a``, fresh clone
+     - ``--release``: SIGNOFF FAIL on mutants (25 of 30)
+     - 47,379
+     - +0.876
+     - 0.00
+     - +0.094
+     - 0
+     - 0
+     - 907,574
+     - :doc:`release_1_1`
