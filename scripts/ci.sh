@@ -29,11 +29,7 @@ step validate signoff validate signoff/tucana_desp.toml
 step lock signoff lock
 
 # FUNCTION
-# The mutant check is left to the whole sign-off runs: the score meets its
-# bar only where one equivalent mutant's proof ends within the sign-off's
-# fixed CPU limit, which it does in some runs only (README, Status).
-# CI_FUNCTION_CHECKS=...,mutants runs it here as well.
-step function signoff run signoff/tucana_desp.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage} \
+step function signoff run signoff/tucana_desp.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} \
   -j ${CI_JOBS:-8} --out build/signoff/ci_function
 
 # LAYOUT THROUGH GLOBAL PLACEMENT
