@@ -336,3 +336,14 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - 0
      - 915,332
      - :doc:`release_1_0`
+   * - m1
+     - ``c79367a`` (release 1.0)
+     - mutant checks only at 2, 4 and 8 jobs, and ``make signoff`` at 4 jobs (SIGNOFF PASS in 35.4 min), CPU time of the mutant 16 proof
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`m1_mutant_proof`
