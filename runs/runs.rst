@@ -339,6 +339,9 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
    * - em1
      - ``0fd469c`` on f3 (sign-off run f3_layout)
      - EM check of the supply grid: worst rail span at 0.223 of its limit, every via below 0.014, EM PASS
+   * - m1
+     - ``c79367a`` (release 1.0)
+     - mutant checks only at 2, 4 and 8 jobs, and ``make signoff`` at 4 jobs (SIGNOFF PASS in 35.4 min), CPU time of the mutant 16 proof
      - -
      - -
      - -
@@ -523,3 +526,4 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - 0
      - 907,574
      - :doc:`release_1_1`
+     - :doc:`m1_mutant_proof`
