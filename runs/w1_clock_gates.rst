@@ -131,3 +131,4 @@ Not done
 * The sequencer's execute stage (0.98 mW) loads every cycle from the decode stage, and its idle value depends on the decode of a stopped program, so a gate there needs more than the enable that the RTL has. We left it, since the target was met with 3.9 mW to spare.
 * The lanes, the replay and the sums are clocked while a search runs and work in most of those cycles (2.7, 0.76 and 0.62 mW).
 * We did not try a clock tree built for the gated structure, with the gates moved next to their registers.
+* ``make worst-paths`` reads the register-file loop on c2e at +0.651 ns, 0.225 ns below sign-off's +0.876 ns on the same path, where on f3 it read 10 to 30 ps below. The report removes no clock reconvergence pessimism (0.075 ns on that path), and we did not trace the rest, which lies in the launch path's arrival. The README quotes sign-off's figure.
