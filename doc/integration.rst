@@ -6,7 +6,7 @@ These notes say what the chip must provide around it, what it assumes of the chi
 Ports and registers are specified in *Tucana-DESP interface*.
 Figures marked f3 come from run f3, the routed layout at the frozen outline (flow at ``c8ce0ea``, RTL ``b14f887``).
 Its views and the integration trial were made from the same database at commit ``8ef22b0``.
-Figures marked release 1.1 come from its layout, c2e (RTL ``9fc4844``, flow ``f2eb7b6``), and its sign-off runs so9 and so10; its views and the trial on them were made at ``008c129``.
+Figures marked release 1.1 come from its layout, c2e (RTL ``9fc4844``, flow ``f2eb7b6``), and its sign-off runs so9 and so10; its views and the trial on them were made from c2e's database, and so10 rebuilt the views and passed their check.
 
 Clocks
 ------
