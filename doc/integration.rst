@@ -39,7 +39,8 @@ The figures below are f3's models as the view check times them, with an ``sg13g2
      - 1.929 to 1.998 ns
      - 0.830 to 0.870 ns
 
-Release 1.1's tree (layout c2e) has one level more than f3's (11 against 10 at the tree builder's count), and its registers are clocked up to 0.29 ns later at the slow corner and 0.11 ns later at the fast one. We did not trace why the builder added the level.
+Release 1.1's tree (layout c2e) has one level more than f3's (11 against 10 at the tree builder's count), and its registers are clocked up to 0.29 ns later at the slow corner and 0.11 ns later at the fast one.
+The clock gates did not cause it: the same netlist at release 1.0's layout settings (run c2) had f3's latency at the tree builder, 1.67 to 1.79 ns against 1.69 to 1.78 ns. The wider spacing of the register file and the larger loop-engine region that cleared global routing (record w1_clock_gates) spread the registers further from the clock pin and added the level, 1.92 to 2.03 ns.
 A chip tree balanced to release 1.0's models must be balanced again to release 1.1's.
 
 The SRAM clock pins are early on purpose, to give the reads time.
