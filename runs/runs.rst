@@ -527,3 +527,36 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - 907,574
      - :doc:`release_1_1`
      - :doc:`m1_mutant_proof`
+   * - n1
+     - ``3e01d16``, c2e with ``CTS_NDR = root_only``
+     - global route, stopped by the routing gate; tree latency unchanged
+     - -
+     - +0.694
+     - -
+     - +0.072
+     - 2
+     - -
+     - -
+     - :doc:`w1_clock_gates`
+   * - n2
+     - ``3e01d16``, c2e with ``CTS_NDR = half``
+     - global route, stopped by the routing gate; tree latency unchanged
+     - -
+     - +0.818
+     - -
+     - +0.089
+     - 3
+     - -
+     - -
+     - :doc:`w1_clock_gates`
+   * - n3
+     - ``3e01d16``, c2e with ``CTS_NDR = full``
+     - global route, stopped by the routing gate; tree latency unchanged
+     - -
+     - +0.871
+     - -
+     - +0.085
+     - 23
+     - -
+     - -
+     - :doc:`w1_clock_gates`

@@ -132,4 +132,4 @@ Not done
 * The lanes, the replay and the sums are clocked while a search runs and work in most of those cycles (2.7, 0.76 and 0.62 mW).
 * We did not try a clock tree built for the gated structure, with the gates moved next to their registers.
 * ``make worst-paths`` reads the register-file loop on c2e at +0.651 ns, 0.225 ns below sign-off's +0.876 ns on the same path, where on f3 it read 10 to 30 ps below. The report removes no clock reconvergence pessimism (0.075 ns on that path), and we did not trace the rest, which lies in the launch path's arrival. The README quotes sign-off's figure.
-* c2e's clock tree is one level deeper than f3's and its latency at the tree builder 1.92 to 2.03 ns against 1.69 to 1.78 ns. Runs c2 (1.67 to 1.79 ns) and c2b, c2c and c2f (1.77 to 1.95 ns) show that the padding and the larger region, not the gates, added it. We did not try a layout that clears routing and keeps f3's latency.
+* c2e's clock tree is one level deeper than f3's and its latency at the tree builder 1.92 to 2.03 ns against 1.69 to 1.78 ns. Runs c2 (1.67 to 1.79 ns) and c2b, c2c and c2f (1.77 to 1.95 ns) show that the padding and the larger region, not the gates, added it. Non-default rules on c2e's tree (``CTS_NDR`` root_only, half and full; runs n1 to n3) left the tree builder's latency where it was and global routing 2, 3 and 23 tracks over, so we kept none. We did not try another layout that clears routing and keeps f3's latency.
