@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
 
 # TREES
 set tree_options [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -buf_list $::env(CTS_BUFFERS) \
-  -root_buf $::env(CTS_ROOT_BUFFER) -apply_ndr $::env(CTS_NDR)]
+  -root_buf $::env(CTS_ROOT_BUFFER) -sink_clustering_buffer $::env(CTS_SINK_BUFFER) -apply_ndr $::env(CTS_NDR)]
 clock_tree_synthesis {*}$tree_options {*}$::env(TREE_TOOL_OPTIONS)
 
 # A clock of a few registers may be left without a tree, which sign-off

@@ -98,7 +98,16 @@ FAST_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.li
 # The router's own options for the tree builder come from tools/
 TREE_TOOL_OPTIONS ?=
 CTS_CLUSTER_SIZE = 8
-CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# The leaves that drive the registers are sg13g2_buf_4, and the levels above
+# them sg13g2_buf_8 and sg13g2_buf_16. With sg13g2_buf_4 allowed at every
+# level, the spread-out register file and engine region of release 1.1 took
+# an eleventh level and slow stages of 0.19 to 0.27 ns on the deepest branches,
+# and the registers were clocked up to 0.29 ns later than in release 1.0.
+# Stronger upper levels give release 1.0's insertion delay again, with nine
+# levels; leaves of sg13g2_buf_8 as well took more room in the engine region
+# and overflowed global routing (record w2_clock_latency).
+CTS_BUFFERS = sg13g2_buf_8 sg13g2_buf_16
+CTS_SINK_BUFFER = sg13g2_buf_4
 CTS_ROOT_BUFFER = sg13g2_buf_16
 CTS_NDR = none
 CLOCK_BALANCE_BUFFER = sg13g2_buf_8
@@ -116,9 +125,12 @@ CLOCK_GATE_CELLS = sg13g2_*lgcp*
 # Capacity cuts on Metal2 and Metal3 leave room for pin access and the rails.
 # Metal2 keeps 40% of its tracks: at 35% the register file stayed 2 to 9
 # tracks over at the frozen outline, and detailed routing, which the cut
-# serves, took seconds and ended clean (record f_closure).
+# serves, took seconds and ended clean (record f_closure). Metal4 and Metal5
+# keep 90%: their cut only spares the detailed router time, and at 15% one
+# vertical gcell edge of the engine region stayed a track over with the
+# release 1.1 clock tree (record w2_clock_latency).
 MIN_CLOCK_LAYER = Metal3
-LAYER_ADJUSTMENTS = Metal2 0.6 Metal3 0.5 Metal4 0.15 Metal5 0.15
+LAYER_ADJUSTMENTS = Metal2 0.6 Metal3 0.5 Metal4 0.10 Metal5 0.10
 ROUTE_SLACK_LIMIT = 0.1
 ROUTE_ITERATIONS = 50
 # Routes of the repaired netlist after the incremental update, while each
