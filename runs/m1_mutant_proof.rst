@@ -298,3 +298,19 @@ Not tried
 * Huge pages for the proof's memory (``GLIBC_TUNABLES=glibc.malloc.hugetlb=1``) were tried in four paired runs, with no clear gain (12.8 to 17.9 s against 13.8 to 16.5 s), and were not followed further.
 
 The measuring scripts (capture of the netlists, busy processes, sampler) were scratch files and are not kept in the repository.
+
+Retry with sign-off 1.6d (run m13)
+----------------------------------
+
+The machine's notes asked for every 'tool:' row to be tried again.
+Run m13 (``signoff run signoff/tucana_desp.toml --only mutants -j 8`` on ``9f482d9``, 376 s) drew the same 30 mutants and caught the same 25.
+The analysis of survivor 12 again ended undecided: the whole-design analysis (``spread12``) was cut off at its limit of 25 s CPU, and the equivalence proof (``proof12``, limit 20 s) left an empty log.
+So the row for the mutant score stays in ``signoff/pending``.
+
+Sign-off sets a survivor aside when it shows only while a clock gate's test pin rises, provided that ``[[inserted]]`` holds that input at 0.
+Every clock gate's test pin is ``test_mode``, which the interface holds low in functional operation.
+So a trial configuration, which was not committed, added ``hold = { test_mode = 0 }`` under ``[[inserted]]`` (run m13_tm, 439 s).
+Survivor 12 stayed undecided there too.
+The analysis set aside survivor 20 (the bus write-data register's reset) as showing only in scan mode, and the redraw in its place, mutant 13 (the reset of tracking's dump data register), survived.
+The score stayed at 25 of 30, and we kept the committed configuration, which leaves ``test_mode`` free in sign-off's equivalence checks.
+That redraw also shows a weakness of the locked bench: no run catches the loss of the dump data register's reset in tracking's correlator.

@@ -560,3 +560,135 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - -
      - -
      - :doc:`w1_clock_gates`
+   * - d1
+     - ``3e01d16``, c2e with ``-clone_clock_gates``
+     - global route; no gate copied, c2e's tree
+     - -
+     - +0.607
+     - -
+     - +0.100
+     - 0
+     - -
+     - -
+     - :doc:`w2_clock_latency`
+   * - d2
+     - ``3e01d16``, c2e with ``-no_insertion_delay``
+     - global route, stopped by the routing gate; tree 0.88 to 2.63 ns
+     - -
+     - +0.486
+     - -
+     - +0.068
+     - 4
+     - -
+     - -
+     - :doc:`w2_clock_latency`
+   * - d3
+     - ``3e01d16``, c2e with ``-max_skew`` 0.234 ns
+     - clock tree; c2e's tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`w2_clock_latency`
+   * - d4
+     - ``3e01d16``, c2e with ``sg13g2_buf_8`` and ``sg13g2_buf_16`` at every tree level
+     - global route, stopped by the routing gate; tree 1.61 to 1.71 ns
+     - -
+     - +1.005
+     - -
+     - +0.079
+     - 6
+     - -
+     - -
+     - :doc:`w2_clock_latency`
+   * - d5
+     - ``3e01d16``, c2e with a tree slew aim of 70 ps
+     - global route, stopped by the routing gate; tree 1.77 to 1.85 ns
+     - -
+     - +0.890
+     - -
+     - +0.089
+     - 10
+     - -
+     - -
+     - :doc:`w2_clock_latency`
+   * - d6
+     - ``3e01d16``, c2e with ``sg13g2_buf_4`` only at the tree's leaves
+     - global route, stopped by the routing gate; tree 1.67 to 1.81 ns
+     - -
+     - +0.797
+     - -
+     - +0.081
+     - 1
+     - -
+     - -
+     - :doc:`w2_clock_latency`
+   * - d7
+     - d6 with the engine region at 0.39
+     - global route, stopped by the routing gate; tree 1.75 to 1.90 ns
+     - -
+     - +1.048
+     - -
+     - +0.077
+     - 1
+     - -
+     - -
+     - :doc:`w2_clock_latency`
+   * - d8
+     - d6 with routability-driven global placement
+     - global route, stopped by the routing gate; tree 1.69 to 1.80 ns
+     - -
+     - +0.633
+     - -
+     - +0.052
+     - 17
+     - -
+     - -
+     - :doc:`w2_clock_latency`
+   * - d9
+     - d6 with 100 congestion iterations
+     - global route, stopped by the routing gate
+     - -
+     - +0.797
+     - -
+     - +0.081
+     - 1
+     - -
+     - -
+     - :doc:`w2_clock_latency`
+   * - d10
+     - d6 with Metal4 and Metal5 cut by 10% (``8f7a69b``); sign-off partial run d10_check: power 15.57 mW, six groups passed
+     - GDS; tree 1.67 to 1.81 ns
+     - -
+     - +0.880
+     - -
+     - +0.050
+     - 0
+     - 0
+     - -
+     - :doc:`w2_clock_latency`
+   * - m13
+     - ``9f482d9``
+     - sign-off 1.6d, mutants only, ``-j 8``: 25 of 30, survivor 12 undecided again
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`m1_mutant_proof`
+   * - m13_tm
+     - ``9f482d9``, a trial configuration with ``test_mode`` held at 0 under ``[[inserted]]``, not committed
+     - sign-off 1.6d, mutants only, ``-j 8``: 25 of 30; survivor 20 set aside, its redraw 13 survived, survivor 12 undecided
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`m1_mutant_proof`
