@@ -6,7 +6,8 @@ These notes say what the chip must provide around it, what it assumes of the chi
 Ports and registers are specified in *Tucana-DESP interface*.
 Figures marked f3 come from run f3, the routed layout at the frozen outline (flow at ``c8ce0ea``, RTL ``b14f887``).
 Its views and the integration trial were made from the same database at commit ``8ef22b0``.
-Figures marked release 1.1 come from its layout, c2e (RTL ``9fc4844``, flow ``f2eb7b6``), and its sign-off runs so9 and so10; its views and the trial on them were made from c2e's database, and so10 rebuilt the views and passed their check.
+Figures marked release 1.1 come from its layout, d10 (RTL ``9fc4844``, flow ``8f7a69b``), and its sign-off run so11; its views and the trial on them were made from a build of ``8f7a69b`` whose routed DEF equals so11's, and so11 rebuilt the views and passed their check.
+Release 1.1's first layout, c2e, is described in record w2_clock_latency.
 
 Clocks
 ------
@@ -18,7 +19,7 @@ Clocks
 
 The macro's clock trees start at its pins.
 The timing models give their insertion delay as the clock tree path of ``clk`` and ``axi_clk``.
-The figures below are f3's models as the view check times them, with an ``sg13g2_buf_4`` at the pin and without derate:
+The figures below are f3's and release 1.1's models as the view check times them, with an ``sg13g2_buf_4`` at the pin and without derate:
 
 .. list-table::
    :header-rows: 1
@@ -31,17 +32,17 @@ The figures below are f3's models as the view check times them, with an ``sg13g2
    * - ``clk``, SRAM clock pins to the latest register
      - 1.146 to 1.780 ns
      - 0.521 to 0.775 ns
-     - 1.421 to 2.066 ns
-     - 0.616 to 0.885 ns
+     - 1.102 to 1.741 ns
+     - 0.502 to 0.776 ns
    * - ``axi_clk``
      - 1.745 to 1.798 ns
      - 0.752 to 0.782 ns
-     - 1.929 to 1.998 ns
-     - 0.830 to 0.870 ns
+     - 1.755 to 1.832 ns
+     - 0.758 to 0.796 ns
 
-Release 1.1's tree (layout c2e) has one level more than f3's (11 against 10 at the tree builder's count), and its registers are clocked up to 0.29 ns later at the slow corner and 0.11 ns later at the fast one.
-The clock gates did not cause it: the same netlist at release 1.0's layout settings (run c2) had f3's latency at the tree builder, 1.67 to 1.79 ns against 1.69 to 1.78 ns. The wider spacing of the register file and the larger loop-engine region that cleared global routing (record w1_clock_gates) spread the registers further from the clock pin and added the level, 1.92 to 2.03 ns.
-A chip tree balanced to release 1.0's models must be balanced again to release 1.1's.
+Release 1.1's latest registers are within 0.04 ns of release 1.0's at both corners, and its earliest SRAM clock pin up to 0.044 ns earlier, so a chip tree balanced to release 1.0's models is off by at most that much on release 1.1; the chip's timing with release 1.1's models must still confirm it.
+Release 1.1's first layout, c2e, had clocked the registers up to 0.29 ns later; the clock tree's cells were changed to bring the delay back (record w2_clock_latency).
+Its tree has nine levels at the tree builder's count, against ten for f3.
 
 The SRAM clock pins are early on purpose, to give the reads time.
 The chip's registers that exchange data with the macro must be clocked about as late as the macro's own registers.
@@ -128,7 +129,7 @@ Power
 * The macro's supply pins are its TopMetal1 straps, VDD and VSS, running north to south every 50.4 um.
 * The chip is assumed to strap TopMetal2 east to west over the macro, each supply every 100 um, VDD from 25 um above the macro's bottom edge and VSS 50 um above each VDD strap. The static IR-drop analysis feeds each supply at those crossings (``signoff/power_sources.toml``, written by ``scripts/power_sources.py``).
 * The specification allows 3% of static IR drop per rail from the chip's supply to the cells, and the drops of the chip's grid and the macro's add. We take 0.5% per rail for the macro, at the feed points above, and leave 2.5% to the chip from its supply down to the TopMetal2 straps over the macro. The share is a chip-level limit, like the clock pin skew.
-* The share is over ten times the drop that sign-off measured on the layout of release 1.1 (0.040% on VDD and 0.038% on VSS in run so9 at the workload's activity, 16.1 mW; release 1.0 dropped 0.042% and 0.036% at 26.6 mW). The margin covers straps that land differently from the assumed ones and activity beyond the workload; neither was analysed.
+* The share is over ten times the drop that sign-off measured on the layout of release 1.1 (0.036% on VDD and 0.037% on VSS in run so11 at the workload's activity, 15.6 mW; release 1.0 dropped 0.042% and 0.036% at 26.6 mW). The margin covers straps that land differently from the assumed ones and activity beyond the workload; neither was analysed.
 
 Electromigration
 ~~~~~~~~~~~~~~~~
@@ -139,7 +140,7 @@ The currents are those of sign-off's static IR analysis, at the workload's activ
 The check takes each segment and via of VDD and VSS, and also the current of the cells between each two neighbouring via stacks of a Metal1 rail, because the analysis lets part of a rail's current bypass its segments.
 A via array's current is shared evenly over its cuts.
 
-.. list-table:: make em-check on run so9, release 1.1
+.. list-table:: make em-check on run so11, release 1.1
    :header-rows: 1
 
    * - Layer
@@ -149,23 +150,23 @@ A via array's current is shared evenly over its cuts.
    * - Metal1 rails, 0.44 um
      - 0.44 mA
      - 70 uA between two stacks (VSS)
-     - 0.158
+     - 0.159
    * - TopMetal1 straps, 2.2 um
      - 33 mA
-     - 79 uA (VDD)
-     - 0.0024
+     - 83 uA (VDD)
+     - 0.0025
    * - Metal5 straps, 2 um
      - 4 mA
      - 2.0 uA (VDD)
      - 0.0005
    * - Via1 to Via4, 5 cuts
      - 0.4 mA per cut
-     - 24 uA (VDD)
-     - 0.012
+     - 22 uA (VSS)
+     - 0.011
    * - TopVia1
      - 1.4 mA per cut
-     - 14 uA (VDD)
-     - 0.010
+     - 12 uA (VDD)
+     - 0.0084
 
 The SRAMs' Metal4 supply pins carry at most 3.5 uA (0.0006 of the limit).
 Release 1.0 (run em1 on f3, 26.6 mW) read 0.223 at worst, on a Metal1 rail span.
@@ -306,7 +307,7 @@ The trial fails on a router error, on any routing violation, on a pin that is re
 On f3's views the first had 76 pins reached only through the obstructions, and in the second 101 inputs missed hold, by up to 1.12 ns at the slow corner.
 
 On release 1.1's views the trial passed as well, with all 246 pins connected, no routing violation or wiring fault, and the same feed points.
-Its worst slacks were 5.699 ns of setup (command and ranging) and 0.410 ns of hold (bus) at the slow corner, and 0.139 ns of hold (bus) at the fast corner.
+Its worst slacks were 5.843 ns of setup (command and ranging) and 0.419 ns of hold (bus) at the slow corner, and 0.141 ns of hold (bus) at the fast corner.
 
 On f3's views the trial passed in under 2 s.
 Every one of the 246 signal pins was connected, with 0 routing violations, 0 pins reached through obstructions and 0 wiring faults.

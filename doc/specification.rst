@@ -627,7 +627,7 @@ The overrun has two causes:
 * registers: 8,038 flip-flops after synthesis against the 5,800 that the estimate assumed. Tracking keeps eight accumulators and eight dump registers of 24 bits per chain, and the loop engine's sequencer, MAC and one-hot select copies add about 5,000 cells over the estimate of the execution units;
 * the layout: clock trees (1,417 cells in f3), hold and repair buffers, port and SRAM read buffers, ties and antenna diodes add about 11,000 cells to routing.
 
-Release 1.1 put 664 registers that had an enable mux behind clock gates, which drops the muxes: it synthesizes to 38,243 cells and routes to 47,379 (layout c2e, the layout of release 1.1).
+Release 1.1 put 664 registers that had an enable mux behind clock gates, which drops the muxes: it synthesizes to 38,243 cells and routes to 47,791 (layout d10, the layout of release 1.1, whose clock tree has 1,840 cells).
 
 Nothing was padded to reach a size, and no function was cut to meet one.
 The synthesized counts of the frozen RTL come from ``build/synth/units.rpt``, the placed and routed ones from ``make layout-figures`` on run f3's placed and routed DEF.

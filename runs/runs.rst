@@ -339,6 +339,14 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
    * - em1
      - ``0fd469c`` on f3 (sign-off run f3_layout)
      - EM check of the supply grid: worst rail span at 0.223 of its limit, every via below 0.014, EM PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`em1_grid_current`
    * - m1
      - ``c79367a`` (release 1.0)
      - mutant checks only at 2, 4 and 8 jobs, and ``make signoff`` at 4 jobs (SIGNOFF PASS in 35.4 min), CPU time of the mutant 16 proof
@@ -349,7 +357,7 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - -
      - -
      - -
-     - :doc:`em1_grid_current`
+     - :doc:`m1_mutant_proof`
    * - p2
      - ``c79367a``, traced at ``53ba093``
      - global route, f3 rebuilt; tracking's placement traced
@@ -526,7 +534,6 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - 0
      - 907,574
      - :doc:`release_1_1`
-     - :doc:`m1_mutant_proof`
    * - n1
      - ``3e01d16``, c2e with ``CTS_NDR = root_only``
      - global route, stopped by the routing gate; tree latency unchanged
@@ -692,3 +699,36 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - -
      - -
      - :doc:`m1_mutant_proof`
+   * - so11
+     - ``8f7a69b``, fresh clone
+     - make signoff: SIGNOFF OPEN (mutants), MAKE SIGNOFF 11 passed, 1 failed; recorded; power 15.57 mW
+     - 47,791
+     - +0.879
+     - 0.00
+     - +0.076
+     - 0
+     - 0
+     - 912,095
+     - :doc:`release_1_1`
+   * - rel4
+     - ``8f7a69b``, fresh clone
+     - sign-off ``--release``: SIGNOFF FAIL on mutants alone, 29 passed, record 18 of 18
+     - 47,791
+     - +0.879
+     - 0.00
+     - +0.076
+     - 0
+     - 0
+     - 912,095
+     - :doc:`release_1_1`
+   * - drc_extra2
+     - ``8f7a69b``, layout d10
+     - DRC with the kit's extra rules: 862 rules, no marker
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`release_1_1`
