@@ -16,6 +16,8 @@ PLACE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY GPL_TIMING_DR
   GPL_ROUTABILITY_DRIVEN PADDING_PATTERN PADDING_SITES
 REPAIR_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_HOOK DONT_USE_CELLS MACRO_PLACE_HALO \
   FANOUT_TREE_SIZE FANOUT_TREE_BUFFERS SRAM_READ_MACROS SRAM_OUTPUT_PIN SRAM_OUTPUT_REACH SRAM_OUTPUT_BUFFER PORT_BUFFER
+SPARE_SETTINGS = MACRO_PLACE_HALO SPARE_CELLS SPARE_CLOCKED_KINDS SPARE_CLOCK_PORT SPARE_LOW_PINS SPARE_HIGH_PINS SPARE_TIE_FANOUT SPARE_DENSE_PATTERN \
+  SPARE_REACH_DENSE SPARE_REACH SPARE_GRID SPARE_SPAN SPARE_CLEARANCE SPARE_SEARCH
 CTS_SETTINGS = SHIFT_SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_HOOK DONT_USE_CELLS MACRO_PLACE_HALO FAST_LIB_FILES \
   CTS_CLUSTER_SIZE CTS_BUFFERS CTS_SINK_BUFFER CTS_ROOT_BUFFER CTS_NDR TREE_TOOL_OPTIONS CLOCK_BALANCE_BUFFER CLOCK_BALANCE_STEP \
   SRAM_CLOCK SRAM_CLOCK_PIN SRAM_CLOCK_BUFFER SRAM_CLOCK_ADVANCE SRAM_CLOCK_TRIES SETUP_MARGIN HOLD_MARGIN
@@ -29,7 +31,7 @@ GDS_SETTINGS = GDS_FILES GDS_ALLOW_EMPTY
 CLOCK_REPORT_SETTINGS = FAST_LIB_FILES CLUSTER_PATTERN CLOCK_GATE_CELLS
 
 export $(PLATFORM_SETTINGS) $(FLOORPLAN_SETTINGS) $(FLOORPLAN_CHECK_SETTINGS) $(KEEPOUT_SETTINGS) $(MACRO_SETTINGS) \
-  $(PIN_SETTINGS) $(SCAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) $(REPAIR_SETTINGS) \
+  $(PIN_SETTINGS) $(SCAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) $(REPAIR_SETTINGS) $(SPARE_SETTINGS) \
   $(CTS_SETTINGS) $(GRT_SETTINGS) $(DRT_SETTINGS) $(ECO_SETTINGS) $(GDS_SETTINGS) $(CLOCK_REPORT_SETTINGS)
 
 STAGE_COMMON = $(FLOW_DIR)/layout.mk $(FLOW_DIR)/open_stage.tcl $(FLOW_DIR)/save_stage.tcl \
@@ -66,7 +68,8 @@ $(eval $(call layout_stage,7_place_initial,$(FLOW_DIR)/place_initial.tcl,$(LAYOU
 $(eval $(call layout_stage,8_scan_stitch,$(FLOW_DIR)/scan_stitch.tcl,$(LAYOUT_DIR)/7_place_initial.odb,,$(SCAN_SETTINGS)))
 $(eval $(call layout_stage,9_global_place,$(FLOW_DIR)/global_place.tcl,$(LAYOUT_DIR)/8_scan_stitch.odb,,$(PLACE_SETTINGS)))
 $(eval $(call layout_stage,10_repair_place,$(FLOW_DIR)/repair_place.tcl,$(LAYOUT_DIR)/9_global_place.odb,$(FLOW_DIR)/repair_setup.tcl $(LAYOUT_HOOK),$(REPAIR_SETTINGS)))
-$(eval $(call layout_stage,11_clock_tree,$(FLOW_DIR)/clock_tree.tcl,$(LAYOUT_DIR)/10_repair_place.odb,$(FLOW_DIR)/repair_setup.tcl $(FLOW_DIR)/open_scenes.tcl $(SHIFT_SDC_FILE) $(LAYOUT_HOOK),$(CTS_SETTINGS)))
+$(eval $(call layout_stage,10_1_spares,$(FLOW_DIR)/spares.tcl,$(LAYOUT_DIR)/10_repair_place.odb,,$(SPARE_SETTINGS)))
+$(eval $(call layout_stage,11_clock_tree,$(FLOW_DIR)/clock_tree.tcl,$(LAYOUT_DIR)/10_1_spares.odb,$(FLOW_DIR)/repair_setup.tcl $(FLOW_DIR)/open_scenes.tcl $(SHIFT_SDC_FILE) $(LAYOUT_HOOK),$(CTS_SETTINGS)))
 $(eval $(call layout_stage,12_global_route,$(FLOW_DIR)/global_route.tcl,$(LAYOUT_DIR)/11_clock_tree.odb,$(FLOW_DIR)/repair_setup.tcl $(FLOW_DIR)/open_scenes.tcl $(SHIFT_SDC_FILE) $(LAYOUT_HOOK),$(GRT_SETTINGS)))
 $(eval $(call layout_stage,13_detail_route,$(FLOW_DIR)/detail_route.tcl,$(LAYOUT_DIR)/12_global_route.odb,$(FLOW_DIR)/repair_setup.tcl $(FLOW_DIR)/open_scenes.tcl $(SHIFT_SDC_FILE) $(LAYOUT_HOOK),$(DRT_SETTINGS)))
 $(eval $(call layout_stage,14_eco,$(FLOW_DIR)/eco.tcl,$(LAYOUT_DIR)/13_detail_route.odb,$(FLOW_DIR)/repair_setup.tcl $(FLOW_DIR)/open_scenes.tcl $(SHIFT_SDC_FILE) $(LAYOUT_HOOK),$(ECO_SETTINGS)))
@@ -164,11 +167,12 @@ $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/9_global_place.odb $(FLOW_DIR)/picture.p
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd layout_def=$(LAYOUT_DIR)/9_global_place.def -rd picture=$@ \
 	  -r $(FLOW_DIR)/picture.py > $(LAYOUT_DIR)/logs/picture.log 2>&1 || { tail $(LAYOUT_DIR)/logs/picture.log; exit 1; }
 
-.PHONY: floorplan place repair-place clock-tree global-route detail-route eco gds gds-check-bad route-gate-bad \
+.PHONY: floorplan place repair-place spares clock-tree global-route detail-route eco gds gds-check-bad route-gate-bad \
   clock-report clock-report-bad layout-reports layout-check layout-check-routed layout-check-bad layout-picture layout FORCE
 floorplan: $(LAYOUT_DIR)/6_pdn.odb
 place: $(LAYOUT_DIR)/9_global_place.odb
 repair-place: $(LAYOUT_DIR)/10_repair_place.odb
+spares: $(LAYOUT_DIR)/10_1_spares.odb
 clock-tree: $(LAYOUT_DIR)/11_clock_tree.odb
 global-route: $(LAYOUT_DIR)/12_global_route.odb
 detail-route: $(LAYOUT_DIR)/13_detail_route.odb

@@ -90,6 +90,27 @@ SRAM_OUTPUT_REACH = 200
 SRAM_OUTPUT_BUFFER = sg13g2_buf_4
 PORT_BUFFER = sg13g2_buf_4
 
+# SPARE CELLS
+# Groups of spare cells for metal-only fixes, planned in the specification
+# (section Floorplan). A kind that a group holds twice is listed twice.
+SPARE_CELLS = inv:sg13g2_inv_2 nand2:sg13g2_nand2_2 nor2:sg13g2_nor2_2 xor2:sg13g2_xor2_1 \
+  mux2:sg13g2_mux2_2 ao21:sg13g2_a21o_2 buf:sg13g2_buf_4 flop:sg13g2_sdfrbp_1 clock_gate:sg13g2_slgcp_1 \
+  tielo:sg13g2_tielo tielo:sg13g2_tielo tiehi:sg13g2_tiehi
+SPARE_CLOCKED_KINDS = flop
+SPARE_CLOCK_PORT = clk
+SPARE_LOW_PINS = CLK GATE SCE
+SPARE_HIGH_PINS = RESET_B
+SPARE_TIE_FANOUT = 8
+SPARE_DENSE_PATTERN = ^u_(ctrl|le|trk)[./]
+SPARE_REACH_DENSE = 120
+SPARE_REACH = 135
+SPARE_GRID = 20
+SPARE_SPAN = 15
+SPARE_CLEARANCE = 40
+SPARE_SEARCH = 5
+# Every register must have a whole group within this distance
+SPARE_CHECK_REACH = 150
+
 # CLOCK TREE
 # Stages from the tree on time both modes at both corners
 SHIFT_SDC_FILE = constraints/tucana_desp.shift.sdc
