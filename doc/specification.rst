@@ -677,6 +677,85 @@ Signals use Metal1 to Metal5.
 Power grid: Metal1 rails, Metal5 horizontal straps every 45.36 um and TopMetal1 vertical straps every 50.4 um, which are the macro's supply pins.
 Metal5 straps every 15.12 um over each SRAM cross its Metal4 supply pins.
 
+Spare cells
+~~~~~~~~~~~
+
+Release 1.2 carries groups of spare cells in its base layers, so that a logic fix found after the base masks are made can be wired in the metal layers alone.
+A group holds one cell of each kind that a small fix of this design needs, and the three tie cells that hold its inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a group
+     - Use in a fix
+   * - Inverter
+     - ``sg13g2_inv_2``
+     - 1
+     - a polarity, or an inverter pair for delay
+   * - NAND2
+     - ``sg13g2_nand2_2``
+     - 1
+     - an AND of two conditions, or a second inverter
+   * - NOR2
+     - ``sg13g2_nor2_2``
+     - 1
+     - an OR of conditions, a clear
+   * - XOR2
+     - ``sg13g2_xor2_1``
+     - 1
+     - a controlled polarity, a compare bit
+   * - Mux
+     - ``sg13g2_mux2_2``
+     - 1
+     - a hold or bypass of a value
+   * - AND-OR
+     - ``sg13g2_a21o_2``
+     - 1
+     - a set or enable term (A1 and A2, or B1)
+   * - Buffer
+     - ``sg13g2_buf_4``
+     - 1
+     - a long or heavily loaded net
+   * - Flip-flop with reset
+     - ``sg13g2_sdfrbp_1``
+     - 1
+     - a delayed flag or a pipeline stage
+   * - Clock gate
+     - ``sg13g2_slgcp_1``
+     - 1
+     - a gate for a new register, as the design uses
+   * - Tie-low, tie-high
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 2, 1
+     - the group's own inputs, and constants for a fix
+
+The plan is about 2% of the synthesized cells, in groups of about ten: 76 groups of 12 cells make 912 cells, 2.4% of the 38,243 synthesized cells (1.8% without the ties), and 16,272 um² (1.8% of release 1.1's routed cell area).
+The count of groups follows from their reach, below.
+
+Every register of the design must have a whole group within 150 um, centre to centre, and the spare-cell check (``make spare-check``) holds the layout to it.
+The groups are placed by the layout stage ``10_1_spares``, after the placement repair and before the clock tree:
+
+* The stage finds each register's place by query, and gives registers of the control unit, the loop engine and tracking a reach of 120 um and the others 135 um, so that groups stand denser where most later fixes are expected. The 15 um left to 150 um is the group's own extent.
+* A greedy cover on a 20 um grid of candidate centres then takes, group by group, the centre that reaches the most registers that still have no group.
+* No centre lies within 15 um of the keep-out and its halo, or of the band of 50 um (the macro halo and a 40 um channel) around each SRAM, where the pins' wires and read registers are. So no spare lies there either.
+* A group is a block of two rows, 60 sites wide (28.8 x 7.56 um). The stage queries the free and taken sites around each centre and puts the block where it covers the fewest placed cells within 5 um of the centre. Its cells get a fixed placement status, and legalisation moves the cells that the block covers.
+
+Inputs are tied within the group, at most eight pins a tie cell (the Liberty fanout limit).
+The clock gate's clock, gate and test pins, the flip-flop's scan enable and most data pins go to the two tie-low cells, and the flip-flop's reset and the remaining data pins to the tie-high cell.
+Outputs are left open.
+A fix takes a spare's pins off the tie nets and wires them to its own nets.
+
+The spare flip-flops' clock pins are on the core clock's tree, not tied off.
+A register with a tied clock is an unclocked register for the timing checks, which then fail, and a fix that uses the flip-flop needs no new clock wiring.
+The cost is 76 sinks more on the tree and their clock pins' power, given with the layout figures of release 1.2.
+The spare clock gate's clock pin is tied low, so it costs no clock power, and a fix joins it to a leaf of the tree.
+
+The spare flip-flops are scan flip-flops like every register of the design, with scan enable and scan data tied low, and they are in no chain.
+A fix that uses one can stitch it into its nearest chain in metal (scan data from the chain's previous flip-flop, its output to the next one's scan data), so the fix keeps full scan.
+This costs 16.3 um² a group against the plain flip-flop.
+
 Margins
 -------
 

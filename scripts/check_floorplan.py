@@ -18,6 +18,8 @@ OUTLINE_TOLERANCE = 0.5
 ASPECT_RATIO = 1.3
 ASPECT_TOLERANCE = 0.01
 FILL_MASTERS = re.compile(r"^sg13g2_(fill|decap)_")
+# Spare flip-flops belong to no chain until a fix uses them
+SPARE_NAMES = re.compile(r"^spare_[0-9]+_")
 
 # Each SRAM by master: its edge of the core and the way its pins face
 MACRO_PLAN = {
@@ -309,7 +311,10 @@ def through_buffers(net):
 
 def check_scan(block, settings):
     chains = int(settings["SCAN_CHAINS"])
-    flops = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf")}
+    flops = {inst.getName(): inst for inst in block.getInsts()
+             if inst.getMaster().getName().startswith("sg13g2_sdf") and not SPARE_NAMES.match(inst.getName())}
+    spares = sum(1 for inst in block.getInsts()
+                 if inst.getMaster().getName().startswith("sg13g2_sdf") and SPARE_NAMES.match(inst.getName()))
     plain = [inst.getName() for inst in block.getInsts() if re.match(r"sg13g2_df", inst.getMaster().getName())]
     check(not plain, f"{len(plain)} flops were not swapped for scan flops")
     cache = {}
@@ -346,7 +351,7 @@ def check_scan(block, settings):
         check(roots == {wanted}, f"chain {chain} is clocked by {sorted(map(str, roots))}, not {wanted}")
         sce = {inst.findITerm("SCE").getNet() is not None for inst in members}
         check(sce == {True}, f"chain {chain} has flops without scan enable")
-    print(f"scan chains: {sizes}")
+    print(f"scan chains: {sizes}, spare scan flops outside the chains: {spares}")
     check(len(reached) == len(flops), f"{len(flops) - len(reached)} scan flops are in no chain")
     core = sizes[:chains - 1]
     if core:

@@ -16,6 +16,7 @@ MACRO_PREFIX = "RM_IHPSG13"
 PASS_PINS = {"A": "X", "A_N": "Y"}
 UNIT_DEPTH = {"u_trk": 2, "u_acq": 2, "u_le": 2}
 ADDED_KINDS = [
+    ("spare cell", r"^spare_\d+_"),
     ("clock tree buffer", r"^(clkbuf_|clkload|\w+_balance\d|\w+_macro_clock$)"),
     ("fill, decap or tap", r"^(FILLER|TAP|PHY|fill|tap|decap)"),
     ("antenna diode", r"^(ANTENNA|antenna)"),
