@@ -32,9 +32,12 @@ step lock signoff lock
 step function signoff run signoff/tucana_desp.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} \
   -j ${CI_JOBS:-8} --out build/signoff/ci_function
 
-# LAYOUT THROUGH GLOBAL PLACEMENT
+# LAYOUT THROUGH GLOBAL PLACEMENT AND THE SPARE CELLS
 step layout make layout
 step equivalence make equiv EQ_JOB=placed EQ_NETLIST=build/layout/9_global_place.odb EQ_STAGES=- EQ_KIND=scan
+step spares make spares
+step spare_check make spare-check SPARE_LAYOUT=build/layout/10_1_spares.def
+step spare_check_bad make spare-check-bad SPARE_LAYOUT=build/layout/10_1_spares.def
 step checks make checks
 step checks_bad make checks-bad
 step constraints_bad make check-constraints-bad

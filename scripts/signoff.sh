@@ -47,6 +47,7 @@ final=build/layout/tucana_desp
 step scan_shift make scan-shift SCAN_LAYOUT=$final.odb
 step reset_x make reset-x
 step floorplan make layout-check layout-check-routed
+step spare_check make spare-check SPARE_LAYOUT=$final.def
 step sram_outputs make sram-outputs
 step mac_writes make mac-writes
 step views_check make views-check
