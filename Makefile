@@ -110,6 +110,7 @@ ci:
 
 -include flow/layout.mk
 include flow/views.mk
+include flow/metal_eco.mk
 include scripts/checks.mk
 include scripts/em.mk
 include trial/trial.mk

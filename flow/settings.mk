@@ -170,6 +170,9 @@ ANTENNA_MARGIN = 10
 # between them in run r3.
 ECO_SETUP_MARGIN = 0.03
 ECO_HOLD_MARGIN = 0.03
+# The router's own options for the detailed route of a metal-only ECO come
+# from tools/
+ECO_ROUTE_TOOL_OPTIONS ?=
 
 # GDS
 # The SRAM layouts hold empty placeholder cells of their bit cell kit
