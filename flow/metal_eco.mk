@@ -43,7 +43,7 @@ $(ECO_DB).gds: $(ECO_DIR)/reports/eco_check.rpt $(FLOW_DIR)/gds.py
 
 # The hand-off views of the change, in its own folder
 metal-eco-views: $(ECO_DB).gds
-	$(MAKE) views VIEW_DB=$(ECO_DB).odb VIEW_DIR=$(ECO_DIR)/views VIEW_DEF=$(ECO_DB).def
+	$(MAKE) views views-check VIEW_DB=$(ECO_DB).odb VIEW_DIR=$(ECO_DIR)/views VIEW_DEF=$(ECO_DB).def
 
 # BAD INPUTS
 # The stage must stop on an edit list that moves a cell and changes a base
@@ -52,7 +52,7 @@ metal-eco-views: $(ECO_DB).gds
 # faults that the move makes.
 ECO_BAD_DIR = $(ECO_DIR)/bad
 ECO_BAD_EDITS = tests/eco/bad_edits.txt
-ECO_BAD_CELL ?= u_ctrl.u_bridge._1634_
+ECO_BAD_CELL ?= hold13622
 ECO_BAD_SEEN = 'would add, remove, move or resize a cell' 'is a base cell, whose pins change only by rewire' \
   'is a spare cell, which takes connect or disconnect' 'no net' 'unknown edit'
 
