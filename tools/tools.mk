@@ -11,6 +11,11 @@ PNR = laypnr -threads $(PNR_THREADS) -no_init -no_splash -exit
 # The tree builder spends skew on timing unless the skew is bounded
 TREE_TOOL_OPTIONS = -max_skew 0.15
 
+# METAL-ONLY ECO
+# The detailed router may cure an antenna with a repeater, a new cell that a
+# metal-only change cannot take, so it keeps to metal bridges
+ECO_ROUTE_TOOL_OPTIONS = -bridge_antennas
+
 # HAND-OFF ABSTRACT
 # Shapes within 5 um of the edge stay as drawn, so the chip's router sees the
 # pins and their neighbours. Each layer in use is closed beyond that band.
