@@ -58,8 +58,8 @@ def net_parts(text):
 
 
 # WIRE PER LAYER
-# Length of the routed segments and number of vias on each layer, from the
-# ROUTED statements of a net. Patches (RECT) count as neither.
+# Length of the routed segments on each layer, and the vias up from it, from
+# the ROUTED statements of a net. Patches (RECT) count as neither.
 def wiring(routing):
     length = {}
     vias = {}
@@ -170,9 +170,9 @@ def main():
                     vias[layer] = vias.get(layer, 0) + value
     layers = sorted(set(before_length) | set(after_length) | set(before_vias) | set(after_vias))
     units = int(re.search(r"MICRONS (\d+)", " ".join(base_header)).group(1))
-    lines.append("layer      wire before (um)  wire after (um)  vias before  vias after")
+    lines.append("layer      wire before (um)  wire after (um)  vias up before  vias up after")
     for layer in layers:
-        lines.append("%-10s %16.2f %16.2f %12d %11d" % (layer, before_length.get(layer, 0) / units, after_length.get(layer, 0) / units,
+        lines.append("%-10s %16.2f %16.2f %15d %14d" % (layer, before_length.get(layer, 0) / units, after_length.get(layer, 0) / units,
                                                          before_vias.get(layer, 0), after_vias.get(layer, 0)))
 
     # ROUTER VIOLATIONS
