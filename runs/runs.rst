@@ -732,3 +732,25 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - 0
      - -
      - :doc:`release_1_1`
+   * - eco_trial
+     - ``04bcbb6`` on trial s1's layout (``988da6c``); sign-off ``--only frozen,equiv,routing,slack``
+     - metal-only ECO, an inverter pair of spares on one data net: SIGNOFF PARTIAL, 4 passed; 0 cells added, removed or moved, 4 nets rerouted
+     - 48,295
+     - +0.993
+     - 0.00
+     - +0.053
+     - -
+     - 0
+     - -
+     - :doc:`e1_metal_eco`
+   * - eco_trial_moved
+     - eco_trial with one hold buffer moved two sites; sign-off ``--only frozen``
+     - SIGNOFF FAIL on frozen (placement, base_layers), 1 cell moved
+     - 48,295
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`e1_metal_eco`
