@@ -7,6 +7,11 @@ ECO_BASE ?= $(LAYOUT_DIR)
 ECO_EDITS ?=
 ECO_DIR ?= $(BUILD)/eco/$(basename $(notdir $(ECO_EDITS)))
 ECO_DB = $(ECO_DIR)/$(DESIGN_NAME)
+ifneq ($(filter metal-eco%,$(MAKECMDGOALS)),)
+ifeq ($(ECO_EDITS),)
+$(error METAL ECO FAIL: no edit list, give ECO_EDITS)
+endif
+endif
 export ECO_ROUTE_TOOL_OPTIONS
 ECO_INPUTS = $(ECO_BASE)/$(DESIGN_NAME).odb $(ECO_BASE)/$(DESIGN_NAME).def $(ECO_BASE)/14_eco.spef $(ECO_EDITS) \
   $(FLOW_DIR)/metal_eco.tcl $(FLOW_DIR)/open_scenes.tcl $(FLOW_DIR)/repair_setup.tcl $(SHIFT_SDC_FILE) $(LAYOUT_HOOK) $(STAGE_COMMON)
@@ -14,7 +19,6 @@ ECO_INPUTS = $(ECO_BASE)/$(DESIGN_NAME).odb $(ECO_BASE)/$(DESIGN_NAME).def $(ECO
 $(ECO_DB).odb: PNR_THREADS = 4
 
 $(ECO_DB).odb: $(ECO_INPUTS)
-	@test -n "$(ECO_EDITS)" || { echo "METAL ECO FAIL: no ECO_EDITS given"; exit 1; }
 	@mkdir -p $(ECO_DIR)/logs
 	@echo "metal eco: $(ECO_EDITS) on $(ECO_BASE)"
 	@start=$$(date +%s); \

@@ -26,6 +26,7 @@ step() {
 
 # CONFIGURATION
 step validate signoff validate signoff/tucana_desp.toml
+step validate_eco signoff validate signoff/tucana_desp_eco.toml
 step lock signoff lock
 
 # FUNCTION
