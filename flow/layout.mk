@@ -195,7 +195,7 @@ power-sources: $(LAYOUT_DIR)/tucana_desp.def
 
 # ROUTED PICTURE
 $(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/tucana_desp.gds $(FLOW_DIR)/picture_routed.py
-	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(LAYOUT_DIR)/tucana_desp.gds \
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(LAYOUT_DIR)/tucana_desp.gds -rd spare_def=$(LAYOUT_DIR)/tucana_desp.def \
 	  -rd layer_properties=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd picture=$@ \
 	  -r $(FLOW_DIR)/picture_routed.py > $(LAYOUT_DIR)/logs/picture_routed.log 2>&1 || { tail $(LAYOUT_DIR)/logs/picture_routed.log; exit 1; }
 

@@ -16,6 +16,7 @@ colours = {
     "u_le.u_rf": 0xd62728,
     "u_le": 0xff9896,
     "u_ctrl": 0x9467bd,
+    "spares": 0xff7f0e,
     "rest": 0xc7c7c7,
 }
 missing = [name for name in classes if name not in colours]

@@ -202,7 +202,7 @@ SRAM_OUTPUT_BOUND = 300
 # Units of the placement pictures. A cell takes the first pattern that its
 # name matches.
 UNIT_PICTURE_LIMIT = 409600
-UNIT_PATTERNS = u_sample=^u_sample[./] u_acq=^u_acq[./] u_trk=^u_trk[./] \
+UNIT_PATTERNS = spares=^spare_[0-9]+_ u_sample=^u_sample[./] u_acq=^u_acq[./] u_trk=^u_trk[./] \
   u_le.u_rf=^u_le[./]u_rf[./] u_le=^u_le[./] u_ctrl=^u_ctrl[./]
 # Tracking's trace counts its cells in a band of TRACE_BAND above the sum
 # banks and in the area below the code memory
