@@ -8,6 +8,41 @@ Figures marked f3 come from run f3, the routed layout at the frozen outline (flo
 Its views and the integration trial were made from the same database at commit ``8ef22b0``.
 Figures marked release 1.1 come from its layout, d10 (RTL ``9fc4844``, flow ``8f7a69b``), and its sign-off run so11; its views and the trial on them were made from a build of ``8f7a69b`` whose routed DEF equals so11's, and so11 rebuilt the views and passed their check.
 Release 1.1's first layout, c2e, is described in record w2_clock_latency.
+Figures marked release 1.2 come from its layout, sp1 (RTL ``9fc4844``, flow ``988da6c``), whose views and trial were made from a build of that flow, and from its sign-off run so12, a fresh-clone build of release 1.2 that gave the same routed DEF.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Sign-off
+     - Power on the workload
+     - Spare cells
+   * - 1.0
+     - ``389f173``
+     - signed off (``SIGNOFF PASS`` in so8 and rel2)
+     - 26.56 mW
+     - none
+   * - 1.1
+     - ``45c1dc6``
+     - not signed off: the mutant score is open
+     - 15.57 mW
+     - none
+   * - 1.2
+     - the README's commit
+     - not signed off: the mutant score is open
+     - 16.62 mW
+     - 76 groups
+
+Chip integration should take release 1.2.
+The three releases have the same function, ports, pins, outline, clocks and margins, and the same set of views, so the chip sees no difference but in the models' figures.
+Release 1.0 is the only one signed off, but it takes 26.56 mW against the limit of 20.0 mW that release 1.1 was built for.
+Releases 1.1 and 1.2 meet that limit and pass every check of the sign-off but the mutant score, which measures how well the bench catches planted faults in the RTL and says nothing of the layout.
+Its one undecided mutant is shown not to change any output of the register file by the project's own proof (record p2_survivor12_proof).
+Release 1.2 adds spare cells for metal-only fixes, so that a fault found after the base masks are made does not need a new base.
 
 Clocks
 ------
@@ -19,28 +54,44 @@ Clocks
 
 The macro's clock trees start at its pins.
 The timing models give their insertion delay as the clock tree path of ``clk`` and ``axi_clk``.
-The figures below are f3's and release 1.1's models as the view check times them, with an ``sg13g2_buf_4`` at the pin and without derate:
+The figures below are the models of f3 (release 1.0), release 1.1 and release 1.2 as the view check times them, with an ``sg13g2_buf_4`` at the pin and without derate:
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Slow corner, f3
-     - Fast corner, f3
-     - Slow corner, release 1.1
-     - Fast corner, release 1.1
+     - Layout
+     - Slow corner
+     - Fast corner
    * - ``clk``, SRAM clock pins to the latest register
+     - f3
      - 1.146 to 1.780 ns
      - 0.521 to 0.775 ns
+   * -
+     - release 1.1
      - 1.102 to 1.741 ns
      - 0.502 to 0.776 ns
+   * -
+     - release 1.2
+     - 1.089 to 1.773 ns
+     - 0.463 to 0.757 ns
    * - ``axi_clk``
+     - f3
      - 1.745 to 1.798 ns
      - 0.752 to 0.782 ns
+   * -
+     - release 1.1
      - 1.755 to 1.832 ns
      - 0.758 to 0.796 ns
+   * -
+     - release 1.2
+     - 1.645 to 1.741 ns
+     - 0.712 to 0.757 ns
 
 Release 1.1's latest registers are within 0.04 ns of release 1.0's at both corners, and its earliest SRAM clock pin up to 0.044 ns earlier, so a chip tree balanced to release 1.0's models is off by at most that much on release 1.1; the chip's timing with release 1.1's models must still confirm it.
+Release 1.2's ``clk`` tree is within 0.04 ns of release 1.1's at both corners.
+Its ``axi_clk`` tree, built again around the placement with the spare cells, has six levels against five and reaches the registers up to 0.11 ns earlier at the slow corner and 0.05 ns earlier at the fast one.
+A chip tree balanced to release 1.1's models is therefore off by up to 0.11 ns on the bus clock, and the chip's timing must use release 1.2's models.
 Release 1.1's first layout, c2e, had clocked the registers up to 0.29 ns later; the clock tree's cells were changed to bring the delay back (record w2_clock_latency).
 Its tree has nine levels at the tree builder's count, against ten for f3.
 
@@ -308,6 +359,8 @@ On f3's views the first had 76 pins reached only through the obstructions, and i
 
 On release 1.1's views the trial passed as well, with all 246 pins connected, no routing violation or wiring fault, and the same feed points.
 Its worst slacks were 5.843 ns of setup (command and ranging) and 0.419 ns of hold (bus) at the slow corner, and 0.141 ns of hold (bus) at the fast corner.
+On release 1.2's views it passed again in 14 s, with all 246 pins connected, no routing violation or wiring fault, and the same feed points (545 VDD, 536 VSS).
+Its worst slacks were 6.101 ns of setup (command and ranging) and 0.423 ns of hold (bus) at the slow corner, and 0.143 ns of hold (bus) at the fast corner.
 
 On f3's views the trial passed in under 2 s.
 Every one of the 246 signal pins was connected, with 0 routing violations, 0 pins reached through obstructions and 0 wiring faults.
