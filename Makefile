@@ -111,5 +111,6 @@ ci:
 -include flow/layout.mk
 include flow/views.mk
 include scripts/checks.mk
+include scripts/proof.mk
 include scripts/em.mk
 include trial/trial.mk
