@@ -40,6 +40,10 @@ EQUIV_WALL_S ?= 3600
 EQUIV_SCRIPT = tools/eqcheck_job.sh
 EQUIV = $(EQUIV_SCRIPT)
 
+# $(SURVIVOR_EQUIV) lost|gates OUT THREADS checks the register file against
+# its survivor 12 copy, which is synthesized first
+SURVIVOR_EQUIV = tools/survivor12_eqcheck.sh
+
 # The equivalence target also answers to the checker's name
 .PHONY: eqcheck
 eqcheck: equiv
