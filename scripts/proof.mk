@@ -1,6 +1,6 @@
 PROOF_DIR = $(BUILD)/proof
 
-.PHONY: survivor-proof survivor-proof-bad
+.PHONY: survivor-proof survivor-proof-bad survivor-equiv survivor-equiv-bad
 
 # SURVIVOR 12
 # Stands in for the sign-off's proof of mutant survivor 12, which does not end
@@ -14,3 +14,15 @@ survivor-proof:
 # must fail with a counterexample that reaches an output
 survivor-proof-bad:
 	@python3 scripts/survivor12_proof.py --bad --out $(PROOF_DIR)
+
+# EQUIVALENCE CHECK OF THE SAME PAIR
+# The copy is synthesized first, since the check takes a netlist only
+survivor-equiv:
+	@$(SURVIVOR_EQUIV) lost $(BUILD_DIR)/proof/equiv_lost $(EQUIV_THREADS) \
+	  || { echo "SURVIVOR EQUIV FAIL: the copy was not proved equal"; exit 1; }
+	@echo "SURVIVOR EQUIV PASS: the copy is equal to the register file from a reset"
+
+survivor-equiv-bad:
+	@$(SURVIVOR_EQUIV) gates $(BUILD_DIR)/proof/equiv_gates $(EQUIV_THREADS); status=$$?; \
+	if [ $$status -ne 1 ]; then echo "SURVIVOR EQUIV BAD FAIL: the check did not find the planted copy different (exit $$status)"; exit 1; fi; \
+	echo "SURVIVOR EQUIV BAD PASS: the planted copy differs"
