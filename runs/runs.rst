@@ -732,3 +732,25 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - 0
      - -
      - :doc:`release_1_1`
+   * - sv1
+     - ``61082c5``
+     - own proof of mutant survivor 12 (``make survivor-proof``): no output changes, proved by k-induction for both copies in 17 to 22 s; on the planted copy a counterexample, an output apart at step 2
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`p2_survivor12_proof`
+   * - sv1_eq
+     - ``61082c5``
+     - equivalence check of the synthesized survivor 12 copy (``make survivor-equiv``): equal from one tick of reset, 12 s; the planted copy different
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`p2_survivor12_proof`
