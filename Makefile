@@ -113,5 +113,6 @@ include flow/views.mk
 include flow/metal_eco.mk
 include scripts/checks.mk
 include scripts/spares.mk
+include scripts/proof.mk
 include scripts/em.mk
 include trial/trial.mk
