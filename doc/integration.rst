@@ -41,7 +41,7 @@ Chip integration should take release 1.2.
 The three releases have the same function, ports, pins, outline, clocks and margins, and the same set of views, so the chip sees no difference but in the models' figures.
 Release 1.0 is the only one signed off, but it takes 26.56 mW against the limit of 20.0 mW that release 1.1 was built for.
 Releases 1.1 and 1.2 meet that limit and pass every check of the sign-off but the mutant score, which measures how well the bench catches planted faults in the RTL and says nothing of the layout.
-Its one undecided mutant is shown not to change any output of the register file by the project's own proof (record p2_survivor12_proof).
+Its one undecided mutant is shown not to change any output of the register file by the project's own proof (record sv1_survivor12_proof).
 Release 1.2 adds spare cells for metal-only fixes, so that a fault found after the base masks are made does not need a new base.
 
 Clocks

@@ -764,7 +764,7 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - -
      - -
      - -
-     - :doc:`p2_survivor12_proof`
+     - :doc:`sv1_survivor12_proof`
    * - sv1_eq
      - ``61082c5``
      - equivalence check of the synthesized survivor 12 copy (``make survivor-equiv``): equal from one tick of reset, 12 s; the planted copy different
@@ -775,4 +775,4 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - -
      - -
      - -
-     - :doc:`p2_survivor12_proof`
+     - :doc:`sv1_survivor12_proof`

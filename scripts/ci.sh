@@ -39,6 +39,8 @@ step equivalence make equiv EQ_JOB=placed EQ_NETLIST=build/layout/9_global_place
 step spares make spares
 step spare_check make spare-check SPARE_LAYOUT=build/layout/10_1_spares.def
 step spare_check_bad make spare-check-bad SPARE_LAYOUT=build/layout/10_1_spares.def
+step survivor_proof make survivor-proof
+step survivor_proof_bad make survivor-proof-bad
 step checks make checks
 step checks_bad make checks-bad
 step constraints_bad make check-constraints-bad

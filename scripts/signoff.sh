@@ -50,6 +50,8 @@ step floorplan make layout-check layout-check-routed
 step spare_check make spare-check SPARE_LAYOUT=$final.def
 step sram_outputs make sram-outputs
 step mac_writes make mac-writes
+step survivor_proof make survivor-proof
+step survivor_equiv make survivor-equiv
 step views_check make views-check
 step worst_paths make worst-paths PARASITICS_DIR="$out/parasitics"
 step em_check make em-check EM_RUN="$out"
