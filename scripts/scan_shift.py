@@ -5,11 +5,15 @@ import sys
 FAULTS = ["open", "skip", "invert", "swap"]
 INSTANCE = re.compile(r"^\s*(sg13g2_sdf\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]*)\s*\)")
+# Spare flip-flops belong to no chain until a fix uses them
+SPARE = re.compile(r"^\\?spare_[0-9]+_")
 
 
 def scan_flops(text):
     flops = []
     for match in INSTANCE.finditer(text):
+        if SPARE.match(match.group(2)):
+            continue
         pins = {pin: net.strip() for pin, net in PIN.findall(match.group(3))}
         flops.append((match, pins))
     return flops
@@ -67,7 +71,8 @@ def main():
     if not flops:
         print(f"SCAN SHIFT FAIL: {options.netlist} has no scan flops")
         return 1
-    print(f"netlist: {options.netlist}, {len(flops)} scan flops")
+    spares = sum(1 for match in INSTANCE.finditer(text) if SPARE.match(match.group(2)))
+    print(f"netlist: {options.netlist}, {len(flops)} scan flops and {spares} spare scan flops outside the chains")
 
     if options.fault:
         try:
