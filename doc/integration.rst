@@ -8,7 +8,7 @@ Figures marked f3 come from run f3, the routed layout at the frozen outline (flo
 Its views and the integration trial were made from the same database at commit ``8ef22b0``.
 Figures marked release 1.1 come from its layout, d10 (RTL ``9fc4844``, flow ``8f7a69b``), and its sign-off run so11; its views and the trial on them were made from a build of ``8f7a69b`` whose routed DEF equals so11's, and so11 rebuilt the views and passed their check.
 Release 1.1's first layout, c2e, is described in record w2_clock_latency.
-Figures marked release 1.2 come from its layout, sp1 (RTL ``9fc4844``, flow ``988da6c``), whose views and trial were made from a build of that flow, and from its sign-off run so12, a fresh-clone build of release 1.2 that gave the same routed DEF.
+Figures marked release 1.2 come from its layout, sp1 (RTL ``9fc4844``, flow ``988da6c``), whose views and trial were made from a build of that flow, and from its sign-off run so13, a fresh-clone build of release 1.2 that gave the same routed DEF.
 
 Releases
 --------
@@ -180,7 +180,7 @@ Power
 * The macro's supply pins are its TopMetal1 straps, VDD and VSS, running north to south every 50.4 um.
 * The chip is assumed to strap TopMetal2 east to west over the macro, each supply every 100 um, VDD from 25 um above the macro's bottom edge and VSS 50 um above each VDD strap. The static IR-drop analysis feeds each supply at those crossings (``signoff/power_sources.toml``, written by ``scripts/power_sources.py``).
 * The specification allows 3% of static IR drop per rail from the chip's supply to the cells, and the drops of the chip's grid and the macro's add. We take 0.5% per rail for the macro, at the feed points above, and leave 2.5% to the chip from its supply down to the TopMetal2 straps over the macro. The share is a chip-level limit, like the clock pin skew.
-* The share is over ten times the drop that sign-off measured on the layout of release 1.1 (0.036% on VDD and 0.037% on VSS in run so11 at the workload's activity, 15.6 mW; release 1.0 dropped 0.042% and 0.036% at 26.6 mW). The margin covers straps that land differently from the assumed ones and activity beyond the workload; neither was analysed.
+* The share is over ten times the drop that sign-off measured on the layout of release 1.2 (0.038% on VDD and 0.033% on VSS in run so13 at the workload's activity, 16.6 mW; release 1.1 dropped 0.036% and 0.037% at 15.6 mW, and release 1.0 0.042% and 0.036% at 26.6 mW). The margin covers straps that land differently from the assumed ones and activity beyond the workload; neither was analysed.
 
 Electromigration
 ~~~~~~~~~~~~~~~~
@@ -220,7 +220,7 @@ A via array's current is shared evenly over its cuts.
      - 0.0084
 
 The SRAMs' Metal4 supply pins carry at most 3.5 uA (0.0006 of the limit).
-Release 1.0 (run em1 on f3, 26.6 mW) read 0.223 at worst, on a Metal1 rail span.
+Release 1.0 (run em1 on f3, 26.6 mW) read 0.223 at worst, on a Metal1 rail span, and release 1.2 (run so13, 16.6 mW) 0.140, on a Metal1 rail span of VSS.
 ``make signoff`` runs the check on its own sign-off run, and ``make em-check EM_RUN=DIR`` runs it on any sign-off run that holds the IR analysis and the power of each instance.
 The fast corner, temperatures above 105 °C (the slow corner is 125 °C), RMS and peak currents, and the signal nets were not checked.
 The chip's TopMetal2 straps and their vias onto the macro are the chip's to check.

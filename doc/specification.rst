@@ -628,6 +628,7 @@ The overrun has two causes:
 * the layout: clock trees (1,417 cells in f3), hold and repair buffers, port and SRAM read buffers, ties and antenna diodes add about 11,000 cells to routing.
 
 Release 1.1 put 664 registers that had an enable mux behind clock gates, which drops the muxes: it synthesizes to 38,243 cells and routes to 47,791 (layout d10, the layout of release 1.1, whose clock tree has 1,840 cells).
+Release 1.2 adds 912 spare cells in the layout (section Floorplan, Spare cells) to the same netlist and routes to 48,295 (layout sp1, whose clock tree has 1,915 cells).
 
 Nothing was padded to reach a size, and no function was cut to meet one.
 The synthesized counts of the frozen RTL come from ``build/synth/units.rpt``, the placed and routed ones from ``make layout-figures`` on run f3's placed and routed DEF.
@@ -749,7 +750,7 @@ A fix takes a spare's pins off the tie nets and wires them to its own nets.
 
 The spare flip-flops' clock pins are on the core clock's tree, not tied off.
 A register with a tied clock is an unclocked register for the timing checks, which then fail, and a fix that uses the flip-flop needs no new clock wiring.
-The cost is 76 sinks more on the tree and their clock pins' power, given with the layout figures of release 1.2.
+The cost is 76 sinks more on the tree and their clock pins' power: in layout sp1 the spare cells took 0.39 mW on the workload, almost all of it in these clock pins, and the tree's buffers 0.65 mW more than in release 1.1, about 23 of its leaves driving spare flip-flops alone.
 The spare clock gate's clock pin is tied low, so it costs no clock power, and a fix joins it to a leaf of the tree.
 
 The spare flip-flops are scan flip-flops like every register of the design, with scan enable and scan data tied low, and they are in no chain.

@@ -1,8 +1,8 @@
-eco_trial and eco_trial_moved: the metal-only ECO stage on trial s1
-===================================================================
+eco_trial and eco_trial_moved: the metal-only ECO stage on layout sp1
+=====================================================================
 
-Trial s1 is the layout with spare cells (``10_1_spares``, commit ``988da6c``): 48,295 standard cells, 912 of them spares in 76 groups, eight SRAMs and 111,053 fill cells.
-We copied its final database, DEF and ``14_eco.spef`` to ``build/eco/s1_base`` and ran the new stage on that copy, so the trial left s1 as it was.
+Layout sp1 is the layout with spare cells (``10_1_spares``, commit ``988da6c``), and release 1.2's (record :doc:`sp1_spare_cells`): 48,295 standard cells, 912 of them spares in 76 groups, eight SRAMs and 111,053 fill cells.
+We copied its final database, DEF and ``14_eco.spef`` to ``build/eco/s1_base`` and ran the new stage on that copy, so the trial left sp1 as it was.
 The edit is neutral in function and is not a design change: an inverter pair from spare group 49, inserted between bit 17 of the issue-first stamp register and the bus read mux that reads it.
 
 Edit list and choice of net
@@ -10,7 +10,7 @@ Edit list and choice of net
 
 The net ``u_ctrl._0284_`` is driven by ``u_ctrl.u_registers.u_issue_first_stamp.value[17]`` and loads a hold buffer and input B1 of ``u_ctrl.u_bridge._1634_``, a mux gate of the bus read data.
 It is a data net of the core clock, neither clock, scan nor reset.
-In s1's routed timing the mux input had 5.62 ns of setup slack and 0.55 ns of hold slack (worst over both modes and corners), and spare group 49 stands 10.5 um from the driving register.
+In sp1's routed timing the mux input had 5.62 ns of setup slack and 0.55 ns of hold slack (worst over both modes and corners), and spare group 49 stands 10.5 um from the driving register.
 The second inverter is the group's NAND2 with both inputs joined.
 The list is committed as ``tests/eco/trial_edits.txt``:
 
@@ -91,7 +91,7 @@ The timing that the stage reads from the router's extraction:
    :header-rows: 1
 
    * - Figure
-     - s1
+     - sp1
      - eco_trial
    * - Setup slack at ``u_ctrl.u_bridge._1634_/B1`` (ns)
      - 5.624
@@ -145,7 +145,7 @@ eco_trial was ``signoff run signoff/tucana_desp_eco.toml -D layout=build/eco/tri
    SIGNOFF PARTIAL tucana_desp_eco (not signed off): 4 passed; not run: ...
 
 Its frozen figures were ``cells_added`` 0, ``cells_removed`` 0, ``cells_resized`` 0, ``cells_moved`` 0 and ``nets_rerouted`` 4.
-equiv proved all 8,039 registers and 115 outputs equal to the synthesized netlist, which we synthesized again for this build folder and which matched s1's input byte for byte.
+equiv proved all 8,039 registers and 115 outputs equal to the synthesized netlist, which we synthesized again for this build folder and which matched sp1's input byte for byte.
 
 eco_trial_moved took the copy from ``make metal-eco-bad``, in which ``hold13622`` stands two sites to the right, with ``--only frozen --out build/signoff/eco_trial_moved`` (1 min 44 s):
 
@@ -171,4 +171,4 @@ Not tried
 * An antenna violation on a rerouted net. None arose, so the metal-only cure was not exercised.
 * Long reroutes between groups, and the router's failure on untouched nets that ECOs elsewhere have met (a pin without access).
 * Sign-off checks other than the four above, among them structure (a tie net with fewer loads), antenna, electrical, drc and lvs on the ECO's GDS.
-* A release as the base: trial s1 is not one, and release 1.1 has no spare cells.
+* The release's own build as the base: the trial ran on a scratch copy of sp1, whose DEF equals release 1.2's, and release 1.1 has no spare cells.

@@ -733,7 +733,7 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - -
      - :doc:`release_1_1`
    * - eco_trial
-     - ``04bcbb6`` on trial s1's layout (``988da6c``); sign-off ``--only frozen,equiv,routing,slack``
+     - ``04bcbb6`` on a copy of layout sp1 (``988da6c``); sign-off ``--only frozen,equiv,routing,slack``
      - metal-only ECO, an inverter pair of spares on one data net: SIGNOFF PARTIAL, 4 passed; 0 cells added, removed or moved, 4 nets rerouted
      - 48,295
      - +0.993
@@ -776,3 +776,102 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - -
      - -
      - :doc:`sv1_survivor12_proof`
+   * - sp1
+     - ``988da6c``
+     - GDS with 76 groups of spare cells; global routing without overflow; ``make spare-check`` passed, worst register 144.5 um
+     - 48,295
+     - +0.993
+     - 0.00
+     - +0.053
+     - 0
+     - 0
+     - 927,044
+     - :doc:`sp1_spare_cells`
+   * - sp1_check
+     - ``988da6c``, layout sp1
+     - sign-off ``--only equiv,rtl,structure,crossings,slack,clocks,electrical,constrained,sdc,power,placement,gatesim``: SIGNOFF PARTIAL, 12 passed; power 16.62 mW, of it the spares 0.39 mW
+     - 48,295
+     - +0.993
+     - 0.00
+     - +0.053
+     - -
+     - -
+     - 927,044
+     - :doc:`sp1_spare_cells`
+   * - sp1_whole
+     - ``988da6c``, layout sp1
+     - whole sign-off: SIGNOFF FAIL, 28 passed; open: mutants (25 of 30); failed: record (power against release 1.1's)
+     - 48,295
+     - +0.993
+     - 0.00
+     - +0.053
+     - 0
+     - 0
+     - 927,044
+     - :doc:`release_1_2`
+   * - drc_extra3
+     - ``988da6c``, layout sp1
+     - DRC with the kit's extra rules: 862 rules, no marker
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`release_1_2`
+   * - rb10
+     - ``389f173``, fresh clone
+     - release 1.0 built again to GDS: its sign-off build's routed DEF byte for byte
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`release_1_2`
+   * - rb11
+     - ``45c1dc6``, fresh clone
+     - release 1.1 built again to GDS: so11's routed DEF byte for byte
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`release_1_2`
+   * - so12
+     - ``43991c0``, fresh clone
+     - make signoff: SIGNOFF OPEN (mutants), MAKE SIGNOFF 13 passed, 2 failed (the sign-off step, and the scan shift check on the spare flip-flops)
+     - 48,295
+     - +0.993
+     - 0.00
+     - +0.053
+     - 0
+     - 0
+     - 927,044
+     - :doc:`release_1_2`
+   * - so13
+     - ``e25cce3``, fresh clone
+     - make signoff: SIGNOFF OPEN (mutants), MAKE SIGNOFF 14 passed, 1 failed; recorded; power 16.62 mW
+     - 48,295
+     - +0.993
+     - 0.00
+     - +0.053
+     - 0
+     - 0
+     - 927,044
+     - :doc:`release_1_2`
+   * - rel5
+     - ``e25cce3``, fresh clone
+     - sign-off ``--release``: SIGNOFF FAIL on mutants alone, 29 passed, record 18 of 18
+     - 48,295
+     - +0.993
+     - 0.00
+     - +0.053
+     - 0
+     - 0
+     - 927,044
+     - :doc:`release_1_2`

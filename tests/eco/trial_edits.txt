@@ -1,7 +1,7 @@
 # Trial of the metal-only ECO stage, function-neutral: an inverter pair from
 # spare group 49 between the issue-first stamp's bit 17 and the bus read mux.
 # The register keeps its other load, a hold buffer. Routed slack at the mux
-# input was 5.62 ns (setup) and 0.55 ns (hold) in trial s1.
+# input was 5.62 ns (setup) and 0.55 ns (hold) in layout sp1.
 net eco_stamp17_n
 net eco_stamp17
 connect spare_49_inv_0 A u_ctrl._0284_
