@@ -140,6 +140,8 @@ Figures
 The setup slack's worst path in release 1.2 is the bus bridge's read data from its access address (``u_ctrl.u_bridge.access_address[1]`` to ``read_data[23]``), and the hold slack's the sample writer's data into the snapshot memory, as in release 1.1.
 Hold lost 23 ps against release 1.1 and keeps 53 ps.
 
+CI on a clean clone of ``4a7f07b``, run by ``.ci/run`` with an empty ``HOME``, passed 15 of 15 steps in 655 s, among them the spare cells placed and checked with their bad cases and the survivor-12 proof with its bad case.
+
 Releases 1.0 and 1.1
 --------------------
 
