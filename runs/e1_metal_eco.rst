@@ -164,11 +164,23 @@ What failed on the way
 * The first stage run stopped at the first reconnection with ODB-0370, since the spare cells and their tie nets are dont_touch. The stage now lifts that mark on the objects that the list edits and sets it again after the edits.
 * The first eco_trial kept neither the netlist nor any other item that sees a spare's connections, so ``except = ["spare_49_*"]`` matched no change and frozen failed (``frozen.except names that match no change``). The configuration now also keeps ``netlist``, which lists the two spares and the rewired mux as its only changes, and ``except`` names exactly these three.
 
+eco_trial2
+----------
+
+A second sign-off run on the same trial folder took in the layout checks as well, from another checkout at ``cbae9e8``, which named eco_trial's build folder by its full path (``TRIAL_BUILD`` below):
+
+.. code-block:: text
+
+   signoff run signoff/tucana_desp_eco.toml -D layout=TRIAL_BUILD/eco/trial -D base=TRIAL_BUILD/eco/s1_base \
+     --only frozen,structure,antenna,electrical,routing,drc,lvs,equiv,slack,placement -j 8 --out build/signoff/eco_trial2
+
+It passed all ten checks in 16.5 minutes (``SIGNOFF PARTIAL tucana_desp_eco (not signed off): 10 passed``), with the same frozen figures (0 cells added, removed, resized or moved, 4 nets rerouted), 0 routing violations, 0 antenna faults, DRC 3 of 3 and LVS 14 of 14 on the ECO's GDS, setup +0.993 ns and hold +0.053 ns.
+
 Not tried
 ---------
 
 * A change of function, and spares other than an inverter and a NAND2 (the flip-flop, the clock gate and the mux), so the clock tree and scan were never touched.
 * An antenna violation on a rerouted net. None arose, so the metal-only cure was not exercised.
 * Long reroutes between groups, and the router's failure on untouched nets that ECOs elsewhere have met (a pin without access).
-* Sign-off checks other than the four above, among them structure (a tie net with fewer loads), antenna, electrical, drc and lvs on the ECO's GDS.
+* Sign-off's function, power, IR, clock and constraint checks on the ECO; eco_trial2 ran the logic, layout and timing checks named above.
 * The release's own build as the base: the trial ran on a scratch copy of sp1, whose DEF equals release 1.2's, and release 1.1 has no spare cells.

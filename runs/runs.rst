@@ -875,3 +875,14 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - 0
      - 927,044
      - :doc:`release_1_2`
+   * - eco_trial2
+     - ``cbae9e8``, the trial folder of eco_trial
+     - sign-off of the metal-only ECO ``--only frozen,structure,antenna,electrical,routing,drc,lvs,equiv,slack,placement``: SIGNOFF PARTIAL, 10 passed; 0 cells changed, 4 nets rerouted
+     - 48,295
+     - +0.993
+     - 0.00
+     - +0.053
+     - -
+     - 0
+     - 927,044
+     - :doc:`e1_metal_eco`
