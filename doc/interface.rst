@@ -209,7 +209,7 @@ All registers reset to zero except ``ID``.
    * - ``0x000``
      - ``ID``
      - RO
-     - [31:16] ``0x5444``, [15:8] version 1, [7:0] ``NUM_LANES``
+     - [31:16] ``0x5444``, [15:8] interface version 2, [7:0] ``NUM_LANES``
    * - ``0x004``
      - ``CYCLE``
      - RO
@@ -221,7 +221,7 @@ All registers reset to zero except ``ID``.
    * - ``0x00C``
      - ``ERRORS``
      - RW1C
-     - [0] register-file write conflict, [1] chain 0 symbol overflow, [2] chain 1 symbol overflow, [3] dump dropped, [4] handover dropped
+     - [0] register-file write conflict, [1] chain 0 symbol overflow, [2] chain 1 symbol overflow, [3] dump dropped, [4] handover dropped, [5] chain 0 dump dropped, [6] chain 1 dump dropped
    * - ``0x010``
      - ``ACQ_CMD``
      - WO
@@ -361,11 +361,22 @@ Commands and shared resources
 * ``ACQ_CMD`` start while a search is busy is ignored. Abort stops the search within a few cycles; no handover follows and the sums are partial. A start and an abort in one write abort.
 * ``ACQ_CFG``, ``ACQ_WINDOW`` and the Doppler and threshold registers are read at the start of a search; writes during a search take effect at the next start.
 * Clearing ``LE_CTRL.run`` stops the engine after the program in progress. The engine is active while ``run`` is set or a program or issue is still executing.
-* A handover that arrives while the engine is not running is dropped and sets ``ERRORS[4]``. A dump that arrives while the engine is not running, or while the chain's previous dump is still waiting, is dropped and sets ``ERRORS[3]``. The first dump after a handover load is discarded by design and sets nothing.
+* A handover that arrives while the engine is not running is dropped and sets ``ERRORS[4]``. A dump that arrives while the engine is not running, or while the chain's previous dump is still waiting, is dropped and sets ``ERRORS[3]``, and in the same cycle the chain's own bit, ``ERRORS[5]`` for chain 0 or ``ERRORS[6]`` for chain 1. Dumps of both chains dropped in one cycle set both bits. The first dump after a handover load is discarded by design and sets nothing.
 * Clearing ``TRK_CTRL`` enable C stops chain C at once: its NCOs, accumulators, period index and ranging outputs clear. A handover for a chain that is not enabled loads nothing. A handover load leaves the period index as it was, so the first load after enabling starts at period 0.
 * The short-code memory serves, in priority order, the acquisition code window, tracking chain 0, tracking chain 1 and the bus. The long-code memory serves tracking chain 0, chain 1 and the bus. The history memory serves loop-engine log writes, then bus reads.
 * Bus writes to the short-code or long-code memory while a chain tracks change the code it uses from its next fetch.
 * Two write ports of the register file writing one entry in a cycle keep the lower port's data and set ``ERRORS[0]``.
+
+Error flags
+-----------
+
+Each ``ERRORS`` bit is set by its event and stays set until a bus write of one to that bit clears it. A write of zero leaves the bit as it is.
+When an event and a write of one to clear its bit meet in one core cycle, the event wins and the bit stays set, so no event is lost. This holds for every bit, [0] to [6].
+A write that clears one bit leaves the others as they are, and a bit whose event comes in the cycle after the write is set again.
+
+A core reset clears every bit, [5] and [6] included, and an event in the core reset sets nothing. A bus reset alone leaves every bit as it is, since ``ERRORS`` is a core register.
+
+``ERRORS[5]`` and ``ERRORS[6]`` are new in interface version 2 (``ID[15:8]`` = 2). Version 1 reads them as zero, so firmware that must run on both takes a set ``ERRORS[3]`` with both bits clear as a drop on either chain.
 
 Issue and measurement
 ---------------------

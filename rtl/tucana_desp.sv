@@ -206,6 +206,7 @@ module tucana_desp #(
   logic [63:0]                 le_log_data;
   logic                        le_write_conflict;
   logic                        le_dump_dropped;
+  logic [1:0]                  le_dump_dropped_chain;
   logic                        le_ho_busy;
   logic                        le_ho_dropped;
   logic                        le_active;
@@ -397,6 +398,7 @@ module tucana_desp #(
     .log_data         (le_log_data),
     .write_conflict   (le_write_conflict),
     .dump_dropped     (le_dump_dropped),
+    .dump_dropped_chain (le_dump_dropped_chain),
     .ho_busy          (le_ho_busy),
     .ho_dropped       (le_ho_dropped),
     .active           (le_active)
@@ -501,6 +503,7 @@ module tucana_desp #(
     .le_log_data        (le_log_data),
     .le_write_conflict  (le_write_conflict),
     .le_dump_dropped    (le_dump_dropped),
+    .le_dump_dropped_chain (le_dump_dropped_chain),
     .le_ho_busy         (le_ho_busy),
     .le_ho_dropped      (le_ho_dropped),
     .le_active          (le_active),

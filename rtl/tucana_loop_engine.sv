@@ -65,6 +65,7 @@ module tucana_loop_engine
   // STATUS
   output logic                              write_conflict,
   output logic                              dump_dropped,
+  output logic [1:0]                        dump_dropped_chain,
   output logic                              ho_busy,
   output logic                              ho_dropped,
   output logic                              active
@@ -219,6 +220,7 @@ module tucana_loop_engine
     .ho_busy              (ho_busy),
     .ho_dropped           (ho_dropped),
     .dump_dropped         (dump_dropped),
+    .dump_dropped_chain   (dump_dropped_chain),
     .busy                 (seq_busy)
   );
 

@@ -93,6 +93,7 @@ module tucana_register_bank
   output logic [1:0][7:0]             le_sym_length,
   input  logic                        le_write_conflict,
   input  logic                        le_dump_dropped,
+  input  logic [1:0]                  le_dump_dropped_chain,
   input  logic                        le_ho_busy,
   input  logic                        le_ho_dropped,
   input  logic                        le_active,
@@ -145,7 +146,7 @@ module tucana_register_bank
 
   localparam int          PASSES    = (HALF_CHIPS + NUM_LANES - 1) / NUM_LANES;
   localparam logic [7:0]  LAST_PASS = 8'(PASSES - 1);
-  localparam logic [31:0] ID_VALUE  = {16'h5444, 8'd1, 8'(NUM_LANES)};
+  localparam logic [31:0] ID_VALUE  = {16'h5444, 8'd2, 8'(NUM_LANES)};
 
   typedef enum logic [2:0] {
     IDLE,
@@ -185,7 +186,7 @@ module tucana_register_bank
 
   logic [31:0] cycle;
   logic        cycle_carry;
-  logic [4:0]  errors;
+  logic [6:0]  errors;
   logic        search_done;
   logic        start_issue;
 
@@ -432,6 +433,11 @@ module tucana_register_bank
   end
 
   // STATUS AND ERRORS
+  // A flag that is set in the cycle of a write of one to clear it stays set.
+  logic [6:0] error_set;
+
+  assign error_set = {le_dump_dropped_chain, le_ho_dropped, le_dump_dropped, symbol_overflow, le_write_conflict};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       search_done <= 1'b0;
@@ -443,9 +449,9 @@ module tucana_register_bank
         search_done <= 1'b1;
       end
       if (write_strobe && index == REG_ERRORS) begin
-        errors <= (errors & ~access_data[4:0]) | {le_ho_dropped, le_dump_dropped, symbol_overflow, le_write_conflict};
+        errors <= (errors & ~access_data[6:0]) | error_set;
       end else begin
-        errors <= errors | {le_ho_dropped, le_dump_dropped, symbol_overflow, le_write_conflict};
+        errors <= errors | error_set;
       end
     end
   end
@@ -670,7 +676,7 @@ module tucana_register_bank
       REG_CYCLE:           register_rdata = cycle;
       REG_STATUS:          register_rdata = {21'd0, le_ho_busy, le_issue_busy, le_active, trk_lc_lock,
                                              trk_active, acq_peak_valid, acq_detect, search_done, acq_busy};
-      REG_ERRORS:          register_rdata = {27'd0, errors};
+      REG_ERRORS:          register_rdata = {25'd0, errors};
       REG_ACQ_CFG:         register_rdata = {15'd0, acq_cfg_handover, 2'd0, acq_cfg_bins, 2'd0,
                                              acq_cfg_dwells, 1'b0, acq_cfg_code, acq_cfg_chain};
       REG_ACQ_WINDOW:      register_rdata = {17'd0, acq_cfg_pass_count, 1'b0, acq_cfg_pass_first};

@@ -58,6 +58,7 @@ module tucana_sequencer
   output logic                      ho_busy,
   output logic                      ho_dropped,
   output logic                      dump_dropped,
+  output logic [1:0]                dump_dropped_chain,
   output logic                      busy
 );
 
@@ -368,9 +369,11 @@ module tucana_sequencer
       discard_q <= '0;
       symbol_count_q <= '0;
       dump_dropped <= 1'b0;
+      dump_dropped_chain <= '0;
       ho_dropped <= 1'b0;
     end else begin
       dump_dropped <= |dump_drop;
+      dump_dropped_chain <= dump_drop;
       ho_dropped <= ho_valid && !run;
       for (int c = 0; c < 2; c++) begin
         // Waiting dumps
