@@ -85,3 +85,14 @@ metal-eco-bad: $(ECO_DIR)/reports/eco_check.rpt tests/eco/move_cell.tcl $(ECO_BA
 
 .PHONY: metal-eco metal-eco-views metal-eco-bad
 metal-eco: $(ECO_DB).gds
+
+# Routed picture with the spare groups that the edit list uses
+$(ECO_DIR)/routed.png: $(ECO_DB).gds $(ECO_EDITS) $(FLOW_DIR)/picture_routed.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(ECO_DB).gds -rd spare_def=$(ECO_DB).def -rd eco_edits=$(ECO_EDITS) \
+	  -rd layer_properties=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd picture=$@ \
+	  -r $(FLOW_DIR)/picture_routed.py > $(ECO_DIR)/logs/picture_routed.log 2>&1 || { tail $(ECO_DIR)/logs/picture_routed.log; exit 1; }
+	@grep "^PICTURE" $(ECO_DIR)/logs/picture_routed.log
+
+metal-eco-picture: $(ECO_DIR)/routed.png
+
+.PHONY: metal-eco-picture

@@ -127,19 +127,45 @@ if {[llength $edits] == 0} {
 }
 report_line "edit list: $::env(ECO_EDITS), [llength $edits] edits"
 
-# Slack at each base-cell pin that is rewired, before and after
+# Slack at each edited endpoint, scene by scene: every base-cell pin that is
+# rewired, before and after, and the data and reset pins of the spare
+# flip-flops that come into use, after
+set scenes {func_slow func_fast shift_slow shift_fast}
+
 proc pin_slack {name} {
   set pin [get_pins $name]
-  return [format "setup %.3f ns, hold %.3f ns" [get_property $pin slack_max] [get_property $pin slack_min]]
+  set text ""
+  foreach scene $::scenes {
+    set setup -
+    set hold -
+    set paths [find_timing_paths -through $pin -path_delay max -scenes $scene]
+    if {[llength $paths] > 0} {
+      set setup [format %.3f [get_property [lindex $paths 0] slack]]
+    }
+    set paths [find_timing_paths -through $pin -path_delay min -scenes $scene]
+    if {[llength $paths] > 0} {
+      set hold [format %.3f [get_property [lindex $paths 0] slack]]
+    }
+    append text [format " %7s %7s" $setup $hold]
+  }
+  return $text
 }
 
+report_line [format "%-5s %-60s %s" "" "slack (ns), setup and hold" [join [lmap scene $scenes {format "%15s" $scene}] ""]]
 set rewired {}
+set spare_endpoints {}
 foreach edit $edits {
   lassign $edit keyword target
-  if {$keyword eq "connect" && ![is_spare [[$target getInst] getName]]} {
-    set name [[$target getInst] getName]/[[$target getMTerm] getName]
+  if {$keyword ne "connect"} {
+    continue
+  }
+  set inst [$target getInst]
+  set name [$inst getName]/[[$target getMTerm] getName]
+  if {![is_spare [$inst getName]]} {
     lappend rewired $name
-    report_line "base  $name: [pin_slack $name]"
+    report_line [format "%-5s %-60s%s" base $name [pin_slack $name]]
+  } elseif {[[$inst getMaster] isSequential] && [$target isInputSignal]} {
+    lappend spare_endpoints $name
   }
 }
 
@@ -263,8 +289,8 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 write_spef [file rootname $::env(OUTPUT_DB)].spef
 read_spef [file rootname $::env(OUTPUT_DB)].spef
 report_timing_state eco
-foreach name $rewired {
-  report_line "eco   $name: [pin_slack $name]"
+foreach name [concat $rewired $spare_endpoints] {
+  report_line [format "%-5s %-60s%s" eco $name [pin_slack $name]]
 }
 
 # ROUTER VERDICT

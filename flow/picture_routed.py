@@ -38,6 +38,33 @@ if globals().get("spare_def"):
     view.insert_layer(view.end_layers(), props)
     print(f"PICTURE spare groups marked: {len(groups)}")
 
+    # Groups whose cells an ECO's edit list uses get a heavier frame
+    if globals().get("eco_edits"):
+        used = set()
+        for line in open(eco_edits):
+            words = line.split("#")[0].split()
+            if len(words) >= 3 and words[0] in ("connect", "disconnect"):
+                match = re.match(r"(spare_\d+)_", words[1])
+                if not match or match.group(1) not in groups:
+                    raise RuntimeError(f"{eco_edits}: {words[1]} is no spare cell of {spare_def}")
+                used.add(match.group(1))
+        if not used:
+            raise RuntimeError(f"{eco_edits} uses no spare cell")
+        used_marker = layout.layer(1001, 0)
+        for group in sorted(used):
+            xs = [x for x, _ in groups[group]]
+            ys = [y for _, y in groups[group]]
+            box = pya.DBox(min(xs) - 25, min(ys) - 25, max(xs) + 55, max(ys) + 29)
+            top.shapes(used_marker).insert(pya.DPolygon(box).round_corners(0, 0, 4))
+        props = pya.LayerPropertiesNode()
+        props.source = "1001/0"
+        props.frame_color = 0x00a000
+        props.fill_color = 0x00a000
+        props.dither_pattern = 0
+        props.width = 3
+        view.insert_layer(view.end_layers(), props)
+        print(f"PICTURE spare groups in use marked: {', '.join(sorted(used))}")
+
 view.max_hier()
 view.zoom_fit()
 view.save_image(picture, 1000, 790)
