@@ -313,8 +313,12 @@ def check_scan(block, settings):
     chains = int(settings["SCAN_CHAINS"])
     flops = {inst.getName(): inst for inst in block.getInsts()
              if inst.getMaster().getName().startswith("sg13g2_sdf") and not SPARE_NAMES.match(inst.getName())}
-    spares = sum(1 for inst in block.getInsts()
-                 if inst.getMaster().getName().startswith("sg13g2_sdf") and SPARE_NAMES.match(inst.getName()))
+    spares = [inst for inst in block.getInsts()
+              if inst.getMaster().getName().startswith("sg13g2_sdf") and SPARE_NAMES.match(inst.getName())]
+    # An ECO's spare flip-flop has its data input off its group's tie
+    used = sorted(inst.getName() for inst in spares
+                  if inst.findITerm("D").getNet() is None
+                  or not re.match(r"^spare_[0-9]+_tie(lo|hi)_[0-9]+_net$", inst.findITerm("D").getNet().getName()))
     plain = [inst.getName() for inst in block.getInsts() if re.match(r"sg13g2_df", inst.getMaster().getName())]
     check(not plain, f"{len(plain)} flops were not swapped for scan flops")
     cache = {}
@@ -351,7 +355,8 @@ def check_scan(block, settings):
         check(roots == {wanted}, f"chain {chain} is clocked by {sorted(map(str, roots))}, not {wanted}")
         sce = {inst.findITerm("SCE").getNet() is not None for inst in members}
         check(sce == {True}, f"chain {chain} has flops without scan enable")
-    print(f"scan chains: {sizes}, spare scan flops outside the chains: {spares}")
+    print(f"scan chains: {sizes}, spare scan flops outside the chains: {len(spares)}, "
+          f"{len(used)} of which carry logic of an ECO{': ' + ', '.join(used) if used else ''}")
     check(len(reached) == len(flops), f"{len(flops) - len(reached)} scan flops are in no chain")
     core = sizes[:chains - 1]
     if core:

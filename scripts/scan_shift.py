@@ -19,6 +19,12 @@ def scan_flops(text):
     return flops
 
 
+def spare_tied(match):
+    """A spare flip-flop that no ECO uses has its data input on its group's tie."""
+    pins = {pin: net.strip() for pin, net in PIN.findall(match.group(3))}
+    return re.match(r"^\\?spare_[0-9]+_tie(lo|hi)_[0-9]+_net$", pins.get("D", "")) is not None
+
+
 def connect(text, match, pin, net):
     """The netlist with one pin of one instance moved to another net."""
     body = re.sub(rf"\.{pin}\(\s*(\\\S+\s|[^()\s]*)\s*\)", lambda _: f".{pin}({net} )", match.group(0), count=1)
@@ -71,8 +77,10 @@ def main():
     if not flops:
         print(f"SCAN SHIFT FAIL: {options.netlist} has no scan flops")
         return 1
-    spares = sum(1 for match in INSTANCE.finditer(text) if SPARE.match(match.group(2)))
-    print(f"netlist: {options.netlist}, {len(flops)} scan flops and {spares} spare scan flops outside the chains")
+    spares = [match for match in INSTANCE.finditer(text) if SPARE.match(match.group(2))]
+    used = [match.group(2).lstrip("\\") for match in spares if not spare_tied(match)]
+    print(f"netlist: {options.netlist}, {len(flops)} scan flops in the chains and {len(spares)} spare scan flops "
+          f"outside them, {len(used)} of which carry logic of an ECO{': ' + ', '.join(used) if used else ''}")
 
     if options.fault:
         try:
