@@ -353,6 +353,8 @@ tracking-trace-bad: $(LAYOUT_DIR)/12_global_route.guide
 # out.
 DRC_EXTRA_CONFIG = $(BUILD_DIR)/signoff/extra_rules.toml
 DRC_EXTRA_OUT ?= $(BUILD_DIR)/signoff/drc_extra
+# Another layout folder than the configuration's, such as an ECO's
+DRC_EXTRA_LAYOUT ?=
 
 .PHONY: drc-extra
 
@@ -360,4 +362,4 @@ drc-extra:
 	@mkdir -p $(dir $(DRC_EXTRA_CONFIG))
 	@sed 's/^extra_rules = false$$/extra_rules = true/' signoff/tucana_desp.toml > $(DRC_EXTRA_CONFIG)
 	@grep -qx 'extra_rules = true' $(DRC_EXTRA_CONFIG) || { echo "DRC EXTRA FAIL: no extra_rules setting to turn on"; exit 1; }
-	signoff run $(DRC_EXTRA_CONFIG) --only drc -j 4 --out $(DRC_EXTRA_OUT)
+	signoff run $(DRC_EXTRA_CONFIG) $(if $(DRC_EXTRA_LAYOUT),-D layout=$(DRC_EXTRA_LAYOUT)) --only drc -j 4 --out $(DRC_EXTRA_OUT)
