@@ -757,6 +757,36 @@ The spare flip-flops are scan flip-flops like every register of the design, with
 A fix that uses one can stitch it into its nearest chain in metal (scan data from the chain's previous flip-flop, its output to the next one's scan data), so the fix keeps full scan.
 This costs 16.3 um² a group against the plain flip-flop.
 
+Release 1.3 is the first change made with the spares: the error flags ``ERRORS[5]`` and ``ERRORS[6]`` and interface version 2 (*Tucana-DESP interface*, section Error flags), wired into release 1.2's layout by the edit list ``eco/release_1_3.txt``.
+It uses 20 cells of four groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells in use
+     - Function
+   * - 32
+     - flip-flop, buffer, inverter, mux, AND-OR, XOR2
+     - chain 0's drop register, the read select of ``ERRORS``, read-data bit 5 and ID bit 8
+   * - 24
+     - flip-flop, buffer, NOR2, mux, AND-OR, XOR2
+     - chain 1's drop register, the read select of ``ID``, read-data bit 6 and ID bit 9
+   * - 49
+     - flip-flop, buffer, NAND2, AND-OR
+     - ``ERRORS[5]`` with its set and clear terms
+   * - 48
+     - flip-flop, buffer, NAND2, AND-OR
+     - ``ERRORS[6]`` with its set and clear terms
+
+Each flip-flop takes its reset from its group's buffer, which takes the place of one register on a leaf of the reset tree, since every leaf already drives the fanout limit of eight pins.
+The groups were chosen from the slack of the edited paths at both corners in both modes among the sets that leave every register a whole group within 150 um (record e2_release_1_3).
+
+The four flip-flops stay out of the scan chains.
+Stitching them in would change the length of four chains and the order that the chip's scan patterns of release 1.2 were made for, and would add shift paths to a layout whose shift timing is closed.
+They are reached over the bus instead: a flag is cleared by a write of one and read in ``ERRORS``, and a drop register shows in its flag one cycle later.
+Their stuck-at faults and those of the 16 gates around them (20 cells in 48,295) are therefore left to functional test, and the scan-shift check counts them as spare flip-flops that carry an ECO's logic.
+
 Margins
 -------
 
