@@ -10,10 +10,13 @@ SETTINGS = ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "KEEPOUT_WIDTH", "KEEPOUT_H
             "MACRO_PLACE_HALO", "SPARE_CELLS", "SPARE_CLOCKED_KINDS", "SPARE_CLOCK_PORT", "SPARE_TIE_FANOUT",
             "SPARE_CLEARANCE", "SPARE_CHECK_REACH"]
 FAULTS = ["bare", "group", "input", "output", "cross", "clock", "channel"]
+EDIT_FAULTS = ["wrong", "unlisted", "reach"]
 SPARE = re.compile(r"^spare_(\d+)_(.+)_(\d+)$")
 REGISTER = re.compile(r"^sg13g2_s?df")
 TREE_CELL = re.compile(r"^sg13g2_(buf|inv)_")
 TIE_PINS = {"L_LO", "L_HI"}
+EDIT_WORDS = {"net": 2, "connect": 4, "disconnect": 3, "rewire": 4}
+CELL_EDITS = {"move", "place", "add", "insert", "remove", "delete", "size", "resize", "swap"}
 
 # The kit's LEF marks no pin as a clock, so the Liberty's clock pin name
 # stands in for it
@@ -94,6 +97,139 @@ def halo_from_settings(block, settings):
     return (halo_x, halo_y, die[2], die[3])
 
 
+# EDIT LIST
+
+class Edits:
+    """The connections that a metal-only ECO's edit list leaves, read as the
+    ECO stage reads it: the last line on a pin wins."""
+
+    def __init__(self, path):
+        self.path = path
+        self.nets = []
+        self.spare_pins = {}
+        self.rewired = {}
+        self.lines = {}
+        self.count = 0
+
+    @property
+    def used(self):
+        return sorted({cell for cell, _ in self.spare_pins})
+
+    def net_of(self, cell, pin):
+        """The net that the list puts a pin on: a name, None for open, or
+        False where the list does not name the pin."""
+        key = (cell, pin)
+        if key in self.spare_pins:
+            return self.spare_pins[key]
+        return self.rewired.get(key, False)
+
+
+def read_edits(path):
+    """The edit list, or None with its faults added to the failures."""
+    if not os.path.isfile(path):
+        failures.append(f"edit list {path} does not exist")
+        return None
+    edits = Edits(path)
+    faults = []
+    with open(path) as edit_file:
+        for number, line in enumerate(edit_file, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            where = f"edit list {path} line {number}"
+            keyword = words[0]
+            if keyword in CELL_EDITS:
+                faults.append(f"{where}: '{keyword}' would change a cell, which a metal-only ECO never does")
+                continue
+            if keyword not in EDIT_WORDS:
+                faults.append(f"{where}: unknown edit '{keyword}'")
+                continue
+            if len(words) != EDIT_WORDS[keyword]:
+                faults.append(f"{where}: '{keyword}' takes {EDIT_WORDS[keyword] - 1} names, not {len(words) - 1}")
+                continue
+            if keyword == "net":
+                if words[1] in edits.nets:
+                    faults.append(f"{where}: net {words[1]} is created twice")
+                edits.nets.append(words[1])
+                edits.count += 1
+                continue
+            cell, pin = words[1], words[2]
+            spare = SPARE.match(cell) is not None
+            if keyword == "rewire" and spare:
+                faults.append(f"{where}: {cell} is a spare cell, which takes connect or disconnect")
+                continue
+            if keyword != "rewire" and not spare:
+                faults.append(f"{where}: {cell} is not a spare cell, whose pins change only by rewire")
+                continue
+            target = edits.rewired if keyword == "rewire" else edits.spare_pins
+            target[(cell, pin)] = words[3] if keyword != "disconnect" else None
+            edits.lines[(cell, pin)] = number
+            edits.count += 1
+    failures.extend(faults)
+    return None if faults else edits
+
+
+def apply_edits(block, edits):
+    """The edit list's connections made on a copy, without wires."""
+    for name in edits.nets:
+        if block.findNet(name) is not None:
+            raise RuntimeError(f"net {name} of the edit list exists already")
+        odb.dbNet_create(block, name)
+    for (cell, pin), net_name in list(edits.spare_pins.items()) + list(edits.rewired.items()):
+        inst = block.findInst(cell)
+        if inst is None or inst.findITerm(pin) is None:
+            raise RuntimeError(f"the edit list names {cell}/{pin}, which the layout does not hold")
+        net = None if net_name is None else block.findNet(net_name)
+        if net_name is not None and net is None:
+            raise RuntimeError(f"the edit list names net {net_name}, which the layout does not hold")
+        iterm = inst.findITerm(pin)
+        iterm.disconnect()
+        if net is not None:
+            iterm.connect(net)
+
+
+def on(net_name):
+    return "open" if net_name is None else f"on {net_name}"
+
+
+def puts(net_name):
+    return "leaves it open" if net_name is None else f"puts it on {net_name}"
+
+
+def check_listed(iterm, expected):
+    """A pin that the edit list names must be exactly where the list puts it."""
+    net = iterm.getNet()
+    found = None if net is None else net.getName()
+    check(found == expected, f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()} is {on(found)}, "
+          f"but the edit list {puts(expected)}")
+
+
+def check_edits(block, groups, edits):
+    """Names of the edit list that the layout must hold, and the base cells'
+    pins that it rewires."""
+    spares = {inst.getName() for kinds in groups.values() for insts in kinds.values() for inst in insts}
+    for name in edits.nets:
+        check(block.findNet(name) is not None, f"net {name} of the edit list is not in the layout")
+    missing = set()
+    for (cell, pin), net_name in list(edits.spare_pins.items()) + list(edits.rewired.items()):
+        inst = block.findInst(cell)
+        if inst is None:
+            if cell not in missing:
+                failures.append(f"the edit list names {cell}, which the layout does not hold")
+            missing.add(cell)
+            continue
+        iterm = inst.findITerm(pin)
+        if not check(iterm is not None, f"the edit list names pin {pin} of {cell} ({inst.getMaster().getName()}), "
+                     f"which it does not have"):
+            continue
+        if not check(iterm.getSigType() not in ("POWER", "GROUND"), f"the edit list names supply pin {cell}/{pin}"):
+            continue
+        if (cell, pin) in edits.rewired:
+            check_listed(iterm, net_name)
+        else:
+            check(cell in spares, f"the edit list names {cell}, which is not in a group")
+
+
 # GROUPS
 
 def find_groups(block, plan):
@@ -164,20 +300,10 @@ def check_placement(block, groups, settings):
 
 # REACH
 
-def check_reach(block, groups, plan, settings):
-    """Each register's nearest whole group: the largest distance over the kinds
-    from the register to the group's nearest cell of that kind."""
+def group_distances(block, groups, plan, names, registers):
+    """Distance from each register to each complete group: the largest over
+    the kinds of the distance to the group's nearest cell of that kind."""
     dbu = block.getDb().getTech().getDbUnitsPerMicron()
-    reach = float(settings["SPARE_CHECK_REACH"])
-    names, points = [], []
-    for inst in block.getInsts():
-        if REGISTER.match(inst.getMaster().getName()) and not inst.getName().startswith("spare_"):
-            names.append(inst.getName())
-            points.append(centre(inst))
-    print(f"registers: {len(names)}")
-    if not check(names, "the layout has no registers") or not groups:
-        return
-    registers = numpy.array(points) / dbu
     group_names = sorted(groups)
     distance = numpy.full((len(names), len(group_names)), numpy.inf)
     for column, group in enumerate(group_names):
@@ -191,19 +317,92 @@ def check_reach(block, groups, plan, settings):
             nearest = numpy.hypot(offsets[:, :, 0], offsets[:, :, 1]).min(axis=1)
             worst_kind = numpy.maximum(worst_kind, nearest)
         distance[:, column] = worst_kind
-    best = distance.argmin(axis=1)
-    best_distance = distance[numpy.arange(len(names)), best]
-    order = numpy.argsort(-best_distance)
-    for index in order:
-        if best_distance[index] <= reach:
-            break
-        failures.append(f"register {names[index]} has no whole group within {reach:.0f} um, "
-                        f"the nearest is spare_{group_names[best[index]]} at {best_distance[index]:.1f} um")
-    worst = order[0]
+    return group_names, distance
+
+
+def report_reach(label, names, group_names, best, best_distance, reach):
+    worst = int(best_distance.argmax())
     near = int(numpy.count_nonzero(best_distance > reach - 10))
-    print(f"worst register: {names[worst]}, {best_distance[worst]:.1f} um from spare_{group_names[best[worst]]} "
-          f"(reach {reach:.0f} um, {near} registers beyond {reach - 10:.0f} um, "
+    print(f"worst register{label}: {names[worst]}, {best_distance[worst]:.1f} um from "
+          f"spare_{group_names[best[worst]]} (reach {reach:.0f} um, {near} registers beyond {reach - 10:.0f} um, "
           f"median {numpy.median(best_distance):.1f} um)")
+    quantiles = numpy.quantile(best_distance, [0.5, 0.9, 0.99, 1.0])
+    print(f"reach quantiles{label}: " + ", ".join(f"{share} % {value:.1f} um" for share, value
+                                                  in zip([50, 90, 99, 100], quantiles)))
+    edges = list(numpy.arange(0, reach, 25)) + [reach, numpy.inf]
+    counts, _ = numpy.histogram(best_distance, bins=edges)
+    bins = [f"{low:.0f}-{high:.0f} um {count}" for low, high, count in zip(edges[:-2], edges[1:-1], counts)]
+    print(f"registers by reach{label}: " + ", ".join(bins) + f", over {reach:.0f} um {counts[-1]}")
+
+
+def report_free(label, group_names, distance, reach):
+    """Whole groups that an edit may use with every register kept in reach,
+    and those that some register has as its only whole group in reach."""
+    whole = numpy.isfinite(distance).any(axis=0)
+    within = distance <= reach
+    alone = within.sum(axis=1) == 1
+    counts = numpy.bincount(within[alone].argmax(axis=1), minlength=len(group_names))
+    free = [f"spare_{group}" for column, group in enumerate(group_names) if whole[column] and counts[column] == 0]
+    sole = sorted(((-counts[column], group) for column, group in enumerate(group_names) if counts[column]))
+    print(f"whole groups free to use{label}: {len(free)} of {int(whole.sum())}"
+          + (f", {' '.join(free)}" if free else ""))
+    print(f"whole groups that are some register's only one in reach{label}: {len(sole)}"
+          + (", " + ", ".join(f"spare_{group} {-count}" for count, group in sole) if sole else ""))
+
+
+def check_reach(block, groups, plan, settings, edits):
+    """Each register's nearest whole group. With an edit list, a group that
+    the list uses no longer counts as whole."""
+    dbu = block.getDb().getTech().getDbUnitsPerMicron()
+    reach = float(settings["SPARE_CHECK_REACH"])
+    names, points = [], []
+    for inst in block.getInsts():
+        if REGISTER.match(inst.getMaster().getName()) and not inst.getName().startswith("spare_"):
+            names.append(inst.getName())
+            points.append(centre(inst))
+    print(f"registers: {len(names)}")
+    if not check(names, "the layout has no registers") or not groups:
+        return
+    registers = numpy.array(points) / dbu
+    group_names, distance = group_distances(block, groups, plan, names, registers)
+    rows = numpy.arange(len(names))
+    best = distance.argmin(axis=1)
+    best_distance = distance[rows, best]
+    if edits is None:
+        report_reach("", names, group_names, best, best_distance, reach)
+        report_free("", group_names, distance, reach)
+        for index in numpy.argsort(-best_distance):
+            if best_distance[index] <= reach:
+                break
+            failures.append(f"register {names[index]} has no whole group within {reach:.0f} um, "
+                            f"the nearest is spare_{group_names[best[index]]} at {best_distance[index]:.1f} um")
+        return
+
+    # Reach of the groups that stay whole
+    used = sorted({SPARE.match(cell).group(1) for cell in edits.used} & set(group_names))
+    remaining = distance.copy()
+    remaining[:, [group_names.index(group) for group in used]] = numpy.inf
+    after = remaining.argmin(axis=1)
+    after_distance = remaining[rows, after]
+    whole = int(numpy.count_nonzero(numpy.isfinite(remaining).any(axis=0)))
+    print(f"whole groups after the edits: {whole} of {len(group_names)}"
+          + (f", in use {', '.join(f'spare_{group}' for group in used)}" if used else ""))
+    report_reach(" before the edits", names, group_names, best, best_distance, reach)
+    moved = numpy.nonzero(after != best)[0]
+    if len(moved):
+        growth = after_distance[moved] - best_distance[moved]
+        print(f"registers whose nearest whole group is in use: {len(moved)}, now {after_distance[moved].min():.1f} "
+              f"to {after_distance[moved].max():.1f} um from one, up to {growth.max():.1f} um further")
+    report_reach(" after the edits", names, group_names, after, after_distance, reach)
+    report_free(" after the edits", group_names, remaining, reach)
+    beyond = [index for index in numpy.argsort(-after_distance) if after_distance[index] > reach]
+    print(f"registers beyond {reach:.0f} um after the edits: {len(beyond)}")
+    for index in beyond:
+        lost = f" (spare_{group_names[best[index]]} at {best_distance[index]:.1f} um is in use)" \
+            if after[index] != best[index] else ""
+        failures.append(f"register {names[index]} has no whole group within {reach:.0f} um after the edits{lost}, "
+                        f"the nearest whole group is spare_{group_names[after[index]]} "
+                        f"at {after_distance[index]:.1f} um")
 
 
 # TIES, CLOCK AND OUTPUTS
@@ -236,21 +435,41 @@ def tie_pin(inst):
     return next((iterm for iterm in inst.getITerms() if iterm.getMTerm().getName() in TIE_PINS), None)
 
 
-def check_connections(block, groups, settings):
+def unlisted(inst, edits):
+    """What the edit list says of a spare pin that it does not name."""
+    if inst.getName() in edits.used:
+        return f", and the edit list names {inst.getName()} but not this pin"
+    return f", and the edit list does not use {inst.getName()}"
+
+
+def check_connections(block, groups, settings, edits):
+    """Ties, clock pins and outputs as the spare stage left them. With an
+    edit list, the pins that it names must be where it puts them, and a tie
+    net may also drive the pins that the list puts on it."""
     port = settings["SPARE_CLOCK_PORT"]
     clocked = set(settings["SPARE_CLOCKED_KINDS"].split())
     fanout = int(settings["SPARE_TIE_FANOUT"])
     check(block.findBTerm(port) is not None, f"the layout has no port {port}")
+    listed = edits.spare_pins if edits is not None else {}
+    tie_cells = [inst for kinds in groups.values() for insts in kinds.values() for inst in insts
+                 if tie_pin(inst) is not None]
+    tie_nets = {f"{inst.getName()}_net" for inst in tie_cells}
+    tie_nets |= {tie_pin(inst).getNet().getName() for inst in tie_cells if tie_pin(inst).getNet() is not None}
     tie_count = 0
     depths = []
     for group, kinds in sorted(groups.items()):
         insts = [inst for members in kinds.values() for inst in members]
         ties = {}
+        taken = {f"{inst.getName()}_net": inst.getName() for inst in insts
+                 if tie_pin(inst) is not None and (inst.getName(), tie_pin(inst).getMTerm().getName()) in listed}
         for inst in insts:
             pin = tie_pin(inst)
             if pin is None:
                 continue
             tie_count += 1
+            if (inst.getName(), pin.getMTerm().getName()) in listed:
+                check_listed(pin, listed[(inst.getName(), pin.getMTerm().getName())])
+                continue
             net = pin.getNet()
             if not check(net is not None, f"tie {inst.getName()} drives no net"):
                 continue
@@ -262,9 +481,12 @@ def check_connections(block, groups, settings):
             check(len(loads) <= fanout, f"tie net {net.getName()} has {len(loads)} loads, over {fanout}")
             for iterm in loads:
                 owner = iterm.getInst().getName()
+                owner_pin = iterm.getMTerm().getName()
+                if edits is not None and edits.net_of(owner, owner_pin) is not False:
+                    continue
                 match = SPARE.match(owner)
                 check(match is not None and match.group(1) == group,
-                      f"tie net {net.getName()} loads {owner}/{iterm.getMTerm().getName()}, outside group {group}")
+                      f"tie net {net.getName()} loads {owner}/{owner_pin}, outside group {group}")
         for kind, members in kinds.items():
             for inst in members:
                 if tie_pin(inst) is not None:
@@ -273,14 +495,17 @@ def check_connections(block, groups, settings):
                     pin = iterm.getMTerm().getName()
                     net = iterm.getNet()
                     where = f"{inst.getName()}/{pin}"
-                    if iterm.isOutputSignal():
+                    if not (iterm.isOutputSignal() or iterm.isInputSignal()):
+                        continue
+                    if (inst.getName(), pin) in listed:
+                        check_listed(iterm, listed[(inst.getName(), pin)])
+                    elif iterm.isOutputSignal():
                         others = [] if net is None else [other for other in net.getITerms()
                                                          if other.getInst().getName() != inst.getName()]
+                        note = unlisted(inst, edits) if edits is not None else ""
                         check(net is None or not (others or net.getBTerms()),
                               f"output {where} is not open: net {net.getName() if net else ''} has "
-                              f"{len(others) + len(net.getBTerms()) if net else 0} other pins")
-                    elif not iterm.isInputSignal():
-                        continue
+                              f"{len(others) + len(net.getBTerms()) if net else 0} other pins{note}")
                     elif not check(net is not None, f"input {where} is unconnected"):
                         continue
                     elif kind in clocked and pin == CLOCK_PIN:
@@ -289,9 +514,13 @@ def check_connections(block, groups, settings):
                         check(source == port, f"clock {where} is on {net.getName()}, which comes from {source}, "
                               f"not the core clock port {port}")
                         check(inverters % 2 == 0, f"clock {where} is the inverted core clock")
+                    elif net.getName() in taken:
+                        failures.append(f"input {where} is on {net.getName()}, whose tie {taken[net.getName()]} "
+                                        f"the edit list takes for another net")
                     else:
+                        note = unlisted(inst, edits) if edits is not None and net.getName() not in tie_nets else ""
                         check(net.getName() in ties,
-                              f"input {where} is on {net.getName()}, not a tie net of group {group}")
+                              f"input {where} is on {net.getName()}, not a tie net of group {group}{note}")
     if depths:
         levels = f"{min(depths)}" if min(depths) == max(depths) else f"{min(depths)} to {max(depths)}"
         print(f"spare clock pins: {len(depths)}, {levels} buffers below the port {port}")
@@ -318,17 +547,45 @@ def summary(block, groups, plan):
     return spare_area, share
 
 
-def run(def_file, settings):
+def summary_used(edits):
+    if edits is None:
+        print("used spares: no edit list")
+        return
+    by_group = {}
+    for cell in edits.used:
+        group, kind, number = SPARE.match(cell).groups()
+        by_group.setdefault(group, []).append(f"{kind}_{number}")
+    kinds = {}
+    for cell in edits.used:
+        kind = SPARE.match(cell).group(2)
+        kinds[kind] = kinds.get(kind, 0) + 1
+    print(f"used spares: {len(edits.used)} in {len(by_group)} group{'' if len(by_group) == 1 else 's'}"
+          + (", " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())) if kinds else ""))
+    for group, cells in sorted(by_group.items()):
+        print(f"used in spare_{group}: {', '.join(cells)}")
+
+
+def run(def_file, settings, edits_path):
     plan = spare_plan(settings)
+    edits = None
+    if edits_path:
+        edits = read_edits(edits_path)
+        if edits is None:
+            return None
+        print(f"edit list: {edits_path}, {edits.count} edits")
     _, block = load(def_file, settings)
     groups = find_groups(block, plan)
     check(groups, "the layout has no spare groups")
     check_groups(groups, plan)
+    if edits is not None:
+        check_edits(block, groups, edits)
     check_placement(block, groups, settings)
-    check_reach(block, groups, plan, settings)
-    ties = check_connections(block, groups, settings)
+    check_reach(block, groups, plan, settings, edits)
+    ties = check_connections(block, groups, settings, edits)
     print(f"tie cells: {ties}")
-    return summary(block, groups, plan), len(groups)
+    area = summary(block, groups, plan)
+    summary_used(edits)
+    return area, len(groups), edits
 
 
 # FAULTS
@@ -430,6 +687,44 @@ def inject(def_file, bad_file, fault, settings):
     print(f"wrote {bad_file}")
 
 
+def inject_edits(def_file, bad_file, fault, settings, edits, applied):
+    """A copy of a layout that carries an edit list, with the connections of
+    a list made first where one is given to apply, and for the faults wrong
+    and unlisted one connection that differs from the list."""
+    _, block = load(def_file, settings)
+    if applied is not None:
+        apply_edits(block, applied)
+    inputs = sorted(((key, net) for key, net in edits.spare_pins.items()
+                     if net is not None and block.findInst(key[0]).findITerm(key[1]).isInputSignal()),
+                    key=lambda item: edits.lines[item[0]])
+    if not inputs:
+        raise RuntimeError(f"{edits.path} connects no spare input")
+    (cell, pin), listed_net = inputs[0]
+
+    if fault == "wrong":
+        inst = block.findInst(cell)
+        net = functional_net(block, inst)
+        if net.getName() == listed_net:
+            raise RuntimeError(f"the register nearest {cell} is on {listed_net} already")
+        move(inst.findITerm(pin), net)
+        note = f"{cell}/{pin} on {net.getName()}, where the edit list puts it on {listed_net}"
+    elif fault == "unlisted":
+        group = SPARE.match(cell).group(1)
+        spare = next(inst for kind in spare_plan(settings) for inst in [block.findInst(f"spare_{group}_{kind}_0")]
+                     if inst is not None and inst.getName() not in edits.used and tie_pin(inst) is None)
+        iterm = next(iterm for iterm in sorted(spare.getITerms(), key=lambda iterm: iterm.getMTerm().getName())
+                     if iterm.isInputSignal() and iterm.getMTerm().getName() != CLOCK_PIN)
+        move(iterm, block.findNet(listed_net))
+        note = f"{spare.getName()} with {iterm.getMTerm().getName()} on {listed_net}, which the edit list leaves out"
+    else:
+        groups = sorted({SPARE.match(name).group(1) for name in edits.used})
+        more = f", and {len(groups) - 1} groups more" if len(groups) > 1 else ""
+        note = f"spare_{groups[0]} used by {edits.path}{more}"
+    odb.write_def(block, bad_file)
+    print(f"fault {fault}: {note}")
+    print(f"wrote {bad_file}")
+
+
 def main():
     arguments = [word for word in sys.argv[1:] if word != "-exit"]
     missing = [name for name in SETTINGS if not os.environ.get(name)]
@@ -437,6 +732,7 @@ def main():
         print(f"SPARE CHECK FAIL: settings missing from the environment: {missing}")
         return 1
     settings = {name: os.environ[name] for name in SETTINGS}
+    edits_path = os.environ.get("SPARE_EDITS", "").strip()
 
     if len(arguments) == 4 and arguments[0] == "--inject" and arguments[1] in FAULTS:
         if not os.environ.get("LOOP_REGISTERS"):
@@ -445,22 +741,40 @@ def main():
         settings["LOOP_REGISTERS"] = os.environ["LOOP_REGISTERS"]
         inject(arguments[2], arguments[3], arguments[1], settings)
         return 0
+    if len(arguments) == 4 and arguments[0] == "--inject" and arguments[1] in EDIT_FAULTS:
+        if not edits_path:
+            print(f"SPARE CHECK FAIL: the fault {arguments[1]} needs an edit list in SPARE_EDITS")
+            return 1
+        applied_path = os.environ.get("SPARE_APPLY", "").strip()
+        edits = read_edits(edits_path)
+        applied = read_edits(applied_path) if applied_path else None
+        if edits is None or (applied_path and applied is None):
+            for failure in failures:
+                print(f"FAIL: {failure}")
+            print(f"SPARE CHECK FAIL: no fault {arguments[1]} written, an edit list has faults")
+            return 1
+        inject_edits(arguments[2], arguments[3], arguments[1], settings, edits, applied)
+        return 0
     if len(arguments) != 1:
-        print("usage: openroad -python -exit scripts/check_spares.py LAYOUT.def")
+        print("usage: [SPARE_EDITS=EDITS.txt] openroad -python -exit scripts/check_spares.py LAYOUT.def")
         print(f"       openroad -python -exit scripts/check_spares.py --inject {'|'.join(FAULTS)} LAYOUT.def BAD.def")
+        print(f"       SPARE_EDITS=EDITS.txt [SPARE_APPLY=EDITS.txt] openroad -python -exit "
+              f"scripts/check_spares.py --inject {'|'.join(EDIT_FAULTS)} LAYOUT.def BAD.def")
         return 1
     def_file = arguments[0]
+    result = None
     try:
-        (area, share), group_count = run(def_file, settings)
+        result = run(def_file, settings, edits_path)
     except Exception as error:
         failures.append(f"check stopped: {error!r}")
-        area = share = group_count = None
     for failure in failures:
         print(f"FAIL: {failure}")
-    if failures:
+    if failures or result is None:
         print(f"SPARE CHECK FAIL: {len(failures)} failures, {def_file}")
         return 1
-    print(f"SPARE CHECK PASS: {group_count} groups, {area:.0f} um2 ({share:.2f} %), {def_file}")
+    (area, share), group_count, edits = result
+    used = f", {len(edits.used)} spares used by {edits.path}" if edits is not None else ""
+    print(f"SPARE CHECK PASS: {group_count} groups, {area:.0f} um2 ({share:.2f} %){used}, {def_file}")
     return 0
 
 
