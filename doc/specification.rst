@@ -736,6 +736,7 @@ The plan is about 2% of the synthesized cells, in groups of about ten: 76 groups
 The count of groups follows from their reach, below.
 
 Every register of the design must have a whole group within 150 um, centre to centre, and the spare-cell check (``make spare-check``) holds the layout to it.
+The rule holds after every metal-only ECO as well, where a group with any cell in use no longer counts as whole.
 The groups are placed by the layout stage ``10_1_spares``, after the placement repair and before the clock tree:
 
 * The stage finds each register's place by query, and gives registers of the control unit, the loop engine and tracking a reach of 120 um and the others 135 um, so that groups stand denser where most later fixes are expected. The 15 um left to 150 um is the group's own extent.
