@@ -886,3 +886,36 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - 0
      - 927,044
      - :doc:`e1_metal_eco`
+   * - spc1_base
+     - ``0ebb6c4``, release 1.2's routed layout
+     - ``make spare-check`` without an edit list: passed, worst register 144.5 um, 27 of 76 groups free to use; ``make spare-check-bad``: 14 cases failed as expected
+     - 48,295
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 927,044
+     - :doc:`spc1_spare_check_eco`
+   * - spc1_trial
+     - ``0ebb6c4``, the DEF of eco_trial
+     - ``make spare-check SPARE_EDITS=tests/eco/trial_edits.txt``: passed, 2 spares of group 49 in use, worst register 144.5 um after the edits; ``make spare-check-bad`` against the same list: 14 cases failed as expected
+     - 48,295
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 927,044
+     - :doc:`spc1_spare_check_eco`
+   * - spc1_reach
+     - ``0ebb6c4``, release 1.2's routed layout with ``tests/eco/spare_reach_edits.txt`` (eco_reach)
+     - metal-only ECO: 0 cells changed, 3 nets rerouted, no router violation; ``make spare-check`` with the list: failed, 69 registers beyond 150 um once group 30 is in use
+     - 48,295
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 927,044
+     - :doc:`spc1_spare_check_eco`
