@@ -169,6 +169,15 @@ def read_edits(path):
     return None if faults else edits
 
 
+def find_inst(block, name):
+    """An instance by the edit list's name; a DEF read keeps the escapes of
+    bus brackets in the name."""
+    inst = block.findInst(name)
+    if inst is None:
+        inst = block.findInst(re.sub(r"([\[\]])", r"\\\1", name))
+    return inst
+
+
 def apply_edits(block, edits):
     """The edit list's connections made on a copy, without wires."""
     for name in edits.nets:
@@ -176,7 +185,7 @@ def apply_edits(block, edits):
             raise RuntimeError(f"net {name} of the edit list exists already")
         odb.dbNet_create(block, name)
     for (cell, pin), net_name in list(edits.spare_pins.items()) + list(edits.rewired.items()):
-        inst = block.findInst(cell)
+        inst = find_inst(block, cell)
         if inst is None or inst.findITerm(pin) is None:
             raise RuntimeError(f"the edit list names {cell}/{pin}, which the layout does not hold")
         net = None if net_name is None else block.findNet(net_name)
@@ -212,7 +221,7 @@ def check_edits(block, groups, edits):
         check(block.findNet(name) is not None, f"net {name} of the edit list is not in the layout")
     missing = set()
     for (cell, pin), net_name in list(edits.spare_pins.items()) + list(edits.rewired.items()):
-        inst = block.findInst(cell)
+        inst = find_inst(block, cell)
         if inst is None:
             if cell not in missing:
                 failures.append(f"the edit list names {cell}, which the layout does not hold")
@@ -695,14 +704,14 @@ def inject_edits(def_file, bad_file, fault, settings, edits, applied):
     if applied is not None:
         apply_edits(block, applied)
     inputs = sorted(((key, net) for key, net in edits.spare_pins.items()
-                     if net is not None and block.findInst(key[0]).findITerm(key[1]).isInputSignal()),
+                     if net is not None and find_inst(block, key[0]).findITerm(key[1]).isInputSignal()),
                     key=lambda item: edits.lines[item[0]])
     if not inputs:
         raise RuntimeError(f"{edits.path} connects no spare input")
     (cell, pin), listed_net = inputs[0]
 
     if fault == "wrong":
-        inst = block.findInst(cell)
+        inst = find_inst(block, cell)
         net = functional_net(block, inst)
         if net.getName() == listed_net:
             raise RuntimeError(f"the register nearest {cell} is on {listed_net} already")
