@@ -1,0 +1,241 @@
+r13: release 1.3 as a metal-only ECO on layout sp1
+===================================================
+
+Release 1.3 adds two error flags, ``ERRORS[5]`` and ``ERRORS[6]``, set by a dropped tracking dump of chain 0 and chain 1 together with ``ERRORS[3]``, and reads interface version 2 in ``ID[15:8]`` (*Tucana-DESP interface*, sections Registers and Error flags).
+The RTL change is commit ``f349797``: a two-bit register ``dump_dropped_chain`` in the sequencer beside ``dump_dropped``, and seven bits of ``errors`` in the register bank.
+The layout change is the edit list ``eco/release_1_3.txt`` on release 1.2's routed layout sp1, in the metal layers alone.
+
+Run r13 is ``make metal-eco ECO_BASE=build/eco/sp1_base ECO_EDITS=eco/release_1_3.txt ECO_DIR=build/eco/r13`` at ``a06ff03``, on a copy of sp1's database, DEF and ``14_eco.spef`` (DEF SHA-256 ``df4b6a85...``).
+The stage took 10 s, its comparison with the base 7 s and the GDS 15 s.
+
+What the netlist offered
+------------------------
+
+We read the gates around each point of the change in sp1's netlist and evaluated the decode nets over the register bank's index and state bits, so each net below is known by its function and not by its name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Function
+     - Fanout before
+   * - ``u_le.u_seq._0439_``
+     - chain 0's dump drop, inverted
+     - 1
+   * - ``u_le.u_seq._0438_``, ``_0423_``
+     - chain 1's qualified dump, inverted, and the engine able to take it
+     - 1, 2
+   * - ``u_ctrl.u_registers._0184_``
+     - write strobe of ``ERRORS``
+     - 5
+   * - ``net2114``, ``net2122``
+     - copies of the bus write-data bits 5 and 6
+     - 6, 6
+   * - ``u_ctrl._0556_``, ``net8328``
+     - the register bank in its execute state
+     - 2, 6
+   * - ``u_ctrl._0595_``, ``u_ctrl.u_bridge._0290_``
+     - register index 3 (``ERRORS``) and 0 (``ID``)
+     - 3, 5
+   * - ``net5537``, ``u_ctrl.u_bridge._0379_``, ``net5538``, ``net5539``
+     - the read data of bits 5, 6, 8 and 9 ahead of the bridge's read-data registers
+     - 1 each
+
+Chain 1's drop term had no net of its own, since synthesis had merged it into the OR that feeds ``dump_dropped``, so a NOR2 rebuilds it.
+The old read data is zero at ``ERRORS`` in bits 5 and 6, so an AND-OR adds each flag there.
+At ``ID`` it is one in bit 8 and zero in bit 9, so an XOR2 with the ID select inverts both.
+Every leaf of the core reset tree drives eight pins, the Liberty fanout limit, so each group's buffer takes one register's place on a leaf and drives that register and the group's flip-flop.
+The execute-state net ``u_ctrl._0555_`` was the first choice for the selects, but it drives seven pins already; ``_0556_`` and ``net8328`` have the same function and room.
+
+Choice of groups
+----------------
+
+Four flip-flops need four groups, each group having one.
+We ran the stage with nine sets of groups and compared the worst slack over every edited endpoint in each scene, with the count of registers that would lose their last whole group within 150 um (an estimate from cell positions; the spare check gave 0 for the set taken):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Groups (drop 0, drop 1, flag 5, flag 6)
+     - func slow setup
+     - func fast hold
+     - shift slow setup
+     - shift fast hold
+     - Registers out of reach
+   * - A
+     - 32, 27, 40, 39
+     - 1.668
+     - 0.275
+     - 27.382
+     - 0.275
+     - 105
+   * - B
+     - 24, 16, 40, 39
+     - 1.825
+     - 0.323
+     - 27.408
+     - 0.323
+     - 83
+   * - C
+     - 27, 24, 32, 37
+     - 1.808
+     - 0.242
+     - 27.380
+     - 0.242
+     - 87
+   * - D
+     - 32, 27, 49, 48
+     - 1.657
+     - 0.292
+     - 27.382
+     - 0.292
+     - 43
+   * - **E**
+     - **32, 24, 49, 48**
+     - **1.585**
+     - **0.293**
+     - **27.383**
+     - **0.293**
+     - **0**
+   * - E2
+     - 32, 24, 48, 49
+     - 1.597
+     - 0.235
+     - 27.381
+     - 0.235
+     - 0
+   * - F
+     - 24, 32, 49, 48
+     - 1.815
+     - 0.249
+     - 27.385
+     - 0.249
+     - 0
+   * - G
+     - 37, 24, 49, 48
+     - 1.584
+     - 0.272
+     - 27.411
+     - 0.272
+     - 0
+   * - H
+     - 24, 37, 49, 48
+     - 1.788
+     - 0.229
+     - 27.412
+     - 0.229
+     - 0
+
+The drop register's group also carries its chain's read path (bits 5 and 8 with group 32 in E, bits 6 and 9 with group 24).
+A search over all sets of two groups near the loop engine and the read route and two near the register bank found only {24, 32, 48, 49} and {24, 37, 48, 49} with no register out of reach; the nine tries cover both sets in every order that was tried.
+Setup has over 1.5 ns in every try, so the choice fell on hold at the fast corner, the tightest figure, among the tries that lose no reach: E.
+Every try routed with no violation and moved no neighbour's wire.
+
+Edited paths
+------------
+
+Slack in ns from ``reports/metal_eco.rpt``, on the stage's own extraction, before (sp1) and after (r13); the report has setup and hold in all four scenes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - func slow setup
+     - func fast hold
+     - shift slow setup
+     - shift fast hold
+   * - ``read_data[5]/D``
+     - 2.217 → 2.116
+     - 0.508 → 0.329
+     - 33.884 → 33.783
+     - 0.508 → 0.329
+   * - ``read_data[6]/D``
+     - 2.005 → 1.921
+     - 0.448 → 0.354
+     - 33.672 → 33.588
+     - 0.448 → 0.354
+   * - ``read_data[8]/D``
+     - 2.264 → 1.585
+     - 0.566 → 0.641
+     - 33.931 → 33.252
+     - 0.566 → 0.641
+   * - ``read_data[9]/D``
+     - 2.457 → 2.010
+     - 0.506 → 0.610
+     - 34.124 → 33.677
+     - 0.506 → 0.610
+   * - ``u_le.ho_delta_q[11]/RESET_B``
+     - 5.905 → 5.741
+     - 0.633 → 0.695
+     - 27.661 → 27.498
+     - 0.570 → 0.631
+   * - ``u_le.u_rf...data_q[7]/RESET_B``
+     - 5.915 → 5.753
+     - 0.670 → 0.732
+     - 27.650 → 27.488
+     - 0.598 → 0.659
+   * - ``u_issue_first_stamp.value[17]/RESET_B``
+     - 5.993 → 5.831
+     - 0.598 → 0.660
+     - 27.750 → 27.587
+     - 0.535 → 0.597
+   * - ``progress_pass[5]/RESET_B``
+     - 6.063 → 5.898
+     - 0.630 → 0.692
+     - 27.778 → 27.612
+     - 0.548 → 0.610
+   * - ``spare_32_flop_0/D`` (drop 0)
+     - 5.117
+     - 0.305
+     - 36.784
+     - 0.305
+   * - ``spare_24_flop_0/D`` (drop 1)
+     - 5.053
+     - 0.364
+     - 36.720
+     - 0.364
+   * - ``spare_49_flop_0/D`` (``ERRORS[5]``)
+     - 2.804
+     - 0.293
+     - 34.471
+     - 0.293
+   * - ``spare_48_flop_0/D`` (``ERRORS[6]``)
+     - 2.783
+     - 0.342
+     - 34.450
+     - 0.342
+   * - spare flip-flops' ``RESET_B``
+     - 5.626 to 5.913
+     - 0.687 to 0.760
+     - 27.383 to 27.628
+     - 0.605 to 0.696
+
+The design's worst slack did not move: setup 1.126 ns and hold 0.061 ns in the stage's timing before and after (hold 0.170 ns and 0.171 ns at the slow corner).
+
+What the stage changed
+----------------------
+
+From ``reports/eco_check.rpt``:
+
+.. code-block:: text
+
+   cells: 159356 in the base, 159356 after the change, 111053 of them fill
+   cells added 0, removed 0, resized 0, moved 0
+   nets created 20: eco_drop0, eco_drop0_q, eco_drop1, eco_drop1_q, eco_error5, ...
+   nets reconnected 30: _1645__tree_0_106_net, _1645__tree_0_217_net, ...
+   nets rerouted 30: ...
+   router violations: 0
+   ECO CHECK PASS: no cell added, removed, resized or moved, and a clean route
+
+The 30 nets routed again are those whose pins changed, and no other.
+The touched nets' wire went from 4.1 mm to 9.7 mm, most of it on Metal5 (2.1 to 5.1 mm), since the flags and read selects cross 300 to 550 um to the read route.
+The picture ``doc/routed_eco_1_3.png`` frames every spare group and fills the four in use.
+
+Checks of the change
+--------------------
+
+* ``signoff run signoff/tucana_desp_eco.toml -D layout=build/eco/r13 -D base=build/eco/sp1_base --only frozen`` (fr13): ``PASS frozen 13 of 13 items``, the netlist differing from sp1's at the 28 cells under ``except`` and nowhere else. A first run with the eight rewired registers named without their ``$_DFF_PP0_`` suffix failed, as names that match no change.
+* Sign-off of r13 with the 1.3 RTL resynthesized as ``files.synth`` (t13, ``--only`` every check but the function checks, frozen, rebuilt, faults and record): 20 checks passed. ``equiv`` compared the ECO netlist with the resynthesized RTL in 32 s and ``rtl`` with the RTL itself, and each matched the spare flip-flops with the registers ``dump_dropped_chain[1:0]`` and ``errors[6:5]`` unaided. ``power`` and ``ir`` stopped because the workload run, then still on release 1.2's bench, read ``ID`` as ``0x54440200`` where it expected ``0x54440100``: the ECO netlist gives the new version. ``goals`` followed from power.
+* ``make spare-check SPARE_EDITS=eco/release_1_3.txt`` on r13's DEF: passed, 20 spares in use in four groups, no register beyond 150 um of a whole group, worst 144.5 um as before the change, 19 whole groups left free to use.
+* The scan shift and floorplan checks count the four flip-flops apart, as spare flip-flops that carry an ECO's logic, and the chains keep their 8,039 members.
