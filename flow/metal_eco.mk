@@ -13,37 +13,67 @@ $(error METAL ECO FAIL: no edit list, give ECO_EDITS)
 endif
 endif
 export ECO_ROUTE_TOOL_OPTIONS
-ECO_INPUTS = $(ECO_BASE)/$(DESIGN_NAME).odb $(ECO_BASE)/$(DESIGN_NAME).def $(ECO_BASE)/14_eco.spef $(ECO_EDITS) \
-  $(FLOW_DIR)/metal_eco.tcl $(FLOW_DIR)/open_scenes.tcl $(FLOW_DIR)/repair_setup.tcl $(SHIFT_SDC_FILE) $(LAYOUT_HOOK) $(STAGE_COMMON)
+ECO_STAMP_SETTINGS = $(PLATFORM_SETTINGS) $(ECO_SETTINGS) ECO_ROUTE_TOOL_OPTIONS
+ECO_SCRIPTS = $(FLOW_DIR)/metal_eco.tcl $(FLOW_DIR)/open_scenes.tcl $(FLOW_DIR)/repair_setup.tcl $(SHIFT_SDC_FILE) \
+  $(LAYOUT_HOOK) $(STAGE_COMMON)
 
-$(ECO_DB).odb: PNR_THREADS = 4
+# $(call content_stamp,STAMP,FILES,TEXT) writes the sums of the files and the
+# text into the stamp, and rewrites it only when they change
+content_stamp = { sha256sum $(2); echo '$(3)'; } > $(1).new; \
+  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-$(ECO_DB).odb: $(ECO_INPUTS)
-	@mkdir -p $(ECO_DIR)/logs
-	@echo "metal eco: $(ECO_EDITS) on $(ECO_BASE)"
-	@start=$$(date +%s); \
-	INPUT_DB=$(ECO_BASE)/$(DESIGN_NAME).odb OUTPUT_DB=$@ ECO_EDITS=$(ECO_EDITS) ECO_BASE_SPEF=$(ECO_BASE)/14_eco.spef \
-	  $(PNR) $(FLOW_DIR)/metal_eco.tcl > $(ECO_DIR)/logs/metal_eco.log 2>&1 \
-	  || { grep -h "fault:\|Error" $(ECO_DIR)/logs/metal_eco.log; tail -n 5 $(ECO_DIR)/logs/metal_eco.log; rm -f $@; exit 1; }; \
-	echo "metal_eco $$(( $$(date +%s) - start )) s" >> $(ECO_DIR)/logs/times.txt
-	@cat $(ECO_DIR)/reports/metal_eco.rpt
+# STAGE, COMPARISON AND GDS
+# Each step is redone when the content of its inputs changes, not their dates.
+# Arguments: folder, base folder, edit list.
+define metal_eco_stage
+$(1)/metal_eco.inputs: $(2)/$(DESIGN_NAME).odb $(2)/$(DESIGN_NAME).def $(2)/14_eco.spef $(3) $(ECO_SCRIPTS) FORCE
+	@mkdir -p $(1)/logs
+	@$$(call content_stamp,$$@,$$(filter-out FORCE,$$^),PNR=$$(PNR) $$(foreach name,$$(ECO_STAMP_SETTINGS),$$(name)=$$($$(name))))
+
+$(1)/$(DESIGN_NAME).odb: PNR_THREADS = 4
+# The comparison and GDS of an earlier run go first, so that none is left
+# beside a new database
+$(1)/$(DESIGN_NAME).odb: $(1)/metal_eco.inputs
+	@echo "metal eco: $(3) on $(2)"
+	@rm -f $(1)/reports/eco_check.rpt $(1)/$(DESIGN_NAME).gds
+	@start=$$$$(date +%s); \
+	INPUT_DB=$(2)/$(DESIGN_NAME).odb OUTPUT_DB=$$@ ECO_EDITS=$(3) ECO_BASE_SPEF=$(2)/14_eco.spef \
+	  $$(PNR) $(FLOW_DIR)/metal_eco.tcl > $(1)/logs/metal_eco.log 2>&1 \
+	  || { grep -h "fault:\|Error" $(1)/logs/metal_eco.log; tail -n 5 $(1)/logs/metal_eco.log; rm -f $$@; exit 1; }; \
+	echo "metal_eco $$$$(( $$$$(date +%s) - start )) s" >> $(1)/logs/times.txt
+	@cat $(1)/reports/metal_eco.rpt
+
+$(1)/$(DESIGN_NAME).def $(1)/$(DESIGN_NAME).v $(1)/$(DESIGN_NAME).spef: $(1)/$(DESIGN_NAME).odb ;
 
 # Cells, ports and supply against the base, and the router's count
-$(ECO_DIR)/reports/eco_check.rpt: $(ECO_DB).odb $(FLOW_DIR)/eco_check.py
-	@start=$$(date +%s); \
-	python3 $(FLOW_DIR)/eco_check.py --base $(ECO_BASE)/$(DESIGN_NAME).def --eco $(ECO_DB).def \
-	  --drc $(ECO_DIR)/reports/eco_drc.rpt > $@.new 2>&1 || { cat $@.new; exit 1; }; \
-	echo "eco_check $$(( $$(date +%s) - start )) s" >> $(ECO_DIR)/logs/times.txt
-	@mv $@.new $@
-	@cat $@
+$(1)/eco_check.inputs: $(1)/$(DESIGN_NAME).def $(2)/$(DESIGN_NAME).def $(FLOW_DIR)/eco_check.py FORCE
+	@$$(call content_stamp,$$@,$$(filter-out FORCE,$$^) $(1)/reports/eco_drc.rpt,)
 
-$(ECO_DB).gds: $(ECO_DIR)/reports/eco_check.rpt $(FLOW_DIR)/gds.py
-	@start=$$(date +%s); \
-	GDS_FILES="$(GDS_FILES)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" klayout -zz -rd layout_def=$(ECO_DB).def -rd gds_out=$(ECO_DB).new.gds \
-	  -r $(FLOW_DIR)/gds.py > $(ECO_DIR)/logs/gds.log 2>&1 || { grep "^GDS" $(ECO_DIR)/logs/gds.log; rm -f $(ECO_DB).new.gds; exit 1; }; \
-	echo "gds $$(( $$(date +%s) - start )) s" >> $(ECO_DIR)/logs/times.txt
-	@mv $(ECO_DB).new.gds $@
-	@grep "^GDS" $(ECO_DIR)/logs/gds.log
+$(1)/reports/eco_check.rpt: $(1)/eco_check.inputs
+	@start=$$$$(date +%s); \
+	python3 $(FLOW_DIR)/eco_check.py --base $(2)/$(DESIGN_NAME).def --eco $(1)/$(DESIGN_NAME).def \
+	  --drc $(1)/reports/eco_drc.rpt > $$@.new 2>&1 || { cat $$@.new; exit 1; }; \
+	echo "eco_check $$$$(( $$$$(date +%s) - start )) s" >> $(1)/logs/times.txt
+	@mv $$@.new $$@
+	@cat $$@
+
+# The GDS is written only after the comparison has passed
+$(1)/gds.inputs: $(1)/$(DESIGN_NAME).def $(FLOW_DIR)/gds.py $(GDS_FILES) FORCE
+	@$$(call content_stamp,$$@,$$(filter-out FORCE,$$^),GDS_ALLOW_EMPTY=$$(GDS_ALLOW_EMPTY))
+
+$(1)/$(DESIGN_NAME).gds: $(1)/gds.inputs | $(1)/reports/eco_check.rpt
+	@start=$$$$(date +%s); \
+	GDS_FILES="$(GDS_FILES)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" klayout -zz -rd layout_def=$(1)/$(DESIGN_NAME).def \
+	  -rd gds_out=$(1)/$(DESIGN_NAME).new.gds -r $(FLOW_DIR)/gds.py > $(1)/logs/gds.log 2>&1 \
+	  || { grep "^GDS" $(1)/logs/gds.log; rm -f $(1)/$(DESIGN_NAME).new.gds; exit 1; }; \
+	echo "gds $$$$(( $$$$(date +%s) - start )) s" >> $(1)/logs/times.txt
+	@mv $(1)/$(DESIGN_NAME).new.gds $$@
+	@grep "^GDS" $(1)/logs/gds.log
+endef
+
+ifneq ($(ECO_EDITS),)
+$(eval $(call metal_eco_stage,$(ECO_DIR),$(ECO_BASE),$(ECO_EDITS)))
+endif
 
 # The hand-off views of the change, in its own folder
 metal-eco-views: $(ECO_DB).gds
