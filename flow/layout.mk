@@ -1,7 +1,9 @@
 include flow/settings.mk
 
-LAYOUT_DIR = build/layout
+LAYOUT_DIR = $(RELEASE_LAYOUT_DIR)
 FLOW_DIR = flow
+# The layout that sign-off reads
+FINAL = $(LAYOUT_DIR)/$(DESIGN_NAME)
 
 PLATFORM_SETTINGS = PLATFORM_DIR KIT_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES \
   PLACE_SITE DESIGN_NAME SDC_FILE CONSTRAINT_CHECK FLOW_DIR
@@ -36,6 +38,13 @@ export $(PLATFORM_SETTINGS) $(FLOORPLAN_SETTINGS) $(FLOORPLAN_CHECK_SETTINGS) $(
 
 STAGE_COMMON = $(FLOW_DIR)/layout.mk $(FLOW_DIR)/open_stage.tcl $(FLOW_DIR)/save_stage.tcl \
   $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(SDC_FILE) $(CONSTRAINT_CHECK)
+
+# RELEASE FOLDER
+# The release's layout in build/layout is release 1.2's with the metal-only
+# ECO, which flow/release.mk makes. The stages below run only in a folder of
+# their own (LAYOUT_DIR=build/exp/NAME), so that the RTL of this commit is
+# never laid out into build/layout.
+ifneq ($(abspath $(LAYOUT_DIR)),$(abspath $(RELEASE_LAYOUT_DIR)))
 
 # STAGE RULE
 # A stage is redone when the content of its inputs or the values of its
@@ -80,8 +89,6 @@ $(LAYOUT_DIR)/14_eco.inputs $(LAYOUT_DIR)/14_eco.odb: PNR_THREADS = $(DETAIL_ROU
 
 # FINAL LAYOUT
 # The names that sign-off reads, copied from the last stage
-FINAL = $(LAYOUT_DIR)/$(DESIGN_NAME)
-
 $(FINAL).def: $(LAYOUT_DIR)/14_eco.odb
 	cp $(LAYOUT_DIR)/14_eco.def $(FINAL).def
 	cp $(LAYOUT_DIR)/14_eco.odb $(FINAL).odb
@@ -93,6 +100,8 @@ $(FINAL).gds: $(FINAL).def $(FLOW_DIR)/gds.py
 	  -r $(FLOW_DIR)/gds.py > $(LAYOUT_DIR)/logs/gds.log 2>&1 || { grep "^GDS" $(LAYOUT_DIR)/logs/gds.log; rm -f $(FINAL).new.gds; exit 1; }
 	@mv $(FINAL).new.gds $@
 	@grep "^GDS" $(LAYOUT_DIR)/logs/gds.log
+
+endif
 
 # The merge must also fail on a DEF streamed without the technology LEF's vias
 gds-check-bad: $(FINAL).def
