@@ -34,8 +34,11 @@ step function signoff run signoff/tucana_desp.toml --only ${CI_FUNCTION_CHECKS:-
   -j ${CI_JOBS:-8} --out build/signoff/ci_function
 
 # LAYOUT THROUGH GLOBAL PLACEMENT AND THE SPARE CELLS
+# The release's layout is release 1.2's with a metal-only ECO, so these are
+# the stages of release 1.2, built from that commit's sources, and the
+# placement is compared with its RTL
 step layout make layout
-step equivalence make equiv EQ_JOB=placed EQ_NETLIST=build/layout/9_global_place.odb EQ_STAGES=- EQ_KIND=scan
+step equivalence make base-equiv
 step spares make spares
 step spare_check make spare-check SPARE_LAYOUT=build/layout/10_1_spares.def
 step spare_check_bad make spare-check-bad SPARE_LAYOUT=build/layout/10_1_spares.def
