@@ -31,7 +31,7 @@ step lock signoff lock
 
 # FUNCTION
 step function signoff run signoff/tucana_desp.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} \
-  -j ${CI_JOBS:-8} --out build/signoff/ci_function
+  -j ${CI_JOBS:-4} --out build/signoff/ci_function
 
 # LAYOUT THROUGH GLOBAL PLACEMENT AND THE SPARE CELLS
 # The release's layout is release 1.2's with a metal-only ECO, so these are
