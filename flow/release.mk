@@ -90,7 +90,7 @@ BASE_STAGES = 1_floorplan 2_keepout 3_macros 4_pins 5_scan_swap 6_pdn 7_place_in
 define base_stage
 $(addprefix $(RELEASE_LAYOUT_DIR)/$(1).,$(2)) &: base-source FORCE
 	@$$(BASE_MAKE) build/layout/$(1).odb
-	@mkdir -p $(RELEASE_LAYOUT_DIR)
+	@mkdir -p $(RELEASE_LAYOUT_DIR)/logs
 	@for kind in $(2); do \
 	  cmp -s $(BASE_LAYOUT)/$(1).$$$$kind $(RELEASE_LAYOUT_DIR)/$(1).$$$$kind \
 	    || cp $(BASE_LAYOUT)/$(1).$$$$kind $(RELEASE_LAYOUT_DIR)/$(1).$$$$kind || exit 1; \
