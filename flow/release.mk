@@ -82,7 +82,8 @@ base-equiv: base-source
 # BASE STAGES
 # The ECO moves no cell, so the stages up to global routing are the base's.
 # Each is copied into the release folder when a target reads it, and only
-# when its content differs.
+# when its content differs. A copy keeps the base's time, so the ECO's files
+# stay the newest in the folder.
 BASE_STAGES = 1_floorplan 2_keepout 3_macros 4_pins 5_scan_swap 6_pdn 7_place_initial 8_scan_stitch \
   9_global_place 10_repair_place 10_1_spares 11_clock_tree
 
@@ -93,12 +94,20 @@ $(addprefix $(RELEASE_LAYOUT_DIR)/$(1).,$(2)) &: base-source FORCE
 	@mkdir -p $(RELEASE_LAYOUT_DIR)/logs
 	@for kind in $(2); do \
 	  cmp -s $(BASE_LAYOUT)/$(1).$$$$kind $(RELEASE_LAYOUT_DIR)/$(1).$$$$kind \
-	    || cp $(BASE_LAYOUT)/$(1).$$$$kind $(RELEASE_LAYOUT_DIR)/$(1).$$$$kind || exit 1; \
+	    || cp -p $(BASE_LAYOUT)/$(1).$$$$kind $(RELEASE_LAYOUT_DIR)/$(1).$$$$kind || exit 1; \
 	done
 endef
 
 $(foreach stage,$(BASE_STAGES),$(eval $(call base_stage,$(stage),odb def)))
 $(eval $(call base_stage,12_global_route,odb def guide))
+
+# The stages that targets read as they stand, without a rule of theirs to
+# make them, come with the release's layout
+READ_STAGES = 9_global_place 10_repair_place 10_1_spares 11_clock_tree 12_global_route
+
+ifeq ($(abspath $(LAYOUT_DIR)),$(abspath $(RELEASE_LAYOUT_DIR)))
+gds: $(foreach stage,$(READ_STAGES),$(RELEASE_LAYOUT_DIR)/$(stage).odb)
+endif
 
 # RELEASE ECO
 $(eval $(call metal_eco_stage,$(RELEASE_LAYOUT_DIR),$(BASE_LAYOUT),$(RELEASE_EDITS)))
