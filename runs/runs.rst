@@ -886,3 +886,14 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - 0
      - 927,044
      - :doc:`e1_metal_eco`
+   * - rb13
+     - ``1b38a38``, empty build folder
+     - release 1.3's layout: release 1.2's base from ``67996f9``, sp1's routed DEF byte for byte, then the metal-only ECO of the trial list with its GDS; frozen comparison 14 of 14
+     - 48,295
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 927,044
+     - :doc:`rb13_release_layout`
