@@ -77,8 +77,26 @@ Downstream targets
 On the resulting ``build/layout`` we ran ``make synth``, ``views``, ``views-check``, ``scan-shift`` on the ECO's database, ``layout``, ``layout-check``, ``layout-check-routed``, ``sram-outputs``, ``clock-report``, ``clock-report-bad``, ``tracking-trace-bad``, ``unit-pictures``, ``routed-picture`` and ``gds-check-bad``, and each passed.
 A first ``sram-outputs`` had stopped on a missing ``10_repair_place.def``, since that check reads the file as it stands, so ``make gds`` now brings the base's stages from global placement to global routing along.
 
+CI
+--
+
+CI on a clean clone of ``310c2f9``, run by ``.ci/run`` with an empty ``HOME``, took 9 min 49 s and passed 14 of 15 steps.
+Its layout step built release 1.2's base in ``build/base/1.2`` as far as global placement in 37 s, the spare cells followed in 4 s, and the base's placed netlist was proved equal to release 1.2's RTL in 11 s.
+The function step failed, because every bench run stops at its first register read:
+
+.. code-block:: text
+
+   fail run/test=normal: BENCH FAIL ID (0000): expected 54440100, got 54440200 (cycle 31)
+   failed: function
+   14 passed, 1 failed
+
+This commit's RTL reads version 2 in ``ID[15:8]``, and the bench still expects version 1.
+The sign-off's function checks in CI now run with 4 jobs.
+
 What failed or was not run
 --------------------------
+
+* CI's function step, on the bench's expected ``ID``, as above.
 
 * ``make route-gate-bad`` fails, because global routing of the base's clock tree stage leaves no overflow even without the reroute rounds. Release 1.2's own Makefile fails the same way on its own layout, so the bad case no longer fits the layout with spare cells. It is in neither CI nor ``make signoff``.
 * The spare check of ``make signoff`` fails on the ECO layout with five failures on group 49's rewired pins, since the check does not read ``SPARE_EDITS`` yet.
