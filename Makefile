@@ -14,8 +14,6 @@ BASE_COMMIT = 67996f98dc1febecbca48ee06527ec54923c6571
 BASE_SOURCE = $(BUILD)/base/$(BASE_RELEASE)
 BASE_LAYOUT = $(BASE_SOURCE)/build/layout
 RELEASE_LAYOUT_DIR = $(BUILD)/layout
-# The function-neutral trial list stands in until the release's own edit list
-# is committed
 RELEASE_EDITS = eco/release_1_3.txt
 
 # Sources in the order of design.json, each file once
