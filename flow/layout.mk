@@ -203,8 +203,12 @@ power-sources: $(LAYOUT_DIR)/tucana_desp.def
 .PHONY: power-sources
 
 # ROUTED PICTURE
-$(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/tucana_desp.gds $(FLOW_DIR)/picture_routed.py
+# The release's layout also marks the spare groups that its edit list uses
+PICTURE_EDITS = $(if $(filter $(abspath $(LAYOUT_DIR)),$(abspath $(RELEASE_LAYOUT_DIR))),$(RELEASE_EDITS))
+
+$(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/tucana_desp.gds $(FLOW_DIR)/picture_routed.py $(PICTURE_EDITS)
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(LAYOUT_DIR)/tucana_desp.gds -rd spare_def=$(LAYOUT_DIR)/tucana_desp.def \
+	  $(if $(PICTURE_EDITS),-rd eco_edits=$(PICTURE_EDITS)) \
 	  -rd layer_properties=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd picture=$@ \
 	  -r $(FLOW_DIR)/picture_routed.py > $(LAYOUT_DIR)/logs/picture_routed.log 2>&1 || { tail $(LAYOUT_DIR)/logs/picture_routed.log; exit 1; }
 

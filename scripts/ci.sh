@@ -49,6 +49,13 @@ step checks_bad make checks-bad
 step constraints_bad make check-constraints-bad
 step early make early EARLY_INPUT=build/layout/9_global_place.def EARLY_OUT="$(realpath -m build/signoff/ci_early)"
 
+# THE RELEASE'S ECO
+# The base to GDS with its byte check, the edit list applied, the spares that
+# it uses checked against it, and sign-off's frozen comparison with the base
+step release_layout make gds
+step release_spare_check make spare-check SPARE_LAYOUT=build/layout/tucana_desp.def 'SPARE_EDITS=$(RELEASE_EDITS)'
+step eco_frozen make eco-frozen
+
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done
