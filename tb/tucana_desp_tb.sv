@@ -674,7 +674,7 @@ module tucana_desp_tb;
     axi_rst_n <= #(DRIVE_DELAY) 1'b1;
     wait_cycles(8);
     monitor_on = 1'b1;
-    rd_expect(ID, 32'h5444_0100, 32'hFFFF_FF00, "ID");
+    rd_expect(ID, 32'h5444_0200, 32'hFFFF_FF00, "ID");
     rd(ID, id_value);
     lanes = int'(id_value[7:0]);
     if (lanes != 16 && lanes != 24 && lanes != 32) fail($sformatf("%0d lanes, data files exist for 16, 24 and 32", lanes));
