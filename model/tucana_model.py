@@ -416,3 +416,63 @@ class Chain:
                 self.lock = 1 - slip
             self.rho = u32(RATE_NOMINAL + self.loop.delta)
             self.omega = u32(self.loop.omega)
+
+
+# REGISTERS
+
+ID_MARK = 0x5444
+INTERFACE_VERSION = 2
+
+WRITE_CONFLICT = 1 << 0
+SYMBOL_OVERFLOW = (1 << 1, 1 << 2)
+DUMP_DROPPED = 1 << 3
+HANDOVER_DROPPED = 1 << 4
+CHAIN_DUMP_DROPPED = (1 << 5, 1 << 6)
+ERROR_BITS = 0x7F
+
+
+def id_value(lanes):
+    return (ID_MARK << 16) | (INTERFACE_VERSION << 8) | lanes
+
+
+def dropped_dumps(chains):
+    """ERRORS bits that dumps of these chains, dropped in one cycle, set."""
+    bits = 0
+    for c in chains:
+        bits |= DUMP_DROPPED | CHAIN_DUMP_DROPPED[c]
+    return bits
+
+
+class ErrorFlags:
+    """ERRORS, one core cycle at a time.
+
+    A bus write of one clears a bit at the end of its cycle, and an event in
+    the same cycle sets it again, so the event wins. A read returns the value
+    at the start of its cycle."""
+
+    def __init__(self):
+        self.value = 0
+
+    def cycle(self, events=0, clear=0, core_reset=False):
+        """Events in a core reset set nothing."""
+        if core_reset:
+            self.value = 0
+        else:
+            self.value = ((self.value & ~clear) | events) & ERROR_BITS
+        return self.value
+
+    def bus_reset(self):
+        """ERRORS is a core register, so a bus reset alone leaves it."""
+        return self.value
+
+
+def access_against_event(events, write, value, offset):
+    """ERRORS seen after a bus access in cycle 0 and events in cycle offset,
+    from a clear register: the data of a read, or the register after a write."""
+    flags = ErrorFlags()
+    seen = None
+    for t in range(min(offset, 0) - 1, max(offset, 0) + 2):
+        if t == 0 and not write:
+            seen = flags.value
+        flags.cycle(events if t == offset else 0, value if (write and t == 0) else 0)
+    return flags.value if write else seen
