@@ -16,8 +16,10 @@ GAINS = (40, 17, 8, 64, 5, 30, 15000)
 
 # FILE WRITERS
 
-def write_words(name, words, digits=8):
+def write_words(name, words, digits=8, note=None):
     with open(HERE / name, "w") as f:
+        if note:
+            f.write(f"// {note}\n")
         for w in words:
             f.write(f"{w & ((1 << (4 * digits)) - 1):0{digits}x}\n")
 
@@ -411,6 +413,7 @@ def scenario_lanes():
         assert s.detect and s.peak.phase == offset
     assert not searches[4].detect and not full.detect
     write_searches("lanes", searches + [full], phases)
+    return stream
 
 
 def scenario_dwells():
@@ -942,6 +945,84 @@ def scenario_saturation():
     write_words("saturation_alu.hex", words)
 
 
+# Operations of the ERRORS plan: a dropped dump of the chains in the mask, a
+# bus write, a bus reset, and a core reset with the dumps of the chains in the
+# mask due while it lasts
+DROP, WRITE, BUS_RESET, CORE_RESET = 1, 2, 3, 4
+WINDOW = 2
+PLAN_WORDS = []
+
+AXI_STEPS = [(DROP, 1), (WRITE, 0x1F), (WRITE, 0x20), (CORE_RESET, 0),
+             (DROP, 1), (WRITE, 0x00), (WRITE, 0x40), (WRITE, 0x20), (WRITE, 0x08),
+             (DROP, 2), (WRITE, 0x08), (WRITE, 0x40), (DROP, 3), (WRITE, 0x7F)]
+RESET_STEPS = [(CORE_RESET, 0), (DROP, 3), (WRITE, 0x20), (DROP, 1), (BUS_RESET, 0),
+               (WRITE, 0x40), (DROP, 2), (CORE_RESET, 1)]
+
+
+def error_steps(steps):
+    flags = tm.ErrorFlags()
+    words = []
+    for operation, value in steps:
+        if operation == DROP:
+            flags.cycle(events=tm.dropped_dumps([c for c in (0, 1) if value >> c & 1]))
+        elif operation == WRITE:
+            flags.cycle(clear=value)
+        elif operation == BUS_RESET:
+            flags.bus_reset()
+        else:
+            flags.cycle(events=tm.dropped_dumps([c for c in (0, 1) if value >> c & 1]), core_reset=True)
+        words += [operation, value, flags.value, 0]
+    return words
+
+
+def scenario_errors(stream):
+    """Both chains handed over at the largest code rate, so that a period takes
+    1,023 samples, and the ERRORS values that the model gives for the steps and
+    the access sweeps of the axi and resets runs."""
+    q = quantised(stream)
+    searches = []
+    for c in (0, 1):
+        search = Search(c, 0, handover=True, first=0, count=1, code_start=0x7FFFFFFF, threshold=0)
+        search.run([[q]], 0)
+        assert search.detect and search.increment() == 0
+        search.handover(2046)
+        searches.append(search)
+    write_searches("errors", searches, [[], []])
+
+    # Both chains load the same phase at the same count. The bench takes every
+    # period end from the first and the period, so the model must keep both
+    # for as many periods as the runs use.
+    chain = tm.Chain(CHIPS[0], STATES, (0,) * 7, 1)
+    chain.load(searches[0].phase, 0, searches[0].delta())
+    for j in range(2046, 2046 + 200 * 1023):
+        chain.sample(j, *stream[j % 2046])
+    ends = chain.period_ends
+    period = ends[1] - ends[0]
+    assert period == 1023 and all(b - a == period for a, b in zip(ends, ends[1:]))
+
+    dump = tm.dropped_dumps([0])
+    overflow = tm.SYMBOL_OVERFLOW[0]
+    writes = (tm.CHAIN_DUMP_DROPPED[0], tm.DUMP_DROPPED)
+    table = []
+    for k in range(-WINDOW, WINDOW + 1):
+        table += [tm.access_against_event(dump, False, 0, k),
+                  tm.access_against_event(dump, True, writes[0], k),
+                  tm.access_against_event(dump, True, writes[1], k),
+                  tm.access_against_event(overflow, False, 0, k),
+                  tm.access_against_event(overflow, True, overflow, k), 0, 0, 0]
+    axi = error_steps(AXI_STEPS)
+    resets = error_steps(RESET_STEPS)
+    start = 16 + len(table)
+    header = [tm.id_value(16), tm.id_value(24), tm.id_value(32), ends[0], period, WINDOW,
+              dump, writes[0], writes[1], overflow, overflow,
+              len(AXI_STEPS), start, len(RESET_STEPS), start + len(axi), ends[-1]]
+    words = header + table + axi + resets
+    assert not PLAN_WORDS or PLAN_WORDS == words
+    PLAN_WORDS[:] = words
+    write_words("errors_plan.hex", words, note="written by tests/cases/generate.py from model/tucana_model.py")
+    print(f"errors: handover phase {searches[0].phase:08x}, period ends {ends[0]} + {period} n up to {ends[-1]}")
+
+
 def scenario_workload():
     """Dependent ADDS repeats timed through LE_ISSUE."""
     repeats = 256
@@ -961,7 +1042,8 @@ def main():
         stream0, _ = scenario_normal()
         scenario_sweep(stream0)
         scenario_fifo()
-        scenario_lanes()
+        lanes_stream = scenario_lanes()
+        scenario_errors(lanes_stream)
         scenario_dwells()
         scenario_doppler(64)
         scenario_overlap(12)
