@@ -199,6 +199,7 @@ module tucana_desp_tb;
   logic [31:0] table_words [0:511];
   logic [31:0] file_words [0:8191];
   logic [63:0] file_words64 [0:63];
+  logic [31:0] errors_plan [0:511];
 
   task automatic load_file(input string name, input int last_index);
     for (int n = 0; n < 8192; n++) begin
@@ -223,6 +224,11 @@ module tucana_desp_tb;
     for (int n = 0; n < 256; n++) begin
       long_states[n] = file_words[n];
     end
+    load_file("tests/cases/errors_plan.hex", 15);
+    for (int n = 0; n < 512; n++) begin
+      errors_plan[n] = file_words[n];
+    end
+    if (errors_plan[errors_plan[14] + 4 * errors_plan[13] - 1] === SENTINEL) fail("data file tests/cases/errors_plan.hex short");
   endtask
 
   task automatic load_stream(input int c, input string name, input int samples);
@@ -850,6 +856,261 @@ module tucana_desp_tb;
     end
   endtask
 
+  // ERROR FLAGS
+  // errors_plan holds the model's ID values, the period ends of chains handed
+  // over at the largest code rate, the outcomes of an access of ERRORS against
+  // an event and the value of ERRORS after each step of the axi and resets runs.
+  localparam int DROP       = 1;
+  localparam int WRITE      = 2;
+  localparam int BUS_RESET  = 3;
+  localparam int CORE_RESET = 4;
+
+  int errors_next;
+  int errors_end;
+
+  task automatic check_id();
+    expect_equal("ID against the model", id_value, errors_plan[(lanes - 16) / 8]);
+  endtask
+
+  task automatic start_errors_plan(input int list);
+    errors_next = int'(errors_plan[12 + 2 * list]);
+    errors_end = errors_next + 4 * int'(errors_plan[11 + 2 * list]);
+  endtask
+
+  // the model's ERRORS after the plan's next step, which must be the bench's own
+  task automatic errors_step(input int operation, input logic [31:0] value, output logic [31:0] expected);
+    if (errors_next >= errors_end) fail("the ERRORS plan has no step left");
+    if (errors_plan[errors_next] != operation || errors_plan[errors_next + 1] != value) begin
+      fail($sformatf("ERRORS plan step %0d is operation %0d with %02h, the bench takes %0d with %02h",
+                     errors_next, errors_plan[errors_next], errors_plan[errors_next + 1], operation, value));
+    end
+    expected = errors_plan[errors_next + 2];
+    errors_next += 4;
+  endtask
+
+  task automatic expect_errors(input int operation, input logic [31:0] value, input string what);
+    logic [31:0] expected;
+    errors_step(operation, value, expected);
+    rd_expect(ERRORS, expected, 32'hFFFF_FFFF, what);
+  endtask
+
+  task automatic write_errors(input logic [31:0] value);
+    wr(ERRORS, value);
+    expect_errors(WRITE, value, $sformatf("ERRORS after a write of %02h", value));
+  endtask
+
+  function automatic int next_period_end(input int c);
+    int first;
+    int period;
+    first = int'(errors_plan[3]);
+    period = int'(errors_plan[4]);
+    if (sample_count[c] > int'(errors_plan[15])) begin
+      $display("BENCH FAIL chain %0d sample %0d beyond the period ends of the model", c, sample_count[c]);
+      $finish;
+    end
+    if (sample_count[c] <= first) return first;
+    return first + period * ((sample_count[c] - first + period - 1) / period);
+  endfunction
+
+  task automatic deliver_to_end(input int c);
+    deliver(c, next_period_end(c) - sample_count[c], 1);
+  endtask
+
+  // the period ends of the chains in the mask on one edge, with the engine halted
+  task automatic drop_dumps(input int mask, input string what);
+    for (int c = 0; c < 2; c++) begin
+      if (mask[c]) deliver_to_end(c);
+    end
+    fork
+      if (mask[0]) deliver(0, 1, 1);
+      if (mask[1]) deliver(1, 1, 1);
+    join
+    wait_cycles(32);
+    expect_errors(DROP, mask, what);
+  endtask
+
+  // Both chains are handed over at the largest code rate from sample 2,046 on,
+  // so that a period takes 1,023 samples, then the engine halts. The first
+  // dump of each is discarded, and every later one is dropped.
+  task automatic hand_over_fast();
+    load_stream(0, "tests/cases/lanes_stream.hex", PERIOD);
+    load_stream(1, "tests/cases/lanes_stream.hex", PERIOD);
+    use_stream(0, PERIOD, 0, 1'b1);
+    use_stream(1, PERIOD, 0, 1'b1);
+    load_searches("errors", 2);
+    wr(LE_CTRL, 32'h1);
+    wr(TRK_CTRL, 32'h3);
+    for (int c = 0; c < 2; c++) begin
+      if (sample_count[c] != 0) fail($sformatf("chain %0d has %0d samples before its handover", c, sample_count[c]));
+      start_search(c);
+      deliver(c, PERIOD, 1);
+      wait_search_end();
+      check_search(c, 1'b0);
+    end
+    wr(LE_CTRL, 32'h0);
+    poll(STATUS, 32'h100, 32'h0, 2000, "engine halt");
+    for (int c = 0; c < 2; c++) begin
+      deliver(c, next_period_end(c) + 1 - sample_count[c], 1);
+    end
+    wait_cycles(32);
+  endtask
+
+  // ACCESS AGAINST AN EVENT
+  // Each trial presents one access of ERRORS SLOT_LEAD cycles after a bus edge,
+  // so that it is accepted at the same edge in every trial, and places the
+  // period-end sample of chain 0 offset cycles from that edge. Reads find the
+  // first offset whose event a read no longer sees: there the event falls in
+  // the cycle in which the access is served. A write in that slot must keep the
+  // flag, one in the slot before must clear it.
+  localparam int SLOT_LEAD   = 16;
+  localparam int SWEEP_FIRST = -18;
+  localparam int SWEEP_LAST  = 8;
+
+  longint slot_accept;          // accepting edge less the bus edge before the slot
+  longint slot_cycle;           // CYCLE read in the slot less that bus edge
+  int     ranging_lag;          // rng0_phase update of the period-end sample less its strobe
+
+  task automatic slot_access(input longint anchor, input logic [15:0] address, input bit write,
+                             input logic [31:0] value, output logic [31:0] data);
+    longint accepted;
+    repeat (SLOT_LEAD / 2) @(posedge axi_clk);
+    if (write) begin
+      s_axi_awaddr <= #(DRIVE_DELAY) address;
+      s_axi_wdata <= #(DRIVE_DELAY) value;
+      s_axi_wstrb <= #(DRIVE_DELAY) 4'hF;
+      s_axi_awvalid <= #(DRIVE_DELAY) 1'b1;
+      s_axi_wvalid <= #(DRIVE_DELAY) 1'b1;
+      s_axi_bready <= #(DRIVE_DELAY) 1'b1;
+      bus_wait = 0;
+      do bus_tick("awready in the slot"); while (!(s_axi_awready && s_axi_wready));
+      s_axi_awvalid <= #(DRIVE_DELAY) 1'b0;
+      s_axi_wvalid <= #(DRIVE_DELAY) 1'b0;
+      @(negedge clk);
+      accepted = cycle;
+      bus_wait = 0;
+      while (!s_axi_bvalid) bus_tick("bvalid in the slot");
+      if (s_axi_bresp !== OKAY) fail($sformatf("write of %04h in the slot answered %0b", address, s_axi_bresp));
+      s_axi_bready <= #(DRIVE_DELAY) 1'b0;
+      data = value;
+    end else begin
+      s_axi_araddr <= #(DRIVE_DELAY) address;
+      s_axi_arvalid <= #(DRIVE_DELAY) 1'b1;
+      s_axi_rready <= #(DRIVE_DELAY) 1'b1;
+      bus_wait = 0;
+      do bus_tick("arready in the slot"); while (!s_axi_arready);
+      s_axi_arvalid <= #(DRIVE_DELAY) 1'b0;
+      @(negedge clk);
+      accepted = cycle;
+      bus_wait = 0;
+      while (!s_axi_rvalid) bus_tick("rvalid in the slot");
+      if (s_axi_rresp !== OKAY) fail($sformatf("read of %04h in the slot answered %0b", address, s_axi_rresp));
+      data = s_axi_rdata;
+      s_axi_rready <= #(DRIVE_DELAY) 1'b0;
+    end
+    @(posedge axi_clk);
+    if (slot_accept < 0) slot_accept = accepted - anchor;
+    if (accepted - anchor != slot_accept) begin
+      fail($sformatf("access in the slot accepted %0d cycles after its bus edge, %0d at the first",
+                     accepted - anchor, slot_accept));
+    end
+  endtask
+
+  // Chain 0's period-end sample on edge due, and the edges until rng0_phase
+  // shows it. At the largest code rate, the sample in the last chip of a
+  // period ends it.
+  task automatic place_period_end(input longint due, output int lag);
+    logic [25:0] previous;
+    deliver_on_edge(0, due, "period-end sample");
+    previous = rng0_phase;
+    lag = 0;
+    do begin
+      @(negedge clk);
+      lag++;
+      if (lag > 64) fail("rng0_phase does not show the period-end sample");
+    end while (rng0_phase === previous);
+    if (rng0_phase[25:8] % 1023 != 1022) begin
+      fail($sformatf("rng0_phase %07h of the period-end sample is not in the last chip of a period", rng0_phase));
+    end
+  endtask
+
+  task automatic calibrate_slot(output logic [31:0] data);
+    longint anchor;
+    bus_acquire();
+    @(negedge clk);
+    anchor = cycle;
+    slot_access(anchor, CYCLE, 1'b0, 32'h0, data);
+    bus_busy = 1'b0;
+    if (slot_cycle < 0) slot_cycle = longint'(data) - anchor;
+    if (longint'(data) - anchor != slot_cycle) begin
+      fail($sformatf("CYCLE read in the slot %0d cycles after its bus edge, %0d before", longint'(data) - anchor,
+                     slot_cycle));
+    end
+  endtask
+
+  // one access in the slot against chain 0's next period end; the data read, or ERRORS after the write
+  task automatic access_trial(input int offset, input bit write, input logic [31:0] value, output logic [31:0] seen);
+    longint anchor;
+    int lag;
+    deliver_to_end(0);
+    wait_cycles(8);
+    bus_acquire();
+    @(negedge clk);
+    anchor = cycle;
+    fork
+      slot_access(anchor, ERRORS, write, value, seen);
+      place_period_end(anchor + slot_accept + offset, lag);
+    join
+    bus_busy = 1'b0;
+    if (ranging_lag < 0) ranging_lag = lag;
+    if (lag != ranging_lag) fail($sformatf("period-end sample shown on rng0_phase after %0d cycles, %0d before", lag, ranging_lag));
+    wait_cycles(40);
+    if (write) rd(ERRORS, seen);
+    wr(ERRORS, 32'h7F);
+    rd_expect(ERRORS, 32'h0, 32'h7F, "ERRORS cleared between trials");
+  endtask
+
+  function automatic logic [31:0] access_outcome(input int k, input int column);
+    return errors_plan[16 + 8 * (k + int'(errors_plan[5])) + column];
+  endfunction
+
+  // flag is the bit that the reads look for. The plan's header holds the
+  // values written from word values on, and its table the model's read data
+  // in column and ERRORS after each write in the columns after it.
+  task automatic sweep_access(input logic [31:0] flag, input int values, input int writes, input int column,
+                              input string what);
+    logic [31:0] data;
+    int low;
+    int high;
+    int middle;
+    int window;
+    slot_accept = -1;
+    slot_cycle = -1;
+    ranging_lag = -1;
+    calibrate_slot(data);
+    low = SWEEP_FIRST;
+    high = SWEEP_LAST;
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      access_trial(middle, 1'b0, 32'h0, data);
+      if (data & flag) low = middle;
+      else high = middle;
+    end
+    window = int'(errors_plan[5]);
+    for (int k = -window; k <= window; k++) begin
+      access_trial(high + k, 1'b0, 32'h0, data);
+      expect_equal($sformatf("%s: read of ERRORS in the slot, the event %0d cycles after its cycle", what, k), data,
+                   access_outcome(k, column));
+      for (int w = 0; w < writes; w++) begin
+        access_trial(high + k, 1'b1, errors_plan[values + w], data);
+        expect_equal($sformatf("%s: ERRORS after a write of %02h in the slot, the event %0d cycles after its cycle",
+                               what, errors_plan[values + w], k), data, access_outcome(k, column + 1 + w));
+      end
+    end
+    calibrate_slot(data);
+    $display("axi: %s meets the access in the slot with its strobe %0d cycles from the accepting edge, shown on rng0_phase %0d cycles after the strobe",
+             what, high, ranging_lag);
+  endtask
+
   // TESTS
   string test_name;
 
@@ -857,6 +1118,7 @@ module tucana_desp_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "normal";
     reset_all();
     load_common();
+    check_id();
     case (test_name)
       "normal": test_normal(1, 4, 0);
       "workload": test_workload();
@@ -1833,7 +2095,7 @@ module tucana_desp_tb;
       begin
         wr(ACQ_CMD, 32'h1);
         wait_cycles(100);
-        read_across_core_reset(HISTORY, 1'b1);
+        read_across_core_reset(HISTORY, 1'b1, ID, id_value);
         check_core_reset_state();
         stop = 1'b1;
       end
@@ -1841,7 +2103,7 @@ module tucana_desp_tb;
     rd_expect(SHORT_CODES + 16'(8 * 48), code_words[48][31:0], 32'hFFFF_FFFF, "code memory kept over the core reset");
 
     // a register read at the core reset, then the sample counter from zero
-    read_across_core_reset(CYCLE, 1'b0);
+    read_across_core_reset(CYCLE, 1'b0, ID, id_value);
     check_core_reset_state();
     wr(LE_CTRL, 32'h1);
     wr(TRK_CTRL, 32'h1 | (1 << 4));
@@ -1863,7 +2125,7 @@ module tucana_desp_tb;
       deliver(0, 400, 4);
       begin
         rd(CYCLE, data);
-        write_across_bus_reset(ACQ_THRESHOLD, 32'h1234);
+        write_across_bus_reset(ACQ_THRESHOLD, 32'h1234, ID, id_value);
         rd(ACQ_THRESHOLD, data);
         if (data != 32'h1234 && data != sw(0, 6)) fail($sformatf("ACQ_THRESHOLD %08h after the bus reset", data));
         read_across_bus_reset(STATUS);
@@ -1877,6 +2139,52 @@ module tucana_desp_tb;
                      cycle_before, cycle_after, cycle_low, cycle_high));
     end
     short_resets();
+    error_flags_across_resets();
+  endtask
+
+  // ERROR FLAGS ACROSS RESETS
+  // Chain 1 takes samples across each reset, and chain 0's period end falls
+  // inside it. The access in the first bus cycle after each reset reads ERRORS.
+  task automatic error_flags_across_resets();
+    logic [31:0] expected;
+    start_errors_plan(1);
+    core_reset_pulse();
+    expect_errors(CORE_RESET, 32'h0, "ERRORS after the core reset");
+    hand_over_fast();
+    drop_dumps(3, "dumps of both chains dropped in one cycle");
+    write_errors(32'h20);
+
+    // bus reset
+    deliver_to_end(0);
+    errors_step(DROP, 32'h1, expected);
+    errors_step(BUS_RESET, 32'h0, expected);
+    fork
+      write_across_bus_reset(ACQ_THRESHOLD, 32'h1234, ERRORS, expected);
+      begin
+        @(negedge axi_rst_n);
+        deliver(0, 1, 1);
+      end
+      deliver(1, 100, 2);
+    join
+    rd_expect(STATUS, 32'h30, 32'h30, "both chains track after the bus reset");
+    write_errors(32'h40);
+    drop_dumps(2, "chain 1 dump dropped");
+
+    // core reset, with chain 0's period end once the core is in reset
+    deliver_to_end(0);
+    errors_step(CORE_RESET, 32'h1, expected);
+    fork
+      read_across_core_reset(HISTORY, 1'b1, ERRORS, expected);
+      begin
+        @(negedge rst_n);
+        wait_cycles(4);
+        deliver(0, 1, 1);
+      end
+      deliver(1, 100, 2);
+    join
+    check_core_reset_state();
+    rd_expect(ERRORS, expected, 32'hFFFF_FFFF, "ERRORS after the traffic across the core reset");
+    if (errors_next != errors_end) fail("steps of the ERRORS plan left");
   endtask
 
   task automatic check_core_reset_state();
@@ -1900,7 +2208,8 @@ module tucana_desp_tb;
   endtask
 
   // the read is accepted in the cycle in which rst_n falls, so it is open when the core enters reset
-  task automatic read_across_core_reset(input logic [15:0] address, input bit slverr_required);
+  task automatic read_across_core_reset(input logic [15:0] address, input bit slverr_required,
+                                       input logic [15:0] next_address, input logic [31:0] next_value);
     int n;
     bus_acquire();
     s_axi_araddr <= #(DRIVE_DELAY) address;
@@ -1928,7 +2237,7 @@ module tucana_desp_tb;
       if (s_axi_awready || s_axi_wready || s_axi_arready) fail("bus ready during the core reset");
     end
     // an access in the first bus cycle after the reset ends
-    s_axi_araddr <= #(DRIVE_DELAY) ID;
+    s_axi_araddr <= #(DRIVE_DELAY) next_address;
     s_axi_arvalid <= #(DRIVE_DELAY) 1'b1;
     s_axi_rready <= #(DRIVE_DELAY) 1'b1;
     rst_n <= #(DRIVE_DELAY) 1'b1;
@@ -1941,14 +2250,18 @@ module tucana_desp_tb;
     s_axi_arvalid <= #(DRIVE_DELAY) 1'b0;
     bus_wait = 0;
     do bus_tick("rvalid"); while (!s_axi_rvalid);
-    if (s_axi_rresp !== OKAY || s_axi_rdata !== id_value) fail("read in the first cycle after the core reset");
+    if (s_axi_rresp !== OKAY || s_axi_rdata !== next_value) begin
+      fail($sformatf("read of %04h in the first cycle after the core reset: %08h, expected %08h", next_address,
+                     s_axi_rdata, next_value));
+    end
     s_axi_rready <= #(DRIVE_DELAY) 1'b0;
     bus_busy = 1'b0;
     wr(ACQ_THRESHOLD, 32'h4321);
     rd_expect(ACQ_THRESHOLD, 32'h4321, 32'hFFFF, "write after the core reset");
   endtask
 
-  task automatic write_across_bus_reset(input logic [15:0] address, input logic [31:0] value);
+  task automatic write_across_bus_reset(input logic [15:0] address, input logic [31:0] value,
+                                       input logic [15:0] next_address, input logic [31:0] next_value);
     int n;
     bus_acquire();
     s_axi_awaddr <= #(DRIVE_DELAY) address;
@@ -1969,7 +2282,7 @@ module tucana_desp_tb;
     axi_rst_n <= #(DRIVE_DELAY) 1'b0;
     repeat (4) @(posedge axi_clk);
     if (s_axi_bvalid || s_axi_rvalid || s_axi_awready || s_axi_arready) fail("bus slave active during the bus reset");
-    s_axi_araddr <= #(DRIVE_DELAY) ID;
+    s_axi_araddr <= #(DRIVE_DELAY) next_address;
     s_axi_arvalid <= #(DRIVE_DELAY) 1'b1;
     s_axi_rready <= #(DRIVE_DELAY) 1'b1;
     axi_rst_n <= #(DRIVE_DELAY) 1'b1;
@@ -1983,7 +2296,10 @@ module tucana_desp_tb;
     s_axi_arvalid <= #(DRIVE_DELAY) 1'b0;
     bus_wait = 0;
     do bus_tick("rvalid"); while (!s_axi_rvalid);
-    if (s_axi_rresp !== OKAY || s_axi_rdata !== id_value) fail("read in the first cycle after the bus reset");
+    if (s_axi_rresp !== OKAY || s_axi_rdata !== next_value) begin
+      fail($sformatf("read of %04h in the first cycle after the bus reset: %08h, expected %08h", next_address,
+                     s_axi_rdata, next_value));
+    end
     s_axi_rready <= #(DRIVE_DELAY) 1'b0;
     bus_busy = 1'b0;
   endtask
@@ -2467,8 +2783,52 @@ module tucana_desp_tb;
     wr(LE_CTRL, 32'h0);
     deliver(0, 2 * PERIOD + 200, 1);
     rd_expect(ERRORS, 32'h08, 32'h1F, "dump dropped");
+    start_errors_plan(0);
+    expect_errors(DROP, 32'h1, "chain 0 dump dropped");
     wr(ERRORS, 32'h1F);
     rd_expect(ERRORS, 32'h0, 32'h1F, "ERRORS cleared");
+    expect_errors(WRITE, 32'h1F, "ERRORS after a write of 1F");
+    write_errors(32'h20);
+    dropped_dumps_by_chain();
+    access_against_events();
+  endtask
+
+  // DROPPED DUMPS OF EACH CHAIN
+  task automatic dropped_dumps_by_chain();
+    core_reset_pulse();
+    expect_errors(CORE_RESET, 32'h0, "ERRORS after the core reset");
+    hand_over_fast();
+    drop_dumps(1, "chain 0 dump dropped");
+    write_errors(32'h00);
+    write_errors(32'h40);
+    write_errors(32'h20);
+    write_errors(32'h08);
+    drop_dumps(2, "chain 1 dump dropped");
+    write_errors(32'h08);
+    write_errors(32'h40);
+    drop_dumps(3, "dumps of both chains dropped in one cycle");
+    write_errors(32'h7F);
+    if (errors_next != errors_end) fail("steps of the ERRORS plan left");
+  endtask
+
+  // SET AND CLEAR IN ONE CYCLE
+  // The dump sweep clears ERRORS[5] and ERRORS[3] in turn, each write leaving
+  // the other bit with a zero. For the symbol overflow, chain 0 runs with every
+  // loop gain zero, so that its code rate stays as loaded, and a full FIFO.
+  task automatic access_against_events();
+    sweep_access(32'h20, 7, 2, 0, "chain 0 dump dropped");
+    for (int n = 0; n < 7; n++) wr(REGFILE + 16'(4 * n), 32'h0);
+    wr(SYM_CFG, 32'h1);
+    cmd0_ready = 1'b0;
+    wr(LE_CTRL, 32'h1);
+    for (int n = 0; n < 8; n++) begin
+      deliver_to_end(0);
+      deliver(0, 1, 1);
+    end
+    wait_cycles(100);
+    rd_expect(CMD_LEVEL, 32'h8, 32'hF, "chain 0 FIFO full");
+    rd_expect(ERRORS, 32'h0, 32'h7F, "ERRORS with a full FIFO");
+    sweep_access(32'h02, 10, 1, 3, "chain 0 symbol overflow");
   endtask
 
 endmodule
