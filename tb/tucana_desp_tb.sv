@@ -968,7 +968,7 @@ module tucana_desp_tb;
 
   longint slot_accept;          // accepting edge less the bus edge before the slot
   longint slot_cycle;           // CYCLE read in the slot less that bus edge
-  int     ranging_lag;          // rng0_phase update of the period-end sample less its strobe
+  int     ranging_lag;          // edges from the one that takes the period-end sample to its rng0_phase
 
   task automatic slot_access(input longint anchor, input logic [15:0] address, input bit write,
                              input logic [31:0] value, output logic [31:0] data);
@@ -1022,12 +1022,11 @@ module tucana_desp_tb;
     logic [25:0] previous;
     deliver_on_edge(0, due, "period-end sample");
     previous = rng0_phase;
-    lag = 0;
     do begin
       @(negedge clk);
-      lag++;
-      if (lag > 64) fail("rng0_phase does not show the period-end sample");
+      if (cycle > due + 64) fail("rng0_phase does not show the period-end sample");
     end while (rng0_phase === previous);
+    lag = int'(cycle - due);
     if (rng0_phase[25:8] % 1023 != 1022) begin
       fail($sformatf("rng0_phase %07h of the period-end sample is not in the last chip of a period", rng0_phase));
     end
@@ -1107,7 +1106,7 @@ module tucana_desp_tb;
       end
     end
     calibrate_slot(data);
-    $display("axi: %s meets the access in the slot with its strobe %0d cycles from the accepting edge, shown on rng0_phase %0d cycles after the strobe",
+    $display("axi: %s meets the access in the slot when the period-end sample is taken %0d edges from the accepting edge and shown on rng0_phase %0d edges later",
              what, high, ranging_lag);
   endtask
 
