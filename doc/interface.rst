@@ -134,6 +134,7 @@ Either access gets SLVERR if it was accepted when the core domain entered reset.
 Reads of write-only registers return zero.
 
 A read and a write that are both pending at the core are served write first, so a read of an address written in the same cycle returns the new data.
+With no other access in progress, a register read and a register write reach the core the same number of core cycles after the bus edge that accepts them. A read returns the register as it stands at the start of that core cycle, and a write takes effect at its end, together with any event of the same cycle (section Error flags).
 Accesses to a memory wait for the memory's datapath users and are never dropped.
 The response latency is not fixed.
 
