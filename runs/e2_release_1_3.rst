@@ -237,5 +237,32 @@ Checks of the change
 
 * ``signoff run signoff/tucana_desp_eco.toml -D layout=build/eco/r13 -D base=build/eco/sp1_base --only frozen`` (fr13): ``PASS frozen 13 of 13 items``, the netlist differing from sp1's at the 28 cells under ``except`` and nowhere else. A first run with the eight rewired registers named without their ``$_DFF_PP0_`` suffix failed, as names that match no change.
 * Sign-off of r13 with the 1.3 RTL resynthesized as ``files.synth`` (t13, ``--only`` every check but the function checks, frozen, rebuilt, faults and record): 20 checks passed. ``equiv`` compared the ECO netlist with the resynthesized RTL in 32 s and ``rtl`` with the RTL itself, and each matched the spare flip-flops with the registers ``dump_dropped_chain[1:0]`` and ``errors[6:5]`` unaided. ``power`` and ``ir`` stopped because the workload run, then still on release 1.2's bench, read ``ID`` as ``0x54440200`` where it expected ``0x54440100``: the ECO netlist gives the new version. ``goals`` followed from power.
+* In t13 the design's worst setup slack was 0.978 ns against release 1.2's 0.993 ns (so13), on the same path, bus address bit 1 to read-data register 23. Of the 15 ps, 11 ps are in the buffer ``rebuffer5572``, which drives the long wire from the read mux to that register. The change put no load on that net; the rerouted read-data nets of bits 5, 6, 8 and 9 take the same route to the bridge, so coupling to them is the likely cause, which we did not isolate. Hold stayed at 0.054 ns.
+* Function checks of r13 with the bench of interface version 2 (f13, in a clone at the bench's commit ``c731866`` with the layout built by ``make gds``): bench, coverage, power (16.62 mW), IR drop and gate-level simulation of every run on the resynthesized netlist and on the ECO netlist from random starts passed, 24 of 24.
 * ``make spare-check SPARE_EDITS=eco/release_1_3.txt`` on r13's DEF: passed, 20 spares in use in four groups, no register beyond 150 um of a whole group, worst 144.5 um as before the change, 19 whole groups left free to use.
 * The scan shift and floorplan checks count the four flip-flops apart, as spare flip-flops that carry an ECO's logic, and the chains keep their 8,039 members.
+
+The bench of interface version 2
+--------------------------------
+
+The bench (``tb/tucana_desp_tb.sv``) and its case data were changed for the new function, from the interface document and the model, and every earlier check stayed; only the expected ``ID`` moved from version 1 to 2.
+The model (``model/tucana_model.py``) now holds ``ID`` and ``ERRORS`` at register level: the version field, the seven bits and their events, the update in which an event wins over a clear in the same core cycle, and the two resets.
+``tests/cases/generate.py`` writes ``errors_plan.hex`` from it, with the expected ``ERRORS`` after each step, and ``errors_search_*`` and ``errors_sums_*`` for handovers of both chains at the largest code rate.
+
+* Every run compares ``ID`` in full with the model's value for its lane count.
+* The axi run drops a dump of each chain in turn, with the engine halted, and checks that each sets its own bit and ``ERRORS[3]`` and never the other chain's bit (``0x28``, then ``0x48``), that dumps of both chains in one cycle set ``0x68``, and that writes of ``0x00``, ``0x40``, ``0x20``, ``0x08`` and ``0x7F`` clear the ones and keep the zeros.
+* The axi run then moves chain 0's period-end sample by single cycles around a read or a write of ``ERRORS`` at a fixed bus slot. The reads find the offset at which the event falls in the access's own core cycle, and at that offset and two cycles either side reads and writes must match the model: a write in the cycle of the event leaves the flag set, and one a cycle later clears it. Each trial also checks from the ports that the handshake edge, the sample's appearance in ``rng0_phase`` and a ``CYCLE`` read in the slot stay the same. This is done for ``ERRORS[5]`` with ``ERRORS[3]``, and, with a full symbol FIFO, for ``ERRORS[1]``.
+* The resets run takes ``ERRORS[5]`` and ``ERRORS[6]`` across a bus reset with a write accepted before it and chain 0's dropped dump inside it (kept, ``0x68``), and across a core reset with a read accepted at it and chain 0's period end due inside it (cleared, and the dump sets nothing), each with samples on both chains and a read of ``ERRORS`` in the first bus cycle after the reset.
+
+The test of a set meeting a clear relies on a register read and a register write accepted at the same bus edge reaching the core in the same core cycle, which the interface document now states (section Configuration bus).
+Ten faulty copies of the RTL, made in a scratch folder, each failed the axi or the resets run in the four-state simulator: a clear that wins (for every bit, for the old bits, or for ``ERRORS[1]`` alone), ``ID`` at version 1, the chain bits swapped, missing or a cycle late, the bits kept over a core reset, a write of zero that clears, and a bus reset that clears.
+
+Sign-off's bench run (``build/signoff/bench13`` at ``4dc0321``, on a loaded machine) took 26.0 s for the twelve runs, 2,179,852 cycles against 2,101,304 before (+3.7%); the axi run grew from 24,938 to 87,772 cycles and the resets run from 21,478 to 37,192.
+Coverage stayed at 98.9% of lines (1,808 of 1,828) and 98.0% of branches (725 of 740), with the same uncovered list.
+
+Mutants (mut13, at ``c731866``): 25 of 30 caught against a bar of 26, and 20 of 20 in control logic, with the same five survivors as release 1.2 (12, 15, 20, 22 and 24; ``signoff/pending``).
+``make survivor-proof`` passed on this RTL in 19 s.
+The draw holds, as its mutant 13, the loss of the reset of the correlator's dump-data register, which release 1.1's trial draw m13_tm had found uncaught; the sign-off proved that it changes no output.
+A copy with that reset removed by hand also passed all twelve runs in four states, where the register starts unknown.
+No port can show it: the register loads through its own clock gate on the edge that ends a period, the edge on which ``dump_valid`` rises, and holds until the next period end; the loop engine reads it only in the first six words of that chain's loop program, which starts two cycles after an accepted dump from a waiting flag that a core reset clears.
+After any reset it is therefore loaded before it is read.

@@ -919,6 +919,83 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - 0
      - 927,044
      - :doc:`spc1_spare_check_eco`
+   * - eco_a to eco_h
+     - ``6dbe2b2``, a copy of sp1
+     - metal-only ECO of release 1.3 with nine sets of spare groups, compared by edited-path slack and reach; every one routed clean
+     - 48,295
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 927,044
+     - :doc:`e2_release_1_3`
+   * - r13
+     - ``a06ff03``, a copy of sp1
+     - metal-only ECO of ``eco/release_1_3.txt``: 20 spares and 8 rewired registers, 50 nets routed again, no router violation, edited endpoints setup at least 1.585 ns and hold at least 0.293 ns in the stage's timing
+     - 48,295
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 927,044
+     - :doc:`e2_release_1_3`
+   * - fr13
+     - ``a06ff03``, r13 against sp1
+     - sign-off ``--only frozen`` of the ECO configuration: PASS, 13 of 13, 28 cells under except
+     - 48,295
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`e2_release_1_3`
+   * - t13
+     - ``a06ff03``, r13 with the 1.3 RTL resynthesized
+     - sign-off of every check but function, frozen and record: 20 passed, power and IR stopped on the old bench's ID
+     - 48,295
+     - +0.978
+     - 0.00
+     - +0.054
+     - 0
+     - 0
+     - 927,044
+     - :doc:`e2_release_1_3`
+   * - f13
+     - ``93a4361`` (bench ``c731866``), release layout of ``make gds``
+     - sign-off lock, design, bench, coverage, gatesim, power and IR: all passed, gate-level simulation 24 of 24 on the ECO netlist, power 16.62 mW
+     - 48,295
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`e2_release_1_3`
+   * - drc_extra4
+     - ``a06ff03``, r13's GDS
+     - DRC with the kit's extra rules: 862 rules, no marker, 41.6 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`e2_release_1_3`
+   * - mut13
+     - ``c731866``, bench of interface version 2
+     - sign-off mutants: 25 of 30 (bar 26) and 20 of 20 in control logic, the same five survivors as release 1.2; the draw's mutant 13, the lost reset of the correlator's dump data, proved to change no output
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`e2_release_1_3`
    * - rb13
      - ``1b38a38``, empty build folder
      - release 1.3's layout: release 1.2's base from ``67996f9``, sp1's routed DEF byte for byte, then the metal-only ECO of the trial list with its GDS; frozen comparison 14 of 14
