@@ -9,6 +9,7 @@ Its views and the integration trial were made from the same database at commit `
 Figures marked release 1.1 come from its layout, d10 (RTL ``9fc4844``, flow ``8f7a69b``), and its sign-off run so11; its views and the trial on them were made from a build of ``8f7a69b`` whose routed DEF equals so11's, and so11 rebuilt the views and passed their check.
 Release 1.1's first layout, c2e, is described in record w2_clock_latency.
 Figures marked release 1.2 come from its layout, sp1 (RTL ``9fc4844``, flow ``988da6c``), whose views and trial were made from a build of that flow, and from its sign-off run so13, a fresh-clone build of release 1.2 that gave the same routed DEF.
+Figures marked release 1.3 come from its layout, release 1.2's sp1 with the metal-only ECO of ``eco/release_1_3.txt`` (RTL ``f349797``), and from its sign-off run so14, a fresh-clone build of release 1.3.
 
 Releases
 --------
@@ -32,17 +33,37 @@ Releases
      - 15.57 mW
      - none
    * - 1.2
-     - the README's commit
+     - ``67996f9``
      - not signed off: the mutant score is open
      - 16.62 mW
      - 76 groups
+   * - 1.3
+     - the README's commit
+     - not signed off: the mutant score is open
+     - 16.62 mW
+     - 76 groups, 20 cells of four groups in use
 
-Chip integration should take release 1.2.
-The three releases have the same function, ports, pins, outline, clocks and margins, and the same set of views, so the chip sees no difference but in the models' figures.
+Chip integration should take release 1.3.
+It is release 1.2 with interface version 2, whose two error flags tell the firmware which chain dropped a dump, and it changes nothing else that the chip sees: its LEF is release 1.2's byte for byte, and its timing models are within 2 ps of release 1.2's.
+Its base layers are release 1.2's, so a chip that has taken release 1.2 can take release 1.3 as a change of the metal masks.
+Releases 1.0 to 1.2 have the same function, ports, pins, outline, clocks and margins, and the same set of views, so the chip sees no difference among them but in the models' figures.
 Release 1.0 is the only one signed off, but it takes 26.56 mW against the limit of 20.0 mW that release 1.1 was built for.
 Releases 1.1 and 1.2 meet that limit and pass every check of the sign-off but the mutant score, which measures how well the bench catches planted faults in the RTL and says nothing of the layout.
 Its one undecided mutant is shown not to change any output of the register file by the project's own proof (record sv1_survivor12_proof).
 Release 1.2 adds spare cells for metal-only fixes, so that a fault found after the base masks are made does not need a new base.
+
+What release 1.3 changes for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The register map. ``ERRORS[5]`` and ``ERRORS[6]`` flag a dropped tracking dump of chain 0 and chain 1, and ``ID[15:8]`` reads 2 (*Tucana-DESP interface*, sections Registers and Error flags). Firmware that must run on both versions reads ``ID`` first.
+* The timing models, built again from the changed layout. No arc moved by more than 1.9 ps at the slow corner and 0.8 ps at the fast one, and the clock insertion figures below are release 1.2's to within 1 ps. The models' SDC takes the port budgets against another register of the same mean clock arrival (the constraints pick it), with the same budgets.
+
+What it does not change:
+
+* the LEF: pins, their shapes and layers, the outline, the keep-out and the obstructions, byte for byte;
+* the ports, their function other than the two registers above, the clocks and their margins, the reset and bus behaviour;
+* the scan chains, their lengths and order, and ``scan_en`` and ``test_mode``. The four flip-flops of the change are outside the chains (specification, section Floorplan, Spare cells);
+* the supply pins and grid, and every base layer. Only routing layers up to Metal5 and their vias change, on the 50 nets that the change routed again.
 
 Clocks
 ------
@@ -54,7 +75,7 @@ Clocks
 
 The macro's clock trees start at its pins.
 The timing models give their insertion delay as the clock tree path of ``clk`` and ``axi_clk``.
-The figures below are the models of f3 (release 1.0), release 1.1 and release 1.2 as the view check times them, with an ``sg13g2_buf_4`` at the pin and without derate:
+The figures below are the models of f3 (release 1.0), release 1.1, release 1.2 and release 1.3 as the view check times them, with an ``sg13g2_buf_4`` at the pin and without derate:
 
 .. list-table::
    :header-rows: 1
@@ -75,6 +96,10 @@ The figures below are the models of f3 (release 1.0), release 1.1 and release 1.
      - release 1.2
      - 1.089 to 1.773 ns
      - 0.463 to 0.757 ns
+   * -
+     - release 1.3
+     - 1.090 to 1.773 ns
+     - 0.463 to 0.757 ns
    * - ``axi_clk``
      - f3
      - 1.745 to 1.798 ns
@@ -87,11 +112,16 @@ The figures below are the models of f3 (release 1.0), release 1.1 and release 1.
      - release 1.2
      - 1.645 to 1.741 ns
      - 0.712 to 0.757 ns
+   * -
+     - release 1.3
+     - 1.645 to 1.741 ns
+     - 0.712 to 0.757 ns
 
 Release 1.1's latest registers are within 0.04 ns of release 1.0's at both corners, and its earliest SRAM clock pin up to 0.044 ns earlier, so a chip tree balanced to release 1.0's models is off by at most that much on release 1.1; the chip's timing with release 1.1's models must still confirm it.
 Release 1.2's ``clk`` tree is within 0.04 ns of release 1.1's at both corners.
 Its ``axi_clk`` tree, built again around the placement with the spare cells, has six levels against five and reaches the registers up to 0.11 ns earlier at the slow corner and 0.05 ns earlier at the fast one.
 A chip tree balanced to release 1.1's models is therefore off by up to 0.11 ns on the bus clock, and the chip's timing must use release 1.2's models.
+Release 1.3 keeps release 1.2's trees, since its change touches no clock net, and its figures are release 1.2's to within 1 ps; the chip's timing should still use release 1.3's models.
 Release 1.1's first layout, c2e, had clocked the registers up to 0.29 ns later; the clock tree's cells were changed to bring the delay back (record w2_clock_latency).
 Its tree has nine levels at the tree builder's count, against ten for f3.
 
@@ -361,6 +391,7 @@ On release 1.1's views the trial passed as well, with all 246 pins connected, no
 Its worst slacks were 5.843 ns of setup (command and ranging) and 0.419 ns of hold (bus) at the slow corner, and 0.141 ns of hold (bus) at the fast corner.
 On release 1.2's views it passed again in 14 s, with all 246 pins connected, no routing violation or wiring fault, and the same feed points (545 VDD, 536 VSS).
 Its worst slacks were 6.101 ns of setup (command and ranging) and 0.423 ns of hold (bus) at the slow corner, and 0.143 ns of hold (bus) at the fast corner.
+On release 1.3's views, made from the ECO layout, it passed with the same figures: 246 pins connected, no routing violation or wiring fault, the same feed points, and the same worst slacks to the picosecond.
 
 On f3's views the trial passed in under 2 s.
 Every one of the 246 signal pins was connected, with 0 routing violations, 0 pins reached through obstructions and 0 wiring faults.

@@ -1007,3 +1007,58 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - 0
      - 927,044
      - :doc:`rb13_release_layout`
+   * - so14
+     - ``cb984f6``, fresh clone
+     - make signoff of release 1.3: SIGNOFF OPEN (mutants), MAKE SIGNOFF 18 passed, 1 failed; frozen 13 of 13; recorded; power 16.62 mW
+     - 48,295
+     - +0.978
+     - 0.00
+     - +0.054
+     - 0
+     - 0
+     - 927,044
+     - :doc:`release_1_3`
+   * - rel6
+     - ``cb984f6``, fresh clone
+     - sign-off ``--release``: SIGNOFF FAIL on mutants alone, 29 passed, record 18 of 18
+     - 48,295
+     - +0.978
+     - 0.00
+     - +0.054
+     - 0
+     - 0
+     - 927,044
+     - :doc:`release_1_3`
+   * - ci13
+     - ``cb984f6``, fresh clone, empty HOME
+     - ``.ci/run``: 18 passed, 0 failed in 21.2 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`release_1_3`
+   * - rb10x
+     - ``389f173``, fresh clone
+     - release 1.0 built again to GDS: the same routed DEF as rb10
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`release_1_3`
+   * - rb11x
+     - ``45c1dc6``, fresh clone
+     - release 1.1 built again to GDS: the same routed DEF as rb11
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`release_1_3`

@@ -7,11 +7,11 @@ tucana_desp,core_area_um2,2.96074e+06
 tucana_desp,die_area_um2,3.03616e+06
 tucana_desp,excepted_endpoints,8
 tucana_desp,exceptions,6
-tucana_desp,hold_slack_ns,0.053428
+tucana_desp,hold_slack_ns,0.053732
 tucana_desp,max_delays_ns,2
 tucana_desp,period_ns,8.333
-tucana_desp,power_mw,16.6182
-tucana_desp,setup_slack_ns,0.992808
-tucana_desp,synth_cells,38243
-tucana_desp,timed_endpoints,49418
-tucana_desp,wire_length_um,3.62418e+06
+tucana_desp,power_mw,16.6201
+tucana_desp,setup_slack_ns,0.978133
+tucana_desp,synth_cells,38170
+tucana_desp,timed_endpoints,49434
+tucana_desp,wire_length_um,3.62975e+06
