@@ -391,7 +391,7 @@ On release 1.1's views the trial passed as well, with all 246 pins connected, no
 Its worst slacks were 5.843 ns of setup (command and ranging) and 0.419 ns of hold (bus) at the slow corner, and 0.141 ns of hold (bus) at the fast corner.
 On release 1.2's views it passed again in 14 s, with all 246 pins connected, no routing violation or wiring fault, and the same feed points (545 VDD, 536 VSS).
 Its worst slacks were 6.101 ns of setup (command and ranging) and 0.423 ns of hold (bus) at the slow corner, and 0.143 ns of hold (bus) at the fast corner.
-On release 1.3's views, made from the ECO layout, it passed with the same figures: 246 pins connected, no routing violation or wiring fault, the same feed points, and the same worst slacks to the picosecond.
+On release 1.3's views, made from the ECO layout by so14, it passed with the same figures: 246 pins connected, no routing violation or wiring fault, the same feed points, and the same worst slacks to the picosecond (6.101 ns of setup and 0.423 ns of hold at the slow corner, 0.143 ns of hold at the fast corner).
 
 On f3's views the trial passed in under 2 s.
 Every one of the 246 signal pins was connected, with 0 routing violations, 0 pins reached through obstructions and 0 wiring faults.
