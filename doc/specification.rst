@@ -629,6 +629,7 @@ The overrun has two causes:
 
 Release 1.1 put 664 registers that had an enable mux behind clock gates, which drops the muxes: it synthesizes to 38,243 cells and routes to 47,791 (layout d10, the layout of release 1.1, whose clock tree has 1,840 cells).
 Release 1.2 adds 912 spare cells in the layout (section Floorplan, Spare cells) to the same netlist and routes to 48,295 (layout sp1, whose clock tree has 1,915 cells).
+Release 1.3's RTL synthesizes to 38,170 cells, but its layout is sp1 with 20 of the spare cells put to use in the metal layers, so it still routes to 48,295 cells.
 
 Nothing was padded to reach a size, and no function was cut to meet one.
 The synthesized counts of the frozen RTL come from ``build/synth/units.rpt``, the placed and routed ones from ``make layout-figures`` on run f3's placed and routed DEF.
