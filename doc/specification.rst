@@ -806,7 +806,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 Release 1.1 changed only the clocking of registers, for power, each change with its reason from the power report of release 1.0 (record w0_power_baseline): the register file's selects behind one gate (``ccafef8``), the SRAM wrappers' read registers behind gates (``43750d7``), and gates on the enables of the peak tracker, the acquisition bus read data, the sample counters and the loop engine's handover and count registers (``9fc4844``).
 Function, ports and registers are unchanged, and the bench, which is locked at release 1.0, passes on the new RTL unchanged.
 
-Release 1.3 (RTL ``f349797``) changes the function for the first time since release 1.0, at the request for per-chain dump-drop flags: ``ERRORS[5]`` and ``ERRORS[6]`` and interface version 2 (*Tucana-DESP interface*, section Error flags).
+Release 1.3 (RTL ``f349797``) changes the function for the first time since release 1.0, so that firmware learns which chain dropped a dump: ``ERRORS[5]`` and ``ERRORS[6]`` and interface version 2 (*Tucana-DESP interface*, section Error flags).
 Its layout keeps release 1.2's base layers, and the change is wired in the metal layers with spare cells (section Floorplan, Spare cells).
 The bench was changed with it, keeping every earlier check.
 
