@@ -54,6 +54,7 @@ Every own step passed: sign-off's frozen comparison with the base (13 of 13, the
 so14 recorded its figures in ``runs/signoff.csv``.
 
 ci13 passed all 18 steps on a machine that two sign-off runs loaded at the same time; the function step took 824 s of it.
+ci14 ran ``.ci/run`` again the same way on ``de14f6f``, which changes only documents and the pending row's wording after ``cb984f6``: 18 passed, 0 failed in 19.8 minutes.
 
 Figures
 -------

@@ -1040,6 +1040,17 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - -
      - -
      - :doc:`release_1_3`
+   * - ci14
+     - ``de14f6f``, fresh clone, empty HOME
+     - ``.ci/run``: 18 passed, 0 failed in 19.8 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`release_1_3`
    * - rb10x
      - ``389f173``, fresh clone
      - release 1.0 built again to GDS: the same routed DEF as rb10
