@@ -213,7 +213,8 @@ Discriminator, three cycles, result on W2: ``ABSSUM`` gives ``sat32(|a| + |b|)``
 
 Write timing.
 An ALU operation reads its operands and writes its result in the same cycle, so a dependent ALU operation can issue in the next cycle.
-The issue stage decodes register numbers a cycle ahead into registered one-hot read selects and write enables, replicated per bit slice, so no select fan-out sits in the loop.
+The issue stage decodes register numbers a cycle ahead into registered one-hot read selects and write enables, so no decode sits in the loop.
+From release 2.0 each select has one flip-flop, whose 32 loads the layout's buffers share (section RTL freeze).
 Saturation is one mux level on the write data.
 Each register-file entry has its own clock gate, enabled by its write enables.
 

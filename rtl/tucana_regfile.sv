@@ -23,7 +23,7 @@ module tucana_regfile (
   localparam int ENTRIES = 32;
   localparam int PORTS_R = 4;
   localparam int PORTS_W = 3;
-  localparam int SLICES  = 4;
+  localparam int SLICES  = 1;
   localparam int SLICE_BITS = 32 / SLICES;
 
   // SELECT DECODE
@@ -88,9 +88,9 @@ module tucana_regfile (
   end
 
   // SLICES
-  // Each slice has its own copy of the registered selects, so a select bit
-  // drives the eight bits of one slice and no buffer tree sits between the
-  // select flip-flops and the read and write muxes.
+  // Each slice has its own copy of the registered selects. One slice is
+  // enough: with four, the layout still put a buffer behind almost every
+  // select flip-flop, and the 672 copies were 5% of the standard-cell area.
   logic [ENTRIES-1:0][31:0] entry_q;
   logic [ENTRIES-1:0]       gate_enable_q;
   logic [ENTRIES-1:0]       entry_clk;

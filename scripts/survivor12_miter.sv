@@ -11,7 +11,7 @@ module survivor12_miter (
 
   localparam int ENTRIES = 32;
   localparam int PORTS_R = 4;
-  localparam int SLICES  = 4;
+  localparam int SLICES  = 1;
 
   logic [3:0][31:0] read_data_reference;
   logic [3:0][31:0] read_data_mutant;
