@@ -361,6 +361,75 @@ set_dont_touch [get_nets $tree_nets]
 repair_design -case_ports
 unset_dont_touch [get_cells $tree_buffers]
 unset_dont_touch [get_nets $tree_nets]
+
+# SRAM TIE CELLS
+# The repair gives every constant pin of an SRAM a tie cell of its own (820 in
+# layout b0). Ties whose only load is one pin of a macro are merged along its
+# edge, up to SRAM_TIE_FANOUT pins within SRAM_TIE_SPAN, and later repairs
+# leave them.
+set tie_groups [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_tie* $master] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set net NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [llength [$net getBTerms]] || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+    continue
+  }
+  set pin [lindex $loads 0]
+  set box [$pin getBBox]
+  dict lappend tie_groups [list [[$pin getInst] getName] $master] \
+    [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst $pin]
+}
+set span [expr {round($::env(SRAM_TIE_SPAN) * $dbu)}]
+set ties_before 0
+set ties_after 0
+dict for {key pins} $tie_groups {
+  set pins [lsort -integer -index 0 [lsort -integer -index 1 $pins]]
+  set group {}
+  foreach entry [concat $pins [list {}]] {
+    if {[llength $group] && ($entry eq {} || [llength $group] == $::env(SRAM_TIE_FANOUT)
+        || abs([lindex $entry 0] - [lindex $group 0 0]) + abs([lindex $entry 1] - [lindex $group 0 1]) > $span)} {
+      set keep [lindex $group [expr {[llength $group] / 2}] 2]
+      set keep_net [[lindex $group [expr {[llength $group] / 2}] 3] getNet]
+      foreach member $group {
+        lassign $member x y tie pin
+        incr ties_before
+        if {$tie eq $keep} {
+          continue
+        }
+        set old_net [$pin getNet]
+        $pin disconnect
+        $pin connect $keep_net
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $old_net
+      }
+      $keep setDoNotTouch 1
+      $keep_net setDoNotTouch 1
+      incr ties_after
+      set group {}
+    }
+    if {$entry ne {}} {
+      lappend group $entry
+    }
+  }
+}
+puts "SRAM tie cells: $ties_before merged into $ties_after"
 detailed_placement
 check_placement
 estimate_parasitics -placement

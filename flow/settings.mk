@@ -84,7 +84,13 @@ DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13
   sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 \
   sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 FANOUT_TREE_SIZE = 8
-FANOUT_TREE_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# The leaves of the reset and scan-enable trees drive eight pins a few microns
+# away, which sg13g2_buf_1 does well inside the slew limit. With sg13g2_buf_4
+# leaves the trees were 34,586 um2 in the baseline layout b0, and sg13g2_buf_1
+# leaves saved 22,300 um2 of standard-cell area at the same setup slack (x3a).
+FANOUT_TREE_BUFFERS = sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+SRAM_TIE_FANOUT = 8
+SRAM_TIE_SPAN = 40
 SRAM_READ_MACROS = ^u_ctrl[./]u_(history|code)[./]
 SRAM_OUTPUT_REACH = 200
 SRAM_OUTPUT_BUFFER = sg13g2_buf_4
