@@ -363,3 +363,28 @@ drc-extra:
 	@sed 's/^extra_rules = false$$/extra_rules = true/' signoff/tucana_desp.toml > $(DRC_EXTRA_CONFIG)
 	@grep -qx 'extra_rules = true' $(DRC_EXTRA_CONFIG) || { echo "DRC EXTRA FAIL: no extra_rules setting to turn on"; exit 1; }
 	signoff run $(DRC_EXTRA_CONFIG) $(if $(DRC_EXTRA_LAYOUT),-D layout=$(DRC_EXTRA_LAYOUT)) --only drc -j 4 --out $(DRC_EXTRA_OUT)
+
+# AREA BY CAUSE
+# Standard-cell area of a layout folder by unit, with what the layout adds by
+# cause and stage, and the function area (all less the spares)
+AREA_LAYOUT_DIR ?= $(LAYOUT_DIR)
+AREA_NETLIST ?= $(SYNTH_OUT)/tucana_desp.v
+AREA_REPORT = $(CHECKS_DIR)/area/$(notdir $(AREA_LAYOUT_DIR)).txt
+
+area-report:
+	@mkdir -p $(dir $(AREA_REPORT))
+	@SC_LEF=$(SC_LEF) python3 scripts/area_report.py $(AREA_LAYOUT_DIR) $(AREA_NETLIST) > $(AREA_REPORT); \
+	status=$$?; cat $(AREA_REPORT); exit $$status
+
+# The report must fail on a folder that lacks a stage
+area-report-bad:
+	@rm -rf $(CHECKS_DIR)/area/bad && mkdir -p $(CHECKS_DIR)/area/bad
+	@for stage in $(AREA_LAYOUT_DIR)/*.def; do ln -s $$(realpath $$stage) $(CHECKS_DIR)/area/bad/; done
+	@rm -f $(CHECKS_DIR)/area/bad/11_clock_tree.def
+	@if SC_LEF=$(SC_LEF) python3 scripts/area_report.py $(CHECKS_DIR)/area/bad $(AREA_NETLIST) > $(CHECKS_DIR)/area/bad.txt; then \
+	  echo "AREA REPORT BAD FAIL: the report passed without the clock-tree stage"; exit 1; fi
+	@grep "^AREA REPORT FAIL: no layout .*11_clock_tree.def" $(CHECKS_DIR)/area/bad.txt \
+	  || { echo "AREA REPORT BAD FAIL: the report failed for another reason"; tail -n 3 $(CHECKS_DIR)/area/bad.txt; exit 1; }
+	@echo "AREA REPORT BAD PASS: the report failed without the clock-tree stage"
+
+.PHONY: area-report area-report-bad
