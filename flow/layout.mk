@@ -8,7 +8,7 @@ FINAL = $(LAYOUT_DIR)/$(DESIGN_NAME)
 PLATFORM_SETTINGS = PLATFORM_DIR KIT_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES \
   PLACE_SITE DESIGN_NAME SDC_FILE CONSTRAINT_CHECK FLOW_DIR
 FLOORPLAN_SETTINGS = SYNTH_NETLIST_FILES DIE_AREA CORE_AREA
-FLOORPLAN_CHECK_SETTINGS = CORE_UTILIZATION ROUTED_CELL_AREA
+FLOORPLAN_CHECK_SETTINGS = CORE_UTILIZATION ROUTED_CELL_AREA DIE_ASPECT
 KEEPOUT_SETTINGS = KEEPOUT_WIDTH KEEPOUT_HEIGHT KEEPOUT_HALO
 MACRO_SETTINGS = MACRO_CHANNEL MACRO_PLACE_HALO SAMPLE_GAP CLUSTER_PATTERN CLUSTER_DENSITY CODE_CORNER_REACH CODE_CORNER_DENSITY
 PIN_SETTINGS = IO_PLACER_H IO_PLACER_V PIN_EDGE_CLEARANCE
@@ -194,6 +194,23 @@ layout-check-routed: $(LAYOUT_DIR)/reports/floorplan_check_routed.txt
 layout-picture: $(LAYOUT_DIR)/placed.png
 layout: layout-reports layout-check layout-check-bad layout-picture
 FORCE:
+
+# OUTLINE
+# Derived from a routed layout by the rule of the specification, section RTL
+# freeze. The check must also fail on a layout that is not routed.
+OUTLINE_LAYOUT ?= $(FINAL).def
+
+outline:
+	python3 scripts/derive_outline.py $(OUTLINE_LAYOUT)
+
+outline-bad: $(LAYOUT_DIR)/9_global_place.def
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@if python3 scripts/derive_outline.py $< > $(LAYOUT_DIR)/logs/outline_bad.log 2>&1; then \
+	  echo "OUTLINE BAD FAIL: an outline was derived from a placed layout"; exit 1; fi
+	@grep "^OUTLINE FAIL: .* is not routed" $(LAYOUT_DIR)/logs/outline_bad.log \
+	  || { echo "OUTLINE BAD FAIL: the derivation failed for another reason"; tail -n 3 $(LAYOUT_DIR)/logs/outline_bad.log; exit 1; }
+
+.PHONY: outline outline-bad
 
 # IR-DROP FEED POINTS
 # Regenerated from the final DEF; the committed copy must match it
