@@ -1,0 +1,99 @@
+Building and testing Tucana-DESP
+================================
+
+The Makefile in the repository's root builds the macro from its RTL, lays it out, checks it and runs the sign-off.
+Every output goes to ``build/``, which may be a link to a cache folder, and each stage is redone only when the content of its inputs changes.
+The tools that each step runs are listed in *Tools*, section Steps.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make ci``
+     - The test command: sign-off's lock, design, bench, coverage and mutant checks on this commit's RTL, release 1.2's layout through global placement (the base of release 1.3's layout) with its floorplan check, equivalence of its placed netlist with release 1.2's RTL, its spare cells placed and checked, the survivor-12 proof, sign-off's early checks on the placed DEF, the project's own checks, each with its bad cases, and then release 1.3's whole layout (the base to GDS with its byte check, and the ECO) with the spare check of the edit list and sign-off's frozen comparison. The last line counts passed and failed steps. The mutant score stands on the pending list (*Tucana-DESP releases*, section Release 1.3), so the function step passes with it open.
+   * - ``make synth``
+     - Synthesis at the slow corner, with cell counts by unit in ``build/synth/units.rpt``
+   * - ``make layout``
+     - The base's floorplan and placement in ``build/layout/``, with reports, the floorplan check and the picture. With ``LAYOUT_DIR=build/exp/NAME``, floorplan, grid, scan and placement of this commit's netlist from scratch
+   * - ``make gds``
+     - Release 1.3's layout in ``build/layout/``: release 1.2's layout built from its commit and held to its routed DEF, then the metal-only ECO of ``RELEASE_EDITS`` on it, with its GDS (*Tucana-DESP releases*, section Release 1.3's layout). With ``LAYOUT_DIR=build/exp/NAME``, repair, spare cells, clock trees, routing, the ECO stage, fill and GDS from scratch
+   * - ``make base base-check-bad``
+     - Release 1.2's layout from its commit's sources in ``build/base/1.2/``, held to the SHA-256 of sp1's routed DEF, then the check seen failing on the DEF with one byte changed
+   * - ``make base-equiv``
+     - Equivalence of the base's placed netlist with release 1.2's RTL
+   * - ``make eco-frozen``
+     - Sign-off's frozen comparison of the ECO in ``build/layout`` with its base
+   * - ``make signoff``
+     - From a clean checkout: synthesis of this commit's RTL, release 1.3's layout with its GDS and views, the whole sign-off run, the ECO's frozen comparison and the project's own checks (scan shift, reset, floorplan and utilisation, spare cells, SRAM read registers, MAC write targets, the survivor-12 proof and its equivalence check, views, worst paths, supply current density), ending with one line that counts them; outside CI
+   * - ``make views``
+     - LEF, timing models, netlist, parasitics and constraints for chip integration in ``build/views/``
+   * - ``make views-check views-check-bad``
+     - The views held against the layout, the abstract's L-shaped outline and open keep-out, and the slow and fast models against flat timing, then each check seen failing on faulty copies
+   * - ``make integration-trial``
+     - A stand-in chip top from the views alone, routed and timed against the port budgets; outside CI
+   * - ``make signoff-parasitics``
+     - Sign-off's extraction of the routed layout in ``build/layout``, one SPEF a corner in ``build/signoff_par``
+   * - ``make routed-reports``
+     - On the routed layout as it stands: the worst paths of each clock, the integrator loop and each SRAM read (``make worst-paths``), the distance from each SRAM read pin to its register (``make sram-outputs``) and the pictures by unit (``make unit-pictures``). ``make worst-paths-bad`` and ``make sram-outputs-bad`` show the two checks failing
+   * - ``make spare-check spare-check-bad``
+     - The spare cells of ``SPARE_LAYOUT`` (by default the routed DEF in ``build/layout``) held to the SPARE_* settings: whole groups of fixed cells clear of the keep-out and the SRAM channels, a whole group within ``SPARE_CHECK_REACH`` of every register, inputs on their group's ties, flip-flop clocks on the core clock and open outputs. ``SPARE_EDITS`` names the edit list of a metal-only ECO that the layout carries (section Metal-only ECOs). ``make spare-check-bad`` shows it failing on copies of the layout with one fault each, three of them against an edit list, and on a missing or unreadable list
+   * - ``make em-check em-check-bad``
+     - Current density of each supply segment, via and rail span of a sign-off run (``EM_RUN``, by default ``make signoff``'s) against the kit's limits, then the check seen failing on faulty copies of the run's files
+   * - ``make tracking-trace``
+     - Tracking's cells by part above the sum banks and below the code memory, and the nets that tie those above the banks to the rest, in the placed layout or in ``TRACE_LAYOUT``, with global-route wire where ``TRACE_GUIDES`` names the route's guides. ``make tracking-trace-bad`` shows it failing on guides that lack nets
+   * - ``make power-report POWER_RUN=DIR``
+     - Power of a sign-off run by group, unit, clock gate and clock-tree level, and of the cells that the layout adds; ``make power-report-bad`` shows it failing on a cut instance table and on empty activity
+   * - ``make metal-eco ECO_BASE=DIR ECO_EDITS=FILE ECO_DIR=DIR``
+     - A metal-only ECO from an edit list on the routed layout in ``ECO_BASE`` (by default ``build/layout``), written with its GDS into ``ECO_DIR`` (section Metal-only ECOs). ``make metal-eco-views`` makes and checks the result's hand-off views, and ``make metal-eco-bad`` shows the stage and its check failing
+   * - ``make drc-extra``
+     - Sign-off's DRC with the kit's extra rules on the GDS in ``build/layout``, about an hour; outside CI and ``make signoff``
+   * - ``make checks``
+     - Scan shift through every chain, no unknown output after reset, utilisation and keep-out, and the microcode's MAC write targets
+   * - ``make survivor-proof survivor-proof-bad``
+     - The own proof that mutant survivor 12 changes no output of the register file, then the same proof seen failing with a counterexample on a planted copy. ``make survivor-equiv`` and ``make survivor-equiv-bad`` give the equivalence check of the same pair, on the copy after synthesis
+   * - ``make bench-sim BENCH_TEST=normal``
+     - One testbench run in the four-state simulator
+   * - ``signoff run signoff/tucana_desp.toml``
+     - The whole sign-off
+   * - ``signoff run signoff/tucana_desp_eco.toml -D layout=ECO_DIR -D base=ECO_BASE``
+     - Sign-off of a metal-only ECO, held to its base layout
+
+Metal-only ECOs
+---------------
+
+The layout places groups of spare cells (stage ``10_1_spares``), whose inputs are tied and whose outputs are open.
+A fix that these cells can carry is made on the routed database of a release, and no cell is added, removed or moved, so only the metal masks change.
+``make metal-eco`` reads an edit list, reconnects the pins that it names, destroys the wires of every net whose pins changed and routes those nets again, incrementally, while all other wires stay.
+It writes the database, DEF, netlist, SPEF and GDS into ``ECO_DIR``, with ``reports/metal_eco.rpt`` (the edits, the nets routed again, timing before and after) and ``reports/eco_check.rpt``.
+
+An edit list holds one edit a line, and ``#`` starts a comment:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Edit
+   * - ``net NAME``
+     - Creates a net
+   * - ``connect SPARE PIN NET``
+     - Takes a spare cell's pin off its tie net, or from open, onto the net
+   * - ``disconnect SPARE PIN``
+     - Leaves a spare cell's pin open
+   * - ``rewire CELL PIN NET``
+     - Moves a pin of any other cell onto the net, the only edit that changes a base cell
+
+The stage stops before it changes anything on an unknown line, a name that matches nothing, a base cell under ``connect`` or ``disconnect``, or an edit that would add, move, remove or resize a cell, and lists every such line.
+It also stops where a net that it touched is left with a load but no driver, or with two drivers.
+``eco_check.rpt`` compares the result's DEF with the base's, and the stage fails on any cell added, removed, resized or moved (fill included), on a changed die, port or supply net, and on any violation that the router leaves.
+The sign-off configuration ``signoff/tucana_desp_eco.toml`` holds the result to the base's DEF in its ``[frozen]`` section, and its ``except`` list names the cells that the edit list changes, so each ECO writes its own.
+The stage's trial is record e1_metal_eco.
+
+The spare-cell check reads the same list, as in ``make spare-check SPARE_LAYOUT=ECO_DIR/tucana_desp.def SPARE_EDITS=FILE``.
+A spare that a ``connect`` or ``disconnect`` line names is in use, and each pin that the list names must be on the net that the list gives, or open.
+Every other spare pin must be as the spare stage left it, so a spare on a functional net that the list does not name fails the check.
+A group with a cell in use no longer counts as whole for the reach of 150 um, and the report lists every register that is then out of reach.
+Most groups are the only whole group within reach of some register, so an ECO should take its cells from a group that the report shows as free to use (record spc1_spare_check_eco).

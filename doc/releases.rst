@@ -1,0 +1,400 @@
+Tucana-DESP releases
+====================
+
+Tucana-DESP is released as a commit of this repository, from which ``make gds`` builds the layout in an empty build folder.
+We judge each release by ``make signoff`` from a fresh clone and by the sign-off's ``--release`` run in the same clone, and the release's record holds both.
+Release 1.0 is the only release signed off, and chip integration should take release 1.3 (*Integration notes*, section Releases).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - RTL
+     - Layout
+     - Sign-off runs
+     - Verdict
+     - Record
+   * - 1.3
+     - declared at ``812671f``, sources of ``cb984f6``
+     - ``f349797``
+     - sp1 with the metal-only ECO of ``eco/release_1_3.txt``
+     - so14, rel6
+     - not signed off, the mutant score is open
+     - release_1_3
+   * - 1.2
+     - ``67996f9``
+     - ``9fc4844``
+     - sp1 (flow ``988da6c``)
+     - so13, rel5
+     - not signed off, the mutant score is open
+     - release_1_2
+   * - 1.1
+     - ``45c1dc6``
+     - ``9fc4844``
+     - d10 (flow ``8f7a69b``)
+     - so11, rel4
+     - not signed off, the mutant score is open
+     - release_1_1
+   * - 1.0
+     - ``389f173``
+     - ``b14f887``
+     - that of run f3
+     - so8, rel2
+     - signed off, ``SIGNOFF PASS`` in both
+     - release_1_0
+
+Release 1.3
+-----------
+
+Release 1.3 adds interface version 2 to release 1.2.
+Its RTL (``f349797``) sets ``ERRORS[5]`` and ``ERRORS[6]`` on a dropped tracking dump of chain 0 and chain 1, in the cycle and by the condition that set ``ERRORS[3]``, and ``ID[15:8]`` reads 2 (*Tucana-DESP interface*, sections Registers and Error flags).
+Its layout is release 1.2's, sp1, built from release 1.2's commit and held to its routed DEF byte for byte, with the change wired in the metal layers alone by 20 spare cells of four groups (edit list ``eco/release_1_3.txt``, record e2_release_1_3).
+Ports, pins, outline, clocks, margins, base layers and the set of views are release 1.2's, the LEF byte for byte, and the timing models are within 2 ps of release 1.2's (*Integration notes*, section Releases).
+
+Release 1.3 was declared at ``812671f``.
+Its sources, constraints, flow and edit list are those of ``cb984f6``, where so14 and rel6 ran, and the commits after it up to ``9fd6e73`` change only documents, run records and the wording of the pending row.
+
+Chip integration should take release 1.3.
+It is release 1.2 with the flags that tell firmware which chain dropped a dump, it changes only the metal masks of release 1.2, and it passes every check of the sign-off but the mutant score, as release 1.2 does.
+Release 1.2 remains the choice for a chip that must keep release 1.2's register map.
+
+Release 1.3 is not signed off.
+``make signoff`` from a fresh clone of ``cb984f6`` (so14) ended ``SIGNOFF OPEN`` with 28 checks passed and only the mutant score open, then ``MAKE SIGNOFF: 18 passed, 1 failed``, the failed step being the sign-off itself.
+Every own check passed, among them sign-off's frozen comparison of the ECO with release 1.2's routed DEF (13 of 13) and the spare check with the edit list.
+``--release`` (rel6) ended ``SIGNOFF FAIL`` on the mutant score alone, with 29 checks passed and the record check 18 of 18, since a release allows nothing open (record release_1_3).
+CI passed all 18 steps on a fresh clone of ``cb984f6`` (ci13) and again on ``de14f6f`` (ci14), and the kit's extra DRC rules found no marker on the release's GDS (drc_extra4).
+
+The mutant score is 25 of 30 against a bar of 26 in every run of releases 1.1 to 1.3, with the same five survivors, and ``signoff/pending`` lists it as a 'tool:' row.
+Its survivor 12 is the register file's write selects without their reset, and the sign-off's analysis of that mutant does not end within its fixed CPU limit of 25 s.
+Run by hand without the limit, it had not ended after 30 minutes (record m1_mutant_proof).
+The own check ``make survivor-proof`` stands in for that proof, in ``make signoff`` and in CI.
+From a power-on reset, with every other input of the register file free and ``test_mode`` held at 0, it proves by k-induction in about 20 s that the mutant changes no output of the register file.
+It fails with a counterexample on a planted copy whose entry gate enables lose their reset too (record sv1_survivor12_proof).
+With ``test_mode`` high an entry can load through a stale select, which happens only in scan operation.
+The four other survivors are release 1.0's, which change nothing at the ports (record t1_bench).
+
+Figures
+~~~~~~~
+
+Figures come from run so14, ``make signoff`` from a fresh clone of ``cb984f6`` into an empty build folder, which built release 1.2's layout sp1 from its commit, applied release 1.3's ECO and recorded its figures in ``runs/signoff.csv``.
+The release run rel6 gave the same figures (record release_1_3).
+Per-clock figures for ``axi_clk`` come from so14's ``make worst-paths`` with sign-off's extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 26 18
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - Power at the workload, typical corner (1.20 V, 25 C)
+     - at most 20.0 mW (since release 1.1)
+     - 16.62 mW, of which the spare cells 0.39 mW, as in release 1.2; release 1.1 took 15.57 mW and release 1.0 26.56 mW
+     - so14; so11; f3
+   * - Core clock ``core_clk``, setup at 1.08 V, 125 C
+     - 120 MHz (8.333 ns)
+     - +0.978 ns slack (release 1.2: +0.993 ns)
+     - so14
+   * - Bus clock ``axi_clk``, setup
+     - 60 MHz
+     - +4.337 ns slack
+     - so14 worst paths
+   * - Scan shift, setup
+     - 25 MHz
+     - +27.11 ns slack
+     - so14
+   * - Hold at 1.32 V, -40 C
+     - 0 ns with 50 ps uncertainty, and 350 ps between the two clocks for their pin skew
+     - +0.054 ns
+     - so14
+   * - Dependent integrator updates
+     - 1 per cycle
+     - 1.000 cycle in the bench; the loop's register-to-register path is within the core clock's worst, above
+     - so14
+   * - Handover
+     - 16 cycles
+     - 13 cycles
+     - so14 (bench)
+   * - Acquisition pass
+     - 2,060 cycles
+     - 2,046 cycles
+     - so14 (bench)
+   * - Port budgets, derate, uncertainty
+     - as specified
+     - sdc check passed
+     - so14
+   * - Static IR drop per rail
+     - 3% (0.5% the macro's share)
+     - 0.038% (0.46 mV)
+     - so14
+   * - Supply current density
+     - the kit's DC limits (own check)
+     - 0.140 of the limit at worst, a Metal1 rail span
+     - so14, ``make em-check``
+   * - DRC, LVS, antennas, routing
+     - clean
+     - drc 3 of 3, 14 of 14 LVS items, 0 routing violations; the kit's extra rules clean on release 1.3's GDS (drc_extra4)
+     - so14
+   * - Global routing before detailed routing
+     - no overflow
+     - 0 tracks
+     - sp1, the base
+   * - Outline
+     - 1.3:1, 52% of the core less keep-out; die at most 3,041,700 um²
+     - 1,988.16 x 1,527.12 um (1.302:1, 3,036,159 um²), 52.7% routed, 52.1% without the spare cells
+     - so14, own check
+   * - Keep-out, 25% x 30% plus 10 um halo
+     - no cells, wires or grid
+     - clean
+     - own check
+   * - Spare cells
+     - a whole group within 150 um of every register (specification, section Floorplan)
+     - 76 groups of 12 cells, 20 cells of four groups in use, the worst register still 144.5 um from a whole group
+     - own check
+   * - SRAM read registers at the pins
+     - within 300 um (own bound)
+     - 136 um at most
+     - own check
+   * - Signal layers
+     - Metal1 to Metal5
+     - Metal2 to Metal5 used
+     - so14
+   * - Standard cells
+     - about 32,000 estimated; corrected plan 48,000 routed (specification, section Size)
+     - 48,295 routed, of them 912 spare cells, and 38,170 synthesized from release 1.3's RTL, at 16 lanes
+     - so14
+   * - Coverage of the bench's runs
+     - 90% of lines and of branches
+     - 98.9% of lines, 98.0% of branches
+     - so14
+   * - Mutants caught
+     - 26 of 30, and 14 of 20 in control logic
+     - 25 of 30 (open, see above); 20 of 20
+     - so14
+
+Power by group, in mW at the typical corner on the workload run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.0 (f3, as so8)
+     - Release 1.1 (so11)
+     - Release 1.2 (so13)
+     - Release 1.3 (so14)
+   * - Clock tree and clock gates
+     - 8.55
+     - 5.46
+     - 6.11
+     - 6.11
+   * - Flip-flops
+     - 16.56
+     - 8.74
+     - 9.13
+     - 9.13
+   * - Combinational logic
+     - 1.26
+     - 1.17
+     - 1.18
+     - 1.18
+   * - SRAMs
+     - 0.20
+     - 0.20
+     - 0.20
+     - 0.20
+   * - Leakage (in the groups above)
+     - 0.013
+     - 0.013
+     - 0.013
+     - 0.013
+   * - Total
+     - 26.56
+     - 15.57
+     - 16.62
+     - 16.62
+
+.. image:: routed.png
+   :width: 500
+   :alt: Routed layout of the macro, with the eight SRAMs along the edges, the empty keep-out in the northeast corner and the spare groups framed
+
+The picture is the routed GDS of release 1.3's layout, release 1.2's layout sp1 with the metal-only ECO of ``eco/release_1_3.txt`` (run so14 at ``cb984f6``), drawn by ``flow/picture_routed.py`` (``make routed-picture``).
+The magenta frames mark the 76 groups of spare cells, and the four filled in green are those that the ECO uses.
+``doc/placed_units.png`` and ``doc/routed_units.png`` show sp1's standard cells coloured by unit after global placement and after routing, with the clock tree and the spare cells apart (``make unit-pictures``).
+``doc/placed.png`` shows the cell density after global placement of release 1.1's first layout c2e, whose floorplan later releases keep.
+
+Closed and open
+~~~~~~~~~~~~~~~
+
+Closed in release 1.3:
+
+* the change specified first in the interface document (sections Registers, Configuration bus and Error flags), with the outcome of a set meeting a clear for every bit and the effect of each reset on the new bits, then made in the RTL and the model;
+* the bench: each chain's drop setting its own bit and ``ERRORS[3]`` and never the other's, writes of one and of zero, a set meeting a clear in one cycle found from the ports and checked for a new and an old bit, the new bits across a core reset and a bus reset in mid-traffic with an access in the first cycle after each, and ``ID`` in every run; ten faulty copies of the RTL each failed it (record e2_release_1_3);
+* the lost reset of the correlator's dump data, listed since release 1.1: the sign-off's draw now holds it and proves that it changes no output, since the register is always loaded before it is read (same record);
+* ``make gds`` builds release 1.2's layout from its commit, holds it to sp1's routed DEF and applies the edit list (section Release 1.3's layout, record rb13_release_layout);
+* the edit list as a design file, on spare groups chosen by the edited paths' slack in both modes at both corners among the sets that leave every register a whole group in reach, with the slack of every edited path before and after (record e2_release_1_3); the four new flip-flops stay out of the scan chains, and the specification (section Floorplan, Spare cells) says why;
+* sign-off of the ECO: ``frozen`` against sp1's DEF with ``base_layers`` and the netlist kept but for the 28 cells named, and ``equiv`` and ``rtl`` against release 1.3's RTL, which matched the spare flip-flops with their registers unaided;
+* the spare check learns the cells that an edit list uses and reports the reach that whole groups still give (record spc1_spare_check_eco);
+* every figure of release 1.2 held (section Figures), the worst setup slack 15 ps less; the kit's extra DRC rules clean on release 1.3's GDS (drc_extra4);
+* hand-off views of the ECO layout, the integration trial on them and integration notes that say what changed for the chip;
+* CI builds and checks the ECO as well (section Release 1.3's layout).
+
+Open at release 1.3:
+
+* the mutant score, as above, so release 1.3 is not signed off;
+* the worst setup path, bus address to read-data register 23, lost 15 ps, 11 ps of it in the buffer that drives the long read-data wire, beside which the change's new read-data wires run; the cause was not isolated (record e2_release_1_3);
+* the four flip-flops of the change are outside the scan chains, so the stuck-at faults of its 20 cells are left to functional test;
+* most spare groups are some register's only whole group in reach: after release 1.3, 19 of the 72 whole groups can be used without leaving a register out of reach (record spc1_spare_check_eco);
+* the test of a set meeting a clear rests on the same core cycle for a read and a write accepted at one bus edge, which the interface now states;
+* the spare flip-flops were not gathered onto shared clock leaves, which would save part of their 0.65 mW in the tree (record sp1_spare_cells);
+* standard cells are 48,295 routed, 912 of them spares, against the customer's estimate of 32,000; the specification's section Size corrects the plan by unit and gives the causes.
+
+Release 1.3's layout
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 changes the RTL (interface version 2, with two more error flags) and keeps release 1.2's base layers.
+Its layout is release 1.2's routed layout, with the change carried by spare cells in the metal layers.
+``make gds`` builds it in three steps, and each is redone only when the content of its inputs changes:
+
+#. The base. ``git archive`` takes release 1.2's sources, commit ``67996f9`` (``BASE_COMMIT`` in the Makefile), from the clone's history into ``build/base/1.2``, where release 1.2's own ``make gds`` builds them into ``build/base/1.2/build``. The base's make gets none of this make's variables.
+#. The byte check. The base's routed DEF must have the SHA-256 held in ``eco/base.sha256``, which is that of layout sp1's ``tucana_desp.def``, or the build stops. ``make base-check-bad`` shows the check failing on the DEF with one byte changed.
+#. The ECO. The metal-only ECO stage applies the edit list ``RELEASE_EDITS`` (``eco/release_1_3.txt``) to the base and writes the database, DEF, netlist, SPEF, GDS and reports into ``build/layout``.
+
+A clone that lacks commit ``67996f9``, such as a shallow one, stops at the first step with a message that names the commit and the ``git fetch`` that brings it.
+Nothing else stands in for the base, and nothing is fetched from the network.
+
+The ECO moves no cell, so a target about the placement before routing reads the base's stage, and a target about the routed layout reads the ECO's files:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Files in ``build/layout``
+     - Made by
+     - Read by
+   * - ``tucana_desp.odb``, ``.def``, ``.v``, ``.spef``, ``.gds``
+     - the ECO stage
+     - sign-off, the views, the worst paths, the routed floorplan check, the clock report, the spare check, the scan shift check of ``make signoff``, the routed pictures and the power feed points
+   * - ``14_eco.odb``, ``.def``, ``.v``, ``.spef``
+     - copies of the ECO's files, made on demand
+     - a later ECO that takes ``build/layout`` as its base
+   * - ``9_global_place`` to ``12_global_route`` (``.odb``, ``.def`` and the route's guide)
+     - copies of the base's stages, which ``make gds`` brings along
+     - the placement report, the floorplan check and its bad case, the placed and unit pictures, the tracking trace, the placed side of the SRAM read check, ``clock-report-bad`` and ``route-gate-bad``
+   * - ``reports/metal_eco.rpt``, ``eco_check.rpt``, ``eco_drc.rpt``, ``eco_antenna.rpt``
+     - the ECO stage
+     - the comparison with the base (``eco_drc.rpt``), and the review of the change
+
+The earlier stages of the base are copied only when a target asks for them.
+The from-scratch flow runs only in another folder (``make gds LAYOUT_DIR=build/exp/NAME``), so this commit's RTL is never laid out into ``build/layout``.
+
+CI builds the base through its spare cells and compares that placement with release 1.2's RTL, then builds the whole release layout, checks the spares that the edit list uses and runs sign-off's frozen comparison.
+The checks that need the routed ECO layout in full, its whole sign-off with the equivalence of the ECO netlist with this commit's RTL among them, run in ``make signoff`` alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Check
+     - ``make signoff``
+     - CI
+   * - Base's routed DEF against ``eco/base.sha256``
+     - yes
+     - yes
+   * - ``make base-check-bad``
+     - yes
+     - no
+   * - The ECO stage's checks of the edit list and nets, and its comparison with the base (``eco_check.rpt``)
+     - yes
+     - yes
+   * - Sign-off's frozen comparison (``make eco-frozen``)
+     - yes
+     - yes
+   * - Spare check of the routed ECO layout with the edit list (``SPARE_EDITS``)
+     - yes
+     - yes
+   * - The whole sign-off of ``build/layout``, with ``equiv`` and ``rtl`` against this commit's RTL and gate-level simulation of the ECO netlist
+     - yes
+     - no
+   * - Views of the ECO layout and their check
+     - yes
+     - no
+   * - Base's placed netlist against release 1.2's RTL (``make base-equiv``)
+     - no
+     - yes
+   * - Spare check of the base's placed spares, with its bad cases
+     - no
+     - yes
+   * - The ECO's sign-off configuration read (``signoff validate``)
+     - no
+     - yes
+
+``make metal-eco-bad``, the stage's own bad case, runs by hand on an ECO folder of its own.
+Run rb13, ``make gds`` in an empty build folder, built the base in 119 s, passed the byte check and made the ECO with its GDS in 29 s (record rb13_release_layout).
+
+Release 1.2
+-----------
+
+Release 1.2 is commit ``67996f9``: release 1.1's RTL (``9fc4844``) with 76 groups of spare cells designed into its base layers, the flow of ``988da6c``, whose layout is sp1, and a scripted metal-only ECO stage that uses them.
+It is not signed off for the same mutant score.
+``make signoff`` from a fresh clone (so13) ended ``SIGNOFF OPEN`` with 28 checks passed and only the mutant score open, and ``--release`` (rel5) ended ``SIGNOFF FAIL`` on the mutant score alone (record release_1_2).
+Release 1.2's ``make gds`` at ``67996f9`` also builds the base of release 1.3's layout (section Release 1.3's layout), and in run rb13 it gave sp1's routed DEF byte for byte in 2.0 minutes.
+
+Release 1.2 takes 1.05 mW more than release 1.1 (power by group in section Figures), and the spare cells bring most of it.
+Their own 0.39 mW is almost all in the clock pins of the 76 spare flip-flops, which sit on the core clock's tree so that the timing checks see no unclocked register.
+The clock tree's buffers take 0.65 mW more, and about 23 of their leaves drive spare flip-flops alone.
+The tree was built again around a placement that the spares changed, so that 0.65 mW is not theirs alone (record sp1_spare_cells).
+
+Closed in release 1.2:
+
+* spare cells planned in the specification (section Floorplan, Spare cells) and placed by the layout stage ``10_1_spares``: 76 groups of an inverter, NAND2, NOR2, XOR2, mux, AND-OR, buffer, scan flip-flop with reset, clock gate and three ties, 912 cells and 16,272 um², with no entry for them in any sign-off check (record sp1_spare_cells);
+* the spare-cell check (``make spare-check``, in ``make signoff`` and CI), which holds every register to a whole group within 150 um and every spare to its group's ties, seen failing on seven faulty copies;
+* a scripted metal-only ECO stage (``make metal-eco``, *Building and testing Tucana-DESP*, section Metal-only ECOs) with its sign-off configuration, whose trial passed frozen, equiv, routing and slack, and then also structure, antenna, electrical, placement, DRC and LVS on its GDS (eco_trial2), and whose copy with a moved cell failed frozen (record e1_metal_eco);
+* the own proof that stands in for the sign-off's undecided proof of mutant survivor 12 (section Release 1.3);
+* the kit's extra DRC rules on release 1.2's GDS: 862 rules, no marker, in run drc_extra3 (record release_1_2);
+* which release chip integration takes, in release 1.2's README and the integration notes.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``45c1dc6``, not signed off for the same mutant score (runs so11 and rel4, record release_1_1).
+
+Closed in release 1.1:
+
+* power: clock gates on the register file's selects, the SRAM wrappers' read registers and the enables of six other register groups, largest cause first (records w0_power_baseline and w1_clock_gates);
+* tracking's placement traced, and planned against the loop-engine cluster (record p2_tracking_placement);
+* supply current density checked against the kit's DC limits (*SG13G2 Process Specification*, section 2.15) by ``make em-check`` in ``make signoff`` (record em1_grid_current, integration notes);
+* the clock insertion delay brought back to release 1.0's (record w2_clock_latency);
+* what moves the CPU time of release 1.0's survivor-16 proof (record m1_mutant_proof).
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``389f173``, signed off in runs so8 (``make signoff`` from a fresh clone: ``SIGNOFF PASS``, ``MAKE SIGNOFF: 10 passed, 0 failed``) and rel2 (``--release``: ``SIGNOFF PASS``), record release_1_0.
+Its verdict rests on the runs in which the equivalence proof of its survivor 16 ended within the sign-off's CPU limit of 25 s (record m1_mutant_proof).
+
+Closed before release 1.1:
+
+* the trial netlist at full size, the first full pass, coverage in CI and the six cases of the second review (*Design review*);
+* the outline derived from the routed area of the frozen RTL and taken by the flow in microns, with a floorplan check that holds the placed and routed layouts to it;
+* global routing without overflow at the frozen outline, and a scripted ECO stage on the routed database (record f_closure);
+* SRAM read registers at their pins (``make sram-outputs``), worst paths of each clock, the integrator loop and each SRAM read, and pictures by unit;
+* ``make signoff``, which rebuilds everything from a clean checkout and ends with one line that counts the passed and failed steps;
+* the bench's idle time (record t1_bench);
+* hand-off views with an abstract that leaves the keep-out corner and TopMetal2 to the chip, and an integration trial from the views alone (*Integration notes*, record t_integration_trial).
+
+Building an earlier release
+---------------------------
+
+Each earlier release is built again from its commit in a clone of its own, with an empty build folder:
+
+.. code-block:: sh
+
+   git clone REPOSITORY tucana-1.2 && cd tucana-1.2
+   git checkout 67996f9     # 45c1dc6 for release 1.1, 389f173 for release 1.0
+   make gds                 # make signoff for the whole sign-off as well
+
+Run rb11 built ``45c1dc6`` to GDS in 2.2 minutes and gave so11's routed DEF byte for byte, and run rb10 built ``389f173`` in 1.9 minutes and gave the routed DEF of release 1.0's sign-off build byte for byte.
+After release 1.3's changes, runs rb10x and rb11x built both again in 2.4 minutes each and gave the same routed DEFs (record release_1_3).
+Release 1.3 itself is built the same way from ``cb984f6``, as so14 did.
