@@ -38,7 +38,7 @@ Releases
      - 16.62 mW
      - 76 groups
    * - 1.3
-     - the README's commit
+     - ``812671f``, with the sources of ``cb984f6``
      - not signed off: the mutant score is open
      - 16.62 mW
      - 76 groups, 20 cells of four groups in use

@@ -230,7 +230,7 @@ From ``reports/eco_check.rpt``:
 
 The 30 nets routed again are those whose pins changed, and no other.
 The touched nets' wire went from 4.1 mm to 9.7 mm, most of it on Metal5 (2.1 to 5.1 mm), since the flags and read selects cross 300 to 550 um to the read route.
-The README's picture ``doc/routed.png``, made by ``make routed-picture`` from the release's layout, frames every spare group and fills the four in use.
+The routed picture ``doc/routed.png``, made by ``make routed-picture`` from the release's layout, frames every spare group and fills the four in use.
 
 Checks of the change
 --------------------

@@ -1,7 +1,7 @@
 rb13: release 1.3's layout on release 1.2's base
 ================================================
 
-Release 1.3's layout is release 1.2's routed layout with a metal-only ECO (README, Release 1.3's layout).
+Release 1.3's layout is release 1.2's routed layout with a metal-only ECO (*Tucana-DESP releases*, section Release 1.3's layout).
 We ran ``make gds`` at ``1b38a38`` in an empty build folder.
 The edit list was the function-neutral trial list ``tests/eco/trial_edits.txt``, an inverter pair of spare group 49 (record :doc:`e1_metal_eco`), since the release's own list is not yet committed.
 

@@ -192,7 +192,7 @@ It ran the twelve bench runs and four runs aimed at the survivors: back-to-back 
      - The microcode gives the discriminator only 24-bit dump values to add and 32-bit handover values to pass, so its sum never exceeds 2^31 - 1.
 
 No test was added, and the interface note is unchanged.
-The mutant row had left ``signoff/pending`` after run so6, in which nothing failed under it; these reasons now stand in the README's status.
+The mutant row had left ``signoff/pending`` after run so6, in which nothing failed under it; these reasons now stand in the release status (*Tucana-DESP releases*, section Release 1.3).
 
 Not run
 -------
