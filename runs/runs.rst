@@ -1073,3 +1073,80 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - -
      - -
      - :doc:`release_1_3`
+   * - b0
+     - ``9fd6e73``
+     - release 1.3's RTL from scratch at the present outline, to GDS
+     - 48,730
+     - 1.12
+     - -
+     - 0.038
+     - 0
+     - 0
+     - 928,254
+     - :doc:`b0_area_baseline`
+   * - x3a
+     - ``9fd6e73``
+     - b0 with sg13g2_buf_1 leaves on the reset and scan-enable trees, to GDS
+     - 48,091
+     - 1.03
+     - -
+     - 0.050
+     - 0
+     - 0
+     - 906,146
+     - :doc:`a1_function_area`
+   * - x3b
+     - ``9fd6e73``
+     - b0 with slack traded for area, stopped at global route
+     - 47,912
+     - 0.49 (global route)
+     - -
+     - -
+     - 2
+     - -
+     - 920,226
+     - :doc:`a1_function_area`
+   * - s2
+     - ``754de06`` (RTL with two select copies)
+     - two copies of the register file's selects, stopped at global route
+     - 47,316
+     - 0.86 (global route)
+     - -
+     - -
+     - 1
+     - -
+     - 890,558
+     - :doc:`a1_function_area`
+   * - s1
+     - ``754de06`` (RTL with one select copy)
+     - one copy of the register file's selects, stopped at global route
+     - 46,947
+     - 1.07 (global route)
+     - -
+     - -
+     - 9
+     - -
+     - 876,099
+     - :doc:`a1_function_area`
+   * - s2c
+     - ``754de06`` (RTL with two select copies)
+     - s2 with the tree leaves and shared SRAM ties, to GDS
+     - 47,109
+     - 1.20
+     - -
+     - 0.056
+     - 0
+     - 0
+     - 874,006
+     - :doc:`a1_function_area`
+   * - a1
+     - ``754de06``
+     - one select copy, tree leaves and shared SRAM ties, to GDS
+     - 46,538
+     - 0.79
+     - -
+     - 0.068
+     - 0
+     - 0
+     - 854,847
+     - :doc:`a1_function_area`
