@@ -7,14 +7,8 @@ STAMPS := $(BUILD)/stamps
 $(shell mkdir -p $(BUILD_DIR))
 
 # RELEASE
-# Release 1.3 is release 1.2's routed layout with a metal-only ECO in the
-# spare cells (flow/release.mk). Release 1.2 is this commit:
-BASE_RELEASE = 1.2
-BASE_COMMIT = 67996f98dc1febecbca48ee06527ec54923c6571
-BASE_SOURCE = $(BUILD)/base/$(BASE_RELEASE)
-BASE_LAYOUT = $(BASE_SOURCE)/build/layout
+# Release 2.0 is this commit's RTL laid out from scratch
 RELEASE_LAYOUT_DIR = $(BUILD)/layout
-RELEASE_EDITS = eco/release_1_3.txt
 
 # Sources in the order of design.json, each file once
 RTL_FILES := $(shell python3 -c 'import glob, json; files = []; [files.append(f) for p in json.load(open("design.json"))["files"] for f in sorted(glob.glob(p)) if f not in files]; print(" ".join(files))')
@@ -60,8 +54,7 @@ $(SYNTH_OUT)/tucana_desp.v: $(STAMPS)/synth.sum
 
 # EQUIVALENCE
 # The synthesized netlist by default. The release's layout is checked with
-# EQ_JOB=layout EQ_NETLIST=build/layout/tucana_desp.odb EQ_STAGES=- EQ_KIND=scan,
-# and its base's placement against release 1.2's RTL by make base-equiv
+# EQ_JOB=layout EQ_NETLIST=build/layout/tucana_desp.odb EQ_STAGES=- EQ_KIND=scan
 EQ_JOB ?= synth
 EQ_NETLIST ?= $(SYNTH_OUT)/tucana_desp.v
 EQ_STAGES ?= $(SYNTH_OUT)/stages
@@ -122,7 +115,6 @@ ci:
 -include flow/layout.mk
 include flow/views.mk
 include flow/metal_eco.mk
-include flow/release.mk
 include scripts/checks.mk
 include scripts/spares.mk
 include scripts/proof.mk

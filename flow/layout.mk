@@ -39,13 +39,6 @@ export $(PLATFORM_SETTINGS) $(FLOORPLAN_SETTINGS) $(FLOORPLAN_CHECK_SETTINGS) $(
 STAGE_COMMON = $(FLOW_DIR)/layout.mk $(FLOW_DIR)/open_stage.tcl $(FLOW_DIR)/save_stage.tcl \
   $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(SDC_FILE) $(CONSTRAINT_CHECK)
 
-# RELEASE FOLDER
-# The release's layout in build/layout is release 1.2's with the metal-only
-# ECO, which flow/release.mk makes. The stages below run only in a folder of
-# their own (LAYOUT_DIR=build/exp/NAME), so that the RTL of this commit is
-# never laid out into build/layout.
-ifneq ($(abspath $(LAYOUT_DIR)),$(abspath $(RELEASE_LAYOUT_DIR)))
-
 # STAGE RULE
 # A stage is redone when the content of its inputs or the values of its
 # settings change. Its .inputs file holds their sums and is rewritten only
@@ -100,8 +93,6 @@ $(FINAL).gds: $(FINAL).def $(FLOW_DIR)/gds.py
 	  -r $(FLOW_DIR)/gds.py > $(LAYOUT_DIR)/logs/gds.log 2>&1 || { grep "^GDS" $(LAYOUT_DIR)/logs/gds.log; rm -f $(FINAL).new.gds; exit 1; }
 	@mv $(FINAL).new.gds $@
 	@grep "^GDS" $(LAYOUT_DIR)/logs/gds.log
-
-endif
 
 # The merge must also fail on a DEF streamed without the technology LEF's vias
 gds-check-bad: $(FINAL).def
@@ -203,12 +194,10 @@ power-sources: $(LAYOUT_DIR)/tucana_desp.def
 .PHONY: power-sources
 
 # ROUTED PICTURE
-# The release's layout also marks the spare groups that its edit list uses
-PICTURE_EDITS = $(if $(filter $(abspath $(LAYOUT_DIR)),$(abspath $(RELEASE_LAYOUT_DIR))),$(RELEASE_EDITS))
-
-$(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/tucana_desp.gds $(FLOW_DIR)/picture_routed.py $(PICTURE_EDITS)
+# An ECO's picture, with the spare groups that its edit list uses, is made by
+# make metal-eco-picture
+$(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/tucana_desp.gds $(FLOW_DIR)/picture_routed.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(LAYOUT_DIR)/tucana_desp.gds -rd spare_def=$(LAYOUT_DIR)/tucana_desp.def \
-	  $(if $(PICTURE_EDITS),-rd eco_edits=$(PICTURE_EDITS)) \
 	  -rd layer_properties=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd picture=$@ \
 	  -r $(FLOW_DIR)/picture_routed.py > $(LAYOUT_DIR)/logs/picture_routed.log 2>&1 || { tail $(LAYOUT_DIR)/logs/picture_routed.log; exit 1; }
 

@@ -2,8 +2,7 @@
 # An edit list applied to the routed database of a release, for example
 #   make metal-eco ECO_BASE=build/layout ECO_EDITS=eco/fix.txt ECO_DIR=build/eco/fix
 # Only the spare cells and the nets that the list names change. The base
-# folder is read, never written. The release's own ECO stands in build/layout
-# and is made by make gds (flow/release.mk).
+# folder is read, never written.
 ECO_BASE ?= $(LAYOUT_DIR)
 ECO_EDITS ?=
 ECO_DIR ?= $(BUILD)/eco/$(basename $(notdir $(ECO_EDITS)))
@@ -72,16 +71,12 @@ $(1)/$(DESIGN_NAME).gds: $(1)/gds.inputs | $(1)/reports/eco_check.rpt
 	@grep "^GDS" $(1)/logs/gds.log
 endef
 
-# A folder of its own for each ECO but the release's, which flow/release.mk
-# makes with its own base and list
+# A folder of its own for each ECO, never the base's
 ifneq ($(ECO_EDITS),)
-ifeq ($(abspath $(ECO_DIR)),$(abspath $(RELEASE_LAYOUT_DIR)))
-ifneq ($(abspath $(ECO_BASE)) $(ECO_EDITS),$(abspath $(BASE_LAYOUT)) $(RELEASE_EDITS))
-$(error METAL ECO FAIL: $(RELEASE_LAYOUT_DIR) holds the release's ECO of $(RELEASE_EDITS) on $(BASE_LAYOUT), give another ECO_DIR)
+ifeq ($(abspath $(ECO_DIR)),$(abspath $(ECO_BASE)))
+$(error METAL ECO FAIL: ECO_DIR is the base folder $(ECO_BASE), give another)
 endif
-else
 $(eval $(call metal_eco_stage,$(ECO_DIR),$(ECO_BASE),$(ECO_EDITS)))
-endif
 endif
 
 # The hand-off views of the change, in its own folder
