@@ -7,7 +7,7 @@ ECO_BASE ?= $(LAYOUT_DIR)
 ECO_EDITS ?=
 ECO_DIR ?= $(BUILD)/eco/$(basename $(notdir $(ECO_EDITS)))
 ECO_DB = $(ECO_DIR)/$(DESIGN_NAME)
-ifneq ($(filter metal-eco%,$(MAKECMDGOALS)),)
+ifneq ($(filter metal-eco% eco-frozen%,$(MAKECMDGOALS)),)
 ifeq ($(ECO_EDITS),)
 $(error METAL ECO FAIL: no edit list, give ECO_EDITS)
 endif
@@ -90,9 +90,16 @@ metal-eco-views: $(ECO_DB).gds
 # faults that the move makes.
 ECO_BAD_DIR = $(ECO_DIR)/bad
 ECO_BAD_EDITS = tests/eco/bad_edits.txt
-ECO_BAD_CELL ?= hold13622
 ECO_BAD_SEEN = 'would add, remove, move or resize a cell' 'is a base cell, whose pins change only by rewire' \
   'is a spare cell, which takes connect or disconnect' 'no net' 'unknown edit'
+# The first stage of the core reset's synchroniser, a register that every
+# layout holds under the same name and that no trial touches
+ECO_BAD_CELL ?= u_rst_core.stage1$$_DFF_P_
+
+# $(call move_cell,FOLDER) writes a copy of the ECO's database into FOLDER
+# with ECO_BAD_CELL two sites to the right and its wires as they were
+move_cell = INPUT_DB=$(ECO_DB).odb OUTPUT_DB=$(1)/$(DESIGN_NAME).odb MOVE_CELL='$(ECO_BAD_CELL)' \
+  $(PNR) tests/eco/move_cell.tcl > $(1)/move_cell.log 2>&1 || { tail -n 5 $(1)/move_cell.log; exit 1; }
 
 metal-eco-bad: PNR_THREADS = 4
 metal-eco-bad: $(ECO_DIR)/reports/eco_check.rpt tests/eco/move_cell.tcl $(ECO_BAD_EDITS)
@@ -106,9 +113,7 @@ metal-eco-bad: $(ECO_DIR)/reports/eco_check.rpt tests/eco/move_cell.tcl $(ECO_BA
 	    || { echo "METAL ECO BAD FAIL: the stage missed '$$seen'"; exit 1; }; \
 	done
 	@test ! -e $(ECO_BAD_DIR)/edits/$(DESIGN_NAME).odb || { echo "METAL ECO BAD FAIL: the stage wrote a database"; exit 1; }
-	INPUT_DB=$(ECO_DB).odb OUTPUT_DB=$(ECO_BAD_DIR)/moved/$(DESIGN_NAME).odb MOVE_CELL='$(ECO_BAD_CELL)' \
-	  $(PNR) tests/eco/move_cell.tcl > $(ECO_BAD_DIR)/moved/move_cell.log 2>&1 \
-	  || { tail -n 5 $(ECO_BAD_DIR)/moved/move_cell.log; exit 1; }
+	$(call move_cell,$(ECO_BAD_DIR)/moved)
 	@if python3 $(FLOW_DIR)/eco_check.py --base $(ECO_BASE)/$(DESIGN_NAME).def --eco $(ECO_BAD_DIR)/moved/$(DESIGN_NAME).def \
 	  --drc $(ECO_BAD_DIR)/moved/reports/eco_drc.rpt > $(ECO_BAD_DIR)/moved/eco_check.rpt 2>&1; then \
 	  echo "METAL ECO BAD FAIL: the check passed a moved cell"; exit 1; fi
@@ -120,6 +125,39 @@ metal-eco-bad: $(ECO_DIR)/reports/eco_check.rpt tests/eco/move_cell.tcl $(ECO_BA
 .PHONY: metal-eco metal-eco-views metal-eco-bad
 metal-eco: $(ECO_DB).gds
 
+# FROZEN COMPARISON
+# Sign-off's comparison of the ECO with its base. The cells that the edit
+# list changes are excepted in ECO_FROZEN, a part of the sign-off
+# configuration that each edit list has beside it (the trial's is written
+# with its list).
+ECO_FROZEN ?= $(patsubst %_edits.txt,%_frozen.toml,$(filter %_edits.txt,$(ECO_EDITS)))
+ECO_FROZEN_OUT = $(BUILD_DIR)/signoff/frozen_$(notdir $(ECO_DIR))
+eco_frozen_run = signoff run signoff/tucana_desp_eco.toml -D layout=$(1) -D base=$(ECO_BASE) -D edits=$(ECO_FROZEN) \
+  --only frozen --out $(2)
+
+eco-frozen: $(ECO_DB).gds
+	@test -f "$(ECO_FROZEN)" || { echo "ECO FROZEN FAIL: no exceptions '$(ECO_FROZEN)' for $(ECO_EDITS), give ECO_FROZEN"; exit 1; }
+	$(call eco_frozen_run,$(ECO_DIR),$(ECO_FROZEN_OUT))
+
+# The comparison must also fail on a copy of the ECO with one base cell moved,
+# and on that cell's placement
+ECO_FROZEN_BAD_DIR = $(ECO_DIR)/frozen_bad
+
+.PHONY: eco-frozen eco-frozen-bad
+
+eco-frozen-bad: PNR_THREADS = 4
+eco-frozen-bad: $(ECO_DB).gds tests/eco/move_cell.tcl tests/eco/frozen_moved.py
+	@test -f "$(ECO_FROZEN)" || { echo "ECO FROZEN FAIL: no exceptions '$(ECO_FROZEN)' for $(ECO_EDITS), give ECO_FROZEN"; exit 1; }
+	@rm -rf $(ECO_FROZEN_BAD_DIR) && mkdir -p $(ECO_FROZEN_BAD_DIR)/reports
+	@$(call move_cell,$(ECO_FROZEN_BAD_DIR))
+	@grep "^moved" $(ECO_FROZEN_BAD_DIR)/move_cell.log
+	@cp $(ECO_DB).gds $(ECO_FROZEN_BAD_DIR)/$(DESIGN_NAME).gds
+	@if $(call eco_frozen_run,$(ECO_FROZEN_BAD_DIR),$(ECO_FROZEN_OUT)_bad) > $(ECO_FROZEN_BAD_DIR)/frozen.log 2>&1; then \
+	  tail -n 5 $(ECO_FROZEN_BAD_DIR)/frozen.log; echo "ECO FROZEN BAD FAIL: the comparison passed a moved cell"; exit 1; fi
+	@python3 tests/eco/frozen_moved.py $(ECO_FROZEN_OUT)_bad/report.json '$(ECO_BAD_CELL)' \
+	  || { echo "ECO FROZEN BAD FAIL: the comparison failed for another reason"; exit 1; }
+	@echo 'ECO FROZEN BAD PASS: the comparison failed on $(ECO_BAD_CELL) moved'
+
 # Routed picture with the spare groups that the edit list uses
 $(ECO_DIR)/routed.png: $(ECO_DB).gds $(ECO_EDITS) $(FLOW_DIR)/picture_routed.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(ECO_DB).gds -rd spare_def=$(ECO_DB).def -rd eco_edits=$(ECO_EDITS) \
@@ -130,3 +168,64 @@ $(ECO_DIR)/routed.png: $(ECO_DB).gds $(ECO_EDITS) $(FLOW_DIR)/picture_routed.py
 metal-eco-picture: $(ECO_DIR)/routed.png
 
 .PHONY: metal-eco-picture
+
+# TRIAL EDIT LISTS
+# The trial's edit list and frozen exceptions, and the edit lists of the bad
+# cases of the stage and the spare check, name cells and nets of the base
+# layout in ECO_TRIAL_BASE. scripts/eco_trial.py writes them from the base's
+# DEF and the slack at the input pins of the bus read mux. make
+# eco-trial-lists writes them into tests/eco after the base layout changes,
+# and make eco-trial-lists-check holds the committed ones to the base.
+ECO_TRIAL_BASE ?= $(LAYOUT_DIR)
+ECO_TRIAL_CELLS = u_ctrl.u_bridge.*
+ECO_TRIAL_LISTS = trial_edits.txt trial_frozen.toml spare_reach_edits.txt bad_edits.txt
+ECO_TRIAL_OUT = $(BUILD)/eco/trial_lists
+
+$(ECO_TRIAL_OUT)/slack.txt: $(ECO_TRIAL_BASE)/$(DESIGN_NAME).def scripts/eco_trial_slack.tcl
+	@mkdir -p $(@D)
+	INPUT_DB=$(ECO_TRIAL_BASE)/$(DESIGN_NAME).odb BASE_SPEF=$(ECO_TRIAL_BASE)/14_eco.spef TRIAL_CELLS='$(ECO_TRIAL_CELLS)' \
+	  SLACK_OUT=$@ $(PNR) scripts/eco_trial_slack.tcl > $(@D)/slack.log 2>&1 || { tail -n 5 $(@D)/slack.log; exit 1; }
+	@grep "^trial slack:" $(@D)/slack.log
+
+# The lists as written for the base, which eco-trial-lists copies into
+# tests/eco
+ECO_TRIAL_WRITTEN = $(addprefix $(ECO_TRIAL_OUT)/written/,$(ECO_TRIAL_LISTS))
+
+$(ECO_TRIAL_WRITTEN) &: $(ECO_TRIAL_OUT)/slack.txt scripts/eco_trial.py
+	@rm -rf $(ECO_TRIAL_OUT)/written && mkdir -p $(ECO_TRIAL_OUT)/written
+	@openroad -python -exit -threads 1 scripts/eco_trial.py $(ECO_TRIAL_BASE)/$(DESIGN_NAME).def $(ECO_TRIAL_OUT)/slack.txt \
+	  $(ECO_TRIAL_OUT)/written > $(ECO_TRIAL_OUT)/write.log 2>&1; \
+	status=$$?; grep -E "^(whole groups|trial|wrote|ECO TRIAL)" $(ECO_TRIAL_OUT)/write.log; \
+	[ $$status -eq 0 ] || { grep -q "^ECO TRIAL FAIL" $(ECO_TRIAL_OUT)/write.log || tail -n 5 $(ECO_TRIAL_OUT)/write.log; \
+	  rm -rf $(ECO_TRIAL_OUT)/written; exit 1; }
+
+# $(call eco_trial_compare,COMMITTED) names each list that differs from the
+# written one
+eco_trial_compare = stale=""; \
+  for list in $(ECO_TRIAL_LISTS); do cmp -s $(ECO_TRIAL_OUT)/written/$$list $(1)/$$list || stale="$$stale $(1)/$$list"; done; \
+  if [ -n "$$stale" ]; then \
+    for list in $$stale; do diff -u $$list $(ECO_TRIAL_OUT)/written/$$(basename $$list) | head -n 20; done; \
+    echo "ECO TRIAL LISTS FAIL: written again for $(ECO_TRIAL_BASE), these differ:$$stale; run make eco-trial-lists"; \
+    exit 1; \
+  fi
+
+.PHONY: eco-trial-lists eco-trial-lists-check eco-trial-lists-check-bad
+
+eco-trial-lists: $(ECO_TRIAL_WRITTEN)
+	cp $(ECO_TRIAL_WRITTEN) tests/eco
+
+eco-trial-lists-check: $(ECO_TRIAL_WRITTEN)
+	@$(call eco_trial_compare,tests/eco)
+	@echo "ECO TRIAL LISTS PASS: $(ECO_TRIAL_LISTS) in tests/eco are those written for $(ECO_TRIAL_BASE)"
+
+# The comparison must also fail on committed lists whose trial lacks its
+# last edit
+eco-trial-lists-check-bad: $(ECO_TRIAL_WRITTEN)
+	@rm -rf $(ECO_TRIAL_OUT)/stale && mkdir -p $(ECO_TRIAL_OUT)/stale
+	@cp $(addprefix tests/eco/,$(ECO_TRIAL_LISTS)) $(ECO_TRIAL_OUT)/stale
+	@sed -i '$$d' $(ECO_TRIAL_OUT)/stale/trial_edits.txt
+	@if ( $(call eco_trial_compare,$(ECO_TRIAL_OUT)/stale) ) > $(ECO_TRIAL_OUT)/stale.log 2>&1; then \
+	  echo "ECO TRIAL LISTS BAD FAIL: the comparison passed a trial without its last edit"; exit 1; fi
+	@grep "^ECO TRIAL LISTS FAIL: .* these differ: $(ECO_TRIAL_OUT)/stale/trial_edits.txt;" $(ECO_TRIAL_OUT)/stale.log \
+	  || { cat $(ECO_TRIAL_OUT)/stale.log; echo "ECO TRIAL LISTS BAD FAIL: the comparison failed for another reason"; exit 1; }
+	@echo "ECO TRIAL LISTS BAD PASS: the comparison failed on a trial without its last edit"

@@ -48,6 +48,19 @@ step checks_bad make checks-bad
 step constraints_bad make check-constraints-bad
 step early make early EARLY_INPUT=build/layout/9_global_place.def EARLY_OUT="$(realpath -m build/signoff/ci_early)"
 
+# METAL-ONLY ECO TRIAL
+# The trial's lists held to the layout, the stage and its faults, the spares
+# that the trial uses checked against its list, and sign-off's frozen
+# comparison with the base, also on a copy with one cell moved
+trial="ECO_BASE=build/layout ECO_EDITS=tests/eco/trial_edits.txt ECO_DIR=build/eco/trial"
+step trial_lists make eco-trial-lists-check
+step trial_lists_bad make eco-trial-lists-check-bad
+step eco_trial make metal-eco $trial
+step eco_trial_bad make metal-eco-bad $trial
+step eco_spare_check make spare-check SPARE_LAYOUT=build/eco/trial/tucana_desp.def SPARE_EDITS=tests/eco/trial_edits.txt
+step eco_frozen make eco-frozen $trial
+step eco_frozen_bad make eco-frozen-bad $trial
+
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done
