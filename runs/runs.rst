@@ -1073,3 +1073,47 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - -
      - -
      - :doc:`release_1_3`
+   * - rb20
+     - ``70e72ea``, fresh clone
+     - release 2.0 laid out from scratch by ``make gds`` to GDS; routed netlist equal to the RTL; sign-off slack 42 of 42 (slack_rb20)
+     - 46,538
+     - +1.010
+     - 0.00
+     - +0.076
+     - 0
+     - 0
+     - 854,847
+     - :doc:`rb20_release_build`
+   * - t20
+     - ``70e72ea``, on rb20
+     - metal-only ECO trial of the generated ``tests/eco/trial_edits.txt``: an inverter pair of spare_36, 4 nets routed again, no router violation; spare check with the list and frozen comparison (13 of 13) passed
+     - 46,538
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 854,847
+     - :doc:`rb20_release_build`
+   * - ci20
+     - ``70e72ea``, fresh clone
+     - ``.ci/run`` with an empty ``HOME``, four cores: 22 passed, 0 failed in 28.2 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`rb20_release_build`
+   * - rb10w to rb13w
+     - ``389f173``, ``45c1dc6``, ``67996f9``, ``cb984f6``, git worktrees
+     - releases 1.0 to 1.3 built again to GDS: each routed DEF as recorded
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`rb20_release_build`
