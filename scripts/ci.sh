@@ -33,15 +33,14 @@ step lock signoff lock
 step function signoff run signoff/tucana_desp.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} \
   -j ${CI_JOBS:-4} --out build/signoff/ci_function
 
-# LAYOUT THROUGH GLOBAL PLACEMENT AND THE SPARE CELLS
-# The release's layout is release 1.2's with a metal-only ECO, so these are
-# the stages of release 1.2, built from that commit's sources, and the
-# placement is compared with its RTL
+# RELEASE LAYOUT
+# This commit's RTL laid out from scratch to GDS, its routed netlist proved
+# equal to the RTL, and the spare cells of the routed layout checked
+step gds make gds
 step layout make layout
-step equivalence make base-equiv
-step spares make spares
-step spare_check make spare-check SPARE_LAYOUT=build/layout/10_1_spares.def
-step spare_check_bad make spare-check-bad SPARE_LAYOUT=build/layout/10_1_spares.def
+step equivalence make equiv EQ_JOB=layout EQ_NETLIST=build/layout/tucana_desp.odb EQ_STAGES=- EQ_KIND=scan
+step spare_check make spare-check SPARE_LAYOUT=build/layout/tucana_desp.def
+step spare_check_bad make spare-check-bad SPARE_LAYOUT=build/layout/tucana_desp.def
 step survivor_proof make survivor-proof
 step survivor_proof_bad make survivor-proof-bad
 step checks make checks
@@ -49,12 +48,18 @@ step checks_bad make checks-bad
 step constraints_bad make check-constraints-bad
 step early make early EARLY_INPUT=build/layout/9_global_place.def EARLY_OUT="$(realpath -m build/signoff/ci_early)"
 
-# THE RELEASE'S ECO
-# The base to GDS with its byte check, the edit list applied, the spares that
-# it uses checked against it, and sign-off's frozen comparison with the base
-step release_layout make gds
-step release_spare_check make spare-check SPARE_LAYOUT=build/layout/tucana_desp.def 'SPARE_EDITS=$(RELEASE_EDITS)'
-step eco_frozen make eco-frozen
+# METAL-ONLY ECO TRIAL
+# The trial's lists held to the layout, the stage and its faults, the spares
+# that the trial uses checked against its list, and sign-off's frozen
+# comparison with the base, also on a copy with one cell moved
+trial="ECO_BASE=build/layout ECO_EDITS=tests/eco/trial_edits.txt ECO_DIR=build/eco/trial"
+step trial_lists make eco-trial-lists-check
+step trial_lists_bad make eco-trial-lists-check-bad
+step eco_trial make metal-eco $trial
+step eco_trial_bad make metal-eco-bad $trial
+step eco_spare_check make spare-check SPARE_LAYOUT=build/eco/trial/tucana_desp.def SPARE_EDITS=tests/eco/trial_edits.txt
+step eco_frozen make eco-frozen $trial
+step eco_frozen_bad make eco-frozen-bad $trial
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
