@@ -801,7 +801,7 @@ Margins
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``b14f887`` for release 1.0, at ``9fc4844`` for releases 1.1 and 1.2, and at ``f349797`` for release 1.3.
+The RTL is frozen at commit ``b14f887`` for release 1.0, at ``9fc4844`` for releases 1.1 and 1.2, at ``f349797`` for release 1.3 and at ``f9fe613`` for release 2.0.
 Later RTL changes need a reason from a report, a review or a failing test.
 
 Release 1.1 changed only the clocking of registers, for power, each change with its reason from the power report of release 1.0 (record w0_power_baseline): the register file's selects behind one gate (``ccafef8``), the SRAM wrappers' read registers behind gates (``43750d7``), and gates on the enables of the peak tracker, the acquisition bus read data, the sample counters and the loop engine's handover and count registers (``9fc4844``).
@@ -810,6 +810,11 @@ Function, ports and registers are unchanged, and the bench, which is locked at r
 Release 1.3 (RTL ``f349797``) changes the function for the first time since release 1.0, so that firmware learns which chain dropped a dump: ``ERRORS[5]`` and ``ERRORS[6]`` and interface version 2 (*Tucana-DESP interface*, section Error flags).
 Its layout keeps release 1.2's base layers, and the change is wired in the metal layers with spare cells (section Floorplan, Spare cells).
 The bench was changed with it, keeping every earlier check.
+
+Release 2.0 (RTL ``f9fe613``) is a new base with release 1.3's function and 6% less standard-cell area, and changes the RTL for area alone.
+Its area baseline, release 1.3's RTL laid out from scratch (record b0_area_baseline), showed the register file's four per-slice copies of its registered selects to be 672 flip-flops more than one copy, 5% of the standard-cell area, while the layout still put a buffer behind almost every copy and the register file's loop was not among the worst paths.
+The register file now keeps one copy (record a1_function_area).
+Function, ports and registers seen at the ports are unchanged, and the bench, locked at release 1.3, passes on the new RTL unchanged (run f20).
 
 It was first frozen at commit ``5679824``, which the first complete pass (run r1) took from synthesis to a routed GDS and a whole sign-off run in both modes and at the slow, typical and fast corners.
 The cases of the second review (Design review, section Second review) then changed four units, each with a bench run that failed before the change:
