@@ -1,6 +1,7 @@
 PROOF_DIR = $(BUILD)/proof
 
 .PHONY: survivor-proof survivor-proof-bad survivor-equiv survivor-equiv-bad
+.PHONY: window-proof window-proof-bad
 
 # SURVIVOR 12
 # Stands in for the sign-off's proof of mutant survivor 12, which does not end
@@ -26,3 +27,16 @@ survivor-equiv-bad:
 	@$(SURVIVOR_EQUIV) gates $(BUILD_DIR)/proof/equiv_gates $(EQUIV_THREADS); status=$$?; \
 	if [ $$status -ne 1 ]; then echo "SURVIVOR EQUIV BAD FAIL: the check did not find the planted copy different (exit $$status)"; exit 1; fi; \
 	echo "SURVIVOR EQUIV BAD PASS: the planted copy differs"
+
+# MUTANT 105
+# Stands in for the sign-off's proof of mutant 105 of the control draw, which
+# does not end within its CPU limit: the code window against a copy with
+# '~stale' in load_a held at 1, while the bank starts a window only with no
+# fetch in flight, and that rule proved in the acquisition bank.
+window-proof:
+	@python3 scripts/window_proof.py --out $(PROOF_DIR)
+
+# Planted copies must fail: a window whose A word also takes the B word's
+# replies, and a bank that starts the window before its capture has ended
+window-proof-bad:
+	@python3 scripts/window_proof.py --bad --out $(PROOF_DIR)

@@ -1,0 +1,48 @@
+// Memory macros of the acquisition bank, cut out with free read data.
+module RM_IHPSG13_1P_512x32_c2_bm_bist (
+  input         A_CLK,
+  input         A_MEN,
+  input         A_WEN,
+  input         A_REN,
+  input  [8:0]  A_ADDR,
+  input  [31:0] A_DIN,
+  input         A_DLY,
+  output [31:0] A_DOUT,
+  input  [31:0] A_BM,
+  input         A_BIST_CLK,
+  input         A_BIST_EN,
+  input         A_BIST_MEN,
+  input         A_BIST_WEN,
+  input         A_BIST_REN,
+  input  [8:0]  A_BIST_ADDR,
+  input  [31:0] A_BIST_DIN,
+  input  [31:0] A_BIST_BM
+);
+
+  assign A_DOUT = $anyseq;
+
+endmodule
+
+module RM_IHPSG13_1P_512x16_c2_bm_bist (
+  input         A_CLK,
+  input         A_MEN,
+  input         A_WEN,
+  input         A_REN,
+  input  [8:0]  A_ADDR,
+  input  [15:0] A_DIN,
+  input         A_DLY,
+  output [15:0] A_DOUT,
+  input  [15:0] A_BM,
+  input         A_BIST_CLK,
+  input         A_BIST_EN,
+  input         A_BIST_MEN,
+  input         A_BIST_WEN,
+  input         A_BIST_REN,
+  input  [8:0]  A_BIST_ADDR,
+  input  [15:0] A_BIST_DIN,
+  input  [15:0] A_BIST_BM
+);
+
+  assign A_DOUT = $anyseq;
+
+endmodule
