@@ -1150,3 +1150,14 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - 0
      - 854,847
      - :doc:`a1_function_area`
+   * - sv2
+     - ``4fb973c``
+     - own proof of mutant 105 of the control draw (``make window-proof``): no output of the code window changes while the bank starts a window with no fetch in flight, and the bank keeps to that, both proved by k-induction in 7.1 to 15.5 s; on the planted copies counterexamples, an output apart at step 7 and the rule broken at step 6
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`sv2_window_proof`
