@@ -43,6 +43,8 @@ step spare_check make spare-check SPARE_LAYOUT=build/layout/tucana_desp.def
 step spare_check_bad make spare-check-bad SPARE_LAYOUT=build/layout/tucana_desp.def
 step survivor_proof make survivor-proof
 step survivor_proof_bad make survivor-proof-bad
+step window_proof make window-proof
+step window_proof_bad make window-proof-bad
 step checks make checks
 step checks_bad make checks-bad
 step constraints_bad make check-constraints-bad

@@ -54,6 +54,7 @@ step sram_outputs make sram-outputs
 step mac_writes make mac-writes
 step survivor_proof make survivor-proof
 step survivor_equiv make survivor-equiv
+step window_proof make window-proof
 step views_check make views-check
 step worst_paths make worst-paths PARASITICS_DIR="$out/parasitics"
 step em_check make em-check EM_RUN="$out"
