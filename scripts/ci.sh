@@ -38,6 +38,9 @@ step function signoff run signoff/tucana_desp.toml --only ${CI_FUNCTION_CHECKS:-
 # equal to the RTL, and the spare cells of the routed layout checked
 step gds make gds
 step layout make layout
+step area_report make area-report
+step area_report_bad make area-report-bad
+step outline_bad make outline-bad
 step equivalence make equiv EQ_JOB=layout EQ_NETLIST=build/layout/tucana_desp.odb EQ_STAGES=- EQ_KIND=scan
 step spare_check make spare-check SPARE_LAYOUT=build/layout/tucana_desp.def
 step spare_check_bad make spare-check-bad SPARE_LAYOUT=build/layout/tucana_desp.def
