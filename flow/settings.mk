@@ -99,12 +99,11 @@ PORT_BUFFER = sg13g2_buf_4
 # SPARE CELLS
 # Groups of spare cells for metal-only fixes, planned in the specification
 # (section Floorplan). A kind that a group holds twice is listed twice.
-SPARE_CELLS = inv:sg13g2_inv_2 nand2:sg13g2_nand2_2 nor2:sg13g2_nor2_2 xor2:sg13g2_xor2_1 \
-  mux2:sg13g2_mux2_2 ao21:sg13g2_a21o_2 buf:sg13g2_buf_4 flop:sg13g2_sdfrbp_1 clock_gate:sg13g2_slgcp_1 \
-  tielo:sg13g2_tielo tielo:sg13g2_tielo tiehi:sg13g2_tiehi
+SPARE_CELLS = inv:sg13g2_inv_1 nand2:sg13g2_nand2_1 nor2:sg13g2_nor2_1 xor2:sg13g2_xor2_1 mux2:sg13g2_mux2_1 \
+  ao21:sg13g2_a21o_1 buf:sg13g2_buf_4 flop:sg13g2_sdfrbpq_1 tielo:sg13g2_tielo tielo:sg13g2_tielo tiehi:sg13g2_tiehi
 SPARE_CLOCKED_KINDS = flop
 SPARE_CLOCK_PORT = clk
-SPARE_LOW_PINS = CLK GATE SCE
+SPARE_LOW_PINS = SCE
 SPARE_HIGH_PINS = RESET_B
 SPARE_TIE_FANOUT = 8
 SPARE_DENSE_PATTERN = ^u_(ctrl|le|trk)[./]
@@ -114,6 +113,11 @@ SPARE_GRID = 20
 SPARE_SPAN = 15
 SPARE_CLEARANCE = 40
 SPARE_SEARCH = 5
+# Two groups in reach of each register, so that a fix may take any one group
+SPARE_COVER = 2
+# The specification's limit of spare-cell area, in percent of the standard-cell
+# area with the spares
+SPARE_AREA_SHARE = 3.0
 # Every register must have a whole group within this distance
 SPARE_CHECK_REACH = 150
 

@@ -10,6 +10,29 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set grid [microns $::env(SPARE_GRID)]
 set span [microns $::env(SPARE_SPAN)]
 
+# GROUP BLOCK
+# A group is a block of two rows, its cells dealt largest first to the
+# shorter row.
+set kinds {}
+foreach entry $::env(SPARE_CELLS) {
+  lassign [split $entry :] kind master_name
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no cell $master_name for spare kind $kind"
+  }
+  dict incr kind_count $kind
+  lappend kinds [list $kind [expr {[dict get $kind_count $kind] - 1}] $master [expr {[$master getWidth] / $site_width}]]
+}
+set kinds [lsort -integer -decreasing -index 3 $kinds]
+set block_rows {{} {}}
+set row_sites {0 0}
+foreach kind $kinds {
+  set row [expr {[lindex $row_sites 1] < [lindex $row_sites 0]}]
+  lset block_rows $row end+1 [list {*}$kind [lindex $row_sites $row]]
+  lset row_sites $row [expr {[lindex $row_sites $row] + [lindex $kind 3]}]
+}
+set block_sites [tcl::mathfunc::max {*}$row_sites]
+
 # EXCLUDED AREAS
 # The keep-out and its halo, and every macro with its halo and the channel in
 # front of it, where the SRAM pins' wires and read registers crowd.
@@ -100,14 +123,22 @@ foreach candidate $candidates index [lsearch -all $candidates *] {
 }
 
 # GROUP CENTRES
-# Greedy cover: the candidate that reaches the most registers still without a
-# group takes the next group, until every register has one.
-set open_registers [llength $registers]
+# Greedy cover that counts the groups of each register: the candidate that
+# reaches the most registers still short of SPARE_COVER groups takes the next
+# group, until no candidate reaches a register that is short.
+set cover $::env(SPARE_COVER)
 foreach index [lsearch -all $registers *] {
-  set open($index) 1
+  set need($index) $cover
+  set count($index) 0
 }
-set centres {}
-while {$open_registers > 0} {
+set chosen {}
+
+# Two blocks stand apart by more than their size and the placement search,
+# so that each finds room near its centre
+set search [microns $::env(SPARE_SEARCH)]
+set spacing_x [expr {$block_sites * $site_width + 2 * $search}]
+set spacing_y [expr {2 * $row_height + 2 * $search}]
+while 1 {
   set best -1
   set best_count 0
   foreach index [lsearch -all $candidates *] {
@@ -117,28 +148,105 @@ while {$open_registers > 0} {
     }
   }
   if {$best < 0} {
-    set stranded {}
-    foreach index [array names open] {
-      if {$open($index)} {
-        lappend stranded [lrange [lindex $registers $index] 0 1]
-      }
+    break
+  }
+  lappend chosen $best
+  lassign [lindex $candidates $best] best_x best_y
+  foreach index [lsearch -all $candidates *] {
+    lassign [lindex $candidates $index] x y
+    if {abs($x - $best_x) < $spacing_x && abs($y - $best_y) < $spacing_y} {
+      set open_count($index) [expr {-[llength $registers]}]
     }
-    error "$open_registers registers are beyond reach of any candidate centre, first at [lindex $stranded 0]"
   }
   foreach register_index [lindex $reaching $best] {
-    if {!$open($register_index)} {
+    incr count($register_index)
+    if {$need($register_index) == 0} {
       continue
     }
-    set open($register_index) 0
-    incr open_registers -1
-    foreach index $reached_by($register_index) {
-      incr open_count($index) -1
+    incr need($register_index) -1
+    if {$need($register_index) == 0} {
+      foreach index $reached_by($register_index) {
+        incr open_count($index) -1
+      }
     }
   }
-  lappend centres [lindex $candidates $best]
 }
-set centres [lsort -integer -index 0 [lsort -integer -index 1 $centres]]
-puts "groups: [llength $centres]"
+
+set stranded {}
+foreach index [array names count] {
+  if {$count($index) == 0} {
+    lappend stranded [lrange [lindex $registers $index] 0 1]
+  }
+}
+if {[llength $stranded]} {
+  error "[llength $stranded] registers are beyond reach of any candidate centre, first at [lindex $stranded 0]"
+}
+
+# Groups that no register they reach needs, latest first
+set kept {}
+foreach group [lreverse $chosen] {
+  set needed 0
+  foreach register_index [lindex $reaching $group] {
+    if {$count($register_index) <= min($cover, [llength $reached_by($register_index)])} {
+      set needed 1
+      break
+    }
+  }
+  if {$needed} {
+    lappend kept $group
+    continue
+  }
+  foreach register_index [lindex $reaching $group] {
+    incr count($register_index) -1
+  }
+}
+puts "groups: [llength $chosen] by the cover, [llength $kept] kept"
+
+# A group that some register has alone in reach cannot be used without
+# leaving it out of reach
+set short 0
+set sole {}
+foreach index [array names count] {
+  if {$count($index) >= $cover} {
+    continue
+  }
+  incr short
+  if {$count($index) == 1} {
+    foreach group $reached_by($index) {
+      if {$group in $kept} {
+        dict set sole $group 1
+      }
+    }
+  }
+}
+puts "registers with fewer than $cover groups in reach: $short"
+puts "groups usable alone, as planned: [expr {[llength $kept] - [dict size $sole]}] of [llength $kept]"
+
+# BUDGET
+# The groups may take SPARE_AREA_SHARE percent of the standard-cell area,
+# their own included. The cells that later stages add only lower the share.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![$master isFiller] && [$master getType] ne "CORE_WELLTAP"} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set group_area 0.0
+foreach kind $kinds {
+  set master [lindex $kind 2]
+  set group_area [expr {$group_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set planned_area [expr {[llength $kept] * $group_area}]
+set budget [expr {$::env(SPARE_AREA_SHARE) / (100.0 - $::env(SPARE_AREA_SHARE)) * $cell_area}]
+puts [format "budget: %.0f um2 for %.0f um2 of placed cells, %d groups of %.1f um2 take %.0f um2" \
+  $budget $cell_area [llength $kept] $group_area $planned_area]
+if {$planned_area > $budget} {
+  error [format "%d groups take %.0f um2, over the budget of %.0f um2 (%.1f %%)" \
+    [llength $kept] $planned_area $budget $::env(SPARE_AREA_SHARE)]
+}
+
+set centres [lsort -integer -index 0 [lsort -integer -index 1 [lmap index $kept {lindex $candidates $index}]]]
 
 # SITES
 # Each row of the core as a list of sites: free (0), taken by a cell that
@@ -188,29 +296,6 @@ foreach box $excluded {
   take {*}$box 2
 }
 
-# GROUP BLOCK
-# A group is a block of two rows, its cells dealt largest first to the
-# shorter row.
-set kinds {}
-foreach entry $::env(SPARE_CELLS) {
-  lassign [split $entry :] kind master_name
-  set master [[ord::get_db] findMaster $master_name]
-  if {$master eq "NULL"} {
-    error "no cell $master_name for spare kind $kind"
-  }
-  dict incr kind_count $kind
-  lappend kinds [list $kind [expr {[dict get $kind_count $kind] - 1}] $master [expr {[$master getWidth] / $site_width}]]
-}
-set kinds [lsort -integer -decreasing -index 3 $kinds]
-set block_rows {{} {}}
-set row_sites {0 0}
-foreach kind $kinds {
-  set row [expr {[lindex $row_sites 1] < [lindex $row_sites 0]}]
-  lset block_rows $row end+1 [list {*}$kind [lindex $row_sites $row]]
-  lset row_sites $row [expr {[lindex $row_sites $row] + [lindex $kind 3]}]
-}
-set block_sites [tcl::mathfunc::max {*}$row_sites]
-
 # Taken and blocked sites of a row from its first site up to each site
 proc counts {k first last} {
   set moved 0
@@ -232,7 +317,6 @@ proc counts {k first last} {
 # Each group takes the block position within SPARE_SEARCH of its centre that
 # covers the fewest placed cells, the nearest of equals. Its cells are fixed,
 # and legalisation then moves the cells that they cover.
-set search [microns $::env(SPARE_SEARCH)]
 set window [expr {$search / $site_width}]
 set digits [string length [expr {[llength $centres] - 1}]]
 set spares {}
