@@ -33,6 +33,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SPARE CLOCK PINS
+# The spare flip-flops stay off the tree while it is built, as the macros do,
+# so that no leaf is built for spares alone. They join register leaves after
+# the SRAM clocks.
+set spare_clock_net [[$block findBTerm $::env(SPARE_CLOCK_PORT)] getNet]
+set spare_clock_pins {}
+foreach iterm [$spare_clock_net getITerms] {
+  if {[regexp {^spare_[0-9]+_} [[$iterm getInst] getName]]} {
+    lappend spare_clock_pins $iterm
+  }
+}
+foreach iterm $spare_clock_pins {
+  $iterm disconnect
+}
+
 # TREES
 set tree_options [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -buf_list $::env(CTS_BUFFERS) \
   -root_buf $::env(CTS_ROOT_BUFFER) -sink_clustering_buffer $::env(CTS_SINK_BUFFER) -apply_ndr $::env(CTS_NDR)]
@@ -165,6 +180,138 @@ foreach iterm $sram_clock_pins {
   puts [format "%-28s clock from %-24s at %.3f ns, aim %.3f ns" [$inst getName] \
     [[lindex $best 1] getName] [lindex $best 2] $core_target]
 }
+
+# SPARE FLIP-FLOPS ON REGISTER LEAVES
+# Pairs of a spare clock pin and a leaf that clocks registers are taken
+# nearest first, while the leaf has room within CTS_CLUSTER_SIZE and lies
+# within SPARE_CLOCK_REACH of the pin. The spares left over share leaves of
+# their own, each fed from the nearest net above the register leaves.
+proc pin_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest_pin {net x y} {
+  set best {}
+  foreach iterm [$net getITerms] {
+    lassign [pin_point $iterm] pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$best eq {} || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
+proc is_register {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$iterm isInputSignal] && ![$master isBlock] && [$master isSequential]
+    && ![string match $::env(CLOCK_GATE_CELLS) [$master getName]]}]
+}
+
+set register_leaves {}
+set upper_nets {}
+foreach net [tree_nets [[$block findBTerm $::env(SPARE_CLOCK_PORT)] getNet]] {
+  set registers 0
+  foreach iterm [$net getITerms] {
+    incr registers [is_register $iterm]
+  }
+  if {$registers > 0} {
+    lappend register_leaves $net
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set parent [[[$driver getInst] findITerm A] getNet]
+      if {$parent ni $upper_nets} {
+        lappend upper_nets $parent
+      }
+    }
+  }
+}
+
+set clock_reach [expr {round($::env(SPARE_CLOCK_REACH) * $dbu)}]
+set pairs {}
+foreach iterm $spare_clock_pins {
+  lassign [pin_point $iterm] x y
+  foreach net $register_leaves {
+    set distance [nearest_pin $net $x $y]
+    if {$distance <= $clock_reach} {
+      lappend pairs [list $distance $iterm $net]
+    }
+  }
+}
+set on_leaves 0
+set farthest 0
+foreach pair [lsort -integer -index 0 $pairs] {
+  lassign $pair distance iterm net
+  if {[$iterm getNet] ne "NULL" || [load_count $net] >= $::env(CTS_CLUSTER_SIZE)} {
+    continue
+  }
+  $iterm connect $net
+  incr on_leaves
+  set farthest $distance
+}
+
+# Shared leaves of the spares left over, each near its first spare
+set sink_master [[ord::get_db] findMaster $::env(CTS_SINK_BUFFER)]
+set spare_leaves {}
+foreach iterm $spare_clock_pins {
+  if {[$iterm getNet] ne "NULL"} {
+    continue
+  }
+  lassign [pin_point $iterm] x y
+  set leaf {}
+  foreach net $spare_leaves {
+    if {[load_count $net] < $::env(CTS_CLUSTER_SIZE) && [nearest_pin $net $x $y] <= 2 * $clock_reach} {
+      set leaf $net
+      break
+    }
+  }
+  if {$leaf eq {}} {
+    set name clkbuf_spares_[llength $spare_leaves]
+    set buffer [odb::dbInst_create $block $sink_master $name]
+    set leaf [odb::dbNet_create $block clknet_spares_[llength $spare_leaves]]
+    $leaf setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm X] connect $leaf
+    set parent {}
+    foreach net $upper_nets {
+      if {[load_count $net] >= $::env(CTS_CLUSTER_SIZE)} {
+        continue
+      }
+      set distance [nearest_pin $net $x $y]
+      if {$parent eq {} || $distance < [lindex $parent 0]} {
+        set parent [list $distance $net]
+      }
+    }
+    if {$parent eq {}} {
+      error "no net of the tree has room for the leaf $name"
+    }
+    [$buffer findITerm A] connect [lindex $parent 1]
+    lappend spare_leaves $leaf
+  }
+  $iterm connect $leaf
+}
+
+# Each shared leaf's buffer stands at the middle of its spares
+foreach net $spare_leaves {
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [pin_point $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr sinks
+    }
+  }
+  [[$net getFirstOutput] getInst] setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+}
+puts [format "spare clock pins: %d, %d on register leaves up to %.1f um away, %d on %d leaves of their own" \
+  [llength $spare_clock_pins] $on_leaves [expr {double($farthest) / $dbu}] \
+  [expr {[llength $spare_clock_pins] - $on_leaves}] [llength $spare_leaves]]
+
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew

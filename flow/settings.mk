@@ -118,6 +118,9 @@ SPARE_COVER = 2
 # The specification's limit of spare-cell area, in percent of the standard-cell
 # area with the spares
 SPARE_AREA_SHARE = 3.0
+# The clock tree stage hangs a spare flip-flop on a register leaf at most this
+# far away, a branch of about 26 fF
+SPARE_CLOCK_REACH = 150
 # Every register must have a whole group within this distance
 SPARE_CHECK_REACH = 150
 
