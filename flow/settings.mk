@@ -121,8 +121,10 @@ SPARE_AREA_SHARE = 3.0
 # The clock tree stage hangs a spare flip-flop on a register leaf at most this
 # far away, a branch of about 26 fF
 SPARE_CLOCK_REACH = 150
-# Every register must have a whole group within this distance
+# Every register must have a whole group within this distance, and this share
+# of the groups, in percent, must each be usable alone
 SPARE_CHECK_REACH = 150
+SPARE_ALONE_SHARE = 75
 
 # CLOCK TREE
 # Stages from the tree on time both modes at both corners

@@ -8,12 +8,13 @@ import odb
 
 SETTINGS = ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "KEEPOUT_WIDTH", "KEEPOUT_HEIGHT", "KEEPOUT_HALO",
             "MACRO_PLACE_HALO", "SPARE_CELLS", "SPARE_CLOCKED_KINDS", "SPARE_CLOCK_PORT", "SPARE_TIE_FANOUT",
-            "SPARE_CLEARANCE", "SPARE_CHECK_REACH"]
-FAULTS = ["bare", "group", "input", "output", "cross", "clock", "channel"]
+            "SPARE_CLEARANCE", "SPARE_CHECK_REACH", "SPARE_AREA_SHARE", "SPARE_ALONE_SHARE"]
+FAULTS = ["bare", "group", "input", "output", "cross", "clock", "channel", "alone"]
 EDIT_FAULTS = ["wrong", "unlisted", "reach"]
 SPARE = re.compile(r"^spare_(\d+)_(.+)_(\d+)$")
 REGISTER = re.compile(r"^sg13g2_s?df")
 TREE_CELL = re.compile(r"^sg13g2_(buf|inv)_")
+GATE_CELL = re.compile(r"^sg13g2_s?lgcp_")
 TIE_PINS = {"L_LO", "L_HI"}
 EDIT_WORDS = {"net": 2, "connect": 4, "disconnect": 3, "rewire": 4}
 CELL_EDITS = {"move", "place", "add", "insert", "remove", "delete", "size", "resize", "swap"}
@@ -309,6 +310,17 @@ def check_placement(block, groups, settings):
 
 # REACH
 
+def register_points(block):
+    """Names and centres in microns of the functional registers."""
+    dbu = block.getDb().getTech().getDbUnitsPerMicron()
+    names, points = [], []
+    for inst in block.getInsts():
+        if REGISTER.match(inst.getMaster().getName()) and not inst.getName().startswith("spare_"):
+            names.append(inst.getName())
+            points.append(centre(inst))
+    return names, numpy.array(points).reshape(-1, 2) / dbu
+
+
 def group_distances(block, groups, plan, names, registers):
     """Distance from each register to each complete group: the largest over
     the kinds of the distance to the group's nearest cell of that kind."""
@@ -344,42 +356,50 @@ def report_reach(label, names, group_names, best, best_distance, reach):
     print(f"registers by reach{label}: " + ", ".join(bins) + f", over {reach:.0f} um {counts[-1]}")
 
 
-def report_free(label, group_names, distance, reach):
-    """Whole groups that an edit may use with every register kept in reach,
-    and those that some register has as its only whole group in reach."""
+def usable_alone(distance, reach):
+    """Whole groups that can each be used with every register still in reach
+    of another whole group, and for every group the registers that have it
+    alone in reach."""
     whole = numpy.isfinite(distance).any(axis=0)
     within = distance <= reach
     alone = within.sum(axis=1) == 1
-    counts = numpy.bincount(within[alone].argmax(axis=1), minlength=len(group_names))
-    free = [f"spare_{group}" for column, group in enumerate(group_names) if whole[column] and counts[column] == 0]
+    counts = numpy.bincount(within[alone].argmax(axis=1), minlength=distance.shape[1])
+    return whole & (counts == 0), whole, counts
+
+
+def report_free(label, group_names, distance, reach, settings=None):
+    """Whole groups that an edit may use with every register kept in reach,
+    and those that some register has as its only whole group in reach. With
+    settings, the share of the first must reach SPARE_ALONE_SHARE."""
+    usable, whole, counts = usable_alone(distance, reach)
+    free = [f"spare_{group}" for column, group in enumerate(group_names) if usable[column]]
     sole = sorted(((-counts[column], group) for column, group in enumerate(group_names) if counts[column]))
-    print(f"whole groups free to use{label}: {len(free)} of {int(whole.sum())}"
-          + (f", {' '.join(free)}" if free else ""))
+    share = 100.0 * len(free) / whole.sum() if whole.sum() else 0.0
+    listed = "" if not free else ", all of them" if len(free) == whole.sum() else f", {' '.join(free)}"
+    print(f"{len(free)} of {int(whole.sum())} groups usable alone{label} ({share:.1f} %){listed}")
     print(f"whole groups that are some register's only one in reach{label}: {len(sole)}"
           + (", " + ", ".join(f"spare_{group} {-count}" for count, group in sole) if sole else ""))
+    if settings is not None:
+        limit = float(settings["SPARE_ALONE_SHARE"])
+        check(share >= limit, f"{len(free)} of {int(whole.sum())} groups usable alone, {share:.1f} %, under the "
+              f"{limit:.0f} % that the plan asks for")
 
 
 def check_reach(block, groups, plan, settings, edits):
     """Each register's nearest whole group. With an edit list, a group that
     the list uses no longer counts as whole."""
-    dbu = block.getDb().getTech().getDbUnitsPerMicron()
     reach = float(settings["SPARE_CHECK_REACH"])
-    names, points = [], []
-    for inst in block.getInsts():
-        if REGISTER.match(inst.getMaster().getName()) and not inst.getName().startswith("spare_"):
-            names.append(inst.getName())
-            points.append(centre(inst))
+    names, registers = register_points(block)
     print(f"registers: {len(names)}")
     if not check(names, "the layout has no registers") or not groups:
         return
-    registers = numpy.array(points) / dbu
     group_names, distance = group_distances(block, groups, plan, names, registers)
     rows = numpy.arange(len(names))
     best = distance.argmin(axis=1)
     best_distance = distance[rows, best]
     if edits is None:
         report_reach("", names, group_names, best, best_distance, reach)
-        report_free("", group_names, distance, reach)
+        report_free("", group_names, distance, reach, settings)
         for index in numpy.argsort(-best_distance):
             if best_distance[index] <= reach:
                 break
@@ -397,6 +417,7 @@ def check_reach(block, groups, plan, settings, edits):
     print(f"whole groups after the edits: {whole} of {len(group_names)}"
           + (f", in use {', '.join(f'spare_{group}' for group in used)}" if used else ""))
     report_reach(" before the edits", names, group_names, best, best_distance, reach)
+    report_free(" before the edits", group_names, distance, reach, settings)
     moved = numpy.nonzero(after != best)[0]
     if len(moved):
         growth = after_distance[moved] - best_distance[moved]
@@ -533,12 +554,50 @@ def check_connections(block, groups, settings, edits):
     if depths:
         levels = f"{min(depths)}" if min(depths) == max(depths) else f"{min(depths)} to {max(depths)}"
         print(f"spare clock pins: {len(depths)}, {levels} buffers below the port {port}")
+        report_tree(block, port)
     return tie_count
+
+
+def report_tree(block, port):
+    """The spares' share of the port's clock tree: its buffers and inverters
+    whose sinks are all spares, and the leaves that clock spares alone. The
+    tree is followed through the clock gates."""
+    port_net = block.findBTerm(port).getNet()
+    children, sinks, order = {}, {}, []
+    nets = [(port_net, None)]
+    while nets:
+        net, cell = nets.pop()
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            output = next((other for other in inst.getITerms() if other.isOutputSignal()), None)
+            if (TREE_CELL.match(master) or GATE_CELL.match(master)) and output is not None and output.getNet():
+                children.setdefault(cell, []).append(inst.getName())
+                if TREE_CELL.match(master):
+                    order.append(inst.getName())
+                nets.append((output.getNet(), inst.getName()))
+            else:
+                sinks.setdefault(cell, []).append(inst.getName())
+    leaves = [cell for cell in sinks if cell is not None]
+    spare_leaves = [cell for cell in leaves if cell not in children
+                    and all(name.startswith("spare_") for name in sinks[cell])]
+    spare_sinks = sum(name.startswith("spare_") for names in sinks.values() for name in names)
+    # A cell serves spares alone when every sink below it is a spare
+    alone = {}
+    for cell in reversed(order):
+        below = [alone.get(child, False) for child in children.get(cell, [])]
+        below += [name.startswith("spare_") for name in sinks.get(cell, [])]
+        alone[cell] = bool(below) and all(below)
+    cells = sum(alone.values())
+    print(f"clock tree of {port}: {len(order)} buffers and inverters, {cells} of them for spares alone; "
+          f"{len(leaves)} leaves, {len(spare_leaves)} of them for spares alone, and {spare_sinks} spare sinks")
 
 
 # SUMMARY
 
-def summary(block, groups, plan):
+def summary(block, groups, plan, settings):
     dbu = block.getDb().getTech().getDbUnitsPerMicron()
     spare_area = cell_area = 0.0
     for inst in block.getInsts():
@@ -551,8 +610,10 @@ def summary(block, groups, plan):
             spare_area += area
     counts = {kind: sum(len(kinds.get(kind, [])) for kinds in groups.values()) for kind in plan}
     share = 100.0 * spare_area / cell_area if cell_area else 0.0
+    limit = float(settings["SPARE_AREA_SHARE"])
     print(f"spares: {len(groups)} groups, " + ", ".join(f"{kind} {count}" for kind, count in counts.items())
-          + f", {spare_area:.0f} um2, {share:.2f} % of {cell_area:.0f} um2 of standard cells")
+          + f", {spare_area:.0f} um2, {share:.2f} % of {cell_area:.0f} um2 of standard cells (limit {limit:.1f} %)")
+    check(share <= limit, f"the spares take {share:.2f} % of the standard-cell area, over the limit of {limit:.1f} %")
     return spare_area, share
 
 
@@ -592,7 +653,7 @@ def run(def_file, settings, edits_path):
     check_reach(block, groups, plan, settings, edits)
     ties = check_connections(block, groups, settings, edits)
     print(f"tie cells: {ties}")
-    area = summary(block, groups, plan)
+    area = summary(block, groups, plan, settings)
     summary_used(edits)
     return area, len(groups), edits
 
@@ -645,10 +706,49 @@ def move(iterm, net):
     iterm.connect(net)
 
 
+def delete_cells(block, prefix):
+    """Spare cells and tie nets whose names start with prefix."""
+    for inst in [inst for inst in block.getInsts() if inst.getName().startswith(prefix)]:
+        odb.dbInst_destroy(inst)
+    for net in [net for net in block.getNets() if net.getName().startswith(prefix)]:
+        odb.dbNet_destroy(net)
+
+
+def renumber(block, kept):
+    """Groups numbered again from zero in their order, so that no number is
+    missing. Each name moves down to a number that is already free."""
+    digits = len(kept[0])
+    for number, group in enumerate(sorted(kept, key=int)):
+        new = f"{number:0{digits}d}"
+        if new == group:
+            continue
+        for item in [inst for inst in block.getInsts() if inst.getName().startswith(f"spare_{group}_")] + \
+                [net for net in block.getNets() if net.getName().startswith(f"spare_{group}_")]:
+            item.rename(f"spare_{new}_" + item.getName()[len(f"spare_{group}_"):])
+
+
+def layout_distances(block, settings):
+    """Registers, whole groups and the distance from each register to each
+    group, as the check finds them."""
+    names, registers = register_points(block)
+    groups = find_groups(block, spare_plan(settings))
+    group_names, distance = group_distances(block, groups, spare_plan(settings), names, registers)
+    return names, registers, group_names, distance
+
+
+def loop_register(block, settings, names, registers):
+    """The loop register nearest the centre of the loop registers."""
+    dbu = block.getDb().getTech().getDbUnitsPerMicron()
+    x, y = register_centre(block, settings["LOOP_REGISTERS"])
+    rows = [row for row, name in enumerate(names) if re.match(settings["LOOP_REGISTERS"], name)]
+    return min(rows, key=lambda row: math.hypot(registers[row][0] - x / dbu, registers[row][1] - y / dbu))
+
+
 def inject(def_file, bad_file, fault, settings):
     """A copy of a layout with one fault in its spare cells."""
     db, block = load(def_file, settings)
     dbu = db.getTech().getDbUnitsPerMicron()
+    reach = float(settings["SPARE_CHECK_REACH"])
     macro, channel_x, channel_y = channel_point(block, settings)
     if fault == "channel":
         group = nearest_group(block, channel_x, channel_y)
@@ -656,13 +756,44 @@ def inject(def_file, bad_file, fault, settings):
         group = nearest_group(block, *register_centre(block, settings["LOOP_REGISTERS"]))
     prefix = f"spare_{group}_"
 
-    if fault in ("bare", "group"):
-        doomed = "spare_" if fault == "bare" else prefix
-        for inst in [inst for inst in block.getInsts() if inst.getName().startswith(doomed)]:
-            odb.dbInst_destroy(inst)
-        for net in [net for net in block.getNets() if net.getName().startswith(doomed)]:
-            odb.dbNet_destroy(net)
-        note = "every spare cell deleted" if fault == "bare" else f"spare_{group} deleted with its tie nets"
+    if fault == "bare":
+        delete_cells(block, "spare_")
+        note = "every spare cell deleted"
+    elif fault == "group":
+        names, registers, group_names, distance = layout_distances(block, settings)
+        row = loop_register(block, settings, names, registers)
+        doomed = [group for column, group in enumerate(group_names) if distance[row, column] <= reach]
+        for group in doomed:
+            delete_cells(block, f"spare_{group}_")
+        more = f", and {len(doomed) - 1} group{'s' if len(doomed) > 2 else ''} more" if len(doomed) > 1 else ""
+        note = (f"spare_{doomed[0]} deleted with its tie nets{more}, every whole group within {reach:.0f} um of "
+                f"{names[row]}")
+    elif fault == "alone":
+        # The usable group that most registers reach goes first, until fewer
+        # groups than the plan asks for are usable alone. No register is left
+        # out of reach, since each group goes only while it is usable alone.
+        names, registers, group_names, distance = layout_distances(block, settings)
+        limit = float(settings["SPARE_ALONE_SHARE"])
+        doomed = []
+        while True:
+            usable, whole, _ = usable_alone(distance, reach)
+            share = 100.0 * usable.sum() / whole.sum()
+            if doomed and share < limit:
+                break
+            columns = numpy.nonzero(usable)[0]
+            if not len(columns):
+                raise RuntimeError("no group is usable alone, so none can be deleted")
+            reached = (distance <= reach).sum(axis=0)
+            column = columns[reached[columns].argmax()]
+            doomed.append(group_names[column])
+            distance[:, column] = numpy.inf
+        for group in doomed:
+            delete_cells(block, f"spare_{group}_")
+        renumber(block, [group for group in group_names if group not in doomed])
+        deleted = f"{len(doomed)} groups deleted with their tie nets" if len(doomed) > 1 \
+            else "1 group deleted with its tie nets"
+        note = (f"{deleted}, spare_{doomed[0]} first, each usable alone when it went, and the rest numbered again, "
+                f"which leaves {int(usable.sum())} of {int(whole.sum())} groups usable alone")
     elif fault == "input":
         inst = block.findInst(f"{prefix}nand2_0")
         net = functional_net(block, inst)
@@ -706,9 +837,9 @@ def inject_edits(def_file, bad_file, fault, settings, edits, applied):
     inputs = sorted(((key, net) for key, net in edits.spare_pins.items()
                      if net is not None and find_inst(block, key[0]).findITerm(key[1]).isInputSignal()),
                     key=lambda item: edits.lines[item[0]])
-    if not inputs:
+    if not inputs and fault != "reach":
         raise RuntimeError(f"{edits.path} connects no spare input")
-    (cell, pin), listed_net = inputs[0]
+    (cell, pin), listed_net = inputs[0] if inputs else ((None, None), None)
 
     if fault == "wrong":
         inst = find_inst(block, cell)
@@ -734,6 +865,37 @@ def inject_edits(def_file, bad_file, fault, settings, edits, applied):
     print(f"wrote {bad_file}")
 
 
+def write_edits(def_file, edits_file, kind, settings, used):
+    """An edit list for the bad cases, on the group or groups near the loop
+    register that the layout's own list leaves whole: the trial takes a
+    group's inverter onto the output of the register nearest it, and the
+    reach list takes the buffer of every group in reach of the register."""
+    _, block = load(def_file, settings)
+    reach = float(settings["SPARE_CHECK_REACH"])
+    names, registers, group_names, distance = layout_distances(block, settings)
+    row = loop_register(block, settings, names, registers)
+    columns = [column for column, group in enumerate(group_names)
+               if numpy.isfinite(distance[row, column]) and group not in used]
+    if not columns:
+        raise RuntimeError(f"no whole group is free for {names[row]}")
+    if kind == "trial":
+        group = group_names[min(columns, key=lambda column: distance[row, column])]
+        inverter = f"spare_{group}_inv_0"
+        x, y = centre(block.findInst(inverter))
+        outputs = [inst for inst in block.getInsts() if REGISTER.match(inst.getMaster().getName())
+                   and not inst.getName().startswith("spare_") and inst.findITerm("Q").getNet() is not None]
+        register = min(outputs, key=lambda inst: math.hypot(centre(inst)[0] - x, centre(inst)[1] - y))
+        lines = ["net spare_trial_net", f"connect {inverter} A {register.findITerm('Q').getNet().getName()}",
+                 f"connect {inverter} Y spare_trial_net"]
+    else:
+        lines = [f"disconnect spare_{group_names[column]}_buf_0 A" for column in columns
+                 if distance[row, column] <= reach]
+    with open(edits_file, "w") as edits:
+        edits.write("\n".join(lines) + "\n")
+    print(f"edits {kind}: {len(lines)} lines for {names[row]}")
+    print(f"wrote {edits_file}")
+
+
 def main():
     arguments = [word for word in sys.argv[1:] if word != "-exit"]
     missing = [name for name in SETTINGS if not os.environ.get(name)]
@@ -749,6 +911,22 @@ def main():
             return 1
         settings["LOOP_REGISTERS"] = os.environ["LOOP_REGISTERS"]
         inject(arguments[2], arguments[3], arguments[1], settings)
+        return 0
+    if len(arguments) == 4 and arguments[0] == "--edits" and arguments[1] in ("trial", "reach"):
+        if not os.environ.get("LOOP_REGISTERS"):
+            print("SPARE CHECK FAIL: LOOP_REGISTERS missing from the environment")
+            return 1
+        settings["LOOP_REGISTERS"] = os.environ["LOOP_REGISTERS"]
+        used = set()
+        if edits_path:
+            edits = read_edits(edits_path)
+            if edits is None:
+                for failure in failures:
+                    print(f"FAIL: {failure}")
+                print(f"SPARE CHECK FAIL: no list {arguments[1]} written, {edits_path} has faults")
+                return 1
+            used = {SPARE.match(cell).group(1) for cell in edits.used}
+        write_edits(arguments[2], arguments[3], arguments[1], settings, used)
         return 0
     if len(arguments) == 4 and arguments[0] == "--inject" and arguments[1] in EDIT_FAULTS:
         if not edits_path:
@@ -769,6 +947,8 @@ def main():
         print(f"       openroad -python -exit scripts/check_spares.py --inject {'|'.join(FAULTS)} LAYOUT.def BAD.def")
         print(f"       SPARE_EDITS=EDITS.txt [SPARE_APPLY=EDITS.txt] openroad -python -exit "
               f"scripts/check_spares.py --inject {'|'.join(EDIT_FAULTS)} LAYOUT.def BAD.def")
+        print("       [SPARE_EDITS=EDITS.txt] openroad -python -exit scripts/check_spares.py --edits trial|reach "
+              "LAYOUT.def EDITS.txt")
         return 1
     def_file = arguments[0]
     result = None

@@ -12,12 +12,25 @@ SPARE_EDITS ?=
 
 export SPARE_CHECK_REACH SPARE_EDITS
 
+# RELEASE PLAN
+# The release's layout in build/layout is release 1.2's base, whose groups
+# follow release 1.2's plan: its make-up, and no share of groups usable alone.
+# A bad case takes the plan of the layout that it spoils.
+SPARE_RELEASE_CELLS = inv:sg13g2_inv_2 nand2:sg13g2_nand2_2 nor2:sg13g2_nor2_2 xor2:sg13g2_xor2_1 \
+  mux2:sg13g2_mux2_2 ao21:sg13g2_a21o_2 buf:sg13g2_buf_4 flop:sg13g2_sdfrbp_1 clock_gate:sg13g2_slgcp_1 \
+  tielo:sg13g2_tielo tielo:sg13g2_tielo tiehi:sg13g2_tiehi
+SPARE_PLAN_LAYOUT ?= $(SPARE_LAYOUT)
+SPARE_RELEASE_PLAN = $(filter $(abspath $(RELEASE_LAYOUT_DIR))/%,$(abspath $(SPARE_PLAN_LAYOUT)))
+SPARE_ALONE_CHECK ?= $(if $(SPARE_RELEASE_PLAN),0,$(SPARE_ALONE_SHARE))
+SPARE_PLAN_ENV = SPARE_CELLS='$(if $(SPARE_RELEASE_PLAN),$(SPARE_RELEASE_CELLS),$(SPARE_CELLS))' \
+  SPARE_ALONE_SHARE=$(SPARE_ALONE_CHECK)
+
 .PHONY: spare-check spare-check-bad
 
 spare-check:
 	@mkdir -p $(dir $(SPARE_REPORT))
 	@start=$$(date +%s); \
-	openroad -python -exit -threads 1 scripts/check_spares.py "$(SPARE_LAYOUT)" > $(SPARE_REPORT) 2>&1; \
+	$(SPARE_PLAN_ENV) openroad -python -exit -threads 1 scripts/check_spares.py "$(SPARE_LAYOUT)" > $(SPARE_REPORT) 2>&1; \
 	status=$$?; \
 	grep -v -E '^\[|^(OpenROAD|Features|This program|Components|$$)' $(SPARE_REPORT); \
 	if [ $$status -ne 0 ] || ! tail -n 1 $(SPARE_REPORT) | grep -q '^SPARE CHECK PASS'; then \
@@ -27,30 +40,39 @@ spare-check:
 	fi; \
 	echo "spare check: $$(( $$(date +%s) - start )) s"
 
-# Copies of the layout, each with one fault in the group nearest the loop
-# engine's register file (the channel fault takes the group nearest the first
-# sum bank instead), and the failure that the check must report for it. The
+# Copies of the layout, each with one fault near the loop engine's register
+# file (the channel fault takes the group nearest the first sum bank
+# instead), and the failure that the check must report for it. The group
+# fault deletes every group in reach of one register, and the alone fault
+# deletes groups that are usable alone until too few are left. The
 # placeholder @ stands for the pin, cell or group that the fault spoilt. With
 # SPARE_EDITS, the layout carries that list and every copy is checked
 # against it.
 SPARE_BAD_DIR = $(SPARE_DIR)/bad
-SPARE_FAULTS = bare group input output cross clock channel
+SPARE_FAULTS = bare group input output cross clock channel alone
 
 # Faults of a metal-only ECO: one listed spare pin moved to another net, one
-# more spare of the list's group wired in, and a further list whose group
-# leaves registers out of reach. The first two take the trial's list, whose
-# connections are made on the copy, where SPARE_EDITS is not given.
+# more spare of the list's group wired in, and a further list whose groups
+# leave a register out of reach. The check writes both lists for the layout:
+# a trial that wires the inverter of the group nearest the register file,
+# and a reach list that takes the buffer of every group in reach of one of
+# its registers. The first two faults take the trial, whose connections are
+# made on the copy, where SPARE_EDITS is not given.
 SPARE_EDIT_FAULTS = wrong unlisted reach
-SPARE_TRIAL_EDITS = tests/eco/trial_edits.txt
-SPARE_REACH_EDITS = tests/eco/spare_reach_edits.txt
+SPARE_TRIAL_EDITS = $(SPARE_BAD_DIR)/trial_edits.txt
+SPARE_REACH_EDITS = $(SPARE_BAD_DIR)/reach_list.txt
 SPARE_FAULT_EDITS = $(or $(SPARE_EDITS),$(SPARE_TRIAL_EDITS))
 SPARE_INJECT_wrong = SPARE_EDITS=$(SPARE_FAULT_EDITS) SPARE_APPLY=$(if $(SPARE_EDITS),,$(SPARE_TRIAL_EDITS))
 SPARE_INJECT_unlisted = $(SPARE_INJECT_wrong)
 SPARE_INJECT_reach = SPARE_EDITS=$(SPARE_REACH_EDITS) SPARE_APPLY=$(SPARE_REACH_EDITS)
+SPARE_INJECT_alone = SPARE_ALONE_SHARE=$(SPARE_ALONE_SHARE)
 SPARE_CHECK_EDITS_wrong = $(SPARE_FAULT_EDITS)
 SPARE_CHECK_EDITS_unlisted = $(SPARE_FAULT_EDITS)
 SPARE_CHECK_EDITS_reach = $(SPARE_BAD_DIR)/reach_edits.txt
 $(foreach fault,$(SPARE_FAULTS),$(eval SPARE_CHECK_EDITS_$(fault) = $(SPARE_EDITS)))
+
+# The alone case is held to SPARE_ALONE_SHARE whatever plan the layout follows
+SPARE_CHECK_SETTINGS_alone = SPARE_ALONE_CHECK=$(SPARE_ALONE_SHARE)
 
 SPARE_BAD_REASON_bare = ^FAIL: the layout has no spare groups
 SPARE_BAD_REASON_group = ^FAIL: register .* has no whole group within
@@ -61,9 +83,11 @@ SPARE_BAD_REASON_clock = ^FAIL: clock @ is on .*, not the core clock port
 SPARE_BAD_REASON_channel = ^FAIL: @ lies .* um from .*, within
 SPARE_BAD_REASON_wrong = ^FAIL: @ is on .*, but the edit list puts it on
 SPARE_BAD_REASON_unlisted = ^FAIL: input .* not a tie net of group [0-9]+, and the edit list does not use @
-SPARE_BAD_REASON_reach = ^FAIL: register .* has no whole group within .* after the edits \(@ at
+SPARE_BAD_REASON_reach = ^FAIL: register .* has no whole group within .* after the edits \(spare_[0-9]+ at
+SPARE_BAD_REASON_alone = ^FAIL: [0-9]+ of [0-9]+ groups usable alone, .* under the
 SPARE_BAD_REASON_absent = ^FAIL: check stopped: .*no layout
 SPARE_BAD_REASON_unset = ^SPARE CHECK FAIL: settings missing from the environment: .*SPARE_CHECK_REACH
+SPARE_BAD_REASON_budget = ^FAIL: the spares take .* over the limit of
 SPARE_BAD_REASON_no_list = ^FAIL: edit list .* does not exist
 SPARE_BAD_REASON_unparsed = ^FAIL: edit list .* line [0-9]+:
 
@@ -71,7 +95,8 @@ SPARE_BAD_REASON_unparsed = ^FAIL: edit list .* line [0-9]+:
 define spare_bad_run
 	@echo "case $(1):"
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) spare-check SPARE_LAYOUT=$(2) \
-	    SPARE_REPORT=$(SPARE_BAD_DIR)/$(1).txt SPARE_EDITS=$(4) $(5) > $(SPARE_BAD_DIR)/$(1).log 2>&1; then \
+	    SPARE_PLAN_LAYOUT=$(SPARE_PLAN_LAYOUT) SPARE_REPORT=$(SPARE_BAD_DIR)/$(1).txt SPARE_EDITS=$(4) $(5) \
+	    > $(SPARE_BAD_DIR)/$(1).log 2>&1; then \
 	  echo "SPARE CHECK BAD FAIL: the check passed the case $(1)"; exit 1; \
 	fi
 	@subject=$$(sed -n 's/^fault [a-z]*: \([^ ]*\) .*/\1/p' $(SPARE_BAD_DIR)/$(1).inject.log 2>/dev/null); \
@@ -82,21 +107,34 @@ define spare_bad_run
 endef
 
 define spare_bad_fault
-	@LOOP_REGISTERS='$(LOOP_REGISTERS)' $(SPARE_INJECT_$(1)) openroad -python -exit -threads 1 scripts/check_spares.py \
-	  --inject $(1) "$(SPARE_LAYOUT)" $(SPARE_BAD_DIR)/$(1).def > $(SPARE_BAD_DIR)/$(1).inject.log 2>&1 \
+	@LOOP_REGISTERS='$(LOOP_REGISTERS)' $(SPARE_PLAN_ENV) $(SPARE_INJECT_$(1)) openroad -python -exit -threads 1 \
+	  scripts/check_spares.py --inject $(1) "$(SPARE_LAYOUT)" $(SPARE_BAD_DIR)/$(1).def > $(SPARE_BAD_DIR)/$(1).inject.log 2>&1 \
 	  || { tail -n 20 $(SPARE_BAD_DIR)/$(1).inject.log; exit 1; }
 	@grep "^fault $(1): " $(SPARE_BAD_DIR)/$(1).inject.log || { echo "SPARE CHECK BAD FAIL: no fault $(1) written"; exit 1; }
-	$(call spare_bad_run,$(1),$(SPARE_BAD_DIR)/$(1).def,$(SPARE_BAD_REASON_$(1)),$(SPARE_CHECK_EDITS_$(1)))
+	$(call spare_bad_run,$(1),$(SPARE_BAD_DIR)/$(1).def,$(SPARE_BAD_REASON_$(1)),$(SPARE_CHECK_EDITS_$(1)),$(SPARE_CHECK_SETTINGS_$(1)))
+endef
+
+# Arguments: list, file
+define spare_bad_list
+	@LOOP_REGISTERS='$(LOOP_REGISTERS)' $(SPARE_PLAN_ENV) openroad -python -exit -threads 1 scripts/check_spares.py \
+	  --edits $(1) "$(SPARE_LAYOUT)" $(2) > $(SPARE_BAD_DIR)/$(1)_list.log 2>&1 \
+	  || { tail -n 20 $(SPARE_BAD_DIR)/$(1)_list.log; exit 1; }
+	@grep "^edits $(1): " $(SPARE_BAD_DIR)/$(1)_list.log
+
 endef
 
 spare-check-bad:
 	@test -f "$(SPARE_LAYOUT)" || { echo "SPARE CHECK BAD FAIL: no layout '$(SPARE_LAYOUT)'"; exit 1; }
 	@rm -rf $(SPARE_BAD_DIR) && mkdir -p $(SPARE_BAD_DIR)
+	$(call spare_bad_list,trial,$(SPARE_TRIAL_EDITS))
+	$(call spare_bad_list,reach,$(SPARE_REACH_EDITS))
 	@cat $(SPARE_EDITS) $(SPARE_REACH_EDITS) > $(SPARE_CHECK_EDITS_reach)
 	$(foreach fault,$(SPARE_FAULTS) $(SPARE_EDIT_FAULTS),$(call spare_bad_fault,$(fault)))
 	$(call spare_bad_run,absent,$(SPARE_BAD_DIR)/absent.def,$(SPARE_BAD_REASON_absent),$(SPARE_EDITS))
 	$(call spare_bad_run,unset,$(SPARE_LAYOUT),$(SPARE_BAD_REASON_unset),$(SPARE_EDITS),SPARE_CHECK_REACH=)
+	$(call spare_bad_run,budget,$(SPARE_LAYOUT),$(SPARE_BAD_REASON_budget),$(SPARE_EDITS),SPARE_AREA_SHARE=0.5)
 	$(call spare_bad_run,no_list,$(SPARE_LAYOUT),$(SPARE_BAD_REASON_no_list),$(SPARE_BAD_DIR)/no_such_edits.txt)
 	$(call spare_bad_run,unparsed,$(SPARE_LAYOUT),$(SPARE_BAD_REASON_unparsed),tests/eco/bad_edits.txt)
 	@echo "SPARE CHECK BAD PASS: the check failed on each of $(SPARE_FAULTS) $(SPARE_EDIT_FAULTS), a missing layout," \
-	  "a missing setting, a missing edit list and one it cannot parse$(if $(SPARE_EDITS), with the list $(SPARE_EDITS))"
+	  "a missing setting, a budget below the spares' share, a missing edit list and one it cannot parse" \
+	  "$(if $(SPARE_EDITS),with the list $(SPARE_EDITS) )under the $(if $(SPARE_RELEASE_PLAN),release 1.2,present) plan"
