@@ -683,8 +683,8 @@ Metal5 straps every 15.12 um over each SRAM cross its Metal4 supply pins.
 Spare cells
 ~~~~~~~~~~~
 
-Release 1.2 carries groups of spare cells in its base layers, so that a logic fix found after the base masks are made can be wired in the metal layers alone.
-A group holds one cell of each kind that a small fix of this design needs, and the three tie cells that hold its inputs:
+The base layers carry groups of spare cells, so that a logic fix found after the base masks are made can be wired in the metal layers alone.
+From release 2.0 a group holds one cell of each kind that the fixes of this design have needed, and the three tie cells that hold its inputs:
 
 .. list-table::
    :header-rows: 1
@@ -694,101 +694,111 @@ A group holds one cell of each kind that a small fix of this design needs, and t
      - In a group
      - Use in a fix
    * - Inverter
-     - ``sg13g2_inv_2``
+     - ``sg13g2_inv_1``
      - 1
-     - a polarity, or an inverter pair for delay
+     - a polarity, the flip-flop's complement, or an inverter pair for delay
    * - NAND2
-     - ``sg13g2_nand2_2``
+     - ``sg13g2_nand2_1``
      - 1
-     - an AND of two conditions, or a second inverter
+     - an AND of two conditions, a clear term
    * - NOR2
-     - ``sg13g2_nor2_2``
+     - ``sg13g2_nor2_1``
      - 1
-     - an OR of conditions, a clear
+     - an OR of conditions
    * - XOR2
      - ``sg13g2_xor2_1``
      - 1
      - a controlled polarity, a compare bit
    * - Mux
-     - ``sg13g2_mux2_2``
+     - ``sg13g2_mux2_1``
      - 1
-     - a hold or bypass of a value
+     - a hold or bypass of a value, the enable of a new register
    * - AND-OR
-     - ``sg13g2_a21o_2``
+     - ``sg13g2_a21o_1``
      - 1
      - a set or enable term (A1 and A2, or B1)
    * - Buffer
      - ``sg13g2_buf_4``
      - 1
-     - a long or heavily loaded net
+     - a long or heavily loaded net, the reset of a new register
    * - Flip-flop with reset
-     - ``sg13g2_sdfrbp_1``
+     - ``sg13g2_sdfrbpq_1``
      - 1
      - a delayed flag or a pipeline stage
-   * - Clock gate
-     - ``sg13g2_slgcp_1``
-     - 1
-     - a gate for a new register, as the design uses
    * - Tie-low, tie-high
      - ``sg13g2_tielo``, ``sg13g2_tiehi``
      - 2, 1
      - the group's own inputs, and constants for a fix
 
-The plan is about 2% of the synthesized cells, in groups of about ten: 76 groups of 12 cells make 912 cells, 2.4% of the 38,243 synthesized cells (1.8% without the ties), and 16,272 um² (1.8% of release 1.1's routed cell area).
-The count of groups follows from their reach, below.
+A group is 165.1 um² in a block of two rows, 46 sites wide (22.08 x 7.56 um).
+Release 1.2's group was 214.1 um². We changed it where a cell had no use in a fix of this design:
 
-Every register of the design must have a whole group within 150 um, centre to centre, and the spare-cell check (``make spare-check``) holds the layout to it.
-The rule holds after every metal-only ECO as well, where a group with any cell in use no longer counts as whole.
+* The flip-flop is ``sg13g2_sdfrbpq_1``, the cell of every functional flip-flop, without the inverted output of ``sg13g2_sdfrbp_1``. A fix that needs the complement takes the group's inverter. This saves 5.4 um².
+* The clock gate (``sg13g2_slgcp_1``, 30.8 um²) is gone. A new register with an enable is the group's flip-flop with its mux as the hold, which needs no clock wiring, whereas a spare gate's clock pin would first have to reach a leaf of the tree in metal. One gated flip-flop saves too little power to pay for the cell, and release 1.3 did not use it.
+* The gates are of size 1, as 95% of the functional cells of these kinds are in the routed netlist. A fix drives a few pins in or near its group. The buffer stays at size 4, for a net that a fix lengthens or loads further, such as a reset leaf that already drives its eight pins.
+* The third tie stays. A group has 18 inputs (four of the flip-flop, three each of the mux and AND-OR, two each of NAND2, NOR2 and XOR2, one each of the inverter and buffer), and a tie cell drives at most eight.
+
+Three rules hold every layout, and the spare-cell check (``make spare-check``) measures each of them on the placed or routed DEF:
+
+* Reach: every register of the design has a whole group within 150 um, centre to centre, where the distance to a group is that to its farthest kind.
+* Use alone: at least 75% of the groups can each be used alone, so that with the group in use every register still has another whole group within 150 um.
+* Budget: the spare cells take at most 3.0% of the standard-cell area, their own included. At release 2.0's 840,000 um² of function cells that is about 26,000 um².
+
+The reach rule also holds after every metal-only ECO, where a group with any cell in use no longer counts as whole.
+The check reports the groups usable alone by name, so that an ECO can take its cells from them.
+
+Placement
+^^^^^^^^^
+
 The groups are placed by the layout stage ``10_1_spares``, after the placement repair and before the clock tree:
 
-* The stage finds each register's place by query, and gives registers of the control unit, the loop engine and tracking a reach of 120 um and the others 135 um, so that groups stand denser where most later fixes are expected. The 15 um left to 150 um is the group's own extent.
-* A greedy cover on a 20 um grid of candidate centres then takes, group by group, the centre that reaches the most registers that still have no group.
+* The stage finds each register's place by query, and gives registers of the control unit, the loop engine and tracking a reach of 120 um and the others 135 um, so that groups stand denser where most later fixes are expected. The 15 um left to 150 um is the group's own extent, half its width and the search below.
+* A greedy cover on a 20 um grid of candidate centres then takes, group by group, the centre that reaches the most registers that still have fewer than two groups in reach. It stops when no candidate reaches such a register. Each register then has a second group in reach, so every group can be used alone where the cover is complete. The groups that no register needs are dropped afterwards, the latest first.
+* A chosen centre bars the candidates within its block's width and the search, so that no two blocks compete for the same sites.
 * No centre lies within 15 um of the keep-out and its halo, or of the band of 50 um (the macro halo and a 40 um channel) around each SRAM, where the pins' wires and read registers are. So no spare lies there either.
-* A group is a block of two rows, 60 sites wide (28.8 x 7.56 um). The stage queries the free and taken sites around each centre and puts the block where it covers the fewest placed cells within 5 um of the centre. Its cells get a fixed placement status, and legalisation moves the cells that the block covers.
+* The stage stops if the groups would take more than the budget of the placed cells. The cells that the clock tree and the repairs add later only lower the share.
+* The stage queries the free and taken sites around each centre and puts the block where it covers the fewest placed cells within 5 um of the centre. Its cells get a fixed placement status, and legalisation moves the cells that the block covers.
 
 Inputs are tied within the group, at most eight pins a tie cell (the Liberty fanout limit).
-The clock gate's clock, gate and test pins, the flip-flop's scan enable and most data pins go to the two tie-low cells, and the flip-flop's reset and the remaining data pins to the tie-high cell.
+The flip-flop's scan enable and most data pins go to the two tie-low cells, and the flip-flop's reset and the remaining data pin to the tie-high cell.
 Outputs are left open.
 A fix takes a spare's pins off the tie nets and wires them to its own nets.
 
+In layout spc2 the cover took 133 groups of 1,463 cells, 21,960 um² and 2.55% of the routed standard-cell area, and all 133 can be used alone (record spc2_spare_plan).
+The worst register is 141.7 um from its nearest whole group.
+With release 1.2's plan the same netlist took 72 groups (1.80%), of which 26 could be used alone.
+
+Clock of the spare flip-flops
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
 The spare flip-flops' clock pins are on the core clock's tree, not tied off.
 A register with a tied clock is an unclocked register for the timing checks, which then fail, and a fix that uses the flip-flop needs no new clock wiring.
-The cost is 76 sinks more on the tree and their clock pins' power: in layout sp1 the spare cells took 0.39 mW on the workload, almost all of it in these clock pins, and the tree's buffers 0.65 mW more than in release 1.1, about 23 of its leaves driving spare flip-flops alone.
-The spare clock gate's clock pin is tied low, so it costs no clock power, and a fix joins it to a leaf of the tree.
+Each flip-flop costs its clock pin's power, about 5 uW on the workload, so the 133 of layout spc2 draw 0.68 mW.
+
+The tree builder does not see them.
+The clock-tree stage takes their clock pins off ``clk`` before it builds the tree, as it does the SRAM clock pins, so that it builds no leaf for spares alone.
+After the tree is built and the SRAM clocks are hung on it, the pairs of a spare clock pin and a leaf that clocks registers of ``clk`` are taken nearest first (Manhattan distance to the leaf's nearest pin), while the leaf has room under the fanout limit of eight and lies within 150 um.
+A spare that finds none joins a leaf of spares within 300 um that has room, or starts one: an ``sg13g2_buf_4`` fed from the nearest net one level above the register leaves, which then stands at the middle of its spares.
+A spare thus has the latency of the register leaves, and a fix that uses it sees the skew of the tree.
+
+In layout spc2, 89 of the 133 spare flip-flops share register leaves, at most 144 um from them, and 44 share ten leaves of their own.
+Ten cells of the tree serve spares alone.
+When the tree builder clustered the same spares with the registers (run spc2_tree), 37 cells served spares alone, 33 of them leaves, and the tree's buffers took 0.18 mW more on the workload.
+
+Scan
+^^^^
 
 The spare flip-flops are scan flip-flops like every register of the design, with scan enable and scan data tied low, and they are in no chain.
 A fix that uses one can stitch it into its nearest chain in metal (scan data from the chain's previous flip-flop, its output to the next one's scan data), so the fix keeps full scan.
-This costs 16.3 um² a group against the plain flip-flop.
+This costs 14.5 um² a group against the plain flip-flop.
 
-Release 1.3 is the first change made with the spares: the error flags ``ERRORS[5]`` and ``ERRORS[6]`` and interface version 2 (*Tucana-DESP interface*, section Error flags), wired into release 1.2's layout by the edit list ``eco/release_1_3.txt``.
-It uses 20 cells of four groups:
+Release 1.3
+^^^^^^^^^^^
 
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Cells in use
-     - Function
-   * - 32
-     - flip-flop, buffer, inverter, mux, AND-OR, XOR2
-     - chain 0's drop register, the read select of ``ERRORS``, read-data bit 5 and ID bit 8
-   * - 24
-     - flip-flop, buffer, NOR2, mux, AND-OR, XOR2
-     - chain 1's drop register, the read select of ``ID``, read-data bit 6 and ID bit 9
-   * - 49
-     - flip-flop, buffer, NAND2, AND-OR
-     - ``ERRORS[5]`` with its set and clear terms
-   * - 48
-     - flip-flop, buffer, NAND2, AND-OR
-     - ``ERRORS[6]`` with its set and clear terms
-
-Each flip-flop takes its reset from its group's buffer, which takes the place of one register on a leaf of the reset tree, since every leaf already drives the fanout limit of eight pins.
-The groups were chosen from the slack of the edited paths at both corners in both modes among the sets that leave every register a whole group within 150 um (record e2_release_1_3).
-
-The four flip-flops stay out of the scan chains.
-Stitching them in would change the length of four chains and the order that the chip's scan patterns of release 1.2 were made for, and would add shift paths to a layout whose shift timing is closed.
-They are reached over the bus instead: a flag is cleared by a write of one and read in ``ERRORS``, and a drop register shows in its flag one cycle later.
-Their stuck-at faults and those of the 16 gates around them (20 cells in 48,295) are therefore left to functional test, and the scan-shift check counts them as spare flip-flops that carry an ECO's logic.
+Release 1.3 was the first change made with spares, in release 1.2's layout and its 76 groups of the earlier make-up: the error flags ``ERRORS[5]`` and ``ERRORS[6]`` and interface version 2 (*Tucana-DESP interface*, section Error flags), wired by the edit list ``eco/release_1_3.txt``.
+It used 20 cells of groups 24, 32, 48 and 49 (flip-flop, buffer, inverter, NAND2, NOR2, mux, AND-OR and XOR2), each flip-flop with its group's buffer as its reset driver in place of one register on a full leaf of the reset tree (record e2_release_1_3).
+Only 27 of release 1.2's 76 groups could be used alone, since its cover gave each register one group.
+The four flip-flops stay out of the scan chains, so that the chip's scan patterns of release 1.2 still hold, and their faults and those of the 16 gates around them are left to functional test.
 
 Margins
 -------
