@@ -251,62 +251,68 @@ foreach pair [lsort -integer -index 0 $pairs] {
   set farthest $distance
 }
 
-# Shared leaves of the spares left over, each near its first spare
+# Shared leaves of the spares left over, up to CTS_CLUSTER_SIZE each. The
+# spare with the most others within SPARE_CLOCK_REACH starts the next leaf and
+# takes the nearest of them. A leaf that grew from spare to spare spanned
+# 600 um, and its clock slew exceeded the limit.
+set orphans [lmap iterm $spare_clock_pins {expr {[$iterm getNet] eq "NULL" ? $iterm : [continue]}}]
 set sink_master [[ord::get_db] findMaster $::env(CTS_SINK_BUFFER)]
 set spare_leaves {}
-foreach iterm $spare_clock_pins {
-  if {[$iterm getNet] ne "NULL"} {
-    continue
-  }
-  lassign [pin_point $iterm] x y
-  set leaf {}
-  foreach net $spare_leaves {
-    if {[load_count $net] < $::env(CTS_CLUSTER_SIZE) && [nearest_pin $net $x $y] <= 2 * $clock_reach} {
-      set leaf $net
-      break
-    }
-  }
-  if {$leaf eq {}} {
-    set name clkbuf_spares_[llength $spare_leaves]
-    set buffer [odb::dbInst_create $block $sink_master $name]
-    set leaf [odb::dbNet_create $block clknet_spares_[llength $spare_leaves]]
-    $leaf setSigType CLOCK
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm X] connect $leaf
-    set parent {}
-    foreach net $upper_nets {
-      if {[load_count $net] >= $::env(CTS_CLUSTER_SIZE)} {
-        continue
-      }
-      set distance [nearest_pin $net $x $y]
-      if {$parent eq {} || $distance < [lindex $parent 0]} {
-        set parent [list $distance $net]
+while {[llength $orphans]} {
+  set best {}
+  foreach iterm $orphans {
+    lassign [pin_point $iterm] x y
+    set near {}
+    foreach other $orphans {
+      lassign [pin_point $other] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$distance <= $clock_reach} {
+        lappend near [list $distance $other]
       }
     }
-    if {$parent eq {}} {
-      error "no net of the tree has room for the leaf $name"
+    if {[llength $near] > [llength [lindex $best 1]]} {
+      set best [list $iterm $near]
     }
-    [$buffer findITerm A] connect [lindex $parent 1]
-    lappend spare_leaves $leaf
   }
-  $iterm connect $leaf
-}
-
-# Each shared leaf's buffer stands at the middle of its spares
-foreach net $spare_leaves {
+  set members [lmap pair [lrange [lsort -integer -index 0 [lindex $best 1]] 0 $::env(CTS_CLUSTER_SIZE)-1] {
+    lindex $pair 1
+  }]
   set sum_x 0
   set sum_y 0
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [pin_point $iterm] x y
-      incr sum_x $x
-      incr sum_y $y
-      incr sinks
+  foreach iterm $members {
+    lassign [pin_point $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $members]}]
+  set y [expr {$sum_y / [llength $members]}]
+
+  set name clkbuf_spares_[llength $spare_leaves]
+  set buffer [odb::dbInst_create $block $sink_master $name]
+  set leaf [odb::dbNet_create $block clknet_spares_[llength $spare_leaves]]
+  $leaf setSigType CLOCK
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm X] connect $leaf
+  set parent {}
+  foreach net $upper_nets {
+    if {[load_count $net] >= $::env(CTS_CLUSTER_SIZE)} {
+      continue
+    }
+    set distance [nearest_pin $net $x $y]
+    if {$parent eq {} || $distance < [lindex $parent 0]} {
+      set parent [list $distance $net]
     }
   }
-  [[$net getFirstOutput] getInst] setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+  if {$parent eq {}} {
+    error "no net of the tree has room for the leaf $name"
+  }
+  [$buffer findITerm A] connect [lindex $parent 1]
+  foreach iterm $members {
+    $iterm connect $leaf
+  }
+  lappend spare_leaves $leaf
+  set orphans [lmap iterm $orphans {expr {$iterm in $members ? [continue] : $iterm}}]
 }
 puts [format "spare clock pins: %d, %d on register leaves up to %.1f um away, %d on %d leaves of their own" \
   [llength $spare_clock_pins] $on_leaves [expr {double($farthest) / $dbu}] \
