@@ -778,12 +778,15 @@ Each flip-flop costs its clock pin's power, about 5 uW on the workload, so the 1
 The tree builder does not see them.
 The clock-tree stage takes their clock pins off ``clk`` before it builds the tree, as it does the SRAM clock pins, so that it builds no leaf for spares alone.
 After the tree is built and the SRAM clocks are hung on it, the pairs of a spare clock pin and a leaf that clocks registers of ``clk`` are taken nearest first (Manhattan distance to the leaf's nearest pin), while the leaf has room under the fanout limit of eight and lies within 150 um.
-A spare that finds none joins a leaf of spares within 300 um that has room, or starts one: an ``sg13g2_buf_4`` fed from the nearest net one level above the register leaves, which then stands at the middle of its spares.
+The spares left over share leaves of their own, up to eight each.
+The spare with the most others within 150 um starts the next leaf and takes the nearest of them, so that a leaf spans at most 300 um and its clock slew stays well under the limit.
+The leaf's ``sg13g2_buf_4`` stands at the middle of its spares and is fed from the nearest net one level above the register leaves.
 A spare thus has the latency of the register leaves, and a fix that uses it sees the skew of the tree.
 
-In layout spc2, 89 of the 133 spare flip-flops share register leaves, at most 144 um from them, and 44 share ten leaves of their own.
-Ten cells of the tree serve spares alone.
-When the tree builder clustered the same spares with the registers (run spc2_tree), 37 cells served spares alone, 33 of them leaves, and the tree's buffers took 0.18 mW more on the workload.
+In layout spc2, 89 of the 133 spare flip-flops share register leaves, at most 144 um from them, and 44 share 19 leaves of their own.
+These 19 leaf buffers are the only cells of the tree that serve spares alone.
+The layout's worst clock slew, 99.8 ps at the typical corner, is at a spare on a register leaf.
+When the tree builder clustered the same spares with the registers (run spc2_tree), 37 cells served spares alone, 33 of them leaves, and the tree's buffers took 0.13 mW more on the workload.
 
 Scan
 ^^^^
