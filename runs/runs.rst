@@ -919,6 +919,105 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - 0
      - 927,044
      - :doc:`spc1_spare_check_eco`
+   * - spc2_base
+     - ``754de06``
+     - GDS with release 1.2's spare plan: 72 groups, 26 of them usable alone, 21 leaves of spares alone; sign-off ``--only slack,clocks,electrical`` passed; power 16.625 mW
+     - 46,538
+     - +1.010
+     - 0.00
+     - +0.076
+     - 0
+     - 0
+     - 854,847
+     - :doc:`spc2_spare_plan`
+   * - spc2_base_grid19, spc2_base_search4
+     - ``754de06`` with a spare grid of 19 um, or a search of 4 um
+     - stopped at global route
+     - -
+     - 0.87, 0.86 (global route)
+     - -
+     - -
+     - 1, 1
+     - -
+     - -
+     - :doc:`spc2_spare_plan`
+   * - spc2_tree
+     - ``bb8975d``
+     - GDS with 133 groups, the tree builder clustering the spares: 33 leaves of spares alone; sign-off ``--only slack,clocks,electrical`` passed; power 17.351 mW
+     - 47,170
+     - +1.040
+     - 0.00
+     - +0.057
+     - 0
+     - 0
+     - 864,086
+     - :doc:`spc2_spare_plan`
+   * - spc2_clock100, spc2_dense135, spc2_reach125
+     - ``12ed9b3`` with spares within 100 um of a leaf, and reaches of 135 um, or 125 and 138 um
+     - stopped at global route
+     - -
+     - 0.87, 0.86, 0.87 (global route)
+     - -
+     - -
+     - 3, 3, 1
+     - -
+     - -
+     - :doc:`spc2_spare_plan`
+   * - spc2_clock150
+     - ``12ed9b3``
+     - GDS, 10 leaves of spares alone; sign-off ``--only slack,clocks,electrical``: clocks failed, 152.7 ps of clock slew on a leaf of spares; power 17.162 mW
+     - 47,204
+     - +0.890
+     - 0.00
+     - +0.041
+     - 0
+     - 0
+     - 862,497
+     - :doc:`spc2_spare_plan`
+   * - spc2_clock250
+     - ``12ed9b3`` with spares within 250 um of a leaf
+     - GDS, 5 leaves of spares alone; power 17.140 mW; sign-off not run
+     - 47,183
+     - +0.824 (router)
+     - 0.00
+     - +0.047 (router)
+     - 0
+     - 0
+     - 862,163
+     - :doc:`spc2_spare_plan`
+   * - spc2_seed
+     - ``0878914`` before its final form, each leaf of spares around its first spare
+     - GDS, 21 leaves of spares alone; sign-off ``--only slack,clocks,electrical``: electrical failed on one SRAM address pin; power 17.258 mW
+     - 46,883
+     - +0.891
+     - 0.00
+     - +0.064
+     - 0
+     - 0
+     - 860,867
+     - :doc:`spc2_spare_plan`
+   * - spc2
+     - ``0878914``
+     - GDS with 133 groups, 133 of them usable alone, 19 leaves of spares alone; ``make spare-check`` passed, worst register 141.7 um; sign-off ``--only slack,clocks,electrical`` passed; power 17.224 mW
+     - 47,215
+     - +0.747
+     - 0.00
+     - +0.053
+     - 0
+     - 0
+     - 862,591
+     - :doc:`spc2_spare_plan`
+   * - spc2_check
+     - ``3b401c5``, the placed DEF of spc2's plan and release 1.2's
+     - ``make spare-check-bad``: 16 cases failed as expected on each, among them a copy with 77 of 103 groups usable alone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`spc2_spare_plan`
    * - eco_a to eco_h
      - ``6dbe2b2``, a copy of sp1
      - metal-only ECO of release 1.3 with nine sets of spare groups, compared by edited-path slack and reach; every one routed clean
