@@ -119,7 +119,8 @@ SPARE_COVER = 2
 # area with the spares
 SPARE_AREA_SHARE = 3.0
 # The clock tree stage hangs a spare flip-flop on a register leaf at most this
-# far away, a branch of about 26 fF
+# far away (a branch of about 26 fF), and a leaf of spares alone spans at most
+# twice this
 SPARE_CLOCK_REACH = 150
 # Every register must have a whole group within this distance, and this share
 # of the groups, in percent, must each be usable alone
