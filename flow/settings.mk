@@ -19,13 +19,14 @@ SDC_FILE ?= constraints/tucana_desp.func.sdc
 CONSTRAINT_CHECK ?= scripts/check_constraints.tcl
 
 # FLOORPLAN
-# The outline frozen at RTL freeze, in microns: 4,100 sites by 398 rows, both
-# rounded down. Its derivation is in the specification, section RTL freeze.
-DIE_AREA = 0 0 1988.16 1527.12
-CORE_AREA = 10.08 11.34 1978.08 1515.78
+# Release 2.0's outline, in microns: 4,030 sites by 391 rows, both rounded
+# down, from the routed area of run dv1 at release 1.x's outline (make outline).
+# Its derivation is in the specification, section RTL freeze.
+DIE_AREA = 0 0 1954.56 1500.66
+CORE_AREA = 10.08 11.34 1944.48 1489.32
 CORE_UTILIZATION = 52
 DIE_ASPECT = 1.3
-ROUTED_CELL_AREA = 910744
+ROUTED_CELL_AREA = 862591
 KEEPOUT_WIDTH = 0.25
 KEEPOUT_HEIGHT = 0.30
 KEEPOUT_HALO = 10
@@ -42,8 +43,11 @@ SAMPLE_GAP = 150
 # whole engine at 0.42 it spreads their wiring (record g_congestion).
 CLUSTER_PATTERN = ^u_le[./]
 CLUSTER_DENSITY = 0.40
-CODE_CORNER_REACH = 80
-CODE_CORNER_DENSITY = 40
+# At release 2.0's smaller outline the code memory's southwest corner ran 25 to
+# 51 tracks over with the blockage at 80 um and 40%; 120 um at 30%, with the
+# placement density below, cleared it (record n20_closure).
+CODE_CORNER_REACH = 120
+CODE_CORNER_DENSITY = 30
 
 # PINS
 IO_PLACER_H = Metal3
@@ -69,7 +73,7 @@ PDN_TM1_PITCH = 50.4
 # PLACE
 MIN_ROUTING_LAYER = Metal2
 MAX_ROUTING_LAYER = Metal5
-PLACE_DENSITY = 0.60
+PLACE_DENSITY = 0.55
 GPL_TIMING_DRIVEN = 1
 GPL_ROUTABILITY_DRIVEN = 0
 # Two free sites beside each register-file cell, with CLUSTER_DENSITY at
@@ -112,7 +116,10 @@ SPARE_REACH_DENSE = 120
 SPARE_REACH = 135
 SPARE_GRID = 20
 SPARE_SPAN = 15
-SPARE_CLEARANCE = 40
+# The sum banks' side channels narrow with the core. At release 2.0's outline a
+# 40 um band left 38 registers in them beyond reach of any centre; the banks'
+# pins face north, so 30 um still keeps the groups off their wires.
+SPARE_CLEARANCE = 30
 SPARE_SEARCH = 5
 # Two groups in reach of each register, so that a fix may take any one group
 SPARE_COVER = 2

@@ -12,18 +12,7 @@ SPARE_EDITS ?=
 
 export SPARE_CHECK_REACH SPARE_EDITS
 
-# RELEASE PLAN
-# The release's layout in build/layout is release 1.2's base, whose groups
-# follow release 1.2's plan: its make-up, and no share of groups usable alone.
-# A bad case takes the plan of the layout that it spoils.
-SPARE_RELEASE_CELLS = inv:sg13g2_inv_2 nand2:sg13g2_nand2_2 nor2:sg13g2_nor2_2 xor2:sg13g2_xor2_1 \
-  mux2:sg13g2_mux2_2 ao21:sg13g2_a21o_2 buf:sg13g2_buf_4 flop:sg13g2_sdfrbp_1 clock_gate:sg13g2_slgcp_1 \
-  tielo:sg13g2_tielo tielo:sg13g2_tielo tiehi:sg13g2_tiehi
-SPARE_PLAN_LAYOUT ?= $(SPARE_LAYOUT)
-SPARE_RELEASE_PLAN = $(filter $(abspath $(RELEASE_LAYOUT_DIR))/%,$(abspath $(SPARE_PLAN_LAYOUT)))
-SPARE_ALONE_CHECK ?= $(if $(SPARE_RELEASE_PLAN),0,$(SPARE_ALONE_SHARE))
-SPARE_PLAN_ENV = SPARE_CELLS='$(if $(SPARE_RELEASE_PLAN),$(SPARE_RELEASE_CELLS),$(SPARE_CELLS))' \
-  SPARE_ALONE_SHARE=$(SPARE_ALONE_CHECK)
+SPARE_PLAN_ENV = SPARE_CELLS='$(SPARE_CELLS)' SPARE_ALONE_SHARE=$(SPARE_ALONE_SHARE)
 
 .PHONY: spare-check spare-check-bad
 
@@ -71,9 +60,6 @@ SPARE_CHECK_EDITS_unlisted = $(SPARE_FAULT_EDITS)
 SPARE_CHECK_EDITS_reach = $(SPARE_BAD_DIR)/reach_edits.txt
 $(foreach fault,$(SPARE_FAULTS),$(eval SPARE_CHECK_EDITS_$(fault) = $(SPARE_EDITS)))
 
-# The alone case is held to SPARE_ALONE_SHARE whatever plan the layout follows
-SPARE_CHECK_SETTINGS_alone = SPARE_ALONE_CHECK=$(SPARE_ALONE_SHARE)
-
 SPARE_BAD_REASON_bare = ^FAIL: the layout has no spare groups
 SPARE_BAD_REASON_group = ^FAIL: register .* has no whole group within
 SPARE_BAD_REASON_input = ^FAIL: input @ is on .*, not a tie net of group
@@ -95,7 +81,7 @@ SPARE_BAD_REASON_unparsed = ^FAIL: edit list .* line [0-9]+:
 define spare_bad_run
 	@echo "case $(1):"
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) spare-check SPARE_LAYOUT=$(2) \
-	    SPARE_PLAN_LAYOUT=$(SPARE_PLAN_LAYOUT) SPARE_REPORT=$(SPARE_BAD_DIR)/$(1).txt SPARE_EDITS=$(4) $(5) \
+	    SPARE_REPORT=$(SPARE_BAD_DIR)/$(1).txt SPARE_EDITS=$(4) $(5) \
 	    > $(SPARE_BAD_DIR)/$(1).log 2>&1; then \
 	  echo "SPARE CHECK BAD FAIL: the check passed the case $(1)"; exit 1; \
 	fi
@@ -137,4 +123,4 @@ spare-check-bad:
 	$(call spare_bad_run,unparsed,$(SPARE_LAYOUT),$(SPARE_BAD_REASON_unparsed),tests/eco/bad_edits.txt)
 	@echo "SPARE CHECK BAD PASS: the check failed on each of $(SPARE_FAULTS) $(SPARE_EDIT_FAULTS), a missing layout," \
 	  "a missing setting, a budget below the spares' share, a missing edit list and one it cannot parse" \
-	  "$(if $(SPARE_EDITS),with the list $(SPARE_EDITS) )under the $(if $(SPARE_RELEASE_PLAN),release 1.2,present) plan"
+	  "$(if $(SPARE_EDITS),with the list $(SPARE_EDITS))"
