@@ -1304,3 +1304,69 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - -
      - -
      - :doc:`sv2_window_proof`
+   * - o1 to o8
+     - ``754de06`` at a1's outline, settings changed
+     - global route; only o8 (corner blockage 120 um at 30%, density 0.55) without overflow, routed to GDS
+     - 46,926 (o8)
+     - +0.714 (o8)
+     - -
+     - +0.049 (o8)
+     - 0 to 84
+     - 0 (o8)
+     - 860,575 (o8)
+     - :doc:`n20_closure`
+   * - q1
+     - ``9067347`` at a1's outline with o8's settings
+     - spare stage: 38 registers beyond reach of any centre
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`n20_closure`
+   * - q2
+     - q1 with a spare clearance of 30 um
+     - GDS; 139 groups, all usable alone
+     - 47,031
+     - +0.898
+     - -
+     - +0.042
+     - 0
+     - 0
+     - 866,761
+     - :doc:`n20_closure`
+   * - dv1
+     - ``9067347``, release 1.x's outline
+     - derivation run to GDS: 862,591 um² routed, giving 4,030 sites by 391 rows
+     - 47,215
+     - +0.832
+     - -
+     - +0.050
+     - 0
+     - 0
+     - 862,591
+     - :doc:`n20_closure`
+   * - n1
+     - ``f7be247``
+     - release 2.0's layout, ``make gds`` at the derived outline
+     - 47,285
+     - +0.895
+     - -
+     - +0.052
+     - 0
+     - 0
+     - 864,788
+     - :doc:`n20_closure`
+   * - q20
+     - ``f7be247``, layout n1
+     - sign-off ``--only slack,clocks,electrical,goals,size``: 4 passed, goals failed for want of the die figure in a partial run
+     - -
+     - +0.893
+     - -
+     - +0.057
+     - -
+     - -
+     - -
+     - :doc:`n20_closure`
