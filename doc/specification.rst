@@ -502,6 +502,9 @@ Modes are ``func`` and ``shift``.
 In ``shift`` both clock pins run at 25 MHz, ``test_mode`` is high and ``scan_en`` is high.
 ``test_mode`` routes the raw resets around the synchronisers and enables every clock gate through its test input.
 Eight scan chains are stitched by location after the first global placement; chain 7 holds the ``axi_clk`` domain, chains 0 to 6 share the core registers, and no chain ends on a synchroniser's first stage.
+In release 2.0 chains 0 to 6 hold 1,038 flip-flops each and chain 7 holds 105, 7,371 in all (layout n1).
+Releases 1.0 to 1.3 had 1,134 in each core chain, since the register file kept four copies of its selects, and release 1.3's four flip-flops of its change (the two dump-drop registers and ``ERRORS[5]`` and ``ERRORS[6]``), wired into spare cells, stayed out of every chain.
+In release 2.0 those registers come from the RTL and sit in the chains like every other, so the chip's scan patterns must be made again for 2.0.
 
 Unit interfaces
 ---------------
@@ -572,54 +575,72 @@ At 16 lanes a row has 128 passes, the last with 14 live lanes, and a row takes a
      - Synthesized, 16 lanes, frozen RTL
      - Placed (f3)
      - Routed (f3)
+     - Synthesized, release 2.0
+     - Routed, release 2.0 (n1)
    * - Sample path (``u_sample``)
      - 3,000
      - 957
      - 959
      - 916
      - 913
+     - 964
+     - 938
    * - Acquisition (``u_acq``)
      - 7,500
      - 11,215
      - 9,626
      - 9,109
      - 9,393
+     - 9,390
+     - 8,797
    * - Tracking (``u_trk``)
      - 4,000
      - 7,802
      - 7,798
      - 7,505
      - 7,406
+     - 7,792
+     - 7,429
    * - Register file (``u_le.u_rf``)
      - 11,000
      - 8,614
      - 8,773
      - 8,358
      - 8,033
+     - 8,696
+     - 7,345
    * - Execution units and sequencer (rest of ``u_le``)
      - 3,000
      - 8,107
      - 7,984
      - 7,518
      - 7,447
+     - 8,012
+     - 7,213
    * - Control (``u_ctrl``)
      - 3,500
      - 3,808
      - 3,838
      - 3,458
      - 3,864
+     - 3,460
+     - 3,102
    * - Top level, and cells that the layout adds
      - -
      - 185
      - 162
      - 7,455
      - 10,977
+     - 130
+     - 12,461
    * - Total
      - 32,000
      - 40,688
      - 39,140
      - 44,319
      - 48,033
+     - 38,444
+     - 47,285
 
 The planned size is corrected to the frozen RTL at 16 lanes: 39,140 cells after synthesis, 44,300 placed and 48,000 routed, against the customer's estimate of 32,000.
 The units' own counts fall a little from synthesis to routing, because the layout takes out synthesis buffers and adds its own, which carry no unit's name.
@@ -631,6 +652,9 @@ The overrun has two causes:
 Release 1.1 put 664 registers that had an enable mux behind clock gates, which drops the muxes: it synthesizes to 38,243 cells and routes to 47,791 (layout d10, the layout of release 1.1, whose clock tree has 1,840 cells).
 Release 1.2 adds 912 spare cells in the layout (section Floorplan, Spare cells) to the same netlist and routes to 48,295 (layout sp1, whose clock tree has 1,915 cells).
 Release 1.3's RTL synthesizes to 38,170 cells, but its layout is sp1 with 20 of the spare cells put to use in the metal layers, so it still routes to 48,295 cells.
+Release 2.0 is laid out from scratch with 6% less standard-cell area of function as its target: one copy of the register file's selects instead of four, smaller leaves on the reset and scan-enable trees and shared SRAM tie cells (record a1_function_area).
+Its RTL synthesizes to 38,444 cells, more than release 1.3's because synthesis buffers the selects' wider fan-out, and routes to 47,285 (layout n1), 1,562 of them spare cells in 142 groups.
+Its function area, all standard cells less the spares, is 841,343 um², 7.6% below sp1's 910,772 um² (record n20_closure); the area by cause of release 1.3's RTL and of release 2.0 is in records b0_area_baseline and a1_function_area, and ``make area-report`` gives it for any layout.
 
 Nothing was padded to reach a size, and no function was cut to meet one.
 The synthesized counts of the frozen RTL come from ``build/synth/units.rpt``, the placed and routed ones from ``make layout-figures`` on run f3's placed and routed DEF.
@@ -647,8 +671,8 @@ Until RTL freeze its core was sized from the synthesized netlist at 52% utilisat
 * plus the eight macros, 511,037 um²;
 * divided by 0.52, plus the keep-out and halo.
 
-Since the freeze the outline is fixed at a die of 1,988.16 x 1,527.12 um and a core of 1,968.00 x 1,504.44 um, derived from the routed area in section RTL freeze.
-The northeast corner, 25% of the core width by 30% of its height (492 x 451 um), is kept out for the chip's frequency synthesizer, with a 10 um halo.
+Since the freeze the outline is derived from the routed area in section RTL freeze: in release 2.0 a die of 1,954.56 x 1,500.66 um and a core of 1,934.40 x 1,477.98 um, in releases 1.0 to 1.3 a die of 1,988.16 x 1,527.12 um and a core of 1,968.00 x 1,504.44 um.
+The northeast corner, 25% of the core width by 30% of its height (483.6 x 443.4 um in release 2.0), is kept out for the chip's frequency synthesizer, with a 10 um halo.
 It holds a placement blockage and a routing obstruction on every layer, and no grid.
 
 Macro placement follows the data flow:
@@ -670,8 +694,9 @@ A region holding it there lengthened the global-route wiring by 13% and tracking
 
 The whole loop engine is placed in a region of its own under the history memory, sized at 40% density from its synthesized area after the scan swap: 16,479 cells and 308,651 um² give a region of 879 x 881 um (release 1.1).
 The region is dissolved after placement, so that buffers added later may sit in it.
-During global placement each register-file cell keeps two free sites on either side, and a partial blockage at 40% density covers 80 um around the code memory's southwest corner, where the wires from its south-facing pins turn west.
+During global placement each register-file cell keeps two free sites on either side, and a partial blockage at 30% density covers 120 um around the code memory's southwest corner, where the wires from its south-facing pins turn west.
 Both were added at the frozen outline, where global routing first ran over at those two places (record f_closure), with one site and a region at 42% until the clock-gated register file of release 1.1 needed more room (record w1_clock_gates).
+The blockage was 80 um at 40% until release 2.0, whose smaller outline also needs a placement density of 0.55 instead of 0.60 to route that corner (record n20_closure).
 Until run r2 the region held only the register file and ALU at 65%, and global routing overflowed around it; the runs that led to the present region are recorded with run r3.
 
 Pins: samples, ``clk`` and ``rst_n`` on the south edge in the sample gap; command and ranging on the east edge below the keep-out; the bus, its clock and reset, and the test ports on the west edge.
@@ -755,7 +780,7 @@ The groups are placed by the layout stage ``10_1_spares``, after the placement r
 * The stage finds each register's place by query, and gives registers of the control unit, the loop engine and tracking a reach of 120 um and the others 135 um, so that groups stand denser where most later fixes are expected. The 15 um left to 150 um is the group's own extent, half its width and the search below.
 * A greedy cover on a 20 um grid of candidate centres then takes, group by group, the centre that reaches the most registers that still have fewer than two groups in reach. It stops when no candidate reaches such a register. Each register then has a second group in reach, so every group can be used alone where the cover is complete. The groups that no register needs are dropped afterwards, the latest first.
 * A chosen centre bars the candidates within its block's width and the search, so that no two blocks compete for the same sites.
-* No centre lies within 15 um of the keep-out and its halo, or of the band of 50 um (the macro halo and a 40 um channel) around each SRAM, where the pins' wires and read registers are. So no spare lies there either.
+* No centre lies within 15 um of the keep-out and its halo, or of the band of 40 um (the macro halo and a 30 um channel) around each SRAM, where the pins' wires and read registers are. So no spare lies there either. The band was 50 um until release 2.0, whose narrower side channels between the sum banks it left without a centre (record n20_closure).
 * The stage stops if the groups would take more than the budget of the placed cells. The cells that the clock tree and the repairs add later only lower the share.
 * The stage queries the free and taken sites around each centre and puts the block where it covers the fewest placed cells within 5 um of the centre. Its cells get a fixed placement status, and legalisation moves the cells that the block covers.
 
@@ -848,3 +873,12 @@ The final outline is derived from the routed cell area of the frozen RTL in run 
 At that outline r3's routed area fills 52.1% of the core less the keep-out and halo.
 The flow takes the outline in microns (``DIE_AREA`` and ``CORE_AREA``), and the floorplan check holds the placed and routed layouts to it.
 An earlier derivation used run r1's routed area (889,778 um², from the RTL of the first freeze), which would have put the frozen RTL at 52.8%.
+
+Release 2.0's outline is derived by the same rule from run dv1, the frozen RTL of release 2.0 with its spare plan routed at release 1.x's outline (record n20_closure), since placed area understates routed area (release 1.0: 826,906 um² placed against 910,744 um² routed):
+
+* routed standard cells 862,591 um², spares included, and macros 511,037 um², 1,373,628 um² in all;
+* at 52% the core less the keep-out and halo must be 2,641,593 um²;
+* with the same keep-out, halo, margins and aspect, rounded down to whole sites and rows, the core is 4,030 sites by 391 rows, 1,934.40 x 1,477.98 um, and the die 1,954.56 x 1,500.66 um (2,933,130 um², 1.302:1), at 52.13%.
+
+``make outline`` applies the rule to a routed DEF, and the die is a goal in the sign-off configuration under the specification's bound.
+Release 2.0's own layout, n1, fills 52.2% of that outline.

@@ -102,4 +102,44 @@ n1 is ``make gds`` at ``f7be247`` into ``build/layout``:
    * - Spare check
      - passed, worst register 137.0 um from a whole group
 
+Area by cause
+-------------
+
+``make area-report`` on n1, to set against release 1.3's RTL laid out from scratch in record :doc:`b0_area_baseline`:
+
+.. code-block:: text
+
+   unit           cells  synthesized  scan swap    sizing     routed
+   u_sample         938        19044       3847        22      22912
+   u_acq           8797       170530      31556       142     202228
+   u_trk           7429       141311      25271       198     166780
+   u_le.u_rf       7345       122851      18608       934     142394
+   u_le            7213       102374      11917       201     114492
+   u_ctrl          3102        73006      15734       105      88846
+   top              111         1056         58         0       1114
+   netlist        34935       630172     106992      1602     738766
+   synthesized cells taken out by the layout: 3509, 28871 um2
+
+   added by                       reason               stage             cells       um2
+   clock tree                     clock                11_clock_tree      1625     29743
+   spare cells                    spares               10_1_spares        1562     23446
+   design repair in placement     fanout               9_global_place     2874     20278
+   reset and scan-enable trees    fanout               10_repair_place    2088     16625
+   timing repair                  setup                11_clock_tree      1219      9899
+   design repair in placement     slew or capacitance  9_global_place     1104      7775
+   hold repair                    hold                 11_clock_tree       519      6485
+   design repair                  fanout               12_global_route     627      4556
+   port buffers                   ports                10_repair_place     228      3309
+   design repair                  fanout               10_repair_place     224      1716
+   hold repair                    hold                 12_global_route     122      1029
+   tie cells                      constants            10_repair_place     136       987
+   design repair                  capacitance          10_repair_place      11        83
+   scan outputs                   ports                8_scan_stitch         8        58
+   design repair                  slew                 10_repair_place       3        33
+
+   standard cells: 864788 um2, spares 23446 um2 (2.71 %)
+   AREA REPORT: function area 841343 um2
+
+Against b0 the register file's flip-flops and scan swap are 29,039 um² smaller, the reset and scan-enable trees 17,961 um², the tie cells 4,964 um², and setup repair after the tree 4,222 um²; the clock tree is 2,236 um² smaller with 672 fewer sinks.
+
 The whole sign-off of this layout is recorded in record :doc:`release_2_0`.
