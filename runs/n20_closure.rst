@@ -140,6 +140,6 @@ Area by cause
    standard cells: 864788 um2, spares 23446 um2 (2.71 %)
    AREA REPORT: function area 841343 um2
 
-Against b0 the register file's flip-flops and scan swap are 29,039 um² smaller, the reset and scan-enable trees 17,961 um², the tie cells 4,964 um², and setup repair after the tree 4,222 um²; the clock tree is 2,236 um² smaller with 672 fewer sinks.
+Against b0 the register file's own cells are 39,039 um² smaller, the reset and scan-enable trees 17,961 um², the tie cells 4,964 um² and the setup repair after the tree 4,222 um², and the clock tree is 2,236 um² smaller with 672 fewer register sinks and 65 more spare ones.
 
 The whole sign-off of this layout is recorded in record :doc:`release_2_0`.
