@@ -30,8 +30,12 @@ step validate_eco signoff validate signoff/tucana_desp_eco.toml
 step lock signoff lock
 
 # FUNCTION
-step function signoff run signoff/tucana_desp.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} \
-  -j ${CI_JOBS:-4} --out build/signoff/ci_function
+# It needs only the sources, so it runs beside the layout steps and is
+# counted at the end
+function_started=$SECONDS
+signoff run signoff/tucana_desp.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} \
+  -j ${CI_JOBS:-4} --out build/signoff/ci_function > "$log_dir/function.log" 2>&1 &
+function_pid=$!
 
 # RELEASE LAYOUT
 # This commit's RTL laid out from scratch to GDS, its routed netlist proved
@@ -65,6 +69,17 @@ step eco_trial_bad make metal-eco-bad $trial
 step eco_spare_check make spare-check SPARE_LAYOUT=build/eco/trial/tucana_desp.def SPARE_EDITS=tests/eco/trial_edits.txt
 step eco_frozen make eco-frozen $trial
 step eco_frozen_bad make eco-frozen-bad $trial
+
+echo "=== function"
+if wait "$function_pid"; then
+  passed=$((passed + 1))
+  echo "PASS function ($((SECONDS - function_started)) s, beside the steps above)"
+else
+  failed=$((failed + 1))
+  failures+=(function)
+  echo "FAIL function ($((SECONDS - function_started)) s, beside the steps above)"
+  tail -25 "$log_dir/function.log"
+fi
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
