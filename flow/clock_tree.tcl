@@ -258,6 +258,7 @@ foreach pair [lsort -integer -index 0 $pairs] {
 set orphans [lmap iterm $spare_clock_pins {expr {[$iterm getNet] eq "NULL" ? $iterm : [continue]}}]
 set sink_master [[ord::get_db] findMaster $::env(CTS_SINK_BUFFER)]
 set spare_leaves {}
+set deeper_leaves 0
 while {[llength $orphans]} {
   set best {}
   foreach iterm $orphans {
@@ -304,6 +305,22 @@ while {[llength $orphans]} {
       set parent [list $distance $net]
     }
   }
+  # Where every net of the level above is full, the leaf hangs on the nearest
+  # register leaf with room, one buffer deeper than the registers
+  if {$parent eq {}} {
+    foreach net $register_leaves {
+      if {[load_count $net] >= $::env(CTS_CLUSTER_SIZE)} {
+        continue
+      }
+      set distance [nearest_pin $net $x $y]
+      if {$parent eq {} || $distance < [lindex $parent 0]} {
+        set parent [list $distance $net]
+      }
+    }
+    if {$parent ne {}} {
+      incr deeper_leaves
+    }
+  }
   if {$parent eq {}} {
     error "no net of the tree has room for the leaf $name"
   }
@@ -314,9 +331,9 @@ while {[llength $orphans]} {
   lappend spare_leaves $leaf
   set orphans [lmap iterm $orphans {expr {$iterm in $members ? [continue] : $iterm}}]
 }
-puts [format "spare clock pins: %d, %d on register leaves up to %.1f um away, %d on %d leaves of their own" \
+puts [format "spare clock pins: %d, %d on register leaves up to %.1f um away, %d on %d leaves of their own, %d of them below a register leaf" \
   [llength $spare_clock_pins] $on_leaves [expr {double($farthest) / $dbu}] \
-  [expr {[llength $spare_clock_pins] - $on_leaves}] [llength $spare_leaves]]
+  [expr {[llength $spare_clock_pins] - $on_leaves}] [llength $spare_leaves] $deeper_leaves]
 
 detailed_placement
 estimate_parasitics -placement

@@ -10,8 +10,8 @@ PLATFORM_SETTINGS = PLATFORM_DIR KIT_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LI
 FLOORPLAN_SETTINGS = SYNTH_NETLIST_FILES DIE_AREA CORE_AREA
 FLOORPLAN_CHECK_SETTINGS = CORE_UTILIZATION ROUTED_CELL_AREA DIE_ASPECT
 KEEPOUT_SETTINGS = KEEPOUT_WIDTH KEEPOUT_HEIGHT KEEPOUT_HALO
-MACRO_SETTINGS = MACRO_CHANNEL MACRO_PLACE_HALO SAMPLE_GAP CLUSTER_PATTERN CLUSTER_DENSITY CODE_CORNER_REACH CODE_CORNER_DENSITY
-PIN_SETTINGS = IO_PLACER_H IO_PLACER_V PIN_EDGE_CLEARANCE
+MACRO_SETTINGS = MACRO_CHANNEL CHANNEL_BLOCK MACRO_PLACE_HALO SAMPLE_GAP CLUSTER_PATTERN CLUSTER_DENSITY CODE_CORNER_REACH CODE_CORNER_DENSITY
+PIN_SETTINGS = IO_PLACER_H IO_PLACER_V PIN_EDGE_CLEARANCE PIN_ORDER
 SCAN_SETTINGS = SCAN_CHAINS SCAN_CLOCK_CHAIN SCAN_BUFFER SCAN_FANOUT
 PDN_SETTINGS = MACRO_PLACE_HALO PDN_RAIL_WIDTH PDN_M5_WIDTH PDN_M5_PITCH PDN_SRAM_M5_PITCH PDN_TM1_WIDTH PDN_TM1_PITCH
 PLACE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY GPL_TIMING_DRIVEN \
@@ -64,7 +64,7 @@ endef
 $(eval $(call layout_stage,1_floorplan,$(FLOW_DIR)/floorplan.tcl,$(SYNTH_NETLIST_FILES),,$(FLOORPLAN_SETTINGS)))
 $(eval $(call layout_stage,2_keepout,$(FLOW_DIR)/keepout.tcl,$(LAYOUT_DIR)/1_floorplan.odb,,$(KEEPOUT_SETTINGS)))
 $(eval $(call layout_stage,3_macros,$(FLOW_DIR)/macros.tcl,$(LAYOUT_DIR)/2_keepout.odb,,$(MACRO_SETTINGS)))
-$(eval $(call layout_stage,4_pins,$(FLOW_DIR)/pins.tcl,$(LAYOUT_DIR)/3_macros.odb,,$(PIN_SETTINGS)))
+$(eval $(call layout_stage,4_pins,$(FLOW_DIR)/pins.tcl,$(LAYOUT_DIR)/3_macros.odb,$(PIN_ORDER),$(PIN_SETTINGS)))
 $(eval $(call layout_stage,5_scan_swap,$(FLOW_DIR)/scan_swap.tcl,$(LAYOUT_DIR)/4_pins.odb,,$(SCAN_SETTINGS)))
 $(eval $(call layout_stage,6_pdn,$(FLOW_DIR)/pdn.tcl,$(LAYOUT_DIR)/5_scan_swap.odb,,$(PDN_SETTINGS)))
 $(eval $(call layout_stage,7_place_initial,$(FLOW_DIR)/place_initial.tcl,$(LAYOUT_DIR)/6_pdn.odb,,$(PLACE_SETTINGS)))
@@ -163,6 +163,13 @@ layout-check-bad: $(LAYOUT_DIR)/9_global_place.odb
 	  status=$$?; grep "^FAIL: die_area" $(LAYOUT_DIR)/logs/floorplan_check_bad.log; \
 	  test $$status -ne 0 && grep -q "^FAIL: die_area" $(LAYOUT_DIR)/logs/floorplan_check_bad.log \
 	  || { echo "FLOORPLAN CHECK BAD FAIL: the check passed another outline"; exit 1; }
+	awk '/^west / && ++west == 1 { held = $$0; next } { print } /^west / && west == 2 { print held }' $(PIN_ORDER) \
+	  > $(LAYOUT_DIR)/logs/pin_order_bad.txt
+	PIN_ORDER=$(LAYOUT_DIR)/logs/pin_order_bad.txt openroad -python -exit scripts/check_floorplan.py \
+	  $(LAYOUT_DIR)/9_global_place.def > $(LAYOUT_DIR)/logs/floorplan_check_order_bad.log 2>&1; \
+	  status=$$?; grep "^FAIL: the west pins are not in the order" $(LAYOUT_DIR)/logs/floorplan_check_order_bad.log; \
+	  test $$status -ne 0 && grep -q "^FAIL: the west pins are not in the order" $(LAYOUT_DIR)/logs/floorplan_check_order_bad.log \
+	  || { echo "FLOORPLAN CHECK BAD FAIL: the check passed two west pins swapped"; exit 1; }
 
 $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/9_global_place.odb $(FLOW_DIR)/picture.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd layout_def=$(LAYOUT_DIR)/9_global_place.def -rd picture=$@ \

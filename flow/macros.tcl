@@ -114,6 +114,30 @@ foreach inst $macros {
 # MACRO HALOS
 cut_rows -halo_width_x $::env(MACRO_PLACE_HALO) -halo_width_y $::env(MACRO_PLACE_HALO)
 
+# NARROW CHANNELS
+# A register in a channel narrower than CHANNEL_BLOCK between two macros side
+# by side lies beyond reach of every spare group, whose centres keep out of the
+# band round each SRAM. Such a channel takes no cells where the macros face
+# each other.
+set narrow [microns $::env(CHANNEL_BLOCK)]
+set blocked_channels 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other eq $inst || [$other_box xMin] < [$box xMax] || [$other_box xMin] - [$box xMax] >= $narrow} {
+      continue
+    }
+    set low [expr {max([$box yMin], [$other_box yMin])}]
+    set high [expr {min([$box yMax], [$other_box yMax])}]
+    if {$high > $low} {
+      odb::dbBlockage_create $block [$box xMax] $low [$other_box xMin] $high
+      incr blocked_channels
+    }
+  }
+}
+puts "narrow channels without cells: $blocked_channels"
+
 # LOOP-ENGINE CLUSTER
 # The cells that CLUSTER_PATTERN names share one region under the history
 # memory, sized for their area after the scan swap at CLUSTER_DENSITY.

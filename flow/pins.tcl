@@ -50,4 +50,67 @@ set_io_pin_constraint -pin_names $west_ports \
 
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
 
+# PIN ORDER
+# Each edge keeps release 1.3's order and spacing of its pins (PIN_ORDER), so
+# that the chip's wiring to the macro keeps its order. They go as one block,
+# centred where the placer put that edge's pins, inside the edge's stretch.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set clearance [expr {round($::env(PIN_EDGE_CLEARANCE) * $dbu)}]
+set stretches [dict create \
+  south [list [expr {[lindex $sums 2] + $clearance}] [expr {[lindex $snapshot 0] - $clearance}]] \
+  east [list [expr {[lindex $snapshot 3] + $clearance}] [expr {[lindex $code 1] - $clearance}]] \
+  west [list [expr {[lindex $sums 3] + $clearance}] [expr {$cluster - $clearance}]]]
+set order [dict create]
+set file [open $::env(PIN_ORDER)]
+while {[gets $file line] >= 0} {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  if {[llength $line] != 4 || ![dict exists $stretches [lindex $line 0]]} {
+    error "pin order $::env(PIN_ORDER): unread line '$line'"
+  }
+  dict lappend order [lindex $line 0] [lrange $line 1 end]
+}
+close $file
+set die [$block getDieArea]
+set ordered 0
+dict for {edge pins} $order {
+  lassign [dict get $stretches $edge] low high
+  set along [expr {$edge eq "south" ? 0 : 1}]
+  set placed {}
+  set sizes [dict create]
+  foreach pin $pins {
+    lassign $pin name layer offset
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin order: no port $name"
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend placed [lindex $centre $along]
+    dict set sizes $name [list [expr {double([$box xMax] - [$box xMin]) / $dbu}] [expr {double([$box yMax] - [$box yMin]) / $dbu}]]
+  }
+  set length [expr {round([lindex $pins end 2] * $dbu)}]
+  if {$length > $high - $low} {
+    error "pin order: the $edge pins need [expr {double($length) / $dbu}] um, the edge's stretch has [expr {double($high - $low) / $dbu}]"
+  }
+  set middle [expr {([tcl::mathfunc::min {*}$placed] + [tcl::mathfunc::max {*}$placed]) / 2}]
+  set start [expr {min(max($middle - $length / 2, $low), $high - $length)}]
+  foreach pin $pins {
+    lassign $pin name layer offset
+    set position [expr {double($start) / $dbu + $offset}]
+    switch $edge {
+      south { set location [list $position [expr {double([$die yMin]) / $dbu}]] }
+      east { set location [list [expr {double([$die xMax]) / $dbu}] $position] }
+      west { set location [list [expr {double([$die xMin]) / $dbu}] $position] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size [dict get $sizes $name] -force_to_die_boundary
+    incr ordered
+  }
+}
+if {$ordered != $grouped} {
+  error "pin order: $ordered of $grouped ports placed in order"
+}
+puts "pins in release 1.3's order: $ordered"
+
 source $::env(FLOW_DIR)/save_stage.tcl

@@ -36,6 +36,10 @@ KEEPOUT_HALO = 10
 # snapshot and the sample gap, so their channels grow with the core.
 MACRO_CHANNEL = 40
 MACRO_PLACE_HALO = 10
+# Release 2.0's layout with the pins in release 1.3's order put two registers in
+# the 40 um channel between the history and long-code memories, beyond reach of
+# any spare group (record n20_closure)
+CHANNEL_BLOCK = 100
 SAMPLE_GAP = 150
 # The whole loop engine shares one region under the history memory. Its
 # register file and datapath gave every overflowing edge of global routing
@@ -53,6 +57,9 @@ CODE_CORNER_DENSITY = 30
 IO_PLACER_H = Metal3
 IO_PLACER_V = Metal4
 PIN_EDGE_CLEARANCE = 10
+# Order and spacing of the pins on each edge, from release 1.3's routed DEF
+# (scripts/pin_order.py)
+PIN_ORDER = flow/pin_order.txt
 
 # SCAN
 SCAN_CHAINS = 8

@@ -9,7 +9,7 @@ import odb
 SETTINGS = ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "DIE_AREA", "CORE_AREA", "CORE_UTILIZATION",
             "ROUTED_CELL_AREA",
             "KEEPOUT_WIDTH", "KEEPOUT_HEIGHT", "KEEPOUT_HALO", "MACRO_CHANNEL", "SAMPLE_GAP",
-            "SCAN_CHAINS", "SCAN_CLOCK_CHAIN", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"]
+            "SCAN_CHAINS", "SCAN_CLOCK_CHAIN", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "PIN_ORDER"]
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 GRID_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
 FIRST_STAGE = re.compile(r"^u_rst_(core|axi)[./]stage1")
@@ -271,6 +271,38 @@ def check_pins(block, banks, snapshot, code):
                     check(low < middle < high, f"pin {name} lies outside its stretch of the {side} edge")
 
 
+def check_pin_order(block, settings):
+    """Each edge's pins in the order of PIN_ORDER, along the edge from its low end."""
+    expected = {}
+    with open(settings["PIN_ORDER"]) as order:
+        for number, line in enumerate(order, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 4 or words[0] not in ("west", "east", "south", "north"):
+                raise RuntimeError(f"{settings['PIN_ORDER']} line {number} unread: {line.strip()}")
+            expected.setdefault(words[0], []).append(words[1])
+    die = box_of(block.getDieArea())
+    found = {}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND") or not bterm.getBPins():
+            continue
+        box = box_of(bterm.getBPins()[0].getBBox())
+        distances = {"west": box[0] - die[0], "east": die[2] - box[2], "south": box[1] - die[1], "north": die[3] - box[3]}
+        edge = min(distances, key=distances.get)
+        along = (box[1] + box[3]) / 2 if edge in ("west", "east") else (box[0] + box[2]) / 2
+        found.setdefault(edge, []).append((along, bterm.getName()))
+    for edge in sorted(set(expected) | set(found)):
+        names = [name for _, name in sorted(found.get(edge, []))]
+        wanted = expected.get(edge, [])
+        if names == wanted:
+            print(f"pins of the {edge} edge: {len(names)} in the order of {settings['PIN_ORDER']}")
+            continue
+        rank = next((i for i, (a, b) in enumerate(zip(names, wanted)) if a != b), min(len(names), len(wanted)))
+        check(False, f"the {edge} pins are not in the order of {settings['PIN_ORDER']}: {len(names)} found, "
+              f"{len(wanted)} listed, first difference at rank {rank}")
+
+
 def clock_root(net, cache):
     seen = net
     while net is not None:
@@ -382,6 +414,7 @@ def run(def_file, settings):
     check_keepout(block, halo_box)
     banks, snapshot, code = check_macros(block, settings, halo_box)
     check_pins(block, banks, snapshot, code)
+    check_pin_order(block, settings)
     check_scan(block, settings)
 
 
