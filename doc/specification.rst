@@ -502,7 +502,7 @@ Modes are ``func`` and ``shift``.
 In ``shift`` both clock pins run at 25 MHz, ``test_mode`` is high and ``scan_en`` is high.
 ``test_mode`` routes the raw resets around the synchronisers and enables every clock gate through its test input.
 Eight scan chains are stitched by location after the first global placement; chain 7 holds the ``axi_clk`` domain, chains 0 to 6 share the core registers, and no chain ends on a synchroniser's first stage.
-In release 2.0 chains 0 to 6 hold 1,038 flip-flops each and chain 7 holds 105, 7,371 in all (layout n1).
+In release 2.0 chains 0 to 6 hold 1,038 flip-flops each and chain 7 holds 105, 7,371 in all (layout n2).
 Releases 1.0 to 1.3 had 1,134 in each core chain, since the register file kept four copies of its selects, and release 1.3's four flip-flops of its change (the two dump-drop registers and ``ERRORS[5]`` and ``ERRORS[6]``), wired into spare cells, stayed out of every chain.
 In release 2.0 those registers come from the RTL and sit in the chains like every other, so the chip's scan patterns must be made again for 2.0.
 
@@ -576,7 +576,7 @@ At 16 lanes a row has 128 passes, the last with 14 live lanes, and a row takes a
      - Placed (f3)
      - Routed (f3)
      - Synthesized, release 2.0
-     - Routed, release 2.0 (n1)
+     - Routed, release 2.0 (n2)
    * - Sample path (``u_sample``)
      - 3,000
      - 957
@@ -592,7 +592,7 @@ At 16 lanes a row has 128 passes, the last with 14 live lanes, and a row takes a
      - 9,109
      - 9,393
      - 9,390
-     - 8,797
+     - 8,841
    * - Tracking (``u_trk``)
      - 4,000
      - 7,802
@@ -600,7 +600,7 @@ At 16 lanes a row has 128 passes, the last with 14 live lanes, and a row takes a
      - 7,505
      - 7,406
      - 7,792
-     - 7,429
+     - 7,459
    * - Register file (``u_le.u_rf``)
      - 11,000
      - 8,614
@@ -608,7 +608,7 @@ At 16 lanes a row has 128 passes, the last with 14 live lanes, and a row takes a
      - 8,358
      - 8,033
      - 8,696
-     - 7,345
+     - 7,362
    * - Execution units and sequencer (rest of ``u_le``)
      - 3,000
      - 8,107
@@ -616,7 +616,7 @@ At 16 lanes a row has 128 passes, the last with 14 live lanes, and a row takes a
      - 7,518
      - 7,447
      - 8,012
-     - 7,213
+     - 7,280
    * - Control (``u_ctrl``)
      - 3,500
      - 3,808
@@ -624,7 +624,7 @@ At 16 lanes a row has 128 passes, the last with 14 live lanes, and a row takes a
      - 3,458
      - 3,864
      - 3,460
-     - 3,102
+     - 3,111
    * - Top level, and cells that the layout adds
      - -
      - 185
@@ -632,7 +632,7 @@ At 16 lanes a row has 128 passes, the last with 14 live lanes, and a row takes a
      - 7,455
      - 10,977
      - 130
-     - 12,461
+     - 12,071
    * - Total
      - 32,000
      - 40,688
@@ -640,7 +640,7 @@ At 16 lanes a row has 128 passes, the last with 14 live lanes, and a row takes a
      - 44,319
      - 48,033
      - 38,444
-     - 47,285
+     - 47,062
 
 The planned size is corrected to the frozen RTL at 16 lanes: 39,140 cells after synthesis, 44,300 placed and 48,000 routed, against the customer's estimate of 32,000.
 The units' own counts fall a little from synthesis to routing, because the layout takes out synthesis buffers and adds its own, which carry no unit's name.
@@ -653,8 +653,8 @@ Release 1.1 put 664 registers that had an enable mux behind clock gates, which d
 Release 1.2 adds 912 spare cells in the layout (section Floorplan, Spare cells) to the same netlist and routes to 48,295 (layout sp1, whose clock tree has 1,915 cells).
 Release 1.3's RTL synthesizes to 38,170 cells, but its layout is sp1 with 20 of the spare cells put to use in the metal layers, so it still routes to 48,295 cells.
 Release 2.0 is laid out from scratch with 6% less standard-cell area of function as its target: one copy of the register file's selects instead of four, smaller leaves on the reset and scan-enable trees and shared SRAM tie cells (record a1_function_area).
-Its RTL synthesizes to 38,444 cells, more than release 1.3's because synthesis buffers the selects' wider fan-out, and routes to 47,285 (layout n1), 1,562 of them spare cells in 142 groups.
-Its function area, all standard cells less the spares, is 841,343 um², 7.6% below sp1's 910,772 um² (record n20_closure); the area by cause of release 1.3's RTL and of release 2.0 is in records b0_area_baseline and a1_function_area, and ``make area-report`` gives it for any layout.
+Its RTL synthesizes to 38,444 cells, more than release 1.3's because synthesis buffers the selects' wider fan-out, and routes to 47,062 (layout n2), 1,474 of them spare cells in 134 groups.
+Its function area, all standard cells less the spares, is 839,753 um², 7.8% below sp1's 910,772 um² (record n20_closure); the area by cause of release 1.3's RTL and of release 2.0 is in records b0_area_baseline and a1_function_area, and ``make area-report`` gives it for any layout.
 
 Nothing was padded to reach a size, and no function was cut to meet one.
 The synthesized counts of the frozen RTL come from ``build/synth/units.rpt``, the placed and routed ones from ``make layout-figures`` on run f3's placed and routed DEF.
@@ -681,6 +681,7 @@ Macro placement follows the data flow:
 * North edge, pins facing south: the history memory in the northwest corner, then the long-code memory, ending short of the keep-out halo. The loop-engine cluster sits under the history memory.
 * East side: the code memory flush with the east edge, its pinless top edge just under the halo and its pins facing south.
 * Channels of at least 40 um between macros; every macro is flush with the core edge.
+* A channel narrower than 100 um between macros side by side, such as the 40 um between the history and long-code memories, takes no cells where the macros face each other: a register there would lie beyond reach of every spare group (release 2.0, record n20_closure).
 
 The standard cells are placed by the data flow as well, with no region but the loop engine's:
 
@@ -700,6 +701,7 @@ The blockage was 80 um at 40% until release 2.0, whose smaller outline also need
 Until run r2 the region held only the register file and ALU at 65%, and global routing overflowed around it; the runs that led to the present region are recorded with run r3.
 
 Pins: samples, ``clk`` and ``rst_n`` on the south edge in the sample gap; command and ranging on the east edge below the keep-out; the bus, its clock and reset, and the test ports on the west edge.
+From release 2.0 every edge keeps release 1.3's order and spacing of its pins (``flow/pin_order.txt``, written by ``scripts/pin_order.py`` from release 1.3's routed DEF), as one block centred where the pin placer puts that edge's pins, and the floorplan check holds the order.
 Signals use Metal1 to Metal5.
 
 Power grid: Metal1 rails, Metal5 horizontal straps every 45.36 um and TopMetal1 vertical straps every 50.4 um, which are the macro's supply pins.
@@ -807,6 +809,7 @@ The spares left over share leaves of their own, up to eight each.
 The spare with the most others within 150 um starts the next leaf and takes the nearest of them, so that a leaf spans at most 300 um and its clock slew stays well under the limit.
 The leaf's ``sg13g2_buf_4`` stands at the middle of its spares and is fed from the nearest net one level above the register leaves.
 A spare thus has the latency of the register leaves, and a fix that uses it sees the skew of the tree.
+Where every net of that level is full, the leaf hangs on the nearest register leaf with room instead, one buffer deeper, and its spares are clocked that buffer's delay later than the registers.
 
 In layout spc2, 89 of the 133 spare flip-flops share register leaves, at most 144 um from them, and 44 share 19 leaves of their own.
 These 19 leaf buffers are the only cells of the tree that serve spares alone.
@@ -881,4 +884,4 @@ Release 2.0's outline is derived by the same rule from run dv1, the frozen RTL o
 * with the same keep-out, halo, margins and aspect, rounded down to whole sites and rows, the core is 4,030 sites by 391 rows, 1,934.40 x 1,477.98 um, and the die 1,954.56 x 1,500.66 um (2,933,130 um², 1.302:1), at 52.13%.
 
 ``make outline`` applies the rule to a routed DEF, and the die is a goal in the sign-off configuration under the specification's bound.
-Release 2.0's own layout, n1, fills 52.2% of that outline.
+Release 2.0's own layout, n2, fills 52.1% of that outline.

@@ -78,68 +78,76 @@ The flow takes that outline, the routed area of 862,591 um² and the die goal of
 Release layout
 --------------
 
-n1 is ``make gds`` at ``f7be247`` into ``build/layout``:
+n1 was ``make gds`` at ``f7be247`` into ``build/layout``: 142 spare groups, no overflow, 0.895 ns of setup and 0.052 ns of hold (router), sign-off's setup +0.893 ns and hold +0.057 ns (run q20: slack, clocks, electrical and size), 841,343 um² of function.
+Its views (run v20, record :doc:`t20i_integration_trial`) showed the pins on the right edges but in another order: the pin placer had chosen anew at the new outline, and only 29 of 246 pins kept their rank along their edge.
+
+From ``f34a664`` each edge takes release 1.3's order and spacing, written from release 1.3's routed DEF into ``flow/pin_order.txt`` by ``scripts/pin_order.py``, as one block centred where the placer put that edge's pins, and the floorplan check fails on a copy of the list with two west pins swapped.
+The first layout with the ordered pins (p1) stopped in the spare stage: two registers lay in the 40 um channel between the history and long-code memories, 184 um from the nearest allowed group centre.
+Channels under 100 um between macros side by side now take no cells where the macros face each other, which blocks that channel alone.
+The next try stopped in the clock-tree stage, where a leaf of spares found no net one level above the register leaves with room under the fanout limit; such a leaf now hangs below the nearest register leaf with room (8 of 23 spare leaves in n2).
+
+n2 is ``make gds`` at ``f34a664`` (the same routed DEF as p1's last try, sha256 ``372703bee8648383...``):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - n1
+     - n2
    * - Standard cells, spares included
-     - 864,788 um²
+     - 47,062 cells, 861,878 um²
    * - Spares
-     - 142 groups, 23,446 um² (2.71%), 142 usable alone
+     - 134 groups, 22,125 um² (2.57%), 134 usable alone
    * - Function
-     - 841,343 um² (sp1: 910,772 um², -7.6%)
+     - 839,753 um² (sp1: 910,772 um², -7.8%)
    * - Utilisation of the core less keep-out and halo
-     - 52.2% routed, 52.1% from dv1's routed area
+     - 52.1% routed, 52.1% from dv1's routed area
    * - Global route
-     - no overflow, setup 0.873 ns
+     - no overflow, setup 0.861 ns
    * - Setup, slow / hold, fast (router)
-     - 0.895 / 0.052 ns
-   * - Setup / hold (sign-off, run q20: slack, clocks, electrical and size)
-     - +0.893 / +0.057 ns
+     - 0.903 / 0.042 ns
    * - Spare check
-     - passed, worst register 137.0 um from a whole group
+     - passed, worst register 134.8 um from a whole group
+   * - Pins
+     - 246, every edge in release 1.3's order
 
 Area by cause
 -------------
 
-``make area-report`` on n1, to set against release 1.3's RTL laid out from scratch in record :doc:`b0_area_baseline`:
+``make area-report`` on n2, to set against release 1.3's RTL laid out from scratch in record :doc:`b0_area_baseline`:
 
 .. code-block:: text
 
    unit           cells  synthesized  scan swap    sizing     routed
-   u_sample         938        19044       3847        22      22912
-   u_acq           8797       170530      31556       142     202228
-   u_trk           7429       141311      25271       198     166780
-   u_le.u_rf       7345       122851      18608       934     142394
-   u_le            7213       102374      11917       201     114492
-   u_ctrl          3102        73006      15734       105      88846
-   top              111         1056         58         0       1114
-   netlist        34935       630172     106992      1602     738766
-   synthesized cells taken out by the layout: 3509, 28871 um2
+   u_sample         938        19053       3847        15      22914
+   u_acq           8841       170929      31556        83     202569
+   u_trk           7459       141703      25271       100     167074
+   u_le.u_rf       7362       123109      18608       893     142610
+   u_le            7280       103023      11917       107     115047
+   u_ctrl          3111        73073      15734       138      88946
+   top              109         1045         58         2       1105
+   netlist        35100       631936     106992      1337     740264
+   synthesized cells taken out by the layout: 3344, 27107 um2
 
    added by                       reason               stage             cells       um2
-   clock tree                     clock                11_clock_tree      1625     29743
-   spare cells                    spares               10_1_spares        1562     23446
-   design repair in placement     fanout               9_global_place     2874     20278
-   reset and scan-enable trees    fanout               10_repair_place    2088     16625
-   timing repair                  setup                11_clock_tree      1219      9899
-   design repair in placement     slew or capacitance  9_global_place     1104      7775
-   hold repair                    hold                 11_clock_tree       519      6485
-   design repair                  fanout               12_global_route     627      4556
-   port buffers                   ports                10_repair_place     228      3309
-   design repair                  fanout               10_repair_place     224      1716
-   hold repair                    hold                 12_global_route     122      1029
+   clock tree                     clock                11_clock_tree      1556     28236
+   spare cells                    spares               10_1_spares        1474     22125
+   design repair in placement     fanout               9_global_place     3155     21815
+   reset and scan-enable trees    fanout               10_repair_place    2109     17957
+   timing repair                  setup                11_clock_tree       896      7187
+   design repair in placement     slew or capacitance  9_global_place      986      6944
+   hold repair                    hold                 11_clock_tree       458      5812
+   design repair                  fanout               12_global_route     662      4808
+   port buffers                   ports                10_repair_place     225      3266
+   design repair                  fanout               10_repair_place     224      1657
    tie cells                      constants            10_repair_place     136       987
-   design repair                  capacitance          10_repair_place      11        83
+   hold repair                    hold                 12_global_route      62       670
+   design repair                  slew                 10_repair_place       7        58
    scan outputs                   ports                8_scan_stitch         8        58
-   design repair                  slew                 10_repair_place       3        33
+   design repair                  capacitance          10_repair_place       4        36
 
-   standard cells: 864788 um2, spares 23446 um2 (2.71 %)
-   AREA REPORT: function area 841343 um2
+   standard cells: 861878 um2, spares 22125 um2 (2.57 %)
+   AREA REPORT: function area 839753 um2
 
-Against b0 the register file's own cells are 39,039 um² smaller, the reset and scan-enable trees 17,961 um², the tie cells 4,964 um² and the setup repair after the tree 4,222 um², and the clock tree is 2,236 um² smaller with 672 fewer register sinks and 65 more spare ones.
+Against b0 the register file's own cells are 38,823 um² smaller, the reset and scan-enable trees 16,629 um², the tie cells 4,964 um² and the setup repair after the tree 6,934 um², and the clock tree is 3,743 um² smaller with 672 fewer register sinks and 57 more spare ones.
 
 The whole sign-off of this layout is recorded in record :doc:`release_2_0`.
