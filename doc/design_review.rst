@@ -106,3 +106,44 @@ Each has a bench run or timing check in the last column. Where a case needed a f
      - A one-cycle reset of one domain could leave the other domain unaware of it, so an access hangs or returns the data of an older one.
      - Already handled: the core's bus handshake restarts only at a bus edge at least two core cycles after a core reset, and after a bus reset no ready rises while the core finishes an access it had taken. The minimum reset width was dropped from the integration notes.
      - Bench run ``test=resets``: one-cycle resets of each domain with an access waiting. With the read-busy gate taken off the bus read handshake, the run fails: a read after a one-edge bus reset returns the older read's data.
+
+Review of the release 2.0 plan
+------------------------------
+
+One reading of the release 2.0 plan (new base, 6% less function area, outline derived again at 52%, spare plan repaired) against the requirements and the project's records found five faults.
+The plan was corrected for each before work began; the numbers are the review's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 28
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 10
+     - high
+     - Three quarters of the spare groups usable alone needs most registers to have a second whole group within reach: about 105 to 120 groups of sp1's make-up, 2.6% to 3.0% of the standard-cell area, against a budget of 2.5%. The spare check reports its share of all standard cells, spares included.
+     - A budget of 3.0% of all standard-cell area, spares included, as the spare check reports it; the groups' make-up may change.
+     - The spare check on layout n2: 134 groups of a smaller make-up, 22,125 um² (2.57%), 134 of 134 usable alone, worst register 134.8 um; it fails over the budget and under three quarters (``make spare-check-bad``, cases budget and alone). Records spc2_spare_plan and n20_closure, and the spare check of the whole sign-off so16.
+   * - 11
+     - high
+     - The outline was to be derived at RTL freeze, before any routed area of 2.0 existed. Placed area understates routed area (release 1.0: 826,906 against 910,744 um²), so an outline from placement would route near 55%.
+     - Freeze the RTL and spare plan, route at the present outline as the derivation run, derive the outline from its routed area, then lay out at the new outline.
+     - Derivation run dv1 (routed at release 1.x's outline, 862,591 um²) and layout n2 at the derived outline, whose routed cells fill 52.1%; floorplan check in so16. Record n20_closure.
+   * - 12
+     - high
+     - The rule cited was the pre-freeze estimate (synthesized area times 1.18), and the listed rule left out the eight macros (511,037 um²), which would give a core narrower than the south edge's macros.
+     - Cite the specification's section RTL freeze: routed standard cells with spares plus the macros, at 52% of the core less the keep-out and halo.
+     - ``make outline`` on dv1 applies that rule with the macros (4,030 sites by 391 rows at 52.13%); it gives release 1.0's outline again from run r3's area, and fails on a placed layout (``make outline-bad``). Record n20_closure.
+   * - 13
+     - medium
+     - Merging the register file's select copies for area would stop the survivor-12 proof's rewrite, which looks for the select block by its text, and CI would fail.
+     - The proof passes while the selects are unchanged; a select change needs its reason from the area baseline, and the proof follows the new structure or goes with its row if the draw no longer holds the mutant.
+     - The selects went from four copies to one by the slice count alone (``f9fe613``, reason in record b0_area_baseline), so the select block's text and the rewrite stand, and the miter follows the slice count. ``make survivor-proof`` and its bad case pass on 2.0's RTL in CI and in so16; the draw still holds the mutant, as survivor 9 (runs f20 and m20).
+   * - 14
+     - low
+     - The locked die bound (3,041,700 um²) stays loose for a smaller outline.
+     - The new die is a goal in the project's configuration, and the floorplan check holds the 52%; the locked bound stays as a ceiling.
+     - The goal of 2,933,130 um² in the sign-off configuration, judged by the goals check of so16, and the floorplan check of n2 (52.1% from dv1's area and 52.1% routed).

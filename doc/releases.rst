@@ -387,14 +387,14 @@ Closed before release 1.1:
 Building an earlier release
 ---------------------------
 
-Each earlier release is built again from its commit in a clone of its own, with an empty build folder:
+Each earlier release is built again from its commit in a worktree of a full clone, with an empty build folder of its own:
 
 .. code-block:: sh
 
-   git clone REPOSITORY tucana-1.2 && cd tucana-1.2
-   git checkout 67996f9     # 45c1dc6 for release 1.1, 389f173 for release 1.0
-   make gds                 # make signoff for the whole sign-off as well
+   git worktree add --detach ../tucana-1.3 cb984f6   # 67996f9 for 1.2, 45c1dc6 for 1.1, 389f173 for 1.0
+   make -C ../tucana-1.3 gds                         # make signoff for the whole sign-off as well
+   sha256sum ../tucana-1.3/build/layout/tucana_desp.def
 
-Run rb11 built ``45c1dc6`` to GDS in 2.2 minutes and gave so11's routed DEF byte for byte, and run rb10 built ``389f173`` in 1.9 minutes and gave the routed DEF of release 1.0's sign-off build byte for byte.
-After release 1.3's changes, runs rb10x and rb11x built both again in 2.4 minutes each and gave the same routed DEFs (record release_1_3).
-Release 1.3 itself is built the same way from ``cb984f6``, as so14 did.
+Release 1.3's ``make gds`` builds release 1.2's layout from the clone's history first, so it needs a full clone, not a shallow one.
+Runs rb10w to rb13w built all four this way at release 2.0 and gave each release's recorded routed DEF byte for byte, in 1.9 to 2.4 minutes each (record rb20_release_build).
+Earlier, run rb11 built ``45c1dc6`` to GDS in 2.2 minutes and gave so11's routed DEF byte for byte, run rb10 built ``389f173`` in 1.9 minutes and gave the routed DEF of release 1.0's sign-off build, and after release 1.3's changes runs rb10x and rb11x gave the same routed DEFs (record release_1_3).
