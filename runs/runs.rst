@@ -1304,3 +1304,25 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - -
      - -
      - :doc:`sv2_window_proof`
+   * - v20
+     - ``f7be247``, empty build folder
+     - release 2.0 to GDS by ``make gds``, its routed DEF the release build's byte for byte, and its views: view check passed, models within 3 ps of flat timing, each faulty view and the slow model as the fast one failed
+     - 47,285
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 864,788
+     - :doc:`t20i_integration_trial`
+   * - t20i
+     - ``f7be247`` on v20's views
+     - integration trial: chip top routed clean and timed at the slow and fast corners; both faulty cases failed
+     - 611 (chip top)
+     - +5.982
+     - 0.00
+     - +0.129
+     - -
+     - 0
+     - 14,473 (chip top)
+     - :doc:`t20i_integration_trial`
