@@ -4,12 +4,13 @@ Integration notes
 Tucana-DESP is delivered as one flat hard macro, ``tucana_desp``, in IHP SG13G2.
 These notes say what the chip must provide around it, what it assumes of the chip and what we tried on a stand-in chip top.
 Ports and registers are specified in *Tucana-DESP interface*.
-Figures marked f3 come from run f3, the routed layout at the frozen outline (flow at ``c8ce0ea``, RTL ``b14f887``).
+Figures marked release 2.0 come from run v20, ``make gds`` and ``make views`` at ``f7be247`` (RTL ``f9fe613``), whose routed DEF is byte for byte that of the release's own build, and from t20i, the integration trial on v20's views (record t20i_integration_trial).
+Figures marked f3 come from run f3, the routed layout at release 1.x's frozen outline (flow at ``c8ce0ea``, RTL ``b14f887``).
 Its views and the integration trial were made from the same database at commit ``8ef22b0``.
 Figures marked release 1.1 come from its layout, d10 (RTL ``9fc4844``, flow ``8f7a69b``), and its sign-off run so11; its views and the trial on them were made from a build of ``8f7a69b`` whose routed DEF equals so11's, and so11 rebuilt the views and passed their check.
 Release 1.1's first layout, c2e, is described in record w2_clock_latency.
 Figures marked release 1.2 come from its layout, sp1 (RTL ``9fc4844``, flow ``988da6c``), whose views and trial were made from a build of that flow, and from its sign-off run so13, a fresh-clone build of release 1.2 that gave the same routed DEF.
-Figures marked release 1.3 come from its layout, release 1.2's sp1 with the metal-only ECO of ``eco/release_1_3.txt`` (RTL ``f349797``), and from its sign-off run so14, a fresh-clone build of release 1.3.
+Figures marked release 1.3 come from its layout, release 1.2's sp1 with the metal-only ECO of ``eco/release_1_3.txt`` (RTL ``f349797``), and from its sign-off run so14, a fresh-clone build of release 1.3, which also wrote the views we compare release 2.0's with.
 
 Releases
 --------
@@ -42,18 +43,153 @@ Releases
      - not signed off: the mutant score is open
      - 16.62 mW
      - 76 groups, 20 cells of four groups in use
+   * - 2.0
+     - this release's commit
+     - pending, the whole sign-off has not run yet
+     - pending
+     - 142 groups, each usable alone, none in use
 
-Chip integration should take release 1.3.
-It is release 1.2 with interface version 2, whose two error flags tell the firmware which chain dropped a dump, and it changes nothing else that the chip sees: its LEF is release 1.2's byte for byte, and its timing models are within 2 ps of release 1.2's.
+Chip integration should take release 2.0 for the chip's next full-mask revision.
+Release 2.0 is a new base with release 1.3's function and interface version 2, laid out from scratch at a smaller outline.
+Its function area, the standard cells less the spares, is 841,343 um² against release 1.3's 910,772 um², 7.6% less where the release set out to save 6% (v20's area report, record a1_function_area), and its die is 3.4% smaller.
+Its spare cells are planned again so that each of its 142 groups can be used alone, whereas 49 of release 1.2's 76 groups were some register's only group in reach.
+The four registers that release 1.3 wired into spare cells now come from the RTL and sit in the scan chains.
+
+Every base layer of release 2.0 is new, so a chip already built on release 1.2's base cannot take it as a metal-only change.
+A metal-only revision of such a chip stays on release 1.3.
+Release 1.3 is release 1.2 with interface version 2, whose two error flags tell the firmware which chain dropped a dump, and it changes nothing else that the chip sees: its LEF is release 1.2's byte for byte, and its timing models are within 2 ps of release 1.2's.
 Its base layers are release 1.2's, so a chip that has taken release 1.2 can take release 1.3 as a change of the metal masks.
+
 Releases 1.0 to 1.2 have the same function, ports, pins, outline, clocks and margins, and the same set of views, so the chip sees no difference among them but in the models' figures.
 Release 1.0 is the only one signed off, but it takes 26.56 mW against the limit of 20.0 mW that release 1.1 was built for.
-Releases 1.1 and 1.2 meet that limit and pass every check of the sign-off but the mutant score, which measures how well the bench catches planted faults in the RTL and says nothing of the layout.
+Releases 1.1 to 1.3 meet that limit and pass every check of the sign-off but the mutant score, which measures how well the bench catches planted faults in the RTL and says nothing of the layout.
 Its one undecided mutant is shown not to change any output of the register file by the project's own proof (record sv1_survivor12_proof).
-Release 1.2 adds spare cells for metal-only fixes, so that a fault found after the base masks are made does not need a new base.
+Release 1.2 added spare cells for metal-only fixes, so that a fault found after the base masks are made does not need a new base.
+Release 2.0's sign-off verdict and power are left out of the table until its whole sign-off has run.
+
+What release 2.0 changes for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The outline and the abstract. The die is 1,954.56 x 1,500.66 um (2,933,130 um²) against 1,988.16 x 1,527.12 um, with a core of 4,030 sites by 391 rows derived from the routed area of run dv1. The keep-out keeps its share of the core and now runs from (1,461.12, 1,047.06) um to the die's northeast corner, 493.44 x 453.60 um against 502.08 x 461.16 um. The LEF's ``SIZE`` and OVERLAP outline follow (section Pins and outline).
+* The places of the signal pins. Each of the 246 pins stays on its edge, on the same layer and with the same shape, but every group moved with the new floorplan, and the pin placer chose the order within each group anew. Only ``scan_in[0]`` to ``scan_in[7]`` kept their places. The chip's wiring to the macro's edges must be drawn again from release 2.0's LEF.
+* The supply pins. The TopMetal1 straps keep their pitch of 50.4 um and their places from the west edge, and the narrower die drops the easternmost strap of each supply, which leaves 38 VDD and 39 VSS straps.
+* The timing models, written from the new layout. Both clock trees reach the registers later (section Clocks), and every port's arcs move with them (table below).
+* The scan chains. The same eight chains run between the same pins, with other flip-flops in another order, so the chip's scan patterns of releases 1.2 and 1.3 do not apply and must be generated again from the netlist of release 2.0's views.
+* The spare plan. 142 groups of 165.1 um², 23,446 um² or 2.71% of the standard-cell area, each usable alone, and every register within 137.0 um of a whole group (v20's spare check). The specification gives the plan in section Floorplan, Spare cells.
+
+.. list-table:: Signal pin centres along each edge, x on the south edge and y on the others (um)
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Release 1.3
+     - Release 2.0
+   * - South
+     - 36
+     - 1,421.28 to 1,545.12
+     - 1,387.68 to 1,511.52
+   * - East
+     - 76
+     - 583.38 to 789.18
+     - 542.22 to 739.62
+   * - West
+     - 134
+     - 212.94 to 420.42
+     - 212.94 to 447.30
+
+The south pins moved 28 to 60 um west and the east pins 8 to 133 um south.
+``clk`` is now at x = 1,407.84 um and ``rst_n`` at 1,502.88 um.
+
+.. list-table:: Scan chain lengths in flip-flops, from the layout's scan stitching
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Release 1.3 (sp1)
+     - Release 2.0 (v20)
+   * - 0 to 6
+     - ``clk``
+     - 1,133 or 1,134 each, 7,934 in all
+     - 1,038 each, 7,266 in all
+   * - 7
+     - ``axi_clk``
+     - 105
+     - 105
+
+The core chains lost the 672 flip-flops of the register file's extra select copies and gained the four registers of release 1.3's change.
+
+Release 2.0's models have the same pins, and each pin has the same arcs as in release 1.3's models.
+The table gives the largest change of each group of arcs against release 1.3's, read from the models' tables at 0.1 ns of slew and 10 fF of load:
+
+.. list-table:: Largest change of the model arcs from release 1.3 to release 2.0 (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Arcs
+     - Slow corner
+     - Fast corner
+   * - ``clk``
+     - clock tree path
+     - +0.221 (earliest)
+     - +0.117 (earliest)
+   * - ``axi_clk``
+     - clock tree path
+     - +0.232 (latest)
+     - +0.100 (latest)
+   * - ``smp*``
+     - setup and hold
+     - +0.114 (``smp0_valid``, setup)
+     - +0.030 (``smp0_q[5]``, hold)
+   * - ``cmd*``, ``rng*`` outputs
+     - clock to output
+     - -0.457 (``rng1_phase[3]``)
+     - +0.193 (``rng1_epoch``)
+   * - ``cmd0_ready``, ``cmd1_ready``
+     - setup and hold
+     - +0.392 (``cmd0_ready``, hold)
+     - +0.209 (``cmd0_ready``, hold)
+   * - ``s_axi_*`` outputs
+     - clock to output
+     - +0.352 (``s_axi_rdata[11]``)
+     - +0.146 (``s_axi_rdata[11]``)
+   * - ``s_axi_*`` inputs
+     - setup and hold
+     - -0.504 (``s_axi_rready``, setup)
+     - -0.220 (``s_axi_rready``, setup)
+   * - ``scan_out[0:6]``
+     - clock to output
+     - +0.762 (``scan_out[2]``)
+     - +0.308 (``scan_out[2]``)
+   * - ``scan_in[0:6]``
+     - setup and hold
+     - +0.357 (``scan_in[1]``, hold)
+     - +0.151 (``scan_in[1]``, hold)
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - all
+     - +0.161 (``scan_in[7]``, hold)
+     - +0.066 (``scan_in[7]``, hold)
+   * - ``rst_n``, ``axi_rst_n``
+     - setup
+     - -0.186 (``axi_rst_n``)
+     - -0.081 (``axi_rst_n``)
+
+The later clock tree is in every clock-to-output and constraint arc, and ideal clocks at the chip take it off again.
+The rest comes from the new places of the port logic, and a scan output follows the last flip-flop of its chain, which is another one in release 2.0.
+In the integration trial on both releases' views, the worst slack of each interface moved by at most 0.33 ns (the samples' setup at the slow corner) and stayed above 5.9 ns of setup and 0.12 ns of hold (section Integration trial).
+The chip's timing must use release 2.0's models.
+
+What release 2.0 does not change:
+
+* the register map and ``ID`` of interface version 2 (``ID[15:8]`` reads 2, with ``ERRORS[5]`` and ``ERRORS[6]``), and the function seen at the ports;
+* the ports, their names, directions and widths;
+* the edge and layer of each pin, the keep-out's share of the core, TopMetal2 left to the chip, and the supply pins on TopMetal1;
+* the clocks, the 300 ps pin skew and the other margins, the resets, the port budgets, the assumed drivers and loads, and the 5% derate;
+* the set of views and their file names.
 
 What release 1.3 changes for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Against release 1.2:
 
 * The register map. ``ERRORS[5]`` and ``ERRORS[6]`` flag a dropped tracking dump of chain 0 and chain 1, and ``ID[15:8]`` reads 2 (*Tucana-DESP interface*, sections Registers and Error flags). Firmware that must run on both versions reads ``ID`` first.
 * The timing models, built again from the changed layout. No arc moved by more than 1.9 ps at the slow corner and 0.8 ps at the fast one, and the clock insertion figures below are release 1.2's to within 1 ps. The models' SDC takes the port budgets against another register of the same mean clock arrival (the constraints pick it), with the same budgets.
@@ -62,7 +198,7 @@ What it does not change:
 
 * the LEF: pins, their shapes and layers, the outline, the keep-out and the obstructions, byte for byte;
 * the ports, their function other than the two registers above, the clocks and their margins, the reset and bus behaviour;
-* the scan chains, their lengths and order, and ``scan_en`` and ``test_mode``. The four flip-flops of the change are outside the chains (specification, section Floorplan, Spare cells);
+* the scan chains, their lengths and order, and ``scan_en`` and ``test_mode``. The four flip-flops of the change are outside the chains;
 * the supply pins and grid, and every base layer. Only routing layers up to Metal5 and their vias change, on the 50 nets that the change routed again.
 
 Clocks
@@ -75,7 +211,7 @@ Clocks
 
 The macro's clock trees start at its pins.
 The timing models give their insertion delay as the clock tree path of ``clk`` and ``axi_clk``.
-The figures below are the models of f3 (release 1.0), release 1.1, release 1.2 and release 1.3 as the view check times them, with an ``sg13g2_buf_4`` at the pin and without derate:
+The figures below are the models of each layout as the view check times them, with an ``sg13g2_buf_4`` at the pin and without derate:
 
 .. list-table::
    :header-rows: 1
@@ -100,6 +236,10 @@ The figures below are the models of f3 (release 1.0), release 1.1, release 1.2 a
      - release 1.3
      - 1.090 to 1.773 ns
      - 0.463 to 0.757 ns
+   * -
+     - release 2.0 (v20)
+     - 1.213 to 1.840 ns
+     - 0.544 to 0.826 ns
    * - ``axi_clk``
      - f3
      - 1.745 to 1.798 ns
@@ -116,19 +256,28 @@ The figures below are the models of f3 (release 1.0), release 1.1, release 1.2 a
      - release 1.3
      - 1.645 to 1.741 ns
      - 0.712 to 0.757 ns
+   * -
+     - release 2.0 (v20)
+     - 1.859 to 1.934 ns
+     - 0.804 to 0.841 ns
 
-Release 1.1's latest registers are within 0.04 ns of release 1.0's at both corners, and its earliest SRAM clock pin up to 0.044 ns earlier, so a chip tree balanced to release 1.0's models is off by at most that much on release 1.1; the chip's timing with release 1.1's models must still confirm it.
+Release 2.0's trees are built anew on the new placement.
+The tree of ``clk`` has ten levels against nine in release 1.2's layout, and it reaches the SRAM clock pins 0.12 ns and the latest register 0.07 ns later than release 1.3's at the slow corner, and 0.07 to 0.08 ns later at the fast one.
+``axi_clk`` reaches its registers 0.19 to 0.21 ns later at the slow corner and 0.08 to 0.09 ns later at the fast one.
+A chip tree balanced to release 1.3's models is therefore off by up to 0.21 ns on release 2.0.
+The root buffer of ``clk``'s tree now sits 59 um east and 51 um north of the pin, where release 1.2's sat 148 um west and 414 um north, so the slow model gives the pin 26 fF instead of 78 fF.
+
+Release 1.1's latest registers are within 0.04 ns of release 1.0's at both corners, and its earliest SRAM clock pin up to 0.044 ns earlier.
 Release 1.2's ``clk`` tree is within 0.04 ns of release 1.1's at both corners.
 Its ``axi_clk`` tree, built again around the placement with the spare cells, has six levels against five and reaches the registers up to 0.11 ns earlier at the slow corner and 0.05 ns earlier at the fast one.
-A chip tree balanced to release 1.1's models is therefore off by up to 0.11 ns on the bus clock, and the chip's timing must use release 1.2's models.
-Release 1.3 keeps release 1.2's trees, since its change touches no clock net, and its figures are release 1.2's to within 1 ps; the chip's timing should still use release 1.3's models.
+Release 1.3 keeps release 1.2's trees, since its change touches no clock net, and its figures are release 1.2's to within 1 ps.
 Release 1.1's first layout, c2e, had clocked the registers up to 0.29 ns later; the clock tree's cells were changed to bring the delay back (record w2_clock_latency).
 Its tree has nine levels at the tree builder's count, against ten for f3.
 
 The SRAM clock pins are early on purpose, to give the reads time.
 The chip's registers that exchange data with the macro must be clocked about as late as the macro's own registers.
 With ideal clocks the timer takes the clock tree path off the models' arcs, so a chip register at the ideal edge stands level with the macro's registers.
-A chip whose tree ignores the insertion delay misses hold at the macro's inputs by up to 1.12 ns at the slow corner in f3, as the trial below showed.
+A chip whose tree ignores the insertion delay misses hold at the macro's inputs by up to 1.25 ns at the slow corner in release 2.0 (t20i) and by up to 1.12 ns in f3, as the trial below showed.
 
 Resets
 ------
@@ -136,7 +285,7 @@ Resets
 * ``rst_n`` and ``axi_rst_n`` are asynchronous and active low. Each reaches only its own two-stage synchroniser, so it can be driven from any source.
 * Both clocks must run while either reset is asserted. A reset takes effect when it is low at one rising edge of its own clock, so one cycle is enough; the interface note gives what a reset of one cycle does.
 * The domains can be reset alone; *Tucana-DESP interface*, section "Resets", gives the effect.
-* The timing models have no arc on either reset pin, since the 2 ns bound from each pin to its synchroniser lies inside the macro. The chip's timing does not see the resets at the macro.
+* The 2 ns bound from each pin to its synchroniser lies inside the macro. The timing models carry one setup arc from each reset pin to its own clock and no hold arc, and the integration trial leaves both resets untimed.
 
 Pins and outline
 ----------------
@@ -160,8 +309,9 @@ TopMetal2 belongs to the chip over the whole macro.
 The northeast corner, 25% of the core width by 30% of its height up to the die edge, is kept out for the chip's frequency synthesizer.
 The macro has no cells, signal wires or supply straps in it, nor in the 10 um halo along its west and south sides.
 The macro's outline is therefore L-shaped: the die less the keep-out, with the halo inside the macro.
-In f3 the die is 1,988.16 x 1,527.12 um and the keep-out runs from (1,486.08, 1,065.96) um to the die's northeast corner.
-The halo, snapped to the rows and sites, starts at (1,476.00, 1,054.62) um.
+In release 2.0 the die is 1,954.56 x 1,500.66 um and the keep-out runs from (1,461.12, 1,047.06) um to the die's northeast corner.
+The halo, snapped to the rows and sites, starts at (1,451.04, 1,035.72) um.
+Releases 1.0 to 1.3 had a die of 1,988.16 x 1,527.12 um, with the keep-out from (1,486.08, 1,065.96) um and the halo from (1,476.00, 1,054.62) um.
 
 The abstract shows the outline as an OVERLAP obstruction that traces it, while ``SIZE`` stays the bounding box.
 No layer has a shape inside the keep-out, and TopMetal2 has none at all.
@@ -208,9 +358,9 @@ Power
 -----
 
 * The macro's supply pins are its TopMetal1 straps, VDD and VSS, running north to south every 50.4 um.
-* The chip is assumed to strap TopMetal2 east to west over the macro, each supply every 100 um, VDD from 25 um above the macro's bottom edge and VSS 50 um above each VDD strap. The static IR-drop analysis feeds each supply at those crossings (``signoff/power_sources.toml``, written by ``scripts/power_sources.py``).
+* The chip is assumed to strap TopMetal2 east to west over the macro, each supply every 100 um, VDD from 25 um above the macro's bottom edge and VSS 50 um above each VDD strap. The static IR-drop analysis feeds each supply at those crossings (``signoff/power_sources.toml``, written by ``scripts/power_sources.py``). On release 2.0's layout they are 530 VDD and 527 VSS points, against 545 and 536 on releases 1.0 to 1.3.
 * The specification allows 3% of static IR drop per rail from the chip's supply to the cells, and the drops of the chip's grid and the macro's add. We take 0.5% per rail for the macro, at the feed points above, and leave 2.5% to the chip from its supply down to the TopMetal2 straps over the macro. The share is a chip-level limit, like the clock pin skew.
-* The share is over ten times the drop that sign-off measured on the layout of release 1.2 (0.038% on VDD and 0.033% on VSS in run so13 at the workload's activity, 16.6 mW; release 1.1 dropped 0.036% and 0.037% at 15.6 mW, and release 1.0 0.042% and 0.036% at 26.6 mW). The margin covers straps that land differently from the assumed ones and activity beyond the workload; neither was analysed.
+* The share is over ten times the drop that sign-off measured on the layout of release 1.2 (0.038% on VDD and 0.033% on VSS in run so13 at the workload's activity, 16.6 mW; release 1.1 dropped 0.036% and 0.037% at 15.6 mW, and release 1.0 0.042% and 0.036% at 26.6 mW). The margin covers straps that land differently from the assumed ones and activity beyond the workload; neither was analysed. Release 2.0's drop will be measured by its whole sign-off.
 
 Electromigration
 ~~~~~~~~~~~~~~~~
@@ -251,6 +401,7 @@ A via array's current is shared evenly over its cuts.
 
 The SRAMs' Metal4 supply pins carry at most 3.5 uA (0.0006 of the limit).
 Release 1.0 (run em1 on f3, 26.6 mW) read 0.223 at worst, on a Metal1 rail span, and release 1.2 (run so13, 16.6 mW) 0.140, on a Metal1 rail span of VSS.
+Release 2.0's grid has not been checked yet, since the check runs on its whole sign-off.
 ``make signoff`` runs the check on its own sign-off run, and ``make em-check EM_RUN=DIR`` runs it on any sign-off run that holds the IR analysis and the power of each instance.
 The fast corner, temperatures above 105 °C (the slow corner is 125 °C), RMS and peak currents, and the signal nets were not checked.
 The chip's TopMetal2 straps and their vias onto the macro are the chip's to check.
@@ -259,7 +410,7 @@ Test
 ----
 
 * ``test_mode`` high routes the raw resets around the synchronisers and enables every clock gate; ``scan_en`` high selects shift.
-* Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain 7 holds the ``axi_clk`` registers and chains 0 to 6 the core registers.
+* Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain 7 holds the 105 ``axi_clk`` registers and chains 0 to 6 the core registers, 1,038 in each chain in release 2.0 (v20).
 * Both must be held low in functional operation.
 
 SRAM test
@@ -339,6 +490,7 @@ The SDC files state the port budgets against a register clock pin inside the mac
 
 The view check fails unless the abstract's OVERLAP shapes cover exactly the die less the keep-out, no shape of any layer lies inside the keep-out and none lies on TopMetal2.
 It also compares each file's pins with the layout's and reads every file back.
+On v20 it passed with 10 files and 248 pins.
 
 The slow and fast models are also compared with flat timing of the netlist and its SPEF at the same corner, under the functional constraints with the port budgets counted from the clock pins.
 For a few ports of each interface the check compares the setup and hold slack, and for each clock the earliest and latest register clock arrival.
@@ -347,29 +499,51 @@ The models carry each pin's load as one capacitance (82 fF at ``clk`` in f3's sl
 Behind the assumed ``sg13g2_buf_4`` the models therefore put ``clk`` about 9 ps later than flat timing in f3, and every core port moves with it.
 How closely the two agree without a driving cell was not measured on f3.
 20 ps is about twice the effect and under a tenth of the core clock's 0.25 ns setup uncertainty.
-The models err on the optimistic side only at input setup and output hold, by at most 9 ps in f3.
+The models err on the optimistic side only at input setup and output hold, by at most 9 ps in f3 and 3 ps in release 2.0.
+Release 2.0's ``clk`` pin carries 26 fF in the slow model, and its models agree with flat timing more closely than f3's and release 1.3's:
 
-.. list-table:: Largest difference between model and flat timing, f3
+.. list-table:: Largest difference between model and flat timing
    :header-rows: 1
 
    * - Interface
-     - Slow
-     - Fast
+     - f3, slow
+     - f3, fast
+     - Release 1.3, slow
+     - Release 1.3, fast
+     - Release 2.0 (v20), slow
+     - Release 2.0 (v20), fast
    * - samples (``smp0_i[7]``, ``smp0_q[3]``, ``smp1_valid``)
      - 10 ps
      - 9 ps
+     - 8 ps
+     - 8 ps
+     - 2 ps
+     - 1 ps
    * - command and ranging (``cmd0_ready``, ``cmd1_ready``, ``cmd0_valid``, ``cmd1_sym[5]``, ``rng0_phase[25]``, ``rng1_epoch``, ``rng1_valid``)
      - 12 ps
      - 10 ps
+     - 10 ps
+     - 8 ps
+     - 3 ps
+     - 2 ps
    * - bus (seven ``s_axi_*`` ports, both directions)
+     - 1 ps
+     - 1 ps
+     - 1 ps
+     - 1 ps
      - 1 ps
      - 1 ps
    * - clocks, earliest and latest arrival
      - 10 ps
      - 9 ps
+     - 8 ps
+     - 7 ps
+     - 2 ps
+     - 1 ps
 
 ``make views-check-bad`` shows the check failing on an abstract with an obstruction in the keep-out, one with a shape on TopMetal2, one whose OVERLAP is a plain rectangle, and on a fast model that lost a pin with a cut-off SPEF.
 The comparison fails on a copy of the slow model passed off as the fast one, on every figure.
+On v20 the comparison found 38 figures missing or over the tolerance on that copy, and each of the four faulty views failed with its own message.
 
 Integration trial
 -----------------
@@ -385,110 +559,157 @@ It runs outside CI.
 
 The trial fails on a router error, on any routing violation, on a pin that is reached only through the macro's obstructions or not at all, on a negative slack and on an outside delay beyond its budget.
 ``make integration-trial-bad`` shows it failing on a copy of the abstract with the east pins moved 10 um inside and on flops clocked straight from the macro's clock net.
-On f3's views the first had 76 pins reached only through the obstructions, and in the second 101 inputs missed hold, by up to 1.12 ns at the slow corner.
+On release 2.0's views (t20i) the first had 76 pins reached only through the obstructions, and in the second 105 inputs missed hold, by up to 1.25 ns at the slow corner (f3: 76 pins, and 101 inputs by up to 1.12 ns).
 
-On release 1.1's views the trial passed as well, with all 246 pins connected, no routing violation or wiring fault, and the same feed points.
-Its worst slacks were 5.843 ns of setup (command and ranging) and 0.419 ns of hold (bus) at the slow corner, and 0.141 ns of hold (bus) at the fast corner.
-On release 1.2's views it passed again in 14 s, with all 246 pins connected, no routing violation or wiring fault, and the same feed points (545 VDD, 536 VSS).
-Its worst slacks were 6.101 ns of setup (command and ranging) and 0.423 ns of hold (bus) at the slow corner, and 0.143 ns of hold (bus) at the fast corner.
-On release 1.3's views, made from the ECO layout by so14, it passed with the same figures: 246 pins connected, no routing violation or wiring fault, the same feed points, and the same worst slacks to the picosecond (6.101 ns of setup and 0.423 ns of hold at the slow corner, 0.143 ns of hold at the fast corner).
-
-On f3's views the trial passed in under 2 s.
+On release 2.0's views the trial passed in under 2 s, on a chip top of 2,194.56 x 1,742.58 um with 611 cells.
 Every one of the 246 signal pins was connected, with 0 routing violations, 0 pins reached through obstructions and 0 wiring faults.
-The TopMetal2 straps landed on the macro's TopMetal1 pins at 545 VDD and 536 VSS points.
-These are the points that ``scripts/power_sources.py`` finds in f3's DEF, where sign-off's IR-drop analysis of f3 fed the supplies.
+The TopMetal2 straps landed on the macro's TopMetal1 pins at 530 VDD and 527 VSS points, the points that ``scripts/power_sources.py`` finds in v20's DEF.
 
-.. list-table:: Trial timing on f3's views, worst of each interface (ns)
+.. list-table:: Trial timing, worst of each interface (ns), release 2.0 (t20i) against release 1.3 (so14's views)
    :header-rows: 1
 
    * - Corner
      - Interface
      - Pins
-     - Setup slack
-     - Hold slack
-     - Late outside
+     - Setup slack, 1.3
+     - Setup slack, 2.0
+     - Hold slack, 1.3
+     - Hold slack, 2.0
+     - Late outside, 2.0
      - Budget
    * - slow
      - samples
      - 22
-     - 7.010
-     - 0.931
-     - 0.316
+     - 7.314
+     - 6.986
+     - 0.998
+     - 1.184
+     - 0.331
      - 3.3
    * - slow
      - command and ranging
      - 76
-     - 5.731
-     - 0.992
+     - 6.101
+     - 5.982
+     - 0.964
+     - 0.934
      - 0.289
      - 4.2
    * - slow
      - bus
      - 110
-     - 13.902
-     - 0.391
-     - 0.369
+     - 13.464
+     - 13.333
+     - 0.423
+     - 0.392
+     - 0.359
      - 7.5
    * - slow
      - scan, chains 0 to 6
      - 14
-     - 6.171
-     - 0.778
-     - 0.305
+     - 6.275
+     - 6.121
+     - 0.861
+     - 0.694
+     - 0.303
      - 4.2
    * - slow
      - scan, chain 7
      - 2
-     - 14.968
-     - 0.585
-     - 0.295
+     - 14.827
+     - 14.977
+     - 0.757
+     - 0.598
+     - 0.296
      - 7.5
    * - fast
      - samples
      - 22
-     - 7.616
-     - 0.363
-     - 0.137
+     - 7.766
+     - 7.623
+     - 0.388
+     - 0.472
+     - 0.143
      - 3.3
    * - fast
      - command and ranging
      - 76
-     - 7.089
-     - 0.378
+     - 7.261
+     - 7.217
+     - 0.376
+     - 0.369
      - 0.125
      - 4.2
    * - fast
      - bus
      - 110
-     - 15.223
-     - 0.132
-     - 0.158
+     - 15.058
+     - 14.999
+     - 0.143
+     - 0.129
+     - 0.155
      - 7.5
    * - fast
      - scan, chains 0 to 6
      - 14
-     - 7.283
-     - 0.292
-     - 0.132
+     - 7.336
+     - 7.302
+     - 0.312
+     - 0.273
+     - 0.131
      - 4.2
    * - fast
      - scan, chain 7
      - 2
-     - 15.667
-     - 0.209
+     - 15.629
+     - 15.670
+     - 0.286
+     - 0.210
      - 0.128
      - 7.5
 
 Late outside is the arrival at an input pin, or the time the chip takes after an output pin up to its flop's setup, counted from the ideal edge.
-On the early side every input arrived at least 0.108 ns after the edge, and no output's flop needed its data held past 0.024 ns before the edge.
-The ideal edge stands at the macro's latest register, which lies somewhat after the mean that the budgets count from; no port came near its budget.
-Untimed were the two resets, which the models do not time, the 16 input bits that the macro never reads, and ``test_mode`` and ``scan_en``.
+On the early side every input arrived at least 0.109 ns after the edge, and no output's flop needed its data held past 0.024 ns before the edge.
+The ideal edge stands at the macro's latest register, which lies somewhat after the mean that the budgets count from, and no port came near its budget.
+Untimed were the two resets, which have no budget, the 16 input bits that the macro never reads, and ``test_mode`` and ``scan_en``.
+
+The trial passed on every earlier release's views as well, with all 246 pins connected and no routing violation or wiring fault.
+On f3's views, and on those of releases 1.1 to 1.3, the straps landed at 545 VDD and 536 VSS points.
+
+.. list-table:: Earlier trials, worst slack (ns)
+   :header-rows: 1
+
+   * - Views
+     - Setup, slow
+     - Hold, slow
+     - Hold, fast
+   * - f3 (run t1)
+     - 5.731 (command and ranging)
+     - 0.391 (bus)
+     - 0.132 (bus)
+   * - release 1.1
+     - 5.843 (command and ranging)
+     - 0.419 (bus)
+     - 0.141 (bus)
+   * - release 1.2
+     - 6.101 (command and ranging)
+     - 0.423 (bus)
+     - 0.143 (bus)
+   * - release 1.3 (so14's views)
+     - 6.101 (command and ranging)
+     - 0.423 (bus)
+     - 0.143 (bus)
+   * - release 2.0 (t20i)
+     - 5.982 (command and ranging)
+     - 0.392 (bus)
+     - 0.129 (bus)
 
 Not tried
 ---------
 
 * a clock tree at the chip balanced to the macro's insertion delay, and the 300 ps pin skew between ``clk`` and ``axi_clk``;
 * shift mode at the chip, and the typical model;
+* scan patterns for release 2.0's chains;
 * chip wiring across the keep-out, which the synthesizer's blockage closed in the trial;
 * the GDS, which the trial did not need: no DRC, LVS or antenna check of a chip top with the macro's layout in it;
 * the chip's IR drop. The macro's own drop at the trial's feed points is sign-off's figure under "Power", not a result of the trial.
