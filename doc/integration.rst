@@ -4,7 +4,9 @@ Integration notes
 Tucana-DESP is delivered as one flat hard macro, ``tucana_desp``, in IHP SG13G2.
 These notes say what the chip must provide around it, what it assumes of the chip and what we tried on a stand-in chip top.
 Ports and registers are specified in *Tucana-DESP interface*.
-Figures marked release 2.0 come from run v20, ``make gds`` and ``make views`` at ``f7be247`` (RTL ``f9fe613``), whose routed DEF is byte for byte that of the release's own build, and from t20i, the integration trial on v20's views (record t20i_integration_trial).
+Figures marked release 2.0 come from its layout, n2 (``make gds`` at ``f34a664``, RTL ``f9fe613``, record n20_closure), from run v21, ``make views`` at ``bbfd34a`` on n2's routed layout, and from t21i, the integration trial on v21's views (record t20i_integration_trial).
+The flow did not change between the two commits.
+Release 2.0's first layout, n1, and its views v20 are described in the same record.
 Figures marked f3 come from run f3, the routed layout at release 1.x's frozen outline (flow at ``c8ce0ea``, RTL ``b14f887``).
 Its views and the integration trial were made from the same database at commit ``8ef22b0``.
 Figures marked release 1.1 come from its layout, d10 (RTL ``9fc4844``, flow ``8f7a69b``), and its sign-off run so11; its views and the trial on them were made from a build of ``8f7a69b`` whose routed DEF equals so11's, and so11 rebuilt the views and passed their check.
@@ -45,14 +47,14 @@ Releases
      - 76 groups, 20 cells of four groups in use
    * - 2.0
      - this release's commit
-     - pending, the whole sign-off has not run yet
+     - pending, the whole sign-off has not finished
      - pending
-     - 142 groups, each usable alone, none in use
+     - 134 groups, each usable alone, none in use
 
 Chip integration should take release 2.0 for the chip's next full-mask revision.
 Release 2.0 is a new base with release 1.3's function and interface version 2, laid out from scratch at a smaller outline.
-Its function area, the standard cells less the spares, is 841,343 um² against release 1.3's 910,772 um², 7.6% less where the release set out to save 6% (v20's area report, record a1_function_area), and its die is 3.4% smaller.
-Its spare cells are planned again so that each of its 142 groups can be used alone, whereas 49 of release 1.2's 76 groups were some register's only group in reach.
+Its function area, the standard cells less the spares, is 839,753 um² against release 1.3's 910,772 um², 7.8% less where the release set out to save 6% (n2's area report, record n20_closure), and its die is 3.4% smaller.
+Its spare cells are planned again so that each of its 134 groups can be used alone, whereas 49 of release 1.2's 76 groups were some register's only group in reach.
 The four registers that release 1.3 wired into spare cells now come from the RTL and sit in the scan chains.
 
 Every base layer of release 2.0 is new, so a chip already built on release 1.2's base cannot take it as a metal-only change.
@@ -71,11 +73,11 @@ What release 2.0 changes for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The outline and the abstract. The die is 1,954.56 x 1,500.66 um (2,933,130 um²) against 1,988.16 x 1,527.12 um, with a core of 4,030 sites by 391 rows derived from the routed area of run dv1. The keep-out keeps its share of the core and now runs from (1,461.12, 1,047.06) um to the die's northeast corner, 493.44 x 453.60 um against 502.08 x 461.16 um. The LEF's ``SIZE`` and OVERLAP outline follow (section Pins and outline).
-* The places of the signal pins. Each of the 246 pins stays on its edge, on the same layer and with the same shape, but every group moved with the new floorplan, and the pin placer chose the order within each group anew. Only ``scan_in[0]`` to ``scan_in[7]`` kept their places. The chip's wiring to the macro's edges must be drawn again from release 2.0's LEF.
+* The places of the signal pins. Each of the 246 pins stays on its edge, on the same layer and with the same shape, and each edge keeps release 1.3's order and spacing as one block. The south block moved 34.08 um west, the east block 53.34 um south and the west block 13.44 um north (table below). The chip's wiring to the macro's edges keeps its order and moves with each block. The release corrected the order of its first layout (views v20), in which the pin placer had ordered each edge anew and only 29 of 246 pins kept their rank along the edge.
 * The supply pins. The TopMetal1 straps keep their pitch of 50.4 um and their places from the west edge, and the narrower die drops the easternmost strap of each supply, which leaves 38 VDD and 39 VSS straps.
-* The timing models, written from the new layout. Both clock trees reach the registers later (section Clocks), and every port's arcs move with them (table below).
+* The timing models, written from the new layout. The ``clk`` tree reaches the latest registers later and the ``axi_clk`` tree within 0.02 ns of release 1.3's (section Clocks), and every port's arcs move (table below). ``test_mode`` and ``scan_en`` drive their fanout trees without a port buffer, so the slow model gives them 42 fF and 24 fF against 5 fF and 9 fF.
 * The scan chains. The same eight chains run between the same pins, with other flip-flops in another order, so the chip's scan patterns of releases 1.2 and 1.3 do not apply and must be generated again from the netlist of release 2.0's views.
-* The spare plan. 142 groups of 165.1 um², 23,446 um² or 2.71% of the standard-cell area, each usable alone, and every register within 137.0 um of a whole group (v20's spare check). The specification gives the plan in section Floorplan, Spare cells.
+* The spare plan. 134 groups of 165.1 um², 22,125 um² or 2.57% of the standard-cell area, each usable alone, and every register within 134.8 um of a whole group (n2's spare check). The specification gives the plan in section Floorplan, Spare cells.
 
 .. list-table:: Signal pin centres along each edge, x on the south edge and y on the others (um)
    :header-rows: 1
@@ -83,22 +85,27 @@ What release 2.0 changes for the chip
    * - Edge
      - Pins
      - Release 1.3
-     - Release 2.0
+     - Release 2.0 (v21)
+     - Shift of every pin
    * - South
      - 36
      - 1,421.28 to 1,545.12
-     - 1,387.68 to 1,511.52
+     - 1,387.20 to 1,511.04
+     - 34.08 west
    * - East
      - 76
      - 583.38 to 789.18
-     - 542.22 to 739.62
+     - 530.04 to 735.84
+     - 53.34 south
    * - West
      - 134
      - 212.94 to 420.42
-     - 212.94 to 447.30
+     - 226.38 to 433.86
+     - 13.44 north
 
-The south pins moved 28 to 60 um west and the east pins 8 to 133 um south.
-``clk`` is now at x = 1,407.84 um and ``rst_n`` at 1,502.88 um.
+Every pin of an edge moved by the same distance, so the order along each edge and the gap between any two neighbours are release 1.3's.
+No pin kept its place.
+``clk`` is now at x = 1,407.36 um, ``rst_n`` at 1,496.64 um and ``axi_clk`` at y = 339.78 um.
 
 .. list-table:: Scan chain lengths in flip-flops, from the layout's scan stitching
    :header-rows: 1
@@ -106,7 +113,7 @@ The south pins moved 28 to 60 um west and the east pins 8 to 133 um south.
    * - Chains
      - Clock
      - Release 1.3 (sp1)
-     - Release 2.0 (v20)
+     - Release 2.0 (n2)
    * - 0 to 6
      - ``clk``
      - 1,133 or 1,134 each, 7,934 in all
@@ -121,7 +128,7 @@ The core chains lost the 672 flip-flops of the register file's extra select copi
 Release 2.0's models have the same pins, and each pin has the same arcs as in release 1.3's models.
 The table gives the largest change of each group of arcs against release 1.3's, read from the models' tables at 0.1 ns of slew and 10 fF of load:
 
-.. list-table:: Largest change of the model arcs from release 1.3 to release 2.0 (ns)
+.. list-table:: Largest change of the model arcs from release 1.3 to release 2.0 (v21) (ns)
    :header-rows: 1
 
    * - Ports
@@ -130,59 +137,60 @@ The table gives the largest change of each group of arcs against release 1.3's, 
      - Fast corner
    * - ``clk``
      - clock tree path
-     - +0.221 (earliest)
-     - +0.117 (earliest)
+     - +0.182 (latest)
+     - +0.092 (latest)
    * - ``axi_clk``
      - clock tree path
-     - +0.232 (latest)
-     - +0.100 (latest)
+     - -0.016 (latest)
+     - -0.006 (latest)
    * - ``smp*``
      - setup and hold
-     - +0.114 (``smp0_valid``, setup)
-     - +0.030 (``smp0_q[5]``, hold)
+     - +0.336 (``smp1_i[7]``, setup)
+     - +0.130 (``smp1_i[7]``, setup)
    * - ``cmd*``, ``rng*`` outputs
      - clock to output
-     - -0.457 (``rng1_phase[3]``)
-     - +0.193 (``rng1_epoch``)
+     - -0.778 (``rng1_phase[3]``)
+     - -0.307 (``rng1_phase[3]``)
    * - ``cmd0_ready``, ``cmd1_ready``
      - setup and hold
-     - +0.392 (``cmd0_ready``, hold)
-     - +0.209 (``cmd0_ready``, hold)
+     - +0.282 (``cmd0_ready``, hold)
+     - +0.139 (``cmd0_ready``, hold)
    * - ``s_axi_*`` outputs
      - clock to output
-     - +0.352 (``s_axi_rdata[11]``)
-     - +0.146 (``s_axi_rdata[11]``)
+     - -0.180 (``s_axi_rdata[22]``)
+     - -0.075 (``s_axi_rdata[22]``)
    * - ``s_axi_*`` inputs
      - setup and hold
-     - -0.504 (``s_axi_rready``, setup)
-     - -0.220 (``s_axi_rready``, setup)
+     - -0.337 (``s_axi_rready``, setup)
+     - -0.143 (``s_axi_rready``, setup)
    * - ``scan_out[0:6]``
      - clock to output
-     - +0.762 (``scan_out[2]``)
-     - +0.308 (``scan_out[2]``)
+     - -0.386 (``scan_out[6]``)
+     - -0.195 (``scan_out[6]``)
    * - ``scan_in[0:6]``
      - setup and hold
-     - +0.357 (``scan_in[1]``, hold)
-     - +0.151 (``scan_in[1]``, hold)
+     - +0.308 (``scan_in[2]``, setup)
+     - +0.126 (``scan_in[2]``, setup)
    * - ``scan_in[7]``, ``scan_out[7]``
      - all
-     - +0.161 (``scan_in[7]``, hold)
-     - +0.066 (``scan_in[7]``, hold)
+     - -0.270 (``scan_out[7]``, clock to output)
+     - -0.105 (``scan_out[7]``, clock to output)
    * - ``rst_n``, ``axi_rst_n``
      - setup
-     - -0.186 (``axi_rst_n``)
-     - -0.081 (``axi_rst_n``)
+     - +0.373 (``rst_n``)
+     - +0.148 (``rst_n``)
 
-The later clock tree is in every clock-to-output and constraint arc, and ideal clocks at the chip take it off again.
+The later ``clk`` tree is in every clock-to-output and constraint arc of the core ports, and ideal clocks at the chip take it off again.
 The rest comes from the new places of the port logic, and a scan output follows the last flip-flop of its chain, which is another one in release 2.0.
-In the integration trial on both releases' views, the worst slack of each interface moved by at most 0.33 ns (the samples' setup at the slow corner) and stayed above 5.9 ns of setup and 0.12 ns of hold (section Integration trial).
+At the slow corner the sample inputs reach their registers about 0.3 ns later against those registers' clock, so their setup arcs grew and their hold arcs shrank by about as much.
+In the integration trial on both releases' views, the worst slack of each interface moved by at most 0.47 ns, a gain in the samples' hold at the slow corner. The largest loss was 0.42 ns in the samples' setup at the slow corner, and every interface kept at least 5.97 ns of setup and 0.140 ns of hold (section Integration trial).
 The chip's timing must use release 2.0's models.
 
 What release 2.0 does not change:
 
 * the register map and ``ID`` of interface version 2 (``ID[15:8]`` reads 2, with ``ERRORS[5]`` and ``ERRORS[6]``), and the function seen at the ports;
 * the ports, their names, directions and widths;
-* the edge and layer of each pin, the keep-out's share of the core, TopMetal2 left to the chip, and the supply pins on TopMetal1;
+* the edge, layer and shape of each pin and the order and spacing of the pins along each edge, the keep-out's share of the core, TopMetal2 left to the chip, and the supply pins on TopMetal1;
 * the clocks, the 300 ps pin skew and the other margins, the resets, the port budgets, the assumed drivers and loads, and the 5% derate;
 * the set of views and their file names.
 
@@ -237,9 +245,9 @@ The figures below are the models of each layout as the view check times them, wi
      - 1.090 to 1.773 ns
      - 0.463 to 0.757 ns
    * -
-     - release 2.0 (v20)
-     - 1.213 to 1.840 ns
-     - 0.544 to 0.826 ns
+     - release 2.0 (v21)
+     - 1.078 to 1.869 ns
+     - 0.479 to 0.818 ns
    * - ``axi_clk``
      - f3
      - 1.745 to 1.798 ns
@@ -257,15 +265,16 @@ The figures below are the models of each layout as the view check times them, wi
      - 1.645 to 1.741 ns
      - 0.712 to 0.757 ns
    * -
-     - release 2.0 (v20)
-     - 1.859 to 1.934 ns
-     - 0.804 to 0.841 ns
+     - release 2.0 (v21)
+     - 1.633 to 1.725 ns
+     - 0.706 to 0.750 ns
 
 Release 2.0's trees are built anew on the new placement.
-The tree of ``clk`` has ten levels against nine in release 1.2's layout, and it reaches the SRAM clock pins 0.12 ns and the latest register 0.07 ns later than release 1.3's at the slow corner, and 0.07 to 0.08 ns later at the fast one.
-``axi_clk`` reaches its registers 0.19 to 0.21 ns later at the slow corner and 0.08 to 0.09 ns later at the fast one.
-A chip tree balanced to release 1.3's models is therefore off by up to 0.21 ns on release 2.0.
-The root buffer of ``clk``'s tree now sits 59 um east and 51 um north of the pin, where release 1.2's sat 148 um west and 414 um north, so the slow model gives the pin 26 fF instead of 78 fF.
+The tree of ``clk`` has ten levels against nine in release 1.2's layout.
+At the slow corner it reaches the SRAM clock pins 0.01 ns earlier and the latest register 0.10 ns later than release 1.3's, and at the fast corner 0.02 ns and 0.06 ns later.
+The tree of ``axi_clk`` has five levels against six, and it reaches its registers 0.01 to 0.02 ns earlier at the slow corner and up to 0.01 ns earlier at the fast one.
+A chip tree balanced to release 1.3's models is therefore off by up to 0.10 ns on release 2.0.
+The root buffer of ``clk``'s tree now sits 3 um east and 145 um north of the pin, where release 1.2's sat 148 um west and 414 um north, so the slow model gives the pin 31.5 fF instead of 78 fF.
 
 Release 1.1's latest registers are within 0.04 ns of release 1.0's at both corners, and its earliest SRAM clock pin up to 0.044 ns earlier.
 Release 1.2's ``clk`` tree is within 0.04 ns of release 1.1's at both corners.
@@ -277,7 +286,7 @@ Its tree has nine levels at the tree builder's count, against ten for f3.
 The SRAM clock pins are early on purpose, to give the reads time.
 The chip's registers that exchange data with the macro must be clocked about as late as the macro's own registers.
 With ideal clocks the timer takes the clock tree path off the models' arcs, so a chip register at the ideal edge stands level with the macro's registers.
-A chip whose tree ignores the insertion delay misses hold at the macro's inputs by up to 1.25 ns at the slow corner in release 2.0 (t20i) and by up to 1.12 ns in f3, as the trial below showed.
+A chip whose tree ignores the insertion delay misses hold at the macro's inputs by up to 1.05 ns at the slow corner in release 2.0 (t21i) and by up to 1.12 ns in f3, as the trial below showed.
 
 Resets
 ------
@@ -410,7 +419,7 @@ Test
 ----
 
 * ``test_mode`` high routes the raw resets around the synchronisers and enables every clock gate; ``scan_en`` high selects shift.
-* Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain 7 holds the 105 ``axi_clk`` registers and chains 0 to 6 the core registers, 1,038 in each chain in release 2.0 (v20).
+* Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain 7 holds the 105 ``axi_clk`` registers and chains 0 to 6 the core registers, 1,038 in each chain in release 2.0 (n2).
 * Both must be held low in functional operation.
 
 SRAM test
@@ -490,7 +499,7 @@ The SDC files state the port budgets against a register clock pin inside the mac
 
 The view check fails unless the abstract's OVERLAP shapes cover exactly the die less the keep-out, no shape of any layer lies inside the keep-out and none lies on TopMetal2.
 It also compares each file's pins with the layout's and reads every file back.
-On v20 it passed with 10 files and 248 pins.
+On v21 it passed with 10 files and 248 pins.
 
 The slow and fast models are also compared with flat timing of the netlist and its SPEF at the same corner, under the functional constraints with the port budgets counted from the clock pins.
 For a few ports of each interface the check compares the setup and hold slack, and for each clock the earliest and latest register clock arrival.
@@ -500,7 +509,7 @@ Behind the assumed ``sg13g2_buf_4`` the models therefore put ``clk`` about 9 ps 
 How closely the two agree without a driving cell was not measured on f3.
 20 ps is about twice the effect and under a tenth of the core clock's 0.25 ns setup uncertainty.
 The models err on the optimistic side only at input setup and output hold, by at most 9 ps in f3 and 3 ps in release 2.0.
-Release 2.0's ``clk`` pin carries 26 fF in the slow model, and its models agree with flat timing more closely than f3's and release 1.3's:
+Release 2.0's ``clk`` pin carries 31.5 fF in the slow model, and its models agree with flat timing more closely than f3's and release 1.3's:
 
 .. list-table:: Largest difference between model and flat timing
    :header-rows: 1
@@ -510,21 +519,21 @@ Release 2.0's ``clk`` pin carries 26 fF in the slow model, and its models agree 
      - f3, fast
      - Release 1.3, slow
      - Release 1.3, fast
-     - Release 2.0 (v20), slow
-     - Release 2.0 (v20), fast
+     - Release 2.0 (v21), slow
+     - Release 2.0 (v21), fast
    * - samples (``smp0_i[7]``, ``smp0_q[3]``, ``smp1_valid``)
      - 10 ps
      - 9 ps
      - 8 ps
      - 8 ps
+     - 3 ps
      - 2 ps
-     - 1 ps
    * - command and ranging (``cmd0_ready``, ``cmd1_ready``, ``cmd0_valid``, ``cmd1_sym[5]``, ``rng0_phase[25]``, ``rng1_epoch``, ``rng1_valid``)
      - 12 ps
      - 10 ps
      - 10 ps
      - 8 ps
-     - 3 ps
+     - 4 ps
      - 2 ps
    * - bus (seven ``s_axi_*`` ports, both directions)
      - 1 ps
@@ -538,12 +547,13 @@ Release 2.0's ``clk`` pin carries 26 fF in the slow model, and its models agree 
      - 9 ps
      - 8 ps
      - 7 ps
+     - 3 ps
      - 2 ps
-     - 1 ps
 
 ``make views-check-bad`` shows the check failing on an abstract with an obstruction in the keep-out, one with a shape on TopMetal2, one whose OVERLAP is a plain rectangle, and on a fast model that lost a pin with a cut-off SPEF.
 The comparison fails on a copy of the slow model passed off as the fast one, on every figure.
-On v20 the comparison found 38 figures missing or over the tolerance on that copy, and each of the four faulty views failed with its own message.
+On v20, the views of release 2.0's first layout, the comparison found 38 figures missing or over the tolerance on that copy, and each of the four faulty views failed with its own message.
+The check has not changed since, and its faulty cases were not run again on v21.
 
 Integration trial
 -----------------
@@ -559,13 +569,13 @@ It runs outside CI.
 
 The trial fails on a router error, on any routing violation, on a pin that is reached only through the macro's obstructions or not at all, on a negative slack and on an outside delay beyond its budget.
 ``make integration-trial-bad`` shows it failing on a copy of the abstract with the east pins moved 10 um inside and on flops clocked straight from the macro's clock net.
-On release 2.0's views (t20i) the first had 76 pins reached only through the obstructions, and in the second 105 inputs missed hold, by up to 1.25 ns at the slow corner (f3: 76 pins, and 101 inputs by up to 1.12 ns).
+On release 2.0's views (t21i) the first had 76 pins reached only through the obstructions, and in the second 105 inputs missed hold, by up to 1.05 ns at the slow corner (f3: 76 pins, and 101 inputs by up to 1.12 ns).
 
-On release 2.0's views the trial passed in under 2 s, on a chip top of 2,194.56 x 1,742.58 um with 611 cells.
+On release 2.0's views (t21i) the trial passed in about 1 s, on a chip top of 2,194.56 x 1,742.58 um with 611 cells.
 Every one of the 246 signal pins was connected, with 0 routing violations, 0 pins reached through obstructions and 0 wiring faults.
-The TopMetal2 straps landed on the macro's TopMetal1 pins at 530 VDD and 527 VSS points, the points that ``scripts/power_sources.py`` finds in v20's DEF.
+The TopMetal2 straps landed on the macro's TopMetal1 pins at 530 VDD and 527 VSS points, the points that ``scripts/power_sources.py`` finds in n2's DEF.
 
-.. list-table:: Trial timing, worst of each interface (ns), release 2.0 (t20i) against release 1.3 (so14's views)
+.. list-table:: Trial timing, worst of each interface (ns), release 2.0 (t21i) against release 1.3 (so14's views)
    :header-rows: 1
 
    * - Corner
@@ -581,95 +591,95 @@ The TopMetal2 straps landed on the macro's TopMetal1 pins at 530 VDD and 527 VSS
      - samples
      - 22
      - 7.314
-     - 6.986
+     - 6.898
      - 0.998
-     - 1.184
-     - 0.331
+     - 1.469
+     - 0.328
      - 3.3
    * - slow
      - command and ranging
      - 76
      - 6.101
-     - 5.982
+     - 5.972
      - 0.964
-     - 0.934
-     - 0.289
+     - 0.858
+     - 0.292
      - 4.2
    * - slow
      - bus
      - 110
      - 13.464
-     - 13.333
+     - 13.582
      - 0.423
-     - 0.392
-     - 0.359
+     - 0.414
+     - 0.349
      - 7.5
    * - slow
      - scan, chains 0 to 6
      - 14
      - 6.275
-     - 6.121
+     - 6.470
      - 0.861
-     - 0.694
-     - 0.303
+     - 1.042
+     - 0.294
      - 4.2
    * - slow
      - scan, chain 7
      - 2
      - 14.827
-     - 14.977
+     - 15.080
      - 0.757
-     - 0.598
-     - 0.296
+     - 0.641
+     - 0.293
      - 7.5
    * - fast
      - samples
      - 22
      - 7.766
-     - 7.623
+     - 7.586
      - 0.388
-     - 0.472
-     - 0.143
+     - 0.581
+     - 0.141
      - 3.3
    * - fast
      - command and ranging
      - 76
      - 7.261
-     - 7.217
+     - 7.208
      - 0.376
-     - 0.369
-     - 0.125
+     - 0.330
+     - 0.126
      - 4.2
    * - fast
      - bus
      - 110
      - 15.058
-     - 14.999
+     - 15.105
      - 0.143
-     - 0.129
-     - 0.155
+     - 0.140
+     - 0.150
      - 7.5
    * - fast
      - scan, chains 0 to 6
      - 14
      - 7.336
-     - 7.302
+     - 7.430
      - 0.312
-     - 0.273
-     - 0.131
+     - 0.393
+     - 0.127
      - 4.2
    * - fast
      - scan, chain 7
      - 2
      - 15.629
-     - 15.670
+     - 15.716
      - 0.286
-     - 0.210
-     - 0.128
+     - 0.229
+     - 0.127
      - 7.5
 
 Late outside is the arrival at an input pin, or the time the chip takes after an output pin up to its flop's setup, counted from the ideal edge.
-On the early side every input arrived at least 0.109 ns after the edge, and no output's flop needed its data held past 0.024 ns before the edge.
+On the early side every input arrived at least 0.108 ns after the edge, and no output's flop needed its data held past 0.025 ns before the edge.
 The ideal edge stands at the macro's latest register, which lies somewhat after the mean that the budgets count from, and no port came near its budget.
 Untimed were the two resets, which have no budget, the 16 input bits that the macro never reads, and ``test_mode`` and ``scan_en``.
 
@@ -699,10 +709,10 @@ On f3's views, and on those of releases 1.1 to 1.3, the straps landed at 545 VDD
      - 6.101 (command and ranging)
      - 0.423 (bus)
      - 0.143 (bus)
-   * - release 2.0 (t20i)
-     - 5.982 (command and ranging)
-     - 0.392 (bus)
-     - 0.129 (bus)
+   * - release 2.0 (t21i)
+     - 5.972 (command and ranging)
+     - 0.414 (bus)
+     - 0.140 (bus)
 
 Not tried
 ---------
