@@ -569,7 +569,7 @@ It runs outside CI.
 
 The trial fails on a router error, on any routing violation, on a pin that is reached only through the macro's obstructions or not at all, on a negative slack and on an outside delay beyond its budget.
 ``make integration-trial-bad`` shows it failing on a copy of the abstract with the east pins moved 10 um inside and on flops clocked straight from the macro's clock net.
-On release 2.0's views (t21i) the first had 76 pins reached only through the obstructions, and in the second 105 inputs missed hold, by up to 1.05 ns at the slow corner (f3: 76 pins, and 101 inputs by up to 1.12 ns).
+On release 2.0's views (t21i) the first had 76 pins reached only through the obstructions, and in the second 101 inputs missed hold, by up to 1.05 ns at the slow corner (f3: 76 pins, and 101 inputs by up to 1.12 ns).
 
 On release 2.0's views (t21i) the trial passed in about 1 s, on a chip top of 2,194.56 x 1,742.58 um with 611 cells.
 Every one of the 246 signal pins was connected, with 0 routing violations, 0 pins reached through obstructions and 0 wiring faults.
