@@ -1392,3 +1392,25 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - 0
      - 14,473 (chip top)
      - :doc:`t20i_integration_trial`
+   * - v21
+     - ``bbfd34a`` on layout n2 (``f34a664``)
+     - release 2.0's views by ``make views``: view check passed, models within 4 ps of flat timing, every edge's pins in release 1.3's order and spacing; the faulty views were not run
+     - 47,062
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 861,878
+     - :doc:`t20i_integration_trial`
+   * - t21i
+     - ``bbfd34a`` on v21's views
+     - integration trial: chip top routed clean and timed at the slow and fast corners; both faulty cases failed
+     - 611 (chip top)
+     - +5.972
+     - 0.00
+     - +0.140
+     - -
+     - 0
+     - 14,473 (chip top)
+     - :doc:`t20i_integration_trial`
