@@ -174,7 +174,7 @@ The views took 15 s (layout 5 s, each timing model 3 to 4 s), and the check took
    VIEWS PASS: 10 files, 248 pins, L-shaped outline, keep-out and TopMetal2 open
 
 The worst difference is the setup of ``cmd1_sym[5]`` and ``rng1_valid`` at the slow corner.
-``make views-check-bad`` was not run on v21, and the check has not changed since v20, where every faulty case failed.
+``make views-check-bad`` on v21 (at ``bbfd34a``) failed the slow model passed off as the fast one on 38 figures and each of the four faulty views, ``VIEWS BAD PASS``.
 
 Against release 1.3's views and v20
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -322,6 +322,6 @@ Found on the way
 Not checked
 ~~~~~~~~~~~
 
-* ``make views-check-bad`` on v21, and a second build of the views to see that they repeat.
+* A second build of the views to see that they repeat.
 * The whole sign-off of release 2.0, and so its power, IR drop and current density.
 * The typical model in the trial, shift mode at the chip, and a chip clock tree with the 300 ps pin skew.
