@@ -126,12 +126,12 @@ The plan was corrected for each before work began; the numbers are the review's 
      - high
      - Three quarters of the spare groups usable alone needs most registers to have a second whole group within reach: about 105 to 120 groups of sp1's make-up, 2.6% to 3.0% of the standard-cell area, against a budget of 2.5%. The spare check reports its share of all standard cells, spares included.
      - A budget of 3.0% of all standard-cell area, spares included, as the spare check reports it; the groups' make-up may change.
-     - The spare check on layout n2: 134 groups of a smaller make-up, 22,125 um² (2.57%), 134 of 134 usable alone, worst register 134.8 um; it fails over the budget and under three quarters (``make spare-check-bad``, cases budget and alone). Records spc2_spare_plan and n20_closure, and the spare check of the whole sign-off so16.
+     - The spare check on layout n2: 134 groups of a smaller make-up, 22,125 um² (2.57%), 134 of 134 usable alone, worst register 134.8 um; it fails over the budget and under three quarters (``make spare-check-bad``, cases budget and alone). Records spc2_spare_plan and n20_closure, and the spare check of the whole sign-off so17.
    * - 11
      - high
      - The outline was to be derived at RTL freeze, before any routed area of 2.0 existed. Placed area understates routed area (release 1.0: 826,906 against 910,744 um²), so an outline from placement would route near 55%.
      - Freeze the RTL and spare plan, route at the present outline as the derivation run, derive the outline from its routed area, then lay out at the new outline.
-     - Derivation run dv1 (routed at release 1.x's outline, 862,591 um²) and layout n2 at the derived outline, whose routed cells fill 52.1%; floorplan check in so16. Record n20_closure.
+     - Derivation run dv1 (routed at release 1.x's outline, 862,591 um²) and layout n2 at the derived outline, whose routed cells fill 52.1%; floorplan check in so17. Record n20_closure.
    * - 12
      - high
      - The rule cited was the pre-freeze estimate (synthesized area times 1.18), and the listed rule left out the eight macros (511,037 um²), which would give a core narrower than the south edge's macros.
@@ -141,9 +141,9 @@ The plan was corrected for each before work began; the numbers are the review's 
      - medium
      - Merging the register file's select copies for area would stop the survivor-12 proof's rewrite, which looks for the select block by its text, and CI would fail.
      - The proof passes while the selects are unchanged; a select change needs its reason from the area baseline, and the proof follows the new structure or goes with its row if the draw no longer holds the mutant.
-     - The selects went from four copies to one by the slice count alone (``f9fe613``, reason in record b0_area_baseline), so the select block's text and the rewrite stand, and the miter follows the slice count. ``make survivor-proof`` and its bad case pass on 2.0's RTL in CI and in so16; the draw still holds the mutant, as survivor 9 (runs f20 and m20).
+     - The selects went from four copies to one by the slice count alone (``f9fe613``, reason in record b0_area_baseline), so the select block's text and the rewrite stand, and the miter follows the slice count. ``make survivor-proof`` and its bad case pass on 2.0's RTL in CI and in so17; the draw still holds the mutant, as survivor 9 (runs f20 and m20).
    * - 14
      - low
      - The locked die bound (3,041,700 um²) stays loose for a smaller outline.
      - The new die is a goal in the project's configuration, and the floorplan check holds the 52%; the locked bound stays as a ceiling.
-     - The goal of 2,933,130 um² in the sign-off configuration, judged by the goals check of so16, and the floorplan check of n2 (52.1% from dv1's area and 52.1% routed).
+     - The goal of 2,933,130 um² in the sign-off configuration, judged by the goals check of so17, and the floorplan check of n2 (52.1% from dv1's area and 52.1% routed).

@@ -86,9 +86,9 @@ extra_rules = false
 figure = "power_mw"
 max = 20.0
 
-# Release 2.0's die, 1,954.56 x 1,500.66 um: 4,030 sites by 391 rows at 52%,
-# from the routed area of run dv1 (specification, section RTL freeze). The
-# specification's bound in the limits file stays as the ceiling.
+# Release 2.0's die, 1,954.56 x 1,500.66 um (2,933,130.0096 um2): 4,030 sites by
+# 391 rows at 52%, from the routed area of run dv1 (specification, section RTL
+# freeze). The specification's bound in the limits file stays as the ceiling.
 [[goal]]
 figure = "die_area_um2"
-max = 2933130
+max = 2933130.01
