@@ -3,7 +3,7 @@ Tucana-DESP releases
 
 Tucana-DESP is released as a commit of this repository, from which ``make gds`` builds the layout in an empty build folder.
 We judge each release by ``make signoff`` from a fresh clone and by the sign-off's ``--release`` run in the same clone, and the release's record holds both.
-Release 1.0 is the only release signed off, and chip integration should take release 1.3 (*Integration notes*, section Releases).
+Release 1.0 is the only release signed off. Chip integration should take release 2.0 for the chip's next full-mask revision, and release 1.3 for a metal-only revision of a chip built on release 1.2's base (*Integration notes*, section Releases).
 
 .. list-table::
    :header-rows: 1
@@ -15,6 +15,13 @@ Release 1.0 is the only release signed off, and chip integration should take rel
      - Sign-off runs
      - Verdict
      - Record
+   * - 2.0
+     - declared at the commit that records rel7, sources of ``3b16208``
+     - ``f9fe613``
+     - n2, laid out from scratch at a new outline
+     - so17, rel7
+     - not signed off, the mutant score is open
+     - release_2_0
    * - 1.3
      - declared at ``812671f``, sources of ``cb984f6``
      - ``f349797``
@@ -44,6 +51,20 @@ Release 1.0 is the only release signed off, and chip integration should take rel
      - signed off, ``SIGNOFF PASS`` in both
      - release_1_0
 
+Release 2.0
+-----------
+
+Release 2.0 is a new base with release 1.3's function and interface version 2, laid out from scratch for the chip's next full-mask revision.
+Its RTL (``f9fe613``) keeps one copy of the register file's selects instead of four, for area alone (specification, section RTL freeze).
+Its function area, all standard cells less the spares, is 839,753 um², 7.8% below release 1.3's 910,772 um² against a target of 6%, from three changes judged on the area baseline b0: the register file's selects, ``sg13g2_buf_1`` leaves on the reset and scan-enable trees, and tie cells shared along each SRAM's edge (records b0_area_baseline and a1_function_area).
+Its outline is derived again at 52% from the routed area of run dv1, which routed the frozen RTL and spare plan at release 1.x's outline: a die of 1,954.56 x 1,500.66 um, 3.4% smaller, with the same keep-out share, pin edges, pin order and layers (record n20_closure).
+The four registers of release 1.3's change come from the RTL and sit in the scan chains, and the spare plan is new: 134 groups of a smaller make-up, 2.57% of the standard-cell area, every one usable alone (record spc2_spare_plan).
+``make gds`` builds it from its own sources in about two minutes, and the metal-only ECO stage, the spare check and sign-off's frozen comparison run their trial on it in CI (record rb20_release_build).
+
+Its whole sign-off and release runs are so17 and rel7, with the kit's extra DRC rules in drc_extra5 (record release_2_0); the figures are in the README.
+It is not signed off for the same mutant score as releases 1.1 to 1.3, on the same 'tool:' row, whose text now names release 2.0's runs and its survivor 9.
+In release 2.0's draw the sign-off also leaves control mutant 105 undecided, which it proved equivalent in release 1.3's runs; ``make window-proof`` shows that it changes no output of the macro (record sv2_window_proof), and the control score of 19 of 20 stays over its bar of 14.
+
 Release 1.3
 -----------
 
@@ -55,7 +76,7 @@ Ports, pins, outline, clocks, margins, base layers and the set of views are rele
 Release 1.3 was declared at ``812671f``.
 Its sources, constraints, flow and edit list are those of ``cb984f6``, where so14 and rel6 ran, and the commits after it up to ``9fd6e73`` change only documents, run records and the wording of the pending row.
 
-Chip integration should take release 1.3.
+For a metal-only revision of a chip built on release 1.2's base, integration should take release 1.3.
 It is release 1.2 with the flags that tell firmware which chain dropped a dump, it changes only the metal masks of release 1.2, and it passes every check of the sign-off but the mutant score, as release 1.2 does.
 Release 1.2 remains the choice for a chip that must keep release 1.2's register map.
 
