@@ -1414,3 +1414,69 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - 0
      - 14,473 (chip top)
      - :doc:`t20i_integration_trial`
+   * - f20
+     - ``f9fe613``
+     - sign-off lock, design, bench, coverage and mutants on release 2.0's RTL: bench 16 of 16, coverage 98.9% and 98.0%, mutants 25 of 30 and 19 of 20 in control, survivor 9 the write selects' lost reset
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`release_2_0`
+   * - m20
+     - ``f9fe613``
+     - sign-off mutants only, ``-j 6``: the same 25 of 30 and 19 of 20; control mutant 105 undecided
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`release_2_0`
+   * - p1
+     - ``f34a664`` before its last change
+     - pins in release 1.3's order; first stopped in the spare stage (two registers in a narrow channel), then in the clock tree (no room above a spare leaf); the last try to GDS equals n2
+     - 47,062
+     - +0.903
+     - -
+     - +0.042
+     - 0
+     - 0
+     - 861,878
+     - :doc:`n20_closure`
+   * - n2
+     - ``f34a664``
+     - release 2.0's layout, ``make gds``: pins in release 1.3's order, 134 spare groups
+     - 47,062
+     - +0.903
+     - -
+     - +0.042
+     - 0
+     - 0
+     - 861,878
+     - :doc:`n20_closure`
+   * - so16
+     - ``759ba5c``, fresh clone
+     - make signoff: SIGNOFF FAIL, 27 passed, mutants open, the die goal rounded below the die; MAKE SIGNOFF 16 passed, 1 failed; recorded; power 16.49 mW
+     - 47,062
+     - +0.903
+     - 0.00
+     - +0.076
+     - 0
+     - 0
+     - 861,878
+     - :doc:`release_2_0`
+   * - drc_extra5
+     - ``759ba5c``, n2's GDS
+     - DRC with the kit's extra rules: 862 rules, no marker, 40.2 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`release_2_0`
