@@ -14,21 +14,23 @@ Targets
    * - Command
      - What it does
    * - ``make ci``
-     - The test command: sign-off's lock, design, bench, coverage and mutant checks on this commit's RTL, release 1.2's layout through global placement (the base of release 1.3's layout) with its floorplan check, equivalence of its placed netlist with release 1.2's RTL, its spare cells placed and checked, the survivor-12 proof, sign-off's early checks on the placed DEF, the project's own checks, each with its bad cases, and then release 1.3's whole layout (the base to GDS with its byte check, and the ECO) with the spare check of the edit list and sign-off's frozen comparison. The last line counts passed and failed steps. The mutant score stands on the pending list (*Tucana-DESP releases*, section Release 1.3), so the function step passes with it open.
+     - The test command: sign-off's lock, design, bench, coverage and mutant checks on this commit's RTL, beside the rest; the release's layout from scratch to GDS with its area report, floorplan check and picture, the outline derivation's bad case, equivalence of the routed netlist with the RTL, the spare check, the survivor-12 and code-window proofs, sign-off's early checks on the placed DEF and the project's own checks, each with its bad cases; then the metal-only ECO trial on the release layout, with its generated lists checked, the spare check of its list and sign-off's frozen comparison, each also seen failing. The last line counts passed and failed steps. The mutant score stands on the pending list (*Tucana-DESP releases*, section Release 2.0), so the function step passes with it open.
    * - ``make synth``
      - Synthesis at the slow corner, with cell counts by unit in ``build/synth/units.rpt``
    * - ``make layout``
-     - The base's floorplan and placement in ``build/layout/``, with reports, the floorplan check and the picture. With ``LAYOUT_DIR=build/exp/NAME``, floorplan, grid, scan and placement of this commit's netlist from scratch
+     - Floorplan and placement in ``build/layout/``, with reports, the floorplan check (outline, utilisation, keep-out, macros, pin edges and pin order, scan) and the picture. ``LAYOUT_DIR=build/exp/NAME`` builds in another folder
    * - ``make gds``
-     - Release 1.3's layout in ``build/layout/``: release 1.2's layout built from its commit and held to its routed DEF, then the metal-only ECO of ``RELEASE_EDITS`` on it, with its GDS (*Tucana-DESP releases*, section Release 1.3's layout). With ``LAYOUT_DIR=build/exp/NAME``, repair, spare cells, clock trees, routing, the ECO stage, fill and GDS from scratch
-   * - ``make base base-check-bad``
-     - Release 1.2's layout from its commit's sources in ``build/base/1.2/``, held to the SHA-256 of sp1's routed DEF, then the check seen failing on the DEF with one byte changed
-   * - ``make base-equiv``
-     - Equivalence of the base's placed netlist with release 1.2's RTL
-   * - ``make eco-frozen``
-     - Sign-off's frozen comparison of the ECO in ``build/layout`` with its base
+     - Release 2.0's layout in ``build/layout/`` from this commit's sources: synthesis, stages 1_floorplan to 14_eco and the GDS, in about two minutes
+   * - ``make area-report area-report-bad``
+     - A layout folder's standard-cell area by unit and what the layout adds by cause and stage, with the function area (``AREA_LAYOUT_DIR``, by default the release's), then the report seen failing without a stage
+   * - ``make outline outline-bad``
+     - The outline by the specification's rule from a routed DEF (``OUTLINE_LAYOUT``), then the derivation seen failing on a placed DEF
+   * - ``make eco-trial-lists eco-trial-lists-check``
+     - The metal-only ECO trial's edit list, frozen exceptions and fault lists written for the release layout into ``tests/eco``, and the committed copies compared with fresh ones; ``-bad`` shows the comparison failing
+   * - ``make eco-frozen eco-frozen-bad``
+     - Sign-off's frozen comparison of the trial ECO with the release layout, then the same seen failing on a copy with one cell moved
    * - ``make signoff``
-     - From a clean checkout: synthesis of this commit's RTL, release 1.3's layout with its GDS and views, the whole sign-off run, the ECO's frozen comparison and the project's own checks (scan shift, reset, floorplan and utilisation, spare cells, SRAM read registers, MAC write targets, the survivor-12 proof and its equivalence check, views, worst paths, supply current density), ending with one line that counts them; outside CI
+     - From a clean checkout: synthesis of this commit's RTL, the release layout with its GDS and views, the whole sign-off run and the project's own checks (scan shift, reset, floorplan and utilisation, spare cells, SRAM read registers, MAC write targets, the survivor-12 proof and its equivalence check, the code-window proof, views, worst paths, supply current density, power by group), ending with one line that counts them; outside CI
    * - ``make views``
      - LEF, timing models, netlist, parasitics and constraints for chip integration in ``build/views/``
    * - ``make views-check views-check-bad``
@@ -54,7 +56,9 @@ Targets
    * - ``make checks``
      - Scan shift through every chain, no unknown output after reset, utilisation and keep-out, and the microcode's MAC write targets
    * - ``make survivor-proof survivor-proof-bad``
-     - The own proof that mutant survivor 12 changes no output of the register file, then the same proof seen failing with a counterexample on a planted copy. ``make survivor-equiv`` and ``make survivor-equiv-bad`` give the equivalence check of the same pair, on the copy after synthesis
+     - The own proof that the register file's write selects without their reset (survivor 12 of releases 1.1 to 1.3, survivor 9 of release 2.0's draw) change no output of the register file, then the same proof seen failing with a counterexample on a planted copy. ``make survivor-equiv`` and ``make survivor-equiv-bad`` give the equivalence check of the same pair, on the copy after synthesis
+   * - ``make window-proof window-proof-bad``
+     - The own proof that control mutant 105 changes no output of the macro, with the acquisition bank's rule that it rests on, then both seen failing on planted copies
    * - ``make bench-sim BENCH_TEST=normal``
      - One testbench run in the four-state simulator
    * - ``signoff run signoff/tucana_desp.toml``
