@@ -94,7 +94,7 @@ The stage stops before it changes anything on an unknown line, a name that match
 It also stops where a net that it touched is left with a load but no driver, or with two drivers.
 ``eco_check.rpt`` compares the result's DEF with the base's, and the stage fails on any cell added, removed, resized or moved (fill included), on a changed die, port or supply net, and on any violation that the router leaves.
 The sign-off configuration ``signoff/tucana_desp_eco.toml`` holds the result to the base's DEF in its ``[frozen]`` section, and its ``except`` list names the cells that the edit list changes, so each ECO writes its own.
-The stage's trial is record e1_metal_eco.
+The stage's trial on sp1 is record e1_metal_eco, and on release 2.0 the generated trial of record rb20_release_build, which CI runs again on the release layout.
 
 The spare-cell check reads the same list, as in ``make spare-check SPARE_LAYOUT=ECO_DIR/tucana_desp.def SPARE_EDITS=FILE``.
 A spare that a ``connect`` or ``disconnect`` line names is in use, and each pin that the list names must be on the net that the list gives, or open.
