@@ -19,14 +19,14 @@ Runs
      - ``make signoff`` from a fresh clone of ``759ba5c``, recorded
      - ``SIGNOFF FAIL``: 27 checks passed, the mutant score open, and the die goal failed, because it had been rounded down to 2,933,130 um² below the die's 2,933,130.0096 um². ``MAKE SIGNOFF: 16 passed, 1 failed``, the failed step being the sign-off itself
    * - so17
-     - ``make signoff`` from a fresh clone of ``3b16208``, recorded
-     - see below
+     - ``make signoff`` from a fresh clone of ``3b16208``, recorded, 27.8 minutes
+     - ``SIGNOFF OPEN``: 28 checks passed, only the mutant score open (the goals 6 of 6). ``MAKE SIGNOFF: 16 passed, 1 failed``, the failed step being the sign-off itself; every own check passed, among them scan shift, the floorplan check with the pin order, the spare check, the survivor-12 and code-window proofs, views and EM
    * - rel7
-     - ``signoff run --release`` in so16's clone, brought to ``3b16208``
-     - see below
+     - ``signoff run --release`` in so16's clone, brought to ``3b16208``, 28.6 minutes
+     - ``SIGNOFF FAIL`` on the mutant score alone, since a release allows nothing open: 29 checks passed, the record 18 of 18
    * - drc_extra5
-     - the kit's extra DRC rules on n2's GDS (``make drc-extra``)
-     - see below
+     - the kit's extra DRC rules on n2's GDS (``make drc-extra``), whose content equals so16's and so17's
+     - 862 rules, no marker, 40.2 minutes
    * - f20, m20
      - sign-off lock, design, bench, coverage and mutants on the RTL of ``f9fe613``
      - bench 16 of 16, coverage 98.9% and 98.0%, mutants 25 of 30 and 19 of 20 in control
@@ -40,7 +40,7 @@ Runs
 Figures
 -------
 
-From so16's run of the same layout; so17 rebuilt it from a fresh clone to the same routed DEF.
+From so17, which rebuilt n2 from a fresh clone to the same routed DEF (sha256 ``372703bee8648383...``) and gave so16's figures.
 
 .. list-table::
    :header-rows: 1

@@ -1480,3 +1480,25 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - 0
      - -
      - :doc:`release_2_0`
+   * - so17
+     - ``3b16208``, fresh clone
+     - make signoff of release 2.0: SIGNOFF OPEN (mutants), MAKE SIGNOFF 16 passed, 1 failed; recorded; power 16.49 mW
+     - 47,062
+     - +0.903
+     - 0.00
+     - +0.076
+     - 0
+     - 0
+     - 861,878
+     - :doc:`release_2_0`
+   * - rel7
+     - ``3b16208``, so16's clone
+     - sign-off ``--release``: SIGNOFF FAIL on mutants alone, 29 passed, record 18 of 18
+     - 47,062
+     - +0.903
+     - 0.00
+     - +0.076
+     - 0
+     - 0
+     - 861,878
+     - :doc:`release_2_0`
