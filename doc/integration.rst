@@ -47,8 +47,8 @@ Releases
      - 76 groups, 20 cells of four groups in use
    * - 2.0
      - this release's commit
-     - pending, the whole sign-off has not finished
-     - pending
+     - not signed off: the mutant score is open (so17, rel7)
+     - 16.49 mW
      - 134 groups, each usable alone, none in use
 
 Chip integration should take release 2.0 for the chip's next full-mask revision.
@@ -67,7 +67,7 @@ Release 1.0 is the only one signed off, but it takes 26.56 mW against the limit 
 Releases 1.1 to 1.3 meet that limit and pass every check of the sign-off but the mutant score, which measures how well the bench catches planted faults in the RTL and says nothing of the layout.
 Its one undecided mutant is shown not to change any output of the register file by the project's own proof (record sv1_survivor12_proof).
 Release 1.2 added spare cells for metal-only fixes, so that a fault found after the base masks are made does not need a new base.
-Release 2.0's sign-off verdict and power are left out of the table until its whole sign-off has run.
+Release 2.0 passes every check of the sign-off but the mutant score too (so17), and takes 16.49 mW.
 
 What release 2.0 changes for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
