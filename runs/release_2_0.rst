@@ -27,6 +27,9 @@ Runs
    * - drc_extra5
      - the kit's extra DRC rules on n2's GDS (``make drc-extra``), whose content equals so16's and so17's
      - 862 rules, no marker, 40.2 minutes
+   * - ci21
+     - ``.ci/run`` on a fresh clone of ``69e4dae`` with an empty HOME
+     - 27 passed, 0 failed in 15.7 minutes: the release layout from scratch, its area report, equivalence, spare check, proofs, own checks, early sign-off and the metal-only ECO trial with its frozen comparison, each with its bad cases, and the function checks beside them
    * - f20, m20
      - sign-off lock, design, bench, coverage and mutants on the RTL of ``f9fe613``
      - bench 16 of 16, coverage 98.9% and 98.0%, mutants 25 of 30 and 19 of 20 in control

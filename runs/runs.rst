@@ -1502,3 +1502,14 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - 0
      - 861,878
      - :doc:`release_2_0`
+   * - ci21
+     - ``69e4dae``, fresh clone, empty HOME
+     - ``.ci/run``: 27 passed, 0 failed in 15.7 minutes, the function checks beside the layout steps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`release_2_0`
