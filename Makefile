@@ -37,7 +37,7 @@ SHIFT_SDC := constraints/tucana_desp.shift.sdc
 STAMP_FILES_synth = $(RTL_FILES) design.json tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(SHIFT_SDC) scripts/check_constraints.tcl
 # The constraint check's thread count is left out: the detailed route sets its
 # own for every stage below it, and the check's verdict does not depend on it
-STAMP_TEXT_synth = $(SYNTH) $(SYNTH_THREADS) $(subst -threads $(PNR_THREADS),,$(PNR))
+STAMP_TEXT_synth = $(SYNTH) $(SYNTH_THREADS) $(subst -threads $(PNR_THREADS),,$(PNR)) CORE_PERIOD=$(CORE_PERIOD)
 
 synth: $(SYNTH_OUT)/tucana_desp.v
 

@@ -3,8 +3,15 @@
 # axi_clk edge. They are timed as two clocks of one origin, declared related for
 # sign-off, and axi_clk is given exactly twice the core period: at 16.667 ns the
 # timer would pair a core edge at 16.666 ns with a bus edge 1 ps later.
-create_clock -name core_clk -period 8.333 -waveform {0 4.1665} [get_ports clk]
-create_clock -name axi_clk -period 16.666 -waveform {0 8.333} [get_ports axi_clk]
+# The core period is the specified 8.333 ns unless CORE_PERIOD names a speed
+# grade's, and the bus period always follows it.
+set core_period 8.333
+if {[info exists ::env(CORE_PERIOD)] && $::env(CORE_PERIOD) ne ""} {
+  set core_period $::env(CORE_PERIOD)
+}
+set axi_period [expr {2 * $core_period}]
+create_clock -name core_clk -period $core_period -waveform [list 0 [expr {$core_period / 2.0}]] [get_ports clk]
+create_clock -name axi_clk -period $axi_period -waveform [list 0 $core_period] [get_ports axi_clk]
 
 set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
 set_clock_uncertainty -setup 0.5 [get_clocks axi_clk]

@@ -16,6 +16,12 @@ PLACE_SITE = CoreSite
 DESIGN_NAME = tucana_desp
 SYNTH_NETLIST_FILES ?= build/synth/tucana_desp.v
 SDC_FILE ?= constraints/tucana_desp.func.sdc
+
+# SPEED GRADE
+# The release is laid out for the 135 MHz grade, and signed off at it and at
+# the specified 120 MHz. The functional constraints take the core period from
+# CORE_PERIOD and give the bus clock twice that.
+CORE_PERIOD ?= 7.407
 CONSTRAINT_CHECK ?= scripts/check_constraints.tcl
 
 # FLOORPLAN

@@ -1,4 +1,4 @@
-include = ["signoff/tucana_desp.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/tucana_desp.limits.toml", "signoff/power_sources.toml", "signoff/grade_$grade.toml"]
 design = "design.json"
 
 # Tool time-outs at twice their default. The limit of the mutant proofs is
@@ -9,8 +9,10 @@ patience = 2
 related_clocks = [["core_clk", "axi_clk"]]
 
 # A trial layout is judged with -D layout=build/exp/NAME
+# and a speed grade with -D grade=135 (signoff/grade_*.toml)
 [vars]
 layout = "build/layout"
+grade = "120"
 
 [files]
 synth = "build/synth/tucana_desp.v"
@@ -20,6 +22,7 @@ gds = "$layout/tucana_desp.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/tucana_desp.func.sdc"]
+vars = { CORE_PERIOD = "$period" }
 
 [[mode]]
 name = "shift"

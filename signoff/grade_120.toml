@@ -1,0 +1,3 @@
+# The specified core clock of 120 MHz
+[vars]
+period = "8.333"
