@@ -227,6 +227,17 @@ WORST_PATHS_COUNT = 5
 # loop engine's adder back into them
 LOOP_REGISTERS = ^u_le[./]u_rf[./]
 LOOP_ENGINE = ^u_le[./]
+# The discriminator's magnitude sum runs from its second operand register into
+# the combined register
+COMBINE_FROM = ^u_le[./]u_disc[./]b_q\[
+COMBINE_TO = ^u_le[./]u_disc[./]combined_q\[
+# Port groups of the port budgets, each a name and its patterns
+PORT_INPUTS = samples smp* commands cmd* bus s_axi_* scan scan_in*
+PORT_OUTPUTS = commands cmd*,rng* bus s_axi_* scan scan_out*
+# Pins of each SRAM's write side
+SRAM_WRITE_PINS = address A_ADDR* enable A_MEN,A_WEN,A_REN data A_DIN*,A_BM*
+# Endpoints this close to failing count as near in the slack tables (ns)
+SLACK_NEAR = 0.2
 SRAM_OUTPUT_PIN = A_DOUT
 # The specification leaves about 1 ns of the read path for the wire into the
 # read register at the macro pins (section Margins), with no buffer planned on

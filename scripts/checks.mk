@@ -186,6 +186,12 @@ WORST_PATHS_DB ?= $(ROUTED_DB)
 WORST_PATHS_SPEF_DIR ?= $(PARASITICS_DIR)
 WORST_PATHS_REPORT ?= $(REPORTS_DIR)/worst_paths.txt
 WORST_PATHS_RUNS = func_slow func_fast shift_slow shift_fast
+# The flow times the standard cells with the kit's Liberty (release 0.1.4) and
+# sign-off with the platform's copy (0.1.3), on which long paths are about
+# 2.5% quicker. WORST_PATHS_CELL_LIBS=platform times them as sign-off does.
+WORST_PATHS_CELL_LIBS ?= kit
+worst_paths_libs = $(if $(filter platform,$(WORST_PATHS_CELL_LIBS)),$(PLATFORM_DIR)/lib/$(notdir $(firstword $(1))),$(firstword $(1))) \
+  $(wordlist 2,$(words $(1)),$(1))
 
 worst-paths:
 	@test -f "$(WORST_PATHS_DB)" || { echo "WORST PATHS FAIL: no database $(WORST_PATHS_DB)"; exit 1; }
@@ -199,6 +205,10 @@ worst-paths:
 	    WORST_PATHS_SPEF=$(WORST_PATHS_SPEF_DIR)/$$spef WORST_PATHS_COUNT=$(WORST_PATHS_COUNT) \
 	    WORST_PATHS_OUT=$(WORST_PATHS_REPORT).$$run LOOP_REGISTERS='$(LOOP_REGISTERS)' \
 	    LOOP_ENGINE='$(LOOP_ENGINE)' SRAM_OUTPUT_PIN=$(SRAM_OUTPUT_PIN) \
+	    COMBINE_FROM='$(COMBINE_FROM)' COMBINE_TO='$(COMBINE_TO)' PORT_INPUTS='$(PORT_INPUTS)' \
+	    PORT_OUTPUTS='$(PORT_OUTPUTS)' SRAM_WRITE_PINS='$(SRAM_WRITE_PINS)' SLACK_NEAR=$(SLACK_NEAR) \
+	    SLACK_UNITS='$(filter-out spares=%,$(UNIT_PATTERNS))' \
+	    SLOW_LIB_FILES='$(call worst_paths_libs,$(SLOW_LIB_FILES))' FAST_LIB_FILES='$(call worst_paths_libs,$(FAST_LIB_FILES))' \
 	    $(PNR) scripts/worst_paths.tcl > $$log 2>&1 \
 	    || { grep "^WORST PATHS FAIL" $$log || tail -n 20 $$log; \
 	         rm -f $(addprefix $(WORST_PATHS_REPORT).,$(WORST_PATHS_RUNS)); exit 1; }; \
@@ -210,10 +220,13 @@ worst-paths:
 	@cat $(WORST_PATHS_REPORT)
 	@echo "WORST PATHS PASS: $(WORST_PATHS_REPORT)"
 
-# The report must fail, and leave no report, without SPEF and on a copy of the
-# database whose history memory drives nothing from its read data pins
+# The report must fail, and leave no report, without SPEF, on a copy of the
+# database whose history memory drives nothing from its read data pins, and
+# with the combine path's end registers in the bus interface, which its
+# operands never reach
 WORST_PATHS_BAD_DIR = $(CHECKS_DIR)/worst_paths_bad
 WORST_PATHS_CUT_MACRO = u_ctrl.u_history.u_macro
+WORST_PATHS_FOREIGN_TO = ^u_ctrl[./]u_axi[./]
 
 worst-paths-bad:
 	@mkdir -p $(WORST_PATHS_BAD_DIR)/no_spef
@@ -239,7 +252,16 @@ worst-paths-bad:
 	@grep "^WORST PATHS FAIL: no .* path from $(WORST_PATHS_CUT_MACRO) " $(WORST_PATHS_BAD_DIR)/cut_report.log \
 	  || { echo "WORST PATHS BAD FAIL: the report failed for another reason"; tail -n 5 $(WORST_PATHS_BAD_DIR)/cut_report.log; exit 1; }
 	@test ! -e $(WORST_PATHS_BAD_DIR)/cut.txt || { echo "WORST PATHS BAD FAIL: a report was left"; exit 1; }
-	@echo "WORST PATHS BAD PASS: the report failed without SPEF and without the read paths of $(WORST_PATHS_CUT_MACRO)"
+	@echo "case with the combine path ending in $(WORST_PATHS_FOREIGN_TO):"
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) worst-paths \
+	    COMBINE_TO='$(WORST_PATHS_FOREIGN_TO)' WORST_PATHS_REPORT=$(WORST_PATHS_BAD_DIR)/foreign.txt \
+	    > $(WORST_PATHS_BAD_DIR)/foreign.log 2>&1; then \
+	  echo "WORST PATHS BAD FAIL: the report passed without a combine path"; exit 1; \
+	fi
+	@grep "^WORST PATHS FAIL: no combine path " $(WORST_PATHS_BAD_DIR)/foreign.log \
+	  || { echo "WORST PATHS BAD FAIL: the report failed for another reason"; tail -n 5 $(WORST_PATHS_BAD_DIR)/foreign.log; exit 1; }
+	@test ! -e $(WORST_PATHS_BAD_DIR)/foreign.txt || { echo "WORST PATHS BAD FAIL: a report was left"; exit 1; }
+	@echo "WORST PATHS BAD PASS: the report failed without SPEF, without the read paths of $(WORST_PATHS_CUT_MACRO) and without a combine path"
 
 # SRAM READ REGISTERS
 # Distance from each read data pin to its first register, and the way there
