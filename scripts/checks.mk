@@ -313,25 +313,30 @@ power-report:
 	status=$$?; head -n 8 $(POWER_REPORT); tail -n 1 $(POWER_REPORT); \
 	[ $$status -eq 0 ] && tail -n 1 $(POWER_REPORT) | grep -qx 'POWER REPORT DONE'
 
-# A run whose instance table lost a line's field, and one without activity
+# A run whose instance table lost a line's field, one without activity, and
+# one whose report gives no clock period
 power-report-bad:
-	@rm -rf $(POWER_BAD_DIR) && mkdir -p $(POWER_BAD_DIR)/cut/power $(POWER_BAD_DIR)/quiet/power
-	@for case in cut quiet; do \
+	@rm -rf $(POWER_BAD_DIR) && mkdir -p $(POWER_BAD_DIR)/cut/power $(POWER_BAD_DIR)/quiet/power $(POWER_BAD_DIR)/period
+	@for case in cut quiet period; do \
 	  ln -s $(abspath $(POWER_RUN))/layout $(POWER_BAD_DIR)/$$case/layout; \
+	  ln -s $(abspath $(POWER_RUN))/report.json $(POWER_BAD_DIR)/$$case/report.json; \
 	done
+	@rm $(POWER_BAD_DIR)/period/report.json && echo '{"figures": {"period_ns": 7.407}}' > $(POWER_BAD_DIR)/period/report.json
+	@ln -s $(abspath $(POWER_RUN))/activity $(POWER_BAD_DIR)/period/activity
+	@ln -s $(abspath $(POWER_RUN))/power $(POWER_BAD_DIR)/period/power
 	@ln -s $(abspath $(POWER_RUN))/activity $(POWER_BAD_DIR)/cut/activity
 	@sed '100s/\t[^\t]*$$//' $(POWER_RUN)/power/instances.tsv > $(POWER_BAD_DIR)/cut/power/instances.tsv
 	@mkdir -p $(POWER_BAD_DIR)/quiet/activity && : > $(POWER_BAD_DIR)/quiet/activity/activity.tcl
 	@cp $(POWER_RUN)/power/instances.tsv $(POWER_BAD_DIR)/quiet/power/instances.tsv
-	@for case in cut quiet; do \
+	@for case in cut quiet period; do \
 	  if $(MAKE) --no-print-directory power-report POWER_RUN=$(POWER_BAD_DIR)/$$case > $(POWER_BAD_DIR)/$$case.log 2>&1; then \
 	    echo "POWER REPORT BAD FAIL: the report passed on the $$case run"; exit 1; \
 	  fi; \
-	  case $$case in cut) expected='unparsed line' ;; quiet) expected='no activity' ;; esac; \
+	  case $$case in cut) expected='unparsed line' ;; quiet) expected='no activity' ;; period) expected='no period_clk_ns' ;; esac; \
 	  grep -m1 "$$expected" $(POWER_BAD_DIR)/$$case/power_report.txt \
 	    || { echo "POWER REPORT BAD FAIL: the $$case run failed for another reason"; exit 1; }; \
 	done; \
-	echo "POWER REPORT BAD PASS: the report failed on a cut instance table and on an empty activity file"
+	echo "POWER REPORT BAD PASS: the report failed on a cut instance table, an empty activity file and a run without its clock periods"
 # TRACKING TRACE
 # Where tracking's cells lie in a placed or routed DEF, and the nets that tie
 # those above the sum banks to the rest, with their half-perimeter, or their

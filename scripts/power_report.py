@@ -4,12 +4,12 @@ Reads the run's power/instances.tsv, activity/activity.tcl and layout/final.v.
 Usage: power_report.py RUN_DIR [SYNTH_NETLIST]
 """
 import collections
+import json
 import os
 import re
 import sys
 
 CLOCK_PORTS = ["clk", "axi_clk"]
-CLOCK_PERIOD_NS = {"clk": 8.333, "axi_clk": 16.667}
 GATE_CELL = "sg13g2_slgcp_1"
 FLOP_PREFIX = ("sg13g2_sdfrbp", "sg13g2_dfrbp", "sg13g2_sdfbb", "sg13g2_dllrq", "sg13g2_dlhq")
 MACRO_PREFIX = "RM_IHPSG13"
@@ -95,6 +95,11 @@ def is_flop(cell):
     return cell.startswith(FLOP_PREFIX)
 
 
+def read_figures(run):
+    with open(os.path.join(run, "report.json")) as handle:
+        return json.load(handle).get("figures", {})
+
+
 def main():
     run = sys.argv[1]
     synth = sys.argv[2] if len(sys.argv) > 2 else None
@@ -132,7 +137,14 @@ def main():
     if not all(port in clock_net for port in CLOCK_PORTS):
         raise RuntimeError("a clock port is not in the netlist")
 
-    cycles_per_s = {port: 1e9 / CLOCK_PERIOD_NS[port] for port in CLOCK_PORTS}
+    # Clock periods of the run, which depend on its speed grade
+    figures = read_figures(run)
+    cycles_per_s = {}
+    for port in CLOCK_PORTS:
+        period = figures.get(f"period_{port}_ns")
+        if not isinstance(period, (int, float)) or period <= 0:
+            raise RuntimeError(f"the run's report.json gives no period_{port}_ns")
+        cycles_per_s[port] = 1e9 / period
 
     def clock_duty(pin_name, root):
         if pin_name not in activity:
