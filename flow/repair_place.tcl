@@ -188,6 +188,65 @@ foreach name $roots {
   }
 }
 puts "tree buffers: [llength $tree_buffers]"
+
+# REGISTER FILE SELECT TREES
+# Each registered select drives one gate of its mux in every bit, 32 loads.
+# The repair in global placement strings them into chains of up to seven
+# buffers, sg13g2_buf_1 among them, which take most of the slack of the
+# integrator loop at the speed grade (record g21_grade_baseline). Each select
+# net is stripped and rebuilt as a tree of SELECT_TREE_BUFFERS by location.
+proc buffered_loads {net} {
+  set buffers {}
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$next getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        lappend buffers [$inst getName]
+        lappend nets [[$inst findITerm X] getNet]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  return [list $buffers $loads]
+}
+
+set select_masters [lmap name $::env(SELECT_TREE_BUFFERS) {[ord::get_db] findMaster $name}]
+set select_nets {}
+foreach inst [$block getInsts] {
+  if {[regexp $::env(SELECT_TREE_PATTERN) [string map {\\ {}} [$inst getName]]]} {
+    lappend select_nets [[$inst findITerm Q] getNet]
+  }
+}
+if {[llength $select_nets] == 0} {
+  error "no register matches SELECT_TREE_PATTERN $::env(SELECT_TREE_PATTERN)"
+}
+set select_buffers {}
+foreach net $select_nets {
+  lappend select_buffers {*}[lindex [buffered_loads $net] 0]
+}
+puts "register file selects: [llength $select_nets] nets, [llength $select_buffers] buffers"
+if {[llength $select_buffers]} {
+  remove_buffers $select_buffers
+}
+set before [llength $tree_buffers]
+foreach net $select_nets {
+  lassign [buffered_loads $net] left loads
+  if {[llength $left]} {
+    error "[llength $left] buffers are left behind [$net getName]"
+  }
+  if {[llength $loads] > $::env(FANOUT_TREE_SIZE)} {
+    build_tree $net $::env(FANOUT_TREE_SIZE) $select_masters
+  }
+}
+puts "select tree buffers: [expr {[llength $tree_buffers] - $before}]"
 detailed_placement
 
 # SRAM OUTPUTS

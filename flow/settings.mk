@@ -107,6 +107,11 @@ FANOUT_TREE_SIZE = 8
 # leaves the trees were 34,586 um2 in the baseline layout b0, and sg13g2_buf_1
 # leaves saved 22,300 um2 of standard-cell area at the same setup slack (x3a).
 FANOUT_TREE_BUFFERS = sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# The register file's registered selects drive 32 mux gates each. Their nets
+# are rebuilt as trees of sg13g2_buf_4 leaves under sg13g2_buf_8, in place of
+# the repair's chains (record g22_select_trees).
+SELECT_TREE_PATTERN = ^u_le[./]u_rf[./]gen_slice\[0\][./](read|write)_select_q
+SELECT_TREE_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
 SRAM_TIE_FANOUT = 8
 SRAM_TIE_SPAN = 40
 SRAM_READ_MACROS = ^u_ctrl[./]u_(history|code)[./]
