@@ -60,12 +60,16 @@ CODE_CORNER_REACH = 120
 CODE_CORNER_DENSITY = 30
 
 # PINS
+# Layers of the pin placer, which the integration trial's chip top uses
 IO_PLACER_H = Metal3
 IO_PLACER_V = Metal4
-PIN_EDGE_CLEARANCE = 10
-# Order and spacing of the pins on each edge, from release 1.3's routed DEF
+# Order of the pins on each edge, from release 1.3's routed DEF
 # (scripts/pin_order.py)
 PIN_ORDER = flow/pin_order.txt
+# Edge, layer, centre and size of every signal pin in release 2.0's routed DEF
+# (layout n2, scripts/pin_positions.py). The pins stage places them there and
+# the floorplan check holds every layout to them.
+PIN_POSITIONS = flow/pin_positions.txt
 
 # SCAN
 SCAN_CHAINS = 8
