@@ -13,7 +13,9 @@ SETTINGS = ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "DIE_AREA", "CORE_AREA", "C
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 GRID_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
 FIRST_STAGE = re.compile(r"^u_rst_(core|axi)[./]stage1")
-UTILISATION_TOLERANCE = 3.0
+# A routed layout must fill its outline as the routed area that the outline
+# was derived from does, within this many points
+UTILISATION_TOLERANCE = 1.0
 OUTLINE_TOLERANCE = 0.5
 ASPECT_RATIO = 1.3
 ASPECT_TOLERANCE = 0.01
@@ -94,9 +96,9 @@ def check_outline(block, settings):
 
 
 def check_utilisation(block, settings, halo_box, routed):
-    """The core less the keep-out and halo at the target, from the routed cell
-    area that the outline was derived from and, once routed, from the design's
-    own cells."""
+    """The core less the keep-out and halo at the target from the routed cell
+    area that the outline was derived from and, once routed, at that same
+    figure from the design's own cells."""
     dbu = block.getDb().getTech().getDbUnitsPerMicron()
     core = box_of(block.getCoreArea())
     clipped = (halo_box[0], halo_box[1], min(halo_box[2], core[2]), min(halo_box[3], core[3]))
@@ -117,8 +119,8 @@ def check_utilisation(block, settings, halo_box, routed):
     check(abs(derived - target) <= OUTLINE_TOLERANCE,
           f"the outline gives {derived:.1f} % from the routed area, not within {OUTLINE_TOLERANCE} of {target} %")
     if routed:
-        check(abs(actual - target) <= UTILISATION_TOLERANCE,
-              f"routed utilisation {actual:.1f} % is not within {UTILISATION_TOLERANCE} of {target} %")
+        check(abs(actual - derived) <= UTILISATION_TOLERANCE,
+              f"routed utilisation {actual:.2f} % is more than {UTILISATION_TOLERANCE} point off the outline's {derived:.2f} %")
 
 
 def check_keepout(block, halo_box):
