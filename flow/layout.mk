@@ -136,7 +136,7 @@ $(LAYOUT_DIR)/reports/timing.rpt: $(LAYOUT_DIR)/9_global_place.odb $(FLOW_DIR)/r
 	  > $(LAYOUT_DIR)/logs/report_timing.log 2>&1 \
 	  || { tail -n 30 $(LAYOUT_DIR)/logs/report_timing.log; exit 1; }
 
-$(LAYOUT_DIR)/reports/floorplan_check.txt: $(LAYOUT_DIR)/9_global_place.odb scripts/check_floorplan.py
+$(LAYOUT_DIR)/reports/floorplan_check.txt: $(LAYOUT_DIR)/9_global_place.odb scripts/check_floorplan.py $(PIN_ORDER) $(PIN_POSITIONS)
 	@mkdir -p $(LAYOUT_DIR)/reports
 	openroad -python -exit scripts/check_floorplan.py $(LAYOUT_DIR)/9_global_place.def > $@.new 2>&1 \
 	  || { cat $@.new; exit 1; }
@@ -144,12 +144,12 @@ $(LAYOUT_DIR)/reports/floorplan_check.txt: $(LAYOUT_DIR)/9_global_place.odb scri
 
 # The routed design is held to the same plan, and to the utilisation target
 # with its own cells
-$(LAYOUT_DIR)/reports/floorplan_check_routed.txt: $(FINAL).def scripts/check_floorplan.py
+$(LAYOUT_DIR)/reports/floorplan_check_routed.txt: $(FINAL).def scripts/check_floorplan.py $(PIN_ORDER) $(PIN_POSITIONS)
 	@mkdir -p $(LAYOUT_DIR)/reports
 	openroad -python -exit scripts/check_floorplan.py $(FINAL).def > $@.new 2>&1 \
 	  || { cat $@.new; exit 1; }
 	@mv $@.new $@
-	@grep -h "^outline\|^utilisation\|CHECK" $@
+	@grep -h "^outline\|^utilisation\|^pins at\|CHECK" $@
 
 # The check must also fail on its own tiny faulty floorplan, and on the placed
 # design held to another outline (that of run r3)

@@ -9,7 +9,8 @@ import odb
 SETTINGS = ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "DIE_AREA", "CORE_AREA", "CORE_UTILIZATION",
             "ROUTED_CELL_AREA",
             "KEEPOUT_WIDTH", "KEEPOUT_HEIGHT", "KEEPOUT_HALO", "MACRO_CHANNEL", "SAMPLE_GAP",
-            "SCAN_CHAINS", "SCAN_CLOCK_CHAIN", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "PIN_ORDER"]
+            "SCAN_CHAINS", "SCAN_CLOCK_CHAIN", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "PIN_ORDER",
+            "PIN_POSITIONS"]
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 GRID_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
 FIRST_STAGE = re.compile(r"^u_rst_(core|axi)[./]stage1")
@@ -17,6 +18,8 @@ FIRST_STAGE = re.compile(r"^u_rst_(core|axi)[./]stage1")
 # was derived from does, within this many points
 UTILISATION_TOLERANCE = 1.0
 OUTLINE_TOLERANCE = 0.5
+# Pins named in each kind of position fault
+PIN_LIST_LIMIT = 10
 ASPECT_RATIO = 1.3
 ASPECT_TOLERANCE = 0.01
 FILL_MASTERS = re.compile(r"^sg13g2_(fill|decap)_")
@@ -305,6 +308,58 @@ def check_pin_order(block, settings):
               f"{len(wanted)} listed, first difference at rank {rank}")
 
 
+def check_pin_positions(block, settings):
+    """Every signal pin on the edge and layer, at the centre and of the size
+    that PIN_POSITIONS lists, and no pin besides."""
+    path = settings["PIN_POSITIONS"]
+    dbu = block.getDb().getTech().getDbUnitsPerMicron()
+    listed = {}
+    with open(path) as positions:
+        for number, line in enumerate(positions, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 7 or words[0] not in ("west", "east", "south", "north"):
+                raise RuntimeError(f"{path} line {number} unread: {line.strip()}")
+            edge, name, layer = words[:3]
+            x, y, width, height = (float(word) for word in words[3:])
+            # Centres are kept doubled, so that a centre half a unit off the grid stays exact
+            listed[name] = (edge, layer, round(2 * x * dbu), round(2 * y * dbu), round(width * dbu), round(height * dbu))
+
+    die = box_of(block.getDieArea())
+    found = {}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        shapes = [shape for bpin in bterm.getBPins() for shape in bpin.getBoxes()]
+        if not check(len(shapes) == 1, f"pin {name} has {len(shapes)} shapes, not one"):
+            continue
+        box = box_of(shapes[0])
+        distances = {"west": box[0] - die[0], "east": die[2] - box[2], "south": box[1] - die[1], "north": die[3] - box[3]}
+        found[name] = (min(distances, key=distances.get), shapes[0].getTechLayer().getName(),
+                       box[0] + box[2], box[1] + box[3], box[2] - box[0], box[3] - box[1])
+
+    def describe(pin):
+        edge, layer, x, y, width, height = pin
+        return (f"{edge} edge, {layer}, centre ({x / 2 / dbu:.3f}, {y / 2 / dbu:.3f}) um, "
+                f"{width / dbu:.3f} x {height / dbu:.3f} um")
+
+    missing = sorted(set(listed) - set(found))
+    extra = sorted(set(found) - set(listed))
+    moved = sorted(name for name in set(listed) & set(found) if listed[name] != found[name])
+    for name in missing[:PIN_LIST_LIMIT]:
+        check(False, f"pin {name} of {path} is missing from the layout")
+    for name in extra[:PIN_LIST_LIMIT]:
+        check(False, f"pin {name} is not in {path}: {describe(found[name])}")
+    for name in moved[:PIN_LIST_LIMIT]:
+        check(False, f"pin {name} moved: {describe(found[name])} in the layout, {describe(listed[name])} in {path}")
+    for names, kind in ((missing, "missing from the layout"), (extra, "not in the list"), (moved, "moved")):
+        check(len(names) <= PIN_LIST_LIMIT, f"{len(names) - PIN_LIST_LIMIT} more pins {kind} than those above")
+    if not missing and not extra and not moved:
+        print(f"pins at the positions of {path}: {len(found)}")
+
+
 def clock_root(net, cache):
     seen = net
     while net is not None:
@@ -417,6 +472,7 @@ def run(def_file, settings):
     banks, snapshot, code = check_macros(block, settings, halo_box)
     check_pins(block, banks, snapshot, code)
     check_pin_order(block, settings)
+    check_pin_positions(block, settings)
     check_scan(block, settings)
 
 
