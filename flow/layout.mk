@@ -151,12 +151,18 @@ $(LAYOUT_DIR)/reports/floorplan_check_routed.txt: $(FINAL).def scripts/check_flo
 	@mv $@.new $@
 	@grep -h "^outline\|^utilisation\|^pins at\|CHECK" $@
 
-# The check must also fail on its own tiny faulty floorplan, and on the placed
-# design held to another outline (that of run r3)
+# The check must also fail on its own tiny faulty floorplan, on the placed
+# design held to another outline (that of run r3) or with two west pins
+# swapped in the order, on a copy of it with one pin moved by one track, and on
+# a copy of the routed layout with buffers in the sites of fill cells. The
+# 4,000 buffers add 58,061 um2, 2.2 points of release 2.0's outline.
 BAD_DIE_AREA = 0 0 2014.08 1557.36
 BAD_CORE_AREA = 10.08 11.34 2004.0 1546.02
+BAD_MOVED_PIN = scan_en
+BAD_EXTRA_CELLS = 4000
+ROUTED_BAD_LAYOUT ?= $(FINAL).def
 
-layout-check-bad: $(LAYOUT_DIR)/9_global_place.odb
+layout-check-bad: $(LAYOUT_DIR)/9_global_place.odb $(ROUTED_BAD_LAYOUT)
 	! openroad -python -exit scripts/check_floorplan.py --bad
 	DIE_AREA="$(BAD_DIE_AREA)" CORE_AREA="$(BAD_CORE_AREA)" openroad -python -exit scripts/check_floorplan.py \
 	  $(LAYOUT_DIR)/9_global_place.def > $(LAYOUT_DIR)/logs/floorplan_check_bad.log 2>&1; \
@@ -170,6 +176,24 @@ layout-check-bad: $(LAYOUT_DIR)/9_global_place.odb
 	  status=$$?; grep "^FAIL: the west pins are not in the order" $(LAYOUT_DIR)/logs/floorplan_check_order_bad.log; \
 	  test $$status -ne 0 && grep -q "^FAIL: the west pins are not in the order" $(LAYOUT_DIR)/logs/floorplan_check_order_bad.log \
 	  || { echo "FLOORPLAN CHECK BAD FAIL: the check passed two west pins swapped"; exit 1; }
+	python3 scripts/floorplan_faults.py move-pin $(BAD_MOVED_PIN) $(LAYOUT_DIR)/9_global_place.def $(LAYOUT_DIR)/logs/pin_moved_bad.def
+	openroad -python -exit scripts/check_floorplan.py $(LAYOUT_DIR)/logs/pin_moved_bad.def \
+	  > $(LAYOUT_DIR)/logs/floorplan_check_position_bad.log 2>&1; \
+	  status=$$?; grep "^FAIL:" $(LAYOUT_DIR)/logs/floorplan_check_position_bad.log; \
+	  test $$status -ne 0 && grep -q "^FAIL: pin $(BAD_MOVED_PIN) moved" $(LAYOUT_DIR)/logs/floorplan_check_position_bad.log \
+	  || { echo "FLOORPLAN CHECK BAD FAIL: the check passed a pin moved by one track"; exit 1; }; \
+	  ! grep "^FAIL:" $(LAYOUT_DIR)/logs/floorplan_check_position_bad.log | grep -qv "^FAIL: pin $(BAD_MOVED_PIN) moved" \
+	  || { echo "FLOORPLAN CHECK BAD FAIL: the moved pin failed another part of the check"; exit 1; }
+	python3 scripts/floorplan_faults.py extra-cells $(BAD_EXTRA_CELLS) $(ROUTED_BAD_LAYOUT) $(LAYOUT_DIR)/logs/extra_cells_bad.def
+	openroad -python -exit scripts/check_floorplan.py $(LAYOUT_DIR)/logs/extra_cells_bad.def \
+	  > $(LAYOUT_DIR)/logs/floorplan_check_utilisation_bad.log 2>&1; \
+	  status=$$?; rm -f $(LAYOUT_DIR)/logs/extra_cells_bad.def; \
+	  grep "^utilisation\|^FAIL:" $(LAYOUT_DIR)/logs/floorplan_check_utilisation_bad.log; \
+	  test $$status -ne 0 && grep -q "^FAIL: routed utilisation" $(LAYOUT_DIR)/logs/floorplan_check_utilisation_bad.log \
+	  || { echo "FLOORPLAN CHECK BAD FAIL: the check passed a routed layout with $(BAD_EXTRA_CELLS) extra buffers"; exit 1; }; \
+	  ! grep "^FAIL:" $(LAYOUT_DIR)/logs/floorplan_check_utilisation_bad.log | grep -qv "^FAIL: routed utilisation" \
+	  || { echo "FLOORPLAN CHECK BAD FAIL: the extra buffers failed another part of the check"; exit 1; }
+	@echo "FLOORPLAN CHECK BAD PASS: the check failed on every faulty case"
 
 $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/9_global_place.odb $(FLOW_DIR)/picture.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd layout_def=$(LAYOUT_DIR)/9_global_place.def -rd picture=$@ \
