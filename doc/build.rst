@@ -18,7 +18,7 @@ Targets
    * - ``make synth``
      - Synthesis at the slow corner, with cell counts by unit in ``build/synth/units.rpt``
    * - ``make layout``
-     - Floorplan and placement in ``build/layout/``, with reports, the floorplan check (outline, utilisation, keep-out, macros, pin edges and pin order, scan) and the picture. ``LAYOUT_DIR=build/exp/NAME`` builds in another folder
+     - Floorplan and placement in ``build/layout/``, with reports, the floorplan check (outline, utilisation, keep-out, macros, pin edges, order and positions, scan) and its bad cases, and the picture. One bad case copies a routed DEF (``ROUTED_BAD_LAYOUT``, by default the release's), so the release layout is routed first. ``LAYOUT_DIR=build/exp/NAME`` builds in another folder
    * - ``make gds``
      - Release 2.0's layout in ``build/layout/`` from this commit's sources: synthesis, stages 1_floorplan to 14_eco and the GDS, in about two minutes
    * - ``make area-report area-report-bad``

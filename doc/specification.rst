@@ -701,7 +701,9 @@ The blockage was 80 um at 40% until release 2.0, whose smaller outline also need
 Until run r2 the region held only the register file and ALU at 65%, and global routing overflowed around it; the runs that led to the present region are recorded with run r3.
 
 Pins: samples, ``clk`` and ``rst_n`` on the south edge in the sample gap; command and ranging on the east edge below the keep-out; the bus, its clock and reset, and the test ports on the west edge.
-From release 2.0 every edge keeps release 1.3's order and spacing of its pins (``flow/pin_order.txt``, written by ``scripts/pin_order.py`` from release 1.3's routed DEF), as one block centred where the pin placer puts that edge's pins, and the floorplan check holds the order.
+Release 2.0 kept release 1.3's order and spacing of the pins on every edge (``flow/pin_order.txt``, written by ``scripts/pin_order.py`` from release 1.3's routed DEF), as one block centred where the pin placer put that edge's pins.
+From release 2.1 every signal pin stays exactly where release 2.0's layout n2 has it, on the same edge and layer and with the same shape, so that a chip floorplanned for release 2.0 takes release 2.1 without a change.
+The pins stage places each pin from ``flow/pin_positions.txt``, written by ``scripts/pin_positions.py`` from n2's routed DEF, and the floorplan check holds every layout to that list and to release 1.3's order.
 Signals use Metal1 to Metal5.
 
 Power grid: Metal1 rails, Metal5 horizontal straps every 45.36 um and TopMetal1 vertical straps every 50.4 um, which are the macro's supply pins.
@@ -885,3 +887,4 @@ Release 2.0's outline is derived by the same rule from run dv1, the frozen RTL o
 
 ``make outline`` applies the rule to a routed DEF, and the die is a goal in the sign-off configuration under the specification's bound.
 Release 2.0's own layout, n2, fills 52.1% of that outline.
+The floorplan check holds a routed layout within 1 point of the outline's own figure, the utilisation that the routed area it was derived from gives (52.13% for release 2.0's outline).
