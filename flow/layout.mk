@@ -8,10 +8,10 @@ FINAL = $(LAYOUT_DIR)/$(DESIGN_NAME)
 PLATFORM_SETTINGS = PLATFORM_DIR KIT_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES \
   PLACE_SITE DESIGN_NAME SDC_FILE CORE_PERIOD CONSTRAINT_CHECK FLOW_DIR
 FLOORPLAN_SETTINGS = SYNTH_NETLIST_FILES DIE_AREA CORE_AREA
-FLOORPLAN_CHECK_SETTINGS = CORE_UTILIZATION ROUTED_CELL_AREA DIE_ASPECT
+FLOORPLAN_CHECK_SETTINGS = CORE_UTILIZATION ROUTED_CELL_AREA DIE_ASPECT PIN_ORDER
 KEEPOUT_SETTINGS = KEEPOUT_WIDTH KEEPOUT_HEIGHT KEEPOUT_HALO
 MACRO_SETTINGS = MACRO_CHANNEL CHANNEL_BLOCK MACRO_PLACE_HALO SAMPLE_GAP CLUSTER_PATTERN CLUSTER_DENSITY CODE_CORNER_REACH CODE_CORNER_DENSITY
-PIN_SETTINGS = IO_PLACER_H IO_PLACER_V PIN_EDGE_CLEARANCE PIN_ORDER
+PIN_SETTINGS = IO_PLACER_H IO_PLACER_V PIN_POSITIONS
 SCAN_SETTINGS = SCAN_CHAINS SCAN_CLOCK_CHAIN SCAN_BUFFER SCAN_FANOUT
 PDN_SETTINGS = MACRO_PLACE_HALO PDN_RAIL_WIDTH PDN_M5_WIDTH PDN_M5_PITCH PDN_SRAM_M5_PITCH PDN_TM1_WIDTH PDN_TM1_PITCH
 PLACE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY GPL_TIMING_DRIVEN \
@@ -64,7 +64,7 @@ endef
 $(eval $(call layout_stage,1_floorplan,$(FLOW_DIR)/floorplan.tcl,$(SYNTH_NETLIST_FILES),,$(FLOORPLAN_SETTINGS)))
 $(eval $(call layout_stage,2_keepout,$(FLOW_DIR)/keepout.tcl,$(LAYOUT_DIR)/1_floorplan.odb,,$(KEEPOUT_SETTINGS)))
 $(eval $(call layout_stage,3_macros,$(FLOW_DIR)/macros.tcl,$(LAYOUT_DIR)/2_keepout.odb,,$(MACRO_SETTINGS)))
-$(eval $(call layout_stage,4_pins,$(FLOW_DIR)/pins.tcl,$(LAYOUT_DIR)/3_macros.odb,$(PIN_ORDER),$(PIN_SETTINGS)))
+$(eval $(call layout_stage,4_pins,$(FLOW_DIR)/pins.tcl,$(LAYOUT_DIR)/3_macros.odb,$(PIN_POSITIONS),$(PIN_SETTINGS)))
 $(eval $(call layout_stage,5_scan_swap,$(FLOW_DIR)/scan_swap.tcl,$(LAYOUT_DIR)/4_pins.odb,,$(SCAN_SETTINGS)))
 $(eval $(call layout_stage,6_pdn,$(FLOW_DIR)/pdn.tcl,$(LAYOUT_DIR)/5_scan_swap.odb,,$(PDN_SETTINGS)))
 $(eval $(call layout_stage,7_place_initial,$(FLOW_DIR)/place_initial.tcl,$(LAYOUT_DIR)/6_pdn.odb,,$(PLACE_SETTINGS)))
@@ -136,7 +136,7 @@ $(LAYOUT_DIR)/reports/timing.rpt: $(LAYOUT_DIR)/9_global_place.odb $(FLOW_DIR)/r
 	  > $(LAYOUT_DIR)/logs/report_timing.log 2>&1 \
 	  || { tail -n 30 $(LAYOUT_DIR)/logs/report_timing.log; exit 1; }
 
-$(LAYOUT_DIR)/reports/floorplan_check.txt: $(LAYOUT_DIR)/9_global_place.odb scripts/check_floorplan.py
+$(LAYOUT_DIR)/reports/floorplan_check.txt: $(LAYOUT_DIR)/9_global_place.odb scripts/check_floorplan.py $(PIN_ORDER) $(PIN_POSITIONS)
 	@mkdir -p $(LAYOUT_DIR)/reports
 	openroad -python -exit scripts/check_floorplan.py $(LAYOUT_DIR)/9_global_place.def > $@.new 2>&1 \
 	  || { cat $@.new; exit 1; }
@@ -144,19 +144,25 @@ $(LAYOUT_DIR)/reports/floorplan_check.txt: $(LAYOUT_DIR)/9_global_place.odb scri
 
 # The routed design is held to the same plan, and to the utilisation target
 # with its own cells
-$(LAYOUT_DIR)/reports/floorplan_check_routed.txt: $(FINAL).def scripts/check_floorplan.py
+$(LAYOUT_DIR)/reports/floorplan_check_routed.txt: $(FINAL).def scripts/check_floorplan.py $(PIN_ORDER) $(PIN_POSITIONS)
 	@mkdir -p $(LAYOUT_DIR)/reports
 	openroad -python -exit scripts/check_floorplan.py $(FINAL).def > $@.new 2>&1 \
 	  || { cat $@.new; exit 1; }
 	@mv $@.new $@
-	@grep -h "^outline\|^utilisation\|CHECK" $@
+	@grep -h "^outline\|^utilisation\|^pins at\|CHECK" $@
 
-# The check must also fail on its own tiny faulty floorplan, and on the placed
-# design held to another outline (that of run r3)
+# The check must also fail on its own tiny faulty floorplan, on the placed
+# design held to another outline (that of run r3) or with two west pins
+# swapped in the order, on a copy of it with one pin moved by one track, and on
+# a copy of the routed layout with buffers in the sites of fill cells. The
+# 4,000 buffers add 58,061 um2, 2.2 points of release 2.0's outline.
 BAD_DIE_AREA = 0 0 2014.08 1557.36
 BAD_CORE_AREA = 10.08 11.34 2004.0 1546.02
+BAD_MOVED_PIN = scan_en
+BAD_EXTRA_CELLS = 4000
+ROUTED_BAD_LAYOUT ?= $(FINAL).def
 
-layout-check-bad: $(LAYOUT_DIR)/9_global_place.odb
+layout-check-bad: $(LAYOUT_DIR)/9_global_place.odb $(ROUTED_BAD_LAYOUT)
 	! openroad -python -exit scripts/check_floorplan.py --bad
 	DIE_AREA="$(BAD_DIE_AREA)" CORE_AREA="$(BAD_CORE_AREA)" openroad -python -exit scripts/check_floorplan.py \
 	  $(LAYOUT_DIR)/9_global_place.def > $(LAYOUT_DIR)/logs/floorplan_check_bad.log 2>&1; \
@@ -170,6 +176,24 @@ layout-check-bad: $(LAYOUT_DIR)/9_global_place.odb
 	  status=$$?; grep "^FAIL: the west pins are not in the order" $(LAYOUT_DIR)/logs/floorplan_check_order_bad.log; \
 	  test $$status -ne 0 && grep -q "^FAIL: the west pins are not in the order" $(LAYOUT_DIR)/logs/floorplan_check_order_bad.log \
 	  || { echo "FLOORPLAN CHECK BAD FAIL: the check passed two west pins swapped"; exit 1; }
+	python3 scripts/floorplan_faults.py move-pin $(BAD_MOVED_PIN) $(LAYOUT_DIR)/9_global_place.def $(LAYOUT_DIR)/logs/pin_moved_bad.def
+	openroad -python -exit scripts/check_floorplan.py $(LAYOUT_DIR)/logs/pin_moved_bad.def \
+	  > $(LAYOUT_DIR)/logs/floorplan_check_position_bad.log 2>&1; \
+	  status=$$?; grep "^FAIL:" $(LAYOUT_DIR)/logs/floorplan_check_position_bad.log; \
+	  test $$status -ne 0 && grep -q "^FAIL: pin $(BAD_MOVED_PIN) moved" $(LAYOUT_DIR)/logs/floorplan_check_position_bad.log \
+	  || { echo "FLOORPLAN CHECK BAD FAIL: the check passed a pin moved by one track"; exit 1; }; \
+	  ! grep "^FAIL:" $(LAYOUT_DIR)/logs/floorplan_check_position_bad.log | grep -qv "^FAIL: pin $(BAD_MOVED_PIN) moved" \
+	  || { echo "FLOORPLAN CHECK BAD FAIL: the moved pin failed another part of the check"; exit 1; }
+	python3 scripts/floorplan_faults.py extra-cells $(BAD_EXTRA_CELLS) $(ROUTED_BAD_LAYOUT) $(LAYOUT_DIR)/logs/extra_cells_bad.def
+	openroad -python -exit scripts/check_floorplan.py $(LAYOUT_DIR)/logs/extra_cells_bad.def \
+	  > $(LAYOUT_DIR)/logs/floorplan_check_utilisation_bad.log 2>&1; \
+	  status=$$?; rm -f $(LAYOUT_DIR)/logs/extra_cells_bad.def; \
+	  grep "^utilisation\|^FAIL:" $(LAYOUT_DIR)/logs/floorplan_check_utilisation_bad.log; \
+	  test $$status -ne 0 && grep -q "^FAIL: routed utilisation" $(LAYOUT_DIR)/logs/floorplan_check_utilisation_bad.log \
+	  || { echo "FLOORPLAN CHECK BAD FAIL: the check passed a routed layout with $(BAD_EXTRA_CELLS) extra buffers"; exit 1; }; \
+	  ! grep "^FAIL:" $(LAYOUT_DIR)/logs/floorplan_check_utilisation_bad.log | grep -qv "^FAIL: routed utilisation" \
+	  || { echo "FLOORPLAN CHECK BAD FAIL: the extra buffers failed another part of the check"; exit 1; }
+	@echo "FLOORPLAN CHECK BAD PASS: the check failed on every faulty case"
 
 $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/9_global_place.odb $(FLOW_DIR)/picture.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd layout_def=$(LAYOUT_DIR)/9_global_place.def -rd picture=$@ \
