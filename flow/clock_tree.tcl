@@ -151,7 +151,10 @@ foreach iterm $sram_clock_pins {
   [$buffer findITerm X] connect $net
   $iterm connect $net
 
-  # The nearest tree nets with room for one more load are tried in turn
+  # The nearest tree nets with room for one more load are tried in turn, and
+  # the next nearest while none brings the pin within SRAM_CLOCK_TOLERANCE of
+  # the aim. One macro of layout g3 took a net 0.32 ns late from the nearest
+  # 24 and lost that much of its read (record g22_grade_closure).
   set ranked {}
   foreach candidate $candidates {
     set driver [$candidate getFirstOutput]
@@ -162,16 +165,22 @@ foreach iterm $sram_clock_pins {
     lappend ranked [list [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}] $candidate]
   }
   set best {}
-  foreach choice [lrange [lsort -integer -index 0 $ranked] 0 $::env(SRAM_CLOCK_TRIES)-1] {
-    set candidate [lindex $choice 1]
-    [$buffer findITerm A] connect $candidate
-    estimate_parasitics -placement
-    set arrival [get_property [get_pins [$inst getName]/$::env(SRAM_CLOCK_PIN)] arrival_max_rise]
-    set miss [expr {abs($arrival - $core_target)}]
-    if {$best eq {} || $miss < [lindex $best 0]} {
-      set best [list $miss $candidate $arrival]
+  set ranked [lsort -integer -index 0 $ranked]
+  for {set first 0} {$first < [llength $ranked]} {incr first $::env(SRAM_CLOCK_TRIES)} {
+    foreach choice [lrange $ranked $first [expr {$first + $::env(SRAM_CLOCK_TRIES) - 1}]] {
+      set candidate [lindex $choice 1]
+      [$buffer findITerm A] connect $candidate
+      estimate_parasitics -placement
+      set arrival [get_property [get_pins [$inst getName]/$::env(SRAM_CLOCK_PIN)] arrival_max_rise]
+      set miss [expr {abs($arrival - $core_target)}]
+      if {$best eq {} || $miss < [lindex $best 0]} {
+        set best [list $miss $candidate $arrival]
+      }
+      [$buffer findITerm A] disconnect
     }
-    [$buffer findITerm A] disconnect
+    if {$best ne {} && [lindex $best 0] <= $::env(SRAM_CLOCK_TOLERANCE)} {
+      break
+    }
   }
   if {$best eq {}} {
     error "no tree net can feed the clock of [$inst getName]"

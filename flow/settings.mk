@@ -112,10 +112,12 @@ FANOUT_TREE_SIZE = 8
 # leaves saved 22,300 um2 of standard-cell area at the same setup slack (x3a).
 FANOUT_TREE_BUFFERS = sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # The register file's registered selects drive 32 mux gates each. Their nets
-# are rebuilt as trees of sg13g2_buf_4 leaves under sg13g2_buf_8, in place of
-# the repair's chains (record g22_select_trees).
+# are rebuilt as trees of sg13g2_buf_2 leaves, in place of the repair's chains
+# of up to seven buffers. Leaves of sg13g2_buf_4 gave the loop 0.08 ns more
+# but 5,500 um2 more function area, too close to its bound (record
+# g22_grade_closure).
 SELECT_TREE_PATTERN = ^u_le[./]u_rf[./]gen_slice\[0\][./](read|write)_select_q
-SELECT_TREE_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
+SELECT_TREE_BUFFERS = sg13g2_buf_2 sg13g2_buf_8
 SRAM_TIE_FANOUT = 8
 SRAM_TIE_SPAN = 40
 SRAM_READ_MACROS = ^u_ctrl[./]u_(history|code)[./]
@@ -182,7 +184,13 @@ CLOCK_BALANCE_STEP = 0.1
 SRAM_CLOCK = core_clk
 SRAM_CLOCK_PIN = A_CLK
 SRAM_CLOCK_BUFFER = sg13g2_buf_8
-SRAM_CLOCK_ADVANCE = 0.4
+# Each macro's clock is brought SRAM_CLOCK_ADVANCE ahead of the registers'
+# mean, at most SRAM_CLOCK_TOLERANCE off where a tree net allows. At 135 MHz
+# the 512-word reads had 0.26 to 0.47 ns with an aim of 0.4 ns, and every
+# write side kept more than 1.4 ns of setup and every read 1.6 ns of hold
+# (record g21_grade_baseline), so the aim is 0.55 ns (record g22_grade_closure).
+SRAM_CLOCK_ADVANCE = 0.55
+SRAM_CLOCK_TOLERANCE = 0.05
 SRAM_CLOCK_TRIES = 24
 SETUP_MARGIN = 0.05
 HOLD_MARGIN = 0.1
