@@ -191,9 +191,17 @@ proc pin_point {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc is_spare {iterm} {
+  return [regexp {^spare_[0-9]+_} [[$iterm getInst] getName]]
+}
+
+# Spares are left out, so that a leaf's reach is that of its own pins
 proc nearest_pin {net x y} {
   set best {}
   foreach iterm [$net getITerms] {
+    if {[is_spare $iterm]} {
+      continue
+    }
     lassign [pin_point $iterm] pin_x pin_y
     set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
     if {$best eq {} || $distance < $best} {
@@ -206,7 +214,7 @@ proc nearest_pin {net x y} {
 proc is_register {iterm} {
   set master [[$iterm getInst] getMaster]
   return [expr {[$iterm isInputSignal] && ![$master isBlock] && [$master isSequential]
-    && ![string match $::env(CLOCK_GATE_CELLS) [$master getName]]}]
+    && ![string match $::env(CLOCK_GATE_CELLS) [$master getName]] && ![is_spare $iterm]}]
 }
 
 set register_leaves {}
@@ -230,6 +238,7 @@ foreach net [tree_nets [[$block findBTerm $::env(SPARE_CLOCK_PORT)] getNet]] {
 
 set clock_reach [expr {round($::env(SPARE_CLOCK_REACH) * $dbu)}]
 set pairs {}
+set spare_reach [dict create]
 foreach iterm $spare_clock_pins {
   lassign [pin_point $iterm] x y
   foreach net $register_leaves {
@@ -239,8 +248,10 @@ foreach iterm $spare_clock_pins {
     }
   }
 }
+foreach pair [lsort -integer -index 0 $pairs] {
+  dict lappend spare_reach [lindex $pair 1] [lindex $pair 2]
+}
 set on_leaves 0
-set farthest 0
 foreach pair [lsort -integer -index 0 $pairs] {
   lassign $pair distance iterm net
   if {[$iterm getNet] ne "NULL" || [load_count $net] >= $::env(CTS_CLUSTER_SIZE)} {
@@ -248,7 +259,187 @@ foreach pair [lsort -integer -index 0 $pairs] {
   }
   $iterm connect $net
   incr on_leaves
-  set farthest $distance
+}
+
+# MOVES THAT MAKE ROOM
+# A spare left over with only full register leaves in reach still gets one
+# when a chain of moves frees a place: a spare of that leaf moves to another
+# leaf in its reach, or a register moves to a leaf within SPARE_CLOCK_REACH
+# whose registers are clocked within SPARE_MOVE_LATENCY of it. Chains of
+# spares alone are tried first. A chain is undone when the timer finds a
+# register on its leaves shifted by more than SPARE_MOVE_LATENCY.
+set register_pins [dict create]
+foreach clock [all_clocks] {
+  foreach pin [register_clock_pins [get_name $clock]] {
+    dict set register_pins [$block findInst [get_full_name [get_cells -of_objects $pin]]] $pin
+  }
+}
+
+proc leaf_registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[is_register $iterm] && [dict exists $::register_pins [$iterm getInst]]} {
+      lappend pins [dict get $::register_pins [$iterm getInst]]
+    }
+  }
+  return $pins
+}
+
+proc register_targets {iterm net} {
+  if {[dict exists $::move_targets $iterm]} {
+    return [dict get $::move_targets $iterm]
+  }
+  set arrival [get_property [dict get $::register_pins [$iterm getInst]] arrival_max_rise]
+  lassign [pin_point $iterm] x y
+  set targets {}
+  foreach target $::register_leaves {
+    set pins [leaf_registers $target]
+    if {$target eq $net || ![llength $pins] || [nearest_pin $target $x $y] > $::clock_reach} {
+      continue
+    }
+    if {abs([mean_latency $pins] - $arrival) <= $::env(SPARE_MOVE_LATENCY)} {
+      lappend targets $target
+    }
+  }
+  dict set ::move_targets $iterm $targets
+  return $targets
+}
+
+# A breadth-first search from the spare's leaves to the nearest leaf with
+# room. The chain lists the moves from that leaf back to the spare's.
+proc find_chain {spare with_registers} {
+  set came [dict create]
+  set queue {}
+  foreach net [dict get $::spare_reach $spare] {
+    dict set came $net {}
+    lappend queue $net
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[load_count $net] < $::env(CTS_CLUSTER_SIZE)} {
+      set chain {}
+      while {[dict get $came $net] ne {}} {
+        lassign [dict get $came $net] from iterm
+        lappend chain [list $iterm $from $net]
+        set net $from
+      }
+      return [list $net $chain]
+    }
+    foreach iterm [$net getITerms] {
+      if {[dict exists $::spare_reach $iterm]} {
+        set targets [dict get $::spare_reach $iterm]
+      } elseif {$with_registers && [is_register $iterm] && $iterm ni $::moved
+                && [dict exists $::register_pins [$iterm getInst]]} {
+        set targets [register_targets $iterm $net]
+      } else {
+        continue
+      }
+      foreach target $targets {
+        if {![dict exists $came $target] && "$iterm $target" ni $::refused} {
+          dict set came $target [list $net $iterm]
+          lappend queue $target
+        }
+      }
+    }
+  }
+  return {}
+}
+
+# A register that leaves may have been the pin that kept a spare of its leaf
+# within reach
+proc spares_in_reach {nets} {
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      lassign [pin_point $iterm] x y
+      if {[is_spare $iterm] && [nearest_pin $net $x $y] > $::clock_reach} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc move_pin {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+set move_targets [dict create]
+set moved {}
+set refused {}
+set shifted [dict create]
+set largest_shift 0.0
+set leftover [lmap iterm $spare_clock_pins {
+  expr {[$iterm getNet] eq "NULL" && [dict exists $spare_reach $iterm] ? $iterm : [continue]}
+}]
+if {[llength $leftover]} {
+  estimate_parasitics -placement
+}
+foreach spare $leftover {
+  foreach with_registers {0 1} {
+    while {[set found [find_chain $spare $with_registers]] ne {}} {
+      lassign $found start chain
+      set registers [lmap move $chain {expr {[is_register [lindex $move 0]] ? $move : [continue]}}]
+      set before [dict create]
+      foreach move $registers {
+        foreach net [lrange $move 1 2] {
+          foreach pin [leaf_registers $net] {
+            dict set before $pin [get_property $pin arrival_max_rise]
+          }
+        }
+      }
+      foreach move $chain {
+        move_pin [lindex $move 0] [lindex $move 2]
+      }
+      $spare connect $start
+      foreach move $chain {
+        puts [format "%s on %s: %s moved to %s" [[$spare getInst] getName] [$start getName] \
+          [[[lindex $move 0] getInst] getName] [[lindex $move 2] getName]]
+      }
+      if {![llength $registers]} {
+        break
+      }
+      estimate_parasitics -placement
+      set shift 0.0
+      dict for {pin arrival} $before {
+        set shift [expr {max($shift, abs([get_property $pin arrival_max_rise] - $arrival))}]
+      }
+      set reach_kept [spares_in_reach [concat [list $start] [lmap move $registers {lindex $move 1}]]]
+      if {$shift <= $::env(SPARE_MOVE_LATENCY) && $reach_kept} {
+        foreach move $registers {
+          lappend moved [lindex $move 0]
+        }
+        puts [format "%s on %s: registers shifted up to %.3f ns" [[$spare getInst] getName] [$start getName] $shift]
+        set largest_shift [expr {max($largest_shift, $shift)}]
+        break
+      }
+      puts [format "%s on %s: undone, registers shifted up to %.3f ns%s" [[$spare getInst] getName] [$start getName] \
+        $shift [expr {$reach_kept ? "" : ", a spare out of reach"}]]
+      $spare disconnect
+      foreach move [lreverse $chain] {
+        move_pin [lindex $move 0] [lindex $move 1]
+      }
+      foreach move $registers {
+        lappend refused "[lindex $move 0] [lindex $move 2]"
+      }
+      if {$shift > $::env(SPARE_MOVE_LATENCY) && (![dict exists $shifted $spare] || $shift < [dict get $shifted $spare])} {
+        dict set shifted $spare $shift
+      }
+      estimate_parasitics -placement
+    }
+    if {[$spare getNet] ne "NULL"} {
+      incr on_leaves
+      break
+    }
+  }
+}
+set farthest 0
+foreach iterm $spare_clock_pins {
+  if {[$iterm getNet] ne "NULL"} {
+    lassign [pin_point $iterm] x y
+    set farthest [expr {max($farthest, [nearest_pin [$iterm getNet] $x $y])}]
+  }
 }
 
 # Shared leaves of the spares left over, up to CTS_CLUSTER_SIZE each. The
@@ -256,8 +447,28 @@ foreach pair [lsort -integer -index 0 $pairs] {
 # takes the nearest of them. A leaf that grew from spare to spare spanned
 # 600 um, and its clock slew exceeded the limit.
 set orphans [lmap iterm $spare_clock_pins {expr {[$iterm getNet] eq "NULL" ? $iterm : [continue]}}]
+set reasons [dict create]
+foreach iterm $orphans {
+  if {![dict exists $spare_reach $iterm]} {
+    lassign [pin_point $iterm] x y
+    set nearest [tcl::mathfunc::min {*}[lmap net $register_leaves {nearest_pin $net $x $y}]]
+    set reason [format "no register leaf within %g um (nearest %.1f um)" $::env(SPARE_CLOCK_REACH) \
+      [expr {double($nearest) / $dbu}]]
+  } else {
+    set reason [format "every register leaf within %g um is full (%d)" $::env(SPARE_CLOCK_REACH) \
+      [llength [dict get $spare_reach $iterm]]]
+    if {[dict exists $shifted $iterm]} {
+      append reason [format ", and the moves that free a place shift a register by %.3f ns or more" \
+        [dict get $shifted $iterm]]
+    } else {
+      append reason [format ", and no move within reach and %g ns frees a place" $::env(SPARE_MOVE_LATENCY)]
+    }
+  }
+  dict set reasons $iterm $reason
+}
 set sink_master [[ord::get_db] findMaster $::env(CTS_SINK_BUFFER)]
 set spare_leaves {}
+set leaf_lines {}
 set deeper_leaves 0
 while {[llength $orphans]} {
   set best {}
@@ -329,11 +540,30 @@ while {[llength $orphans]} {
     $iterm connect $leaf
   }
   lappend spare_leaves $leaf
+  set place [expr {[lindex $parent 1] in $register_leaves ? "below the register leaf" : "fed from"}]
+  set line [format "%s %s %s:" [$leaf getName] $place [[lindex $parent 1] getName]]
+  foreach iterm $members {
+    append line " [[$iterm getInst] getName] [dict get $reasons $iterm];"
+  }
+  lappend leaf_lines [string trimright $line ";"]
   set orphans [lmap iterm $orphans {expr {$iterm in $members ? [continue] : $iterm}}]
 }
 puts [format "spare clock pins: %d, %d on register leaves up to %.1f um away, %d on %d leaves of their own, %d of them below a register leaf" \
   [llength $spare_clock_pins] $on_leaves [expr {double($farthest) / $dbu}] \
   [expr {[llength $spare_clock_pins] - $on_leaves}] [llength $spare_leaves] $deeper_leaves]
+puts [format "spare moves: %d registers moved to other leaves, largest latency change %.3f ns" \
+  [llength $moved] $largest_shift]
+
+# One line for each leaf of spares alone, with why each of its spares found
+# no register leaf
+set report_dir [file dirname $::env(OUTPUT_DB)]/reports
+file mkdir $report_dir
+set report [open $report_dir/spare_leaves.rpt w]
+foreach line $leaf_lines {
+  puts $report $line
+  puts "spare leaf: $line"
+}
+close $report
 
 detailed_placement
 estimate_parasitics -placement

@@ -143,6 +143,11 @@ SPARE_AREA_SHARE = 3.0
 # far away (a branch of about 26 fF), and a leaf of spares alone spans at most
 # twice this
 SPARE_CLOCK_REACH = 150
+# A register may move to another leaf to make room for a spare when no
+# register on the leaves involved is clocked more than this much earlier or
+# later, in ns. It is a fifth of the tree's skew bound. A bound of 0.05 ns put
+# two more spares on register leaves (trial spk1b005).
+SPARE_MOVE_LATENCY = 0.03
 # Every register must have a whole group within this distance, and this share
 # of the groups, in percent, must each be usable alone
 SPARE_CHECK_REACH = 150
