@@ -27,11 +27,12 @@ step() {
   fi
 }
 
-# Sign-off passes only on its PASS verdict: OPEN still has items pending
+# Sign-off passes only on its PASS verdict: OPEN still has items pending.
+# Arguments: speed grade, output folder, the step's log.
 signoff_verdict() {
-  signoff run signoff/tucana_desp.toml -j "$jobs" --out "$out" ${SIGNOFF_ARGS:-}
+  signoff run signoff/tucana_desp.toml -D grade="$1" -j "$jobs" --out "$2" ${SIGNOFF_ARGS:-}
   local status=$?
-  [ "$status" -eq 0 ] && tail -n 1 "$log_dir/signoff.log" | grep -q "^ *SIGNOFF PASS"
+  [ "$status" -eq 0 ] && tail -n 1 "$3" | grep -q "^ *SIGNOFF PASS"
 }
 
 # BUILD
@@ -42,7 +43,10 @@ step build make gds
 step views make views
 
 # SIGN-OFF
-step signoff signoff_verdict
+# The one layout at the specified 120 MHz and at the 135 MHz grade
+grade_out=${out}_135
+step signoff signoff_verdict 120 "$out" "$log_dir/signoff.log"
+step signoff_135 signoff_verdict 135 "$grade_out" "$log_dir/signoff_135.log"
 
 # OWN CHECKS
 final=build/layout/tucana_desp
@@ -56,9 +60,10 @@ step survivor_proof make survivor-proof
 step survivor_equiv make survivor-equiv
 step window_proof make window-proof
 step views_check make views-check
-step worst_paths make worst-paths PARASITICS_DIR="$out/parasitics"
-step em_check make em-check EM_RUN="$out"
+step worst_paths make worst-paths PARASITICS_DIR="$out/parasitics" WORST_PATHS_CELL_LIBS=platform
+step em_check make em-check EM_RUN="$grade_out"
 step power_report make power-report POWER_RUN="$out"
+step power_report_135 make power-report POWER_RUN="$grade_out"
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
