@@ -79,12 +79,13 @@ names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[
          "smp1_i[0]", "smp1_i[1]", "smp1_i[2]", "smp1_q[0]", "smp1_q[1]", "smp1_q[2]"]
 reason = "the interface ignores the two low address bits, and requantisation (x + 8) >>> 4 depends only on bits 7 to 3 of a sample"
 
-# The extra rules of the kit's deck take over an hour on this die; a release
-# over 10,000 cells leaves them out as well. They passed on run r1's GDS.
+# The extra rules of the kit's deck take about 40 minutes on this die, and a
+# release over 10,000 cells leaves them out as well. make drc-extra runs them
+# on each release's GDS, and the release's record names that run.
 [decks]
 extra_rules = false
 
-# Power at the typical corner on the workload run, release 1.1
+# Power at the typical corner on the workload run, at 120 MHz and at the grade
 [[goal]]
 figure = "power_mw"
 max = 20.0

@@ -18,9 +18,11 @@ read_spef $::env(TRIAL_DIR)/chip_$corner.spef
 
 # CLOCKS
 # The chip's clocks at the macro's periods and uncertainties, ideal, and
-# aligned at the macro's pins
-create_clock -name core_clk -period 8.333 [get_ports pad_clk]
-create_clock -name axi_clk -period 16.666 [get_ports pad_axi_clk]
+# aligned at the macro's pins. The core period is the speed grade's
+# CORE_PERIOD, and the bus period exactly twice it.
+set core_period $::env(CORE_PERIOD)
+create_clock -name core_clk -period $core_period [get_ports pad_clk]
+create_clock -name axi_clk -period [expr {2 * $core_period}] [get_ports pad_axi_clk]
 set setup_uncertainty {core_clk 0.25 axi_clk 0.5}
 set hold_uncertainty 0.05
 dict for {clock value} $setup_uncertainty {
