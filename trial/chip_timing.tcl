@@ -23,6 +23,7 @@ read_spef $::env(TRIAL_DIR)/chip_$corner.spef
 set core_period $::env(CORE_PERIOD)
 create_clock -name core_clk -period $core_period [get_ports pad_clk]
 create_clock -name axi_clk -period [expr {2 * $core_period}] [get_ports pad_axi_clk]
+puts [format "clocks: core_clk %.3f ns, axi_clk %.3f ns" $core_period [expr {2 * $core_period}]]
 set setup_uncertainty {core_clk 0.25 axi_clk 0.5}
 set hold_uncertainty 0.05
 dict for {clock value} $setup_uncertainty {
