@@ -4,7 +4,7 @@ Tucana-DESP specification
 Tucana-DESP is the command and ranging despreader of a spacecraft transponder.
 It takes I/Q samples from two receive chains, searches the 1,023-chip short code over code phase and Doppler, hands the best cell to a tracking channel and closes the code, carrier and symbol loops in a small loop engine.
 It delivers soft command symbols and the long-code phase to the ranging modulator.
-It is one flat hard macro in IHP SG13G2 at 120 MHz, with about 32,000 standard cells and eight SRAMs.
+It is one flat hard macro in IHP SG13G2 at 120 MHz, or at 135 MHz in the speed grade of release 2.1, with about 32,000 standard cells and eight SRAMs.
 The ports and registers are specified in *Tucana-DESP interface*; this note gives the function, the arithmetic, the units, the clocking and the floorplan.
 
 Arithmetic conventions
@@ -215,6 +215,8 @@ Write timing.
 An ALU operation reads its operands and writes its result in the same cycle, so a dependent ALU operation can issue in the next cycle.
 The issue stage decodes register numbers a cycle ahead into registered one-hot read selects and write enables, so no decode sits in the loop.
 From release 2.0 each select has one flip-flop, whose 32 loads the layout's buffers share (section RTL freeze).
+From release 2.1 the placement repair rebuilds each select net as a buffer tree by location, with ``sg13g2_buf_2`` leaves under ``sg13g2_buf_8``, in place of the repair's own chains of up to seven buffers.
+Every select then reaches its mux gates through one leaf buffer (record g22_grade_closure).
 Saturation is one mux level on the write data.
 Each register-file entry has its own clock gate, enabled by its write enables.
 
@@ -489,6 +491,7 @@ Clocks, resets and modes
 
 ``core_clk`` (port ``clk``) is 8.333 ns.
 ``axi_clk`` (port ``axi_clk``) is 16.667 ns; its rising edges coincide with every other rising edge of ``clk``.
+Release 2.1 also runs both clocks faster, at the 135 MHz grade below.
 The chip may deliver the two pins up to 300 ps apart, either way (see *Integration notes*, section "Clocks").
 Paths between the two clocks therefore carry 300 ps more setup and hold uncertainty than paths within a clock, so a crossing that closes here also closes with that skew on the chip.
 Each raw reset reaches only its own two-stage synchroniser (``u_rst_core``, ``u_rst_axi``), which asserts and releases the domain's reset on a clock edge.
@@ -505,6 +508,35 @@ Eight scan chains are stitched by location after the first global placement; cha
 In release 2.0 chains 0 to 6 hold 1,038 flip-flops each and chain 7 holds 105, 7,371 in all (layout n2).
 Releases 1.0 to 1.3 had 1,134 in each core chain, since the register file kept four copies of its selects, and release 1.3's four flip-flops of its change (the two dump-drop registers and ``ERRORS[5]`` and ``ERRORS[6]``), wired into spare cells, stayed out of every chain.
 In release 2.0 those registers come from the RTL and sit in the chains like every other, so the chip's scan patterns must be made again for 2.0.
+
+Speed grades
+~~~~~~~~~~~~
+
+The specified core clock is 120 MHz.
+Release 2.1 adds a grade of 135 MHz, with ``core_clk`` at 7.407 ns and ``axi_clk`` at exactly twice that, 14.814 ns (67.5 MHz).
+It has release 2.0's RTL, function, register map, outline and pin positions, and one layout, which is laid out at 135 MHz and goes through the whole sign-off at 135 MHz and at 120 MHz.
+A chip can therefore run it at either frequency.
+Scan shift stays at 25 MHz.
+
+The core period is a setting of the functional constraints.
+``CORE_PERIOD`` sets ``core_clk`` (8.333 ns when it is not set), and ``axi_clk`` follows at twice it.
+The flow sets 7.407 ns, so that synthesis, the layout and the hand-off views are made at the grade.
+Sign-off times 120 MHz by default and the grade with ``-D grade=135``, which also runs the power workload at 7.407 ns and adds a goal of at most 7.407 ns on the core period.
+``-D grade=130`` is a trial point for timing only.
+
+Everything else in the constraints is given in ns and does not scale with the period:
+
+* the setup uncertainty of 0.25 ns on ``core_clk`` and 0.5 ns on ``axi_clk``, the hold uncertainty of 0.05 ns and the 300 ps more between the clocks;
+* the 5% derate;
+* the port budgets of 3.3, 4.2 and 7.5 ns, and the raw resets' 2 ns bound.
+
+A path from or to a port therefore loses the whole change of period, 0.926 ns on the core clock and 1.852 ns on the bus clock, and the chip keeps the same time outside the macro at either grade.
+At 135 MHz a dwell of 128 passes of at most 2,060 cycles takes 1.95 ms, against 2.20 ms at 120 MHz.
+
+The grade is set by the SRAM reads (section Margins).
+At 140 MHz (7.143 ns) the 512-word reads would need about 0.35 ns more advance than release 2.0's 0.4 ns, and that advance comes off the write side and the address paths, which lose 1.19 ns of period themselves.
+135 MHz is the grade that the SRAMs allow with a small change of advance and without a two-cycle read.
+No run record times a layout at 140 MHz, so this is an estimate.
 
 Unit interfaces
 ---------------
@@ -547,6 +579,7 @@ Power
 -----
 
 The macro must take at most 20.0 mW at the typical corner (1.20 V, 25 C) and 120 MHz on the bench's workload run, as the sign-off measures it on the routed layout with extracted parasitics.
+The 135 MHz grade is held to the same 20.0 mW on the workload run at its own period, with the bus clock at twice it.
 The workload searches and hands over each chain, then tracks both at a sample every 16 cycles while a full-row search runs on the bus's command, 395,000 cycles in all.
 
 Almost all of the power is in the clock, so every register that can hold its value for more than a cycle is loaded through a clock gate (``tucana_clock_gate``, a latch-based gate with a test input), and its gate opens only in cycles in which the register may take a new value:
@@ -794,6 +827,7 @@ Outputs are left open.
 A fix takes a spare's pins off the tie nets and wires them to its own nets.
 
 In layout spc2 the cover took 133 groups of 1,463 cells, 21,960 um² and 2.55% of the routed standard-cell area, and all 133 can be used alone (record spc2_spare_plan).
+Release 2.1's layout takes 138 groups, 2.62% of the standard-cell area (run w120_g8).
 The worst register is 141.7 um from its nearest whole group.
 With release 1.2's plan the same netlist took 72 groups (1.80%), of which 26 could be used alone.
 
@@ -818,6 +852,18 @@ These 19 leaf buffers are the only cells of the tree that serve spares alone.
 The layout's worst clock slew, 99.8 ps at the typical corner, is at a spare on a register leaf.
 When the tree builder clustered the same spares with the registers (run spc2_tree), 37 cells served spares alone, 33 of them leaves, and the tree's buffers took 0.13 mW more on the workload.
 
+A spare may only join a leaf that comes from ``clk`` through buffers alone, since behind a clock gate it would be clocked only while the gate is open.
+Few register leaves qualify, because most registers are gated.
+In layout spk0 at 135 MHz only 93 of 1,205 register leaves were free-running (record spk1_spare_leaves).
+From release 2.1 the stage therefore also frees places on full leaves.
+A spare left over that has register leaves within 150 um may take a place freed by a chain of moves, each of a spare to another leaf within its own reach, or of a register to a leaf within 150 um whose registers are clocked within ``SPARE_MOVE_LATENCY`` (0.03 ns) of it.
+After a chain that moves registers the stage estimates the clock again, and undoes the chain if any register on its leaves moved by more than 0.03 ns.
+Every leaf of spares alone is listed, with each spare's reason, in the stage's log and in ``reports/spare_leaves.rpt``.
+
+In release 2.1's layout 94 of the 138 spare flip-flops share register leaves, and 21 leaves drive spares alone.
+Each spare on those 21 leaves has no free-running register leaf within 150 um, so only a change to the spare plan or to the reach rule can put it on a register leaf.
+No register move met the latency bound there, and the layout came out the same with and without the moves (layouts g7 and g8, record g22_grade_closure).
+
 Scan
 ^^^^
 
@@ -836,10 +882,12 @@ The four flip-flops stay out of the scan chains, so that the chip's scan pattern
 Margins
 -------
 
-* Integrator loop: clock-to-output 0.5 ns, read mux on registered one-hot selects 1.4 ns, 32-bit parallel-prefix add 2.0 ns, saturation 0.4 ns, write-data select 0.8 ns and scan-flop setup 0.3 ns make 5.4 ns, or 5.9 ns with the 5% derate and 0.25 ns of uncertainty, leaving 2.4 ns of the 8.333 ns period for wires across the cluster.
+* Integrator loop: clock-to-output 0.5 ns, read mux on registered one-hot selects 1.4 ns, 32-bit parallel-prefix add 2.0 ns, saturation 0.4 ns, write-data select 0.8 ns and scan-flop setup 0.3 ns make 5.4 ns, or 5.9 ns with the 5% derate and 0.25 ns of uncertainty, leaving 2.4 ns of the 8.333 ns period for wires across the cluster. At 7.407 ns 1.5 ns is left for wires, and the select trees of release 2.1 bring each select to its mux gates through one buffer. The loop has +0.572 ns at 135 MHz in release 2.1's layout g7 (record g22_grade_closure).
 * SRAM reads: 6.5 ns clock-to-output for the 512-word memories (5.2 ns for 64 and 256 words) plus derate, uncertainty and setup leave about 1 ns for the wire into the output register at the macro pins.
-* Ports: sample inputs have 8.333 - 3.3 - 0.25 = 4.8 ns to their first register, command and ranging outputs 3.9 ns from theirs, and the bus about 8.9 ns of its 16.666 ns period.
-* Bus clock: ``axi_clk`` is constrained at 16.666 ns, exactly twice the core period, so that the timer pairs each bus edge with the core edge it coincides with; at 16.667 ns it pairs a core edge with a bus edge 1 ps later.
+* SRAM reads at 135 MHz: the same sum leaves about 0.1 ns, and at the slow corner the 512-word memories take 6.6 to 6.8 ns from clock to output (record g21_grade_baseline). The clock tree stage therefore brings each SRAM's clock ``SRAM_CLOCK_ADVANCE`` (0.55 ns, 0.4 ns up to release 2.0) ahead of the mean clock of the registers, which gives the read about 0.6 ns for its wire and takes as much from the setup of the paths into the memory's address, enable and data pins. Where no tree net brings a clock within ``SRAM_CLOCK_TOLERANCE`` (0.05 ns) of the aim, the stage tries farther nets, 24 at a time. In layout g7 every SRAM clock came within 0.035 ns of the aim, the reads have +0.44 to +1.93 ns and every write side at least +1.99 ns of setup at 135 MHz (record g22_grade_closure).
+* Ports: sample inputs have 8.333 - 3.3 - 0.25 = 4.8 ns to their first register, command and ranging outputs 3.9 ns from theirs, and the bus 16.666 - 7.5 - 0.5 = 8.7 ns.
+* Ports at 135 MHz, with the same budgets: samples have 7.407 - 3.3 - 0.25 = 3.9 ns, command and ranging 3.0 ns each way and the bus 14.814 - 7.5 - 0.5 = 6.8 ns. In release 2.1's layout the worst input is ``cmd0_ready`` at +0.666 ns and the worst output has +0.984 ns (run w135_g8).
+* Bus clock: ``axi_clk`` is constrained at 16.666 ns, exactly twice the core period, so that the timer pairs each bus edge with the core edge it coincides with; at 16.667 ns it pairs a core edge with a bus edge 1 ps later. At 135 MHz it is 14.814 ns, twice 7.407 ns.
 
 RTL freeze
 ----------
@@ -886,5 +934,5 @@ Release 2.0's outline is derived by the same rule from run dv1, the frozen RTL o
 * with the same keep-out, halo, margins and aspect, rounded down to whole sites and rows, the core is 4,030 sites by 391 rows, 1,934.40 x 1,477.98 um, and the die 1,954.56 x 1,500.66 um (2,933,130 um², 1.302:1), at 52.13%.
 
 ``make outline`` applies the rule to a routed DEF, and the die is a goal in the sign-off configuration under the specification's bound.
-Release 2.0's own layout, n2, fills 52.1% of that outline.
+Release 2.0's own layout, n2, fills 52.1% of that outline, and release 2.1's, g7, 52.4%.
 The floorplan check holds a routed layout within 1 point of the outline's own figure, the utilisation that the routed area it was derived from gives (52.13% for release 2.0's outline).
