@@ -4,6 +4,7 @@ Integration notes
 Tucana-DESP is delivered as one flat hard macro, ``tucana_desp``, in IHP SG13G2.
 These notes say what the chip must provide around it, what it assumes of the chip and what we tried on a stand-in chip top.
 Ports and registers are specified in *Tucana-DESP interface*.
+Figures marked release 2.1 come from its layout g7, which the flow of release 2.1 built again as g8 byte for byte (record g22_grade_closure), and from the whole sign-off runs w120_g8 and w135_g8 on g8, at 120 and at 135 MHz.
 Figures marked release 2.0 come from its layout, n2 (``make gds`` at ``f34a664``, RTL ``f9fe613``, record n20_closure), from run v21, ``make views`` at ``bbfd34a`` on n2's routed layout, and from t21i, the integration trial on v21's views (record t20i_integration_trial).
 The flow did not change between the two commits.
 Release 2.0's first layout, n1, and its views v20 are described in the same record.
@@ -46,12 +47,22 @@ Releases
      - 16.62 mW
      - 76 groups, 20 cells of four groups in use
    * - 2.0
-     - this release's commit
+     - declared at the commit that records rel7, sources of ``3b16208``
      - not signed off: the mutant score is open (so17, rel7)
      - 16.49 mW
      - 134 groups, each usable alone, none in use
+   * - 2.1
+     - this release's commit
+     - pending, since the fresh-clone runs have not run yet. On its layout the whole sign-off failed only on the record of figures, with the mutant score open (w120_g8, w135_g8)
+     - 17.46 mW at 120 MHz, 19.64 mW at 135 MHz
+     - 138 groups, none in use
 
-Chip integration should take release 2.0 for the chip's next full-mask revision.
+Chip integration should take release 2.1 for a chip that needs the core clock above 120 MHz, and for the chip's next full-mask revision.
+Release 2.1 is release 2.0 laid out again for a core clock of up to 135 MHz, with the same RTL, register map, ports, outline and pin positions.
+A chip floorplanned for release 2.0 therefore takes release 2.1 without a change of floorplan, and with release 2.1 it can run the macro at 120 MHz or at 135 MHz.
+Every base layer is new, so a chip whose masks already hold release 2.0 cannot take release 2.1 as a metal-only change.
+Release 2.0 remains at the same level of sign-off at 120 MHz, every check passed but the mutant score (so17), and takes 0.97 mW less, so a chip that stays at 120 MHz may keep it.
+
 Release 2.0 is a new base with release 1.3's function and interface version 2, laid out from scratch at a smaller outline.
 Its function area, the standard cells less the spares, is 839,753 um² against release 1.3's 910,772 um², 7.8% less where the release set out to save 6% (n2's area report, record n20_closure), and its die is 3.4% smaller.
 Its spare cells are planned again so that each of its 134 groups can be used alone, whereas 49 of release 1.2's 76 groups were some register's only group in reach.
@@ -68,6 +79,49 @@ Releases 1.1 to 1.3 meet that limit and pass every check of the sign-off but the
 Its one undecided mutant is shown not to change any output of the register file by the project's own proof (record sv1_survivor12_proof).
 Release 1.2 added spare cells for metal-only fixes, so that a fault found after the base masks are made does not need a new base.
 Release 2.0 passes every check of the sign-off but the mutant score too (so17), and takes 16.49 mW.
+
+What release 2.1 changes for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 lets the chip run ``clk`` at up to 135 MHz (7.407 ns), with ``axi_clk`` at half its rate, 67.5 MHz (14.814 ns), from the same source as in section Clocks.
+Its one layout went through the whole sign-off at both frequencies:
+
+.. list-table:: Release 2.1 at both frequencies
+   :header-rows: 1
+
+   * - Figure
+     - 120 MHz (w120_g8)
+     - 135 MHz (w135_g8)
+   * - Setup, slow corner
+     - +0.899 ns, the raw resets' 2 ns bound
+     - +0.444 ns, the snapshot memory's read
+   * - Hold, fast corner
+     - +0.075 ns
+     - +0.075 ns
+   * - Scan shift setup, 25 MHz
+     - +26.03 ns
+     - +26.03 ns
+   * - Power on the workload, typical corner
+     - 17.46 mW
+     - 19.64 mW
+   * - Static IR drop
+     - 0.056%
+     - 0.063%
+
+Against release 2.0 it changes:
+
+* The GDS and every base layer, from a new layout made at the grade's period.
+* The netlist and the timing models, written from the new layout at the grade's period (section Views and corners). The clock trees are built anew, so their insertion delays change with them. No views of release 2.1 are recorded yet, so this note gives no model figures for it.
+* The scan chains. The same eight chains run between the same pins, stitched again by location on the new placement, so the chip's scan patterns must be generated again from release 2.1's netlist.
+* The spare plan. 138 groups, 2.62% of the standard-cell area (w120_g8), placed anew by the rules of the specification's section Floorplan, Spare cells.
+
+What release 2.1 does not change:
+
+* the outline, the keep-out and the signal pins of the abstract, each at release 2.0's position on the same layer and with the same shape, which the floorplan check holds for every layout;
+* the register map and ``ID`` of interface version 2, and the function seen at the ports;
+* the ports, their names, directions and widths;
+* the port budgets, which are in ns and stay the same at either frequency, the assumed drivers and loads, the uncertainties, the 300 ps pin skew and the 5% derate;
+* scan shift at 25 MHz, the resets, and the set of views and their file names.
 
 What release 2.0 changes for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -212,8 +266,8 @@ What it does not change:
 Clocks
 ------
 
-* ``clk`` is 120 MHz (8.333 ns).
-* ``axi_clk`` is 60 MHz and must come from the same source as ``clk``, with its rising edges on every other rising edge of ``clk``. The macro times the two as one synchronous family and has no synchroniser between them, so the chip must keep the two pins aligned. The arrival difference at the pins adds directly to the skew between the domains' registers.
+* ``clk`` is 120 MHz (8.333 ns), or up to 135 MHz (7.407 ns) with release 2.1.
+* ``axi_clk`` runs at exactly half the rate of ``clk`` (60 MHz at 120 MHz, 67.5 MHz at 135 MHz) and must come from the same source as ``clk``, with its rising edges on every other rising edge of ``clk``. The macro times the two as one synchronous family and has no synchroniser between them, so the chip must keep the two pins aligned. The arrival difference at the pins adds directly to the skew between the domains' registers.
 * The skew between the two pins must stay within 300 ps either way, at the slow and the fast corner, with on-chip variation. This is a chip-level limit: the chip's timing must report the latest and earliest arrival of each pin and check both differences against it. The macro's own timing carries the 300 ps as extra setup and hold uncertainty on every path between the two domains, so a crossing path that closes inside the macro still closes at any skew within the limit.
 * In scan shift both pins run at 25 MHz.
 
@@ -369,7 +423,7 @@ Power
 * The macro's supply pins are its TopMetal1 straps, VDD and VSS, running north to south every 50.4 um.
 * The chip is assumed to strap TopMetal2 east to west over the macro, each supply every 100 um, VDD from 25 um above the macro's bottom edge and VSS 50 um above each VDD strap. The static IR-drop analysis feeds each supply at those crossings (``signoff/power_sources.toml``, written by ``scripts/power_sources.py``). On release 2.0's layout they are 530 VDD and 527 VSS points, against 545 and 536 on releases 1.0 to 1.3.
 * The specification allows 3% of static IR drop per rail from the chip's supply to the cells, and the drops of the chip's grid and the macro's add. We take 0.5% per rail for the macro, at the feed points above, and leave 2.5% to the chip from its supply down to the TopMetal2 straps over the macro. The share is a chip-level limit, like the clock pin skew.
-* The share is over ten times the drop that sign-off measured on the layout of release 1.2 (0.038% on VDD and 0.033% on VSS in run so13 at the workload's activity, 16.6 mW; release 1.1 dropped 0.036% and 0.037% at 15.6 mW, and release 1.0 0.042% and 0.036% at 26.6 mW). The margin covers straps that land differently from the assumed ones and activity beyond the workload; neither was analysed. Release 2.0's drop will be measured by its whole sign-off.
+* The share is over ten times the drop that sign-off measured on the layout of release 1.2 (0.038% on VDD and 0.033% on VSS in run so13 at the workload's activity, 16.6 mW; release 1.1 dropped 0.036% and 0.037% at 15.6 mW, and release 1.0 0.042% and 0.036% at 26.6 mW). The margin covers straps that land differently from the assumed ones and activity beyond the workload; neither was analysed. Release 2.0 dropped 0.049% (so17), and release 2.1 0.056% at 120 MHz and 0.063% at 135 MHz (w120_g8, w135_g8).
 
 Electromigration
 ~~~~~~~~~~~~~~~~
@@ -410,8 +464,8 @@ A via array's current is shared evenly over its cuts.
 
 The SRAMs' Metal4 supply pins carry at most 3.5 uA (0.0006 of the limit).
 Release 1.0 (run em1 on f3, 26.6 mW) read 0.223 at worst, on a Metal1 rail span, and release 1.2 (run so13, 16.6 mW) 0.140, on a Metal1 rail span of VSS.
-Release 2.0's grid has not been checked yet, since the check runs on its whole sign-off.
-``make signoff`` runs the check on its own sign-off run, and ``make em-check EM_RUN=DIR`` runs it on any sign-off run that holds the IR analysis and the power of each instance.
+Release 2.0's grid read 0.139 of the limit at worst (so17), and no check of release 2.1's grid is recorded yet.
+``make signoff`` runs the check on its sign-off run at 135 MHz, whose workload draws the most current, and ``make em-check EM_RUN=DIR`` runs it on any sign-off run that holds the IR analysis and the power of each instance.
 The fast corner, temperatures above 105 °C (the slow corner is 125 °C), RMS and peak currents, and the signal nets were not checked.
 The chip's TopMetal2 straps and their vias onto the macro are the chip's to check.
 
@@ -497,6 +551,13 @@ Shift mode is timed from the netlist, the SPEF and the shift SDC.
 The platform's extraction rules hold one model, so the three SPEF files carry the same values.
 The SDC files state the port budgets against a register clock pin inside the macro, so they serve with the netlist and not with the timing models.
 
+The views are written at the core period that the flow sets (``CORE_PERIOD``), 7.407 ns from release 2.1, and the timing models are written under those functional constraints.
+Release 2.1's functional SDC therefore declares ``core_clk`` on ``clk`` at 7.407 ns and ``axi_clk`` at 14.814 ns, high from 0 to 7.407 ns, so that every rising edge of ``axi_clk`` falls on a rising edge of ``clk``.
+The uncertainties, derates and port budgets in it are in ns and are the same as at 120 MHz.
+The shift SDC declares both clocks at 40 ns, as before.
+A chip that runs release 2.1 at 120 MHz sets the two clocks to 8.333 and 16.666 ns (the bus clock falling at 8.333 ns) in place of the SDC's, and nothing else in the file depends on the period.
+Releases 1.0 to 2.0 wrote their views at 8.333 and 16.666 ns.
+
 The view check fails unless the abstract's OVERLAP shapes cover exactly the die less the keep-out, no shape of any layer lies inside the keep-out and none lies on TopMetal2.
 It also compares each file's pins with the layout's and reads every file back.
 On v21 it passed with 10 files and 248 pins.
@@ -564,7 +625,7 @@ It runs outside CI.
 * TopMetal2 straps 5 um wide run east to west over the whole die at the pitch above, VDD 25 um above the macro's bottom edge. Metal1 rails and TopMetal1 straps feed the chip's cells.
 * ``trial/chip_top.py`` writes the netlist from the abstract's pins and the model's clocks: a toggling flop drives each of the macro's 121 inputs, a flop loads each of its 123 outputs, and a buffer drives each clock pin.
 * The chip's cells are placed, then routed on Metal2 to Metal5 by global and detailed routing.
-* Each corner is timed in a session of its own with its models, ideal clocks, the macro's periods, uncertainties and derates, and ``test_mode`` and ``scan_en`` held low.
+* Each corner is timed in a session of its own with its models, ideal clocks, the macro's uncertainties and derates, and ``test_mode`` and ``scan_en`` held low. The core clock runs at ``CORE_PERIOD``, 7.407 ns from release 2.1, and the bus clock at exactly twice it. The trials of releases 1.0 to 2.0 below ran at 8.333 ns.
 
 The trial fails on a router error, on any routing violation, on a pin that is reached only through the macro's obstructions or not at all, on a negative slack and on an outside delay beyond its budget.
 ``make integration-trial-bad`` shows it failing on a copy of the abstract with the east pins moved 10 um inside and on flops clocked straight from the macro's clock net.
@@ -719,6 +780,7 @@ Not tried
 * a clock tree at the chip balanced to the macro's insertion delay, and the 300 ps pin skew between ``clk`` and ``axi_clk``;
 * shift mode at the chip, and the typical model;
 * scan patterns for release 2.0's chains;
+* release 2.1's views, their check and the trial on them, which have not run yet;
 * chip wiring across the keep-out, which the synthesizer's blockage closed in the trial;
 * the GDS, which the trial did not need: no DRC, LVS or antenna check of a chip top with the macro's layout in it;
 * the chip's IR drop. The macro's own drop at the trial's feed points is sign-off's figure under "Power", not a result of the trial.
