@@ -3,7 +3,7 @@ Tucana-DESP releases
 
 Tucana-DESP is released as a commit of this repository, from which ``make gds`` builds the layout in an empty build folder.
 We judge each release by ``make signoff`` from a fresh clone and by the sign-off's ``--release`` run in the same clone, and the release's record holds both.
-Release 1.0 is the only release signed off. Chip integration should take release 2.0 for the chip's next full-mask revision, and release 1.3 for a metal-only revision of a chip built on release 1.2's base (*Integration notes*, section Releases).
+Release 1.0 is the only release signed off. Chip integration should take release 2.1 for a core clock above 120 MHz or the chip's next full-mask revision, and release 1.3 for a metal-only revision of a chip built on release 1.2's base (*Integration notes*, section Releases).
 
 .. list-table::
    :header-rows: 1
@@ -15,6 +15,13 @@ Release 1.0 is the only release signed off. Chip integration should take release
      - Sign-off runs
      - Verdict
      - Record
+   * - 2.1
+     - the commit named in the README
+     - ``f9fe613``
+     - g7, rebuilt as g8 byte for byte, laid out from scratch at 135 MHz in release 2.0's outline and pin positions
+     - w120_g8 and w135_g8 on its layout, the fresh-clone runs not yet
+     - pending, with the mutant score open as in release 2.0
+     - g22_grade_closure
    * - 2.0
      - declared at the commit that records rel7, sources of ``3b16208``
      - ``f9fe613``
@@ -50,6 +57,131 @@ Release 1.0 is the only release signed off. Chip integration should take release
      - so8, rel2
      - signed off, ``SIGNOFF PASS`` in both
      - release_1_0
+
+Release 2.1
+-----------
+
+Release 2.1 is a speed grade of release 2.0.
+It has the same RTL (``f9fe613``), function, register map, ports, outline and pin positions, and is laid out from scratch for a core clock of 135 MHz (7.407 ns), with the bus clock at exactly twice that period (14.814 ns, 67.5 MHz).
+Its one layout goes through the whole sign-off at 135 MHz and at the specified 120 MHz, and scan shift stays at 25 MHz.
+Its build inputs are the sources, constraints and flow of the commit named in the README.
+
+Against release 2.0 only the constraints, the flow and the checks change (records g21_grade_baseline, g22_grade_closure and spk1_spare_leaves):
+
+* The functional constraints take the core period from ``CORE_PERIOD`` (8.333 ns when unset) and give ``axi_clk`` twice it. The flow sets 7.407 ns, so synthesis and the layout run at the grade. Sign-off times 120 MHz by default and the grade with ``-D grade=135``. Uncertainties, derates and port budgets stay in ns.
+* The pins stage places every signal pin at release 2.0's position, from ``flow/pin_positions.txt``, and the floorplan check fails on any pin whose position, layer or size differs. It holds the routed utilisation within 1 point of the outline's 52.1%, where it allowed 3 points of 52% before.
+* The placement repair rebuilds the register file's select nets as trees of ``sg13g2_buf_2`` leaves, in place of its own chains of up to seven buffers.
+* The clock tree stage aims the SRAM clocks 0.55 ns ahead of the registers' mean (0.4 ns before) and tries farther tree nets while none comes within 0.05 ns of the aim.
+* The clock tree stage may move a register to a neighbouring leaf within 0.03 ns to free a place for a spare flip-flop, and lists every leaf of spares alone with its reasons in ``reports/spare_leaves.rpt``.
+* ``make signoff`` runs the whole sign-off at 120 MHz and at 135 MHz, with the power report of each run, and the integration trial times the chip top at ``CORE_PERIOD``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What ran
+     - Result
+   * - g21
+     - release 2.0's layout n2 timed at 135 and 130 MHz with sign-off's extraction, by unit, class and SRAM
+     - +0.112 ns at 135 MHz and +0.397 ns at 130 MHz, limited by two select bits of the register file and the SRAM reads
+   * - g22
+     - layouts g1 to g7 from scratch at 135 MHz, one change at a time, timed by sign-off at 135 MHz
+     - g7 is the release layout: +0.444 ns setup, +0.075 ns hold, 847,824 um² of function area
+   * - spk1
+     - spare flip-flops moved onto register leaves at 135 MHz (layouts spk0 and spk1)
+     - 82 of 136 spares on register leaves against 77, 24 leaves of spares alone against 26, and no saving in clock power
+   * - w120_g8, w135_g8
+     - the whole sign-off of layout g8, the flow after spk1, whose routed DEF is g7's byte for byte, at 120 and at 135 MHz
+     - ``SIGNOFF FAIL`` in both, with 28 checks passed. Only the record check failed, since the record holds release 2.0's figures, and the mutant score is open on its pending row
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - 120 MHz (w120_g8)
+     - 135 MHz (w135_g8)
+     - Release 2.0 (so17)
+   * - Setup, slow corner
+     - 0 ns
+     - +0.899 ns, the raw resets' 2 ns bound
+     - +0.444 ns, the snapshot memory's read
+     - +0.903 ns
+   * - Hold, fast corner
+     - 0 ns
+     - +0.075 ns
+     - +0.075 ns
+     - +0.076 ns
+   * - Scan shift setup, 25 MHz
+     - 0 ns
+     - +26.03 ns
+     - +26.03 ns
+     - +26.01 ns
+   * - Power on the workload, typical corner
+     - at most 20.0 mW
+     - 17.46 mW
+     - 19.64 mW
+     - 16.49 mW
+   * - Static IR drop
+     - 0.5%, the macro's share
+     - 0.056%
+     - 0.063%
+     - 0.049%
+   * - Function area
+     - at most 856,000 um²
+     - 847,824 um²
+     - same layout
+     - 839,753 um²
+   * - Standard cells, area
+     - -
+     - 47,541, 870,609 um²
+     - same layout
+     - 47,062, 861,878 um²
+   * - Utilisation of the core less keep-out
+     - within 1 point of the outline's 52.1% (floorplan check)
+     - 52.4%
+     - same layout
+     - 52.1%
+   * - Spare cells
+     - at most 3.0%
+     - 138 groups, 2.62%
+     - same layout
+     - 134 groups, 2.57%
+   * - Mutants caught, all and control
+     - 26 of 30, 14 of 20
+     - 25 of 30, 19 of 20
+     - 25 of 30, 19 of 20
+     - 25 of 30, 19 of 20
+
+The die is release 2.0's, 1,954.56 x 1,500.66 um.
+At 135 MHz the worst path of each class is the SRAM reads at +0.442 ns (snapshot) to +0.507 ns, the integrator loop at +0.572 ns, the ``cmd0_ready`` input at +0.666 ns, the discriminator at +0.849 ns, the outputs at +0.984 ns, core to bus at +3.503 ns and bus to core at +2.822 ns (w135_g8).
+At 120 MHz the worst path is the raw resets' bound, which does not scale with the period.
+
+To build release 2.1 again, check out the commit named in the README in a fresh clone and run, with an empty build folder:
+
+.. code-block:: sh
+
+   make gds                                            # synthesis and layout at CORE_PERIOD = 7.407
+   signoff run signoff/tucana_desp.toml                # whole sign-off at 120 MHz
+   signoff run signoff/tucana_desp.toml -D grade=135   # the same at 135 MHz, in build/signoff/tucana_desp-135
+   make signoff                                        # all of the above with the views and own checks
+
+Layout g8 gave g7's routed DEF byte for byte (sha256 ``9c01cd271281e44a...``), so the flow gives the release layout again from scratch.
+
+Closed in release 2.1:
+
+* the grade closed at 135 MHz on sign-off's timing, with no endpoint within 0.2 ns of failing (record g22_grade_closure);
+* the function area below its bound of 856,000 um², though 8,071 um² above release 2.0's, with select trees of ``sg13g2_buf_2`` rather than ``sg13g2_buf_4``, which took 5,500 um² more;
+* the pins at release 2.0's exact positions, held by the floorplan check, so that a chip floorplanned for release 2.0 takes release 2.1 without a change;
+* ``make signoff`` extended to the whole sign-off at both frequencies, with the power report of each run.
+
+Open at release 2.1:
+
+* the mutant score, as in release 2.0, on the same pending row;
+* the record of figures, which still holds release 2.0's, and the fresh-clone runs of ``make signoff`` and ``--release`` that record release 2.1's;
+* the clock tree takes 6.61 mW at 120 MHz (w120_g8) against 5.97 mW in layout g1, with 1,371 leaf buffers against 1,259 to 1,292 in the other layouts, because the tree builder's clustering varies with the placement;
+* 21 leaves drive spare flip-flops alone, each because no free-running register leaf lies within 150 um, which only a change to the spare plan or to the reach rule can help;
+* the views of release 2.1, their check and the integration trial on them.
 
 Release 2.0
 -----------
@@ -416,6 +548,7 @@ Each earlier release is built again from its commit in a worktree of a full clon
    make -C ../tucana-1.3 gds                         # make signoff for the whole sign-off as well
    sha256sum ../tucana-1.3/build/layout/tucana_desp.def
 
+Release 2.0 is built the same way from ``3b16208``, as so17 did in a fresh clone.
 Release 1.3's ``make gds`` builds release 1.2's layout from the clone's history first, so it needs a full clone, not a shallow one.
 Runs rb10w to rb13w built all four this way at release 2.0 and gave each release's recorded routed DEF byte for byte, in 1.9 to 2.4 minutes each (record rb20_release_build).
 Earlier, run rb11 built ``45c1dc6`` to GDS in 2.2 minutes and gave so11's routed DEF byte for byte, run rb10 built ``389f173`` in 1.9 minutes and gave the routed DEF of release 1.0's sign-off build, and after release 1.3's changes runs rb10x and rb11x gave the same routed DEFs (record release_1_3).
