@@ -5,6 +5,11 @@ The Makefile in the repository's root builds the macro from its RTL, lays it out
 Every output goes to ``build/``, which may be a link to a cache folder, and each stage is redone only when the content of its inputs changes.
 The tools that each step runs are listed in *Tools*, section Steps.
 
+The core period is the setting ``CORE_PERIOD``, 7.407 ns (135 MHz) in ``flow/settings.mk``, and the functional constraints give ``axi_clk`` twice it.
+Synthesis, the layout stages, the views, the worst paths and the integration trial all work at it, and synthesis and every layout stage are redone when it changes.
+The constraints fall back to the specified 8.333 ns when it is not set.
+Sign-off takes the period from its own grade option instead (``-D grade=``, 120 MHz by default), so the one layout goes through sign-off at both frequencies.
+
 Targets
 -------
 
@@ -16,11 +21,11 @@ Targets
    * - ``make ci``
      - The test command: sign-off's lock, design, bench, coverage and mutant checks on this commit's RTL, beside the rest; the release's layout from scratch to GDS with its area report, floorplan check and picture, the outline derivation's bad case, equivalence of the routed netlist with the RTL, the spare check, the survivor-12 and code-window proofs, sign-off's early checks on the placed DEF and the project's own checks, each with its bad cases; then the metal-only ECO trial on the release layout, with its generated lists checked, the spare check of its list and sign-off's frozen comparison, each also seen failing. The last line counts passed and failed steps. The mutant score stands on the pending list (*Tucana-DESP releases*, section Release 2.0), so the function step passes with it open.
    * - ``make synth``
-     - Synthesis at the slow corner, with cell counts by unit in ``build/synth/units.rpt``
+     - Synthesis at the slow corner and the core period ``CORE_PERIOD``, with cell counts by unit in ``build/synth/units.rpt``
    * - ``make layout``
      - Floorplan and placement in ``build/layout/``, with reports, the floorplan check (outline, utilisation, keep-out, macros, pin edges, order and positions, scan) and its bad cases, and the picture. One bad case copies a routed DEF (``ROUTED_BAD_LAYOUT``, by default the release's), so the release layout is routed first. ``LAYOUT_DIR=build/exp/NAME`` builds in another folder
    * - ``make gds``
-     - Release 2.0's layout in ``build/layout/`` from this commit's sources: synthesis, stages 1_floorplan to 14_eco and the GDS, in about two minutes
+     - Release 2.1's layout in ``build/layout/`` from this commit's sources, at ``CORE_PERIOD``: synthesis, stages 1_floorplan to 14_eco and the GDS, in about two minutes
    * - ``make area-report area-report-bad``
      - A layout folder's standard-cell area by unit and what the layout adds by cause and stage, with the function area (``AREA_LAYOUT_DIR``, by default the release's), then the report seen failing without a stage
    * - ``make outline outline-bad``
@@ -30,7 +35,7 @@ Targets
    * - ``make eco-frozen eco-frozen-bad``
      - Sign-off's frozen comparison of the trial ECO with the release layout, then the same seen failing on a copy with one cell moved
    * - ``make signoff``
-     - From a clean checkout: synthesis of this commit's RTL, the release layout with its GDS and views, the whole sign-off run and the project's own checks (scan shift, reset, floorplan and utilisation, spare cells, SRAM read registers, MAC write targets, the survivor-12 proof and its equivalence check, the code-window proof, views, worst paths, supply current density, power by group), ending with one line that counts them; outside CI
+     - From a clean checkout: synthesis of this commit's RTL, the release layout with its GDS and views, the whole sign-off at 120 MHz (``build/signoff/make_signoff``) and at 135 MHz (``build/signoff/make_signoff_135``), and the project's own checks (scan shift, reset, floorplan and utilisation, spare cells, SRAM read registers, MAC write targets, the survivor-12 proof and its equivalence check, the code-window proof, views, worst paths with sign-off's cell library, supply current density on the 135 MHz run, power by group of each run), ending with one line that counts them; outside CI
    * - ``make views``
      - LEF, timing models, netlist, parasitics and constraints for chip integration in ``build/views/``
    * - ``make views-check views-check-bad``
@@ -62,7 +67,9 @@ Targets
    * - ``make bench-sim BENCH_TEST=normal``
      - One testbench run in the four-state simulator
    * - ``signoff run signoff/tucana_desp.toml``
-     - The whole sign-off
+     - The whole sign-off at 120 MHz, in ``build/signoff/tucana_desp``
+   * - ``signoff run signoff/tucana_desp.toml -D grade=135``
+     - The whole sign-off at the 135 MHz grade, in ``build/signoff/tucana_desp-135``. ``-D grade=130`` is a trial point for timing only
    * - ``signoff run signoff/tucana_desp_eco.toml -D layout=ECO_DIR -D base=ECO_BASE``
      - Sign-off of a metal-only ECO, held to its base layout
 
