@@ -514,7 +514,8 @@ Speed grades
 
 The specified core clock is 120 MHz.
 Release 2.1 adds a grade of 135 MHz, with ``core_clk`` at 7.407 ns and ``axi_clk`` at exactly twice that, 14.814 ns (67.5 MHz).
-It has release 2.0's RTL, function, register map, outline and pin positions, and one layout, which is laid out at 135 MHz and goes through the whole sign-off at 135 MHz and at 120 MHz.
+It has release 2.0's RTL, function, register map, outline and pin positions.
+Its one layout is made at 135 MHz and goes through the whole sign-off at 135 MHz and at 120 MHz.
 A chip can therefore run it at either frequency.
 Scan shift stays at 25 MHz.
 
@@ -827,9 +828,9 @@ Outputs are left open.
 A fix takes a spare's pins off the tie nets and wires them to its own nets.
 
 In layout spc2 the cover took 133 groups of 1,463 cells, 21,960 um² and 2.55% of the routed standard-cell area, and all 133 can be used alone (record spc2_spare_plan).
-Release 2.1's layout takes 138 groups, 2.62% of the standard-cell area (run w120_g8).
 The worst register is 141.7 um from its nearest whole group.
 With release 1.2's plan the same netlist took 72 groups (1.80%), of which 26 could be used alone.
+Release 2.1's layout takes 138 groups, 2.62% of the standard-cell area (run w120_g8).
 
 Clock of the spare flip-flops
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
