@@ -2,12 +2,14 @@
 # An edit list applied to the routed database of a release, for example
 #   make metal-eco ECO_BASE=build/layout ECO_EDITS=eco/fix.txt ECO_DIR=build/eco/fix
 # Only the spare cells and the nets that the list names change. The base
-# folder is read, never written.
+# folder is read, never written. On release 2.1's base the result is judged at
+# both speed grades, 135 and 120 MHz, by make eco-timing (section TIMING AT
+# BOTH GRADES), and the stage's own report times it at CORE_PERIOD alone.
 ECO_BASE ?= $(LAYOUT_DIR)
 ECO_EDITS ?=
 ECO_DIR ?= $(BUILD)/eco/$(basename $(notdir $(ECO_EDITS)))
 ECO_DB = $(ECO_DIR)/$(DESIGN_NAME)
-ifneq ($(filter metal-eco% eco-frozen%,$(MAKECMDGOALS)),)
+ifneq ($(filter metal-eco% eco-frozen% eco-timing%,$(MAKECMDGOALS)),)
 ifeq ($(ECO_EDITS),)
 $(error METAL ECO FAIL: no edit list, give ECO_EDITS)
 endif
@@ -157,6 +159,31 @@ eco-frozen-bad: $(ECO_DB).gds tests/eco/move_cell.tcl tests/eco/frozen_moved.py
 	@python3 tests/eco/frozen_moved.py $(ECO_FROZEN_OUT)_bad/report.json '$(ECO_BAD_CELL)' \
 	  || { echo "ECO FROZEN BAD FAIL: the comparison failed for another reason"; exit 1; }
 	@echo 'ECO FROZEN BAD PASS: the comparison failed on $(ECO_BAD_CELL) moved'
+
+# TIMING AT BOTH GRADES
+# The stage itself times the change at CORE_PERIOD alone, the 135 MHz grade,
+# with the router's extraction. Release 2.1 is sold at 135 MHz and specified at
+# 120 MHz, so sign-off's timing judges the routed ECO at each grade in a run of
+# its own, and both runs must end PARTIAL with every check of the group passed.
+# The two run side by side, each on ECO_TIMING_JOBS cores.
+ECO_GRADES = 135 120
+ECO_TIMING_CHECKS = parasitics corners slack clocks electrical sdc constrained exceptions
+ECO_TIMING_JOBS ?= 2
+ECO_TIMING_OUT = $(BUILD_DIR)/signoff/timing_$(notdir $(ECO_DIR))
+eco_timing_run = signoff run signoff/tucana_desp_eco.toml -D layout=$(ECO_DIR) -D base=$(ECO_BASE) -D edits=$(ECO_FROZEN) \
+  -D grade=$(1) --only timing -j $(ECO_TIMING_JOBS) --out $(ECO_TIMING_OUT)_$(1)
+
+.PHONY: eco-timing
+
+eco-timing: $(ECO_DB).gds scripts/eco_timing.py
+	@test -f "$(ECO_FROZEN)" || { echo "ECO TIMING FAIL: no exceptions '$(ECO_FROZEN)' for $(ECO_EDITS), give ECO_FROZEN"; exit 1; }
+	@rm -f $(addprefix $(ECO_DIR)/logs/timing_,$(addsuffix .log,$(ECO_GRADES)))
+	@echo "eco timing: $(ECO_DIR) on $(ECO_BASE) at grades $(ECO_GRADES)"
+	@$(foreach grade,$(ECO_GRADES),$(call eco_timing_run,$(grade)) > $(ECO_DIR)/logs/timing_$(grade).log 2>&1 &) wait
+	@status=0; for grade in $(ECO_GRADES); do \
+	  python3 scripts/eco_timing.py --grade $$grade --log $(ECO_DIR)/logs/timing_$$grade.log \
+	    --report $(ECO_TIMING_OUT)_$$grade/report.json --checks '$(ECO_TIMING_CHECKS)' || status=1; \
+	done; exit $$status
 
 # Routed picture with the spare groups that the edit list uses
 $(ECO_DIR)/routed.png: $(ECO_DB).gds $(ECO_EDITS) $(FLOW_DIR)/picture_routed.py

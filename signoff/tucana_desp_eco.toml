@@ -3,6 +3,10 @@
 # $base. The cells that its edit list changes are excepted in the file that
 # $edits names, which each edit list has beside it. make eco-frozen runs
 #   signoff run signoff/tucana_desp_eco.toml -D layout=ECO_DIR -D base=ECO_BASE -D edits=FROZEN.toml --only frozen
+# On release 2.1's base an ECO must meet both speed grades, so make eco-timing
+# runs the timing group twice, with -D grade=135 and -D grade=120 each in its
+# own --out, and fails unless both runs end PARTIAL with every check passed.
+# Without -D grade a run times the specified 120 MHz alone.
 include = ["signoff/tucana_desp.toml", "$edits"]
 
 [vars]
