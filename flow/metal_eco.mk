@@ -173,7 +173,7 @@ ECO_TIMING_OUT = $(BUILD_DIR)/signoff/timing_$(notdir $(ECO_DIR))
 eco_timing_run = signoff run signoff/tucana_desp_eco.toml -D layout=$(ECO_DIR) -D base=$(ECO_BASE) -D edits=$(ECO_FROZEN) \
   -D grade=$(1) --only timing -j $(ECO_TIMING_JOBS) --out $(ECO_TIMING_OUT)_$(1)
 
-.PHONY: eco-timing
+.PHONY: eco-timing eco-timing-bad
 
 eco-timing: $(ECO_DB).gds scripts/eco_timing.py
 	@test -f "$(ECO_FROZEN)" || { echo "ECO TIMING FAIL: no exceptions '$(ECO_FROZEN)' for $(ECO_EDITS), give ECO_FROZEN"; exit 1; }
@@ -184,6 +184,34 @@ eco-timing: $(ECO_DB).gds scripts/eco_timing.py
 	  python3 scripts/eco_timing.py --grade $$grade --log $(ECO_DIR)/logs/timing_$$grade.log \
 	    --report $(ECO_TIMING_OUT)_$$grade/report.json --checks '$(ECO_TIMING_CHECKS)' || status=1; \
 	done; exit $$status
+
+# The same must fail at 135 MHz on the trial with a chain of inverter pairs
+# added in front of a pin of its worst setup path, on setup into that path's
+# endpoint. The chain is sized from the path's slack in the trial, which must
+# not be negative, and the 120 MHz run is shown but not judged.
+ECO_SLOW_DIR = $(ECO_DIR)/slow_path
+ECO_SLOW_LISTS = $(ECO_DIR)/slow_lists
+ECO_SLOW_SETTINGS = ECO_BASE=$(ECO_BASE) ECO_EDITS=$(ECO_SLOW_LISTS)/slow_edits.txt ECO_DIR=$(ECO_SLOW_DIR)
+
+eco-timing-bad: PNR_THREADS = 4
+eco-timing-bad: $(ECO_DB).gds scripts/eco_slow_path.tcl scripts/eco_slow_path.py scripts/eco_timing.py
+	@test -f "$(ECO_FROZEN)" || { echo "ECO TIMING FAIL: no exceptions '$(ECO_FROZEN)' for $(ECO_EDITS), give ECO_FROZEN"; exit 1; }
+	@rm -rf $(ECO_SLOW_LISTS) && mkdir -p $(ECO_SLOW_LISTS)
+	@INPUT_DB=$(ECO_DB).odb ECO_SPEF=$(ECO_DB).spef SLOW_PATH_COUNT=100 SLOW_PATH_OUT=$(ECO_SLOW_LISTS)/points.txt \
+	  $(PNR) scripts/eco_slow_path.tcl > $(ECO_SLOW_LISTS)/points.log 2>&1 || { tail -n 5 $(ECO_SLOW_LISTS)/points.log; exit 1; }
+	@grep "^slow path:" $(ECO_SLOW_LISTS)/points.log
+	@openroad -python -exit -threads 1 scripts/eco_slow_path.py $(ECO_DB).def $(ECO_SLOW_LISTS)/points.txt \
+	  $(ECO_EDITS) $(ECO_FROZEN) $(ECO_SLOW_LISTS) > $(ECO_SLOW_LISTS)/write.log 2>&1; \
+	status=$$?; grep -E "^(slow path|ECO SLOW PATH)" $(ECO_SLOW_LISTS)/write.log; \
+	[ $$status -eq 0 ] || { grep -q "^ECO SLOW PATH FAIL" $(ECO_SLOW_LISTS)/write.log || tail -n 5 $(ECO_SLOW_LISTS)/write.log; exit 1; }
+	$(MAKE) --no-print-directory metal-eco $(ECO_SLOW_SETTINGS)
+	@if $(MAKE) --no-print-directory eco-timing $(ECO_SLOW_SETTINGS) > $(ECO_SLOW_LISTS)/timing.log 2>&1; then \
+	  cat $(ECO_SLOW_LISTS)/timing.log; echo "ECO TIMING BAD FAIL: both grades passed the slow path"; exit 1; fi
+	@grep "^ECO TIMING" $(ECO_SLOW_LISTS)/timing.log
+	@endpoint=$$(cat $(ECO_SLOW_LISTS)/endpoint.txt); \
+	grep "^ECO TIMING FAIL: grade 135: slack setup/func/slow" $(ECO_SLOW_LISTS)/timing.log | grep -qF " to $$endpoint" \
+	  || { echo "ECO TIMING BAD FAIL: the 135 MHz run did not fail on setup into $$endpoint"; exit 1; }
+	@echo "ECO TIMING BAD PASS: the 135 MHz run failed on setup into $$(cat $(ECO_SLOW_LISTS)/endpoint.txt)"
 
 # Routed picture with the spare groups that the edit list uses
 $(ECO_DIR)/routed.png: $(ECO_DB).gds $(ECO_EDITS) $(FLOW_DIR)/picture_routed.py
