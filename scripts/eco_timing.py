@@ -77,7 +77,7 @@ def main():
             print(f"ECO TIMING FAIL: {label}: {fault}")
         print(f"ECO TIMING FAIL: {label}: {run_text}")
         return 1
-    print(f"ECO TIMING PASS: {label}: {run_text}, {len(arguments.checks.split())} checks passed")
+    print(f"ECO TIMING PASS: {label}: {run_text}, checks passed: {arguments.checks}")
     return 0
 
 
