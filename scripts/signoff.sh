@@ -60,6 +60,13 @@ step worst_paths make worst-paths PARASITICS_DIR="$out/parasitics"
 step em_check make em-check EM_RUN="$out"
 step power_report make power-report POWER_RUN="$out"
 
+# METAL-ONLY ECO AT BOTH GRADES
+# The trial's edit list on the release layout, timed by sign-off at 135 and
+# 120 MHz after the whole run, so that no two runs overlap
+trial=(ECO_BASE=build/layout ECO_EDITS=tests/eco/trial_edits.txt ECO_DIR=build/eco/trial)
+step eco_trial make metal-eco "${trial[@]}"
+step eco_timing make eco-timing "${trial[@]}"
+
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done
