@@ -29,8 +29,10 @@ Targets
      - The metal-only ECO trial's edit list, frozen exceptions and fault lists written for the release layout into ``tests/eco``, and the committed copies compared with fresh ones; ``-bad`` shows the comparison failing
    * - ``make eco-frozen eco-frozen-bad``
      - Sign-off's frozen comparison of the trial ECO with the release layout, then the same seen failing on a copy with one cell moved
+   * - ``make eco-timing eco-timing-bad``
+     - Sign-off's timing of the trial ECO at the 135 and 120 MHz grades (section Metal-only ECOs), then the same seen failing at 135 MHz on the trial with a chain of spare inverter pairs added on its worst setup path; outside CI
    * - ``make signoff``
-     - From a clean checkout: synthesis of this commit's RTL, the release layout with its GDS and views, the whole sign-off run and the project's own checks (scan shift, reset, floorplan and utilisation, spare cells, SRAM read registers, MAC write targets, the survivor-12 proof and its equivalence check, the code-window proof, views, worst paths, supply current density, power by group), ending with one line that counts them; outside CI
+     - From a clean checkout: synthesis of this commit's RTL, the release layout with its GDS and views, the whole sign-off run and the project's own checks (scan shift, reset, floorplan and utilisation, spare cells, SRAM read registers, MAC write targets, the survivor-12 proof and its equivalence check, the code-window proof, views, worst paths, supply current density, power by group) and the trial ECO on the release layout timed at both speed grades, ending with one line that counts them; outside CI
    * - ``make views``
      - LEF, timing models, netlist, parasitics and constraints for chip integration in ``build/views/``
    * - ``make views-check views-check-bad``
@@ -94,6 +96,12 @@ The stage stops before it changes anything on an unknown line, a name that match
 It also stops where a net that it touched is left with a load but no driver, or with two drivers.
 ``eco_check.rpt`` compares the result's DEF with the base's, and the stage fails on any cell added, removed, resized or moved (fill included), on a changed die, port or supply net, and on any violation that the router leaves.
 The sign-off configuration ``signoff/tucana_desp_eco.toml`` holds the result to the base's DEF in its ``[frozen]`` section, and its ``except`` list names the cells that the edit list changes, so each ECO writes its own.
+The stage's own report times the result at ``CORE_PERIOD`` alone, 7.407 ns for release 2.1, with the router's extraction.
+Release 2.1 is sold at 135 MHz and specified at 120 MHz, so ``make eco-timing`` runs sign-off's timing group on the result once for each grade, with ``-D grade=135`` and ``-D grade=120`` and each in its own folder under ``build/signoff``.
+It passes only when both runs end ``SIGNOFF PARTIAL`` with every timing check passed, the 135 MHz run is named ``tucana_desp-135`` and each run's ``period_ns`` is its grade's.
+The two runs go side by side on two cores each (``ECO_TIMING_JOBS``).
+``make eco-timing-bad`` adds to the trial a chain of inverter pairs from the nearest whole spare groups, in front of a pin on the trial's worst setup path, sized from that path's slack to miss 135 MHz.
+It passes when the 135 MHz run fails on setup into that path's endpoint, and the 120 MHz run is shown but not judged.
 The stage's trial on sp1 is record e1_metal_eco, and on release 2.0 the generated trial of record rb20_release_build, which CI runs again on the release layout.
 
 The spare-cell check reads the same list, as in ``make spare-check SPARE_LAYOUT=ECO_DIR/tucana_desp.def SPARE_EDITS=FILE``.
