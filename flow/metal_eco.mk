@@ -2,12 +2,14 @@
 # An edit list applied to the routed database of a release, for example
 #   make metal-eco ECO_BASE=build/layout ECO_EDITS=eco/fix.txt ECO_DIR=build/eco/fix
 # Only the spare cells and the nets that the list names change. The base
-# folder is read, never written.
+# folder is read, never written. On release 2.1's base the result is judged at
+# both speed grades, 135 and 120 MHz, by make eco-timing (section TIMING AT
+# BOTH GRADES), and the stage's own report times it at CORE_PERIOD alone.
 ECO_BASE ?= $(LAYOUT_DIR)
 ECO_EDITS ?=
 ECO_DIR ?= $(BUILD)/eco/$(basename $(notdir $(ECO_EDITS)))
 ECO_DB = $(ECO_DIR)/$(DESIGN_NAME)
-ifneq ($(filter metal-eco% eco-frozen%,$(MAKECMDGOALS)),)
+ifneq ($(filter metal-eco% eco-frozen% eco-timing%,$(MAKECMDGOALS)),)
 ifeq ($(ECO_EDITS),)
 $(error METAL ECO FAIL: no edit list, give ECO_EDITS)
 endif
@@ -157,6 +159,59 @@ eco-frozen-bad: $(ECO_DB).gds tests/eco/move_cell.tcl tests/eco/frozen_moved.py
 	@python3 tests/eco/frozen_moved.py $(ECO_FROZEN_OUT)_bad/report.json '$(ECO_BAD_CELL)' \
 	  || { echo "ECO FROZEN BAD FAIL: the comparison failed for another reason"; exit 1; }
 	@echo 'ECO FROZEN BAD PASS: the comparison failed on $(ECO_BAD_CELL) moved'
+
+# TIMING AT BOTH GRADES
+# The stage itself times the change at CORE_PERIOD alone, the 135 MHz grade,
+# with the router's extraction. Release 2.1 is sold at 135 MHz and specified at
+# 120 MHz, so sign-off's timing judges the routed ECO at each grade in a run of
+# its own, and both runs must end PARTIAL with every check of the group passed.
+# The two run side by side, each on ECO_TIMING_JOBS cores.
+ECO_GRADES = 135 120
+ECO_TIMING_CHECKS = parasitics corners slack clocks electrical sdc constrained exceptions
+ECO_TIMING_JOBS ?= 2
+ECO_TIMING_OUT = $(BUILD_DIR)/signoff/timing_$(notdir $(ECO_DIR))
+eco_timing_run = signoff run signoff/tucana_desp_eco.toml -D layout=$(ECO_DIR) -D base=$(ECO_BASE) -D edits=$(ECO_FROZEN) \
+  -D grade=$(1) --only timing -j $(ECO_TIMING_JOBS) --out $(ECO_TIMING_OUT)_$(1)
+
+.PHONY: eco-timing eco-timing-bad
+
+eco-timing: $(ECO_DB).gds scripts/eco_timing.py
+	@test -f "$(ECO_FROZEN)" || { echo "ECO TIMING FAIL: no exceptions '$(ECO_FROZEN)' for $(ECO_EDITS), give ECO_FROZEN"; exit 1; }
+	@rm -f $(addprefix $(ECO_DIR)/logs/timing_,$(addsuffix .log,$(ECO_GRADES)))
+	@echo "eco timing: $(ECO_DIR) on $(ECO_BASE) at grades $(ECO_GRADES)"
+	@$(foreach grade,$(ECO_GRADES),$(call eco_timing_run,$(grade)) > $(ECO_DIR)/logs/timing_$(grade).log 2>&1 &) wait
+	@status=0; for grade in $(ECO_GRADES); do \
+	  python3 scripts/eco_timing.py --grade $$grade --log $(ECO_DIR)/logs/timing_$$grade.log \
+	    --report $(ECO_TIMING_OUT)_$$grade/report.json --checks '$(ECO_TIMING_CHECKS)' || status=1; \
+	done; exit $$status
+
+# The same must fail at 135 MHz on the trial with a chain of inverter pairs
+# added in front of a pin of its worst setup path, on setup into that path's
+# endpoint. The chain is sized from the path's slack in the trial, which must
+# not be negative, and the 120 MHz run is shown but not judged.
+ECO_SLOW_DIR = $(ECO_DIR)/slow_path
+ECO_SLOW_LISTS = $(ECO_DIR)/slow_lists
+ECO_SLOW_SETTINGS = ECO_BASE=$(ECO_BASE) ECO_EDITS=$(ECO_SLOW_LISTS)/slow_edits.txt ECO_DIR=$(ECO_SLOW_DIR)
+
+eco-timing-bad: PNR_THREADS = 4
+eco-timing-bad: $(ECO_DB).gds scripts/eco_slow_path.tcl scripts/eco_slow_path.py scripts/eco_timing.py
+	@test -f "$(ECO_FROZEN)" || { echo "ECO TIMING FAIL: no exceptions '$(ECO_FROZEN)' for $(ECO_EDITS), give ECO_FROZEN"; exit 1; }
+	@rm -rf $(ECO_SLOW_LISTS) && mkdir -p $(ECO_SLOW_LISTS)
+	@INPUT_DB=$(ECO_DB).odb ECO_SPEF=$(ECO_DB).spef SLOW_PATH_COUNT=100 SLOW_PATH_OUT=$(ECO_SLOW_LISTS)/points.txt \
+	  $(PNR) scripts/eco_slow_path.tcl > $(ECO_SLOW_LISTS)/points.log 2>&1 || { tail -n 5 $(ECO_SLOW_LISTS)/points.log; exit 1; }
+	@grep "^slow path:" $(ECO_SLOW_LISTS)/points.log
+	@openroad -python -exit -threads 1 scripts/eco_slow_path.py $(ECO_DB).def $(ECO_SLOW_LISTS)/points.txt \
+	  $(ECO_EDITS) $(ECO_FROZEN) $(ECO_SLOW_LISTS) > $(ECO_SLOW_LISTS)/write.log 2>&1; \
+	status=$$?; grep -E "^(slow path|ECO SLOW PATH)" $(ECO_SLOW_LISTS)/write.log; \
+	[ $$status -eq 0 ] || { grep -q "^ECO SLOW PATH FAIL" $(ECO_SLOW_LISTS)/write.log || tail -n 5 $(ECO_SLOW_LISTS)/write.log; exit 1; }
+	$(MAKE) --no-print-directory metal-eco $(ECO_SLOW_SETTINGS)
+	@if $(MAKE) --no-print-directory eco-timing $(ECO_SLOW_SETTINGS) > $(ECO_SLOW_LISTS)/timing.log 2>&1; then \
+	  cat $(ECO_SLOW_LISTS)/timing.log; echo "ECO TIMING BAD FAIL: both grades passed the slow path"; exit 1; fi
+	@grep "^ECO TIMING" $(ECO_SLOW_LISTS)/timing.log
+	@endpoint=$$(cat $(ECO_SLOW_LISTS)/endpoint.txt); \
+	grep "^ECO TIMING FAIL: grade 135: slack setup/func/slow" $(ECO_SLOW_LISTS)/timing.log | grep -qF " to $$endpoint" \
+	  || { echo "ECO TIMING BAD FAIL: the 135 MHz run did not fail on setup into $$endpoint"; exit 1; }
+	@echo "ECO TIMING BAD PASS: the 135 MHz run failed on setup into $$(cat $(ECO_SLOW_LISTS)/endpoint.txt)"
 
 # Routed picture with the spare groups that the edit list uses
 $(ECO_DIR)/routed.png: $(ECO_DB).gds $(ECO_EDITS) $(FLOW_DIR)/picture_routed.py
