@@ -22,7 +22,7 @@ All signals are active high unless the name ends in ``_n``.
    * - ``clk``
      - in
      - 1
-     - Core clock, 120 MHz (``core_clk``)
+     - Core clock, 120 MHz, or up to 135 MHz in the speed grade of release 2.1 (``core_clk``)
    * - ``rst_n``
      - in
      - 1
@@ -58,7 +58,7 @@ All signals are active high unless the name ends in ``_n``.
    * - ``axi_clk``
      - in
      - 1
-     - Bus clock, 60 MHz, rising edges on every other rising edge of ``clk``
+     - Bus clock, half the core clock (60 MHz, or 67.5 MHz in the speed grade), rising edges on every other rising edge of ``clk``
    * - ``axi_rst_n``
      - in
      - 1

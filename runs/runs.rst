@@ -1513,3 +1513,135 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - -
      - -
      - :doc:`release_2_0`
+   * - g135_n2, g130_n2, g120_n2
+     - ``4e980a9`` on layout n2
+     - sign-off timing of release 2.0's layout at 135, 130 and 120 MHz: every check passed; no endpoint fails at 135 MHz
+     - 47,062
+     - +0.112 / +0.397 / +0.903
+     - 0.00
+     - +0.076
+     - -
+     - -
+     - 861,878
+     - :doc:`g21_grade_baseline`
+   * - g2
+     - ``4e980a9``, 2.0's netlist
+     - layout from scratch at 135 MHz, sign-off timing t135_g2
+     - -
+     - +0.342
+     - 0.00
+     - +0.059
+     - 0
+     - 0
+     - -
+     - :doc:`g22_grade_closure`
+   * - g1
+     - ``4e980a9``, synthesis at 135 MHz
+     - layout from scratch, sign-off timing t135_g1 and power p135_g1 / p120_g1 (18.89 / 16.79 mW)
+     - -
+     - +0.378
+     - 0.00
+     - +0.078
+     - 0
+     - 0
+     - 866,688
+     - :doc:`g22_grade_closure`
+   * - g3
+     - ``974953d``
+     - g1 with select trees of sg13g2_buf_4, sign-off timing t135_g3
+     - -
+     - +0.327
+     - 0.00
+     - +0.074
+     - 0
+     - 0
+     - 871,603
+     - :doc:`g22_grade_closure`
+   * - g4
+     - ``974953d``, SRAM clock aim 0.55 ns
+     - sign-off timing t135_g4
+     - -
+     - +0.500
+     - 0.00
+     - +0.065
+     - 0
+     - 0
+     - -
+     - :doc:`g22_grade_closure`
+   * - g5
+     - ``974953d``, aim 0.55 ns, sg13g2_buf_2 select trees
+     - sign-off timing t135_g5
+     - -
+     - +0.429
+     - 0.00
+     - +0.080
+     - 0
+     - 0
+     - -
+     - :doc:`g22_grade_closure`
+   * - g6
+     - ``4774d6f``, aim 0.55 ns, no select trees
+     - sign-off timing t135_g6
+     - -
+     - +0.536
+     - 0.00
+     - +0.075
+     - 0
+     - 0
+     - -
+     - :doc:`g22_grade_closure`
+   * - g7, g8
+     - ``8fd1328`` and ``15267de``
+     - release 2.1's layout; g8 after the spare-leaf moves gave g7's DEF byte for byte; sign-off timing t135_g7 and t120_g7 (+0.899 ns at 120 MHz)
+     - 47,541
+     - +0.444
+     - 0.00
+     - +0.075
+     - 0
+     - 0
+     - 870,609
+     - :doc:`g22_grade_closure`
+   * - spk0, spk1
+     - ``4e980a9`` and ``0ceac5b``
+     - spare flops on register clock leaves at 135 MHz: 77 and 82 of 136 on register leaves, 26 and 24 leaves of spares alone; timing and power only
+     - -
+     - +0.378 / +0.364
+     - 0.00
+     - +0.078 / +0.067
+     - 0
+     - 0
+     - -
+     - :doc:`spk1_spare_leaves`
+   * - w120_g8
+     - ``15267de`` on layout g8
+     - whole sign-off at 120 MHz: 28 passed, failed on record (figures not yet recorded), mutants open; power 17.46 mW, IR 0.056%
+     - 47,541
+     - +0.899
+     - 0.00
+     - +0.075
+     - 0
+     - 0
+     - 870,609
+     - :doc:`release_2_1`
+   * - w135_g8
+     - ``15267de`` on layout g8
+     - whole sign-off at 135 MHz: 28 passed, failed on record (no recorded figures for the grade yet), mutants open; power 19.64 mW, IR 0.063%
+     - 47,541
+     - +0.444
+     - 0.00
+     - +0.075
+     - 0
+     - 0
+     - 870,609
+     - :doc:`release_2_1`
+   * - v22, t22i
+     - ``15267de`` on layout g8
+     - hand-off views at the grade (views check passed, models within 4 ps of flat timing) and the integration trial timed at 7.407 and 14.814 ns: chip top routed clean, every port within budget at both corners; both faulty cases failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`release_2_1`
