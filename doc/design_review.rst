@@ -147,3 +147,44 @@ The plan was corrected for each before work began; the numbers are the review's 
      - The locked die bound (3,041,700 um²) stays loose for a smaller outline.
      - The new die is a goal in the project's configuration, and the floorplan check holds the 52%; the locked bound stays as a ceiling.
      - The goal of 2,933,130 um² in the sign-off configuration, judged by the goals check of so17, and the floorplan check of n2 (52.1% from dv1's area and 52.1% routed).
+
+Review of the release 2.1 plan
+------------------------------
+
+One reading of the release 2.1 plan (a 135 MHz speed grade in release 2.0's outline and pin positions, signed off at 135 MHz and 120 MHz on one layout) against the requirements, the project's records, the constraints and the kit's Liberty found five faults.
+The plan was corrected for each before work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 28
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 15
+     - high
+     - A bus period of 14.815 ns is 1 ps longer than twice the core period of 7.407 ns (14.814 ns). The timer pairs the core edge at 14.814 ns with the bus edge 1 ps later, so every core-to-bus path gets 1 ps of setup and fails by several ns. The constraints avoid this at 120 MHz with 16.666 ns.
+     - The bus clock's period is exactly twice the core period, derived from the same setting.
+     - The functional constraints take the core period from ``CORE_PERIOD`` and give the bus clock twice it (``4e980a9``). Sign-off's timing of layout g7 at the grade reads 14.814 ns for the bus clock, and its core-to-bus paths keep +3.503 ns (run t135_g7, record g22_grade_closure); the whole sign-off of the grade, w135_g8, passes its timing checks.
+   * - 16
+     - medium
+     - The sign-off runs the workload with the main clock at the SDC's period within 1%. The bench takes its period from the design description, 8.333 ns, which is 12.5% slow against 7.407 ns, so the grade's power and IR items fail, or would report 120 MHz activity.
+     - The grade's run puts the workload at 7.407 ns (the bench takes ``+period_ns``) and the bus clock at twice that.
+     - The grade's configuration runs the workload with ``+period_ns=7.407``; the power check of w135_g8 reads the core clock at 7.408 ns and the bus clock at 14.816 ns against 7.407 and 14.814 ns, and passes with 19.64 mW.
+   * - 17
+     - medium
+     - The order allowed per-slice copies of the register file's selects for the integrator loop. One copy costs about 18,400 um² (record a1), more than the 16,247 um² left below the 856,000 um² target, before any 135 MHz repair.
+     - The first fixes are the select net's buffering, cloning the drivers of the worst selects only, and the cluster's placement; whole copies do not fit the area target.
+     - No select was copied or cloned. The select nets are rebuilt as buffer trees in placement, which gives the loop +0.572 ns at 135 MHz for a function area of 847,824 um² (layout g7, record g22_grade_closure).
+   * - 18
+     - medium
+     - The ECO configuration includes the 120 MHz configuration, so a metal-only ECO on the 2.1 base would be timed at 8.333 ns and could break the grade that it is sold at. A grade configuration under another level name would also miss the lock and the pending rows of ``tucana_desp``.
+     - Every ECO on the 2.1 base is judged at 135 MHz and 120 MHz. The grade is signed off under the level ``tucana_desp``, with the same lock and pending list.
+     - The grade is a variant of the one configuration (``-D grade=135``, run name ``tucana_desp-135``), so the lock and the pending rows of ``tucana_desp`` apply to it; w135_g8 is open only on the mutant row. ``make eco-timing`` times a metal-only ECO by sign-off at both grades: on release 2.1's layout the trial ECO keeps +0.444 ns at 135 MHz and +0.899 ns at 120 MHz, and ``make eco-timing-bad`` puts three spare inverter pairs in front of the sum bank 0 read, which then fails at 135 MHz by 0.503 ns and still passes at 120 MHz with +0.423 ns.
+   * - 19
+     - low
+     - The SRAM read budget assumed equal clock arrival at the macro and its output register, but the clock tree already brings each SRAM clock 0.4 ns ahead; the history read's +0.842 ns at 120 MHz (record f3) includes it. More advance comes out of the write side, where the 512x64 macro's A_MEN and A_WEN setup is 0.31 to 0.85 ns.
+     - The order states the present advance, budgets each macro's read and write sides together, and restates why 140 MHz is out of reach on that basis.
+     - Record g21_grade_baseline gives each macro's advance, read slack, write-side setup and hold at 135 and 130 MHz; record g22_grade_closure raises the aim to 0.55 ns and keeps every write side at 1.99 ns or more of setup in g7.
