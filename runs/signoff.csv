@@ -2,16 +2,32 @@ name,figure,value
 tucana_desp,bench_handover_cycles,13
 tucana_desp,bench_pass_cycles,2046
 tucana_desp,bench_update_interval_cycles,1
-tucana_desp,cell_area_um2,861878
+tucana_desp,cell_area_um2,870609
 tucana_desp,core_area_um2,2.859e+06
 tucana_desp,die_area_um2,2.93313e+06
 tucana_desp,excepted_endpoints,8
 tucana_desp,exceptions,6
-tucana_desp,hold_slack_ns,0.075571
+tucana_desp,hold_slack_ns,0.074806
 tucana_desp,max_delays_ns,2
 tucana_desp,period_ns,8.333
-tucana_desp,power_mw,16.4901
-tucana_desp,setup_slack_ns,0.902541
-tucana_desp,synth_cells,38444
+tucana_desp,power_mw,17.4596
+tucana_desp,setup_slack_ns,0.898548
+tucana_desp,synth_cells,38703
 tucana_desp,timed_endpoints,45470
-tucana_desp,wire_length_um,3.46873e+06
+tucana_desp,wire_length_um,3.4907e+06
+tucana_desp-135,bench_handover_cycles,13
+tucana_desp-135,bench_pass_cycles,2046
+tucana_desp-135,bench_update_interval_cycles,1
+tucana_desp-135,cell_area_um2,870609
+tucana_desp-135,core_area_um2,2.859e+06
+tucana_desp-135,die_area_um2,2.93313e+06
+tucana_desp-135,excepted_endpoints,8
+tucana_desp-135,exceptions,6
+tucana_desp-135,hold_slack_ns,0.074806
+tucana_desp-135,max_delays_ns,2
+tucana_desp-135,period_ns,7.407
+tucana_desp-135,power_mw,19.6405
+tucana_desp-135,setup_slack_ns,0.44418
+tucana_desp-135,synth_cells,38703
+tucana_desp-135,timed_endpoints,45470
+tucana_desp-135,wire_length_um,3.4907e+06
