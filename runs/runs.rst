@@ -1645,3 +1645,69 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - 0
      - -
      - :doc:`release_2_1`
+   * - drc_extra6
+     - ``15267de``, a rebuild of g8's GDS
+     - DRC with the kit's extra rules: 862 rules, no marker, 42.4 minutes; the folder was lost when the machine stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`release_2_1`
+   * - so18, so18_135
+     - ``cb65328``, fresh clone
+     - make signoff: layout g7's DEF byte for byte, SIGNOFF OPEN at 120 MHz (mutants), both grades' figures recorded; the machine stopped in the own checks and the build folder was lost
+     - 47,541
+     - +0.899 / +0.444
+     - 0.00
+     - +0.075
+     - 0
+     - 0
+     - 870,609
+     - :doc:`release_2_1`
+   * - so19, so19_135
+     - ``06553f2``, fresh clone
+     - make signoff of release 2.1 at 120 and 135 MHz: SIGNOFF OPEN in both (mutants), MAKE SIGNOFF 19 passed, 2 failed (the two verdicts); recorded; power 17.46 and 19.64 mW
+     - 47,541
+     - +0.899 / +0.444
+     - 0.00
+     - +0.075
+     - 0
+     - 0
+     - 870,609
+     - :doc:`release_2_1`
+   * - rel8, rel8_135
+     - ``06553f2``, fresh clone
+     - sign-off ``--release`` at 120 and 135 MHz: SIGNOFF FAIL in both on mutants alone, 29 passed, record 18 of 18
+     - 47,541
+     - +0.899 / +0.444
+     - 0.00
+     - +0.075
+     - 0
+     - 0
+     - 870,609
+     - :doc:`release_2_1`
+   * - drc_extra7
+     - ``06553f2``, so19's GDS
+     - DRC with the kit's extra rules: 862 rules, no marker, 68 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - :doc:`release_2_1`
+   * - ci22
+     - ``06553f2``, fresh clone, empty HOME
+     - ``.ci/run``: 27 passed, 0 failed in 25.5 minutes, beside drc_extra7
+     - 47,541
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 870,609
+     - :doc:`release_2_1`
