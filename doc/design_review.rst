@@ -182,7 +182,7 @@ The plan was corrected for each before work began.
      - medium
      - The ECO configuration includes the 120 MHz configuration, so a metal-only ECO on the 2.1 base would be timed at 8.333 ns and could break the grade that it is sold at. A grade configuration under another level name would also miss the lock and the pending rows of ``tucana_desp``.
      - Every ECO on the 2.1 base is judged at 135 MHz and 120 MHz. The grade is signed off under the level ``tucana_desp``, with the same lock and pending list.
-     - The grade is a variant of the one configuration (``-D grade=135``, run name ``tucana_desp-135``), so the lock and the pending rows of ``tucana_desp`` apply to it; w135_g8 is open only on the mutant row. ``make eco-timing`` times a metal-only ECO by sign-off at both grades: on release 2.1's layout the trial ECO keeps +0.444 ns at 135 MHz and +0.899 ns at 120 MHz, and ``make eco-timing-bad`` puts three spare inverter pairs in front of the sum bank 0 read, which then fails at 135 MHz by 0.503 ns and still passes at 120 MHz with +0.423 ns.
+     - The grade is a variant of the one configuration (``-D grade=135``, run name ``tucana_desp-135``), so the lock and the pending rows of ``tucana_desp`` apply to it; so19_135, the grade's sign-off in ``make signoff`` from a fresh clone, is open only on the mutant row. ``make eco-timing`` times a metal-only ECO by sign-off at both grades: on release 2.1's layout the trial ECO keeps +0.444 ns at 135 MHz and +0.899 ns at 120 MHz, and ``make eco-timing-bad`` puts three spare inverter pairs in front of the sum bank 0 read, which then fails at 135 MHz by 0.503 ns and still passes at 120 MHz with +0.423 ns.
    * - 19
      - low
      - The SRAM read budget assumed equal clock arrival at the macro and its output register, but the clock tree already brings each SRAM clock 0.4 ns ahead; the history read's +0.842 ns at 120 MHz (record f3) includes it. More advance comes out of the write side, where the 512x64 macro's A_MEN and A_WEN setup is 0.31 to 0.85 ns.

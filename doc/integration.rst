@@ -4,7 +4,7 @@ Integration notes
 Tucana-DESP is delivered as one flat hard macro, ``tucana_desp``, in IHP SG13G2.
 These notes say what the chip must provide around it, what it assumes of the chip and what we tried on a stand-in chip top.
 Ports and registers are specified in *Tucana-DESP interface*.
-Figures marked release 2.1 come from its layout g7, which the flow of release 2.1 built again as g8 byte for byte (record g22_grade_closure), and from the whole sign-off runs w120_g8 and w135_g8 on g8, at 120 and at 135 MHz.
+Figures marked release 2.1 come from its layout g7, which the flow of release 2.1 built again as g8 byte for byte (record g22_grade_closure), and from the whole sign-off runs w120_g8 and w135_g8 on g8 and so19 and so19_135 of ``make signoff`` from a fresh clone, at 120 and at 135 MHz, which gave the same figures.
 Figures marked release 2.0 come from its layout, n2 (``make gds`` at ``f34a664``, RTL ``f9fe613``, record n20_closure), from run v21, ``make views`` at ``bbfd34a`` on n2's routed layout, and from t21i, the integration trial on v21's views (record t20i_integration_trial).
 The flow did not change between the two commits.
 Release 2.0's first layout, n1, and its views v20 are described in the same record.
@@ -111,7 +111,7 @@ Its one layout went through the whole sign-off at both frequencies:
 Against release 2.0 it changes:
 
 * The GDS and every base layer, from a new layout made at the grade's period.
-* The netlist and the timing models, written from the new layout at the grade's period (section Views and corners). The clock trees are built anew, so their insertion delays change with them. No views of release 2.1 are recorded yet, so this note gives no model figures for it.
+* The netlist and the timing models, written from the new layout at the grade's period (section Views and corners). The clock trees are built anew, so their insertion delays change with them (section Clocks, with the models of so19's views).
 * The scan chains. The same eight chains run between the same pins, stitched again by location on the new placement, so the chip's scan patterns must be generated again from release 2.1's netlist.
 * The spare plan. 138 groups, 2.62% of the standard-cell area (w120_g8), placed anew by the rules of the specification's section Floorplan, Spare cells.
 
@@ -302,6 +302,10 @@ The figures below are the models of each layout as the view check times them, wi
      - release 2.0 (v21)
      - 1.078 to 1.869 ns
      - 0.479 to 0.818 ns
+   * -
+     - release 2.1 (so19)
+     - 1.025 to 1.804 ns
+     - 0.456 to 0.820 ns
    * - ``axi_clk``
      - f3
      - 1.745 to 1.798 ns
@@ -322,13 +326,20 @@ The figures below are the models of each layout as the view check times them, wi
      - release 2.0 (v21)
      - 1.633 to 1.725 ns
      - 0.706 to 0.750 ns
+   * -
+     - release 2.1 (so19)
+     - 1.636 to 1.730 ns
+     - 0.708 to 0.753 ns
 
 Release 2.0's trees are built anew on the new placement.
 The tree of ``clk`` has ten levels against nine in release 1.2's layout.
 At the slow corner it reaches the SRAM clock pins 0.01 ns earlier and the latest register 0.10 ns later than release 1.3's, and at the fast corner 0.02 ns and 0.06 ns later.
 The tree of ``axi_clk`` has five levels against six, and it reaches its registers 0.01 to 0.02 ns earlier at the slow corner and up to 0.01 ns earlier at the fast one.
 A chip tree balanced to release 1.3's models is therefore off by up to 0.10 ns on release 2.0.
-The root buffer of ``clk``'s tree now sits 3 um east and 145 um north of the pin, where release 1.2's sat 148 um west and 414 um north, so the slow model gives the pin 31.5 fF instead of 78 fF.
+Release 2.1's trees are built anew on its own placement, with the SRAM clocks aimed 0.55 ns ahead of the registers instead of 0.4 ns.
+At the slow corner its ``clk`` tree reaches the SRAM clock pins 0.05 ns earlier than release 2.0's and the latest register 0.07 ns earlier, and at the fast corner 0.02 ns earlier and 0.002 ns later; its ``axi_clk`` tree is within 0.005 ns of release 2.0's.
+In so19's view check each model was within 4 ps of flat timing.
+In release 2.0 the root buffer of ``clk``'s tree sat 3 um east and 145 um north of the pin, where release 1.2's sat 148 um west and 414 um north, so the slow model gives the pin 31.5 fF instead of 78 fF.
 
 Release 1.1's latest registers are within 0.04 ns of release 1.0's at both corners, and its earliest SRAM clock pin up to 0.044 ns earlier.
 Release 1.2's ``clk`` tree is within 0.04 ns of release 1.1's at both corners.
@@ -423,7 +434,7 @@ Power
 * The macro's supply pins are its TopMetal1 straps, VDD and VSS, running north to south every 50.4 um.
 * The chip is assumed to strap TopMetal2 east to west over the macro, each supply every 100 um, VDD from 25 um above the macro's bottom edge and VSS 50 um above each VDD strap. The static IR-drop analysis feeds each supply at those crossings (``signoff/power_sources.toml``, written by ``scripts/power_sources.py``). On release 2.0's layout they are 530 VDD and 527 VSS points, against 545 and 536 on releases 1.0 to 1.3.
 * The specification allows 3% of static IR drop per rail from the chip's supply to the cells, and the drops of the chip's grid and the macro's add. We take 0.5% per rail for the macro, at the feed points above, and leave 2.5% to the chip from its supply down to the TopMetal2 straps over the macro. The share is a chip-level limit, like the clock pin skew.
-* The share is over ten times the drop that sign-off measured on the layout of release 1.2 (0.038% on VDD and 0.033% on VSS in run so13 at the workload's activity, 16.6 mW; release 1.1 dropped 0.036% and 0.037% at 15.6 mW, and release 1.0 0.042% and 0.036% at 26.6 mW). The margin covers straps that land differently from the assumed ones and activity beyond the workload; neither was analysed. Release 2.0 dropped 0.049% (so17), and release 2.1 0.056% at 120 MHz and 0.063% at 135 MHz (w120_g8, w135_g8).
+* The share is over ten times the drop that sign-off measured on the layout of release 1.2 (0.038% on VDD and 0.033% on VSS in run so13 at the workload's activity, 16.6 mW; release 1.1 dropped 0.036% and 0.037% at 15.6 mW, and release 1.0 0.042% and 0.036% at 26.6 mW). The margin covers straps that land differently from the assumed ones and activity beyond the workload; neither was analysed. Release 2.0 dropped 0.049% (so17), and release 2.1 0.056% at 120 MHz and 0.063% at 135 MHz (so19, so19_135).
 
 Electromigration
 ~~~~~~~~~~~~~~~~
@@ -464,7 +475,7 @@ A via array's current is shared evenly over its cuts.
 
 The SRAMs' Metal4 supply pins carry at most 3.5 uA (0.0006 of the limit).
 Release 1.0 (run em1 on f3, 26.6 mW) read 0.223 at worst, on a Metal1 rail span, and release 1.2 (run so13, 16.6 mW) 0.140, on a Metal1 rail span of VSS.
-Release 2.0's grid read 0.139 of the limit at worst (so17), and no check of release 2.1's grid is recorded yet.
+Release 2.0's grid read 0.139 of the limit at worst (so17), and release 2.1's 0.152 at 135 MHz, on a Metal1 rail span of VSS (so19_135).
 ``make signoff`` runs the check on its sign-off run at 135 MHz, whose workload draws the most current, and ``make em-check EM_RUN=DIR`` runs it on any sign-off run that holds the IR analysis and the power of each instance.
 The fast corner, temperatures above 105 °C (the slow corner is 125 °C), RMS and peak currents, and the signal nets were not checked.
 The chip's TopMetal2 straps and their vias onto the macro are the chip's to check.

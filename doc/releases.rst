@@ -19,9 +19,9 @@ Release 1.0 is the only release signed off. Chip integration should take release
      - the commit named in the README
      - ``f9fe613``
      - g7, rebuilt as g8 byte for byte, laid out from scratch at 135 MHz in release 2.0's outline and pin positions
-     - w120_g8 and w135_g8 on its layout, the fresh-clone runs not yet
-     - pending, with the mutant score open as in release 2.0
-     - g22_grade_closure
+     - so19, so19_135, rel8, rel8_135
+     - not signed off, the mutant score is open
+     - release_2_1
    * - 2.0
      - declared at the commit that records rel7, sources of ``3b16208``
      - ``f9fe613``
@@ -93,14 +93,23 @@ Against release 2.0 only the constraints, the flow and the checks change (record
    * - w120_g8, w135_g8
      - the whole sign-off of layout g8, the flow after spk1, whose routed DEF is g7's byte for byte, at 120 and at 135 MHz
      - ``SIGNOFF FAIL`` in both, with 28 checks passed. Only the record check failed, since the record holds release 2.0's figures, and the mutant score is open on its pending row
+   * - so19, so19_135
+     - ``make signoff`` from a fresh clone of ``06553f2``, recorded: the layout from scratch, the whole sign-off at 120 and 135 MHz, the own checks and the trial ECO timed at both
+     - ``SIGNOFF OPEN`` in both, 28 checks passed and only the mutant score open; every own check passed. ``MAKE SIGNOFF: 19 passed, 2 failed``, the failed steps being the two sign-off verdicts, which pass only on ``SIGNOFF PASS``
+   * - rel8, rel8_135
+     - ``signoff run --release`` at both clocks in a second fresh clone of ``06553f2``
+     - ``SIGNOFF FAIL`` in both on the mutant score alone, since a release allows nothing open: 29 checks passed, the record 18 of 18
+   * - drc_extra7
+     - the kit's extra DRC rules on so19's GDS
+     - 862 rules, no marker
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
-     - 120 MHz (w120_g8)
-     - 135 MHz (w135_g8)
+     - 120 MHz (so19)
+     - 135 MHz (so19_135)
      - Release 2.0 (so17)
    * - Setup, slow corner
      - 0 ns
@@ -154,7 +163,7 @@ Against release 2.0 only the constraints, the flow and the checks change (record
      - 25 of 30, 19 of 20
 
 The die is release 2.0's, 1,954.56 x 1,500.66 um.
-At 135 MHz the worst path of each class is the SRAM reads at +0.442 ns (snapshot) to +0.507 ns, the integrator loop at +0.572 ns, the ``cmd0_ready`` input at +0.666 ns, the discriminator at +0.849 ns, the outputs at +0.984 ns, core to bus at +3.503 ns and bus to core at +2.822 ns (w135_g8).
+At 135 MHz the worst path of each class is the SRAM reads at +0.442 ns (snapshot) to +0.507 ns, the integrator loop at +0.572 ns, the ``cmd0_ready`` input at +0.666 ns, the discriminator at +0.849 ns, the outputs at +0.984 ns, core to bus at +3.503 ns and bus to core at +2.822 ns (w135_g8; so19's worst-paths report gives the same for the loop, the discriminator and core to bus).
 At 120 MHz the worst path is the raw resets' bound, which does not scale with the period.
 
 To build release 2.1 again, check out the commit named in the README in a fresh clone and run, with an empty build folder:
@@ -173,15 +182,15 @@ Closed in release 2.1:
 * the grade closed at 135 MHz on sign-off's timing, with no endpoint within 0.2 ns of failing (record g22_grade_closure);
 * the function area below its bound of 856,000 um², though 8,071 um² above release 2.0's, with select trees of ``sg13g2_buf_2`` rather than ``sg13g2_buf_4``, which took 5,500 um² more;
 * the pins at release 2.0's exact positions, held by the floorplan check, so that a chip floorplanned for release 2.0 takes release 2.1 without a change;
-* ``make signoff`` extended to the whole sign-off at both frequencies, with the power report of each run.
+* ``make signoff`` extended to the whole sign-off at both frequencies, with the power report of each run, and run from a fresh clone with ``--release`` beside it (so19, rel8; record release_2_1);
+* the views of release 2.1, their check and the integration trial on them at the grade (v22, t22i).
 
 Open at release 2.1:
 
 * the mutant score, as in release 2.0, on the same pending row;
-* the record of figures, which still holds release 2.0's, and the fresh-clone runs of ``make signoff`` and ``--release`` that record release 2.1's;
 * the clock tree takes 6.61 mW at 120 MHz (w120_g8) against 5.97 mW in layout g1, with 1,371 leaf buffers against 1,259 to 1,292 in the other layouts, because the tree builder's clustering varies with the placement;
 * 21 leaves drive spare flip-flops alone, each because no free-running register leaf lies within 150 um, which only a change to the spare plan or to the reach rule can help;
-* the views of release 2.1, their check and the integration trial on them.
+* the metal-only ECO stage has been tried only with inverter pairs.
 
 Release 2.0
 -----------
