@@ -6,9 +6,17 @@ BUILD_DIR := $(shell realpath -m $(BUILD))
 STAMPS := $(BUILD)/stamps
 $(shell mkdir -p $(BUILD_DIR))
 
+# MACROS
+# The standard macro, tucana_desp, and with VARIANT=v the portrait derivative
+# tucana_desp_v: the same module and netlist in another outline, with its
+# own settings (flow/settings_v.mk), layout folder and sign-off configuration
+VARIANT ?=
+MACRO_NAME = tucana_desp$(if $(VARIANT),_$(VARIANT))
+SIGNOFF_CONFIG = signoff/$(MACRO_NAME).toml
+
 # RELEASE
-# Release 2.0 is this commit's RTL laid out from scratch
-RELEASE_LAYOUT_DIR = $(BUILD)/layout
+# Each macro's release is this commit's RTL laid out from scratch
+RELEASE_LAYOUT_DIR = $(BUILD)/layout$(if $(VARIANT),_$(VARIANT))
 
 # Sources in the order of design.json, each file once
 RTL_FILES := $(shell python3 -c 'import glob, json; files = []; [files.append(f) for p in json.load(open("design.json"))["files"] for f in sorted(glob.glob(p)) if f not in files]; print(" ".join(files))')

@@ -33,11 +33,21 @@ CORE_AREA = 10.08 11.34 1944.48 1489.32
 CORE_UTILIZATION = 52
 DIE_ASPECT = 1.3
 ROUTED_CELL_AREA = 862591
+DIE_SHAPE = landscape
+# The keep-out's corner, and its size as a share of the core's width and
+# height, or in microns from the core's corner (KEEPOUT_WIDTH_UM and
+# KEEPOUT_HEIGHT_UM, which then stand in for the shares)
+KEEPOUT_CORNER = northeast
 KEEPOUT_WIDTH = 0.25
 KEEPOUT_HEIGHT = 0.30
+KEEPOUT_WIDTH_UM =
+KEEPOUT_HEIGHT_UM =
 KEEPOUT_HALO = 10
 
 # MACROS
+# The plan of the specification, section Floorplan: landscape for the
+# standard macro, portrait for the derivative (flow/settings_v.mk)
+MACRO_ARRANGEMENT = landscape
 # The sum banks share out whatever the south edge leaves over beyond the
 # snapshot and the sample gap, so their channels grow with the core.
 MACRO_CHANNEL = 40
@@ -70,6 +80,11 @@ PIN_ORDER = flow/pin_order.txt
 # (layout n2, scripts/pin_positions.py). The pins stage places them there and
 # the floorplan check holds every layout to them.
 PIN_POSITIONS = flow/pin_positions.txt
+# Each port's edge, as EDGE:FROM-TO=PATTERNS with the stretch in microns from
+# the edge's south or west end. The pins stage takes it for a layout whose
+# PIN_POSITIONS is empty; the floorplan check holds every layout to it.
+PIN_EDGES = south:0-1954.56=smp*,clk,rst_n east:0-1500.66=cmd*,rng* \
+  west:0-1500.66=s_axi_*,axi_clk,axi_rst_n,test_mode,scan_*
 
 # SCAN
 SCAN_CHAINS = 8
@@ -281,3 +296,10 @@ TRACE_BANKS = ^u_acq[./]u_sums_[0-9]+[./]
 TRACE_BAND = 300
 TRACE_CODE_MEMORY = ^u_ctrl[./]u_code[./]
 TRACE_SNAPSHOT = ^u_acq[./]u_snapshot[./]
+
+# DERIVATIVE
+# make VARIANT=v builds the portrait derivative tucana_desp_v from the same
+# netlist, with its own settings over these
+ifneq ($(VARIANT),)
+include flow/settings_$(VARIANT).mk
+endif
