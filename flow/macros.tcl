@@ -131,13 +131,14 @@ switch -- $::env(MACRO_ARRANGEMENT) {
 
     # WEST EDGE
     # The long-code memory under the halo, its pinless top edge against it and
-    # its pins facing south to tracking. The code memory at CODE_MEMORY_Y above
-    # the core's bottom edge, between the lanes and tracking, facing as
-    # CODE_MEMORY_ORIENT says (R0 south, MX north).
+    # its pins facing south to tracking. The code memory CODE_MEMORY_X and
+    # CODE_MEMORY_Y from the core's southwest corner, between the lanes and
+    # tracking, facing as CODE_MEMORY_ORIENT says (R0 south, MX north).
     set long_code_y [row_snap [expr {[$halo_box yMin] - [[$long_code getMaster] getHeight]}]]
     place_sram $long_code [$core xMin] $long_code_y R0
+    set code_x [expr {[$core xMin] + [microns $::env(CODE_MEMORY_X)] / $site_width * $site_width}]
     set code_y [row_snap [expr {[$core yMin] + [microns $::env(CODE_MEMORY_Y)]}]]
-    place_sram $code [$core xMin] $code_y $::env(CODE_MEMORY_ORIENT)
+    place_sram $code $code_x $code_y $::env(CODE_MEMORY_ORIENT)
   }
   default {
     error "MACRO_ARRANGEMENT is '$::env(MACRO_ARRANGEMENT)', not landscape or portrait"

@@ -24,8 +24,9 @@ MACRO_ARRANGEMENT = portrait
 # The snapshot memory stands this far above the core's bottom edge, over the
 # sample gap, with the sample path beneath it
 SNAPSHOT_LIFT = 240
-# The code memory's bottom edge above the core's bottom edge, between the
-# lanes' band and tracking, and the way its pins face
+# The code memory's southwest corner from the core's, between the lanes'
+# band and tracking, and the way its pins face
+CODE_MEMORY_X = 0
 CODE_MEMORY_Y = 700
 CODE_MEMORY_ORIENT = R0
 
