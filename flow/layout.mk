@@ -236,11 +236,46 @@ outline-bad: $(LAYOUT_DIR)/9_global_place.def
 .PHONY: outline outline-bad
 
 # IR-DROP FEED POINTS
-# Regenerated from the final DEF; the committed copy must match it
-power-sources: $(LAYOUT_DIR)/tucana_desp.def
-	python3 scripts/power_sources.py $< signoff/power_sources.toml
+# Regenerated from the final DEF of the macro being built; the committed copy
+# must match it
+POWER_SOURCES = signoff/power_sources$(if $(VARIANT),_$(VARIANT)).toml
 
-.PHONY: power-sources
+power-sources: $(LAYOUT_DIR)/tucana_desp.def
+	python3 scripts/power_sources.py $< $(POWER_SOURCES)
+
+# The generator must also fail on copies of a DEF with its TopMetal1 straps
+# drawn over the die's whole height, through the keep-out, with the die 100 um
+# narrower than its grid, and without the keep-out's TopMetal1 blockage.
+# POWER_SOURCES_BAD_DEF can name a stage's DEF where no routed one stands.
+POWER_SOURCES_BAD_DEF ?= $(LAYOUT_DIR)/tucana_desp.def
+POWER_SOURCES_BAD_DIR = $(LAYOUT_DIR)/power_sources_bad
+POWER_SOURCES_BAD_CASES = straps narrow unblocked
+POWER_SOURCES_BAD_REASON_straps = ^POWER SOURCES FAIL: .* feed point .* is in the keep-out
+POWER_SOURCES_BAD_REASON_narrow = ^POWER SOURCES FAIL: .* feed point .* is off the die
+POWER_SOURCES_BAD_REASON_unblocked = ^POWER SOURCES FAIL: the DEF has no TopMetal1 blockage
+POWER_SOURCES_BAD_EDIT_straps = /^DIEAREA/ { bottom = $$4; top = $$8 } \
+  { for (i = 5; i + 7 <= NF; i++) if ($$i == "STRIPE" && $$(i - 4) == "TopMetal1" && $$(i + 2) == $$(i + 6)) { $$(i + 3) = bottom; $$(i + 7) = top } }
+POWER_SOURCES_BAD_EDIT_narrow = /^UNITS DISTANCE MICRONS/ { units = $$4 } /^DIEAREA/ { $$7 -= 100 * units }
+POWER_SOURCES_BAD_EDIT_unblocked = /- LAYER TopMetal1 RECT/ { next }
+
+define power_sources_bad_case
+	@awk '$(POWER_SOURCES_BAD_EDIT_$(1)) { print }' $(POWER_SOURCES_BAD_DEF) > $(POWER_SOURCES_BAD_DIR)/$(1).def
+	@if python3 scripts/power_sources.py $(POWER_SOURCES_BAD_DIR)/$(1).def $(POWER_SOURCES_BAD_DIR)/$(1).toml \
+	    > $(POWER_SOURCES_BAD_DIR)/$(1).log 2>&1; then \
+	  echo "POWER SOURCES BAD FAIL: the generator passed the $(1) case"; exit 1; fi
+	@rm -f $(POWER_SOURCES_BAD_DIR)/$(1).def
+	@test ! -e $(POWER_SOURCES_BAD_DIR)/$(1).toml || { echo "POWER SOURCES BAD FAIL: the $(1) case wrote feed points"; exit 1; }
+	@grep -m 1 -E '$(POWER_SOURCES_BAD_REASON_$(1))' $(POWER_SOURCES_BAD_DIR)/$(1).log \
+	  || { tail -n 3 $(POWER_SOURCES_BAD_DIR)/$(1).log; echo "POWER SOURCES BAD FAIL: the $(1) case failed for another reason"; exit 1; }
+
+endef
+
+power-sources-bad: $(POWER_SOURCES_BAD_DEF) scripts/power_sources.py
+	@rm -rf $(POWER_SOURCES_BAD_DIR) && mkdir -p $(POWER_SOURCES_BAD_DIR)
+	$(foreach case,$(POWER_SOURCES_BAD_CASES),$(call power_sources_bad_case,$(case)))
+	@echo "POWER SOURCES BAD PASS: the generator failed on each of $(POWER_SOURCES_BAD_CASES)"
+
+.PHONY: power-sources power-sources-bad
 
 # ROUTED PICTURE
 # An ECO's picture, with the spare groups that its edit list uses, is made by

@@ -22,7 +22,17 @@ special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.
 if not (units_match and die_match and special):
     sys.exit("POWER SOURCES FAIL: the DEF has no units, die area or special nets")
 units = float(units_match.group(1))
-die_height = float(die_match.group(4)) / units
+die_left, die_bottom, die_right, die_top = (float(value) / units for value in die_match.groups())
+
+# KEEP-OUT
+# Its halo is a routing blockage on every layer, TopMetal1 included
+blockages = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
+keepouts = []
+if blockages:
+    for found in re.finditer(r"- LAYER TopMetal1 RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", blockages.group(1)):
+        keepouts.append(tuple(float(value) / units for value in found.groups()))
+if not keepouts:
+    sys.exit("POWER SOURCES FAIL: the DEF has no TopMetal1 blockage, so the keep-out is missing")
 
 # TOPMETAL1 PINS
 stripes = {}
@@ -48,20 +58,37 @@ lines = [
     f"# VDD from {arguments.offset:g} um above the die's bottom edge and VSS half a pitch above it.",
     "[power]",
 ]
+faults = []
 for net, first in (("VDD", arguments.offset), ("VSS", arguments.offset + arguments.pitch / 2)):
     points = []
     y = first
-    while y < die_height:
+    while y < die_top:
         for x, bottom, top in sorted(stripes[net]):
             if bottom <= y <= top:
-                points.append(f'["TopMetal1", {x:.2f}, {y:.2f}]')
+                points.append((x, y))
         y += arguments.pitch
     if not points:
         sys.exit(f"POWER SOURCES FAIL: no strap crosses a {net} pin")
+
+    # A feed point must lie on the die and clear of the keep-out
+    for x, y in points:
+        if not (die_left <= x <= die_right and die_bottom <= y <= die_top):
+            faults.append(f"{net} feed point ({x:.2f}, {y:.2f}) is off the die")
+        for left, bottom, right, top in keepouts:
+            if left <= x <= right and bottom <= y <= top:
+                faults.append(f"{net} feed point ({x:.2f}, {y:.2f}) is in the keep-out's halo "
+                              f"({left:.2f}, {bottom:.2f}) to ({right:.2f}, {top:.2f})")
+
     lines.append(f"sources.{net} = [")
-    lines += [f"  {point}," for point in points]
+    lines += [f'  ["TopMetal1", {x:.2f}, {y:.2f}],' for x, y in points]
     lines.append("]")
     print(f"{net}: {len(stripes[net])} pins, {len(points)} feed points")
+
+if faults:
+    for fault in faults:
+        print(f"POWER SOURCES FAIL: {fault}")
+    sys.exit(f"POWER SOURCES FAIL: {len(faults)} feed points off the die or in the keep-out")
+print(f"feed points on the die, {die_right - die_left:.2f} x {die_top - die_bottom:.2f} um, and clear of the keep-out")
 
 with open(arguments.output, "w") as stream:
     stream.write("\n".join(lines) + "\n")
