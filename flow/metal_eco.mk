@@ -181,7 +181,7 @@ eco-timing: $(ECO_DB).gds scripts/eco_timing.py
 	@echo "eco timing: $(ECO_DIR) on $(ECO_BASE) at grades $(ECO_GRADES)"
 	@$(foreach grade,$(ECO_GRADES),$(call eco_timing_run,$(grade)) > $(ECO_DIR)/logs/timing_$(grade).log 2>&1 &) wait
 	@status=0; for grade in $(ECO_GRADES); do \
-	  python3 scripts/eco_timing.py --grade $$grade --log $(ECO_DIR)/logs/timing_$$grade.log \
+	  python3 scripts/eco_timing.py --grade $$grade --macro $(MACRO_NAME) --log $(ECO_DIR)/logs/timing_$$grade.log \
 	    --report $(ECO_TIMING_OUT)_$$grade/report.json --checks '$(ECO_TIMING_CHECKS)' || status=1; \
 	done; exit $$status
 

@@ -13,17 +13,18 @@ def verdict_line(log_file):
 def main():
     parser = argparse.ArgumentParser(description="One speed grade's timing run of a metal-only ECO")
     parser.add_argument("--grade", required=True)
+    parser.add_argument("--macro", required=True, help="the macro whose configuration names the run")
     parser.add_argument("--log", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--checks", required=True, help="the checks that the run must hold, separated by spaces")
     arguments = parser.parse_args()
 
-    # The grade's own period and run name
+    # The grade's own period, and the run name that its suffix gives
     grade_file = f"signoff/grade_{arguments.grade}.toml"
     with open(grade_file, "rb") as grade_toml:
         grade = tomllib.load(grade_toml)
     period = float(grade["vars"]["period"])
-    name = grade.get("name")
+    name = arguments.macro + grade["vars"]["grade_suffix"]
     label = f"grade {arguments.grade}"
 
     faults = []
@@ -42,8 +43,8 @@ def main():
 
     if report.get("verdict") != "PARTIAL":
         faults.append(f"report verdict {report.get('verdict')}")
-    if name is not None and report.get("name") != name:
-        faults.append(f"run name {report.get('name')}, not {name} of {grade_file}")
+    if report.get("name") != name:
+        faults.append(f"run name {report.get('name')}, not {name}")
     figures = report.get("figures", {})
     if figures.get("period_ns") is None or abs(figures["period_ns"] - period) > 1e-6:
         faults.append(f"period_ns {figures.get('period_ns')}, not {period} of {grade_file}")

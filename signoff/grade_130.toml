@@ -1,5 +1,4 @@
 # A 130 MHz trial point, for timing only
-name = "tucana_desp-130"
-
 [vars]
 period = "7.692"
+grade_suffix = "-130"

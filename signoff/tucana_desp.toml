@@ -1,4 +1,5 @@
 include = ["signoff/tucana_desp.limits.toml", "signoff/power_sources.toml", "signoff/grade_$grade.toml"]
+name = "tucana_desp$grade_suffix"
 design = "design.json"
 
 # Tool time-outs at twice their default. The limit of the mutant proofs is
@@ -9,7 +10,8 @@ patience = 2
 related_clocks = [["core_clk", "axi_clk"]]
 
 # A trial layout is judged with -D layout=build/exp/NAME
-# and a speed grade with -D grade=135 (signoff/grade_*.toml)
+# and a speed grade with -D grade=135 (signoff/grade_*.toml), whose suffix
+# names the run (tucana_desp-135)
 [vars]
 layout = "build/layout"
 grade = "120"
