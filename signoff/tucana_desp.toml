@@ -1,13 +1,6 @@
-include = ["signoff/tucana_desp.limits.toml", "signoff/power_sources.toml", "signoff/grade_$grade.toml"]
+include = ["signoff/tucana_desp.limits.toml", "signoff/power_sources.toml", "signoff/grade_$grade.toml",
+           "signoff/tucana_desp_common.toml"]
 name = "tucana_desp$grade_suffix"
-design = "design.json"
-
-# Tool time-outs at twice their default. The limit of the mutant proofs is
-# fixed and does not follow this setting.
-patience = 2
-
-# The bus clock shares the core clock's source and every other rising edge
-related_clocks = [["core_clk", "axi_clk"]]
 
 # A trial layout is judged with -D layout=build/exp/NAME
 # and a speed grade with -D grade=135 (signoff/grade_*.toml), whose suffix
@@ -16,81 +9,13 @@ related_clocks = [["core_clk", "axi_clk"]]
 layout = "build/layout"
 grade = "120"
 
-[files]
-synth = "build/synth/tucana_desp.v"
-def = "$layout/tucana_desp.def"
-gds = "$layout/tucana_desp.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/tucana_desp.func.sdc"]
-vars = { CORE_PERIOD = "$period" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tucana_desp.shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "test_mode routes the raw resets around the synchronisers, and the tester drives them as timed inputs of the shift clocks"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "axi_rst_n"]
-modes = ["func"]
-reason = "each raw reset reaches only the first stage of its own two-stage synchroniser, u_rst_core or u_rst_axi"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and the eight chains are stitched by location after the first global placement"
-
-# The specification gives scan ports no functional budget. In func mode the
-# chain ends are timed as ports of their domain: 4.2 ns for the core chains,
-# as for the command and ranging ports, and 7.5 ns for the bus chain.
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 4.2]
-output_ns = [0.0, 4.2]
-
-# Word addresses ignore the two low bits, and requantisation to four bits
-# rounds on bit 3, so bits 2 to 0 of each sample never reach a register.
-[[allow]]
-what = "unread_input"
-names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]",
-         "smp0_i[0]", "smp0_i[1]", "smp0_i[2]", "smp0_q[0]", "smp0_q[1]", "smp0_q[2]",
-         "smp1_i[0]", "smp1_i[1]", "smp1_i[2]", "smp1_q[0]", "smp1_q[1]", "smp1_q[2]"]
-reason = "the interface ignores the two low address bits, and requantisation (x + 8) >>> 4 depends only on bits 7 to 3 of a sample"
-
 # The extra rules of the kit's deck take about 40 minutes on this die, and a
 # release over 10,000 cells leaves them out as well. make drc-extra runs them
-# on each release's GDS, and the release's record names that run.
+# on each release's GDS, and the release's record names that run. It turns
+# them on in a copy of this file, so the setting stays here and not in
+# signoff/tucana_desp_common.toml.
 [decks]
 extra_rules = false
-
-# Power at the typical corner on the workload run, at 120 MHz and at the grade
-[[goal]]
-figure = "power_mw"
-max = 20.0
 
 # Release 2.0's die, 1,954.56 x 1,500.66 um (2,933,130.0096 um2): 4,030 sites by
 # 391 rows at 52%, from the routed area of run dv1 (specification, section RTL
