@@ -5,9 +5,13 @@
 # folder is read, never written. On release 2.1's base the result is judged at
 # both speed grades, 135 and 120 MHz, by make eco-timing (section TIMING AT
 # BOTH GRADES), and the stage's own report times it at CORE_PERIOD alone.
+# The derivative's ECOs (VARIANT=v) have folders, sign-off runs and a
+# configuration of their own.
+ECO_VARIANT = $(if $(VARIANT),_$(VARIANT))
+ECO_SIGNOFF_CONFIG = signoff/$(MACRO_NAME)_eco.toml
 ECO_BASE ?= $(LAYOUT_DIR)
 ECO_EDITS ?=
-ECO_DIR ?= $(BUILD)/eco/$(basename $(notdir $(ECO_EDITS)))
+ECO_DIR ?= $(BUILD)/eco$(ECO_VARIANT)/$(basename $(notdir $(ECO_EDITS)))
 ECO_DB = $(ECO_DIR)/$(DESIGN_NAME)
 ifneq ($(filter metal-eco% eco-frozen% eco-timing%,$(MAKECMDGOALS)),)
 ifeq ($(ECO_EDITS),)
@@ -133,8 +137,8 @@ metal-eco: $(ECO_DB).gds
 # configuration that each edit list has beside it (the trial's is written
 # with its list).
 ECO_FROZEN ?= $(patsubst %_edits.txt,%_frozen.toml,$(filter %_edits.txt,$(ECO_EDITS)))
-ECO_FROZEN_OUT = $(BUILD_DIR)/signoff/frozen_$(notdir $(ECO_DIR))
-eco_frozen_run = signoff run signoff/tucana_desp_eco.toml -D layout=$(1) -D base=$(ECO_BASE) -D edits=$(ECO_FROZEN) \
+ECO_FROZEN_OUT = $(BUILD_DIR)/signoff/frozen_$(notdir $(ECO_DIR))$(ECO_VARIANT)
+eco_frozen_run = signoff run $(ECO_SIGNOFF_CONFIG) -D layout=$(1) -D base=$(ECO_BASE) -D edits=$(ECO_FROZEN) \
   --only frozen --out $(2)
 
 eco-frozen: $(ECO_DB).gds
@@ -169,8 +173,8 @@ eco-frozen-bad: $(ECO_DB).gds tests/eco/move_cell.tcl tests/eco/frozen_moved.py
 ECO_GRADES = 135 120
 ECO_TIMING_CHECKS = parasitics corners slack clocks electrical sdc constrained exceptions
 ECO_TIMING_JOBS ?= 2
-ECO_TIMING_OUT = $(BUILD_DIR)/signoff/timing_$(notdir $(ECO_DIR))
-eco_timing_run = signoff run signoff/tucana_desp_eco.toml -D layout=$(ECO_DIR) -D base=$(ECO_BASE) -D edits=$(ECO_FROZEN) \
+ECO_TIMING_OUT = $(BUILD_DIR)/signoff/timing_$(notdir $(ECO_DIR))$(ECO_VARIANT)
+eco_timing_run = signoff run $(ECO_SIGNOFF_CONFIG) -D layout=$(ECO_DIR) -D base=$(ECO_BASE) -D edits=$(ECO_FROZEN) \
   -D grade=$(1) --only timing -j $(ECO_TIMING_JOBS) --out $(ECO_TIMING_OUT)_$(1)
 
 .PHONY: eco-timing eco-timing-bad
