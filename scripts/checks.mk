@@ -164,8 +164,9 @@ bench-sim:
 .PHONY: bench-sim
 
 # ROUTED LAYOUT REPORTS
-# On the layout that stands in build/layout, which these targets read as it is
-# and never rebuild. The extraction comes from sign-off, one SPEF a corner.
+# On the layout that stands in the macro's layout folder (build/layout, or
+# build/layout_v with VARIANT=v), which these targets read as it is and never
+# rebuild. The extraction comes from sign-off, one SPEF a corner.
 ROUTED_DB ?= $(LAYOUT_DIR)/$(DESIGN_NAME).odb
 ROUTED_DEF ?= $(LAYOUT_DIR)/$(DESIGN_NAME).def
 REPAIRED_DEF ?= $(LAYOUT_DIR)/10_repair_place.def
@@ -175,8 +176,10 @@ REPORTS_DIR = $(LAYOUT_DIR)/reports
 
 routed-reports: worst-paths unit-pictures sram-outputs
 
+SIGNOFF_PARASITICS_OUT = $(BUILD_DIR)/signoff_par$(if $(VARIANT),_$(VARIANT))
+
 signoff-parasitics:
-	signoff run signoff/tucana_desp.toml --only parasitics -j 4 --out $(BUILD_DIR)/signoff_par
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -j 4 --out $(SIGNOFF_PARASITICS_OUT)
 
 # WORST PATHS
 # One session of the router for each mode and corner, setup at the slow corner
@@ -302,7 +305,7 @@ sram-outputs-bad:
 # POWER REPORT
 # Power of a sign-off run by unit, group, clock gate and clock-tree level, from
 # its instance table, its workload activity and its final netlist.
-POWER_RUN ?= $(BUILD_DIR)/signoff/make_signoff
+POWER_RUN ?= $(BUILD_DIR)/signoff/make_signoff$(if $(VARIANT),_$(VARIANT))
 POWER_REPORT ?= $(POWER_RUN)/power_report.txt
 POWER_BAD_DIR = $(CHECKS_DIR)/power_bad
 
@@ -378,8 +381,8 @@ tracking-trace-bad: $(LAYOUT_DIR)/12_global_route.guide
 # Sign-off's DRC with the kit's extra rules turned on, for one run on a release
 # GDS. At this size they take about an hour, so the whole sign-off leaves them
 # out.
-DRC_EXTRA_CONFIG = $(BUILD_DIR)/signoff/extra_rules.toml
-DRC_EXTRA_OUT ?= $(BUILD_DIR)/signoff/drc_extra
+DRC_EXTRA_CONFIG = $(BUILD_DIR)/signoff/extra_rules$(if $(VARIANT),_$(VARIANT)).toml
+DRC_EXTRA_OUT ?= $(BUILD_DIR)/signoff/drc_extra$(if $(VARIANT),_$(VARIANT))
 # Another layout folder than the configuration's, such as an ECO's
 DRC_EXTRA_LAYOUT ?=
 
@@ -387,7 +390,7 @@ DRC_EXTRA_LAYOUT ?=
 
 drc-extra:
 	@mkdir -p $(dir $(DRC_EXTRA_CONFIG))
-	@sed 's/^extra_rules = false$$/extra_rules = true/' signoff/tucana_desp.toml > $(DRC_EXTRA_CONFIG)
+	@sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(DRC_EXTRA_CONFIG)
 	@grep -qx 'extra_rules = true' $(DRC_EXTRA_CONFIG) || { echo "DRC EXTRA FAIL: no extra_rules setting to turn on"; exit 1; }
 	signoff run $(DRC_EXTRA_CONFIG) $(if $(DRC_EXTRA_LAYOUT),-D layout=$(DRC_EXTRA_LAYOUT)) --only drc -j 4 --out $(DRC_EXTRA_OUT)
 

@@ -1,7 +1,7 @@
 # ELECTROMIGRATION
 # The supply grid's current density from a sign-off run's IR analysis, against
 # the kit's limits by layer and via
-EM_RUN ?= $(BUILD_DIR)/signoff/make_signoff
+EM_RUN ?= $(BUILD_DIR)/signoff/make_signoff$(if $(VARIANT),_$(VARIANT))
 EM_LAYOUT ?= $(EM_RUN)/layout/final.odb
 EM_CURRENTS ?= $(EM_RUN)/ir
 EM_POWER ?= $(EM_RUN)/power/instances.tsv

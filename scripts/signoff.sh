@@ -2,9 +2,14 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=${SIGNOFF_OUT:-build/signoff/make_signoff}
+# The standard macro, or with VARIANT=v (make VARIANT=v signoff) the
+# derivative, each with its own configuration, layout and run folders
+suffix=${VARIANT:+_$VARIANT}
+config=signoff/tucana_desp$suffix.toml
+layout=build/layout$suffix
+out=${SIGNOFF_OUT:-build/signoff/make_signoff$suffix}
 jobs=${SIGNOFF_JOBS:-8}
-log_dir=build/make_signoff
+log_dir=build/make_signoff$suffix
 mkdir -p "$log_dir"
 
 passed=0
@@ -30,7 +35,7 @@ step() {
 # Sign-off passes only on its PASS verdict: OPEN still has items pending.
 # Arguments: speed grade, output folder, the step's log.
 signoff_verdict() {
-  signoff run signoff/tucana_desp.toml -D grade="$1" -j "$jobs" --out "$2" ${SIGNOFF_ARGS:-}
+  signoff run "$config" -D grade="$1" -j "$jobs" --out "$2" ${SIGNOFF_ARGS:-}
   local status=$?
   [ "$status" -eq 0 ] && tail -n 1 "$3" | grep -q "^ *SIGNOFF PASS"
 }
@@ -49,7 +54,7 @@ step signoff signoff_verdict 120 "$out" "$log_dir/signoff.log"
 step signoff_135 signoff_verdict 135 "$grade_out" "$log_dir/signoff_135.log"
 
 # OWN CHECKS
-final=build/layout/tucana_desp
+final=$layout/tucana_desp
 step scan_shift make scan-shift SCAN_LAYOUT=$final.odb
 step reset_x make reset-x
 step floorplan make layout-check layout-check-routed
@@ -67,8 +72,10 @@ step power_report_135 make power-report POWER_RUN="$grade_out"
 
 # METAL-ONLY ECO AT BOTH GRADES
 # The trial's edit list on the release layout, timed by sign-off at 135 and
-# 120 MHz after the whole run, so that no two runs overlap
-trial=(ECO_BASE=build/layout ECO_EDITS=tests/eco/trial_edits.txt ECO_DIR=build/eco/trial)
+# 120 MHz after the whole run, so that no two runs overlap. The derivative's
+# lists are to stand in tests/eco_v, and until they are written for its routed
+# layout its two ECO steps fail.
+trial=(ECO_BASE=$layout ECO_EDITS=tests/eco$suffix/trial_edits.txt ECO_DIR=build/eco$suffix/trial)
 step eco_trial make metal-eco "${trial[@]}"
 step eco_timing make eco-timing "${trial[@]}"
 
