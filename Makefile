@@ -102,10 +102,10 @@ check-constraints-bad: $(CHECK_INPUT)
 # EARLY SIGN-OFF
 # Another input, such as a placed DEF, is given its own EARLY_OUT
 EARLY_INPUT ?= $(SYNTH_OUT)/tucana_desp.v
-EARLY_OUT ?= $(BUILD_DIR)/signoff_early
+EARLY_OUT ?= $(BUILD_DIR)/signoff_early$(if $(VARIANT),_$(VARIANT))
 
 early: $(EARLY_INPUT)
-	signoff run signoff/tucana_desp.toml --early $(EARLY_INPUT) --out $(EARLY_OUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(EARLY_OUT)
 
 # WHOLE SIGN-OFF
 # From a clean checkout: the design to GDS and its views, the whole sign-off

@@ -311,3 +311,32 @@ unit-pictures:
 	done
 
 .PHONY: unit-pictures
+
+# RELEASED LAYOUT
+# The standard macro's release is rebuilt from this commit's sources: its
+# routed DEF must equal release 2.1's layout g7 byte for byte. The check must
+# also fail on a copy of that DEF with one coordinate changed.
+RELEASED_DEF_SHA256 = 9c01cd271281e44ac9370156de477f4c08e17012fee26922ae0e9477b11af5b3
+RELEASED_DEF ?= $(RELEASE_LAYOUT_DIR)/tucana_desp.def
+
+released-def-check: $(if $(VARIANT),,$(RELEASED_DEF))
+	@test -z "$(VARIANT)" || { echo "RELEASED DEF FAIL: only the standard macro has a released layout to rebuild"; exit 1; }
+	@test -f $(RELEASED_DEF) || { echo "RELEASED DEF FAIL: no layout $(RELEASED_DEF)"; exit 1; }
+	@sum=$$(sha256sum $(RELEASED_DEF) | cut -d' ' -f1); \
+	if [ "$$sum" = "$(RELEASED_DEF_SHA256)" ]; then echo "RELEASED DEF PASS: $(RELEASED_DEF) is g7's routed DEF"; \
+	else echo "RELEASED DEF FAIL: $(RELEASED_DEF) has sha256 $$sum, not g7's $(RELEASED_DEF_SHA256)"; exit 1; fi
+
+released-def-check-bad: $(RELEASED_DEF)
+	@mkdir -p $(RELEASE_LAYOUT_DIR)/logs
+	awk '!done && /^ *- .* PLACED \( [0-9]+ [0-9]+ \)/ { sub(/PLACED \( [0-9]+/, "&0"); done = 1 } { print }' \
+	  $(RELEASED_DEF) > $(RELEASE_LAYOUT_DIR)/logs/released_bad.def
+	! cmp -s $(RELEASED_DEF) $(RELEASE_LAYOUT_DIR)/logs/released_bad.def
+	$(MAKE) --no-print-directory released-def-check RELEASED_DEF=$(RELEASE_LAYOUT_DIR)/logs/released_bad.def \
+	  > $(RELEASE_LAYOUT_DIR)/logs/released_bad.log 2>&1; status=$$?; rm -f $(RELEASE_LAYOUT_DIR)/logs/released_bad.def; \
+	  cat $(RELEASE_LAYOUT_DIR)/logs/released_bad.log; \
+	  test $$status -ne 0 && grep -q "^RELEASED DEF FAIL: .* has sha256" $(RELEASE_LAYOUT_DIR)/logs/released_bad.log \
+	  || { echo "RELEASED DEF BAD FAIL: the check passed a changed DEF"; exit 1; }
+	@echo "RELEASED DEF BAD PASS: the check failed on a DEF with one coordinate changed"
+
+.PHONY: released-def-check released-def-check-bad
+

@@ -136,7 +136,7 @@ switch -- $::env(MACRO_ARRANGEMENT) {
     # tracking, facing as CODE_MEMORY_ORIENT says (R0 south, MX north).
     set long_code_y [row_snap [expr {[$halo_box yMin] - [[$long_code getMaster] getHeight]}]]
     place_sram $long_code [$core xMin] $long_code_y R0
-    set code_x [expr {[$core xMin] + [microns $::env(CODE_MEMORY_X)] / $site_width * $site_width}]
+    set code_x [expr {[$core xMin] + [microns $::env(CODE_MEMORY_X)]}]
     set code_y [row_snap [expr {[$core yMin] + [microns $::env(CODE_MEMORY_Y)]}]]
     place_sram $code $code_x $code_y $::env(CODE_MEMORY_ORIENT)
   }

@@ -3,7 +3,7 @@
 # final layout, and each corner's timing model from a session of its own.
 # The views read the final database as it stands and never rebuild it, so
 # run make gds first.
-VIEW_DIR ?= $(BUILD)/views
+VIEW_DIR ?= $(BUILD)/views$(if $(VARIANT),_$(VARIANT))
 VIEW_DB ?= $(FINAL).odb
 VIEW_CORNERS = slow typ fast
 VIEW_KIT_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
