@@ -1,4 +1,4 @@
-import math
+import fnmatch
 import os
 import re
 import sys
@@ -6,11 +6,14 @@ import tempfile
 
 import odb
 
+import keepout
+
 SETTINGS = ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "DIE_AREA", "CORE_AREA", "CORE_UTILIZATION",
-            "ROUTED_CELL_AREA",
-            "KEEPOUT_WIDTH", "KEEPOUT_HEIGHT", "KEEPOUT_HALO", "MACRO_CHANNEL", "SAMPLE_GAP",
-            "SCAN_CHAINS", "SCAN_CLOCK_CHAIN", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "PIN_ORDER",
-            "PIN_POSITIONS"]
+            "ROUTED_CELL_AREA", "DIE_SHAPE", "DIE_ASPECT", "MACRO_ARRANGEMENT", "MACRO_CHANNEL", "SAMPLE_GAP",
+            "SCAN_CHAINS", "SCAN_CLOCK_CHAIN", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "PIN_EDGES",
+            "PIN_ORDER", "PIN_POSITIONS"] + keepout.SETTINGS
+# A macro whose pins are not fixed yet has no order or positions to hold
+OPTIONAL = {"PIN_ORDER", "PIN_POSITIONS"} | keepout.OPTIONAL
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 GRID_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
 FIRST_STAGE = re.compile(r"^u_rst_(core|axi)[./]stage1")
@@ -20,19 +23,28 @@ UTILISATION_TOLERANCE = 1.0
 OUTLINE_TOLERANCE = 0.5
 # Pins named in each kind of position fault
 PIN_LIST_LIMIT = 10
-ASPECT_RATIO = 1.3
 ASPECT_TOLERANCE = 0.01
 FILL_MASTERS = re.compile(r"^sg13g2_(fill|decap)_")
 # Spare flip-flops belong to no chain until a fix uses them
 SPARE_NAMES = re.compile(r"^spare_[0-9]+_")
 
-# Each SRAM by master: its edge of the core and the way its pins face
-MACRO_PLAN = {
-    "RM_IHPSG13_1P_512x16": ("south", "north"),
-    "RM_IHPSG13_1P_512x32": ("south", "north"),
-    "RM_IHPSG13_1P_512x64": ("north", "south"),
-    "RM_IHPSG13_1P_256x32": ("north", "south"),
-    "RM_IHPSG13_1P_64x64": ("east", "south"),
+# Each SRAM by master and MACRO_ARRANGEMENT: its edge of the core and the way
+# its pins face
+MACRO_PLANS = {
+    "landscape": {
+        "RM_IHPSG13_1P_512x16": ("south", "north"),
+        "RM_IHPSG13_1P_512x32": ("south", "north"),
+        "RM_IHPSG13_1P_512x64": ("north", "south"),
+        "RM_IHPSG13_1P_256x32": ("north", "south"),
+        "RM_IHPSG13_1P_64x64": ("east", "south"),
+    },
+    "portrait": {
+        "RM_IHPSG13_1P_512x16": ("south", "north"),
+        "RM_IHPSG13_1P_512x32": ("east", "south"),
+        "RM_IHPSG13_1P_512x64": ("north", "south"),
+        "RM_IHPSG13_1P_256x32": ("west", "south"),
+        "RM_IHPSG13_1P_64x64": ("west", "south"),
+    },
 }
 
 failures = []
@@ -62,34 +74,21 @@ def load(def_file, settings):
     return db, chip.getBlock()
 
 
-def keepout_boxes(block, settings):
-    """The keep-out and its halo as the flow derives them, snapped to sites and rows."""
-    core = box_of(block.getCoreArea())
-    die = box_of(block.getDieArea())
-    site = block.getDb().getTech().getDbUnitsPerMicron()
-    site_width = site_height = None
-    for row in block.getRows():
-        site_width, site_height = row.getSite().getWidth(), row.getSite().getHeight()
-        break
-    dbu = block.getDb().getTech().getDbUnitsPerMicron()
-    width, height = core[2] - core[0], core[3] - core[1]
-    keepout_x = core[2] - math.floor(float(settings["KEEPOUT_WIDTH"]) * width / site_width) * site_width
-    keepout_y = core[3] - math.floor(float(settings["KEEPOUT_HEIGHT"]) * height / site_height) * site_height
-    halo = round(float(settings["KEEPOUT_HALO"]) * dbu)
-    halo_x = keepout_x - math.ceil(halo / site_width) * site_width
-    halo_y = keepout_y - math.ceil(halo / site_height) * site_height
-    return (keepout_x, keepout_y, die[2], die[3]), (halo_x, halo_y, die[2], die[3])
-
-
 def check_outline(block, settings):
     dbu = block.getDb().getTech().getDbUnitsPerMicron()
     for name, rect in (("DIE_AREA", block.getDieArea()), ("CORE_AREA", block.getCoreArea())):
         wanted = tuple(round(float(value) * dbu) for value in settings[name].split())
         check(box_of(rect) == wanted, f"{name.lower()} is {[v / dbu for v in box_of(rect)]}, not {settings[name]}")
     die = box_of(block.getDieArea())
-    ratio = (die[2] - die[0]) / (die[3] - die[1])
-    print(f"outline: die {(die[2] - die[0]) / dbu:.2f} x {(die[3] - die[1]) / dbu:.2f} um, {ratio:.4f}:1")
-    check(abs(ratio - ASPECT_RATIO) <= ASPECT_TOLERANCE * ASPECT_RATIO, f"die is {ratio:.4f}:1, not {ASPECT_RATIO}:1")
+    width, height = die[2] - die[0], die[3] - die[1]
+    shape, aspect = settings["DIE_SHAPE"], float(settings["DIE_ASPECT"])
+    if not check(shape in ("landscape", "portrait"), f"DIE_SHAPE is '{shape}', not landscape or portrait"):
+        return
+    # DIE_ASPECT is the long side over the short one
+    ratio = width / height if shape == "landscape" else height / width
+    print(f"outline: die {width / dbu:.2f} x {height / dbu:.2f} um, {shape} {ratio:.4f}:1")
+    check(abs(ratio - aspect) <= ASPECT_TOLERANCE * aspect,
+          f"die is {width / dbu:.2f} x {height / dbu:.2f} um, {ratio:.4f}:1, not {shape} at {aspect}:1")
     core = box_of(block.getCoreArea())
     rows = list(block.getRows())
     if check(rows, "no rows"):
@@ -104,7 +103,8 @@ def check_utilisation(block, settings, halo_box, routed):
     figure from the design's own cells."""
     dbu = block.getDb().getTech().getDbUnitsPerMicron()
     core = box_of(block.getCoreArea())
-    clipped = (halo_box[0], halo_box[1], min(halo_box[2], core[2]), min(halo_box[3], core[3]))
+    clipped = (max(halo_box[0], core[0]), max(halo_box[1], core[1]),
+               min(halo_box[2], core[2]), min(halo_box[3], core[3]))
     usable = ((core[2] - core[0]) * (core[3] - core[1]) - (clipped[2] - clipped[0]) * (clipped[3] - clipped[1])) / dbu / dbu
     cells = macros = 0
     for inst in block.getInsts():
@@ -197,17 +197,21 @@ def facing_region(box, side, depth):
 
 def check_macros(block, settings, halo_box):
     core = box_of(block.getCoreArea())
-    die = box_of(block.getDieArea())
     dbu = block.getDb().getTech().getDbUnitsPerMicron()
     grid = block.getDb().getTech().getManufacturingGrid()
+    row_height = block.getRows()[0].getSite().getHeight()
     channel = float(settings["MACRO_CHANNEL"]) * dbu
+    arrangement = settings["MACRO_ARRANGEMENT"]
+    if not check(arrangement in MACRO_PLANS, f"MACRO_ARRANGEMENT is '{arrangement}', not one of {sorted(MACRO_PLANS)}"):
+        return {}
+    plan_of = MACRO_PLANS[arrangement]
     macros = sorted((inst for inst in block.getInsts() if inst.getMaster().isBlock()), key=lambda i: i.getName())
     check(len(macros) == 8, f"{len(macros)} macros, not 8")
     placed = {}
     for inst in macros:
         name, box = inst.getName(), box_of(inst.getBBox())
-        plan = next((value for key, value in MACRO_PLAN.items() if inst.getMaster().getName().startswith(key)), None)
-        if not check(plan is not None, f"{name} has no place in the plan"):
+        plan = next((value for key, value in plan_of.items() if inst.getMaster().getName().startswith(key)), None)
+        if not check(plan is not None, f"{name} has no place in the {arrangement} plan"):
             continue
         edge, facing = plan
         placed.setdefault(inst.getMaster().getName(), []).append(box)
@@ -220,7 +224,8 @@ def check_macros(block, settings, halo_box):
         check(core[0] <= box[0] and core[1] <= box[1] and box[2] <= core[2] and box[3] <= core[3],
               f"{name} lies outside the core")
         check(not overlaps(box, halo_box), f"{name} overlaps the keep-out or its halo")
-        flush = {"south": box[1] == core[1], "north": box[3] == core[3], "east": box[2] == core[2]}[edge]
+        flush = {"south": box[1] == core[1], "north": box[3] == core[3], "east": box[2] == core[2],
+                 "west": box[0] == core[0]}[edge]
         check(flush, f"{name} is not flush with the {edge} edge of the core")
         for other in macros:
             if other.getName() > name:
@@ -233,47 +238,106 @@ def check_macros(block, settings, halo_box):
     history = placed.get("RM_IHPSG13_1P_512x64_c2_bm_bist", [None])[0]
     long_code = placed.get("RM_IHPSG13_1P_256x32_c2_bm_bist", [None])[0]
     code = placed.get("RM_IHPSG13_1P_64x64_c2_bm_bist", [None])[0]
-    if check(len(banks) == 4 and None not in (snapshot, history, long_code, code), "SRAMs missing"):
-        check(banks[0][0] == core[0], "first sum bank is not in the southwest corner")
+    if not check(len(banks) == 4 and None not in (snapshot, history, long_code, code), "SRAMs missing"):
+        return {}
+    check(banks[0][0] == core[0], "first sum bank is not in the southwest corner")
+    sample_gap = float(settings["SAMPLE_GAP"])
+    if arrangement == "landscape":
         check(snapshot[2] == core[2], "snapshot is not in the southeast corner")
         gap = (snapshot[0] - banks[-1][2]) / dbu
-        check(abs(gap - float(settings["SAMPLE_GAP"])) < 5, f"sample gap is {gap:.1f} um")
+        check(abs(gap - sample_gap) < 5, f"sample gap is {gap:.1f} um")
         check(history[0] == core[0], "history is not in the northwest corner")
         check(long_code[0] > history[2] and long_code[2] + channel <= halo_box[0],
               "long-code memory is not between history and the keep-out halo")
-        check(code[3] <= halo_box[1] and halo_box[1] - code[3] < block.getRows()[0].getSite().getHeight(),
+        check(code[3] <= halo_box[1] and halo_box[1] - code[3] < row_height,
               "code memory top is not just under the keep-out halo")
-    return banks, snapshot, code
+    else:
+        # The snapshot stands over the sample gap, which runs from the last
+        # sum bank's channel to the core's east edge
+        gap = (core[2] - banks[-1][2] - channel) / dbu
+        check(gap >= sample_gap, f"sample gap east of the sum banks is {gap:.1f} um, under {sample_gap:g} um")
+        banks_top = max(box[3] for box in banks)
+        check(snapshot[1] - banks_top >= channel, "snapshot is not lifted clear of the sum banks' channel")
+        check(history[2] == core[2] and history[3] == core[3], "history is not in the northeast corner")
+        check(history[0] - channel >= halo_box[2], "history memory reaches into the keep-out halo's channel")
+        check(long_code[3] <= halo_box[1] and halo_box[1] - long_code[3] < row_height,
+              "long-code memory top is not just under the keep-out halo")
+        check(banks_top < code[1] and code[3] < long_code[1],
+              "code memory is not between the sum banks and the long-code memory")
+    return {"banks": banks, "macros": [box_of(inst.getBBox()) for inst in macros]}
 
 
-def check_pins(block, banks, snapshot, code):
-    if not banks or snapshot is None or code is None:
-        return
+def pin_edge_groups(settings):
+    """PIN_EDGES as (edge, from, to, patterns), read as the pins stage reads it."""
+    groups = []
+    for entry in settings["PIN_EDGES"].split():
+        match = re.fullmatch(r"(north|south|east|west):([0-9.]+)-([0-9.]+)=(.+)", entry)
+        if match is None:
+            raise RuntimeError(f"PIN_EDGES: unread entry '{entry}'")
+        groups.append((match.group(1), float(match.group(2)), float(match.group(3)), match.group(4).split(",")))
+    return groups
+
+
+def flush_spans(core, macros):
+    """Stretches of each die edge beside an SRAM flush with that core edge.
+    The pins stage keeps its pins a macro halo further off, but release 2.0's
+    positions have a sample pin within that halo of the last sum bank."""
+    spans = []
+    for box in macros:
+        if box[0] == core[0]:
+            spans.append(("west", box[1], box[3]))
+        if box[2] == core[2]:
+            spans.append(("east", box[1], box[3]))
+        if box[1] == core[1]:
+            spans.append(("south", box[0], box[2]))
+        if box[3] == core[3]:
+            spans.append(("north", box[0], box[2]))
+    return spans
+
+
+def check_pins(block, settings, halo_box, plan):
+    """Every signal pin on a signal layer, on the edge and within the stretch
+    that PIN_EDGES gives it, clear of the keep-out and of the SRAMs flush with
+    its edge, and the south pins in the sample gap."""
+    groups = pin_edge_groups(settings)
     die = box_of(block.getDieArea())
-    groups = [
-        (re.compile(r"^(smp|clk$|rst_n$)"), "south", banks[-1][2], snapshot[0]),
-        (re.compile(r"^(cmd|rng)"), "east", snapshot[3], code[1]),
-        (re.compile(r"^(s_axi_|axi_clk$|axi_rst_n$|test_mode$|scan_en$|scan_in|scan_out)"), "west", None, None),
-    ]
+    core = box_of(block.getCoreArea())
+    dbu = block.getDb().getTech().getDbUnitsPerMicron()
+    spans = flush_spans(core, plan.get("macros", []))
+    # The sample gap ends at the next SRAM flush with the south edge, if any
+    gap = None
+    if plan:
+        gap_low = plan["banks"][-1][2]
+        gap = (gap_low, min([box[0] for box in plan["macros"] if box[1] == core[1] and box[0] >= gap_low] + [die[2]]))
+    counts = {}
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
         name = bterm.getName()
-        group = next((g for g in groups if g[0].match(name)), None)
-        if not check(group is not None, f"port {name} belongs to no side"):
+        found = [group for group in groups if any(fnmatch.fnmatchcase(name, pattern) for pattern in group[3])]
+        if not check(len(found) == 1, f"port {name} matches {len(found)} groups of PIN_EDGES, not one"):
             continue
-        _, side, low, high = group
+        side, low, high, _ = found[0]
+        counts[side] = counts.get(side, 0) + 1
         for bpin in bterm.getBPins():
             for shape in bpin.getBoxes():
                 box = box_of(shape)
                 layer = shape.getTechLayer().getName()
                 check(layer in SIGNAL_LAYERS, f"pin {name} on {layer}")
+                check(not overlaps(box, halo_box), f"pin {name} lies in the keep-out or its halo")
                 edge = {"south": box[1] == die[1], "north": box[3] == die[3],
                         "west": box[0] == die[0], "east": box[2] == die[2]}[side]
-                check(edge, f"pin {name} is not on the {side} edge")
-                if low is not None:
-                    middle = (box[0] + box[2]) / 2 if side == "south" else (box[1] + box[3]) / 2
-                    check(low < middle < high, f"pin {name} lies outside its stretch of the {side} edge")
+                if not check(edge, f"pin {name} is not on the {side} edge"):
+                    continue
+                middle = (box[0] + box[2]) / 2 if side in ("south", "north") else (box[1] + box[3]) / 2
+                along = middle - (die[0] if side in ("south", "north") else die[1])
+                check(low * dbu <= along <= high * dbu,
+                      f"pin {name} lies outside its stretch {low:g}-{high:g} um of the {side} edge")
+                beside = [span for span in spans if span[0] == side and span[1] < middle < span[2]]
+                check(not beside, f"pin {name} lies beside an SRAM flush with the {side} edge")
+                if side == "south" and gap is not None:
+                    check(gap[0] < middle < gap[1], f"pin {name} lies outside the sample gap of the south edge")
+    print("pins by edge: " + ", ".join(f"{side} {count}" for side, count in sorted(counts.items())))
 
 
 def check_pin_order(block, settings):
@@ -464,15 +528,25 @@ def is_routed(block):
 
 def run(def_file, settings):
     db, block = load(def_file, settings)
-    _, halo_box = keepout_boxes(block, settings)
+    dbu = db.getTech().getDbUnitsPerMicron()
+    _, halo_box = keepout.keepout_boxes(block, settings)
+    corners = ", ".join(f"{value / dbu:.2f}" for value in halo_box)
+    print(f"keep-out and halo in the {settings['KEEPOUT_CORNER']} corner: ({corners}) um")
     check_layers(settings)
     check_outline(block, settings)
     check_utilisation(block, settings, halo_box, is_routed(block))
     check_keepout(block, halo_box)
-    banks, snapshot, code = check_macros(block, settings, halo_box)
-    check_pins(block, banks, snapshot, code)
-    check_pin_order(block, settings)
-    check_pin_positions(block, settings)
+    plan = check_macros(block, settings, halo_box)
+    check_pins(block, settings, halo_box, plan)
+    # PIN_ORDER and PIN_POSITIONS stay empty until the macro's pins are fixed
+    if settings["PIN_ORDER"]:
+        check_pin_order(block, settings)
+    else:
+        print("pin order: not checked, since PIN_ORDER is empty and the pins are not fixed yet")
+    if settings["PIN_POSITIONS"]:
+        check_pin_positions(block, settings)
+    else:
+        print("pin positions: not checked, since PIN_POSITIONS is empty and the pins are not fixed yet")
     check_scan(block, settings)
 
 
@@ -500,11 +574,11 @@ END DESIGN
 
 
 def main():
-    missing = [name for name in SETTINGS if not os.environ.get(name)]
+    missing = [name for name in SETTINGS if name not in os.environ or not (os.environ[name] or name in OPTIONAL)]
     if missing:
         print(f"FLOORPLAN CHECK CANNOT RUN: settings missing from the environment: {missing}")
         return 2
-    settings = {name: os.environ[name] for name in SETTINGS}
+    settings = {name: os.environ[name].strip() for name in SETTINGS}
     arguments = [word for word in sys.argv[1:] if word != "-exit"]
     if arguments == ["--bad"]:
         folder = tempfile.mkdtemp()
