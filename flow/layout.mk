@@ -136,7 +136,9 @@ $(LAYOUT_DIR)/reports/timing.rpt: $(LAYOUT_DIR)/9_global_place.odb $(FLOW_DIR)/r
 	  > $(LAYOUT_DIR)/logs/report_timing.log 2>&1 \
 	  || { tail -n 30 $(LAYOUT_DIR)/logs/report_timing.log; exit 1; }
 
-$(LAYOUT_DIR)/reports/floorplan_check.txt: $(LAYOUT_DIR)/9_global_place.odb scripts/check_floorplan.py $(PIN_ORDER) $(PIN_POSITIONS)
+FLOORPLAN_CHECK = scripts/check_floorplan.py scripts/keepout.py
+
+$(LAYOUT_DIR)/reports/floorplan_check.txt: $(LAYOUT_DIR)/9_global_place.odb $(FLOORPLAN_CHECK) $(PIN_ORDER) $(PIN_POSITIONS)
 	@mkdir -p $(LAYOUT_DIR)/reports
 	openroad -python -exit scripts/check_floorplan.py $(LAYOUT_DIR)/9_global_place.def > $@.new 2>&1 \
 	  || { cat $@.new; exit 1; }
@@ -144,12 +146,12 @@ $(LAYOUT_DIR)/reports/floorplan_check.txt: $(LAYOUT_DIR)/9_global_place.odb scri
 
 # The routed design is held to the same plan, and to the utilisation target
 # with its own cells
-$(LAYOUT_DIR)/reports/floorplan_check_routed.txt: $(FINAL).def scripts/check_floorplan.py $(PIN_ORDER) $(PIN_POSITIONS)
+$(LAYOUT_DIR)/reports/floorplan_check_routed.txt: $(FINAL).def $(FLOORPLAN_CHECK) $(PIN_ORDER) $(PIN_POSITIONS)
 	@mkdir -p $(LAYOUT_DIR)/reports
 	openroad -python -exit scripts/check_floorplan.py $(FINAL).def > $@.new 2>&1 \
 	  || { cat $@.new; exit 1; }
 	@mv $@.new $@
-	@grep -h "^outline\|^utilisation\|^pins at\|CHECK" $@
+	@grep -h "^outline\|^utilisation\|^pins at\|^pin positions:\|CHECK" $@
 
 # The check must also fail on its own tiny faulty floorplan, on the placed
 # design held to another outline (that of run r3) or with two west pins
@@ -162,7 +164,11 @@ BAD_MOVED_PIN = scan_en
 BAD_EXTRA_CELLS = 4000
 ROUTED_BAD_LAYOUT ?= $(FINAL).def
 
-layout-check-bad: $(LAYOUT_DIR)/9_global_place.odb $(ROUTED_BAD_LAYOUT)
+# The order and position cases need a macro whose pins are fixed; one whose
+# pins are not yet fixed has the placed cases below
+layout-check-bad: $(if $(PIN_ORDER),$(LAYOUT_DIR)/9_global_place.odb $(ROUTED_BAD_LAYOUT))
+	@test -n "$(PIN_ORDER)" -a -n "$(PIN_POSITIONS)" || { echo "FLOORPLAN CHECK BAD FAIL: $(MACRO_NAME) has no PIN_ORDER" \
+	  "or PIN_POSITIONS for the order and position cases; make layout-check-bad-placed checks its placed layout"; exit 1; }
 	! openroad -python -exit scripts/check_floorplan.py --bad
 	DIE_AREA="$(BAD_DIE_AREA)" CORE_AREA="$(BAD_CORE_AREA)" openroad -python -exit scripts/check_floorplan.py \
 	  $(LAYOUT_DIR)/9_global_place.def > $(LAYOUT_DIR)/logs/floorplan_check_bad.log 2>&1; \
@@ -195,12 +201,53 @@ layout-check-bad: $(LAYOUT_DIR)/9_global_place.odb $(ROUTED_BAD_LAYOUT)
 	  || { echo "FLOORPLAN CHECK BAD FAIL: the extra buffers failed another part of the check"; exit 1; }
 	@echo "FLOORPLAN CHECK BAD PASS: the check failed on every faulty case"
 
+# PLACED CASES
+# On the placed layout alone, which CI has for a macro that it does not
+# route. The check must also fail on the layout held to its own outline turned
+# through 90 degrees, to the other die shape and to the keep-out in the other
+# corner, and on copies with one pin mirrored onto the opposite edge and one
+# moved along its edge to just outside its stretch of PIN_EDGES. The pin cases
+# leave out PIN_ORDER and PIN_POSITIONS, so that PIN_EDGES alone judges them
+# and each fails on its own line.
+PLACED_BAD_DEF = $(LAYOUT_DIR)/9_global_place.def
+PLACED_BAD_OPPOSITE_PIN = scan_en
+PLACED_BAD_STRETCH_PIN = clk
+TURNED_DIE_AREA = $(word 2,$(DIE_AREA)) $(word 1,$(DIE_AREA)) $(word 4,$(DIE_AREA)) $(word 3,$(DIE_AREA))
+TURNED_CORE_AREA = $(word 2,$(CORE_AREA)) $(word 1,$(CORE_AREA)) $(word 4,$(CORE_AREA)) $(word 3,$(CORE_AREA))
+OTHER_DIE_SHAPE = $(if $(filter landscape,$(DIE_SHAPE)),portrait,landscape)
+OTHER_KEEPOUT_CORNER = $(if $(filter northeast,$(KEEPOUT_CORNER)),northwest,northeast)
+
+# $(call floorplan_bad_case,NAME,SETTINGS,LAYOUT,FAIL LINE,FAULT[,alone]): the
+# check must fail on LAYOUT with SETTINGS and print FAIL LINE, and with alone
+# no other FAIL line
+define floorplan_bad_case
+	$(2) openroad -python -exit scripts/check_floorplan.py $(3) > $(LAYOUT_DIR)/logs/floorplan_check_$(1)_bad.log 2>&1; \
+	  status=$$?; grep "$(4)" $(LAYOUT_DIR)/logs/floorplan_check_$(1)_bad.log; \
+	  test $$status -ne 0 && grep -q "$(4)" $(LAYOUT_DIR)/logs/floorplan_check_$(1)_bad.log \
+	  || { echo "FLOORPLAN CHECK BAD FAIL: the check passed $(5)"; exit 1; }$(if $(6),; \
+	  ! grep "^FAIL:" $(LAYOUT_DIR)/logs/floorplan_check_$(1)_bad.log | grep -qv "$(4)" \
+	  || { echo "FLOORPLAN CHECK BAD FAIL: $(5) failed another part of the check"; exit 1; })
+endef
+
+layout-check-bad-placed: $(LAYOUT_DIR)/9_global_place.odb $(FLOORPLAN_CHECK) scripts/floorplan_faults.py
+	! openroad -python -exit scripts/check_floorplan.py --bad > $(LAYOUT_DIR)/logs/floorplan_check_tiny_bad.log 2>&1
+	$(call floorplan_bad_case,turned,DIE_AREA="$(TURNED_DIE_AREA)" CORE_AREA="$(TURNED_CORE_AREA)",$(PLACED_BAD_DEF),^FAIL: die_area,its outline turned through 90 degrees)
+	$(call floorplan_bad_case,shape,DIE_SHAPE=$(OTHER_DIE_SHAPE),$(PLACED_BAD_DEF),^FAIL: die is ,a $(DIE_SHAPE) die as $(OTHER_DIE_SHAPE),alone)
+	$(call floorplan_bad_case,corner,KEEPOUT_CORNER=$(OTHER_KEEPOUT_CORNER),$(PLACED_BAD_DEF),^FAIL: no placement blockage covers the keep-out,the keep-out in the $(OTHER_KEEPOUT_CORNER) corner)
+	python3 scripts/floorplan_faults.py opposite-edge $(PLACED_BAD_OPPOSITE_PIN) $(PLACED_BAD_DEF) $(LAYOUT_DIR)/logs/pin_edge_bad.def
+	$(call floorplan_bad_case,edge,PIN_ORDER= PIN_POSITIONS=,$(LAYOUT_DIR)/logs/pin_edge_bad.def,^FAIL: pin $(PLACED_BAD_OPPOSITE_PIN) is not on the ,pin $(PLACED_BAD_OPPOSITE_PIN) on the opposite edge,alone)
+	python3 scripts/floorplan_faults.py out-of-stretch $(PLACED_BAD_STRETCH_PIN) $(PLACED_BAD_DEF) $(LAYOUT_DIR)/logs/pin_stretch_bad.def
+	$(call floorplan_bad_case,stretch,PIN_ORDER= PIN_POSITIONS=,$(LAYOUT_DIR)/logs/pin_stretch_bad.def,^FAIL: pin $(PLACED_BAD_STRETCH_PIN) lies outside its stretch,pin $(PLACED_BAD_STRETCH_PIN) outside its stretch,alone)
+	@rm -f $(LAYOUT_DIR)/logs/pin_edge_bad.def $(LAYOUT_DIR)/logs/pin_stretch_bad.def
+	@echo "FLOORPLAN CHECK BAD PASS: the check failed on every faulty case of the placed layout"
+
 $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/9_global_place.odb $(FLOW_DIR)/picture.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd layout_def=$(LAYOUT_DIR)/9_global_place.def -rd picture=$@ \
 	  -r $(FLOW_DIR)/picture.py > $(LAYOUT_DIR)/logs/picture.log 2>&1 || { tail $(LAYOUT_DIR)/logs/picture.log; exit 1; }
 
 .PHONY: floorplan place repair-place spares clock-tree global-route detail-route eco gds gds-check-bad route-gate-bad \
-  clock-report clock-report-bad layout-reports layout-check layout-check-routed layout-check-bad layout-picture layout FORCE
+  clock-report clock-report-bad layout-reports layout-check layout-check-routed layout-check-bad layout-check-bad-placed \
+  layout-picture layout FORCE
 floorplan: $(LAYOUT_DIR)/6_pdn.odb
 place: $(LAYOUT_DIR)/9_global_place.odb
 repair-place: $(LAYOUT_DIR)/10_repair_place.odb
@@ -215,7 +262,7 @@ layout-reports: $(LAYOUT_DIR)/reports/timing.rpt
 layout-check: $(LAYOUT_DIR)/reports/floorplan_check.txt
 layout-check-routed: $(LAYOUT_DIR)/reports/floorplan_check_routed.txt
 layout-picture: $(LAYOUT_DIR)/placed.png
-layout: layout-reports layout-check layout-check-bad layout-picture
+layout: layout-reports layout-check layout-check-bad$(if $(PIN_ORDER),,-placed) layout-picture
 FORCE:
 
 # OUTLINE
