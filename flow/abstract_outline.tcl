@@ -1,28 +1,18 @@
 # KEEP-OUT
 # Derived from the core and the keep-out settings as the floorplan derives it,
 # and held against the routing obstruction that the floorplan left there
+source $::env(FLOW_DIR)/keepout_box.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set core [$block getCoreArea]
 set die [$block getDieArea]
-set site [[lindex [$block getRows] 0] getSite]
-set site_width [$site getWidth]
-set row_height [$site getHeight]
-set core_width [expr {[$core xMax] - [$core xMin]}]
-set core_height [expr {[$core yMax] - [$core yMin]}]
-
-set keepout_x [expr {[$core xMax] - int(floor($::env(KEEPOUT_WIDTH) * $core_width / $site_width)) * $site_width}]
-set keepout_y [expr {[$core yMax] - int(floor($::env(KEEPOUT_HEIGHT) * $core_height / $row_height)) * $row_height}]
-set halo [expr {round($::env(KEEPOUT_HALO) * $dbu)}]
-set halo_x [expr {$keepout_x - int(ceil(double($halo) / $site_width)) * $site_width}]
-set halo_y [expr {$keepout_y - int(ceil(double($halo) / $row_height)) * $row_height}]
 set die_x [$die xMax]
 set die_y [$die yMax]
+lassign [keepout_boxes $block] keepout_box halo_box
 
 set obstructed 0
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq [list $halo_x $halo_y $die_x $die_y]} {
+  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $halo_box} {
     incr obstructed
   }
 }
@@ -38,18 +28,32 @@ proc microns {value} {
 # Every layer is cut back to the outline and TopMetal2 is left to the chip.
 # The halo stays closed as the macro's own spacing.
 proc outside_keepout {x0 y0 x1 y1} {
-  global keepout_x keepout_y
-  if {$x1 <= $keepout_x || $y1 <= $keepout_y} {
+  lassign $::keepout_box keepout_x0 keepout_y0 keepout_x1 keepout_y1
+  if {$x1 <= $keepout_x0 || $x0 >= $keepout_x1 || $y1 <= $keepout_y0 || $y0 >= $keepout_y1} {
     return [list [list $x0 $y0 $x1 $y1]]
   }
   set pieces {}
-  if {$x0 < $keepout_x} {
-    lappend pieces [list $x0 $y0 $keepout_x $y1]
+  if {$x0 < $keepout_x0} {
+    lappend pieces [list $x0 $y0 $keepout_x0 $y1]
   }
-  if {$y0 < $keepout_y} {
-    lappend pieces [list [expr {max($x0, $keepout_x)}] $y0 $x1 $keepout_y]
+  if {$x1 > $keepout_x1} {
+    lappend pieces [list $keepout_x1 $y0 $x1 $y1]
+  }
+  if {$y0 < $keepout_y0} {
+    lappend pieces [list [expr {max($x0, $keepout_x0)}] $y0 [expr {min($x1, $keepout_x1)}] $keepout_y0]
   }
   return $pieces
+}
+
+# The die less the keep-out, which reaches the die's top edge in its corner
+lassign $keepout_box keepout_x0 keepout_y0 keepout_x1 keepout_y1
+switch -- $::env(KEEPOUT_CORNER) {
+  northeast {
+    set outline [list 0 0 $die_x 0 $die_x $keepout_y0 $keepout_x0 $keepout_y0 $keepout_x0 $die_y 0 $die_y]
+  }
+  northwest {
+    set outline [list 0 0 $die_x 0 $die_x $die_y $keepout_x1 $die_y $keepout_x1 $keepout_y0 0 $keepout_y0]
+  }
 }
 
 set raw_lef [open $abstract_raw]
@@ -81,7 +85,7 @@ while {[gets $raw_lef line] >= 0} {
       }
     }
     puts $lef "    LAYER OVERLAP ;"
-    puts $lef "     POLYGON  [join [lmap value [list 0 0 $die_x 0 $die_x $keepout_y $keepout_x $keepout_y $keepout_x $die_y 0 $die_y] {microns $value}]] ;"
+    puts $lef "     POLYGON  [join [lmap value $outline {microns $value}]] ;"
     puts $lef $line
     set in_obstructions 0
   } else {
@@ -90,4 +94,5 @@ while {[gets $raw_lef line] >= 0} {
 }
 close $raw_lef
 close $lef
-puts "abstract: keep-out from ([microns $keepout_x], [microns $keepout_y]), halo from ([microns $halo_x], [microns $halo_y]) um"
+puts "abstract: keep-out in the $::env(KEEPOUT_CORNER) corner from ([join [lmap value $keepout_box {microns $value}] {, }])\
+  um, halo from ([join [lmap value $halo_box {microns $value}] {, }]) um"

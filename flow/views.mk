@@ -15,7 +15,8 @@ export $(VIEW_SETTINGS)
 VIEW_LAYOUT_FILES = $(addprefix $(VIEW_DIR)/$(DESIGN_NAME),.lef .v .func.sdc .shift.sdc \
   $(foreach corner,$(VIEW_KIT_CORNERS),_$(corner).spef))
 VIEW_LIB_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_NAME)_$(corner).lib)
-VIEW_INPUTS = $(VIEW_DB) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/abstract_outline.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
+VIEW_INPUTS = $(VIEW_DB) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/abstract_outline.tcl $(FLOW_DIR)/keepout_box.tcl \
+  $(SDC_FILE) $(SHIFT_SDC_FILE)
 
 $(VIEW_LAYOUT_FILES) $(VIEW_LIB_FILES): PNR_THREADS = 4
 
@@ -39,24 +40,27 @@ $(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(VIEW_LAYOUT_FILES) $(VIEW_INPUTS)
 VIEW_DEF ?= $(FINAL).def
 
 views-check: PNR_THREADS = 4
-views-check: $(VIEW_LAYOUT_FILES) $(VIEW_LIB_FILES) scripts/check_views.tcl views-timing
+views-check: $(VIEW_LAYOUT_FILES) $(VIEW_LIB_FILES) scripts/check_views.tcl $(FLOW_DIR)/keepout_box.tcl views-timing
 	VIEW_DIR=$(VIEW_DIR) VIEW_DEF=$(VIEW_DEF) $(PNR) scripts/check_views.tcl \
 	  > $(VIEW_DIR)/logs/check.log 2>&1 || { grep "^VIEWS" $(VIEW_DIR)/logs/check.log; exit 1; }
 	@grep "^VIEWS" $(VIEW_DIR)/logs/check.log
 
 # The check must also fail on copies of the views with one fault each: an
-# obstruction in the keep-out corner, one on TopMetal2, an OVERLAP outline
-# that is a plain rectangle, and a fast model that lost a pin together with a
-# cut-off slow SPEF. Each copy links the good views but for its faulty files.
+# obstruction in the keep-out's corner of the die, one on TopMetal2, an OVERLAP
+# outline that is a plain rectangle, and a fast model that lost a pin together
+# with a cut-off slow SPEF. Each copy links the good views but for its faulty
+# files.
 VIEW_BAD_DIR = $(VIEW_DIR)/bad
 VIEW_FAULTS = corner topmetal2 rectangle files
 VIEW_FAULT_SEEN_corner = inside the keep-out on Metal3
 VIEW_FAULT_SEEN_topmetal2 = shapes on TopMetal2
 VIEW_FAULT_SEEN_rectangle = OVERLAP outline that is not the die less the keep-out
 VIEW_FAULT_SEEN_files = _fast.lib pins differ|_slow_1p08V_125C.spef does not read
+# West edge of the corner fault's 100 um square, in the awk program's terms
+VIEW_FAULT_CORNER_X = $(if $(filter northwest,$(KEEPOUT_CORNER)),0,width - 100)
 
 views-check-bad: PNR_THREADS = 4
-views-check-bad: $(VIEW_LAYOUT_FILES) $(VIEW_LIB_FILES) scripts/check_views.tcl views-timing-bad
+views-check-bad: $(VIEW_LAYOUT_FILES) $(VIEW_LIB_FILES) scripts/check_views.tcl $(FLOW_DIR)/keepout_box.tcl views-timing-bad
 	@rm -rf $(VIEW_BAD_DIR)
 	@for fault in $(VIEW_FAULTS); do \
 	  mkdir -p $(VIEW_BAD_DIR)/$$fault/logs; \
@@ -66,8 +70,8 @@ views-check-bad: $(VIEW_LAYOUT_FILES) $(VIEW_LIB_FILES) scripts/check_views.tcl 
 	done
 	@cd $(VIEW_BAD_DIR) && rm corner/$(DESIGN_NAME).lef topmetal2/$(DESIGN_NAME).lef rectangle/$(DESIGN_NAME).lef \
 	  files/$(DESIGN_NAME)_fast.lib files/$(DESIGN_NAME)_slow_1p08V_125C.spef
-	@awk '/^  SIZE/ {width = $$2; height = $$4} \
-	  /^    LAYER OVERLAP/ {print "    LAYER Metal3 ;"; print "     RECT  " width - 100 " " height - 100 " " width " " height " ;"} \
+	@awk '/^  SIZE/ {width = $$2; height = $$4; x = $(VIEW_FAULT_CORNER_X)} \
+	  /^    LAYER OVERLAP/ {print "    LAYER Metal3 ;"; print "     RECT  " x " " height - 100 " " x + 100 " " height " ;"} \
 	  {print}' $(VIEW_DIR)/$(DESIGN_NAME).lef > $(VIEW_BAD_DIR)/corner/$(DESIGN_NAME).lef
 	@sed '/^    LAYER OVERLAP/i\    LAYER TopMetal2 ;\n     RECT  5 5 100 100 ;' \
 	  $(VIEW_DIR)/$(DESIGN_NAME).lef > $(VIEW_BAD_DIR)/topmetal2/$(DESIGN_NAME).lef

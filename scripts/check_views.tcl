@@ -35,21 +35,20 @@ foreach name $files {
 }
 finish
 
-# DEF PINS AND KEEP-OUT
-# Read as text from the final DEF, which the abstract must agree with. The
-# blockages cover the keep-out and its halo, which is snapped outwards to the
-# site and row grid.
+# DEF PINS AND BLOCKAGES
+# Read as text from the final DEF, which the abstract must agree with
 set def [open $::env(VIEW_DEF)]
 set section ""
 set def_pins {}
 set blockages {}
-set row_ys {}
+set floorplan {}
 while {[gets $def line] >= 0} {
+  if {[regexp {^(VERSION|DIVIDERCHAR|BUSBITCHARS|DESIGN|UNITS|DIEAREA|ROW) } $line]} {
+    lappend floorplan $line
+  }
   if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units]} {
   } elseif {[regexp {^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $line -> x0 y0 x1 y1]} {
     set die [list $x0 $y0 $x1 $y1]
-  } elseif {[regexp {^ROW \S+ \S+ \d+ (\d+) \S+ DO \d+ BY 1 STEP (\d+) 0} $line -> y site_width]} {
-    lappend row_ys $y
   } elseif {[regexp {^(PINS|BLOCKAGES) } $line -> section]} {
   } elseif {[regexp {^END (PINS|BLOCKAGES)} $line]} {
     if {$section eq "BLOCKAGES"} break
@@ -57,23 +56,16 @@ while {[gets $def line] >= 0} {
   } elseif {$section eq "PINS" && [regexp {^\s+- (\S+) \+ NET} $line -> pin]} {
     lappend def_pins $pin
   } elseif {$section eq "BLOCKAGES" && [regexp {^\s+- LAYER (\S+) RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $line -> layer x0 y0 x1 y1]} {
-    dict set blockages $layer [list $x0 $y0 $x1 $y1]
+    dict lappend blockages $layer [list $x0 $y0 $x1 $y1]
   }
 }
 close $def
 set def_pins [lsort $def_pins]
 set def_signal_pins [lsort [lsearch -all -inline -not -regexp $def_pins {^(VDD|VSS)$}]]
-if {![info exists def_units] || ![info exists die] || ![dict size $blockages] || [llength $row_ys] < 2} {
-  fail "the DEF lacks its units, die, routing blockages or rows"
+if {![info exists def_units] || ![info exists die] || ![dict size $blockages]} {
+  fail "the DEF lacks its units, die or routing blockages"
   finish
 }
-set row_ys [lsort -integer -unique $row_ys]
-set row_height [expr {[lindex $row_ys 1] - [lindex $row_ys 0]}]
-lassign [lindex [dict values $blockages] 0] halo_x halo_y
-set halo [expr {round($::env(KEEPOUT_HALO) * $def_units)}]
-set keepout [list [expr {$halo_x + int(ceil(double($halo) / $site_width)) * $site_width}] \
-  [expr {$halo_y + int(ceil(double($halo) / $row_height)) * $row_height}] [lindex $die 2] [lindex $die 3]]
-lassign $keepout keepout_x keepout_y
 
 # ABSTRACT
 read_lef $::env(TECH_LEF)
@@ -151,6 +143,40 @@ foreach box [$master getObstructions] {
   dict lappend shapes [[$box getTechLayer] getName] [box_list $box]
 }
 
+# NETLIST
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+if {[catch {read_verilog $view_dir/$design.v; link_design $design} message]} {
+  fail "$design.v does not link: $message"
+  finish
+}
+set netlist_pins [lsort [lmap port [get_ports *] {get_full_name $port}]]
+if {$netlist_pins ne $def_signal_pins} {
+  fail "$design.v ports differ from the DEF's signal pins: [differ $netlist_pins $def_signal_pins]"
+}
+
+# KEEP-OUT
+# From the settings, as the floorplan derives it, on the DEF's die and rows.
+# The DEF must block every routing layer over exactly its halo. The die and
+# rows are read from a copy without components or nets, which a netlist that
+# differs from the DEF's would stop.
+set floorplan_file [file tempfile floorplan_path .def]
+puts $floorplan_file [join [concat $floorplan {{END DESIGN}}] \n]
+close $floorplan_file
+set read_failed [catch {read_def -floorplan_initialize $floorplan_path} message]
+file delete $floorplan_path
+if {$read_failed} {
+  fail "the DEF's die and rows do not read: $message"
+  finish
+}
+source $::env(FLOW_DIR)/keepout_box.tcl
+lassign [keepout_boxes [ord::get_db_block]] keepout halo_box
+lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
+
 # OUTLINE
 # The OVERLAP shapes must cover exactly the die less the keep-out. Each cell of
 # the grid that their edges and the outline's corners span is judged at its
@@ -159,8 +185,8 @@ set outline {}
 if {[dict exists $shapes OVERLAP]} {
   set outline [dict get $shapes OVERLAP]
 }
-set xs [list 0 $keepout_x [lindex $die 2]]
-set ys [list 0 $keepout_y [lindex $die 3]]
+set xs [list 0 $keepout_x0 $keepout_x1 [lindex $die 2]]
+set ys [list 0 $keepout_y0 $keepout_y1 [lindex $die 3]]
 foreach box $outline {
   lappend xs [lindex $box 0] [lindex $box 2]
   lappend ys [lindex $box 1] [lindex $box 3]
@@ -203,27 +229,17 @@ if {[dict exists $shapes TopMetal2]} {
   fail "$design.lef has [llength [dict get $shapes TopMetal2]] shapes on TopMetal2"
 }
 
-# The layout itself must still block every routing layer over the keep-out
+# The layout itself must still block every routing layer over the halo
 foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING" && ![dict exists $blockages [$layer getName]]} {
-    fail "the DEF has no blockage on [$layer getName]"
+  if {[$layer getType] ne "ROUTING"} {
+    continue
   }
-}
-
-# NETLIST
-foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
-  read_lef $lef
-}
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty $lib
-}
-if {[catch {read_verilog $view_dir/$design.v; link_design $design} message]} {
-  fail "$design.v does not link: $message"
-  finish
-}
-set netlist_pins [lsort [lmap port [get_ports *] {get_full_name $port}]]
-if {$netlist_pins ne $def_signal_pins} {
-  fail "$design.v ports differ from the DEF's signal pins: [differ $netlist_pins $def_signal_pins]"
+  set name [$layer getName]
+  if {![dict exists $blockages $name]} {
+    fail "the DEF has no blockage on $name"
+  } elseif {$halo_box ni [dict get $blockages $name]} {
+    fail "the DEF has no blockage on $name over the keep-out's halo from the settings"
+  }
 }
 
 # PARASITICS
