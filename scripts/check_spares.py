@@ -6,7 +6,9 @@ import sys
 import numpy
 import odb
 
-SETTINGS = ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "KEEPOUT_WIDTH", "KEEPOUT_HEIGHT", "KEEPOUT_HALO",
+import keepout
+
+SETTINGS = ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS"] + keepout.SETTINGS + [
             "MACRO_PLACE_HALO", "SPARE_CELLS", "SPARE_CLOCKED_KINDS", "SPARE_CLOCK_PORT", "SPARE_TIE_FANOUT",
             "SPARE_CLEARANCE", "SPARE_CHECK_REACH", "SPARE_AREA_SHARE", "SPARE_ALONE_SHARE"]
 FAULTS = ["bare", "group", "input", "output", "cross", "clock", "channel", "alone"]
@@ -81,21 +83,6 @@ def spare_plan(settings):
             raise RuntimeError(f"spare kind {kind} has two masters")
         plan[kind] = (master, plan.get(kind, (master, 0))[1] + 1)
     return plan
-
-
-def halo_from_settings(block, settings):
-    """The keep-out's halo as the floorplan derives it, snapped to sites and rows."""
-    core = box_of(block.getCoreArea())
-    die = box_of(block.getDieArea())
-    site = block.getRows()[0].getSite()
-    site_width, row_height = site.getWidth(), site.getHeight()
-    dbu = block.getDb().getTech().getDbUnitsPerMicron()
-    keepout_x = core[2] - math.floor(float(settings["KEEPOUT_WIDTH"]) * (core[2] - core[0]) / site_width) * site_width
-    keepout_y = core[3] - math.floor(float(settings["KEEPOUT_HEIGHT"]) * (core[3] - core[1]) / row_height) * row_height
-    halo = round(float(settings["KEEPOUT_HALO"]) * dbu)
-    halo_x = keepout_x - math.ceil(halo / site_width) * site_width
-    halo_y = keepout_y - math.ceil(halo / row_height) * row_height
-    return (halo_x, halo_y, die[2], die[3])
 
 
 # EDIT LIST
@@ -282,7 +269,7 @@ def check_placement(block, groups, settings):
     core = box_of(block.getCoreArea())
     halos = [box_of(blockage.getBBox()) for blockage in block.getBlockages() if blockage.getInstance() is None]
     check(halos, "the layout has no placement blockage over the keep-out")
-    halos.append(halo_from_settings(block, settings))
+    halos.append(keepout.keepout_boxes(block, settings)[1])
     clearance = (float(settings["MACRO_PLACE_HALO"]) + float(settings["SPARE_CLEARANCE"])) * dbu
     macros = [(inst.getName(), box_of(inst.getBBox())) for inst in block.getInsts() if inst.getMaster().isBlock()]
     check(macros, "the layout has no SRAM macro")
@@ -898,7 +885,8 @@ def write_edits(def_file, edits_file, kind, settings, used):
 
 def main():
     arguments = [word for word in sys.argv[1:] if word != "-exit"]
-    missing = [name for name in SETTINGS if not os.environ.get(name)]
+    missing = [name for name in SETTINGS
+               if name not in os.environ or not (os.environ[name].strip() or name in keepout.OPTIONAL)]
     if missing:
         print(f"SPARE CHECK FAIL: settings missing from the environment: {missing}")
         return 1

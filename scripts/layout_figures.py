@@ -1,11 +1,12 @@
-import math
 import os
 import re
 import sys
 
 import odb
 
-SETTINGS = ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "KEEPOUT_WIDTH", "KEEPOUT_HEIGHT", "KEEPOUT_HALO"]
+import keepout
+
+SETTINGS = ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS"] + keepout.SETTINGS
 FAULTS = ["cell", "wire", "via", "grid"]
 
 failures = []
@@ -48,19 +49,12 @@ def load(def_file, settings):
     return db, block
 
 
-def keepout_from_settings(block, settings):
-    """The keep-out and its halo as the floorplan derives them, snapped to sites and rows."""
-    core = box_of(block.getCoreArea())
-    die = box_of(block.getDieArea())
-    site = block.getRows()[0].getSite()
-    site_width, row_height = site.getWidth(), site.getHeight()
-    dbu = block.getDb().getTech().getDbUnitsPerMicron()
-    keepout_x = core[2] - math.floor(float(settings["KEEPOUT_WIDTH"]) * (core[2] - core[0]) / site_width) * site_width
-    keepout_y = core[3] - math.floor(float(settings["KEEPOUT_HEIGHT"]) * (core[3] - core[1]) / row_height) * row_height
-    halo = round(float(settings["KEEPOUT_HALO"]) * dbu)
-    halo_x = keepout_x - math.ceil(halo / site_width) * site_width
-    halo_y = keepout_y - math.ceil(halo / row_height) * row_height
-    return (keepout_x, keepout_y, die[2], die[3]), (halo_x, halo_y, die[2], die[3])
+def core_side(keepout_box, halo_box):
+    """The x of the keep-out's and the halo's edges that face the core, and
+    the step from the keep-out towards the core (-1 west, 1 east)."""
+    if halo_box[0] < keepout_box[0]:
+        return keepout_box[0], halo_box[0], -1
+    return keepout_box[2], halo_box[2], 1
 
 
 def keepout_from_def(block, halo_box):
@@ -137,20 +131,24 @@ def figures(def_file, settings, planned_cells):
     db, block = load(def_file, settings)
     dbu = db.getTech().getDbUnitsPerMicron()
     core = box_of(block.getCoreArea())
-    keepout_box, halo_box = keepout_from_settings(block, settings)
+    keepout_box, halo_box = keepout.keepout_boxes(block, settings)
     width, height = core[2] - core[0], core[3] - core[1]
+    in_core = (max(keepout_box[0], core[0]), keepout_box[1], min(keepout_box[2], core[2]), core[3])
+    keepout_edge, halo_edge, towards_core = core_side(keepout_box, halo_box)
     print(f"layout: {def_file}")
     print(f"core: {microns(core, dbu)} um, {width / dbu:.2f} x {height / dbu:.2f} um")
     print(f"keep-out: from ({keepout_box[0] / dbu:.2f}, {keepout_box[1] / dbu:.2f}) um, "
-          f"{(core[2] - keepout_box[0]) / dbu:.2f} x {(core[3] - keepout_box[1]) / dbu:.2f} um of the core "
-          f"({100.0 * (core[2] - keepout_box[0]) / width:.1f}% x {100.0 * (core[3] - keepout_box[1]) / height:.1f}%)")
+          f"{(in_core[2] - in_core[0]) / dbu:.2f} x {(in_core[3] - in_core[1]) / dbu:.2f} um of the core "
+          f"({100.0 * (in_core[2] - in_core[0]) / width:.1f}% x {100.0 * (in_core[3] - in_core[1]) / height:.1f}%)")
     print(f"halo: from ({halo_box[0] / dbu:.2f}, {halo_box[1] / dbu:.2f}) um, "
-          f"{(keepout_box[0] - halo_box[0]) / dbu:.2f} um west and {(keepout_box[1] - halo_box[1]) / dbu:.2f} um south")
+          f"{abs(keepout_edge - halo_edge) / dbu:.2f} um {'west' if towards_core < 0 else 'east'} "
+          f"and {(keepout_box[1] - halo_box[1]) / dbu:.2f} um south")
     blockages, layers = keepout_from_def(block, halo_box)
     print(f"blockages: {blockages} placement, {layers} routing layers at the halo box")
 
     # UTILISATION
-    clipped = (halo_box[0], halo_box[1], min(halo_box[2], core[2]), min(halo_box[3], core[3]))
+    clipped = (max(halo_box[0], core[0]), max(halo_box[1], core[1]),
+               min(halo_box[2], core[2]), min(halo_box[3], core[3]))
     usable = area(core) - area(clipped)
     cells = list(standard_cells(block))
     cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells)
@@ -191,9 +189,11 @@ def inject(def_file, bad_file, fault, settings):
     """A copy of a layout with one cell or shape in the keep-out or its halo."""
     db, block = load(def_file, settings)
     tech = db.getTech()
-    keepout_box, halo_box = keepout_from_settings(block, settings)
-    middle_x = (keepout_box[0] + block.getCoreArea().xMax()) // 2
-    middle_y = (keepout_box[1] + block.getCoreArea().yMax()) // 2
+    keepout_box, halo_box = keepout.keepout_boxes(block, settings)
+    core = box_of(block.getCoreArea())
+    keepout_edge, halo_edge, towards_core = core_side(keepout_box, halo_box)
+    middle_x = (max(keepout_box[0], core[0]) + min(keepout_box[2], core[2])) // 2
+    middle_y = (keepout_box[1] + core[3]) // 2
     if fault == "cell":
         inst = odb.dbInst_create(block, db.findMaster("sg13g2_buf_1"), "keepout_fault_cell")
         inst.setLocation(middle_x, middle_y)
@@ -206,8 +206,8 @@ def inject(def_file, bad_file, fault, settings):
             # Ends in the halo, short of the keep-out itself
             encoder.newPath(tech.findLayer("Metal3"), "ROUTED")
             y = (halo_box[1] + keepout_box[1]) // 2
-            encoder.addPoint(halo_box[0] - 20000, y)
-            encoder.addPoint(keepout_box[0] - 1000, y)
+            encoder.addPoint(halo_edge + towards_core * 20000, y)
+            encoder.addPoint(keepout_edge + towards_core * 1000, y)
         else:
             encoder.newPath(tech.findLayer("Metal2"), "ROUTED")
             encoder.addPoint(middle_x, middle_y)
@@ -215,15 +215,18 @@ def inject(def_file, bad_file, fault, settings):
         encoder.end()
     else:
         swire = block.findNet("VDD").getSWires()[0]
-        y = (keepout_box[1] + block.getCoreArea().yMax()) // 2
-        odb.dbSBox_create(swire, tech.findLayer("Metal5"), halo_box[0] - 50000, y - 1000, middle_x, y + 1000, "STRIPE")
+        y = (keepout_box[1] + core[3]) // 2
+        outside = halo_edge + towards_core * 50000
+        odb.dbSBox_create(swire, tech.findLayer("Metal5"), min(outside, middle_x), y - 1000, max(outside, middle_x),
+                          y + 1000, "STRIPE")
     odb.write_def(block, bad_file)
     print(f"wrote {bad_file} with a {fault} in the keep-out or its halo")
 
 
 def main():
     arguments = [word for word in sys.argv[1:] if word != "-exit"]
-    missing = [name for name in SETTINGS if not os.environ.get(name)]
+    missing = [name for name in SETTINGS if name not in os.environ
+               or not (os.environ[name].strip() or name in keepout.OPTIONAL)]
     if missing:
         print(f"LAYOUT FIGURES FAIL: settings missing from the environment: {missing}")
         return 1

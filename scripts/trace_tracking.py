@@ -22,7 +22,7 @@ CLOCK_PINS = {"CLK", "A_CLK"}
 TREE_PINS = {"RESET_B", "SCE"}
 SCAN_PIN = "SCD"
 
-PLACES = [("band", "above sums"), ("east", "below code"), ("elsewhere", "elsewhere")]
+PLACES = [("band", "above sums"), ("below code", "below code"), ("elsewhere", "elsewhere")]
 ROWS = 24
 
 
@@ -99,17 +99,23 @@ class Layout:
                                f"snapshot memories")
         halo = round(float(settings["MACRO_PLACE_HALO"]) * self.dbu)
 
-        # The area below the code memory is tested first, since the band
-        # reaches under the code memory's west end above the last bank
-        code, snapshot = codes[0], snapshots[0]
-        self.east = (code[0], snapshot[3] + halo, core.xMax(), code[1] - halo)
+        # The area below the code memory runs from it to the core edge that
+        # it is flush with, down to the SRAMs beneath it. It is tested first,
+        # since the band reaches under the code memory's end above the banks.
+        code = codes[0]
+        if code[2] == core.xMax():
+            low, high = code[0], core.xMax()
+        else:
+            low, high = core.xMin(), code[2]
+        beneath = [box[3] for box in banks + snapshots if box[3] <= code[1] and box[0] < high and low < box[2]]
+        self.below_code = (low, max(beneath, default=core.yMin()) + halo, high, code[1] - halo)
         top = max(box[3] for box in banks) + halo
         self.band = (min(box[0] for box in banks), top, max(box[2] for box in banks),
                      top + round(float(settings["TRACE_BAND"]) * self.dbu))
 
     def place_of(self, point):
-        if inside(point, self.east):
-            return "east"
+        if inside(point, self.below_code):
+            return "below code"
         if inside(point, self.band):
             return "band"
         return "elsewhere"
@@ -279,7 +285,7 @@ def trace(def_file, guide_file, settings):
     kind = "global route" if routes is not None else "half-perimeter"
     print(f"layout: {def_file}" + (f", guides {guide_file}" if guide_file else ""))
     print(f"band above the sum banks: {layout.box_text(layout.band)} um")
-    print(f"below the code memory: {layout.box_text(layout.east)} um")
+    print(f"below the code memory: {layout.box_text(layout.below_code)} um")
 
     # CELLS BY PART AND PLACE
     places = {}
@@ -360,7 +366,7 @@ def trace(def_file, guide_file, settings):
     print(f"nets leaving the band: {band_nets:,}, {layout.um(band_wire):,.0f} um")
     print(f"tracking's nets to the rest: {border_nets:,}, {layout.um(border_wire):,.0f} um")
     print(f"TRACKING TRACE: {totals['band']:,} of {len(places):,} tracking cells above the sum banks, "
-          f"{totals['east']:,} below the code memory; {kind} of tracking's {tracking_nets:,} nets "
+          f"{totals['below code']:,} below the code memory; {kind} of tracking's {tracking_nets:,} nets "
           f"{layout.um(tracking_wire):,.0f} um, of all nets but clocks {layout.um(design_wire):,.0f} um")
 
 
