@@ -95,6 +95,10 @@ for source_layer, fill, frame, pattern in (("10/0", 0x5b7fb5, 0x1f3f75, 0), ("11
     props.width = 2
     view.insert_layer(view.end_layers(), props)
 
+# The picture stands as the die does
 view.max_hier()
 view.zoom_fit()
-view.save_image(picture, 1000, 790)
+if die_numbers[2] - die_numbers[0] >= die_numbers[3] - die_numbers[1]:
+    view.save_image(picture, 1000, 790)
+else:
+    view.save_image(picture, 790, 1000)

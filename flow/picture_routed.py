@@ -65,6 +65,11 @@ if globals().get("spare_def"):
         view.insert_layer(view.end_layers(), props)
         print(f"PICTURE spare groups in use marked: {', '.join(sorted(used))}")
 
+# The picture stands as the die does
 view.max_hier()
 view.zoom_fit()
-view.save_image(picture, 1000, 790)
+outline = view.cellview(0).cell.dbbox()
+if outline.width() >= outline.height():
+    view.save_image(picture, 1000, 790)
+else:
+    view.save_image(picture, 790, 1000)

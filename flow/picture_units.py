@@ -129,7 +129,12 @@ props.source = "23/0"
 props.text_color = props.frame_color = props.fill_color = 0x000000
 view.insert_layer(view.end_layers(), props)
 
+# A portrait die keeps the legend beside it in a squarer picture
 view.max_hier()
-view.zoom_box(pya.DBox(die[0] - 20.0, die[1] - 20.0, die[2] + 620.0, die[3] + 60.0))
-view.save_image(picture, 1200, 750)
+frame = pya.DBox(die[0] - 20.0, die[1] - 20.0, die[2] + 620.0, die[3] + 60.0)
+view.zoom_box(frame)
+if die[2] - die[0] >= die[3] - die[1]:
+    view.save_image(picture, 1200, 750)
+else:
+    view.save_image(picture, 1000, round(1000 * frame.height() / frame.width()))
 print("PICTURE " + ", ".join(f"{name} {count}" for name, count in counts.items()))

@@ -28,9 +28,11 @@ set core_area [expr {double([$core dx]) * [$core dy]}]
 foreach blockage [$block getBlockages] {
   if {[$blockage getInstance] eq "NULL" && [$blockage getMaxDensity] == 0} {
     set box [$blockage getBBox]
+    set x_min [expr {max([$box xMin], [$core xMin])}]
+    set y_min [expr {max([$box yMin], [$core yMin])}]
     set x_max [expr {min([$box xMax], [$core xMax])}]
     set y_max [expr {min([$box yMax], [$core yMax])}]
-    set core_area [expr {$core_area - double($x_max - [$box xMin]) * ($y_max - [$box yMin])}]
+    set core_area [expr {$core_area - double($x_max - $x_min) * ($y_max - $y_min)}]
   }
 }
 set cell_area 0.0
