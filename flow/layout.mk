@@ -208,7 +208,9 @@ layout-check-bad: $(if $(PIN_ORDER),$(LAYOUT_DIR)/9_global_place.odb $(ROUTED_BA
 # corner, and on copies with one pin mirrored onto the opposite edge and one
 # moved along its edge to just outside its stretch of PIN_EDGES. The pin cases
 # leave out PIN_ORDER and PIN_POSITIONS, so that PIN_EDGES alone judges them
-# and each fails on its own line.
+# and each fails on its own line. The stretch case needs a stretch shorter
+# than its edge, as the derivative's are; on the standard macro, whose
+# stretches are whole edges, the fault cannot be made and the target fails.
 PLACED_BAD_DEF = $(LAYOUT_DIR)/9_global_place.def
 PLACED_BAD_OPPOSITE_PIN = scan_en
 PLACED_BAD_STRETCH_PIN = clk
