@@ -1,8 +1,17 @@
 # THE PORTRAIT DERIVATIVE, tucana_desp_v
-# Settings of make VARIANT=v over flow/settings.mk. The standard macro's
-# values there stay as they are; every setting that differs for the
-# derivative stands here. Its plan is in the specification, section
-# Floorplan, Portrait derivative.
+# Settings of make VARIANT=v over flow/settings.mk, whose values stay the
+# standard macro's. The plan is in the specification, section Floorplan,
+# Portrait derivative, and its trials in record vf1_derivative_floorplan.
+
+# PLATFORM
+# The flow times the cells with sign-off's Liberty, the platform's copy, on
+# which long paths are about 2.5% quicker than on the kit's. On one floorplan
+# the kit's Liberty took 10,150 um2 more function area to global route (trials
+# v20 and v21), and the derivative has about 1% of area and power to spare.
+SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 
 # FLOORPLAN
 # First outline, before its derivation: about 2.93 mm2 at 1.3:1 portrait,
@@ -12,23 +21,33 @@ CORE_AREA = 10.08 11.34 1490.88 1939.14
 DIE_SHAPE = portrait
 # Release 2.1's routed standard-cell area (layout g7), until the derivative's
 # own routed area replaces it
-ROUTED_CELL_AREA = 869000
-# The frequency synthesizer's corner: release 2.1's keep-out in microns, from
-# the core's corner (493.44 x 453.60 um from the die's)
+ROUTED_CELL_AREA = 870609
+# Release 2.1's keep-out in microns from the core's corner (493.44 x 453.60 um
+# from the die's). Its halo is 22 sites wide: at 21 sites (10.08 um) its east
+# edge fell 0.48 um short of a gcell boundary, and that gcell column kept no
+# horizontal track beside the halo (trial v6).
 KEEPOUT_CORNER = northwest
 KEEPOUT_WIDTH_UM = 483.36
 KEEPOUT_HEIGHT_UM = 442.26
+KEEPOUT_HALO = 10.5
 
 # MACROS
 MACRO_ARRANGEMENT = portrait
-# The snapshot memory stands this far above the core's bottom edge, over the
-# sample gap, with the sample path beneath it
 SNAPSHOT_LIFT = 240
-# The code memory's southwest corner from the core's, between the lanes'
-# band and tracking, and the way its pins face
-CODE_MEMORY_X = 0
-CODE_MEMORY_Y = 700
+# The code memory's southwest corner from the core's. Wires between the lanes
+# and tracking pass it on both sides, and its east edge stands 4.3 um east of a
+# TopMetal1 strap, whose via stacks to the rails took a third of the vertical
+# tracks beside its northeast corner when they stood just outside it (v16).
+CODE_MEMORY_X = 76.64
+CODE_MEMORY_Y = 560
 CODE_MEMORY_ORIENT = R0
+# The partial blockage covers the memory's whole east end
+CODE_CORNER_REACH = 160
+
+# PLACE
+# At 0.55 the wires past the code memory's east end kept 2 to 10 tracks over
+# in every trial (v20, v24, v25); at 0.52 the further rounds cleared them (v26)
+PLACE_DENSITY = 0.52
 
 # PINS
 # Not yet fixed: the placer puts them on these stretches of their edges
@@ -36,3 +55,14 @@ PIN_POSITIONS =
 PIN_ORDER =
 PIN_EDGES = south:1120-1480=smp*,clk,rst_n west:20-1470=cmd*,rng* \
   east:20-1930=s_axi_*,axi_clk,axi_rst_n,test_mode,scan_*
+
+# GLOBAL ROUTE
+# Metal2 keeps 45% of its tracks, and Metal4 and Metal5 95%. The wires between
+# the two halves of the die pass the code memory's east end, where the
+# standard macro's 40% and 90% left 2 to 6 tracks over (trials v8 to v14).
+LAYER_ADJUSTMENTS = Metal2 0.55 Metal3 0.5 Metal4 0.05 Metal5 0.05
+# Each further round lowered the overflow (6, 5, 3, 2) when three ran out (v20)
+REROUTE_ROUNDS = 6
+
+# LAYOUT REPORTS
+PARASITICS_DIR = $(BUILD)/signoff_par_v/parasitics

@@ -1,7 +1,7 @@
-CHECKS_DIR = $(BUILD)/checks
+CHECKS_DIR = $(BUILD)/checks$(if $(VARIANT),_$(VARIANT))
 
 # The layout file of this kind that was written last
-newest_layout = $(firstword $(shell ls -t $(BUILD)/layout/*.$(1) 2>/dev/null))
+newest_layout = $(firstword $(shell ls -t $(RELEASE_LAYOUT_DIR)/*.$(1) 2>/dev/null))
 
 .PHONY: checks checks-bad scan-shift scan-shift-bad reset-x reset-x-bad layout-figures layout-figures-bad \
   mac-writes mac-writes-bad

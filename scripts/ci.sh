@@ -27,6 +27,8 @@ step() {
 # CONFIGURATION
 step validate signoff validate signoff/tucana_desp.toml
 step validate_eco signoff validate signoff/tucana_desp_eco.toml
+step validate_v signoff validate signoff/tucana_desp_v.toml
+step validate_v_eco signoff validate signoff/tucana_desp_v_eco.toml
 step lock signoff lock
 
 # FUNCTION
@@ -41,6 +43,8 @@ function_pid=$!
 # This commit's RTL laid out from scratch to GDS, its routed netlist proved
 # equal to the RTL, and the spare cells of the routed layout checked
 step gds make gds
+step released_def make released-def-check
+step released_def_bad make released-def-check-bad
 step layout make layout
 step area_report make area-report
 step area_report_bad make area-report-bad
@@ -56,6 +60,15 @@ step checks make checks
 step checks_bad make checks-bad
 step constraints_bad make check-constraints-bad
 step early make early EARLY_INPUT=build/layout/9_global_place.def EARLY_OUT="$(realpath -m build/signoff/ci_early)"
+
+# DERIVATIVE
+# Through global placement only, beside the standard macro's flow: its
+# floorplan, pins and keep-out checked, each check's faults on the placed
+# layout, and the feed-point generator's faults on its grid
+step place_v make VARIANT=v place
+step floorplan_v make VARIANT=v layout-check
+step floorplan_v_bad make VARIANT=v layout-check-bad-placed
+step power_sources_v_bad make VARIANT=v power-sources-bad POWER_SOURCES_BAD_DEF=build/layout_v/6_pdn.def
 
 # METAL-ONLY ECO TRIAL
 # The trial's lists held to the layout, the stage and its faults, the spares
