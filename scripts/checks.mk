@@ -418,3 +418,36 @@ area-report-bad:
 	@echo "AREA REPORT BAD PASS: the report failed without the clock-tree stage"
 
 .PHONY: area-report area-report-bad
+
+# FLOW AGAINST SIGN-OFF SLACK
+# Sign-off's worst setup endpoints of the functional mode at the slow corner,
+# timed again as the flow's ECO stage times the routed layout: the flow's
+# libraries, constraints and extraction, at the run's core period.
+# SLACK_CELL_LIBS=platform takes the standard cells from the platform's
+# Liberty, as sign-off does, and SLACK_SPEF may name the run's own slow
+# extraction, so that the library and the parasitics can be told apart.
+SLACK_RUN ?= $(BUILD_DIR)/signoff/make_signoff$(if $(VARIANT),_$(VARIANT))
+SLACK_FACTS = $(SLACK_RUN)/timing/func/slow_1p08V_125C/sta.tsv
+SLACK_DB ?= $(ROUTED_DB)
+SLACK_SPEF ?= $(LAYOUT_DIR)/14_eco.spef
+SLACK_COUNT = 20
+SLACK_CELL_LIBS ?= kit
+SLACK_REPORT ?= $(SLACK_RUN)/slack_compare$(if $(filter platform,$(SLACK_CELL_LIBS)),_platform).txt
+slack_libs = $(if $(filter platform,$(SLACK_CELL_LIBS)),$(PLATFORM_DIR)/lib/$(notdir $(firstword $(1))),$(firstword $(1))) \
+  $(wordlist 2,$(words $(1)),$(1))
+
+.PHONY: slack-compare
+
+slack-compare:
+	@test -f $(SLACK_FACTS) || { echo "SLACK COMPARE FAIL: no sign-off timing facts at $(SLACK_FACTS)"; exit 1; }
+	@mkdir -p $(dir $(SLACK_REPORT))
+	@rm -f $(SLACK_REPORT)
+	@SLACK_FACTS=$(SLACK_FACTS) SLACK_SPEF=$(SLACK_SPEF) INPUT_DB=$(SLACK_DB) SLACK_COUNT=$(SLACK_COUNT) \
+	  SLACK_REPORT=$(SLACK_REPORT) SLOW_LIB_FILES='$(call slack_libs,$(SLOW_LIB_FILES))' \
+	  FAST_LIB_FILES='$(call slack_libs,$(FAST_LIB_FILES))' \
+	  $(PNR) scripts/slack_compare.tcl > $(basename $(SLACK_REPORT)).log 2>&1 \
+	  || { grep "^SLACK COMPARE FAIL" $(basename $(SLACK_REPORT)).log || tail -n 20 $(basename $(SLACK_REPORT)).log; \
+	       rm -f $(SLACK_REPORT); exit 1; }
+	@cat $(SLACK_REPORT)
+	@echo "SLACK COMPARE PASS: $(SLACK_REPORT)"
+
