@@ -436,7 +436,7 @@ SLACK_REPORT ?= $(SLACK_RUN)/slack_compare$(if $(filter platform,$(SLACK_CELL_LI
 slack_libs = $(if $(filter platform,$(SLACK_CELL_LIBS)),$(PLATFORM_DIR)/lib/$(notdir $(firstword $(1))),$(firstword $(1))) \
   $(wordlist 2,$(words $(1)),$(1))
 
-.PHONY: slack-compare
+.PHONY: slack-compare slack-compare-bad
 
 slack-compare:
 	@test -f $(SLACK_FACTS) || { echo "SLACK COMPARE FAIL: no sign-off timing facts at $(SLACK_FACTS)"; exit 1; }
@@ -451,3 +451,37 @@ slack-compare:
 	@cat $(SLACK_REPORT)
 	@echo "SLACK COMPARE PASS: $(SLACK_REPORT)"
 
+# The report must fail, and leave no report, on a run without setup lines, on
+# one whose first slack line lost its start point, on one whose worst setup
+# endpoint the layout does not have, and without the flow's SPEF
+SLACK_BAD_DIR = $(CHECKS_DIR)/slack_compare_bad
+SLACK_BAD_CASES = setup cut foreign spef
+
+slack-compare-bad:
+	@test -f $(SLACK_FACTS) || { echo "SLACK COMPARE BAD FAIL: no sign-off timing facts at $(SLACK_FACTS)"; exit 1; }
+	@rm -rf $(SLACK_BAD_DIR)
+	@for case in $(SLACK_BAD_CASES); do mkdir -p $(SLACK_BAD_DIR)/$$case/timing/func/slow_1p08V_125C; done
+	@awk -F'\t' '!($$1 == "slack" && $$2 == "max" && $$3 == "setup")' $(SLACK_FACTS) \
+	  > $(SLACK_BAD_DIR)/setup/timing/func/slow_1p08V_125C/sta.tsv
+	@awk '/^slack\t/ && !cut { sub(/\t[^\t]*$$/, ""); cut = 1 } { print }' $(SLACK_FACTS) \
+	  > $(SLACK_BAD_DIR)/cut/timing/func/slow_1p08V_125C/sta.tsv
+	@awk -F'\t' -v OFS='\t' 'NR == FNR { if ($$1 == "slack" && $$2 == "max" && $$3 == "setup" && (end == "" || $$5 + 0 < worst)) \
+	  { worst = $$5 + 0; end = $$6 } next } $$1 == "slack" && $$6 == end { $$6 = "u_gone." $$6 } { print }' \
+	  $(SLACK_FACTS) $(SLACK_FACTS) > $(SLACK_BAD_DIR)/foreign/timing/func/slow_1p08V_125C/sta.tsv
+	@ln -s $(abspath $(SLACK_FACTS)) $(SLACK_BAD_DIR)/spef/timing/func/slow_1p08V_125C/sta.tsv
+	@for case in $(SLACK_BAD_CASES); do \
+	  echo "case $$case:"; \
+	  spef=$(SLACK_SPEF); [ $$case != spef ] || spef=$(SLACK_BAD_DIR)/spef/none.spef; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) slack-compare SLACK_RUN=$(SLACK_BAD_DIR)/$$case \
+	      SLACK_SPEF=$$spef SLACK_REPORT=$(SLACK_BAD_DIR)/$$case/slack_compare.txt > $(SLACK_BAD_DIR)/$$case.log 2>&1; then \
+	    echo "SLACK COMPARE BAD FAIL: the report passed on the $$case case"; exit 1; \
+	  fi; \
+	  case $$case in \
+	    setup) expected='has 0 setup endpoints' ;; cut) expected='unread slack line' ;; \
+	    foreign) expected='the layout has no endpoint u_gone[.]' ;; spef) expected='no SPEF at' ;; \
+	  esac; \
+	  grep "^SLACK COMPARE FAIL: .*$$expected" $(SLACK_BAD_DIR)/$$case.log \
+	    || { echo "SLACK COMPARE BAD FAIL: the $$case case failed for another reason"; tail -n 5 $(SLACK_BAD_DIR)/$$case.log; exit 1; }; \
+	  test ! -e $(SLACK_BAD_DIR)/$$case/slack_compare.txt || { echo "SLACK COMPARE BAD FAIL: the $$case case left a report"; exit 1; }; \
+	done
+	@echo "SLACK COMPARE BAD PASS: the report failed without setup lines, on a cut slack line, on an endpoint that the layout lacks and without SPEF"

@@ -6,6 +6,9 @@ proc stop {message} {
 set facts $::env(SLACK_FACTS)
 set spef $::env(SLACK_SPEF)
 set count $::env(SLACK_COUNT)
+if {![string is integer -strict $count] || $count < 1} {
+  stop "no count of endpoints in '$count'"
+}
 foreach {file what} [list $facts "sign-off timing facts" $spef SPEF $::env(INPUT_DB) database] {
   if {![file isfile $file]} {
     stop "no $what at $file"
