@@ -418,3 +418,70 @@ area-report-bad:
 	@echo "AREA REPORT BAD PASS: the report failed without the clock-tree stage"
 
 .PHONY: area-report area-report-bad
+
+# FLOW AGAINST SIGN-OFF SLACK
+# Sign-off's worst setup endpoints of the functional mode at the slow corner,
+# timed again as the flow's ECO stage times the routed layout: the flow's
+# libraries, constraints and extraction, at the run's core period.
+# SLACK_CELL_LIBS=platform takes the standard cells from the platform's
+# Liberty, as sign-off does, and SLACK_SPEF may name the run's own slow
+# extraction, so that the library and the parasitics can be told apart.
+SLACK_RUN ?= $(BUILD_DIR)/signoff/make_signoff$(if $(VARIANT),_$(VARIANT))
+SLACK_FACTS = $(SLACK_RUN)/timing/func/slow_1p08V_125C/sta.tsv
+SLACK_DB ?= $(ROUTED_DB)
+SLACK_SPEF ?= $(LAYOUT_DIR)/14_eco.spef
+SLACK_COUNT = 20
+SLACK_CELL_LIBS ?= kit
+SLACK_REPORT ?= $(SLACK_RUN)/slack_compare$(if $(filter platform,$(SLACK_CELL_LIBS)),_platform).txt
+slack_libs = $(if $(filter platform,$(SLACK_CELL_LIBS)),$(PLATFORM_DIR)/lib/$(notdir $(firstword $(1))),$(firstword $(1))) \
+  $(wordlist 2,$(words $(1)),$(1))
+
+.PHONY: slack-compare slack-compare-bad
+
+slack-compare:
+	@test -f $(SLACK_FACTS) || { echo "SLACK COMPARE FAIL: no sign-off timing facts at $(SLACK_FACTS)"; exit 1; }
+	@mkdir -p $(dir $(SLACK_REPORT))
+	@rm -f $(SLACK_REPORT)
+	@SLACK_FACTS=$(SLACK_FACTS) SLACK_SPEF=$(SLACK_SPEF) INPUT_DB=$(SLACK_DB) SLACK_COUNT=$(SLACK_COUNT) \
+	  SLACK_REPORT=$(SLACK_REPORT) SLOW_LIB_FILES='$(call slack_libs,$(SLOW_LIB_FILES))' \
+	  FAST_LIB_FILES='$(call slack_libs,$(FAST_LIB_FILES))' \
+	  $(PNR) scripts/slack_compare.tcl > $(basename $(SLACK_REPORT)).log 2>&1 \
+	  || { grep "^SLACK COMPARE FAIL" $(basename $(SLACK_REPORT)).log || tail -n 20 $(basename $(SLACK_REPORT)).log; \
+	       rm -f $(SLACK_REPORT); exit 1; }
+	@cat $(SLACK_REPORT)
+	@echo "SLACK COMPARE PASS: $(SLACK_REPORT)"
+
+# The report must fail, and leave no report, on a run without setup lines, on
+# one whose first slack line lost its start point, on one whose worst setup
+# endpoint the layout does not have, and without the flow's SPEF
+SLACK_BAD_DIR = $(CHECKS_DIR)/slack_compare_bad
+SLACK_BAD_CASES = setup cut foreign spef
+
+slack-compare-bad:
+	@test -f $(SLACK_FACTS) || { echo "SLACK COMPARE BAD FAIL: no sign-off timing facts at $(SLACK_FACTS)"; exit 1; }
+	@rm -rf $(SLACK_BAD_DIR)
+	@for case in $(SLACK_BAD_CASES); do mkdir -p $(SLACK_BAD_DIR)/$$case/timing/func/slow_1p08V_125C; done
+	@awk -F'\t' '!($$1 == "slack" && $$2 == "max" && $$3 == "setup")' $(SLACK_FACTS) \
+	  > $(SLACK_BAD_DIR)/setup/timing/func/slow_1p08V_125C/sta.tsv
+	@awk '/^slack\t/ && !cut { sub(/\t[^\t]*$$/, ""); cut = 1 } { print }' $(SLACK_FACTS) \
+	  > $(SLACK_BAD_DIR)/cut/timing/func/slow_1p08V_125C/sta.tsv
+	@awk -F'\t' -v OFS='\t' 'NR == FNR { if ($$1 == "slack" && $$2 == "max" && $$3 == "setup" && (end == "" || $$5 + 0 < worst)) \
+	  { worst = $$5 + 0; end = $$6 } next } $$1 == "slack" && $$6 == end { $$6 = "u_gone." $$6 } { print }' \
+	  $(SLACK_FACTS) $(SLACK_FACTS) > $(SLACK_BAD_DIR)/foreign/timing/func/slow_1p08V_125C/sta.tsv
+	@ln -s $(abspath $(SLACK_FACTS)) $(SLACK_BAD_DIR)/spef/timing/func/slow_1p08V_125C/sta.tsv
+	@for case in $(SLACK_BAD_CASES); do \
+	  echo "case $$case:"; \
+	  spef=$(SLACK_SPEF); [ $$case != spef ] || spef=$(SLACK_BAD_DIR)/spef/none.spef; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) slack-compare SLACK_RUN=$(SLACK_BAD_DIR)/$$case \
+	      SLACK_SPEF=$$spef SLACK_REPORT=$(SLACK_BAD_DIR)/$$case/slack_compare.txt > $(SLACK_BAD_DIR)/$$case.log 2>&1; then \
+	    echo "SLACK COMPARE BAD FAIL: the report passed on the $$case case"; exit 1; \
+	  fi; \
+	  case $$case in \
+	    setup) expected='has 0 setup endpoints' ;; cut) expected='unread slack line' ;; \
+	    foreign) expected='the layout has no endpoint u_gone[.]' ;; spef) expected='no SPEF at' ;; \
+	  esac; \
+	  grep "^SLACK COMPARE FAIL: .*$$expected" $(SLACK_BAD_DIR)/$$case.log \
+	    || { echo "SLACK COMPARE BAD FAIL: the $$case case failed for another reason"; tail -n 5 $(SLACK_BAD_DIR)/$$case.log; exit 1; }; \
+	  test ! -e $(SLACK_BAD_DIR)/$$case/slack_compare.txt || { echo "SLACK COMPARE BAD FAIL: the $$case case left a report"; exit 1; }; \
+	done
+	@echo "SLACK COMPARE BAD PASS: the report failed without setup lines, on a cut slack line, on an endpoint that the layout lacks and without SPEF"
