@@ -14,14 +14,14 @@ FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach macro,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 
 # FLOORPLAN
-# First outline, before its derivation: about 2.93 mm2 at 1.3:1 portrait,
-# 3,085 sites by 510 rows
-DIE_AREA = 0 0 1500.96 1950.48
-CORE_AREA = 10.08 11.34 1490.88 1939.14
+# Derived by make outline from the routed area of trial v26 at the first
+# outline (1,500.96 x 1,950.48 um): 867,318 um2 of standard cells, spares
+# included, at 52% of the core less the keep-out and its halo, 3,094 sites by
+# 511 rows, both rounded down (specification, section RTL freeze)
+DIE_AREA = 0 0 1505.28 1954.26
+CORE_AREA = 10.08 11.34 1495.20 1942.92
 DIE_SHAPE = portrait
-# Release 2.1's routed standard-cell area (layout g7), until the derivative's
-# own routed area replaces it
-ROUTED_CELL_AREA = 870609
+ROUTED_CELL_AREA = 867318
 # Release 2.1's keep-out in microns from the core's corner (493.44 x 453.60 um
 # from the die's). Its halo is 22 sites wide: at 21 sites (10.08 um) its east
 # edge fell 0.48 um short of a gcell boundary, and that gcell column kept no
@@ -50,17 +50,21 @@ CODE_CORNER_REACH = 160
 PLACE_DENSITY = 0.52
 
 # PINS
-# Not yet fixed: the placer puts them on these stretches of their edges
-PIN_POSITIONS =
+# The placer put them on these stretches of their edges in layout d1, at the
+# derived outline, and the derivative keeps d1's positions (written by
+# scripts/pin_positions.py). Positions fix the order, so no order is given.
+PIN_POSITIONS = flow/pin_positions_v.txt
 PIN_ORDER =
 PIN_EDGES = south:1120-1480=smp*,clk,rst_n west:20-1470=cmd*,rng* \
   east:20-1930=s_axi_*,axi_clk,axi_rst_n,test_mode,scan_*
 
 # GLOBAL ROUTE
-# Metal2 keeps 45% of its tracks, and Metal4 and Metal5 95%. The wires between
+# Metal2 keeps half its tracks, and Metal4 and Metal5 95%. The wires between
 # the two halves of the die pass the code memory's east end, where the
-# standard macro's 40% and 90% left 2 to 6 tracks over (trials v8 to v14).
-LAYER_ADJUSTMENTS = Metal2 0.55 Metal3 0.5 Metal4 0.05 Metal5 0.05
+# standard macro's 40% and 90% left 2 to 10 tracks over in the trials, and 45%
+# still 2 in layout d2. The partial blockage keeps cells there at 30%, so
+# their pins need less of Metal2.
+LAYER_ADJUSTMENTS = Metal2 0.5 Metal3 0.5 Metal4 0.05 Metal5 0.05
 # Each further round lowered the overflow (6, 5, 3, 2) when three ran out (v20)
 REROUTE_ROUNDS = 6
 

@@ -28,8 +28,8 @@ FILL_MASTERS = re.compile(r"^sg13g2_(fill|decap)_")
 # Spare flip-flops belong to no chain until a fix uses them
 SPARE_NAMES = re.compile(r"^spare_[0-9]+_")
 
-# Each SRAM by master and MACRO_ARRANGEMENT: its edge of the core and the way
-# its pins face
+# Each SRAM by master and MACRO_ARRANGEMENT: its edge of the core, or inside
+# for one that no core edge may touch, and the way its pins face
 MACRO_PLANS = {
     "landscape": {
         "RM_IHPSG13_1P_512x16": ("south", "north"),
@@ -43,7 +43,7 @@ MACRO_PLANS = {
         "RM_IHPSG13_1P_512x32": ("east", "south"),
         "RM_IHPSG13_1P_512x64": ("north", "south"),
         "RM_IHPSG13_1P_256x32": ("west", "south"),
-        "RM_IHPSG13_1P_64x64": ("west", "south"),
+        "RM_IHPSG13_1P_64x64": ("inside", "south"),
     },
 }
 
@@ -224,9 +224,12 @@ def check_macros(block, settings, halo_box):
         check(core[0] <= box[0] and core[1] <= box[1] and box[2] <= core[2] and box[3] <= core[3],
               f"{name} lies outside the core")
         check(not overlaps(box, halo_box), f"{name} overlaps the keep-out or its halo")
-        flush = {"south": box[1] == core[1], "north": box[3] == core[3], "east": box[2] == core[2],
-                 "west": box[0] == core[0]}[edge]
-        check(flush, f"{name} is not flush with the {edge} edge of the core")
+        touching = {"south": box[1] == core[1], "north": box[3] == core[3], "east": box[2] == core[2],
+                    "west": box[0] == core[0]}
+        if edge == "inside":
+            check(not any(touching.values()), f"{name} touches the {[side for side in touching if touching[side]]} edge of the core")
+        else:
+            check(touching[edge], f"{name} is not flush with the {edge} edge of the core")
         for other in macros:
             if other.getName() > name:
                 grown = (box[0] - channel + 1, box[1] - channel + 1, box[2] + channel - 1, box[3] + channel - 1)

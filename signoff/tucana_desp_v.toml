@@ -14,10 +14,10 @@ grade = "120"
 [decks]
 extra_rules = false
 
-# The first outline of flow/settings_v.mk, 1,500.96 x 1,950.48 um
-# (2,927,592.4608 um2): 3,085 sites by 510 rows at 1.3:1, until the outline
-# derived from the derivative's own routed area replaces it. The limits
+# The derived outline of flow/settings_v.mk, 1,505.28 x 1,954.26 um
+# (2,941,708.4928 um2): 3,094 sites by 511 rows at 52%, from the routed area of
+# trial v26 (specification, section Floorplan, Portrait derivative). The limits
 # file's bound stays as the ceiling.
 [[goal]]
 figure = "die_area_um2"
-max = 2927592.47
+max = 2941708.50
