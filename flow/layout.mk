@@ -31,7 +31,7 @@ DRT_SETTINGS = SHIFT_SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_HOOK DO
 ECO_SETTINGS = SHIFT_SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_HOOK DONT_USE_CELLS FAST_LIB_FILES MIN_CLOCK_LAYER \
   FILL_CELLS ANTENNA_DIODE ANTENNA_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 GDS_SETTINGS = GDS_FILES GDS_ALLOW_EMPTY
-CLOCK_REPORT_SETTINGS = FAST_LIB_FILES CLUSTER_PATTERN CLOCK_GATE_CELLS
+CLOCK_REPORT_SETTINGS = FAST_LIB_FILES TYPICAL_LIB_FILES CLOCK_GATE_DUTY CLUSTER_PATTERN CLOCK_GATE_CELLS
 
 export $(PLATFORM_SETTINGS) $(FLOORPLAN_SETTINGS) $(FLOORPLAN_CHECK_SETTINGS) $(KEEPOUT_SETTINGS) $(MACRO_SETTINGS) \
   $(PIN_SETTINGS) $(SCAN_SETTINGS) $(PDN_SETTINGS) $(PLACE_SETTINGS) $(REPAIR_SETTINGS) $(SPARE_SETTINGS) \
@@ -114,20 +114,68 @@ route-gate-bad: $(LAYOUT_DIR)/11_clock_tree.odb
 	@echo "ROUTE GATE BAD PASS: the gate stopped a route with overflow"
 
 # CLOCK REPORT
-# Latency and skew by clock and cluster at each corner, of the final layout
-# unless CLOCK_REPORT_DB names a stage
+# Latency and skew by clock and cluster at each corner, and the tree's cells
+# and leaves, of the final layout unless CLOCK_REPORT_DB names a stage. The
+# typical corner's report adds the tree's power. Another layout's reports go
+# to its own folder with LAYOUT_DIR.
 CLOCK_REPORT_DB ?= $(FINAL).odb
+CLOCK_REPORT_CORNERS = slow fast typical
 
-$(LAYOUT_DIR)/reports/clock_%.rpt: $(CLOCK_REPORT_DB) scripts/clock_report.tcl
-	@mkdir -p $(LAYOUT_DIR)/reports
+$(LAYOUT_DIR)/reports/clock_%.rpt: $(CLOCK_REPORT_DB) scripts/clock_report.tcl $(CLOCK_GATE_DUTY)
+	@mkdir -p $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/logs
 	CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_CORNER=$* CLOCK_REPORT_OUT=$@ \
 	  $(PNR) scripts/clock_report.tcl > $(LAYOUT_DIR)/logs/clock_report_$*.log 2>&1 \
-	  || { grep "CLOCK REPORT" $(LAYOUT_DIR)/logs/clock_report_$*.log; exit 1; }
+	  || { grep "CLOCK REPORT" $(LAYOUT_DIR)/logs/clock_report_$*.log; rm -f $@; exit 1; }
 
-# The report must also fail on a layout whose registers have no tree
-clock-report-bad: $(LAYOUT_DIR)/10_repair_place.odb
-	! CLOCK_REPORT_DB=$< CLOCK_REPORT_CORNER=slow CLOCK_REPORT_OUT=$(LAYOUT_DIR)/logs/clock_bad.rpt \
-	  $(PNR) scripts/clock_report.tcl
+# Each clock gate's share of open cycles on the workload, from the power
+# report of a sign-off run (make power-report POWER_RUN=...). It follows the
+# RTL and the workload, not the layout.
+clock-gate-duty:
+	@test -f $(POWER_REPORT) || { echo "CLOCK GATE DUTY FAIL: no power report $(POWER_REPORT)"; exit 1; }
+	@{ echo "# Share of cycles each clock gate is open on the workload of sign-off run $(notdir $(POWER_RUN))"; \
+	  awk '/^CLOCK GATES/ { on = 1; next } on && /^  [0-9]+ gates,/ { exit } \
+	    on && NF == 4 && $$3 ~ /^[0-9.]+$$/ { print $$1, $$3 }' $(POWER_REPORT); } > $(CLOCK_GATE_DUTY).new
+	@gates=$$(grep -vc '^#' $(CLOCK_GATE_DUTY).new); listed=$$(sed -n 's/^  \([0-9]*\) gates,.*/\1/p' $(POWER_REPORT)); \
+	  test -n "$$listed" && test "$$gates" -eq "$$listed" \
+	  || { echo "CLOCK GATE DUTY FAIL: $$gates gates read, the report lists $${listed:-none}"; rm -f $(CLOCK_GATE_DUTY).new; exit 1; }; \
+	  mv $(CLOCK_GATE_DUTY).new $(CLOCK_GATE_DUTY); echo "$(CLOCK_GATE_DUTY): $$gates gates"
+
+# The report must also fail on a layout whose registers have no tree, and at
+# the typical corner on a Liberty that lacks the tree's buffer or on a duty
+# table that lacks a gate, whose power it then cannot give. The leaf buffer
+# stays, since the constraints drive the inputs with it. The duty table must
+# not be written from a power report whose gate list was cut.
+CLOCK_BAD_DIR = $(LAYOUT_DIR)/clock_report_bad
+CLOCK_BAD_CELL = $(firstword $(CTS_BUFFERS))
+
+clock-report-bad: $(LAYOUT_DIR)/10_repair_place.odb $(LAYOUT_DIR)/11_clock_tree.odb
+	@mkdir -p $(CLOCK_BAD_DIR)
+	! CLOCK_REPORT_DB=$< CLOCK_REPORT_CORNER=slow CLOCK_REPORT_OUT=$(CLOCK_BAD_DIR)/no_tree.rpt \
+	  $(PNR) scripts/clock_report.tcl > $(CLOCK_BAD_DIR)/no_tree.log 2>&1
+	grep -m1 "CLOCK REPORT: .* is clocked straight from the port" $(CLOCK_BAD_DIR)/no_tree.log
+	sed -E 's/cell \("?$(CLOCK_BAD_CELL)"?\)/cell ($(CLOCK_BAD_CELL)_absent)/' $(firstword $(TYPICAL_LIB_FILES)) \
+	  > $(CLOCK_BAD_DIR)/without_tree_buffer.lib
+	grep -q 'cell ($(CLOCK_BAD_CELL)_absent)' $(CLOCK_BAD_DIR)/without_tree_buffer.lib
+	if CLOCK_REPORT_DB=$(LAYOUT_DIR)/11_clock_tree.odb CLOCK_REPORT_CORNER=typical CLOCK_REPORT_OUT=$(CLOCK_BAD_DIR)/no_power.rpt \
+	  TYPICAL_LIB_FILES="$(CLOCK_BAD_DIR)/without_tree_buffer.lib $(wordlist 2,$(words $(TYPICAL_LIB_FILES)),$(TYPICAL_LIB_FILES))" \
+	  $(PNR) scripts/clock_report.tcl > $(CLOCK_BAD_DIR)/no_power.log 2>&1; then \
+	  echo "CLOCK REPORT BAD FAIL: the report gave the tree's power without the tree buffer's Liberty"; exit 1; fi
+	grep -m1 "CLOCK REPORT: .* ($(CLOCK_BAD_CELL)) has no Liberty cell" $(CLOCK_BAD_DIR)/no_power.log \
+	  || { echo "CLOCK REPORT BAD FAIL: the typical report failed for another reason"; tail -3 $(CLOCK_BAD_DIR)/no_power.log; exit 1; }
+	sed '2d' $(CLOCK_GATE_DUTY) > $(CLOCK_BAD_DIR)/duty_without_gate.txt
+	if CLOCK_REPORT_DB=$(LAYOUT_DIR)/11_clock_tree.odb CLOCK_REPORT_CORNER=typical CLOCK_REPORT_OUT=$(CLOCK_BAD_DIR)/no_duty.rpt \
+	  CLOCK_GATE_DUTY=$(CLOCK_BAD_DIR)/duty_without_gate.txt $(PNR) scripts/clock_report.tcl > $(CLOCK_BAD_DIR)/no_duty.log 2>&1; then \
+	  echo "CLOCK REPORT BAD FAIL: the report gave the tree's power without a gate's duty"; exit 1; fi
+	grep -m1 "CLOCK REPORT: .* no workload duty for the clock gate $$(sed -n '2s/ .*//p' $(CLOCK_GATE_DUTY))" $(CLOCK_BAD_DIR)/no_duty.log \
+	  || { echo "CLOCK REPORT BAD FAIL: the report failed for another reason without a gate's duty"; tail -3 $(CLOCK_BAD_DIR)/no_duty.log; exit 1; }
+	{ echo "CLOCK GATES"; awk '!/^#/ && ++gates > 1 { print "  " $$1, 0, $$2, 0 }' $(CLOCK_GATE_DUTY); \
+	  echo "  $$(grep -vc '^#' $(CLOCK_GATE_DUTY)) gates, listed"; } > $(CLOCK_BAD_DIR)/power_report_cut.txt
+	if $(MAKE) --no-print-directory clock-gate-duty POWER_REPORT=$(CLOCK_BAD_DIR)/power_report_cut.txt \
+	  CLOCK_GATE_DUTY=$(CLOCK_BAD_DIR)/duty_from_cut.txt > $(CLOCK_BAD_DIR)/duty_cut.log 2>&1; then \
+	  echo "CLOCK GATE DUTY BAD FAIL: the table was written from a cut gate list"; exit 1; fi
+	grep -m1 "CLOCK GATE DUTY FAIL: .* gates read, the report lists" $(CLOCK_BAD_DIR)/duty_cut.log \
+	  || { echo "CLOCK GATE DUTY BAD FAIL: the table failed for another reason"; cat $(CLOCK_BAD_DIR)/duty_cut.log; exit 1; }
+	@echo "CLOCK REPORT BAD PASS: the report failed on a layout without a tree, on a Liberty without the tree buffer and on a duty table without a gate, and the duty table on a cut gate list"
 
 # REPORTS, CHECK AND PICTURE
 $(LAYOUT_DIR)/reports/timing.rpt: $(LAYOUT_DIR)/9_global_place.odb $(FLOW_DIR)/report_timing.tcl $(STAGE_COMMON)
@@ -200,7 +248,7 @@ $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/9_global_place.odb $(FLOW_DIR)/picture.p
 	  -r $(FLOW_DIR)/picture.py > $(LAYOUT_DIR)/logs/picture.log 2>&1 || { tail $(LAYOUT_DIR)/logs/picture.log; exit 1; }
 
 .PHONY: floorplan place repair-place spares clock-tree global-route detail-route eco gds gds-check-bad route-gate-bad \
-  clock-report clock-report-bad layout-reports layout-check layout-check-routed layout-check-bad layout-picture layout FORCE
+  clock-report clock-report-bad clock-gate-duty layout-reports layout-check layout-check-routed layout-check-bad layout-picture layout FORCE
 floorplan: $(LAYOUT_DIR)/6_pdn.odb
 place: $(LAYOUT_DIR)/9_global_place.odb
 repair-place: $(LAYOUT_DIR)/10_repair_place.odb
@@ -210,7 +258,7 @@ global-route: $(LAYOUT_DIR)/12_global_route.odb
 detail-route: $(LAYOUT_DIR)/13_detail_route.odb
 eco: $(LAYOUT_DIR)/14_eco.odb
 gds: $(FINAL).gds
-clock-report: $(LAYOUT_DIR)/reports/clock_slow.rpt $(LAYOUT_DIR)/reports/clock_fast.rpt
+clock-report: $(foreach corner,$(CLOCK_REPORT_CORNERS),$(LAYOUT_DIR)/reports/clock_$(corner).rpt)
 layout-reports: $(LAYOUT_DIR)/reports/timing.rpt
 layout-check: $(LAYOUT_DIR)/reports/floorplan_check.txt
 layout-check-routed: $(LAYOUT_DIR)/reports/floorplan_check_routed.txt

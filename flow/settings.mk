@@ -255,6 +255,13 @@ GDS_FILES = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 GDS_ALLOW_EMPTY = RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 # LAYOUT REPORTS
+# The clock report gives the tree's power at the typical corner, where
+# sign-off gives the block's
+TYPICAL_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach macro,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+# Its gated branches toggle as often as their gates open on the workload
+# (make clock-gate-duty)
+CLOCK_GATE_DUTY = flow/clock_gate_duty.txt
 # Sign-off's extraction of the routed layout, one SPEF a corner
 PARASITICS_DIR = $(BUILD)/signoff_par/parasitics
 SLOW_SPEF = slow_1p08V_125C.spef
