@@ -51,6 +51,9 @@ foreach iterm $spare_clock_pins {
 # TREES
 set tree_options [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -buf_list $::env(CTS_BUFFERS) \
   -root_buf $::env(CTS_ROOT_BUFFER) -sink_clustering_buffer $::env(CTS_SINK_BUFFER) -apply_ndr $::env(CTS_NDR)]
+if {$::env(CTS_CLUSTER_DIAMETER) ne ""} {
+  lappend tree_options -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+}
 clock_tree_synthesis {*}$tree_options {*}$::env(TREE_TOOL_OPTIONS)
 
 # A clock of a few registers may be left without a tree, which sign-off

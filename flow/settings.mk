@@ -187,6 +187,13 @@ FAST_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.li
 # The router's own options for the tree builder come from tools/
 TREE_TOOL_OPTIONS ?=
 CTS_CLUSTER_SIZE = 8
+# The leaves' plan (record ck1_clock_leaves): the largest span of a leaf's
+# flip-flops in um, up to which the tree builder fills a leaf, and the slew in
+# ns that it aims at on their clock pins at the slow corner. Both empty leave
+# the leaves to the tree builder, as in release 2.1, which then aims at
+# 92.5 ps.
+CTS_CLUSTER_DIAMETER =
+CTS_LEAF_SLEW =
 # The leaves that drive the registers are sg13g2_buf_4, and the levels above
 # them sg13g2_buf_8 and sg13g2_buf_16. With sg13g2_buf_4 allowed at every
 # level, the spread-out register file and engine region of release 1.1 took
