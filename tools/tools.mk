@@ -8,8 +8,10 @@ PNR_THREADS ?= 4
 PNR = laypnr -threads $(PNR_THREADS) -no_init -no_splash -exit
 
 # CLOCK TREE
-# The tree builder spends skew on timing unless the skew is bounded
-TREE_TOOL_OPTIONS = -max_skew 0.15
+# The tree builder spends skew on timing unless the skew is bounded. The
+# leaves' slew aim of the plan, CTS_LEAF_SLEW, is its -max_slew, which it
+# meets at the slow corner; without it the builder takes its own aim.
+TREE_TOOL_OPTIONS = -max_skew 0.15$(if $(CTS_LEAF_SLEW), -max_slew $(CTS_LEAF_SLEW))
 
 # METAL-ONLY ECO
 # The detailed router may cure an antenna with a repeater, a new cell that a
