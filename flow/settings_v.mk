@@ -35,3 +35,9 @@ PIN_POSITIONS =
 PIN_ORDER =
 PIN_EDGES = south:1120-1480=smp*,clk,rst_n west:20-1470=cmd*,rng* \
   east:20-1930=s_axi_*,axi_clk,axi_rst_n,test_mode,scan_*
+
+# CLOCK TREE
+# The leaves' plan of record ck1_clock_leaves: leaves of up to eight
+# flip-flops within 180 um, aimed at 120 ps at the slow corner
+CTS_CLUSTER_DIAMETER = 180
+CTS_LEAF_SLEW = 0.12
