@@ -95,7 +95,7 @@ metal-eco-views: $(ECO_DB).gds
 # with one base cell moved, together with the router's own count of the
 # faults that the move makes.
 ECO_BAD_DIR = $(ECO_DIR)/bad
-ECO_BAD_EDITS = tests/eco/bad_edits.txt
+ECO_BAD_EDITS = $(ECO_TRIAL_HOME)/bad_edits.txt
 ECO_BAD_SEEN = 'would add, remove, move or resize a cell' 'is a base cell, whose pins change only by rewire' \
   'is a spare cell, which takes connect or disconnect' 'no net' 'unknown edit'
 # The first stage of the core reset's synchroniser, a register that every
@@ -233,12 +233,15 @@ metal-eco-picture: $(ECO_DIR)/routed.png
 # cases of the stage and the spare check, name cells and nets of the base
 # layout in ECO_TRIAL_BASE. scripts/eco_trial.py writes them from the base's
 # DEF and the slack at the input pins of the bus read mux. make
-# eco-trial-lists writes them into tests/eco after the base layout changes,
+# eco-trial-lists writes them into ECO_TRIAL_HOME after the base layout changes,
 # and make eco-trial-lists-check holds the committed ones to the base.
 ECO_TRIAL_BASE ?= $(LAYOUT_DIR)
 ECO_TRIAL_CELLS = u_ctrl.u_bridge.*
 ECO_TRIAL_LISTS = trial_edits.txt trial_frozen.toml spare_reach_edits.txt bad_edits.txt
-ECO_TRIAL_OUT = $(BUILD)/eco/trial_lists
+# Each macro's lists name its own layout's cells: tests/eco, and tests/eco_v
+# for the derivative
+ECO_TRIAL_HOME = tests/eco$(if $(VARIANT),_$(VARIANT))
+ECO_TRIAL_OUT = $(BUILD)/eco$(if $(VARIANT),_$(VARIANT))/trial_lists
 
 $(ECO_TRIAL_OUT)/slack.txt: $(ECO_TRIAL_BASE)/$(DESIGN_NAME).def scripts/eco_trial_slack.tcl
 	@mkdir -p $(@D)
@@ -247,12 +250,12 @@ $(ECO_TRIAL_OUT)/slack.txt: $(ECO_TRIAL_BASE)/$(DESIGN_NAME).def scripts/eco_tri
 	@grep "^trial slack:" $(@D)/slack.log
 
 # The lists as written for the base, which eco-trial-lists copies into
-# tests/eco
+# ECO_TRIAL_HOME
 ECO_TRIAL_WRITTEN = $(addprefix $(ECO_TRIAL_OUT)/written/,$(ECO_TRIAL_LISTS))
 
 $(ECO_TRIAL_WRITTEN) &: $(ECO_TRIAL_OUT)/slack.txt scripts/eco_trial.py
 	@rm -rf $(ECO_TRIAL_OUT)/written && mkdir -p $(ECO_TRIAL_OUT)/written
-	@openroad -python -exit -threads 1 scripts/eco_trial.py $(ECO_TRIAL_BASE)/$(DESIGN_NAME).def $(ECO_TRIAL_OUT)/slack.txt \
+	@ECO_TRIAL_HOME=$(ECO_TRIAL_HOME) openroad -python -exit -threads 1 scripts/eco_trial.py $(ECO_TRIAL_BASE)/$(DESIGN_NAME).def $(ECO_TRIAL_OUT)/slack.txt \
 	  $(ECO_TRIAL_OUT)/written > $(ECO_TRIAL_OUT)/write.log 2>&1; \
 	status=$$?; grep -E "^(whole groups|trial|wrote|ECO TRIAL)" $(ECO_TRIAL_OUT)/write.log; \
 	[ $$status -eq 0 ] || { grep -q "^ECO TRIAL FAIL" $(ECO_TRIAL_OUT)/write.log || tail -n 5 $(ECO_TRIAL_OUT)/write.log; \
@@ -271,17 +274,18 @@ eco_trial_compare = stale=""; \
 .PHONY: eco-trial-lists eco-trial-lists-check eco-trial-lists-check-bad
 
 eco-trial-lists: $(ECO_TRIAL_WRITTEN)
-	cp $(ECO_TRIAL_WRITTEN) tests/eco
+	mkdir -p $(ECO_TRIAL_HOME)
+	cp $(ECO_TRIAL_WRITTEN) $(ECO_TRIAL_HOME)
 
 eco-trial-lists-check: $(ECO_TRIAL_WRITTEN)
-	@$(call eco_trial_compare,tests/eco)
-	@echo "ECO TRIAL LISTS PASS: $(ECO_TRIAL_LISTS) in tests/eco are those written for $(ECO_TRIAL_BASE)"
+	@$(call eco_trial_compare,$(ECO_TRIAL_HOME))
+	@echo "ECO TRIAL LISTS PASS: $(ECO_TRIAL_LISTS) in $(ECO_TRIAL_HOME) are those written for $(ECO_TRIAL_BASE)"
 
 # The comparison must also fail on committed lists whose trial lacks its
 # last edit
 eco-trial-lists-check-bad: $(ECO_TRIAL_WRITTEN)
 	@rm -rf $(ECO_TRIAL_OUT)/stale && mkdir -p $(ECO_TRIAL_OUT)/stale
-	@cp $(addprefix tests/eco/,$(ECO_TRIAL_LISTS)) $(ECO_TRIAL_OUT)/stale
+	@cp $(addprefix $(ECO_TRIAL_HOME)/,$(ECO_TRIAL_LISTS)) $(ECO_TRIAL_OUT)/stale
 	@sed -i '$$d' $(ECO_TRIAL_OUT)/stale/trial_edits.txt
 	@if ( $(call eco_trial_compare,$(ECO_TRIAL_OUT)/stale) ) > $(ECO_TRIAL_OUT)/stale.log 2>&1; then \
 	  echo "ECO TRIAL LISTS BAD FAIL: the comparison passed a trial without its last edit"; exit 1; fi

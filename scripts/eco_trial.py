@@ -12,8 +12,9 @@ INVERTER = re.compile(r"^sg13g2_inv_")
 GATE = re.compile(r"^sg13g2_(nand2|nor2)_")
 TIE = re.compile(r"^sg13g2_tie")
 
-# The committed lists, named in the files' own text wherever they are written
-HOME = "tests/eco"
+# The committed lists of the macro, named in the files' own text wherever they
+# are written
+HOME = os.environ.get("ECO_TRIAL_HOME", "tests/eco")
 
 # The pair and its wires to a group within the reach add a few hundred ps at
 # the slow corner and only add to hold, so these bounds leave ample margin

@@ -120,7 +120,7 @@ spare-check-bad:
 	$(call spare_bad_run,unset,$(SPARE_LAYOUT),$(SPARE_BAD_REASON_unset),$(SPARE_EDITS),SPARE_CHECK_REACH=)
 	$(call spare_bad_run,budget,$(SPARE_LAYOUT),$(SPARE_BAD_REASON_budget),$(SPARE_EDITS),SPARE_AREA_SHARE=0.5)
 	$(call spare_bad_run,no_list,$(SPARE_LAYOUT),$(SPARE_BAD_REASON_no_list),$(SPARE_BAD_DIR)/no_such_edits.txt)
-	$(call spare_bad_run,unparsed,$(SPARE_LAYOUT),$(SPARE_BAD_REASON_unparsed),tests/eco/bad_edits.txt)
+	$(call spare_bad_run,unparsed,$(SPARE_LAYOUT),$(SPARE_BAD_REASON_unparsed),$(ECO_TRIAL_HOME)/bad_edits.txt)
 	@echo "SPARE CHECK BAD PASS: the check failed on each of $(SPARE_FAULTS) $(SPARE_EDIT_FAULTS), a missing layout," \
 	  "a missing setting, a budget below the spares' share, a missing edit list and one it cannot parse" \
 	  "$(if $(SPARE_EDITS),with the list $(SPARE_EDITS))"
