@@ -59,10 +59,11 @@ PIN_EDGES = south:1120-1480=smp*,clk,rst_n west:20-1470=cmd*,rng* \
   east:20-1930=s_axi_*,axi_clk,axi_rst_n,test_mode,scan_*
 
 # CLOCK TREE
-# The leaves' plan of record ck1_clock_leaves: leaves of up to eight
-# flip-flops within 180 um, aimed at 120 ps at the slow corner
-CTS_CLUSTER_DIAMETER = 180
-CTS_LEAF_SLEW = 0.12
+# The tree builder's own leaves. The leaves' plan of record ck1_clock_leaves
+# (CTS_CLUSTER_DIAMETER 180, CTS_LEAF_SLEW 0.12) saved 0.64 mW on release
+# 2.1's placement, but on the derivative's it cut the core clock's leaves
+# from 1,234 to 1,203 and raised the tree's power at 135 MHz from 6.81 to
+# 7.09 mW (layouts d2 and d3).
 
 # GLOBAL ROUTE
 # Metal2 keeps half its tracks, and Metal4 and Metal5 95%. The wires between
