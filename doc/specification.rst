@@ -748,10 +748,10 @@ Portrait derivative
 
 The derivative ``tucana_desp_v`` is the same module and netlist in a portrait outline, 1.3 times as high as it is wide, for a chip whose frequency synthesizer lies to the northwest of the block's slot and whose ranging modulator lies to its west.
 Its settings stand in ``flow/settings_v.mk`` over the standard macro's, and ``make VARIANT=v`` builds it into folders of its own.
-Its outline is derived by the rule of section RTL freeze from the routed area of trial v26 at a first outline of 1,500.96 x 1,950.48 um: 867,318 um² of standard cells, spares included, and the eight macros at 52% of the core less the keep-out and its halo give 3,094 sites by 511 rows, a core of 1,485.12 x 1,931.58 um and a die of 1,505.28 x 1,954.26 um (2,941,708 um², 1.298:1), at 52.11%.
+Its outline is derived by the rule of section RTL freeze from the routed area of trial vt26 at a first outline of 1,500.96 x 1,950.48 um: 867,318 um² of standard cells, spares included, and the eight macros at 52% of the core less the keep-out and its halo give 3,094 sites by 511 rows, a core of 1,485.12 x 1,931.58 um and a die of 1,505.28 x 1,954.26 um (2,941,708 um², 1.298:1), at 52.11%.
 
-* Keep-out: the northwest corner, 493.44 x 453.60 um from the die's corner (483.36 x 442.26 um from the core's). This is release 2.1's keep-out in microns, since the synthesizer is the same. The halo is 22 sites (10.56 um) wide and three rows high. With 21 sites its east edge fell 0.48 um short of a 7.2 um gcell boundary, and the gcell column that it nearly filled kept no horizontal track for tracking's wires (trial v6).
-* Pins: samples, ``clk`` and ``rst_n`` on the south edge east of the sum banks, where the sample path lies. Command and ranging on the west edge below the keep-out, by tracking and the command FIFOs. The bus, ``axi_clk`` and ``axi_rst_n`` on the east edge, by the bus bridge. ``test_mode`` and the scan ports go with the bus on the east edge, as on the standard macro, since the tester drives them in the bus clock's domain and the chains are stitched by location wherever their ends fall. No pin stands where an SRAM is flush with the edge. The pin placer chose the positions in layout d1 at the derived outline, within the stretches that ``PIN_EDGES`` gives, and the derivative keeps them (``flow/pin_positions_v.txt``, written by ``scripts/pin_positions.py``).
+* Keep-out: the northwest corner, 493.44 x 453.60 um from the die's corner (483.36 x 442.26 um from the core's). This is release 2.1's keep-out in microns, since the synthesizer is the same. The halo is 22 sites (10.56 um) wide and three rows high. With 21 sites its east edge fell 0.48 um short of a 7.2 um gcell boundary, and the gcell column that it nearly filled kept no horizontal track for tracking's wires (trial vt6).
+* Pins: samples, ``clk`` and ``rst_n`` on the south edge east of the sum banks, where the sample path lies. Command and ranging on the west edge below the keep-out, by tracking and the command FIFOs. The bus, ``axi_clk`` and ``axi_rst_n`` on the east edge, by the bus bridge. ``test_mode`` and the scan ports go with the bus on the east edge, as on the standard macro, since the tester drives them in the bus clock's domain and the chains are stitched by location wherever their ends fall. No pin stands where an SRAM is flush with the edge. The pin placer chose the positions in layout vd1 at the derived outline, within the stretches that ``PIN_EDGES`` gives, and the derivative keeps them (``flow/pin_positions_v.txt``, written by ``scripts/pin_positions.py``).
 * Layers and grid as on the standard macro: signals on Metal1 to Metal5, the grid on Metal5 and TopMetal1, TopMetal2 free. Neither rows nor grid enter the keep-out and its halo.
 
 The south edge cannot hold the four sum banks, the snapshot memory, their channels and the sample gap (about 1,674 um), and east of the keep-out the north edge has about 990 um, room for one of the 784.48 um memories.
@@ -768,12 +768,12 @@ Every SRAM pin is a Metal2 shape on one long edge, and Metal2 runs vertically, s
 The memories are only mirrored about the horizontal axis (MX), to face their pins north.
 
 The code memory is a wall 784 um long across a core 1,485 um wide, and every wire between the lanes and tracking passes round its ends.
-Flush with the west edge at 700 um (trial v1) it sent wires through the 10 um margin beside it, and facing north (v2) the lanes' wires turned round it and global routing stayed 396 tracks over.
-At 560 um and clear of the west edge the wires pass on both sides, and its east edge stands 4.3 um east of a TopMetal1 strap, whose via stacks to the rails took a third of the vertical tracks beside its northeast corner while they stood just outside it (v16).
+Flush with the west edge at 700 um (trial vt1) it sent wires through the 10 um margin beside it, and facing north (vt2) the lanes' wires turned round it and global routing stayed 396 tracks over.
+At 560 um and clear of the west edge the wires pass on both sides, and its east edge stands 4.3 um east of a TopMetal1 strap, whose via stacks to the rails took a third of the vertical tracks beside its northeast corner while they stood just outside it (vt16).
 The wires that still pass its east end need Metal2 at half its tracks in global routing, where the standard macro keeps 40%, and a placement density of 0.52 in place of 0.55.
 
 The derivative's flow times the cells with sign-off's Liberty (the platform's copy), where the standard macro's flow keeps the kit's (section Margins).
-On one floorplan the kit's Liberty took 10,150 um² more function area to global route (trials v20 and v21), and the derivative has about 1% of area and power to spare.
+On one floorplan the kit's Liberty took 10,150 um² more function area to global route (trials vt20 and vt21), and the derivative has about 1% of area and power to spare.
 
 Each arrangement was judged at global route at 135 MHz against these margins before any detailed routing:
 

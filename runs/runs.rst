@@ -1711,3 +1711,201 @@ One row per run that reached a stage. Slack is the worst setup slack on ``core_c
      - -
      - 870,609
      - :doc:`release_2_1`
+   * - sl1 on so19, so19_135
+     - ``9653d13`` on release 2.1's routed layout
+     - ``make slack-compare`` on sign-off's 20 worst setup endpoints at 120 and 135 MHz: the flow within 2 ps of sign-off, mean +0.001 ns at both grades; the kit's Liberty alone costs 22 to 24 ps and the flow's extraction alone gives back 21 to 23 ps; the platform's Liberty on sign-off's SPEF within 2 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`sl1_flow_signoff_slack`
+   * - sl1, 300 worst on so19_135
+     - ``9653d13`` on release 2.1's routed layout
+     - ``make slack-compare SLACK_COUNT=300`` at 135 MHz, endpoints with 0.444 to 0.764 ns of sign-off slack: the flow -0.011 ns on average, -0.195 to +0.422 ns, 8 endpoints more than 0.05 ns off; the platform's Liberty on the flow's SPEF +0.090 ns on average, up to +0.507 ns on the loop engine, 142 off; the platform's Liberty on sign-off's SPEF -0.009 to +0.021 ns, and on the flow's SPEF scaled to ``*C_UNIT 1.12 PF`` -0.095 to +0.050 ns; the four means at 120 MHz within 2 ps of those at 135 MHz
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`sl1_flow_signoff_slack`
+   * - ck0
+     - -
+     - clock-tree stage on g7's placement at 135 MHz, no plan, g7's ``11_clock_tree.def`` byte for byte: 1,359 leaves of ``core_clk``, 5.45 flip-flops a leaf; tree 7.909 mW and worst flip-flop slew 94.1 ps at the typical corner
+     - -
+     - +0.434 (clock tree)
+     - -
+     - +0.094 (clock tree)
+     - -
+     - -
+     - -
+     - :doc:`ck1_clock_leaves`
+   * - d40
+     - -
+     - clock-tree stage on g7's placement at 135 MHz, span 40 um at the default aim: 2,950 leaves of ``core_clk``, 2.51 flip-flops a leaf; tree 10.526 mW and worst flip-flop slew 111.8 ps at the typical corner
+     - -
+     - +0.405 (clock tree)
+     - -
+     - +0.100 (clock tree)
+     - -
+     - -
+     - -
+     - :doc:`ck1_clock_leaves`
+   * - d60
+     - -
+     - clock-tree stage on g7's placement at 135 MHz, span 60 um at the default aim: 2,125 leaves of ``core_clk``, 3.48 flip-flops a leaf; tree 8.855 mW and worst flip-flop slew 90.9 ps at the typical corner
+     - -
+     - +0.452 (clock tree)
+     - -
+     - +0.100 (clock tree)
+     - -
+     - -
+     - -
+     - :doc:`ck1_clock_leaves`
+   * - d80
+     - -
+     - clock-tree stage on g7's placement at 135 MHz, span 80 um at the default aim: 1,657 leaves of ``core_clk``, 4.47 flip-flops a leaf; tree 7.906 mW and worst flip-flop slew 91.1 ps at the typical corner
+     - -
+     - +0.472 (clock tree)
+     - -
+     - +0.099 (clock tree)
+     - -
+     - -
+     - -
+     - :doc:`ck1_clock_leaves`
+   * - d100
+     - -
+     - clock-tree stage on g7's placement at 135 MHz, span 100 um at the default aim: 1,424 leaves of ``core_clk``, 5.20 flip-flops a leaf; tree 7.490 mW and worst flip-flop slew 108.6 ps at the typical corner
+     - -
+     - +0.366 (clock tree)
+     - -
+     - +0.100 (clock tree)
+     - -
+     - -
+     - -
+     - :doc:`ck1_clock_leaves`
+   * - d120
+     - -
+     - clock-tree stage on g7's placement at 135 MHz, span 120 um at the default aim: 1,331 leaves of ``core_clk``, 5.56 flip-flops a leaf; tree 7.599 mW and worst flip-flop slew 133.2 ps at the typical corner
+     - -
+     - +0.195 (clock tree)
+     - -
+     - +0.100 (clock tree)
+     - -
+     - -
+     - -
+     - :doc:`ck1_clock_leaves`
+   * - d200
+     - -
+     - clock-tree stage on g7's placement at 135 MHz, span 200 um at the default aim: 1,304 leaves of ``core_clk``, 5.68 flip-flops a leaf; tree 7.626 mW and worst flip-flop slew 133.0 ps at the typical corner
+     - -
+     - +0.433 (clock tree)
+     - -
+     - +0.095 (clock tree)
+     - -
+     - -
+     - -
+     - :doc:`ck1_clock_leaves`
+   * - a120
+     - -
+     - clock-tree stage on g7's placement at 135 MHz, aim 120 ps without a span: 1,196 leaves of ``core_clk``, 6.19 flip-flops a leaf; tree 7.164 mW and worst flip-flop slew 211.2 ps at the typical corner
+     - -
+     - +0.411 (clock tree)
+     - -
+     - +0.100 (clock tree)
+     - -
+     - -
+     - -
+     - :doc:`ck1_clock_leaves`
+   * - d120a120
+     - -
+     - clock-tree stage on g7's placement at 135 MHz, span 120 um, aim 120 ps: 1,270 leaves of ``core_clk``, 5.83 flip-flops a leaf; tree 7.671 mW and worst flip-flop slew 107.6 ps at the typical corner
+     - -
+     - +0.307 (clock tree)
+     - -
+     - +0.097 (clock tree)
+     - -
+     - -
+     - -
+     - :doc:`ck1_clock_leaves`
+   * - d150a120
+     - -
+     - clock-tree stage on g7's placement at 135 MHz, span 150 um, aim 120 ps: 1,207 leaves of ``core_clk``, 6.13 flip-flops a leaf; tree 7.427 mW and worst flip-flop slew 105.5 ps at the typical corner
+     - -
+     - +0.402 (clock tree)
+     - -
+     - +0.100 (clock tree)
+     - -
+     - -
+     - -
+     - :doc:`ck1_clock_leaves`
+   * - ck1
+     - ``6f5039d``, run again there with the same stage DEF
+     - clock-tree stage on g7's placement at 135 MHz with the plan, span 180 um and aim 120 ps: 1,185 leaves of ``core_clk`` (1,196 leaf buffers of ``clk`` against g7's 1,371), 6.25 flip-flops a leaf; tree 7.299 mW and worst flip-flop slew 116.6 ps at the typical corner
+     - -
+     - +0.433 (clock tree)
+     - -
+     - +0.100 (clock tree)
+     - -
+     - -
+     - -
+     - :doc:`ck1_clock_leaves`
+   * - d190a120
+     - ``6f5039d``, run again there with the same stage DEF
+     - clock-tree stage on g7's placement at 135 MHz, span 190 um, aim 120 ps: 1,182 leaves of ``core_clk``, 6.26 flip-flops a leaf, eight leaves of spares hung below register leaves; tree 7.212 mW and worst flip-flop slew 194.2 ps at the typical corner
+     - -
+     - +0.480 (clock tree)
+     - -
+     - +0.098 (clock tree)
+     - -
+     - -
+     - -
+     - :doc:`ck1_clock_leaves`
+   * - d170a150
+     - -
+     - clock-tree stage on g7's placement at 135 MHz, span 170 um, aim 150 ps: 1,169 leaves of ``core_clk``, 6.33 flip-flops a leaf; tree 7.568 mW and worst flip-flop slew 210.0 ps at the typical corner
+     - -
+     - +0.305 (clock tree)
+     - -
+     - +0.100 (clock tree)
+     - -
+     - -
+     - -
+     - :doc:`ck1_clock_leaves`
+   * - d150, d300
+     - -
+     - clock-tree stage on g7's placement at 135 MHz, span 150 and 300 um at the default aim: the tree 0.37 and 0.16 ns later at the latest register
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`ck1_clock_leaves`
+   * - ck1 routed
+     - -
+     - ck1 routed to the ECO stage: no router violation, no ECO fix; tree 6.933 mW at 135 MHz and 6.163 mW at 120 MHz against g7's 7.568 and 6.727 (clock report), latest register 1.755 ns at the slow corner, worst flip-flop slew 95.1 ps at the typical corner
+     - -
+     - +0.490 (router)
+     - -
+     - +0.050 (router)
+     - -
+     - -
+     - -
+     - :doc:`ck1_clock_leaves`
+   * - d190a120 routed
+     - -
+     - d190a120 routed to the ECO stage: one register leaf at 143.4 ps of clock slew at the typical corner
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`ck1_clock_leaves`

@@ -73,8 +73,7 @@ step power_report_135 make power-report POWER_RUN="$grade_out"
 # METAL-ONLY ECO AT BOTH GRADES
 # The trial's edit list on the release layout, timed by sign-off at 135 and
 # 120 MHz after the whole run, so that no two runs overlap. The derivative's
-# lists are to stand in tests/eco_v, and until they are written for its routed
-# layout its two ECO steps fail.
+# lists stand in tests/eco_v.
 trial=(ECO_BASE=$layout ECO_EDITS=tests/eco$suffix/trial_edits.txt ECO_DIR=build/eco$suffix/trial)
 step eco_trial make metal-eco "${trial[@]}"
 step eco_timing make eco-timing "${trial[@]}"

@@ -64,22 +64,50 @@ foreach box [$master getObstructions] {
 if {![llength $outline]} {
   error "the abstract has no OVERLAP outline"
 }
-set keepout_x 0
-set keepout_y 0
-foreach box $outline {
-  lassign $box x0 y0 x1 y1
-  if {$y1 == [$master getHeight]} {
-    set keepout_x [expr {max($keepout_x, $x1)}]
+# The free corner is the northeast one on the standard macro and the
+# northwest one on the derivative
+set width [$master getWidth]
+set height [$master getHeight]
+proc covered {outline x y} {
+  foreach box $outline {
+    lassign $box x0 y0 x1 y1
+    if {$x0 < $x && $x < $x1 && $y0 < $y && $y < $y1} {
+      return 1
+    }
   }
-  if {$x1 == [$master getWidth]} {
-    set keepout_y [expr {max($keepout_y, $y1)}]
-  }
+  return 0
 }
-if {$keepout_x >= [$master getWidth] || $keepout_y >= [$master getHeight]} {
+if {![covered $outline [expr {$width - 1}] [expr {$height - 1}]]} {
+  set keepout [list 0 0 $width $height]
+  foreach box $outline {
+    lassign $box x0 y0 x1 y1
+    if {$y1 == $height} {
+      lset keepout 0 [expr {max([lindex $keepout 0], $x1)}]
+    }
+    if {$x1 == $width} {
+      lset keepout 1 [expr {max([lindex $keepout 1], $y1)}]
+    }
+  }
+} elseif {![covered $outline 1 [expr {$height - 1}]]} {
+  set keepout [list 0 0 $width $height]
+  foreach box $outline {
+    lassign $box x0 y0 x1 y1
+    if {$y1 == $height} {
+      lset keepout 2 [expr {min([lindex $keepout 2], $x0)}]
+    }
+    if {$x0 == 0} {
+      lset keepout 1 [expr {max([lindex $keepout 1], $y1)}]
+    }
+  }
+} else {
+  error "the abstract's outline leaves no northern corner free"
+}
+lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
+if {$keepout_x1 - $keepout_x0 <= 0 || $keepout_x1 - $keepout_x0 >= $width || $keepout_y0 >= $height} {
   error "the abstract's outline leaves no corner free"
 }
-set synthesizer [list [expr {$margin_x + $keepout_x}] [expr {$margin_y + $keepout_y}] \
-  [expr {$margin_x + [$master getWidth]}] [expr {$margin_y + [$master getHeight]}]]
+set synthesizer [list [expr {$margin_x + $keepout_x0}] [expr {$margin_y + $keepout_y0}] \
+  [expr {$margin_x + $keepout_x1}] [expr {$margin_y + $keepout_y1}]]
 odb::dbBlockage_create $block {*}$synthesizer
 foreach layer [$tech getLayers] {
   if {[$layer getType] eq "ROUTING" && [$layer getName] ne "TopMetal2"} {
