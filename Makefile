@@ -29,11 +29,12 @@ all: synth
 # CONTENT STAMPS
 # A stamp holds the sums of its stage's inputs and the stage's command, and is
 # rewritten only when they change. Stages depend on their stamp, so an input
-# that is touched but equal redoes nothing.
+# that is touched but equal redoes nothing. Each make writes its own draft, so
+# that two makes side by side, such as CI's, never move each other's.
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(STAMP_FILES_$*); echo '$(STAMP_TEXT_$*)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@draft=$@.$$$$.new; { sha256sum $(STAMP_FILES_$*); echo '$(STAMP_TEXT_$*)'; } > $$draft; \
+	  if cmp -s $$draft $@; then rm $$draft; else mv $$draft $@; fi
 
 FORCE:
 

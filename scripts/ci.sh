@@ -36,13 +36,31 @@ step lock signoff lock
 # counted at the end
 function_started=$SECONDS
 signoff run signoff/tucana_desp.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} \
-  -j ${CI_JOBS:-4} --out build/signoff/ci_function > "$log_dir/function.log" 2>&1 &
+  -j ${CI_JOBS:-6} --out build/signoff/ci_function > "$log_dir/function.log" 2>&1 &
 function_pid=$!
 
 # RELEASE LAYOUT
 # This commit's RTL laid out from scratch to GDS, its routed netlist proved
 # equal to the RTL, and the spare cells of the routed layout checked
 step gds make gds
+
+# DERIVATIVE
+# Through global placement only, from the netlist that the step above made,
+# beside the standard macro's steps: its floorplan, pins and keep-out checked,
+# each check's faults on the placed layout, and the feed-point generator's
+# faults on its grid. Its steps are counted at the end.
+(
+  passed=0
+  failed=0
+  failures=()
+  step place_v make VARIANT=v place
+  step floorplan_v make VARIANT=v layout-check
+  step floorplan_v_bad make VARIANT=v layout-check-bad-placed
+  step power_sources_v_bad make VARIANT=v power-sources-bad POWER_SOURCES_BAD_DEF=build/layout_v/6_pdn.def
+  echo "$passed $failed ${failures[*]}" > "$log_dir/derivative.counts"
+) > "$log_dir/derivative.out" 2>&1 &
+derivative_pid=$!
+
 step released_def make released-def-check
 step released_def_bad make released-def-check-bad
 step layout make layout
@@ -61,15 +79,6 @@ step checks_bad make checks-bad
 step constraints_bad make check-constraints-bad
 step early make early EARLY_INPUT=build/layout/9_global_place.def EARLY_OUT="$(realpath -m build/signoff/ci_early)"
 
-# DERIVATIVE
-# Through global placement only, beside the standard macro's flow: its
-# floorplan, pins and keep-out checked, each check's faults on the placed
-# layout, and the feed-point generator's faults on its grid
-step place_v make VARIANT=v place
-step floorplan_v make VARIANT=v layout-check
-step floorplan_v_bad make VARIANT=v layout-check-bad-placed
-step power_sources_v_bad make VARIANT=v power-sources-bad POWER_SOURCES_BAD_DEF=build/layout_v/6_pdn.def
-
 # METAL-ONLY ECO TRIAL
 # The trial's lists held to the layout, the stage and its faults, the spares
 # that the trial uses checked against its list, and sign-off's frozen
@@ -82,6 +91,18 @@ step eco_trial_bad make metal-eco-bad $trial
 step eco_spare_check make spare-check SPARE_LAYOUT=build/eco/trial/tucana_desp.def SPARE_EDITS=tests/eco/trial_edits.txt
 step eco_frozen make eco-frozen $trial
 step eco_frozen_bad make eco-frozen-bad $trial
+
+wait "$derivative_pid"
+cat "$log_dir/derivative.out"
+if read -r derivative_passed derivative_failed derivative_failures < "$log_dir/derivative.counts"; then
+  passed=$((passed + derivative_passed))
+  failed=$((failed + derivative_failed))
+  failures+=($derivative_failures)
+else
+  failed=$((failed + 1))
+  failures+=(derivative)
+  echo "FAIL derivative: its steps left no count"
+fi
 
 echo "=== function"
 if wait "$function_pid"; then
