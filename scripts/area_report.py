@@ -20,7 +20,7 @@ NAMED_CAUSES = [
     (r"_tree_(\d+_\d+|root)$", "reset and scan-enable trees", "fanout"),
     (r"^(input|output)\d+$|^port_", "port buffers", "ports"),
     (r"^scan_out_buffer_", "scan outputs", "ports"),
-    (r"_A_DOUT_\d+_$", "SRAM output buffers", "capacitance"),
+    (r"_A_DOUT_\d+_(\d+)?$", "SRAM output buffers", "capacitance"),
     (r"^hold\d+$", "hold repair", "hold"),
     (r"^fanout\d+$", "design repair", "fanout"),
     (r"^load_slew\d+$", "design repair", "slew"),
