@@ -8,6 +8,9 @@
 # The derivative's ECOs (VARIANT=v) have folders, sign-off runs and a
 # configuration of their own.
 ECO_VARIANT = $(if $(VARIANT),_$(VARIANT))
+# Each macro's trial lists name its own layout's cells: tests/eco, and
+# tests/eco_v for the derivative
+ECO_TRIAL_HOME = tests/eco$(ECO_VARIANT)
 ECO_SIGNOFF_CONFIG = signoff/$(MACRO_NAME)_eco.toml
 ECO_BASE ?= $(LAYOUT_DIR)
 ECO_EDITS ?=
@@ -238,9 +241,6 @@ metal-eco-picture: $(ECO_DIR)/routed.png
 ECO_TRIAL_BASE ?= $(LAYOUT_DIR)
 ECO_TRIAL_CELLS = u_ctrl.u_bridge.*
 ECO_TRIAL_LISTS = trial_edits.txt trial_frozen.toml spare_reach_edits.txt bad_edits.txt
-# Each macro's lists name its own layout's cells: tests/eco, and tests/eco_v
-# for the derivative
-ECO_TRIAL_HOME = tests/eco$(if $(VARIANT),_$(VARIANT))
 ECO_TRIAL_OUT = $(BUILD)/eco$(if $(VARIANT),_$(VARIANT))/trial_lists
 
 $(ECO_TRIAL_OUT)/slack.txt: $(ECO_TRIAL_BASE)/$(DESIGN_NAME).def scripts/eco_trial_slack.tcl
