@@ -188,3 +188,44 @@ The plan was corrected for each before work began.
      - The SRAM read budget assumed equal clock arrival at the macro and its output register, but the clock tree already brings each SRAM clock 0.4 ns ahead; the history read's +0.842 ns at 120 MHz (record f3) includes it. More advance comes out of the write side, where the 512x64 macro's A_MEN and A_WEN setup is 0.31 to 0.85 ns.
      - The order states the present advance, budgets each macro's read and write sides together, and restates why 140 MHz is out of reach on that basis.
      - Record g21_grade_baseline gives each macro's advance, read slack, write-side setup and hold at 135 and 130 MHz; record g22_grade_closure raises the aim to 0.55 ns and keeps every write side at 1.99 ns or more of setup in g7.
+
+Review of the release 2.2 plan
+------------------------------
+
+One reading of the release 2.2 plan (the portrait derivative ``tucana_desp_v`` with the keep-out in the northwest corner, command and ranging on the west edge and the bus on the east, signed off at 120 MHz and 135 MHz, with the standard macro's layout kept byte for byte) against the requirements, the project's records, its flow scripts, the sign-off configuration and the kit's SRAM views found five faults.
+The plan was corrected for each before work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 28
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 20
+     - high
+     - ``signoff/grade_135.toml`` named its run ``tucana_desp-135``, and an included file's name cannot be overridden. The derivative's grade run would take the standard macro's name, be judged against g7's record rows and overwrite them with ``--record``. The standard macro's feed points reach x = 1,925 um, off a die about 1,505 um wide.
+     - Run names move into each macro's configuration. The derivative has its own record rows, die goal and feed points, and its bars are locked under its own name.
+     - The grade files set only a suffix, and ``signoff/tucana_desp_v.toml`` names its runs ``tucana_desp_v`` and ``tucana_desp_v-135`` with its own die goal, feed points (``signoff/power_sources_v.toml``, written from its routed DEF, 535 VDD and 511 VSS points on its die and none in the keep-out) and locked limits. Runs sd1 and sd1_135 recorded the derivative's own rows in ``runs/signoff.csv``, and sd2 and sd2_135, from a fresh clone, were judged against them by the record check. ``make power-sources-bad`` fails on feed points off the die or in the keep-out, and runs in CI on the derivative's grid.
+   * - 21
+     - high
+     - The order gave the keep-out as 25% x 30% of the die, 488.64 x 450.20 um, where release 2.1's is 493.44 x 453.60 um from the die's corner. The scripts took the keep-out as a share of the core, which on a portrait core gives about 370 x 578 um.
+     - The keep-out is 493.44 x 453.60 um from the die's northwest corner, plus the halo, and the scripts take it in microns for the derivative.
+     - ``flow/keepout_box.tcl`` derives the keep-out from ``KEEPOUT_CORNER`` and ``KEEPOUT_WIDTH_UM`` and ``KEEPOUT_HEIGHT_UM`` (483.36 x 442.26 um from the core's corner), and the floorplan check, the outline derivation, the abstract and the view check take it from there. In layout vd2 the keep-out runs from (0, 1,500.66) um to the die's northwest corner, 493.44 x 453.60 um, with the halo to (504.00, 1,489.32) um. ``make layout-check-bad-placed`` fails on the keep-out checked in the other corner, and runs in CI.
+   * - 22
+     - medium
+     - The fixes for the clock tree's leaves and the flow's library, and the derivative's outline and keep-out corner, would change shared defaults, so g7's routed DEF would move and be found broken only at the release.
+     - Every derivative setting and every such fix stands in the derivative's own settings, and CI compares the standard macro's routed DEF with g7's on every landing, seen failing once.
+     - The derivative's settings stand in ``flow/settings_v.mk``, and the new settings of the shared scripts are empty or equal to the old values for the standard macro. ``make released-def-check`` passes on the standard macro's DEF in CI (runs ci23 and ci24 on fresh clones), and ``make released-def-check-bad`` fails on a copy with one coordinate changed.
+   * - 23
+     - medium
+     - CI took 25.5 minutes against its aim of 20, and already builds the standard macro to GDS. A second flow and its bad cases would push it further.
+     - CI takes the derivative only through global placement, records its time and stays under 30 minutes.
+     - CI places the derivative, checks its floorplan, pins and keep-out and their six placed faults, and the feed points' faults on its grid, beside the standard macro's flow. Run ci24, on a fresh clone with an empty HOME, passed 35 steps in 29.6 minutes while two sign-off runs shared the machine; its function checks, on six cores beside the layout steps, took all but 10 s of it. ci22 of release 2.1 took 25.5 minutes on a machine of its own.
+   * - 24
+     - medium
+     - Release 2.1 has about 1% of headroom in area and in power at 135 MHz, and the clock tree alone moved 0.64 mW between layouts. Port paths may cross the die with the bus and the command pins on opposite edges. The order judged arrangements by picture, congestion and paths only.
+     - Each arrangement is also judged by function area after placement repair and by leaf count and tree power after the clock tree, with go/no-go margins set in the plan. If three attempts miss 20.0 mW or 856,000 um² at 135 MHz, the derivative releases at 120 MHz.
+     - The margins stand in the specification, section Floorplan, Portrait derivative, and record vf1_derivative_floorplan judges trials vt1 to vt26 and layouts vd1 to vd3 by them. vd2 takes 807,125 um² after placement repair, 1,248 leaves and 6.81 mW in its tree at 135 MHz (clock report), and the leaves' plan, which raised the tree's power to 7.09 mW (vd3), was left out. At sign-off vd2 takes 18.90 mW at 135 MHz (sd1_135) against 20.0 mW, and its area report gives 844,560 um² of function area against 856,000 um², both inside the first attempt.

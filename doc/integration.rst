@@ -8,6 +8,7 @@ Figures marked release 2.1 come from its layout g7, which the flow of release 2.
 Figures marked release 2.0 come from its layout, n2 (``make gds`` at ``f34a664``, RTL ``f9fe613``, record n20_closure), from run v21, ``make views`` at ``bbfd34a`` on n2's routed layout, and from t21i, the integration trial on v21's views (record t20i_integration_trial).
 The flow did not change between the two commits.
 Release 2.0's first layout, n1, and its views v20 are described in the same record.
+Figures marked release 2.2 are the portrait derivative's: its layout vd2 (record vf1_derivative_floorplan), its whole sign-off runs sd1 and sd1_135, its views vv1 (``make VARIANT=v views`` on vd2) and the integration trial on them, tv1 at 135 MHz and tv1_120 at 120 MHz.
 Figures marked f3 come from run f3, the routed layout at release 1.x's frozen outline (flow at ``c8ce0ea``, RTL ``b14f887``).
 Its views and the integration trial were made from the same database at commit ``8ef22b0``.
 Figures marked release 1.1 come from its layout, d10 (RTL ``9fc4844``, flow ``8f7a69b``), and its sign-off run so11; its views and the trial on them were made from a build of ``8f7a69b`` whose routed DEF equals so11's, and so11 rebuilt the views and passed their check.
@@ -51,13 +52,19 @@ Releases
      - not signed off: the mutant score is open (so17, rel7)
      - 16.49 mW
      - 134 groups, each usable alone, none in use
-   * - 2.1
+   * - 2.2, derivative ``tucana_desp_v``
      - this release's commit
-     - pending, since the fresh-clone runs have not run yet. On its layout the whole sign-off failed only on the record of figures, with the mutant score open (w120_g8, w135_g8)
+     - not signed off: the mutant score is open (sd1, sd1_135)
+     - 16.80 mW at 120 MHz, 18.90 mW at 135 MHz
+     - 137 groups, none in use
+   * - 2.1
+     - ``a73fdf4``, sources of ``06553f2``
+     - not signed off: the mutant score is open (so19, so19_135, rel8, rel8_135)
      - 17.46 mW at 120 MHz, 19.64 mW at 135 MHz
      - 138 groups, none in use
 
-Chip integration should take release 2.1 for a chip that needs the core clock above 120 MHz, and for the chip's next full-mask revision.
+A chip whose floorplan has the frequency synthesizer to the northwest of the block and the ranging modulator to its west should take release 2.2's derivative (section The portrait derivative, tucana_desp_v).
+Otherwise chip integration should take release 2.1 for a chip that needs the core clock above 120 MHz, and for the chip's next full-mask revision.
 Release 2.1 is release 2.0 laid out again for a core clock of up to 135 MHz, with the same RTL, register map, ports, outline and pin positions.
 A chip floorplanned for release 2.0 therefore takes release 2.1 without a change of floorplan, and with release 2.1 it can run the macro at 120 MHz or at 135 MHz.
 Every base layer is new, so a chip whose masks already hold release 2.0 cannot take release 2.1 as a metal-only change.
@@ -79,6 +86,66 @@ Releases 1.1 to 1.3 meet that limit and pass every check of the sign-off but the
 Its one undecided mutant is shown not to change any output of the register file by the project's own proof (record sv1_survivor12_proof).
 Release 1.2 added spare cells for metal-only fixes, so that a fault found after the base masks are made does not need a new base.
 Release 2.0 passes every check of the sign-off but the mutant score too (so17), and takes 16.49 mW.
+
+The portrait derivative, tucana_desp_v
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 adds a second macro for a chip whose frequency synthesizer lies to the northwest of the block's slot and whose ranging modulator lies to its west.
+The derivative ``tucana_desp_v`` is the same module, ``tucana_desp``, with the same RTL (``f9fe613``), function, register map and ``ID``, ports, clocks, modes, resets, scan and clock gating, in a portrait outline.
+It is signed off at 120 MHz and at the 135 MHz grade like the standard macro, and its views are built with ``make VARIANT=v views`` into ``build/views_v/`` (views vv1 of its layout vd2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Standard macro (release 2.1)
+     - Derivative (release 2.2)
+   * - Die
+     - 1,954.56 x 1,500.66 um, landscape
+     - 1,505.28 x 1,954.26 um, portrait
+   * - Keep-out, from the die's corner
+     - northeast, 493.44 x 453.60 um
+     - northwest, 493.44 x 453.60 um
+   * - Keep-out with its halo
+     - from (1,451.04, 1,035.72) um to the die's northeast corner
+     - from the die's northwest corner to (504.00, 1,489.32) um
+   * - South edge, Metal4
+     - samples, ``clk``, ``rst_n``
+     - samples, ``clk``, ``rst_n``
+   * - West edge, Metal3
+     - the bus, ``axi_clk``, ``axi_rst_n``, ``test_mode`` and scan
+     - command and ranging, below the keep-out
+   * - East edge, Metal3
+     - command and ranging, below the keep-out
+     - the bus, ``axi_clk``, ``axi_rst_n``, ``test_mode`` and scan
+   * - Supply pins
+     - TopMetal1 straps every 50.4 um
+     - TopMetal1 straps every 50.4 um
+
+The keep-out is release 2.1's in microns, so the same synthesizer fits either macro.
+The derivative's halo is 22 sites (10.56 um) wide against 21, so that its edge falls on the router's grid, and three rows high as before.
+No cell, signal wire or supply strap of the macro lies in the keep-out or its halo, and the abstract's OVERLAP outline is the die less the keep-out.
+Every signal pin stands at the position in ``flow/pin_positions_v.txt``, which the floorplan check holds every layout of the derivative to.
+
+The grid is the standard macro's: Metal1 rails, Metal5 straps every 45.36 um and over the SRAMs every 15.12 um, and TopMetal1 straps every 50.4 um as the supply pins, cut back at the keep-out's halo.
+The chip's TopMetal2 straps are assumed east to west every 100 um, VDD from 25 um above the die's bottom edge, as for the standard macro. On the derivative they land on its TopMetal1 pins at 535 VDD and 511 VSS feed points (``signoff/power_sources_v.toml``), which the integration trial also found.
+
+What changes against the standard macro:
+
+* the outline, the keep-out's corner, the edges of the bus and of command and ranging, and every pin position;
+* the GDS, netlist, parasitics, scan chains and spare plan, from a layout of its own;
+* the timing models, whose clock insertion delays are longer, since the clock pins sit at the south edge of a die 450 um higher (section Clocks);
+* the port paths, measured again on its own views (section Port timing).
+
+What stays the same: the module's name and ports, the register map, the port budgets in ns, the clocks and their 300 ps pin skew, scan shift at 25 MHz, the resets, and the set of views and their file names.
+
+Both macros are the module ``tucana_desp``, so a chip must load the views of one macro only.
+The derivative's views come from ``build/views_v/`` and the standard macro's from ``build/views/``.
+The LEF tells them apart: ``SIZE 1505.28 BY 1954.26`` is the derivative and ``SIZE 1954.56 BY 1500.66`` the standard macro, and the OVERLAP outline leaves the northwest or the northeast corner free.
+The timing models give the cell's area as 2,556,171 um² for the derivative and 2,564,109 um² for the standard macro.
+A chip's integration should check the LEF's ``SIZE`` against the macro that its floorplan expects.
+
+A chip whose floorplan has the synthesizer to the northwest of the block and the ranging modulator to its west takes the derivative; any other takes the standard macro, release 2.1.
 
 What release 2.1 changes for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -306,6 +373,10 @@ The figures below are the models of each layout as the view check times them, wi
      - release 2.1 (so19)
      - 1.025 to 1.804 ns
      - 0.456 to 0.820 ns
+   * -
+     - release 2.2 derivative (vv1)
+     - 1.312 to 2.042 ns
+     - 0.583 to 0.892 ns
    * - ``axi_clk``
      - f3
      - 1.745 to 1.798 ns
@@ -330,6 +401,10 @@ The figures below are the models of each layout as the view check times them, wi
      - release 2.1 (so19)
      - 1.636 to 1.730 ns
      - 0.708 to 0.753 ns
+   * -
+     - release 2.2 derivative (vv1)
+     - 1.953 to 2.033 ns
+     - 0.845 to 0.881 ns
 
 Release 2.0's trees are built anew on the new placement.
 The tree of ``clk`` has ten levels against nine in release 1.2's layout.
@@ -339,6 +414,7 @@ A chip tree balanced to release 1.3's models is therefore off by up to 0.10 ns o
 Release 2.1's trees are built anew on its own placement, with the SRAM clocks aimed 0.55 ns ahead of the registers instead of 0.4 ns.
 At the slow corner its ``clk`` tree reaches the SRAM clock pins 0.05 ns earlier than release 2.0's and the latest register 0.07 ns earlier, and at the fast corner 0.02 ns earlier and 0.002 ns later; its ``axi_clk`` tree is within 0.005 ns of release 2.0's.
 In so19's view check each model was within 4 ps of flat timing.
+The derivative's trees start from pins on its south edge (``clk``) and its east edge (``axi_clk``) and reach across a die 450 um higher, so at the slow corner they reach the SRAM clock pins 0.29 ns and the latest register 0.24 ns later than release 2.1's, and ``axi_clk``'s registers 0.30 ns later. A chip that takes the derivative must balance its tree to vv1's models, whose figures were within 2 ps of flat timing in vv1's check.
 In release 2.0 the root buffer of ``clk``'s tree sat 3 um east and 145 um north of the pin, where release 1.2's sat 148 um west and 414 um north, so the slow model gives the pin 31.5 fF instead of 78 fF.
 
 Release 1.1's latest registers are within 0.04 ns of release 1.0's at both corners, and its earliest SRAM clock pin up to 0.044 ns earlier.

@@ -143,7 +143,7 @@ Overflow is over the adjusted capacity after the further rounds, and setup and h
      - 806,328 / 845,193
      - 1,364
 
-Trials vt9, vt11, vt12, vt15, vt17 to vt19, vt24 and vt25 tried one more step each of the same settings (the code memory 120 um off the edge, the blockage at 20%, the east edge on a gcell line, routability-driven placement, the blockage at 25%, the memory 20 um lower) and ended 3 to 21 tracks over.
+Trials vt9, vt11, vt12, vt15, vt17 to vt19, vt24 and vt25 tried one more step each of the same settings (the code memory 120 um off the edge, the blockage at 20%, sign-off's Liberty on vt8, the east edge on a gcell line with and without Metal2 at 45%, routability-driven placement, the blockage at 25%, the memory 20 um lower) and ended 3 to 21 tracks over.
 
 Findings
 --------
