@@ -3,7 +3,7 @@ Tucana-DESP releases
 
 Tucana-DESP is released as a commit of this repository, from which ``make gds`` builds the layout in an empty build folder.
 We judge each release by ``make signoff`` from a fresh clone and by the sign-off's ``--release`` run in the same clone, and the release's record holds both.
-Release 1.0 is the only release signed off. Chip integration should take release 2.1 for a core clock above 120 MHz or the chip's next full-mask revision, and release 1.3 for a metal-only revision of a chip built on release 1.2's base (*Integration notes*, section Releases).
+Release 1.0 is the only release signed off. Chip integration should take release 2.2's derivative for a floorplan with the frequency synthesizer to the northwest of the block, release 2.1 for a core clock above 120 MHz or the chip's next full-mask revision otherwise, and release 1.3 for a metal-only revision of a chip built on release 1.2's base (*Integration notes*, sections Releases and The portrait derivative).
 
 .. list-table::
    :header-rows: 1
@@ -15,8 +15,15 @@ Release 1.0 is the only release signed off. Chip integration should take release
      - Sign-off runs
      - Verdict
      - Record
-   * - 2.1
+   * - 2.2
      - the commit named in the README
+     - ``f9fe613``
+     - the derivative ``tucana_desp_v``: vd2, laid out from scratch at 135 MHz in its own portrait outline; the standard macro stays 2.1's g7
+     - sd1, sd1_135, sd2, sd2_135, rel9, rel9_135
+     - not signed off, the mutant score is open
+     - vf1_derivative_floorplan
+   * - 2.1
+     - declared at ``a73fdf4``, sources of ``06553f2``
      - ``f9fe613``
      - g7, rebuilt as g8 byte for byte, laid out from scratch at 135 MHz in release 2.0's outline and pin positions
      - so19, so19_135, rel8, rel8_135
@@ -57,6 +64,148 @@ Release 1.0 is the only release signed off. Chip integration should take release
      - so8, rel2
      - signed off, ``SIGNOFF PASS`` in both
      - release_1_0
+
+Release 2.2
+-----------
+
+Release 2.2 adds the portrait derivative ``tucana_desp_v`` beside the standard macro, which stays release 2.1's layout g7.
+The derivative is the same RTL (``f9fe613``), function, register map, ports, clocks, modes and scan in a portrait outline of 1,505.28 x 1,954.26 um, with release 2.1's keep-out in the northwest corner, command and ranging on the west edge and the bus on the east.
+Its one layout, vd2, goes through the whole sign-off at 135 MHz and at the specified 120 MHz with release 2.1's constraints.
+Its build inputs are the sources, constraints and flow of the commit named in the README, at which ``make gds`` still gives g7's routed DEF byte for byte.
+
+Against release 2.1 the standard macro's sources and layout do not change. The flow and the checks change as follows (records vf1_derivative_floorplan, ck1_clock_leaves and sl1_flow_signoff_slack):
+
+* ``make VARIANT=v`` builds the derivative with the settings of ``flow/settings_v.mk`` over the standard macro's, into folders of its own. The floorplan scripts take the keep-out's corner and its size in microns, a portrait macro arrangement and the pin edges as settings, and every check that read the standard macro's geometry takes them too.
+* Each macro's sign-off configuration names its runs, and the grade files only add a suffix. The derivative has its own locked limits, record rows, die goal, feed points and ECO configuration.
+* The derivative's flow times the cells with sign-off's Liberty, and its global routing keeps half of Metal2's tracks.
+* The clock report gives each tree's leaf count and power, and the tree stage takes a leaves' plan as settings, which neither released layout uses.
+* CI compares the standard macro's routed DEF with g7's, and takes the derivative through global placement with its floorplan check and faults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What ran
+     - Result
+   * - vt1 to vt26
+     - trials of the derivative's floorplan at its first outline, judged at global route at 135 MHz
+     - vt26, the code memory 76.64 um off the west edge and 560 um up, met every go/no-go margin; its routed area gave the derived outline
+   * - vd1 to vd3
+     - the derivative at the derived outline: pins on their edges, then fixed at vd1's positions (vd2), then with the leaves' plan (vd3)
+     - vd2 is the release layout, routed DEF sha256 ``cfc77055...``; vd3's tree took 0.28 mW more
+   * - sd1, sd1_135
+     - the whole sign-off of vd2 at 120 and at 135 MHz, recorded
+     - ``SIGNOFF FAIL`` in both on the mutant score alone, before the derivative's pending row was written, 28 checks passed
+   * - sd2, sd2_135
+     - ``make VARIANT=v signoff`` from a fresh clone of ``f7e82e9``: the layout from scratch (vd2's DEF byte for byte), the whole sign-off at both clocks, the own checks and the trial ECO timed at both
+     - ``SIGNOFF OPEN`` in both, 29 checks passed and only the mutant score open; every own check passed and the trial ECO kept +0.506 and +0.886 ns. ``MAKE SIGNOFF: 19 passed, 2 failed``, the failed steps being the two verdicts
+   * - rel9, rel9_135
+     - ``signoff run --release`` at both clocks in a second fresh clone of ``f7e82e9``
+     - ``SIGNOFF FAIL`` in both on the mutant score alone, since a release allows nothing open: 29 checks passed, the record 18 of 18
+   * - drc_extra8
+     - the kit's extra DRC rules on vd2's GDS
+     - 862 rules, no marker
+   * - vv1, tv1, tv1_120
+     - ``make VARIANT=v views`` and ``views-check`` on vd2, and the integration trial on vv1 at 7.407 and 8.333 ns
+     - the views passed their check and its four faults, and the trial routed clean with every port within its budget at both clocks
+   * - ev1
+     - ``make VARIANT=v metal-eco`` with the derivative's trial list on vd2, and ``eco-frozen``
+     - the ECO check and the frozen comparison passed; its timing at both clocks passed in sd2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - 120 MHz (sd1)
+     - 135 MHz (sd1_135)
+     - Standard macro, release 2.1 (so19, so19_135)
+   * - Setup, slow corner
+     - 0 ns
+     - +0.886 ns, the raw resets' 2 ns bound
+     - +0.506 ns, the handover chain from the loop engine to tracking's carrier NCO
+     - +0.899 ns, +0.444 ns
+   * - Hold, fast corner
+     - 0 ns
+     - +0.053 ns
+     - +0.053 ns
+     - +0.075 ns
+   * - Scan shift setup, 25 MHz
+     - 0 ns
+     - +27.41 ns
+     - +27.41 ns
+     - +26.03 ns
+   * - Power on the workload, typical corner
+     - at most 20.0 mW
+     - 16.80 mW
+     - 18.90 mW
+     - 17.46 mW, 19.64 mW
+   * - Static IR drop
+     - 0.5%, the macro's share
+     - 0.037%
+     - 0.041%
+     - 0.056%, 0.063%
+   * - Function area
+     - at most 856,000 um²
+     - 844,560 um²
+     - same layout
+     - 847,824 um²
+   * - Standard cells, area
+     - -
+     - 47,547, 867,180 um²
+     - same layout
+     - 47,541, 870,609 um²
+   * - Die
+     - at most 3,041,700 um²
+     - 1,505.28 x 1,954.26 um, 2,941,708 um²
+     - same layout
+     - 1,954.56 x 1,500.66 um, 2,933,130 um²
+   * - Utilisation of the core less keep-out
+     - within 1 point of the outline's figure
+     - 52.1% of 52.11%
+     - same layout
+     - 52.4% of 52.1%
+   * - Spare cells
+     - at most 3.0%
+     - 137 groups, 2.61%
+     - same layout
+     - 138 groups, 2.62%
+   * - Clock tree at 135 MHz, clock report
+     - -
+     - 1,248 leaf buffers
+     - 6.81 mW
+     - 1,371 leaf buffers, 7.57 mW
+   * - Mutants caught, all and control
+     - 26 of 30, 14 of 20
+     - 25 of 30, 19 of 20
+     - 25 of 30, 19 of 20
+     - 25 of 30, 19 of 20
+
+At 135 MHz the worst core paths are the handover chain into tracking at +0.506 ns, the loop engine's multiplier at +0.538 ns and the history memory's read at +0.554 ns; the integrator loop has +0.600 ns and core to bus +3.982 ns (wp135_sd1, the worst-paths report on sd1_135's extraction).
+The derivative takes 0.74 mW less than the standard macro at 135 MHz, of which its clock tree gives about 0.76 mW in the clock report (6.81 against 7.57 mW).
+
+To build the derivative again, check out the commit named in the README in a fresh clone and run, with an empty build folder:
+
+.. code-block:: sh
+
+   make VARIANT=v gds                                        # synthesis and the derivative's layout at CORE_PERIOD = 7.407
+   signoff run signoff/tucana_desp_v.toml                    # whole sign-off at 120 MHz
+   signoff run signoff/tucana_desp_v.toml -D grade=135       # the same at 135 MHz
+   make VARIANT=v signoff                                    # all of the above with the views and own checks
+
+Closed in release 2.2:
+
+* the derivative, open only on the mutant score at both clocks, with 1.10 mW of power and 11,440 um² of function area to spare at 135 MHz;
+* the standard macro's layout kept byte for byte, and checked on every landing;
+* the clock tree's leaves reported for each layout and a plan tried on both placements;
+* the flow's library stated and compared with sign-off's on the same endpoints.
+
+Open at release 2.2:
+
+* the mutant score of both macros, on their pending rows;
+* the flow's extraction is lighter than sign-off's, so with sign-off's Liberty the derivative's flow reads up to 0.19 ns more slack on logic paths at 135 MHz (sd1_135);
+* the leaves' plan helps one placement and not the other, so neither layout takes it;
+* the standard macro's ``make signoff`` was not run again at this release's commit.
 
 Release 2.1
 -----------
