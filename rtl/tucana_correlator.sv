@@ -8,6 +8,7 @@ module tucana_correlator
   input  logic                          clear,
   input  logic                          load,           // handover load, accumulators restart
   input  logic                          hold_dump,      // drop a period end of the old phase
+  input  logic                          keep_data,      // a dump waits: a period end leaves dump_data
   input  logic                          sample_valid,
   input  logic [SAMPLE_BITS-1:0]        sample_i,
   input  logic [SAMPLE_BITS-1:0]        sample_q,
@@ -140,7 +141,7 @@ module tucana_correlator
 
   tucana_clock_gate u_dump_gate (
     .clk         (clk),
-    .enable      (dump_now),
+    .enable      (dump_now & ~keep_data),
     .test_enable (test_mode),
     .gated_clk   (dump_clk)
   );

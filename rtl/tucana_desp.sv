@@ -207,6 +207,7 @@ module tucana_desp #(
   logic                        le_write_conflict;
   logic                        le_dump_dropped;
   logic [1:0]                  le_dump_dropped_chain;
+  logic [1:0]                  le_dump_keep;
   logic                        le_ho_busy;
   logic                        le_ho_dropped;
   logic                        le_active;
@@ -332,6 +333,7 @@ module tucana_desp #(
     .lc_grant         (trk_lc_grant),
     .lc_rvalid        (trk_lc_rvalid),
     .lc_rdata         (lc_rdata),
+    .dump_keep        (le_dump_keep),
     .dump_valid       (trk_dump_valid),
     .dump_data        (trk_dump_data),
     .active           (trk_active),
@@ -399,6 +401,7 @@ module tucana_desp #(
     .write_conflict   (le_write_conflict),
     .dump_dropped     (le_dump_dropped),
     .dump_dropped_chain (le_dump_dropped_chain),
+    .dump_keep        (le_dump_keep),
     .ho_busy          (le_ho_busy),
     .ho_dropped       (le_ho_dropped),
     .active           (le_active)

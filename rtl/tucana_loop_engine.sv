@@ -66,6 +66,7 @@ module tucana_loop_engine
   output logic                              write_conflict,
   output logic                              dump_dropped,
   output logic [1:0]                        dump_dropped_chain,
+  output logic [1:0]                        dump_keep,
   output logic                              ho_busy,
   output logic                              ho_dropped,
   output logic                              active
@@ -221,6 +222,7 @@ module tucana_loop_engine
     .ho_dropped           (ho_dropped),
     .dump_dropped         (dump_dropped),
     .dump_dropped_chain   (dump_dropped_chain),
+    .dump_keep            (dump_keep),
     .busy                 (seq_busy)
   );
 

@@ -438,14 +438,21 @@ module tucana_register_bank
 
   assign error_set = {le_dump_dropped_chain, le_ho_dropped, le_dump_dropped, symbol_overflow, le_write_conflict};
 
+  // A start clears search done, and the end of the started search sets it:
+  // the acquisition clears its done level a cycle after the start, so the
+  // bit follows the level's rising edge. Detection reads through it.
+  logic acq_done_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       search_done <= 1'b0;
+      acq_done_q  <= 1'b0;
       errors      <= '0;
     end else begin
+      acq_done_q <= acq_done;
       if (start_issue) begin
         search_done <= 1'b0;
-      end else if (acq_done) begin
+      end else if (acq_done && !acq_done_q) begin
         search_done <= 1'b1;
       end
       if (write_strobe && index == REG_ERRORS) begin
@@ -675,7 +682,7 @@ module tucana_register_bank
       REG_ID:              register_rdata = ID_VALUE;
       REG_CYCLE:           register_rdata = cycle;
       REG_STATUS:          register_rdata = {21'd0, le_ho_busy, le_issue_busy, le_active, trk_lc_lock,
-                                             trk_active, acq_peak_valid, acq_detect, search_done, acq_busy};
+                                             trk_active, acq_peak_valid, acq_detect & search_done, search_done, acq_busy};
       REG_ERRORS:          register_rdata = {25'd0, errors};
       REG_ACQ_CFG:         register_rdata = {15'd0, acq_cfg_handover, 2'd0, acq_cfg_bins, 2'd0,
                                              acq_cfg_dwells, 1'b0, acq_cfg_code, acq_cfg_chain};

@@ -59,6 +59,7 @@ module tucana_sequencer
   output logic                      ho_dropped,
   output logic                      dump_dropped,
   output logic [1:0]                dump_dropped_chain,
+  output logic [1:0]                dump_keep,       // the chain's dump registers keep their dump
   output logic                      busy
 );
 
@@ -87,6 +88,7 @@ module tucana_sequencer
   logic exec_ho_q;
   logic exec_issue_q;
   logic exec_any_q;
+  logic load_cycle_q;     // the cycle of ho_load, after the NCO-load word
 
   // SLOT OWNER
   // A handover takes the slots from the cycle after ho_valid, so its first
@@ -264,6 +266,7 @@ module tucana_sequencer
       exec_ho_q <= 1'b0;
       exec_issue_q <= 1'b0;
       exec_any_q <= 1'b0;
+      load_cycle_q <= 1'b0;
       issue_first <= 1'b0;
       issue_last <= 1'b0;
     end else begin
@@ -294,6 +297,7 @@ module tucana_sequencer
       exec_ho_q <= decode_ho;
       exec_issue_q <= decode_issue;
       exec_any_q <= decode_ho || decode_bg || decode_issue;
+      load_cycle_q <= exec_ho_q && out_op == OUT_LOAD;
       issue_first <= decode_issue && issue_first_q;
       issue_last <= decode_issue && issue_count_q == 13'd1;
     end
@@ -348,20 +352,40 @@ module tucana_sequencer
   end
 
   // DUMPS
+  // Dumps of the handed-over chain are ignored from ho_valid through the
+  // cycle of ho_load, since the chain runs on the old phase until the load.
+  // A dump that waits, or whose program runs, keeps the chain's dump
+  // registers: the correlator loads them at a period end only if the chain
+  // has no such dump in the next cycle, so a dropped dump leaves them as
+  // they were.
   logic [1:0] dump_accept;
   logic [1:0] dump_drop;
   logic [1:0] dump_ignore;
+  logic [1:0] pending_d;
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       dump_ignore[c] = (ho_start && ho_chain == 1'(c))
-                    || ((ho_run_q || exec_ho_q) && ho_chain_q == 1'(c));
+                    || ((ho_run_q || exec_ho_q || load_cycle_q) && ho_chain_q == 1'(c));
       dump_accept[c] = dump_valid[c] && trk_active[c] && !dump_ignore[c] && !discard_q[c]
                     && run && !pending_q[c];
       dump_drop[c] = dump_valid[c] && trk_active[c] && !dump_ignore[c] && !discard_q[c]
                   && (!run || pending_q[c]);
+      if (dump_accept[c]) begin
+        pending_d[c] = 1'b1;
+      end else if (ho_start && ho_chain == 1'(c)) begin
+        pending_d[c] = 1'b0;
+      end else if (decode_bg && word.last && decode_chain == 1'(c)) begin
+        pending_d[c] = 1'b0;
+      end else if (!run && !(bg_run_q && bg_chain_q == 1'(c))) begin
+        pending_d[c] = 1'b0;
+      end else begin
+        pending_d[c] = pending_q[c];
+      end
     end
   end
+
+  assign dump_keep = pending_d;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -375,18 +399,8 @@ module tucana_sequencer
       dump_dropped <= |dump_drop;
       dump_dropped_chain <= dump_drop;
       ho_dropped <= ho_valid && !run;
+      pending_q <= pending_d;
       for (int c = 0; c < 2; c++) begin
-        // Waiting dumps
-        if (dump_accept[c]) begin
-          pending_q[c] <= 1'b1;
-        end else if (ho_start && ho_chain == 1'(c)) begin
-          pending_q[c] <= 1'b0;
-        end else if (decode_bg && word.last && decode_chain == 1'(c)) begin
-          pending_q[c] <= 1'b0;
-        end else if (!run && !(bg_run_q && bg_chain_q == 1'(c))) begin
-          pending_q[c] <= 1'b0;
-        end
-
         // First dump after a handover load
         if (exec_ho_q && out_op == OUT_LOAD && ho_chain_q == 1'(c)) begin
           discard_q[c] <= 1'b1;

@@ -45,6 +45,7 @@ module tucana_track_chain
   input  logic [31:0]                   lc_rdata,
 
   // RESULTS
+  input  logic                          dump_keep,      // keep the dump registers at a period end
   output logic                          dump_valid,
   output logic [7:0][DUMP_BITS-1:0]     dump_data,
   output logic                          active,
@@ -283,6 +284,7 @@ module tucana_track_chain
     .clear         (clear),
     .load          (commit),
     .hold_dump     (load_start),
+    .keep_data     (dump_keep),
     .sample_valid  (run),
     .sample_i      (i_in),
     .sample_q      (q_in),

@@ -44,6 +44,7 @@ module tucana_tracking
   input  logic [31:0]                      lc_rdata,
 
   // DUMPS AND STATUS
+  input  logic [1:0]                       dump_keep,      // keep the dump registers at a period end
   output logic [1:0]                       dump_valid,
   output logic [1:0][7:0][DUMP_BITS-1:0]   dump_data,
   output logic [1:0]                       active,
@@ -129,6 +130,7 @@ module tucana_tracking
     .lc_grant        (lc_grant[0]),
     .lc_rvalid       (lc_rvalid[0]),
     .lc_rdata        (lc_rdata),
+    .dump_keep       (dump_keep[0]),
     .dump_valid      (dump_valid[0]),
     .dump_data       (dump_data[0]),
     .active          (active[0]),
@@ -172,6 +174,7 @@ module tucana_tracking
     .lc_grant        (lc_grant[1]),
     .lc_rvalid       (lc_rvalid[1]),
     .lc_rdata        (lc_rdata),
+    .dump_keep       (dump_keep[1]),
     .dump_valid      (dump_valid[1]),
     .dump_data       (dump_data[1]),
     .active          (active[1]),
