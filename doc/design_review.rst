@@ -104,7 +104,7 @@ Each has a bench run or timing check in the last column. Where a case needed a f
    * - 15
      - medium
      - A one-cycle reset of one domain could leave the other domain unaware of it, so an access hangs or returns the data of an older one.
-     - Already handled: the core's bus handshake restarts only at a bus edge at least two core cycles after a core reset, and after a bus reset no ready rises while the core finishes an access it had taken. The minimum reset width was dropped from the integration notes.
+     - Already handled: the core's bus handshake restarts only at a bus edge at least two core cycles after a core reset, and after a bus reset no ready rises while the core finishes an access it had taken. A reset of one cycle must come from a source timed to its clock; the interface note (section Resets) gives two cycles for any other source.
      - Bench run ``test=resets``: one-cycle resets of each domain with an access waiting. With the read-busy gate taken off the bus read handshake, the run fails: a read after a one-edge bus reset returns the older read's data.
 
 Review of the release 2.0 plan

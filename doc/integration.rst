@@ -432,8 +432,8 @@ A chip whose tree ignores the insertion delay misses hold at the macro's inputs 
 Resets
 ------
 
-* ``rst_n`` and ``axi_rst_n`` are asynchronous and active low. Each reaches only its own two-stage synchroniser, so it can be driven from any source.
-* Both clocks must run while either reset is asserted. A reset takes effect when it is low at one rising edge of its own clock, so one cycle is enough; the interface note gives what a reset of one cycle does.
+* ``rst_n`` and ``axi_rst_n`` are active low. Each reaches only its own two-stage synchroniser, which samples it as data on its own clock.
+* Both clocks must run while either reset is asserted. *Tucana-DESP interface*, section "Resets", gives how long a reset must be held low, which depends on whether its source is timed to the clock, and how long a domain's outputs stay undefined when its clock starts with the reset low.
 * The domains can be reset alone; *Tucana-DESP interface*, section "Resets", gives the effect.
 * The 2 ns bound from each pin to its synchroniser lies inside the macro. The timing models carry one setup arc from each reset pin to its own clock and no hold arc, and the integration trial leaves both resets untimed.
 

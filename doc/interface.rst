@@ -26,7 +26,7 @@ All signals are active high unless the name ends in ``_n``.
    * - ``rst_n``
      - in
      - 1
-     - Core-domain reset, asynchronous, active low
+     - Core-domain reset, active low, sampled on ``clk`` (section Resets)
    * - ``smpC_i``, ``smpC_q``
      - in
      - 8
@@ -62,7 +62,7 @@ All signals are active high unless the name ends in ``_n``.
    * - ``axi_rst_n``
      - in
      - 1
-     - Bus-domain reset, asynchronous, active low
+     - Bus-domain reset, active low, sampled on ``axi_clk`` (section Resets)
    * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``
      - 
      - 
@@ -108,7 +108,8 @@ Ranging
 ~~~~~~~
 
 ``rngC_phase`` is the prompt code phase of the last sample of chain C: the long-code period index times 1,023 plus the chip index, then eight bits of chip fraction (the half-chip bit, then seven bits of the code NCO fraction).
-``rngC_epoch`` is high for one cycle when the period index steps to 0.
+It shows a sample in the fourth cycle after the cycle of the sample's ``smpC_valid``.
+``rngC_epoch`` is high for one cycle, the cycle in which ``rngC_phase`` shows the sample that ends period 255.
 ``rngC_valid`` is high while the chain has long-code lock, which it gains by the long-code epoch search of the specification (section "Tracking") and loses at a failed verdict, a handover load or its disable.
 ``rngC_epoch`` pulses only while ``rngC_valid`` is high, and ``rngC_phase`` counts from the true epoch only then, so the modulator must ignore both while ``rngC_valid`` is low.
 ``rngC_phase`` and ``rngC_valid`` are zero while the chain is not tracking.
@@ -151,11 +152,14 @@ Both clocks must run while either reset is asserted.
    * - Reset
      - Effect
    * - Core alone
-     - Every core register returns to its reset value: acquisition stops, both chains stop tracking, the loop engine halts, the FIFOs empty and the cycle counter and sample counters restart from zero. ``awready``, ``wready`` and ``arready`` stay low until the core reset ends and the core has seen a bus edge, at least two core cycles later. An access that the bus side had accepted is answered with SLVERR, also after a core reset of one cycle. Memory contents are kept but are not guaranteed if an access was in progress.
+     - Every core register returns to its reset value: acquisition stops, both chains stop tracking, the loop engine halts, the FIFOs empty, the loop register file clears to zero and the cycle counter and sample counters restart from zero. ``awready``, ``wready`` and ``arready`` stay low until the core reset ends and the core has seen a bus edge, at least two core cycles later. An access that the bus side had accepted is answered with SLVERR, also after a core reset of one cycle. Memory contents are kept but are not guaranteed if an access was in progress.
    * - Bus alone
      - The bus slave returns to idle: ``bvalid`` and ``rvalid`` fall and a response in progress is dropped. A core access that was already issued completes in the core and its result is discarded. Core registers and the datapath are not affected. The ready signals stay low until the bus reset ends and the core has finished the discarded access, so a later access never receives an older access's data.
 
-A reset takes effect if it is low at one rising edge of its own clock; a reset of one cycle has the full effect above.
+Each synchroniser samples its raw reset as data, so a reset also asserts on a clock edge.
+A reset from a source timed to its clock, one that meets the setup arc of the timing models, takes effect if it is low at one rising edge, and a reset of one cycle then has the full effect above.
+A reset from any other source, such as a watchdog or logic in another clock domain, must be low for at least two periods of its clock.
+A clock that starts with its reset already low, at power-up or when a synthesizer locks, leaves that domain's outputs undefined until its second rising edge.
 An access may be presented in the first bus cycle after either reset ends and is served normally, once the ready signals rise.
 
 Address map
@@ -198,6 +202,7 @@ Registers
 ---------
 
 All registers reset to zero except ``ID``.
+Bits that a register's row does not list read as zero, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -274,7 +279,7 @@ All registers reset to zero except ``ID``.
    * - ``0x040``
      - ``ACQ_PASS_CYCLES``
      - RO
-     - Cycles between the last two pass ends of one dwell
+     - Cycles between the last two pass ends of one dwell, kept through a search whose dwells have one pass each
    * - ``0x044``
      - ``ACQ_FINAL_STAMP``
      - RO
@@ -360,10 +365,11 @@ Commands and shared resources
 -----------------------------
 
 * ``ACQ_CMD`` start while a search is busy is ignored. Abort stops the search within a few cycles; no handover follows and the sums are partial. A start and an abort in one write abort.
+* A start clears ``STATUS[1]`` and ``STATUS[2]``, and the search sets them when it ends. An abort leaves both clear, and ``STATUS[3]``, ``ACQ_PEAK``, ``ACQ_PEAK_BIN`` and ``ACQ_PEAK_STAMP`` keep the best final result written before it.
 * ``ACQ_CFG``, ``ACQ_WINDOW`` and the Doppler and threshold registers are read at the start of a search; writes during a search take effect at the next start.
-* Clearing ``LE_CTRL.run`` stops the engine after the program in progress. The engine is active while ``run`` is set or a program or issue is still executing.
+* Clearing ``LE_CTRL.run`` stops the engine after the program in progress. The engine is active while ``run`` is set or a program or issue is still executing. Waiting dumps that the clear drops set no flag.
 * A handover that arrives while the engine is not running is dropped and sets ``ERRORS[4]``. A dump that arrives while the engine is not running, or while the chain's previous dump is still waiting, is dropped and sets ``ERRORS[3]``, and in the same cycle the chain's own bit, ``ERRORS[5]`` for chain 0 or ``ERRORS[6]`` for chain 1. Dumps of both chains dropped in one cycle set both bits. The first dump after a handover load is discarded by design and sets nothing.
-* Clearing ``TRK_CTRL`` enable C stops chain C at once: its NCOs, accumulators, period index and ranging outputs clear. A handover for a chain that is not enabled loads nothing. A handover load leaves the period index as it was, so the first load after enabling starts at period 0.
+* Clearing ``TRK_CTRL`` enable C stops chain C at once: its NCOs, accumulators, period index and ranging outputs clear. A handover for a chain that is not enabled still runs its program, which writes the chain's ``FINT``, ``OMEGA``, ``CINT``, ``DELTA``, ``SYM`` and ``S0`` to ``S3`` and ``HO_CODE_PHASE``, but skips the NCO load, so ``HO_LOAD_STAMP`` and ``HO_STROBES`` keep their values. A handover load leaves the period index as it was, so the first load after enabling starts at period 0.
 * The short-code memory serves, in priority order, the acquisition code window, tracking chain 0, tracking chain 1 and the bus. The long-code memory serves tracking chain 0, chain 1 and the bus. The history memory serves loop-engine log writes, then bus reads.
 * Bus writes to the short-code or long-code memory while a chain tracks change the code it uses from its next fetch.
 * Two write ports of the register file writing one entry in a cycle keep the lower port's data and set ``ERRORS[0]``.
@@ -384,6 +390,7 @@ Issue and measurement
 
 ``LE_ISSUE`` runs one ALU operation (opcode table in the specification, section "Loop engine") on register-file entries, repeated in consecutive cycles.
 With the destination equal to operand A, each repeat is a dependent integrator update.
+Loop programs wait while an issue executes. A dump that arrives then waits for the issue's end, and the chain's next dump is dropped, with its flags.
 ``LE_ISSUE_FIRST`` and ``LE_ISSUE_LAST`` give the cycles of the first and last repeat, so N repeats in consecutive cycles give ``LE_ISSUE_LAST - LE_ISSUE_FIRST = N - 1``.
 
 The handover time is ``HO_LOAD_STAMP - ACQ_FINAL_STAMP`` for a search that ends in a handover.

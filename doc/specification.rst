@@ -102,7 +102,9 @@ If then the peak is valid and its sum exceeds ``ACQ_THRESHOLD``, the search ends
 
 Pass timing.
 At the end of a pass the lane sums move to a double-buffered dump register and the next pass starts at once.
-A pass takes 2,046 cycles plus the pipeline fill, at most 2,060 cycles.
+A dwell's first pass ends 2,082 to 2,090 cycles after its last captured sample at 16 lanes, and 2,098 to 2,106 cycles at 32 lanes, since the code window fills first, over a time that grows with ``NUM_LANES``.
+The drift of up to 32 cycles adds about 22 cycles to that when the dwell has one.
+Each later pass takes 2,046 cycles.
 The dump of a pass is read, added and written back during the next pass: six read-modify-writes per bank at 24 lanes.
 
 Handover transfer.
@@ -132,16 +134,16 @@ Long-code accumulation is zero from a load until the next period start, since th
 A handover load sets ``phi`` to the loaded Q11.21 phase (ten zero bits appended) plus ``m * rho``, ``theta`` to ``m * omega``, the rates to the loaded ones, and clears the accumulators.
 Here ``m`` is the number of valid samples of the chain from the cycle of the loop engine's count read (``ho_mark``) up to the cycle before the load takes effect, so the loaded phase is never a sample stale.
 ``ho_loaded`` pulses in the first cycle the chain runs at the corrected phase.
+Until ``ho_load`` the chain runs on the old phase: a sample before it steps the old NCOs, the period index and ``rngC_phase``, and a period end among those samples gives a dump that the engine ignores, up to a dump in the ``ho_load`` cycle itself.
+A wrap of ``phi`` within the load and its catch-up ends no period: ``k`` keeps its value and no dump pulses, so the first dump after the load comes at the next wrap.
 The load takes two cycles when ``m`` is at most two, which covers the nominal sample rate.
 At higher rates the extra rate steps are added two per cycle before the chain runs, and ``ho_loaded`` pulses once it has caught up.
 ``HO_STROBES`` saturates at 7.
 Samples that arrive at the new phase before its code words have been fetched step the NCOs but add zero to the accumulators; they fall in the first dump after the load, which the loop engine discards.
-A dump of the old phase can still pulse in the ``ho_load`` cycle, and the engine treats it as belonging to the old track.
 A loop update (``nco_valid``) replaces only the two rates.
 A slip request (``slip_valid``) is remembered until the next period end; one that arrives in the cycle of a period end counts at the following one.
 The accumulators wrap rather than saturate, since a period uses at most 2,046 * 176, far below the 24-bit range.
-``rngC_phase`` shows a sample two cycles after its strobe and ``dump_valid`` pulses one cycle later.
-``rngC_epoch`` is high in the first cycle in which the period index reads 0, while the chain has long-code lock.
+``dump_valid`` pulses one cycle after ``rngC_phase`` shows the sample that ends the period (*Tucana-DESP interface*, section "Ranging", gives when ``rngC_phase`` and ``rngC_epoch`` show a sample).
 
 Long-code epoch search.
 Acquisition finds the code phase within one short-code period, but not which of the 256 periods of the long code is being received.
@@ -208,6 +210,7 @@ ALU, one cycle, result on W0:
      - ``a`` clamped to [-128, 127]
 
 Other opcodes write nothing.
+``ADDP``, ``ADDPS`` and ``SUBP`` form the sum without wrapping, correct it by P at most once and write its low 32 bits, which settles operands outside [0, P) as ``LE_ISSUE`` accepts them.
 MAC, three cycles, result on W1: ``MULS`` gives ``sat32(rnd(a[15:0] * b, s))`` with ``a[15:0]`` signed, ``MULU`` the same with ``a[15:0]`` unsigned; the shift ``s`` is a field of the microinstruction.
 Discriminator, three cycles, result on W2: ``ABSSUM`` gives ``sat32(|a| + |b|)``, ``COSTAS`` gives ``b`` if ``a >= 0`` else ``sat32(-b)``.
 
@@ -442,12 +445,16 @@ The handover program, counted from ``ho_valid`` in cycle 0, writes the chain's r
      - NCO load (S3, S0, inc * 2^16)
 
 ``ho_load`` is high in cycle 9.
-A symbol ends when the chain's dump count reaches ``SYM_CFG``.
-A dump of the handed-over chain between ``ho_valid`` and the load is ignored, and the first dump after the load is discarded.
+A symbol ends when ``SYM_CFG`` dumps of the chain have run their program. Dropped, ignored and discarded dumps do not count, and a handover restarts the count.
+A dump of the handed-over chain from ``ho_valid`` through the ``ho_load`` cycle is ignored, and the first dump after the load is discarded.
+A dump that waits, or whose program runs, holds the chain's dump registers: a period end of that chain loads them only when no such dump remains, so a dropped dump leaves the waiting dump's values as they were.
 Clearing ``run`` also drops dumps whose program has not started.
 
 Budget.
-The handover takes one cycle for the peak, two of transport, nine of program and two of NCO load, 14 in all against the bound of 16.
+The handover takes 13 cycles at the nominal rate, and whenever at most two strobes are added at the load (``HO_STROBES`` up to 2).
+With samples two to six cycles apart it takes 14 to 15 cycles, and 16 with ``HO_STROBES`` at 6, so the bound of 16 holds down to a sample every two cycles.
+At one sample a cycle it takes 20 cycles.
+The requirement's rate, two samples per chip at about 3 Mchip/s, meets the bound.
 
 Control (``u_ctrl``)
 --------------------
@@ -496,7 +503,7 @@ The chip may deliver the two pins up to 300 ps apart, either way (see *Integrati
 Paths between the two clocks therefore carry 300 ps more setup and hold uncertainty than paths within a clock, so a crossing that closes here also closes with that skew on the chip.
 Each raw reset reaches only its own two-stage synchroniser (``u_rst_core``, ``u_rst_axi``), which asserts and releases the domain's reset on a clock edge.
 The domain's registers take that reset on their asynchronous reset pins, where it is timed as recovery and removal.
-A raw reset that is low at one rising edge of its clock resets its domain for one cycle, and the block handles such a short reset like a long one:
+A raw reset that the first stage takes low at one rising edge resets its domain for one cycle, and the block handles such a short reset like a long one (*Tucana-DESP interface*, section "Resets", gives the width that a source must hold):
 
 * The core side of the bus crossing restarts its handshake only at a bus edge found after the reset, at least two core cycles after the core reset ends, so the bus side always sees the core in reset at one of its edges and answers an accepted access with SLVERR.
 * After a bus reset the core finishes any access it had already taken and holds its result for one bus cycle, and the bus side raises no ready signal while the core is busy with it, so a new access never receives the result of an older one.
