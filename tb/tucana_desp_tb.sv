@@ -1710,6 +1710,88 @@ module tucana_desp_tb;
                    own_words[16 + 16 * own_words[5] + 2 * records + n] & 32'hFF);
     end
     rd_expect(ERRORS, 32'h0, 32'h1F, "ERRORS after the own handovers");
+    old_period_end_at_load(lead);
+  endtask
+
+  // OLD PERIOD END IN THE LOAD CYCLE
+  // Chain 0 is handed over once more, with the period-end sample of its old
+  // track placed so that the old phase's dump pulses together with ho_load.
+  // That dump belongs to the old track and is ignored, the first dump of the
+  // new track is discarded, and only its first whole period runs the loop
+  // program. LCT is zero, so a program on the partial period would also
+  // raise the lock a period early.
+  localparam int LOAD_CYCLE_EDGE = 5;     // edges from the count-read sample to the period end
+
+  // Samples up to and including the next period end. The phase register
+  // drops ten bits of the phase, so the count can be one high.
+  task automatic samples_to_period_end(input int c, output int count);
+    logic [31:0] phase;
+    logic [31:0] rate;
+    rd(TRK0_CODE_PHASE + 16'(12 * c), phase);
+    rd(TRK0_CODE_RATE + 16'(12 * c), rate);
+    count = int'(((64'(PERIOD) << 31) - (64'(phase) << 10) + 64'(rate) - 1) / 64'(rate));
+  endtask
+
+  task automatic old_period_end_at_load(input int lead);
+    logic [31:0] pointer;
+    logic [31:0] status;
+    longint capture_edge;
+    int capture;
+    int samples;
+    int symbols_before;
+    int index;
+
+    wr(LE_CTRL, 32'h0);
+    poll(STATUS, 32'h100, 32'h0, 2000, "engine halt");
+    wr(REGFILE + 16'(4 * 6), 32'h0);
+    wr(LE_CTRL, 32'h1);
+
+    // capture on the plan's period phase, so that the old period end falls in the pass
+    capture = sample_count[0] + (int'(own_attempt(0, 1)) - sample_count[0] % PERIOD + PERIOD) % PERIOD;
+    deliver(0, capture - sample_count[0], 1);
+    capture_own(capture_edge);
+    rd(HIST_PTR, pointer);
+    symbols_before = symbol_count[0];
+    samples_to_period_end(0, samples);
+    deliver(0, samples - 1, 1);
+    deliver_on_edge(0, capture_edge + lead + LOAD_CYCLE_EDGE, "old period end in the load cycle");
+
+    // placement seen inside the core
+    while (dut.u_le.ho_load !== 1'b1) begin
+      @(negedge clk);
+      if (cycle > capture_edge + lead + 64) fail("no handover load after the old period end");
+    end
+    if (dut.u_trk.dump_valid[0] !== 1'b1) fail("the old period end of chain 0 missed the ho_load cycle");
+
+    wait_search_end();
+    rd_expect(ACQ_PEAK_STAMP, 32'(capture), 32'hFFFF_FFFF, "capture of the handover over the old period end");
+    rd_expect(HO_STROBES, 32'h1, 32'h7, "strobes of the handover over the old period end");
+    rd_expect(HIST_PTR, pointer, 32'h1FF, "history pointer after the handover over the old period end");
+    expect_equal("symbols of the old period end in the load cycle", 32'(symbol_count[0] - symbols_before), 32'h0);
+    expect_own_rates("after the handover over the old period end");
+    rd(TRK_STATUS, status);
+    expect_equal("chain 0 tracking and lock after the handover over the old period end", status & 32'h5, 32'h1);
+    index = int'(status[15:8]);
+
+    // partial first period of the new track
+    samples_to_period_end(0, samples);
+    deliver(0, samples, 1);
+    wait_cycles(PAUSE_CYCLES);
+    rd_expect(HIST_PTR, pointer, 32'h1FF, "history pointer after the partial first period");
+    expect_equal("symbols of the partial first period", 32'(symbol_count[0] - symbols_before), 32'h0);
+    expect_own_rates("after the partial first period");
+    rd_expect(TRK_STATUS, 32'h1 | (32'((index + 1) % 256) << 8), 32'hFF05,
+              "chain 0 period index and lock after the partial first period");
+
+    // first whole period
+    samples_to_period_end(0, samples);
+    deliver(0, samples, 1);
+    wait_cycles(PAUSE_CYCLES);
+    rd_expect(HIST_PTR, pointer + 32'h2, 32'h1FF, "history pointer after the first whole period");
+    expect_equal("symbols of the first whole period", 32'(symbol_count[0] - symbols_before), 32'h1);
+    rd_expect(TRK_STATUS, 32'h5 | (32'((index + 2) % 256) << 8), 32'hFF05,
+              "chain 0 period index and lock after the first whole period");
+    rd_expect(ERRORS, 32'h0, 32'h7F, "ERRORS after the handover over the old period end");
   endtask
 
   // LONG-CODE EPOCH SEARCH
@@ -2015,6 +2097,85 @@ module tucana_desp_tb;
     if (symbol_count[1] != 9) fail($sformatf("%0d chain 1 symbols after the drain, 9 expected", symbol_count[1]));
     expect_equal("chain 1 symbol after the overflow", 32'(symbols_seen[1][8]), 32'(symbol_word(1, 10)));
     check_history(0, 0);
+    dumps_behind_issue();
+  endtask
+
+  // DUMPS WAITING BEHIND AN ISSUE
+  // Both chains run on at one sample a cycle while an issue of 4,096 repeats
+  // holds their loop programs. Chain 0 ends two periods during the issue, so
+  // its first dump waits and its second is dropped. Chain 1 ends one period
+  // during the issue and the next while its own program runs behind chain
+  // 0's. Each program must read its own dump, whose outputs the plan gives.
+  localparam int PROGRAM_EDGE = 12;       // edges from the last repeat to chain 1's period-end sample
+
+  task automatic dumps_behind_issue();
+    logic [31:0] plan [0:15];
+    logic [31:0] pointer;
+    logic [31:0] first;
+    logic [31:0] last;
+    logic [31:0] data;
+    longint last_repeat;
+    int symbols_before [0:1];
+    int entry;
+    string what;
+
+    load_file("tests/cases/fifo_waits_plan.hex", 15);
+    for (int n = 0; n < 16; n++) plan[n] = file_words[n];
+    rd_expect(ERRORS, 32'h0, 32'h7F, "ERRORS before the issue");
+    for (int c = 0; c < 2; c++) begin
+      if (sample_count[c] > int'(plan[8 * c]) - 600) fail($sformatf("chain %0d too close to its next period end", c));
+      deliver(c, int'(plan[8 * c]) - 600 - sample_count[c], 1);
+      symbols_before[c] = symbol_count[c];
+    end
+    rd(HIST_PTR, pointer);
+
+    // ADD on chain 0's scratch entry S0, which its program writes before reading
+    wr(LE_CTRL, 32'h0);
+    poll(STATUS, 32'h100, 32'h0, 2000, "engine halt");
+    wr(LE_ISSUE, {12'h000, 5'd4, 5'd12, 5'd12, 5'd1});
+    wr(LE_CTRL, 32'h1);
+    fork
+      deliver(0, int'(plan[1]) + 1 - sample_count[0], 1);
+      begin
+        deliver(1, int'(plan[9]) - sample_count[1], 1);
+        while (dut.u_le.u_seq.issue_last !== 1'b1) @(negedge clk);
+        last_repeat = cycle;
+        deliver_on_edge(1, last_repeat + PROGRAM_EDGE, "chain 1 period end in its own program");
+        while (dut.u_trk.dump_valid[1] !== 1'b1) begin
+          @(negedge clk);
+          if (cycle > last_repeat + 64) fail("no chain 1 dump after the issue");
+        end
+        if (!(dut.u_le.u_seq.bg_run_q && dut.u_le.u_seq.bg_chain_q && dut.u_le.u_seq.bg_pc_q inside {4'd1, 4'd2})) begin
+          fail("chain 1 period end missed the first words of its own program");
+        end
+      end
+    join
+    wait_cycles(100);
+
+    rd(LE_ISSUE_FIRST, first);
+    rd(LE_ISSUE_LAST, last);
+    expect_equal("repeats of the issue that held the programs", last - first, 32'd4095);
+    rd_expect(ERRORS, 32'h68, 32'h7F, "ERRORS after the dumps dropped behind waiting ones");
+    rd_expect(HIST_PTR, pointer + 32'h4, 32'h1FF, "history pointer after the programs of the waiting dumps");
+    for (int c = 0; c < 2; c++) begin
+      what = $sformatf("chain %0d waiting dump", c);
+      entry = (int'(pointer[8:0]) + 2 * c) % 512;
+      rd(HISTORY + 16'(8 * entry + 4), data);
+      expect_equal({what, " dk"}, data, plan[8 * c + 2]);
+      rd(HISTORY + 16'(8 * entry), data);
+      expect_equal({what, " dc"}, data, plan[8 * c + 3]);
+      entry = (entry + 1) % 512;
+      rd(HISTORY + 16'(8 * entry + 4), data);
+      expect_equal({what, " OMEGA"}, data, plan[8 * c + 4]);
+      rd(HISTORY + 16'(8 * entry), data);
+      expect_equal({what, " DELTA"}, data, plan[8 * c + 5]);
+      expect_equal({what, " symbols"}, 32'(symbol_count[c] - symbols_before[c]), 32'h1);
+      expect_equal({what, " symbol"}, 32'(symbols_seen[c][symbols_before[c]]), plan[8 * c + 6]);
+      rd_expect(TRK0_CODE_RATE + 16'(12 * c), 32'h8000_0000 + plan[8 * c + 5], 32'hFFFF_FFFF, {what, " code rate"});
+      rd_expect(TRK0_CARR_RATE + 16'(12 * c), plan[8 * c + 4], 32'hFFFF_FFFF, {what, " carrier rate"});
+    end
+    wr(ERRORS, 32'h68);
+    rd_expect(ERRORS, 32'h0, 32'h7F, "ERRORS cleared after the issue");
   endtask
 
   // SATURATION AND WRAP
@@ -2770,15 +2931,27 @@ module tucana_desp_tb;
     start_search(0);
     deliver(0, PERIOD, 1);
     wait_search_end();
+    rd_expect(STATUS, 32'h2 | (sw(0, 10) << 2), 32'h7, "search done");
     rd_expect(ERRORS, 32'h10, 32'h1F, "handover dropped");
     rd_expect(STATUS, 32'h0, 32'h10, "no tracking after a dropped handover");
     wr(ERRORS, 32'h10);
     rd_expect(ERRORS, 32'h0, 32'h1F, "ERRORS cleared");
     wr(LE_CTRL, 32'h1);
+
+    // search done and detection belong to the last search started
     start_search(0);
+    rd_expect(STATUS, 32'h1, 32'h7, "first STATUS after the start of a search");
     deliver(0, PERIOD, 1);
+    rd_expect(STATUS, 32'h1, 32'h7, "STATUS during the passes");
     wait_search_end();
+    rd_expect(STATUS, 32'h2 | (sw(0, 10) << 2), 32'h7, "STATUS at the end of the search");
     rd_expect(STATUS, 32'h10, 32'h10, "tracking after the handover");
+    wr(ACQ_CMD, 32'h1);
+    rd_expect(STATUS, 32'h1, 32'h7, "STATUS after a start with no sample captured");
+    wr(ACQ_CMD, 32'h2);
+    wait_cycles(20);
+    rd_expect(STATUS, 32'h0, 32'h7, "STATUS after an abort");
+    rd_expect(STATUS, 32'h10, 32'h10, "tracking after the abort");
     wr(LE_CTRL, 32'h0);
     deliver(0, 2 * PERIOD + 200, 1);
     rd_expect(ERRORS, 32'h08, 32'h1F, "dump dropped");
