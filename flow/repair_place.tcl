@@ -219,12 +219,13 @@ proc buffered_loads {net} {
 }
 
 set select_masters [lmap name $::env(SELECT_TREE_BUFFERS) {[ord::get_db] findMaster $name}]
-set select_nets {}
+set select_registers {}
 foreach inst [$block getInsts] {
   if {[regexp $::env(SELECT_TREE_PATTERN) [string map {\\ {}} [$inst getName]]]} {
-    lappend select_nets [[$inst findITerm Q] getNet]
+    lappend select_registers $inst
   }
 }
+set select_nets [lmap inst $select_registers {[$inst findITerm Q] getNet}]
 if {[llength $select_nets] == 0} {
   error "no register matches SELECT_TREE_PATTERN $::env(SELECT_TREE_PATTERN)"
 }
@@ -233,9 +234,12 @@ foreach net $select_nets {
   lappend select_buffers {*}[lindex [buffered_loads $net] 0]
 }
 puts "register file selects: [llength $select_nets] nets, [llength $select_buffers] buffers"
+# Removing a buffer can keep its output net in place of its input net, so
+# each select's net is found again from its register.
 if {[llength $select_buffers]} {
   remove_buffers $select_buffers
 }
+set select_nets [lmap inst $select_registers {[$inst findITerm Q] getNet}]
 set before [llength $tree_buffers]
 foreach net $select_nets {
   lassign [buffered_loads $net] left loads

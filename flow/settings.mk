@@ -60,9 +60,11 @@ SAMPLE_GAP = 150
 # The whole loop engine shares one region under the history memory. Its
 # register file and datapath gave every overflowing edge of global routing
 # while the region held the file and ALU alone at 0.65 (runs r1, r2); with the
-# whole engine at 0.42 it spreads their wiring (record g_congestion).
+# whole engine at 0.42 it spreads their wiring (record g_congestion). At 0.40
+# release 2.3's netlist left 13 tracks over on the engine's edges after three
+# further rounds, and 0.38 cleared them (trials rx1 and rx2).
 CLUSTER_PATTERN = ^u_le[./]
-CLUSTER_DENSITY = 0.40
+CLUSTER_DENSITY = 0.38
 # At release 2.0's smaller outline the code memory's southwest corner ran 25 to
 # 51 tracks over with the blockage at 80 um and 40%; 120 um at 30%, with the
 # placement density below, cleared it (record n20_closure).

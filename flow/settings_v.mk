@@ -33,7 +33,11 @@ KEEPOUT_HALO = 10.5
 
 # MACROS
 MACRO_ARRANGEMENT = portrait
-SNAPSHOT_LIFT = 240
+# The channel between the last sum bank's pins, facing north, and the
+# snapshot's, facing south, meet at their corners. At a lift of 240 um that
+# corner kept 7 to 10 tracks over in every further round with release 2.3's
+# netlist (trial rx3), 260 um still 8 (rx5), and 280 um cleared it (rx6).
+SNAPSHOT_LIFT = 280
 # The code memory's southwest corner from the core's. Wires between the lanes
 # and tracking pass it on both sides, and its east edge stands 4.3 um east of a
 # TopMetal1 strap, whose via stacks to the rails took a third of the vertical
@@ -45,6 +49,9 @@ CODE_MEMORY_ORIENT = R0
 CODE_CORNER_REACH = 160
 
 # PLACE
+# The engine's region stays at 0.40, since 0.38 raised the overflow to 54
+# tracks on the derivative's outline (trial rx4).
+CLUSTER_DENSITY = 0.40
 # At 0.55 the wires past the code memory's east end kept 2 to 10 tracks over
 # in every trial (vt20, vt24, vt25); at 0.52 the further rounds cleared them (vt26)
 PLACE_DENSITY = 0.52
