@@ -411,17 +411,17 @@ unit-pictures:
 
 # RELEASED LAYOUT
 # The standard macro's release is rebuilt from this commit's sources: its
-# routed DEF must equal release 2.1's layout g7 byte for byte. The check must
+# routed DEF must equal release 2.3's layout g9 byte for byte. The check must
 # also fail on a copy of that DEF with one coordinate changed.
-RELEASED_DEF_SHA256 = 9c01cd271281e44ac9370156de477f4c08e17012fee26922ae0e9477b11af5b3
+RELEASED_DEF_SHA256 = c26c4c8659fc109d90d3b94869f62b7dac809de93470a4072f29159bfd43db77
 RELEASED_DEF ?= $(RELEASE_LAYOUT_DIR)/tucana_desp.def
 
 released-def-check: $(if $(VARIANT),,$(RELEASED_DEF))
 	@test -z "$(VARIANT)" || { echo "RELEASED DEF FAIL: only the standard macro has a released layout to rebuild"; exit 1; }
 	@test -f $(RELEASED_DEF) || { echo "RELEASED DEF FAIL: no layout $(RELEASED_DEF)"; exit 1; }
 	@sum=$$(sha256sum $(RELEASED_DEF) | cut -d' ' -f1); \
-	if [ "$$sum" = "$(RELEASED_DEF_SHA256)" ]; then echo "RELEASED DEF PASS: $(RELEASED_DEF) is g7's routed DEF"; \
-	else echo "RELEASED DEF FAIL: $(RELEASED_DEF) has sha256 $$sum, not g7's $(RELEASED_DEF_SHA256)"; exit 1; fi
+	if [ "$$sum" = "$(RELEASED_DEF_SHA256)" ]; then echo "RELEASED DEF PASS: $(RELEASED_DEF) is g9's routed DEF"; \
+	else echo "RELEASED DEF FAIL: $(RELEASED_DEF) has sha256 $$sum, not g9's $(RELEASED_DEF_SHA256)"; exit 1; fi
 
 released-def-check-bad: $(RELEASED_DEF)
 	@mkdir -p $(RELEASE_LAYOUT_DIR)/logs
