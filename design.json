@@ -75,7 +75,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/plans"
     ],
     "seconds": 30,
     "plusargs": [

@@ -754,33 +754,6 @@ def scenario_fifo():
     write_searches("fifo", [search, search1], [[], []])
     track.write("fifo_track0.hex")
     track1.write("fifo_track1.hex")
-    dump_waits_plan(((track, lambda j: stream[j % 2046]), (track1, lambda j: stream1[j % length])))
-
-
-def dump_waits_plan(tracks):
-    """Each chain on from the end of its track: its next period end, the
-    outputs of that dump's loop program, and the period end after it with
-    the rates held, since that program waits behind an issue."""
-    words = []
-    for track, source in tracks:
-        chain = _clone_chain(track.model)
-        rates = (chain.rho, chain.omega)
-        records = len(chain.history)
-        symbols = len(chain.symbols)
-        j = track.end
-        while not chain.sample(j, *source(j)):
-            j += 1
-        first = j
-        assert len(chain.history) == records + 1 and len(chain.symbols) == symbols + 1
-        dk, dc, omega, delta = chain.history[-1]
-        symbol = chain.symbols[-1]
-        chain.rho, chain.omega = rates
-        j += 1
-        while not chain.sample(j, *source(j)):
-            j += 1
-        words += [first, j, dk, dc, omega, delta, symbol & 0xFF, 0]
-    write_words("fifo_waits_plan.hex", words)
-    print(f"fifo dump waits: period ends {words[0]}, {words[1]} and {words[8]}, {words[9]}")
 
 
 def epoch_signal(chain, start, code, offset, amplitude, after_epoch, after_loss):
