@@ -52,7 +52,7 @@ Targets
    * - ``make eco-timing eco-timing-bad``
      - Sign-off's timing of the trial ECO at the 135 and 120 MHz grades (section Metal-only ECOs), then the same seen failing at 135 MHz on the trial with a chain of spare inverter pairs added on its worst setup path; outside CI
    * - ``make signoff``
-     - From a clean checkout: synthesis of this commit's RTL, the release layout with its GDS and views, the whole sign-off at 120 MHz (``build/signoff/make_signoff``) and at 135 MHz (``build/signoff/make_signoff_135``), the project's own checks (scan shift, reset, floorplan and utilisation, spare cells, SRAM read registers, MAC write targets, the survivor-12 proof and its equivalence check, the code-window proof, views, worst paths with sign-off's cell library, supply current density on the 135 MHz run, power by group of each run) and the trial ECO on the release layout timed at both speed grades, ending with one line that counts them; outside CI. ``make VARIANT=v signoff`` does the same for the derivative, with its configuration, folders and trial lists
+     - From a clean checkout: synthesis of this commit's RTL, the release layout with its GDS and views, the whole sign-off at 120 MHz (``build/signoff/make_signoff``) and at 135 MHz (``build/signoff/make_signoff_135``) side by side on ``SIGNOFF_JOBS`` cores each (7 by default), the project's own checks (scan shift, reset, floorplan and utilisation, spare cells, SRAM read registers, MAC write targets, the survivor-12 proof and its equivalence check, the code-window proof, views, worst paths with sign-off's cell library, supply current density on the 135 MHz run, power by group of each run) and the trial ECO on the release layout timed at both speed grades, ending with one line that counts them; outside CI. ``make VARIANT=v signoff`` does the same for the derivative, with its configuration, folders and trial lists
    * - ``make views``
      - LEF, timing models, netlist, parasitics and constraints for chip integration in ``build/views/``
    * - ``make views-check views-check-bad``

@@ -765,7 +765,7 @@ The south edge cannot hold the four sum banks, the snapshot memory, their channe
 The macros follow the data flow from the samples in the south to the loop engine in the northeast:
 
 * South edge, pins facing north: the four sum banks from the southwest corner at 40 um channels, which take no cells. The 400 um east of them is the sample gap.
-* Over the sample gap: the snapshot memory flush with the east edge and 240 um above the core's bottom edge, its pins facing south to the sample path beneath it.
+* Over the sample gap: the snapshot memory flush with the east edge and 280 um above the core's bottom edge, its pins facing south to the sample path beneath it. Its southwest corner meets the northeast corner of the last sum bank, whose pins face north, and at 240 um that corner kept 7 to 10 tracks over in global routing with release 2.3's netlist (trial rx3).
 * Across the west half: the code memory 76.64 um from the west edge and 560 um above the bottom edge, between the lanes' band below and tracking above, its pins facing south to the lanes. A partial blockage at 30% covers 160 um around its southeast corner.
 * North edge: the history memory in the northeast corner, pins facing south. The loop-engine region lies under it against the east edge.
 * West edge under the keep-out: the long-code memory, its pinless top edge under the halo and its pins facing south to tracking.

@@ -8,7 +8,7 @@ suffix=${VARIANT:+_$VARIANT}
 config=signoff/tucana_desp$suffix.toml
 layout=build/layout$suffix
 out=${SIGNOFF_OUT:-build/signoff/make_signoff$suffix}
-jobs=${SIGNOFF_JOBS:-8}
+jobs=${SIGNOFF_JOBS:-7}
 log_dir=build/make_signoff$suffix
 mkdir -p "$log_dir"
 
@@ -33,11 +33,12 @@ step() {
 }
 
 # Sign-off passes only on its PASS verdict: OPEN still has items pending.
-# Arguments: speed grade, output folder, the step's log.
+# Arguments: the background run's process and its log.
 signoff_verdict() {
-  signoff run "$config" -D grade="$1" -j "$jobs" --out "$2" ${SIGNOFF_ARGS:-}
+  wait "$1"
   local status=$?
-  [ "$status" -eq 0 ] && tail -n 1 "$3" | grep -q "^ *SIGNOFF PASS"
+  cat "$2"
+  [ "$status" -eq 0 ] && tail -n 1 "$2" | grep -q "^ *SIGNOFF PASS"
 }
 
 # BUILD
@@ -49,9 +50,14 @@ step views make views
 
 # SIGN-OFF
 # The one layout at the specified 120 MHz and at the 135 MHz grade
+# side by side, each on SIGNOFF_JOBS cores
 grade_out=${out}_135
-step signoff signoff_verdict 120 "$out" "$log_dir/signoff.log"
-step signoff_135 signoff_verdict 135 "$grade_out" "$log_dir/signoff_135.log"
+signoff run "$config" -D grade=120 -j "$jobs" --out "$out" ${SIGNOFF_ARGS:-} > "$log_dir/signoff_run.log" 2>&1 &
+run_120=$!
+signoff run "$config" -D grade=135 -j "$jobs" --out "$grade_out" ${SIGNOFF_ARGS:-} > "$log_dir/signoff_135_run.log" 2>&1 &
+run_135=$!
+step signoff signoff_verdict $run_120 "$log_dir/signoff_run.log"
+step signoff_135 signoff_verdict $run_135 "$log_dir/signoff_135_run.log"
 
 # OWN CHECKS
 final=$layout/tucana_desp
