@@ -1720,7 +1720,12 @@ module tucana_desp_tb;
   // new track is discarded, and only its first whole period runs the loop
   // program. LCT is zero, so a program on the partial period would also
   // raise the lock a period early.
-  localparam int LOAD_CYCLE_EDGE = 5;     // edges from the count-read sample to the period end
+  // Only a sample run on the old phase steps the period index. The last such
+  // sample is run in the cycle before ho_load and its dump would come a cycle
+  // after ho_load, so the sample an edge earlier gives the dump in the
+  // ho_load cycle. Trial handovers first find the last edge that steps it.
+  localparam int LAST_OLD_EDGE_GUESS = 6; // first trial, edges from the count-read sample
+  localparam int LAST_OLD_TRIALS = 4;
 
   // Samples up to and including the next period end. The phase register
   // drops ten bits of the phase, so the count can be one high.
@@ -1732,46 +1737,47 @@ module tucana_desp_tb;
     count = int'(((64'(PERIOD) << 31) - (64'(phase) << 10) + 64'(rate) - 1) / 64'(rate));
   endtask
 
-  task automatic old_period_end_at_load(input int lead);
-    logic [31:0] pointer;
+  // one handover with the old period end on edge offset from the count-read sample
+  task automatic handover_over_period_end(input int lead, input int offset, output bit stepped,
+                                          output logic [31:0] pointer, output int symbols_before, output int index);
     logic [31:0] status;
     longint capture_edge;
     int capture;
     int samples;
-    int symbols_before;
-    int index;
+    int index_before;
+    string what;
 
-    wr(LE_CTRL, 32'h0);
-    poll(STATUS, 32'h100, 32'h0, 2000, "engine halt");
-    wr(REGFILE + 16'(4 * 6), 32'h0);
-    wr(LE_CTRL, 32'h1);
+    what = $sformatf("the handover over the old period end on edge %0d", offset);
 
     // capture on the plan's period phase, so that the old period end falls in the pass
     capture = sample_count[0] + (int'(own_attempt(0, 1)) - sample_count[0] % PERIOD + PERIOD) % PERIOD;
     deliver(0, capture - sample_count[0], 1);
     capture_own(capture_edge);
     rd(HIST_PTR, pointer);
+    rd(TRK_STATUS, status);
+    index_before = int'(status[15:8]);
     symbols_before = symbol_count[0];
     samples_to_period_end(0, samples);
     deliver(0, samples - 1, 1);
-    deliver_on_edge(0, capture_edge + lead + LOAD_CYCLE_EDGE, "old period end in the load cycle");
-
-    // placement seen inside the core
-    while (dut.u_le.ho_load !== 1'b1) begin
-      @(negedge clk);
-      if (cycle > capture_edge + lead + 64) fail("no handover load after the old period end");
-    end
-    if (dut.u_trk.dump_valid[0] !== 1'b1) fail("the old period end of chain 0 missed the ho_load cycle");
+    deliver_on_edge(0, capture_edge + lead + offset, "old period end");
 
     wait_search_end();
-    rd_expect(ACQ_PEAK_STAMP, 32'(capture), 32'hFFFF_FFFF, "capture of the handover over the old period end");
-    rd_expect(HO_STROBES, 32'h1, 32'h7, "strobes of the handover over the old period end");
-    rd_expect(HIST_PTR, pointer, 32'h1FF, "history pointer after the handover over the old period end");
-    expect_equal("symbols of the old period end in the load cycle", 32'(symbol_count[0] - symbols_before), 32'h0);
-    expect_own_rates("after the handover over the old period end");
+    rd_expect(ACQ_PEAK_STAMP, 32'(capture), 32'hFFFF_FFFF, {"capture of ", what});
+    rd_expect(HO_STROBES, 32'h1, 32'h7, {"strobes of ", what});
+    rd_expect(HIST_PTR, pointer, 32'h1FF, {"history pointer after ", what});
+    expect_equal({"symbols of ", what}, 32'(symbol_count[0] - symbols_before), 32'h0);
+    expect_own_rates({"after ", what});
     rd(TRK_STATUS, status);
-    expect_equal("chain 0 tracking and lock after the handover over the old period end", status & 32'h5, 32'h1);
+    expect_equal({"chain 0 tracking and lock after ", what}, status & 32'h5, 32'h1);
     index = int'(status[15:8]);
+    stepped = index == (index_before + 1) % 256;
+    if (!stepped && index != index_before) begin
+      fail($sformatf("chain 0 period index %0d after %s, %0d before", index, what, index_before));
+    end
+  endtask
+
+  task automatic periods_after_handover(input logic [31:0] pointer, input int symbols_before, input int index);
+    int samples;
 
     // partial first period of the new track
     samples_to_period_end(0, samples);
@@ -1792,6 +1798,46 @@ module tucana_desp_tb;
     rd_expect(TRK_STATUS, 32'h5 | (32'((index + 2) % 256) << 8), 32'hFF05,
               "chain 0 period index and lock after the first whole period");
     rd_expect(ERRORS, 32'h0, 32'h7F, "ERRORS after the handover over the old period end");
+  endtask
+
+  task automatic old_period_end_at_load(input int lead);
+    logic [31:0] pointer;
+    bit stepped;
+    int offset;
+    int last_old;
+    int first_new;
+    int symbols_before;
+    int index;
+
+    wr(LE_CTRL, 32'h0);
+    poll(STATUS, 32'h100, 32'h0, 2000, "engine halt");
+    wr(REGFILE + 16'(4 * 6), 32'h0);
+    wr(LE_CTRL, 32'h1);
+
+    // last edge on the old phase
+    offset = LAST_OLD_EDGE_GUESS;
+    last_old = offset - LAST_OLD_TRIALS;
+    first_new = offset + LAST_OLD_TRIALS;
+    for (int trial = 0; trial < LAST_OLD_TRIALS && first_new != last_old + 1; trial++) begin
+      handover_over_period_end(lead, offset, stepped, pointer, symbols_before, index);
+      if (stepped) begin
+        last_old = offset;
+        offset++;
+      end else begin
+        first_new = offset;
+        offset--;
+      end
+    end
+    if (first_new != last_old + 1) begin
+      fail($sformatf("no last old-phase edge within %0d trials from edge %0d", LAST_OLD_TRIALS, LAST_OLD_EDGE_GUESS));
+    end
+    $display("overlap: a period-end sample %0d edges after the count-read sample is the last on the old phase", last_old);
+    periods_after_handover(pointer, symbols_before, index);
+
+    // the old period end an edge before the last
+    handover_over_period_end(lead, last_old - 1, stepped, pointer, symbols_before, index);
+    if (!stepped) fail("the period end before the last old-phase edge kept the period index");
+    periods_after_handover(pointer, symbols_before, index);
   endtask
 
   // LONG-CODE EPOCH SEARCH
@@ -2106,7 +2152,36 @@ module tucana_desp_tb;
   // its first dump waits and its second is dropped. Chain 1 ends one period
   // during the issue and the next while its own program runs behind chain
   // 0's. Each program must read its own dump, whose outputs the plan gives.
-  localparam int PROGRAM_EDGE = 12;       // edges from the last repeat to chain 1's period-end sample
+  // A period end with the engine free gives each chain's lag from the
+  // period-end sample to its symbol on cmdC_valid. A symbol then dates its
+  // program by the edge of a sample whose dump would have started it at once,
+  // and the dump of a sample on a later edge comes as many cycles later.
+  // Chain 0's symbol after the issue so places chain 1's program, which
+  // follows by LOOP_PROGRAM_CYCLES, and chain 1's own symbol confirms the
+  // program cycle that its dropped dump met.
+  localparam int PROGRAM_DELAY = 2;       // program start after its dump_valid
+  localparam int PROGRAM_CYCLE = 1;       // cycle of chain 1's program that meets its dropped dump
+
+  task automatic symbol_edge(input int c, input longint limit, input string what, output longint seen);
+    do begin
+      @(negedge clk);
+      if (cycle > limit) fail({"no ", what});
+    end while (!(c ? cmd1_valid : cmd0_valid));
+    seen = cycle;
+  endtask
+
+  // edges from the period-end sample of a program started at once to cmdC_valid with its symbol
+  task automatic symbol_lag(input int c, input int period_end, output int lag);
+    longint sample_edge;
+    longint seen;
+    deliver(c, period_end - sample_count[c], 1);
+    @(negedge clk);
+    sample_edge = cycle + 2;
+    deliver_on_edge(c, sample_edge, $sformatf("chain %0d period end with the engine free", c));
+    symbol_edge(c, sample_edge + 64, $sformatf("chain %0d symbol with the engine free", c), seen);
+    lag = int'(seen - sample_edge);
+    wait_cycles(PAUSE_CYCLES);
+  endtask
 
   task automatic dumps_behind_issue();
     logic [31:0] plan [0:15];
@@ -2114,7 +2189,10 @@ module tucana_desp_tb;
     logic [31:0] first;
     logic [31:0] last;
     logic [31:0] data;
-    longint last_repeat;
+    longint symbol_edges [0:1];
+    longint due;
+    int lag [0:1];
+    int program_cycle;
     int symbols_before [0:1];
     int entry;
     string what;
@@ -2122,9 +2200,11 @@ module tucana_desp_tb;
     load_file("tests/plans/fifo_waits_plan.hex", 15);
     for (int n = 0; n < 16; n++) plan[n] = file_words[n];
     rd_expect(ERRORS, 32'h0, 32'h7F, "ERRORS before the issue");
+    if (cmd0_valid || cmd1_valid) fail("a symbol waits in a FIFO before the issue");
+    for (int c = 0; c < 2; c++) symbol_lag(c, int'(plan[8 * c]), lag[c]);
     for (int c = 0; c < 2; c++) begin
-      if (sample_count[c] > int'(plan[8 * c]) - 600) fail($sformatf("chain %0d too close to its next period end", c));
-      deliver(c, int'(plan[8 * c]) - 600 - sample_count[c], 1);
+      if (sample_count[c] > int'(plan[8 * c + 1]) - 600) fail($sformatf("chain %0d too close to its next period end", c));
+      deliver(c, int'(plan[8 * c + 1]) - 600 - sample_count[c], 1);
       symbols_before[c] = symbol_count[c];
     end
     rd(HIST_PTR, pointer);
@@ -2135,22 +2215,24 @@ module tucana_desp_tb;
     wr(LE_ISSUE, {12'h000, 5'd4, 5'd12, 5'd12, 5'd1});
     wr(LE_CTRL, 32'h1);
     fork
-      deliver(0, int'(plan[1]) + 1 - sample_count[0], 1);
+      deliver(0, int'(plan[2]) + 1 - sample_count[0], 1);
       begin
-        deliver(1, int'(plan[9]) - sample_count[1], 1);
-        while (dut.u_le.u_seq.issue_last !== 1'b1) @(negedge clk);
-        last_repeat = cycle;
-        deliver_on_edge(1, last_repeat + PROGRAM_EDGE, "chain 1 period end in its own program");
-        while (dut.u_trk.dump_valid[1] !== 1'b1) begin
-          @(negedge clk);
-          if (cycle > last_repeat + 64) fail("no chain 1 dump after the issue");
-        end
-        if (!(dut.u_le.u_seq.bg_run_q && dut.u_le.u_seq.bg_chain_q && dut.u_le.u_seq.bg_pc_q inside {4'd1, 4'd2})) begin
-          fail("chain 1 period end missed the first words of its own program");
-        end
+        deliver(1, int'(plan[10]) - sample_count[1], 1);
+        symbol_edge(0, cycle + 8192, "chain 0 symbol after the issue", symbol_edges[0]);
+        due = symbol_edges[0] - lag[0] + LOOP_PROGRAM_CYCLES + PROGRAM_DELAY + PROGRAM_CYCLE;
+        deliver_on_edge(1, due, "chain 1 period end in its own program");
+        symbol_edge(1, due + 64, "chain 1 symbol after the issue", symbol_edges[1]);
       end
     join
     wait_cycles(100);
+
+    // placement seen on the symbols
+    program_cycle = int'(due - (symbol_edges[1] - lag[1]) - PROGRAM_DELAY);
+    $display("fifo: symbols %0d and %0d edges after free period ends, chain 1 dropped dump in cycle %0d of its program",
+             lag[0], lag[1], program_cycle);
+    if (program_cycle != PROGRAM_CYCLE) begin
+      fail($sformatf("chain 1 dropped dump met cycle %0d of its own program, not cycle %0d", program_cycle, PROGRAM_CYCLE));
+    end
 
     rd(LE_ISSUE_FIRST, first);
     rd(LE_ISSUE_LAST, last);
@@ -2161,18 +2243,18 @@ module tucana_desp_tb;
       what = $sformatf("chain %0d waiting dump", c);
       entry = (int'(pointer[8:0]) + 2 * c) % 512;
       rd(HISTORY + 16'(8 * entry + 4), data);
-      expect_equal({what, " dk"}, data, plan[8 * c + 2]);
+      expect_equal({what, " dk"}, data, plan[8 * c + 3]);
       rd(HISTORY + 16'(8 * entry), data);
-      expect_equal({what, " dc"}, data, plan[8 * c + 3]);
+      expect_equal({what, " dc"}, data, plan[8 * c + 4]);
       entry = (entry + 1) % 512;
       rd(HISTORY + 16'(8 * entry + 4), data);
-      expect_equal({what, " OMEGA"}, data, plan[8 * c + 4]);
+      expect_equal({what, " OMEGA"}, data, plan[8 * c + 5]);
       rd(HISTORY + 16'(8 * entry), data);
-      expect_equal({what, " DELTA"}, data, plan[8 * c + 5]);
+      expect_equal({what, " DELTA"}, data, plan[8 * c + 6]);
       expect_equal({what, " symbols"}, 32'(symbol_count[c] - symbols_before[c]), 32'h1);
-      expect_equal({what, " symbol"}, 32'(symbols_seen[c][symbols_before[c]]), plan[8 * c + 6]);
-      rd_expect(TRK0_CODE_RATE + 16'(12 * c), 32'h8000_0000 + plan[8 * c + 5], 32'hFFFF_FFFF, {what, " code rate"});
-      rd_expect(TRK0_CARR_RATE + 16'(12 * c), plan[8 * c + 4], 32'hFFFF_FFFF, {what, " carrier rate"});
+      expect_equal({what, " symbol"}, 32'(symbols_seen[c][symbols_before[c]]), plan[8 * c + 7]);
+      rd_expect(TRK0_CODE_RATE + 16'(12 * c), 32'h8000_0000 + plan[8 * c + 6], 32'hFFFF_FFFF, {what, " code rate"});
+      rd_expect(TRK0_CARR_RATE + 16'(12 * c), plan[8 * c + 5], 32'hFFFF_FFFF, {what, " carrier rate"});
     end
     wr(ERRORS, 32'h68);
     rd_expect(ERRORS, 32'h0, 32'h7F, "ERRORS cleared after the issue");

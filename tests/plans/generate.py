@@ -27,17 +27,22 @@ def fifo_tracks():
 
 
 # DUMPS BEHIND AN ISSUE
-# Each chain on from the end of its track: its next period end, the outputs
-# of that dump's loop program, and the period end after it with the rates
-# held, since that program waits behind an issue.
+# Each chain on from the end of its track: a period end whose program runs
+# at once, the next period end, the period end after it with the rates held,
+# since that dump's loop program waits behind an issue, and the outputs of
+# that program.
 def dump_waits_plan(tracks):
     words = []
     for track, source in tracks:
         chain = cases._clone_chain(track.model)
+        j = track.end
+        while not chain.sample(j, *source(j)):
+            j += 1
+        free = j
+        j += 1
         rates = (chain.rho, chain.omega)
         records = len(chain.history)
         symbols = len(chain.symbols)
-        j = track.end
         while not chain.sample(j, *source(j)):
             j += 1
         first = j
@@ -48,7 +53,7 @@ def dump_waits_plan(tracks):
         j += 1
         while not chain.sample(j, *source(j)):
             j += 1
-        words += [first, j, dk, dc, omega, delta, symbol & 0xFF, 0]
+        words += [free, first, j, dk, dc, omega, delta, symbol & 0xFF]
     return words
 
 
@@ -58,4 +63,4 @@ if __name__ == "__main__":
         f.write("// written by tests/plans/generate.py from model/tucana_model.py\n")
         for word in words:
             f.write(f"{word & 0xFFFFFFFF:08x}\n")
-    print(f"fifo dump waits: period ends {words[0]}, {words[1]} and {words[8]}, {words[9]}")
+    print(f"fifo dump waits: period ends {words[0]}, {words[1]}, {words[2]} and {words[8]}, {words[9]}, {words[10]}")
