@@ -134,7 +134,7 @@ Long-code accumulation is zero from a load until the next period start, since th
 A handover load sets ``phi`` to the loaded Q11.21 phase (ten zero bits appended) plus ``m * rho``, ``theta`` to ``m * omega``, the rates to the loaded ones, and clears the accumulators.
 Here ``m`` is the number of valid samples of the chain from the cycle of the loop engine's count read (``ho_mark``) up to the cycle before the load takes effect, so the loaded phase is never a sample stale.
 ``ho_loaded`` pulses in the first cycle the chain runs at the corrected phase.
-Until ``ho_load`` the chain runs on the old phase: a sample before it steps the old NCOs, the period index and ``rngC_phase``, and a period end among those samples gives a dump that the engine ignores, up to a dump in the ``ho_load`` cycle itself.
+Until ``ho_load`` the chain runs on the old phase: a sample before it steps the old NCOs, the period index and ``rngC_phase``. A period end among those samples whose dump pulses in the ``ho_load`` cycle or before gives a dump that the engine ignores, and one whose dump would pulse later steps ``k`` but pulses no dump.
 A wrap of ``phi`` within the load and its catch-up ends no period: ``k`` keeps its value and no dump pulses, so the first dump after the load comes at the next wrap.
 The load takes two cycles when ``m`` is at most two, which covers the nominal sample rate.
 At higher rates the extra rate steps are added two per cycle before the chain runs, and ``ho_loaded`` pulses once it has caught up.
