@@ -30,9 +30,9 @@ Targets
    * - ``make floorplan``, ``place``, ``repair-place``, ``spares``, ``clock-tree``, ``global-route``, ``detail-route``, ``eco``
      - The layout up to the end of that stage (``6_pdn`` to ``14_eco``)
    * - ``make gds``
-     - Release 2.1's layout in ``build/layout/`` from this commit's sources, at ``CORE_PERIOD``: synthesis, stages 1_floorplan to 14_eco and the GDS, in about two minutes
+     - Release 2.3's layout g9 in ``build/layout/`` from this commit's sources, at ``CORE_PERIOD``: synthesis, stages 1_floorplan to 14_eco and the GDS, in a few minutes. ``make VARIANT=v gds`` builds the derivative's layout vd4 in ``build/layout_v/``
    * - ``make released-def-check released-def-check-bad``
-     - The standard macro's routed DEF (``RELEASED_DEF``, by default ``build/layout/tucana_desp.def``) held to release 2.1's layout g7 by its sha256 (``9c01cd27...af5b3``), then the check seen failing on a copy with one coordinate changed
+     - The standard macro's routed DEF (``RELEASED_DEF``, by default ``build/layout/tucana_desp.def``) held to release 2.3's layout g9 by its sha256 (``c26c4c86...3db77``), then the check seen failing on a copy with one coordinate changed
    * - ``make clock-report clock-report-bad``
      - Latency and skew by clock and cluster, each tree's buffers, gates and flip-flop leaves, and the worst clock slew at a flip-flop, at the slow, fast and typical corners, in ``reports/clock_CORNER.rpt`` of the layout folder. It reads the final layout, or the stage that ``CLOCK_REPORT_DB`` names. The typical corner's report adds the tree's power, with the gated branches at their gates' workload duty (``flow/clock_gate_duty.txt``). ``make clock-report-bad`` shows it failing on a layout without a tree, on a typical Liberty without the tree buffer and on a duty table without a gate, and the duty table's target failing on a cut gate list
    * - ``make clock-gate-duty POWER_RUN=DIR``

@@ -8,6 +8,7 @@ Figures marked release 2.1 come from its layout g7, which the flow of release 2.
 Figures marked release 2.0 come from its layout, n2 (``make gds`` at ``f34a664``, RTL ``f9fe613``, record n20_closure), from run v21, ``make views`` at ``bbfd34a`` on n2's routed layout, and from t21i, the integration trial on v21's views (record t20i_integration_trial).
 The flow did not change between the two commits.
 Release 2.0's first layout, n1, and its views v20 are described in the same record.
+Figures marked release 2.3 come from its layouts g9 and vd4 (record release_2_3) and from ``make signoff`` of each macro from a fresh clone, runs so20 and so20_135 of the standard macro and sd3 and sd3_135 of the derivative, whose views also passed their check.
 Figures marked release 2.2 are the portrait derivative's: its layout vd2 (record vf1_derivative_floorplan), its whole sign-off runs sd1 and sd1_135, its views vv1 (``make VARIANT=v views`` on vd2) and the integration trial on them, tv1 at 135 MHz and tv1_120 at 120 MHz.
 Figures marked f3 come from run f3, the routed layout at release 1.x's frozen outline (flow at ``c8ce0ea``, RTL ``b14f887``).
 Its views and the integration trial were made from the same database at commit ``8ef22b0``.
@@ -53,7 +54,7 @@ Releases
      - 16.49 mW
      - 134 groups, each usable alone, none in use
    * - 2.2, derivative ``tucana_desp_v``
-     - this release's commit
+     - ``88bd88c``, sources of ``f7e82e9``
      - not signed off: the mutant score is open (sd1, sd1_135)
      - 16.80 mW at 120 MHz, 18.90 mW at 135 MHz
      - 137 groups, none in use
@@ -62,9 +63,20 @@ Releases
      - not signed off: the mutant score is open (so19, so19_135, rel8, rel8_135)
      - 17.46 mW at 120 MHz, 19.64 mW at 135 MHz
      - 138 groups, none in use
+   * - 2.3, standard macro
+     - the commit named in the README, sources of ``f7a4583``
+     - not signed off: the mutant score is open (so20, so20_135)
+     - 17.40 mW at 120 MHz, 19.57 mW at 135 MHz
+     - 139 groups, none in use
+   * - 2.3, derivative ``tucana_desp_v``
+     - the commit named in the README, sources of ``f7a4583``
+     - not signed off: the mutant score is open (sd3, sd3_135)
+     - 17.23 mW at 120 MHz, 19.38 mW at 135 MHz
+     - 145 groups, none in use
 
-A chip whose floorplan has the frequency synthesizer to the northwest of the block and the ranging modulator to its west should take release 2.2's derivative (section The portrait derivative, tucana_desp_v).
-Otherwise chip integration should take release 2.1 for a chip that needs the core clock above 120 MHz, and for the chip's next full-mask revision.
+Release 2.3 mends three faults of releases 2.0 to 2.2 in both macros (section What release 2.3 changes for the chip).
+A chip whose floorplan has the frequency synthesizer to the northwest of the block and the ranging modulator to its west should take release 2.3's derivative (section The portrait derivative, tucana_desp_v), and any other chip release 2.3's standard macro.
+Releases 2.1 and 2.2 remain for a chip that keeps their masks.
 Release 2.1 is release 2.0 laid out again for a core clock of up to 135 MHz, with the same RTL, register map, ports, outline and pin positions.
 A chip floorplanned for release 2.0 therefore takes release 2.1 without a change of floorplan, and with release 2.1 it can run the macro at 120 MHz or at 135 MHz.
 Every base layer is new, so a chip whose masks already hold release 2.0 cannot take release 2.1 as a metal-only change.
@@ -92,7 +104,7 @@ The portrait derivative, tucana_desp_v
 
 Release 2.2 adds a second macro for a chip whose frequency synthesizer lies to the northwest of the block's slot and whose ranging modulator lies to its west.
 The derivative ``tucana_desp_v`` is the same module, ``tucana_desp``, with the same RTL (``f9fe613``), function, register map and ``ID``, ports, clocks, modes, resets, scan and clock gating, in a portrait outline.
-It is signed off at 120 MHz and at the 135 MHz grade like the standard macro, and its views are built with ``make VARIANT=v views`` into ``build/views_v/`` (views vv1 of its layout vd2).
+It is signed off at 120 MHz and at the 135 MHz grade like the standard macro, and its views are built with ``make VARIANT=v views`` into ``build/views_v/`` (views vv1 of release 2.2's layout vd2, and in sd3 of release 2.3's vd4).
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +157,24 @@ The LEF tells them apart: ``SIZE 1505.28 BY 1954.26`` is the derivative and ``SI
 The timing models give the cell's area as 2,556,171 um² for the derivative and 2,564,109 um² for the standard macro.
 A chip's integration should check the LEF's ``SIZE`` against the macro that its floorplan expects.
 
-A chip whose floorplan has the synthesizer to the northwest of the block and the ranging modulator to its west takes the derivative; any other takes the standard macro, release 2.1.
+A chip whose floorplan has the synthesizer to the northwest of the block and the ranging modulator to its west takes the derivative; any other takes the standard macro, both of release 2.3.
+
+What release 2.3 changes for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.3 mends three faults that the macro showed at its ports, in both macros, so that it behaves as *Tucana-DESP interface* and the specification say:
+
+* a dump of the old track in the ``ho_load`` cycle of a handover to a chain that already tracks is ignored, so the new track's partial first period gives no symbol, history record, rate update or verdict;
+* a dump dropped because the chain's previous dump waits leaves the waiting dump's values, so the waiting dump's program runs on its own period;
+* ``STATUS[1]`` no longer reads set during a search that follows another, nor after an abort (*Tucana-DESP interface*, section Commands and shared resources).
+
+Firmware written to the interface note needs no change.
+``ID`` still reads interface version 2, so firmware cannot tell release 2.3 from releases 2.0 to 2.2 by it.
+Firmware that must also run on those releases should take a search that it did not abort as ended only when ``STATUS[0]`` is clear and ``STATUS[1]`` set, which holds on every release.
+
+Both macros are laid out again, as layouts g9 and vd4, so every mask is new and a chip on the masks of release 2.1 or 2.2 cannot take release 2.3 as a metal-only change.
+Their outlines, keep-outs, pins, layers, supply pins and clocks are those of releases 2.1 and 2.2.
+In the LEF only the obstructions near the edges and the pins' antenna figures change, and the timing models, netlist, parasitics, scan chains and spare plan come from the new layouts, so the chip's scan patterns must be made again.
 
 What release 2.1 changes for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -333,7 +362,7 @@ What it does not change:
 Clocks
 ------
 
-* ``clk`` is 120 MHz (8.333 ns), or up to 135 MHz (7.407 ns) with release 2.1.
+* ``clk`` is 120 MHz (8.333 ns), or up to 135 MHz (7.407 ns) with releases 2.1 to 2.3.
 * ``axi_clk`` runs at exactly half the rate of ``clk`` (60 MHz at 120 MHz, 67.5 MHz at 135 MHz) and must come from the same source as ``clk``, with its rising edges on every other rising edge of ``clk``. The macro times the two as one synchronous family and has no synchroniser between them, so the chip must keep the two pins aligned. The arrival difference at the pins adds directly to the skew between the domains' registers.
 * The skew between the two pins must stay within 300 ps either way, at the slow and the fast corner, with on-chip variation. This is a chip-level limit: the chip's timing must report the latest and earliest arrival of each pin and check both differences against it. The macro's own timing carries the 300 ps as extra setup and hold uncertainty on every path between the two domains, so a crossing path that closes inside the macro still closes at any skew within the limit.
 * In scan shift both pins run at 25 MHz.
@@ -868,6 +897,7 @@ Not tried
 * shift mode at the chip, and the typical model;
 * scan patterns for release 2.0's chains;
 * release 2.1's views, their check and the trial on them, which have not run yet;
+* the integration trial on release 2.3's views of either macro, whose check ran in ``make signoff`` (so20, sd3);
 * chip wiring across the keep-out, which the synthesizer's blockage closed in the trial;
 * the GDS, which the trial did not need: no DRC, LVS or antenna check of a chip top with the macro's layout in it;
 * the chip's IR drop. The macro's own drop at the trial's feed points is sign-off's figure under "Power", not a result of the trial.

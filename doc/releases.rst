@@ -3,7 +3,7 @@ Tucana-DESP releases
 
 Tucana-DESP is released as a commit of this repository, from which ``make gds`` builds the layout in an empty build folder.
 We judge each release by ``make signoff`` from a fresh clone and by the sign-off's ``--release`` run in the same clone, and the release's record holds both.
-Release 1.0 is the only release signed off. Chip integration should take release 2.2's derivative for a floorplan with the frequency synthesizer to the northwest of the block, release 2.1 for a core clock above 120 MHz or the chip's next full-mask revision otherwise, and release 1.3 for a metal-only revision of a chip built on release 1.2's base (*Integration notes*, sections Releases and The portrait derivative).
+Release 1.0 is the only release signed off. Chip integration should take release 2.3, its derivative for a floorplan with the frequency synthesizer to the northwest of the block and its standard macro otherwise, and release 1.3 for a metal-only revision of a chip built on release 1.2's base (*Integration notes*, sections Releases and The portrait derivative).
 
 .. list-table::
    :header-rows: 1
@@ -15,8 +15,15 @@ Release 1.0 is the only release signed off. Chip integration should take release
      - Sign-off runs
      - Verdict
      - Record
-   * - 2.2
+   * - 2.3
      - the commit named in the README
+     - ``0d2da39``
+     - both macros laid out again from scratch at 135 MHz in their outlines and pin positions: g9 (standard) and vd4 (derivative)
+     - so20, so20_135, sd3, sd3_135
+     - not signed off, the mutant score is open
+     - release_2_3
+   * - 2.2
+     - declared at ``88bd88c``, sources of ``f7e82e9``
      - ``f9fe613``
      - the derivative ``tucana_desp_v``: vd2, laid out from scratch at 135 MHz in its own portrait outline; the standard macro stays 2.1's g7
      - sd1, sd1_135, sd2, sd2_135, rel9, rel9_135
@@ -64,6 +71,77 @@ Release 1.0 is the only release signed off. Chip integration should take release
      - so8, rel2
      - signed off, ``SIGNOFF PASS`` in both
      - release_1_0
+
+Release 2.3
+-----------
+
+Release 2.3 mends three faults at the ports, in both macros (record release_2_3):
+
+* a dump of the old track in the ``ho_load`` cycle of a re-handover was taken as the discarded first dump, and the new track's partial first period then ran a whole loop program;
+* a dump dropped because the chain's previous dump waited replaced the waiting dump's values, on which the waiting program then ran;
+* ``STATUS[1]`` stayed set through a new search, and read done with no detection after an abort.
+
+The RTL is ``0d2da39``. The interface, register map, ``ID``, ports and constraints are release 2.2's, and the documents now also state the behaviour where a reader had to guess, and the width that a reset from an untimed source must hold.
+The testbench has one test for each fault, each seen failing on the RTL before the mend, and reaches the macro through its ports alone.
+Both macros are laid out again from scratch in their release 2.1 and 2.2 outlines and pin positions: the standard macro as g9, with the loop engine's region at 0.38, and the derivative as vd4, with its snapshot memory 280 um up, since each of the first layouts of the new netlist left a few tracks over at global route.
+``make signoff`` runs its two sign-offs side by side.
+
+Release 2.3 was declared at the commit named in the README.
+Its sources, bench, constraints and flow are those of ``f7a4583``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What ran
+     - Result
+   * - rx1 to rx8
+     - the first layouts of the new netlist and trials of each macro at global route at 135 MHz
+     - rx2 (standard, engine region at 0.38) and rx6 (derivative, snapshot 280 um up) routed with no overflow
+   * - g9, vd4
+     - ``make gds`` and ``make VARIANT=v gds`` with those settings
+     - release layouts, routed DEF sha256 ``c26c4c86...`` and ``5d29db5c...``, no DRC violation in the router
+   * - so20, so20_135
+     - ``make signoff`` from a fresh clone of ``f7a4583``, with ``--record``
+     - g9 byte for byte; ``SIGNOFF OPEN`` at both clocks, 27 checks passed and only the mutant score open, with lock and record not applicable in a clone outside the project's folder and in a recording run; every own check passed. ``MAKE SIGNOFF: 19 passed, 2 failed``, the failed steps being the two verdicts, which pass only on ``SIGNOFF PASS``; the trial ECO kept +0.520 and +0.915 ns with hold at +0.066 ns. 49 minutes, beside sd3 and ci25
+   * - sd3, sd3_135
+     - ``make VARIANT=v signoff`` from a fresh clone of ``f7a4583``, with ``--record``
+     - vd4 byte for byte; ``SIGNOFF OPEN`` at both clocks, 27 checks passed and only the mutant score open; every own check passed. ``MAKE SIGNOFF: 19 passed, 2 failed``, the two verdicts; the trial ECO kept +0.210 and +0.676 ns with hold at +0.054 ns. 55 minutes, beside so20 and ci25
+   * - rel10, rel10_135, rel11, rel11_135
+     - ``signoff run --release`` at 120 and 135 MHz on each macro, in fresh clones of ``a407027`` beside the project's folder after ``make gds`` and ``make VARIANT=v gds``
+     - ``SIGNOFF FAIL`` in all four on the mutant score alone, since a release allows nothing open: 29 checks passed in each, with lock 3 of 3 and the record 18 of 18, in 41 to 46 minutes side by side
+   * - drc_extra9, drc_extra10
+     - the kit's extra DRC rules on the GDS of g9 and of vd4
+     - 862 rules, no marker on either
+   * - ci25
+     - ``.ci/run`` on a fresh clone of ``f7a4583`` with an empty HOME
+     - 35 passed, 0 failed, beside so20 and sd3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Standard, 120 / 135 MHz (so20)
+     - Derivative, 120 / 135 MHz (sd3)
+   * - Power on the workload
+     - 17.40 / 19.57 mW (release 2.1: 17.46 / 19.64)
+     - 17.23 / 19.38 mW (release 2.2: 16.80 / 18.90)
+   * - ``core_clk`` setup, slow corner
+     - +0.915 / +0.520 ns (+0.899 / +0.444)
+     - +0.676 / +0.210 ns (+0.886 / +0.506)
+   * - Hold, fast corner
+     - +0.066 ns (+0.075)
+     - +0.054 ns (+0.053)
+   * - Function area
+     - 850,026 um² (847,824)
+     - 848,457 um² (844,560)
+   * - Static IR drop, VDD
+     - 0.097 / 0.110% (0.056 / 0.063)
+     - 0.056 / 0.063% (0.037 / 0.041)
+   * - Spare cells
+     - 139 groups, 2.63%
+     - 145 groups, 2.74%
+
 
 Release 2.2
 -----------
@@ -707,6 +785,7 @@ Each earlier release is built again from its commit in a worktree of a full clon
    sha256sum ../tucana-1.3/build/layout/tucana_desp.def
 
 Release 2.0 is built the same way from ``3b16208``, as so17 did in a fresh clone.
+Releases 2.1 and 2.2 are built from ``88bd88c``: ``make gds`` gives release 2.1's g7 and ``make VARIANT=v gds`` release 2.2's vd2, byte for byte, as runs rb22s and rb22v did in a worktree of that commit at release 2.3.
 Release 1.3's ``make gds`` builds release 1.2's layout from the clone's history first, so it needs a full clone, not a shallow one.
 Runs rb10w to rb13w built all four this way at release 2.0 and gave each release's recorded routed DEF byte for byte, in 1.9 to 2.4 minutes each (record rb20_release_build).
 Earlier, run rb11 built ``45c1dc6`` to GDS in 2.2 minutes and gave so11's routed DEF byte for byte, run rb10 built ``389f173`` in 1.9 minutes and gave the routed DEF of release 1.0's sign-off build, and after release 1.3's changes runs rb10x and rb11x gave the same routed DEFs (record release_1_3).
