@@ -130,6 +130,9 @@ Runs
    * - wp120_so20, wp120_sd3, wp135_sd3
      - ``make worst-paths`` with sign-off's Liberty on so20's extraction at 8.333 ns, and on sd3's at 8.333 ns and sd3_135's at 7.407 ns
      - ``axi_clk`` +4.181, +4.795 and +3.869 ns; so20's own step at 7.407 ns gave +3.255 ns
+   * - sl on so20, so20_135, sd3, sd3_135
+     - ``make slack-compare`` on so20's runs and ``make VARIANT=v slack-compare SLACK_CELL_LIBS=platform`` on sd3's, in their clones
+     - on g9 the flow reads 0.028 and 0.031 ns less than sign-off on average over the 20 worst endpoints, at most 0.033 ns; on vd4 it reads +0.149 and +0.144 ns more on average, and +0.505 ns more at ``u_ctrl.u_bridge.read_data[24]``, sign-off's worst endpoint at 135 MHz (flow +0.715, sign-off +0.210 ns). The register file's endpoints read about 0.2 ns more in the flow, as in release 2.2. On sign-off's path a221oi_1 and nand4_1 gates of the bus read mux drive 60 and 67 fF with output slews of 1.24 and 1.29 ns, and the register takes 0.49 ns of setup at its slow input. The flow's figures for those nets were not read, so its extraction and its Liberty were not told apart as the cause
    * - drc_extra9, drc_extra10
      - the kit's extra DRC rules on the GDS of g9 and vd4 (``make drc-extra``), built at ``f1674b7``, whose routed DEFs equal so20's and sd3's
      - 862 rules, no marker, 26 and 23 minutes
@@ -225,6 +228,5 @@ Not checked
 -----------
 
 * The integration trial was not run on release 2.3's views. Their own check passed in both ``make signoff`` runs, and their LEF differs from releases 2.1 and 2.2 only in the obstructions near the edges and in the pins' antenna figures.
-* ``make slack-compare`` was not run on so20 or sd3.
 * The new tests' failures on the RTL before the mend were seen in the simulator through ``make bench-sim``, not in the sign-off's own simulator.
 * The tests place their samples from timing calibrated at the ports; the re-handover test assumes that the last old-phase sample's dump would come one cycle after ``ho_load``, which the documents state only as the rule that such a period end gives no dump.
