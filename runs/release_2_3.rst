@@ -141,7 +141,7 @@ Runs
      - 35 passed, 0 failed in 22.6 minutes, beside so20 and sd3
    * - ci26
      - ``.ci/run`` on a fresh clone of ``4432b09`` with an empty HOME
-     - 35 passed, 0 failed in 13.2 minutes, beside the last release runs' ends
+     - 35 passed, 0 failed in 13.2 minutes on a quiet machine
    * - rb22s, rb22v
      - ``make gds views`` and ``make VARIANT=v gds views`` in a worktree of ``88bd88c``
      - g7's and vd2's routed DEFs byte for byte; against their LEFs, g9's and vd4's keep the size, pins and OVERLAP outline and differ in the obstructions near the edges and in the pins' antenna figures
