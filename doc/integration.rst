@@ -175,6 +175,7 @@ Firmware that must also run on those releases should take a search that it did n
 Both macros are laid out again, as layouts g9 and vd4, so every mask is new and a chip on the masks of release 2.1 or 2.2 cannot take release 2.3 as a metal-only change.
 Their outlines, keep-outs, pins, layers, supply pins and clocks are those of releases 2.1 and 2.2.
 In the LEF only the obstructions near the edges and the pins' antenna figures change, and the timing models, netlist, parasitics, scan chains and spare plan come from the new layouts, so the chip's scan patterns must be made again.
+The integration trial passed on the views of both macros with the core clock at 7.407 ns (tv2 for the standard macro, tv3 for the derivative) and at 8.333 ns (tv2_120, tv3_120): the chip top routed clean and every port met its budget at both corners, with at least +5.18 ns of setup and +0.139 ns of hold.
 
 What release 2.1 changes for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -897,7 +898,6 @@ Not tried
 * shift mode at the chip, and the typical model;
 * scan patterns for release 2.0's chains;
 * release 2.1's views, their check and the trial on them, which have not run yet;
-* the integration trial on release 2.3's views of either macro, whose check ran in ``make signoff`` (so20, sd3);
 * chip wiring across the keep-out, which the synthesizer's blockage closed in the trial;
 * the GDS, which the trial did not need: no DRC, LVS or antenna check of a chip top with the macro's layout in it;
 * the chip's IR drop. The macro's own drop at the trial's feed points is sign-off's figure under "Power", not a result of the trial.

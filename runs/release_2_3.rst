@@ -139,6 +139,9 @@ Runs
    * - ci25
      - ``.ci/run`` on a fresh clone of ``f7a4583`` with an empty HOME
      - 35 passed, 0 failed in 22.6 minutes, beside so20 and sd3
+   * - tv2, tv2_120, tv3, tv3_120
+     - ``make integration-trial`` on so20's and sd3's views in their clones, with the core clock at 7.407 ns and, with ``CORE_PERIOD=8.333`` and the views held as built, at 8.333 ns
+     - routed clean and every port within its budget at both corners in all four; least setup margin +5.181 ns (standard) and +5.241 ns (derivative) on the command interface at the slow corner and 135 MHz, least hold margin +0.139 and +0.141 ns on the bus at the fast corner
    * - ci26
      - ``.ci/run`` on a fresh clone of ``4432b09`` with an empty HOME
      - 35 passed, 0 failed in 13.2 minutes on a quiet machine
@@ -230,6 +233,5 @@ The mutants' draw is the same in all four runs: survivors 8 (the register file's
 Not checked
 -----------
 
-* The integration trial was not run on release 2.3's views. Their own check passed in both ``make signoff`` runs, and their LEF differs from releases 2.1 and 2.2 only in the obstructions near the edges and in the pins' antenna figures.
 * The new tests' failures on the RTL before the mend were seen in the simulator through ``make bench-sim``, not in the sign-off's own simulator.
 * The tests place their samples from timing calibrated at the ports; the re-handover test assumes that the last old-phase sample's dump would come one cycle after ``ho_load``, which the documents state only as the rule that such a period end gives no dump.
