@@ -452,7 +452,7 @@ Clearing ``run`` also drops dumps whose program has not started.
 
 Budget.
 The handover takes 13 cycles at the nominal rate, and whenever at most two strobes are added at the load (``HO_STROBES`` up to 2).
-With samples two to six cycles apart it takes 14 to 15 cycles, and 16 with ``HO_STROBES`` at 6, so the bound of 16 holds down to a sample every two cycles.
+With samples at least two cycles apart it takes at most 15 cycles, so the bound of 16 holds down to a sample every two cycles.
 At one sample a cycle it takes 20 cycles.
 The requirement's rate, two samples per chip at about 3 Mchip/s, meets the bound.
 
