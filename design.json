@@ -75,8 +75,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases",
-      "tests/plans"
+      "tests/cases"
     ],
     "seconds": 30,
     "plusargs": [

@@ -87,7 +87,7 @@ Both macros are laid out again from scratch in their release 2.1 and 2.2 outline
 ``make signoff`` runs its two sign-offs side by side.
 
 Release 2.3 was declared at the commit named in the README.
-Its sources, bench, constraints and flow are those of ``f7a4583``.
+Its sources, constraints and flow are those of ``f7a4583``, and so is its bench, but for the fifo test's plan, which stands in ``tests/cases`` with the same words that ``f7a4583``'s bench read from ``tests/plans``.
 
 .. list-table::
    :header-rows: 1

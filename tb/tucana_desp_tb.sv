@@ -2197,7 +2197,7 @@ module tucana_desp_tb;
     int entry;
     string what;
 
-    load_file("tests/plans/fifo_waits_plan.hex", 15);
+    load_file("tests/cases/fifo_waits_plan.hex", 15);
     for (int n = 0; n < 16; n++) plan[n] = file_words[n];
     rd_expect(ERRORS, 32'h0, 32'h7F, "ERRORS before the issue");
     if (cmd0_valid || cmd1_valid) fail("a symbol waits in a FIFO before the issue");

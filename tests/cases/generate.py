@@ -754,6 +754,39 @@ def scenario_fifo():
     write_searches("fifo", [search, search1], [[], []])
     track.write("fifo_track0.hex")
     track1.write("fifo_track1.hex")
+    words = dump_waits_plan([(track, lambda j: stream[j % 2046]), (track1, lambda j: stream1[j % length])])
+    write_words("fifo_waits_plan.hex", words, note="written by tests/cases/generate.py from model/tucana_model.py")
+    print(f"fifo dump waits: period ends {words[0]}, {words[1]}, {words[2]} and {words[8]}, {words[9]}, {words[10]}")
+
+
+def dump_waits_plan(tracks):
+    """Each chain on from the end of its track: a period end whose program
+    runs at once, the next period end, the period end after it with the rates
+    held, since that dump's loop program waits behind an issue, and the
+    outputs of that program."""
+    words = []
+    for track, source in tracks:
+        chain = _clone_chain(track.model)
+        j = track.end
+        while not chain.sample(j, *source(j)):
+            j += 1
+        free = j
+        j += 1
+        rates = (chain.rho, chain.omega)
+        records = len(chain.history)
+        symbols = len(chain.symbols)
+        while not chain.sample(j, *source(j)):
+            j += 1
+        first = j
+        assert len(chain.history) == records + 1 and len(chain.symbols) == symbols + 1
+        dk, dc, omega, delta = chain.history[-1]
+        symbol = chain.symbols[-1]
+        chain.rho, chain.omega = rates
+        j += 1
+        while not chain.sample(j, *source(j)):
+            j += 1
+        words += [free, first, j, dk, dc, omega, delta, symbol & 0xFF]
+    return words
 
 
 def epoch_signal(chain, start, code, offset, amplitude, after_epoch, after_loss):
